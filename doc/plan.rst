@@ -1,0 +1,564 @@
+.. ===========================================================================
+.. plan.rst : Lodgepole-XBAR specification and implementation plan
+.. ===========================================================================
+
+================================
+Lodgepole-XBAR specification
+================================
+
+1 Design
+========
+
+Lodgepole-XBAR is one crossbar row of a 64-port fabric switch, built in ASAP7
+and signed off at 900 MHz. The switch holds four such rows. A row takes 16
+ingress ports on its north edge and switches them onto 16 column channels
+(egress ports) on its south edge, one 256-bit flit per port per cycle
+(230.4 Gb/s raw against a 200 Gb/s line rate).
+
+Packet payload stays in the ingress block's buffer. For each packet the row
+receives one descriptor, queues it in one of 16 virtual output queues (VOQs)
+of its input, schedules the queues with a two-iteration request-grant-accept
+allocator, returns the slot number of each scheduled packet to the ingress,
+and switches the flits that follow through a bit-sliced crossbar.
+
+The row is built as eight identical hardened tiles (``xbar_tile``) and a top
+level (``xbar_row``). Tile k carries data bits [32k+31:32k] of all 16 ports
+and the queueing, selection and arbitration of inputs 2k and 2k+1 and outputs
+2k and 2k+1. The top holds the APB register block, the 16 descriptor SRAMs,
+the congestion exchange with the other three rows, the port buffers and the
+wires that join the tiles' allocators.
+
+1.1 Packets and rates
+---------------------
+
+A packet is 2 to 8 flits (64 to 256 bytes). The descriptor length field holds
+the flit count minus one. An allocation slot is two cycles, and a packet of F
+flits holds its input and output for ceil(F/2) slots. The rate of a stream of
+equal packets on one port is therefore as below, at 900 MHz.
+
+.. table:: Line rate by packet length
+
+   =====  ========  ===================  =============
+   flits  slots     flit cycles used     rate (Gb/s)
+   =====  ========  ===================  =============
+   2      1         2 of 2               230.4
+   3      2         3 of 4               172.8
+   4      2         4 of 4               230.4
+   5      3         5 of 6               192.0
+   6      3         6 of 6               230.4
+   7      4         7 of 8               201.6
+   8      4         8 of 8               230.4
+   =====  ========  ===================  =============
+
+Streams of 3-flit and 5-flit packets run below the 200 Gb/s line rate. This
+follows from the two-cycle slot and is accepted.
+
+1.2 Levels and sizes
+--------------------
+
+.. table:: Levels
+
+   ==========  ======================  ==========================================
+   level       planned instances       notes
+   ==========  ======================  ==========================================
+   xbar_tile   25,000 each             eight copies, no parameter override
+   xbar_row    12,000 synthesized      about 17,000 placed with port buffers
+                                       and allocator repeaters
+   total       212,000                 plus 16 ``fakeregfile_128x64`` SRAMs
+   ==========  ======================  ==========================================
+
+The top places about 17,000 instances, above its 12,000 estimate, because each
+of its 9,300 switching ports gets a buffer and the allocator buses need about
+2,300 repeaters. Neither is synthesized logic.
+
+``FLOWLET_ENTRIES`` (16 to 64, a power of two) sets the flowlet table depth of
+each input. It is chosen after the first synthesis to bring the tile nearest
+25,000 placed instances. Throughput does not depend on it.
+
+2 Clocks, resets and test
+=========================
+
+2.1 Clocks
+----------
+
+.. table:: Clocks
+
+   =======  =========  ==========  ============================================
+   clock    func       shift,      use
+                       capture
+   =======  =========  ==========  ============================================
+   clk      900 MHz    100 MHz     all core logic, the register file and the
+                                   SRAMs
+   pclk     100 MHz    100 MHz     APB slave and the pclk half of the bridge
+   =======  =========  ==========  ============================================
+
+``clk`` and ``pclk`` are asynchronous. The APB bridge carries each access
+into ``clk`` with a toggle handshake and holds address, write data and read
+data stable while the other side samples them.
+
+2.2 Resets
+----------
+
+Each domain has one active-low reset input: ``rst_n`` for ``clk`` and
+``presetn`` for ``pclk``. A reset synchronizer in each domain asserts
+asynchronously and releases after two flops of its own clock. Every other
+flop has a synchronous reset or none, because the kit's scan flop has no
+asynchronous reset. ``test_mode`` bypasses the reset synchronizers.
+
+``rst_n`` resets all core logic. While it is asserted, ``ing_desc_ready`` is
+0, no grant is issued, ``egr_valid`` is 0 and ``egr_credit`` is ignored. The
+ingress block and the egress link partner must be reset together with the
+row: the ingress discards its queued and granted packets and frees every
+slot, and the egress partner returns its whole buffer as credits after the
+release (section 4.7). The registers return to their reset values.
+
+``presetn`` resets the APB slave only. Traffic and register contents are not
+affected by ``presetn`` alone.
+
+Both halves of the bridge are reset by either reset. Each half takes the other
+domain's reset through a plain two-flop synchronizer, so that its assertion as
+well as its release is synchronous, and combines it with its own synchronized
+reset. The toggle synchronizers of the bridge have four flops, two more than
+that reset path, so a toggle that a reset clears on the far side is never seen
+as a new request or acknowledge. The ``clk`` half performs no register write
+while its copy of ``presetn`` is asserted.
+
+.. table:: Reset behaviour
+
+   ===================  =====================================================
+   case                 behaviour
+   ===================  =====================================================
+   rst_n alone          core reset as above; an APB access that starts while
+                        the core is in reset, or is in flight when it enters
+                        reset, completes with ``apb_pslverr`` = 1 and changes
+                        nothing
+   presetn alone        APB slave and bridge reset; ``apb_pready`` is 0 while
+                        the slave is in reset; traffic, credits and registers
+                        are unaffected
+   both                 power-on; all state takes its reset value
+   ===================  =====================================================
+
+The minimum length of each reset is 8 ``pclk`` cycles (80 ns) with both clocks
+running. The longest path that a reset must clear is the other domain's
+two-flop synchronizer and the bridge half behind it, at most 4 ``pclk``
+cycles. After ``rst_n`` is released, ``ing_desc_ready`` rises within 8
+``clk`` cycles and an APB access completes normally once the pclk-side copy of
+the core reset has released (at most 3 ``pclk`` cycles).
+
+2.3 Clock gates
+---------------
+
+Clock gates (``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``) sit behind the
+wrapper ``clock_gate``. They gate the tile's input flit registers by
+``ing_flit_valid``, the flowlet table and queue state by their write enables,
+and each SRAM's ``rclk`` and ``wclk`` by its read and write enables. An SRAM is
+therefore clocked only in cycles that access it, and never while idle. A gate
+in front of flops with a synchronous reset is also enabled while that reset is
+asserted, so those flops take their reset while no write is under way.
+
+2.4 Scan
+--------
+
+Scan flops (``SDFHx1``) are swapped in after the floorplan and stitched by
+location after global placement. Each tile has four chains on ``clk``. The top
+adds one chain on ``clk`` and one on ``pclk`` and brings all 34 chains to its
+ports (``scan_in[33:0]``, ``scan_out[33:0]``). Chains 0 to 31 are the tiles'
+(tile k owns 4k to 4k+3), chain 32 is the top's ``clk`` chain and chain 33 the
+``pclk`` chain. No chain mixes clocks or ends on a synchronizer's first stage.
+The scan ports stand in the RTL with outputs tied low.
+
+3 Top-level data flow
+=====================
+
+.. table:: Row data flow
+
+   ==================  ==========================================================
+   path                stages
+   ==================  ==========================================================
+   descriptor          ingress port, tile skid buffer, flowlet and selector,
+                       SRAM write and VOQ
+   allocation          request, grant, accept, twice per slot, overlapped
+   grant               final match, ``ing_grant_*`` in the next cycle, SRAM read
+   flit                ``ing_flit_*``, tile input register, 16:1 mux, tile
+                       output register, ``egr_*``
+   credit              ``egr_credit`` into the output's tile credit counter
+   congestion in       ``cong_in`` register, maximum over three rows, register,
+                       tiles
+   congestion out      tile local level, register in the top, ``cong_out``
+   configuration       APB slave, bridge, register file, config bus, tile
+                       shadow copies
+   ==================  ==========================================================
+
+4 Tile function
+===============
+
+4.1 Units
+---------
+
+.. table:: Tile units
+
+   ================  =====  =====================================================
+   unit              count  function
+   ================  =====  =====================================================
+   desc_in           2      valid/ready link with a two-entry skid buffer
+   flowlet_table     2      flowlet entries of one input
+   upport_select     2      least-cost candidate of an adaptive group
+   voq_ctrl          2      16 queues, SRAM control, requests, final match,
+                            dequeue and grant
+   alloc_accept      2      accept arbiters of one input, one per iteration
+   alloc_grant       2      grant arbiters of one output, one per iteration,
+                            credit counter, port holds
+   xbar_slice        1      32 bits x 16 inputs x 16 outputs
+   egress_ctrl       2      ``egr_valid``, ``egr_sop``, ``egr_eop`` and the local
+                            congestion level of one output
+   cfg_shadow        1      tile copy of the configuration
+   ================  =====  =====================================================
+
+4.2 Descriptor input
+--------------------
+
+A descriptor is taken when ``ing_desc_valid`` and ``ing_desc_ready`` are both
+1 at a rising edge of ``clk``. ``ing_desc_ready`` is a register. After each
+accepted descriptor it is 0 for the next cycle, so a port accepts at most one
+descriptor every two cycles. It is also 0 while the input is disabled in
+``PORT_ENABLE``, while the skid buffer cannot take another entry, and while
+the core is in reset.
+
+4.3 Destination and up-port selection
+-------------------------------------
+
+Group codes 0 to 15 name output 0 to 15 directly. Codes 16 to 31 name adaptive
+groups 0 to 15, each a configured list of one to four candidate outputs
+(``GROUP_g``). For an adaptive group the selector computes, for each candidate
+c,
+
+   cost(c) = w_d x depth(c) + w_c x deficit(c) + w_r x remote(c)
+
+with the 2-bit weights of ``SELECT_WEIGHTS``. depth(c) is the count of the
+input's own queue for c, saturated at 15. deficit(c) is the 2-bit credit
+level that output c's tile broadcasts (0 with 24 or more available credits,
+1 with 16 to 23, 2 with 8 to 15, 3 below 8). remote(c) is the 4-bit level
+from the congestion exchange. The least cost wins. Ties go to the first
+candidate in the order that starts at index hash[1:0] and counts up modulo 4,
+skipping indices at or above the list length.
+
+4.4 Flowlet table
+-----------------
+
+Each input has ``FLOWLET_ENTRIES`` entries of {valid, tag, last-seen time,
+candidate index}. An adaptive descriptor of group g reads the entry at index
+{g, hash[m-1:0]}, where m = log2(``FLOWLET_ENTRIES``/16). Each group thus has
+its own entries, and a packet of one group never reads or replaces an entry
+of another. The tag is hash[15:8].
+
+Time counts in units of 2^k cycles (k from ``FLOWLET_CTRL``) as a 16-bit
+value ``now``. An entry is a hit when it is valid, now - last_seen (modulo
+2^16) is below the configured gap, and its candidate index is below the
+group's list length. On a hit the stored candidate wins over the selector. A
+hit whose tag differs from the descriptor's is a collision: the entry is
+shared rather than replaced, because replacing it could reorder the resident
+flow, and the collision is counted in ``COLLISIONS``. The entry is then
+written with the new time and the chosen candidate index. The tag is written
+only on a miss.
+
+A write to ``GROUP_g`` clears the valid bit of every entry of group g; a clear
+wins over an update of the same entry in the same cycle. A background sweep
+visits one entry per cycle and clears it when now - last_seen is 2^15 or
+more, so that an old time never aliases as young after the counter wraps.
+
+4.5 Enqueue
+-----------
+
+The chosen output o selects VOQ(i, o). The descriptor word is written at
+address ``slot`` of the input's SRAM. If the queue is not empty, a second
+write, masked to the link field, puts {next slot, next length} into the old
+tail's word. The two writes of one descriptor take two cycles, which at one
+descriptor every two cycles fit the SRAM's single write port exactly. A
+descriptor that finds its queue empty becomes the head directly, with its
+length as the head length.
+
+.. table:: Descriptor word (SRAM, 64 bits)
+
+   =======  ==========  ==============================================
+   bits     field       written by
+   =======  ==========  ==============================================
+   6:0      next slot   link write
+   9:7      next len    link write
+   12:10    len         descriptor write
+   17:13    group       descriptor write
+   33:18    hash        descriptor write
+   34       parity      descriptor write; even parity over bits 34:10
+   63:35    unused      never written, mask 0
+   =======  ==========  ==============================================
+
+4.6 Allocation
+--------------
+
+Cycles are numbered within the slot pipeline. The phase flop of every tile
+toggles each cycle from reset, so all tiles agree which cycles are phase 0.
+Slot s starts in phase-0 cycle t. Its iteration 1 runs in t and t+1, its
+iteration 2 in t+2 and t+3, and its match is final at the end of t+3. Slot s+1
+starts in t+2, so every cycle carries iteration 1 of one slot and iteration 2
+of the one before. Each half-iteration is one register-to-register path
+across the row, with an arbiter at each end.
+
+.. table:: Allocation pipeline of slot s
+
+   ======  =====  ================================  ==================================
+   cycle   phase  output tiles                      input tiles
+   ======  =====  ================================  ==================================
+   t-1     1                                        request register loads req(s)
+   t       0      req(s) arrives; grant-1 picks;
+                  req(s) kept for iteration 2
+   t+1     1                                        grant-1 arrives; accept-1 picks
+   t+2     0      acc(s) and fin(s-1) arrive;       acc(s) and fin(s-1) arrive;
+                  cancellation; grant-2 picks       cancellation
+   t+3     1                                        grant-2 arrives; fin(s) decided
+   t+4     0      fin(s) arrives: holds, credits,   ``ing_grant_*`` shows the slot;
+                  pointers, crossbar select         SRAM read of the head word
+   t+5     1                                        read word returns; head loads
+   ======  =====  ================================  ==================================
+
+Requests. A queue requests while it holds a packet that no final match has
+taken (its count is not zero). req(s) is loaded from the counts at the end of
+t-1.
+
+Holds. A final match of slot s with F flits holds its input and its output in
+slots s+1 to s+ceil(F/2)-1. A port is free in a slot that no final match
+holds it for.
+
+Grant, iteration 1. In cycle t the grant-1 arbiter of output o picks one input
+among req(s)[*][o], round-robin from its pointer, skipping inputs held in slot
+s by finals up to s-2. It grants nothing when o itself is held in slot s by
+such a final, or when its credits are short (below).
+
+Accept, iteration 1. In t+1 the accept-1 arbiter of input i picks one output
+among the iteration-1 grants to i, round-robin from its pointer, skipping
+outputs whose queue (i, o) now has a count of zero. The result is acc(s)[i].
+
+Cancellation. In t+2 every tile computes, from acc(s) and fin(s-1) and the
+holds, which entries of acc(s) are cancelled. acc(s)[i] = o is cancelled when
+input i or output o is held in slot s, or when fin(s-1) matched input i to
+output o and took the last packet of that queue (its ``last`` bit). Output
+and input tiles evaluate the same rule on the same broadcast values.
+
+Grant, iteration 2. In t+2 the grant-2 arbiter of output o grants nothing
+when o is held in slot s or is matched by a surviving acc(s) entry. Otherwise
+it picks, round-robin from the same pointer, among the kept req(s)[*][o],
+skipping inputs that are held in slot s or matched by a surviving entry.
+Cancelled inputs and outputs thus rejoin iteration 2.
+
+Final match. In t+3 input i takes its surviving acc(s) entry when it has one.
+Otherwise its accept-2 arbiter picks among the iteration-2 grants to i,
+skipping outputs whose queue now has a count of zero. The result fin(s)[i]
+holds {valid, it1, last, len, output}: it1 marks a surviving iteration-1
+accept, last marks that the queue's count was 1 before this match, and len is
+the queue's head length (section 4.8). The queue's count drops at the end of
+t+3.
+
+Pointers. The grant pointer of output o moves to one past input i, and the
+accept pointer of input i to one past output o, only for a fin(s) entry with
+it1 set, in cycle t+4 when fin(s) is broadcast.
+
+Credits. Each output has a credit counter of flits that the egress partner
+can take, less the flits of final matches. It starts at 0 after reset and
+counts one up for each ``egr_credit`` pulse. Each grant that is not yet
+resolved reserves 8 flits. A grant is resolved when fin of its slot is
+broadcast, and its reservation is then released; a matched packet takes its F
+flits from the counter. An arbiter grants only while the counter, less the
+reservations, is 8 or more. In a phase-0 cycle the grant-2 arbiter (older
+slot) decides first, and the grant-1 arbiter counts its grant. The counter
+therefore never goes below zero, and the egress partner never receives more
+flits than it has announced.
+
+Starvation guard. A queue that has requested for 32 slots in a row without a
+final match is urgent. While an input has an urgent queue it requests only
+the lowest-numbered urgent queue. The output's round-robin pointer then
+reaches it within 16 of the output's free slots, so that a queue whose input
+and output are never free in the same slot (a 3-flit stream meeting a 3-flit
+stream) is still served.
+
+4.7 Dequeue, head loop and grant
+--------------------------------
+
+On fin(s) for queue (i, o) at the end of t+3, the input registers the head
+slot H. In t+4 it presents H on ``ing_grant_slot`` with ``ing_grant_valid``
+set for one cycle, and reads word H from its SRAM. In t+5 the word returns,
+and at the end of t+5 the queue's head and head length load its link field if
+H had a successor when it was matched or gained one since. A link write to H
+in t+4 or t+5 is taken from a bypass instead of the read word. An enqueue
+into a queue that the dequeue emptied sets the head directly, and no link
+load follows. The next dequeue of the queue, in fin(s+1) at the end of t+5,
+uses the loaded head and length through the same bypass, so one queue can
+dequeue back-to-back two-flit packets, one every two cycles.
+
+The descriptor part of the returned word is checked: its len against the
+length that the final match used, and its parity. A mismatch sets the input's
+bit in ``ERROR``. The group is not checked, because a group's list can be
+rewritten while its packets are queued.
+
+4.8 Crossbar and egress
+-----------------------
+
+The ingress presents the first flit of a granted packet on ``ing_flit_*``
+exactly 4 cycles after the grant, and the rest in the cycles that follow. A
+flit that arrives in cycle x is registered at the tile's north edge at the end
+of x, passes one one-hot 16:1 mux in x+1, is registered at the south edge, and
+is on ``egr_data`` in x+2. Each tile derives the select of every output from
+fin broadcasts and delays it to meet the flits. The output's tile drives
+``egr_valid``, ``egr_sop`` and ``egr_eop`` in the same cycle as the data.
+Each ``egr_credit`` pulse returns one flit credit.
+
+.. table:: Packet timeline (slot s, queue (i, o), F flits)
+
+   ========  ========================================================
+   cycle     event
+   ========  ========================================================
+   t+3       final match registered
+   t+4       ``ing_grant_valid[i]`` with the slot number
+   t+8       first flit on ``ing_flit_*`` of port i
+   t+10      first flit on ``egr_data`` of port o, ``egr_sop[o]``
+   t+9+F     last flit on port o, ``egr_eop[o]``
+   ========  ========================================================
+
+The local congestion level of output o is the number of inputs that request
+o, saturated at 15, registered in o's tile and sent to the top.
+
+5 Top function
+==============
+
+.. table:: Top units
+
+   =============  ===========================================================
+   unit           function
+   =============  ===========================================================
+   apb_slave      APB3 slave on ``pclk``
+   apb_bridge     toggle handshake, both halves, with held address and data
+   reg_file       registers on ``clk``, config bus to the tiles
+   desc_sram      SRAM macro, its two clock gates and write mask (16 copies)
+   cong_exchange  ``cong_in`` register, maximum of three rows, broadcast,
+                  ``cong_out`` register
+   reset_sync     one for each domain
+   =============  ===========================================================
+
+The allocator buses between tiles are wires with repeaters only.
+
+6 Floorplan
+===========
+
+The row is one horizontal strip, about 770 x 170 um at the planned sizes.
+
+.. table:: Floorplan bands
+
+   ===========  ============  ==================================================
+   band         height        contents
+   ===========  ============  ==================================================
+   north        about 42 um   16 SRAMs in a row, two above each tile at its SRAM
+                              pins; SRAM wrappers; ingress port buffers in the
+                              tiles' columns; ``reg_file``, APB and
+                              ``cong_exchange`` at the west end, ``cong_out``
+                              at the east end
+   tile row     tile height   8 tiles, R0, west to east in index order,
+                              channels of at most 10 um
+   south        about 40 um   allocator buses on M6 with LVT repeaters, egress
+                              port buffers
+   ===========  ============  ==================================================
+
+A tile is close to square. Its outline is sized from the cell area after scan
+swap, clock tree and repair, at most 54% of the core. At 25,000 instances of
+about 0.168 um2 each that is about 4,200 um2 of cells and an outline of
+about 88 x 88 um. The north edge carries the flit inputs in bit-major order
+(bit b of ports 0 to 15, then bit b+1), so that each bit column of the
+crossbar runs straight, then the descriptor, grant, SRAM, config and
+congestion pins. The south edge carries the outputs in the same column order
+and the allocator bus pins. Tiles route on M1 to M6 and the top on M1 to M7,
+with M8 and M9 for power only.
+
+7 Power
+=======
+
+The tile grid uses M1 and M2 followpins, M5 and M6 straps between the
+crossbar's bit columns, and pins on M6. The top straps M7 over the tiles onto
+their M6 pins, and M8 and M9 are wide, dense straps for power only. Bumps lie
+on a 50 um grid over the whole die, alternating VDD and VSS, and the IR
+analysis feeds each net at its own bumps' pad footprints on M9.
+
+The IR limit is 3% at 1.25 times full-load power. Static drop is linear in
+current, so at full load the limit is 3% / 1.25 = 2.4%, shared as 0.4% for the
+tile and 2.0% for the top. The top's drop at each tile position is added to
+the tile's own. Each SRAM counts 2.5 mW at full load.
+
+8 Timing budgets
+================
+
+The half-iteration path is the design's critical path. At the slow corner it
+is budgeted as below.
+
+.. table:: Half-iteration budget
+
+   ===================================================  ======
+   part                                                 ps
+   ===================================================  ======
+   scan flop clock to Q, port buffer, drive to pin      150
+   top wire, up to 710 um on M6, LVT repeaters          300
+   tile pin to arbiter output and setup                 420
+   setup uncertainty                                    30
+   skew between tiles and 5% OCV                        80
+   slack                                                131
+   ===================================================  ======
+
+Tile constraints therefore put 1111 - 30 - 150 = 931 ps of output delay on
+allocator outputs and 1111 - 30 - 420 = 661 ps of input delay on allocator
+inputs, counted from the mean clock arrival. The other tile budgets follow
+the same split.
+
+.. table:: Tile port budgets (func)
+
+   ==============================  =========  ========  =================================
+   tile ports                      input ps   output ps  reason
+   ==============================  =========  ========  =================================
+   allocator buses                 661        931       plan above
+   ``ing_desc_*``, ``ing_flit_*``  600        n/a       500 ps outside, 100 ps top buffer
+                                                        and wire
+   ``ing_desc_ready``,             n/a        655       555 ps outside, 100 ps top
+   ``ing_grant_*``                                      wire and buffer
+   ``egr_*`` outputs               n/a        655       as above
+   ``egr_credit``                  600        n/a       as ``ing_*``
+   SRAM read data                  661        n/a       240 ps macro clock to Q with
+                                                        its derate, 120 ps wire
+   SRAM address, enables, data     n/a        661       300 ps to the macro pins and
+                                                        its setup
+   config bus, ``cong_remote``     661        n/a       top register and wire
+   ``cong_local``, status          n/a        661       top register and wire
+   ==============================  =========  ========  =================================
+
+Cycle t+5 of the head loop holds the SRAM's 218 ps clock to Q (240 ps with the
+10% derate of a typical-only view), about 60 ps of wire each way and the head
+update, about 520 ps in all.
+
+9 Verification
+==============
+
+The top-level testbench runs on ``xbar_row`` with at most 12 runs, all under
+40 seconds together, and tests every tile where it stands. Every run counts
+the SRAM clock enables, and the idle run asserts that there are none.
+
+.. table:: Testbench runs
+
+   =================  ==========================================================
+   run                purpose
+   =================  ==========================================================
+   +test=full         power workload: 16 inputs at 200 Gb/s, minimum packets,
+                      uniform destinations; prints ``FIGURE full_gbps``
+   +test=saturate     back-to-back minimum packets on every input; prints
+                      ``FIGURE port_gbps`` (goal at least 200)
+   +test=partial      four inputs at line rate to four outputs
+   +test=idle         ports enabled, no traffic
+   others             adaptive groups and flowlets, mixed lengths with small
+                      credit counts, resets, APB, and the named cases
+   =================  ==========================================================
+
+The VOQ linked lists, the overlapped slots and the credit links are
+model-checked in Murphi: one model of the messages between ingress, row and
+egress, and one of the enqueue and dequeue pipeline with its SRAM, bypasses,
+slot overlap, cancellation and credit reservation.
