@@ -1,0 +1,48 @@
+# ============================================================================
+# xbar_row.toml : sign-off configuration of the crossbar row
+# ============================================================================
+
+include = "signoff/xbar_row.limits.toml"
+design  = "design.json"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/row/synth.v"
+def   = "build/row/final.def"
+gds   = "build/row/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/xbar_row.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xbar_row.sdc"]
+vars = { MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/xbar_row.sdc"]
+vars = { MODE = "capture" }
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/sram_monitor_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
