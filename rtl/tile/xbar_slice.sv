@@ -12,4 +12,134 @@ module xbar_slice (
     output logic [511:0] egr_data
 );
 
+    // Stages from the final match to the select registers
+    localparam int DELAY = 4;
+
+    // ------------------------------------------------------------------------
+    // Input flit registers
+    // ------------------------------------------------------------------------
+    logic [31:0] flit [16];
+
+    for (genvar i = 0; i < 16; i++) begin : g_input
+        logic        flit_clk;
+        logic [31:0] flit_q;
+
+        clock_gate u_flit_gate (
+            .clk         (clk),
+            .enable      (ing_flit_valid[i] | ~rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (flit_clk)
+        );
+
+        always_ff @(posedge flit_clk) begin
+            if (!rst_n) begin
+                flit_q <= '0;
+            end else begin
+                flit_q <= ing_flit_data[32*i +: 32];
+            end
+        end
+
+        assign flit[i] = flit_q;
+    end
+
+    // ------------------------------------------------------------------------
+    // Final match delay
+    // ------------------------------------------------------------------------
+    logic [15:0] fin_valid  [DELAY];
+    logic [2:0]  fin_len    [DELAY][16];
+    logic [3:0]  fin_output [DELAY][16];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int k = 0; k < DELAY; k++) begin
+                fin_valid[k] <= '0;
+            end
+        end else begin
+            for (int i = 0; i < 16; i++) begin
+                fin_valid[0][i] <= fin_in[10*i+9];
+            end
+            for (int k = 1; k < DELAY; k++) begin
+                fin_valid[k] <= fin_valid[k-1];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 16; i++) begin
+            fin_len[0][i]    <= fin_in[10*i+4 +: 3];
+            fin_output[0][i] <= fin_in[10*i +: 4];
+        end
+        for (int k = 1; k < DELAY; k++) begin
+            fin_len[k]    <= fin_len[k-1];
+            fin_output[k] <= fin_output[k-1];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output selects
+    // ------------------------------------------------------------------------
+    // Final matches form a matching, so each output sees at most one hit.
+    logic [15:0] hit     [16];
+    logic [2:0]  hit_len [16];
+
+    always_comb begin
+        for (int o = 0; o < 16; o++) begin
+            hit_len[o] = 3'd0;
+            for (int i = 0; i < 16; i++) begin
+                hit[o][i]  = fin_valid[DELAY-1][i] & (fin_output[DELAY-1][i] == 4'(o));
+                hit_len[o] = hit_len[o] | ({3{hit[o][i]}} & fin_len[DELAY-1][i]);
+            end
+        end
+    end
+
+    // Each select is kept twice, one copy for each half of the data bits, so
+    // that a select bit drives 16 mux gates.
+    logic [15:0] select_low  [16];
+    logic [15:0] select_high [16];
+    logic [2:0]  hold        [16];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int o = 0; o < 16; o++) begin
+                select_low[o]  <= '0;
+                select_high[o] <= '0;
+                hold[o]        <= 3'd0;
+            end
+        end else begin
+            for (int o = 0; o < 16; o++) begin
+                if (hit[o] != 16'd0) begin
+                    select_low[o]  <= hit[o];
+                    select_high[o] <= hit[o];
+                    hold[o]        <= hit_len[o];
+                end else if (hold[o] != 3'd0) begin
+                    hold[o] <= hold[o] - 3'd1;
+                end else begin
+                    select_low[o]  <= '0;
+                    select_high[o] <= '0;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // One-hot mux and output registers
+    // ------------------------------------------------------------------------
+    logic [31:0] switched [16];
+
+    always_comb begin
+        for (int o = 0; o < 16; o++) begin
+            switched[o] = '0;
+            for (int i = 0; i < 16; i++) begin
+                switched[o][15:0]  = switched[o][15:0]  | ({16{select_low[o][i]}}  & flit[i][15:0]);
+                switched[o][31:16] = switched[o][31:16] | ({16{select_high[o][i]}} & flit[i][31:16]);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int o = 0; o < 16; o++) begin
+            egr_data[32*o +: 32] <= switched[o];
+        end
+    end
+
 endmodule
