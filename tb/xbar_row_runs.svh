@@ -1,0 +1,956 @@
+// ============================================================================
+// xbar_row_runs.svh : the twelve runs of the row testbench
+// ============================================================================
+
+// ============================================================================
+// Shared steps
+// ============================================================================
+task automatic traffic_all(real rate, int len_min, int len_max);
+    for (int port = 0; port < PORTS; port++) begin
+        source(port, rate, 16'hFFFF, len_min, len_max);
+    end
+endtask
+
+function automatic real mean_gbps();
+    real sum;
+    sum = 0.0;
+    for (int out = 0; out < PORTS; out++) begin
+        sum += board.window_gbps(out, period_ns);
+    end
+    return sum / real'(PORTS);
+endfunction
+
+// Remote levels of the candidates of one adaptive group
+task automatic group_levels(int group, int level0, int level1, int level2, int level3);
+    int levels [4];
+    logic [31:0] value;
+    levels = '{level0, level1, level2, level3};
+    value  = board.group_list[group];
+    for (int index = 0; index < group_count(value); index++) begin
+        remote_level[group_candidate(value, index)] = levels[index];
+    end
+    apply_remote();
+endtask
+
+task automatic favor(int group, int index);
+    int levels [4];
+    for (int candidate = 0; candidate < 4; candidate++) begin
+        levels[candidate] = (candidate == index) ? 0 : 9;
+    end
+    group_levels(group, levels[0], levels[1], levels[2], levels[3]);
+endtask
+
+// One two-flit descriptor, delivered before the next step
+task automatic probe(int port, int group, int hash, int expected);
+    int tag;
+    tag = new_tag();
+    ingress.push(port, group, 1, hash, expected, cycle_now, tag);
+    wait_tag(tag, 400);
+    wait_cycles(12);
+endtask
+
+function automatic int probe_async(int port, int group, int hash, int expected);
+    int tag;
+    tag = new_tag();
+    ingress.push(port, group, 1, hash, expected, cycle_now, tag);
+    return tag;
+endfunction
+
+// ============================================================================
+// full: power workload, 200 Gb/s of minimum packets on every input
+// ============================================================================
+task automatic run_full();
+    real rate;
+    all_buffers(64, 1, 100);
+    power_on(100.0);
+    rate = 200.0 * period_ns / real'(FLIT_BITS);
+    traffic_all(rate, 2, 2);
+    wait_cycles(300);
+    board.start_window(cycle_now);
+    wait_cycles(3000);
+    board.stop_window(cycle_now);
+    $display("FIGURE full_gbps %0.1f", mean_gbps());
+    drain(2000);
+    finish_checks(1);
+endtask
+
+// ============================================================================
+// saturate: back-to-back minimum packets on every input
+// ============================================================================
+task automatic run_saturate();
+    all_buffers(64, 1, 100);
+    power_on(100.0);
+    traffic_all(1.0, 2, 2);
+    wait_cycles(400);
+    board.start_window(cycle_now);
+    wait_cycles(2000);
+    board.stop_window(cycle_now);
+    $display("FIGURE port_gbps %0.1f", mean_gbps());
+    drain(4000);
+    finish_checks(1);
+endtask
+
+// ============================================================================
+// partial: four inputs at line rate to four outputs
+// ============================================================================
+task automatic run_partial();
+    int  inputs [4];
+    int  outputs [4];
+    real lowest;
+    real rate;
+    logic [15:0] used;
+    inputs  = '{1, 6, 11, 12};
+    outputs = '{9, 2, 15, 4};
+    all_buffers(64, 1, 100);
+    power_on(100.0);
+    used = '0;
+    for (int index = 0; index < 4; index++) begin
+        source(inputs[index], 1.0, 16'(1) << outputs[index], 2, 2);
+        used[outputs[index]] = 1'b1;
+    end
+    wait_cycles(300);
+    board.start_window(cycle_now);
+    wait_cycles(1000);
+    for (int out = 0; out < PORTS; out++) begin
+        check_cong_out(out, used[out] ? int'(cong_out[out*4 +: 4] != 0) : 0);
+    end
+    wait_cycles(1000);
+    board.stop_window(cycle_now);
+    lowest = 1.0e9;
+    for (int index = 0; index < 4; index++) begin
+        rate = board.window_gbps(outputs[index], period_ns);
+        if (rate < lowest) begin
+            lowest = rate;
+        end
+        if (rate < 0.99 * stream_gbps(2)) begin
+            bench_error($sformatf("input %0d to output %0d: %0.1f Gb/s, line rate is %0.1f",
+                                  inputs[index], outputs[index], rate, stream_gbps(2)));
+        end
+    end
+    for (int out = 0; out < PORTS; out++) begin
+        if (!used[out] && board.window_flits[out] != 0) begin
+            bench_error($sformatf("output %0d carried %0d flits with no traffic for it", out, board.window_flits[out]));
+        end
+    end
+    $display("FIGURE partial_gbps %0.1f", lowest);
+    drain(1000);
+    finish_checks(1);
+endtask
+
+// ============================================================================
+// idle: ports enabled, no traffic, no SRAM clock
+// ============================================================================
+task automatic run_idle();
+    all_buffers(64, 1, 100);
+    power_on(100.0);
+    reg_check(R_PORT_EN);
+    for (int count = 0; count < 1200; count++) begin
+        wait_cycles(1);
+        if (ing_desc_ready !== 16'hFFFF) begin
+            bench_error($sformatf("ing_desc_ready is %h with every input enabled and idle", ing_desc_ready));
+            break;
+        end
+        if (cong_out !== 64'h0) begin
+            bench_error($sformatf("cong_out is %h with no traffic", cong_out));
+            break;
+        end
+    end
+    if (sram_monitor_pkg::read_clocks != 0 || sram_monitor_pkg::write_clocks != 0 || sram_monitor_pkg::idle_clocks != 0) begin
+        bench_error($sformatf("idle row clocked its SRAMs: %0d read, %0d write, %0d idle edges",
+                              sram_monitor_pkg::read_clocks, sram_monitor_pkg::write_clocks, sram_monitor_pkg::idle_clocks));
+    end
+    finish_checks(1);
+endtask
+
+// ============================================================================
+// adaptive: up-port selection, flowlets, collisions and group rewrites
+// ============================================================================
+task automatic run_adaptive();
+    int          depth [2];
+    int          cost [4];
+    int          hashes [6];
+    int          chosen;
+    int          tag;
+    logic [31:0] list0;
+    all_buffers(40, 1, 100);
+    egress.buffer[8]  = 11;
+    egress.buffer[9]  = 19;
+    egress.buffer[10] = 31;
+    egress.buffer[11] = 0;
+    egress.buffer[12] = 0;
+    egress.buffer[13] = 0;
+    egress.buffer[14] = 0;
+    power_on(100.0);
+
+    // Reset list of group 5 is output 5 alone
+    probe(2, 21, 16'h1234, 5);
+
+    // Lists
+    group_write(0, 4, 4, 5, 6, 7);
+    group_write(1, 3, 8, 9, 10, 0);
+    group_write(2, 2, 11, 12, 0, 0);
+    group_write(3, 1, 13, 0, 0, 0);
+    list0 = board.group_list[0];
+
+    // ------------------------------------------------------------------------
+    // Remote level alone, flowlets never hit with a gap of 0
+    // ------------------------------------------------------------------------
+    set_weights(0, 0, 1);
+    set_flowlet(0, 0);
+    group_levels(0, 5, 3, 7, 9);
+    probe(0, 16, 16'h0000, 5);
+    group_levels(0, 2, 8, 2, 8);
+    probe(0, 16, 16'h0001, 6);
+    group_levels(0, 0, 0, 0, 0);
+    probe(0, 16, 16'h0003, 7);
+    probe(4, 16, 16'h0002, 6);
+    group_levels(0, 15, 15, 14, 15);
+    probe(0, 16, 16'h0000, 6);
+    group_levels(0, 1, 0, 1, 0);
+    probe(0, 16, 16'h0002, 7);
+    group_levels(1, 4, 4, 4, 0);
+    probe(0, 17, 16'h0003, 8);
+    group_levels(1, 6, 2, 2, 0);
+    probe(0, 17, 16'h0000, 9);
+    probe(0, 17, 16'h0002, 10);
+
+    // ------------------------------------------------------------------------
+    // Credit deficit: outputs 8, 9, 10 hold 11, 19 and 31 credits
+    // ------------------------------------------------------------------------
+    set_weights(0, 1, 0);
+    probe(0, 17, 16'h0000, 10);
+    probe(0, 17, 16'h0001, 10);
+    set_weights(0, 1, 1);
+    group_levels(1, 0, 0, 2, 0);
+    probe(0, 17, 16'h0000, 9);
+    set_weights(0, 3, 1);
+    probe(0, 17, 16'h0000, 10);
+    set_weights(0, 1, 2);
+    group_levels(1, 0, 0, 1, 0);
+    probe(0, 17, 16'h0002, 9);
+
+    // ------------------------------------------------------------------------
+    // Own queue depth: outputs 11 and 12 have announced no credit yet
+    // ------------------------------------------------------------------------
+    set_weights(1, 0, 0);
+    ingress.push(0, 11, 1, 16'h0, -1, cycle_now, 0);
+    ingress.push(0, 11, 1, 16'h0, -1, cycle_now, 0);
+    depth  = '{2, 0};
+    hashes = '{0, 0, 1, 0, 2, 3};
+    wait_cycles(16);
+    for (int index = 0; index < 6; index++) begin
+        cost   = '{depth[0], depth[1], 0, 0};
+        chosen = select_index(2, hashes[index], cost);
+        void'(probe_async(0, 18, hashes[index], 11 + chosen));
+        depth[chosen]++;
+        wait_cycles(16);
+    end
+
+    egress.set_buffer(11, 40);
+    egress.set_buffer(12, 40);
+    drain(1500);
+
+    // Congestion out counts requesting inputs, saturated at 15; each input
+    // has one queue waiting, so the starvation guard changes nothing
+    for (int port = 0; port < PORTS; port++) begin
+        ingress.push(port, 13, 1, 16'h0, -1, cycle_now, 0);
+    end
+    wait_cycles(40);
+    for (int out = 0; out < PORTS; out++) begin
+        check_cong_out(out, (out == 13) ? 15 : 0);
+    end
+    egress.set_buffer(13, 40);
+    drain(1000);
+    for (int port = 1; port <= 3; port++) begin
+        ingress.push(port, 14, 1, 16'h0, -1, cycle_now, 0);
+    end
+    wait_cycles(30);
+    for (int out = 0; out < PORTS; out++) begin
+        check_cong_out(out, (out == 14) ? 3 : 0);
+    end
+    egress.set_buffer(14, 40);
+    drain(1000);
+    for (int out = 0; out < PORTS; out++) begin
+        check_cong_out(out, 0);
+    end
+
+    // ------------------------------------------------------------------------
+    // Flowlets with a long gap; the group writes clear older entries
+    // ------------------------------------------------------------------------
+    set_weights(0, 0, 1);
+    set_flowlet(0, 2000);
+    reg_write(R_GROUP + 0, board.group_list[0]);
+    reg_write(R_GROUP + 1, board.group_list[1]);
+
+    favor(0, 1);
+    probe(0, 16, 16'hA101, 5);
+    favor(0, 3);
+    probe(0, 16, 16'hA101, 5);
+    probe(0, 16, 16'hB201, 5);
+    expected_collisions++;
+
+    // Group 17 keeps its own entries: same hash as the group 16 flow
+    favor(1, 0);
+    probe(0, 17, 16'hA101, 8);
+    probe(0, 17, 16'hD201, 8);
+    expected_collisions++;
+    probe(0, 16, 16'hA101, 5);
+
+    // Each input keeps its own table
+    probe(1, 16, 16'hA101, 7);
+
+    // COLLISIONS counts, and any write clears it
+    reg_expect[R_COLLISIONS] = 32'(expected_collisions);
+    reg_check(R_COLLISIONS);
+    reg_write(R_COLLISIONS, 32'hFFFF_FFFF);
+    reg_check(R_COLLISIONS);
+    probe(0, 16, 16'hB201, 5);
+    reg_expect[R_COLLISIONS] = 32'd1;
+    reg_check(R_COLLISIONS);
+    reg_write(R_COLLISIONS, 32'h0);
+    reg_check(R_COLLISIONS);
+    expected_collisions = 0;
+
+    // A write of the same list clears group 16 in every input, not group 17
+    favor(0, 2);
+    favor(1, 2);
+    reg_write(R_GROUP + 0, list0);
+    probe(0, 16, 16'hA101, 6);
+    probe(1, 16, 16'hA101, 6);
+    probe(0, 17, 16'hA101, 8);
+
+    // Gap of 40 units of 4 cycles: young at 100 cycles, old at 260
+    set_flowlet(2, 40);
+    reg_write(R_GROUP + 0, list0);
+    favor(0, 0);
+    probe(0, 16, 16'hA101, 4);
+    favor(0, 1);
+    wait_cycles(60);
+    probe(0, 16, 16'hA101, 4);
+    wait_cycles(240);
+    probe(0, 16, 16'hA101, 5);
+    probe(0, 16, 16'hB201, 5);
+    expected_collisions++;
+    reg_expect[R_COLLISIONS] = 32'(expected_collisions);
+    reg_check(R_COLLISIONS);
+
+    // ------------------------------------------------------------------------
+    // Loaded flowlets and list rewrites in mid-traffic
+    // ------------------------------------------------------------------------
+    set_weights(1, 1, 1);
+    for (int out = 0; out < PORTS; out++) begin
+        remote_level[out] = random.below(4);
+    end
+    apply_remote();
+    board.flow_gap_cycles = (40 - 2) * 4 - 8;
+    collisions_known = 0;
+    for (int port = 0; port < 8; port++) begin
+        source(port, 0.5, 16'hFFFF, 2, 4);
+        ingress.cfg[port].adaptive_pct = 100;
+        ingress.cfg[port].group_mask   = 16'h000F;
+        ingress.cfg[port].flows        = 4;
+    end
+    for (int port = 8; port < PORTS; port++) begin
+        source(port, 0.4, 16'hFFFF, 2, 4);
+    end
+    wait_cycles(500);
+    group_write(0, 4, 8, 9, 10, 11);
+    wait_cycles(300);
+    group_write(1, 2, 4, 5, 0, 0);
+    wait_cycles(400);
+    drain(3000);
+    board.flow_gap_cycles = 0;
+    finish_checks(1);
+endtask
+
+// ============================================================================
+// lengths: 2 to 8 flits back to back, small credit counts, stream rates
+// ============================================================================
+task automatic run_lengths();
+    real rate;
+    all_buffers(100, 1, 100);
+    for (int pair = 0; pair < 8; pair++) begin
+        egress.buffer[8 + pair] = 8 + pair % 3;
+        egress.set_drain(8 + pair, 1 + pair % 3, (pair >= 6) ? 60 : 100);
+    end
+    power_on(100.0);
+
+    // Mixed lengths into one queue each
+    for (int pair = 0; pair < 8; pair++) begin
+        source(pair, 1.0, 16'(1) << (8 + pair), 2, 8);
+        ingress.cfg[pair].limit = 30;
+        source(8 + pair, 1.0, 16'(1) << pair, 2, 8);
+        ingress.cfg[8 + pair].limit = 50;
+    end
+
+    // The reserved length code 0 runs as two flits
+    for (int port = 0; port < 4; port++) begin
+        ingress.push(port, 8 + port, 0, random.below(65536), -1, cycle_now, 0);
+        ingress.push(8 + port, port, 0, random.below(65536), -1, cycle_now, 0);
+    end
+    while (!(ingress.idle() && board.outstanding() == 0)) begin
+        wait_cycles(10);
+        if (cycle_now > 8000) begin
+            break;
+        end
+    end
+    drain(4000);
+
+    // Streams of equal packets, one length on each pair
+    for (int flits = 2; flits <= 8; flits++) begin
+        source(8 + flits - 2, 1.0, 16'(1) << (flits - 2), flits, flits);
+    end
+    wait_cycles(300);
+    board.start_window(cycle_now);
+    wait_cycles(1500);
+    board.stop_window(cycle_now);
+    for (int flits = 2; flits <= 8; flits++) begin
+        rate = board.window_gbps(flits - 2, period_ns);
+        $display("note: %0d-flit stream %0.1f Gb/s, expected %0.1f", flits, rate, stream_gbps(flits));
+        if (rate < 0.98 * stream_gbps(flits) || rate > 1.02 * stream_gbps(flits)) begin
+            bench_error($sformatf("%0d-flit stream runs at %0.1f Gb/s, expected %0.1f", flits, rate, stream_gbps(flits)));
+        end
+        if (flits == 3) begin
+            $display("FIGURE stream3_gbps %0.1f", rate);
+        end
+    end
+    drain(2000);
+    finish_checks(1);
+endtask
+
+// ============================================================================
+// refill: new descriptors around the final match that empties a queue
+// ============================================================================
+task automatic run_refill();
+    int  out;
+    int  flits;
+    int  start;
+    real match_rate;
+    longint grants;
+    all_buffers(64, 1, 100);
+    power_on(100.0);
+
+    // One-deep chains: each grant brings the next descriptor a fixed number
+    // of cycles after the final match
+    for (int offset = 1; offset <= 10; offset++) begin
+        ingress.refill_delay_min = offset - 1;
+        ingress.refill_delay_max = offset - 1;
+        for (int port = 0; port < PORTS; port++) begin
+            out   = (port + offset * 5) % PORTS;
+            flits = 2 + port % 2;
+            ingress.refill_len[port][out] = flits;
+            ingress.push(port, out, flits - 1, random.below(65536), -1, cycle_now + port % 2, 0);
+        end
+        wait_cycles(100);
+        drain(500);
+    end
+    for (int offset = 3; offset <= 6; offset++) begin
+        $display("note: %0d descriptors arrived %0d cycles after the match that emptied their queue",
+                 board.refill_hist[offset], offset);
+        if (board.refill_hist[offset] < 16) begin
+            bench_error($sformatf("bench: only %0d refills at %0d cycles after the final match",
+                                  board.refill_hist[offset], offset));
+        end
+    end
+
+    // Second descriptor 2 to 18 cycles after the first, around its match
+    for (int spacing = 2; spacing <= 18; spacing++) begin
+        for (int port = 0; port < PORTS; port++) begin
+            out   = (port + spacing * 3) % PORTS;
+            start = random.below(2);
+            ingress.push(port, out, 1, random.below(65536), -1, cycle_now + start, 0);
+            ingress.push(port, out, 1, random.below(65536), -1, cycle_now + start + spacing, 0);
+        end
+        wait_cycles(spacing + 40);
+    end
+    drain(500);
+
+    // Every queue of every input one packet deep
+    ingress.refill_delay_min = 1;
+    ingress.refill_delay_max = 4;
+    for (int port = 0; port < PORTS; port++) begin
+        for (int target = 0; target < PORTS; target++) begin
+            ingress.refill_len[port][target] = 2;
+            ingress.push(port, target, 1, random.below(65536), -1, cycle_now, 0);
+        end
+    end
+    wait_cycles(200);
+    board.start_window(cycle_now);
+    wait_cycles(1000);
+    board.stop_window(cycle_now);
+    grants = 0;
+    for (int port = 0; port < PORTS; port++) begin
+        grants += board.window_grants[port];
+    end
+    match_rate = real'(grants) / (real'(PORTS) * real'(board.window_end - board.window_begin) / 2.0);
+    $display("FIGURE refill_match_rate %0.3f", match_rate);
+    drain(1500);
+    finish_checks(1);
+endtask
+
+// ============================================================================
+// fairness: round-robin shares and the starvation guard
+// ============================================================================
+task automatic run_fairness();
+    longint total;
+    real    share;
+    real    lowest;
+    longint latency;
+    longint worst;
+    int     tag;
+    all_buffers(64, 1, 100);
+    power_on(100.0);
+
+    // Backlogged 2-flit input against a one-deep 8-flit input on output 9
+    source(3, 1.0, 16'(1) << 9, 2, 2);
+    ingress.cfg[3].max_outstanding = 32;
+    ingress.refill_delay_min = 0;
+    ingress.refill_delay_max = 0;
+    ingress.refill_len[12][9] = 8;
+    ingress.push(12, 9, 7, random.below(65536), -1, cycle_now, 0);
+    wait_cycles(200);
+    board.start_window(cycle_now);
+    wait_cycles(1200);
+    board.stop_window(cycle_now);
+    total = board.window_grants_io[3][9] + board.window_grants_io[12][9];
+    lowest = 1.0;
+    for (int port = 3; port <= 12; port += 9) begin
+        share = (total == 0) ? 0.0 : real'(board.window_grants_io[port][9]) / real'(total);
+        $display("note: input %0d has %0.3f of the grants of output 9", port, share);
+        if (share < lowest) begin
+            lowest = share;
+        end
+        if (share < 0.4 || share > 0.6) begin
+            bench_error($sformatf("input %0d has %0.3f of the grants of output 9, expected near 0.5", port, share));
+        end
+    end
+    $display("FIGURE fair_share_min %0.3f", lowest);
+    drain(1000);
+
+    // Sixteen backlogged inputs on output 0
+    for (int port = 0; port < PORTS; port++) begin
+        source(port, 1.0, 16'h0001, 2, 2);
+        ingress.cfg[port].max_outstanding = 16;
+    end
+    wait_cycles(200);
+    board.start_window(cycle_now);
+    wait_cycles(1600);
+    board.stop_window(cycle_now);
+    total = 0;
+    for (int port = 0; port < PORTS; port++) begin
+        total += board.window_grants_io[port][0];
+    end
+    for (int port = 0; port < PORTS; port++) begin
+        share = (total == 0) ? 0.0 : real'(board.window_grants_io[port][0]) / real'(total);
+        if (share < 0.75 / 16.0 || share > 1.25 / 16.0) begin
+            bench_error($sformatf("input %0d has %0.3f of the grants of output 0, expected near %0.3f",
+                                  port, share, 1.0 / 16.0));
+        end
+    end
+    drain(2000);
+
+    // 3-flit streams A to P and B to Q; A holds one packet for Q
+    source(5, 1.0, 16'(1) << 2, 3, 3);
+    source(6, 1.0, 16'(1) << 3, 3, 3);
+    wait_cycles(100);
+    worst = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+        tag = new_tag();
+        ingress.push(5, 3, 2, random.below(65536), -1, cycle_now, tag);
+        wait_tag(tag, 1000);
+        if (board.finished.exists(tag)) begin
+            latency = board.finished[tag].granted - board.finished[tag].accepted;
+            $display("note: held packet granted %0d cycles after it was taken", latency);
+            if (latency > worst) begin
+                worst = latency;
+            end
+            if (latency > 400) begin
+                bench_error($sformatf("input 5 packet for output 3 waited %0d cycles for its grant", latency));
+            end
+        end
+        wait_cycles(20 + random.below(40));
+    end
+    $display("FIGURE starve_max_cycles %0d", worst);
+    drain(2000);
+    finish_checks(1);
+endtask
+
+// ============================================================================
+// reset_core: rst_n alone in mid-traffic
+// ============================================================================
+task automatic run_reset_core();
+    bit          error;
+    logic [31:0] value;
+    realtime     asserted_at;
+    bit          write;
+    all_buffers(40, 1, 100);
+    for (int out = 0; out < 4; out++) begin
+        egress.buffer[out] = 8 + out;
+    end
+    power_on(100.0);
+    traffic_all(0.5, 2, 4);
+    wait_cycles(300);
+
+    // An APB write that starts in the core reset fails and changes nothing
+    shift_phase();
+    fork
+        pulse_core_reset(80.0);
+        begin
+            repeat (3) @(posedge pclk);
+            apb_write(reg_addr(R_PORT_EN), 32'h0000_0F0F, error);
+            if (!error) begin
+                bench_error("APB write during the core reset completed without pslverr");
+            end
+        end
+    join
+    repeat (4) @(posedge pclk);
+    reg_check(R_PORT_EN);
+    wait_cycles(200);
+
+    // A descriptor on every input and an APB write in the first cycle after release
+    shift_phase();
+    rst_n = 1'b0;
+    #(80.0);
+    rst_n = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+        ingress.push(port, random.below(16), 1, random.below(65536), -1, 0, 0);
+    end
+    apb_write(reg_addr(R_WEIGHTS), 32'h0000_0123, error);
+    if (!error) begin
+        reg_expect[R_WEIGHTS] = 32'h0000_0123;
+    end
+    $display("note: write in the first pclk cycle after the core reset: pslverr %0d", error);
+    reg_check(R_WEIGHTS);
+    reg_write(R_WEIGHTS, 32'h0000_0111);
+    wait_cycles(200);
+
+    // rst_n in each pclk edge of a transfer
+    for (int phase = 0; phase < 10; phase++) begin
+        shift_phase();
+        write = (phase % 2 == 0);
+        value = 32'h0003_0100 + 32'(phase);
+        fork
+            begin
+                if (write) begin
+                    apb_write(reg_addr(R_FLOWLET), value, error);
+                end else begin
+                    apb_read(reg_addr(R_FLOWLET), value, error);
+                end
+            end
+            begin
+                repeat (phase + 1) @(posedge pclk);
+                #(real'(random.below(9000)) / 1000.0);
+                asserted_at = $realtime;
+                pulse_core_reset(80.0);
+            end
+        join
+        if (u_apb.completed_at > asserted_at + 40.0 && !error) begin
+            bench_error($sformatf("APB %s in flight at the core reset completed without pslverr (edge %0d)",
+                                  write ? "write" : "read", phase));
+        end
+        repeat (4) @(posedge pclk);
+        reg_check(R_FLOWLET);
+        wait_cycles(60);
+    end
+    drain(2000);
+    finish_checks(1);
+endtask
+
+// ============================================================================
+// reset_apb: presetn alone in mid-traffic
+// ============================================================================
+task automatic run_reset_apb();
+    bit          error;
+    logic [31:0] held;
+    logic [31:0] value;
+    logic [31:0] first;
+    logic [31:0] second;
+    realtime     asserted_at;
+    bit          write_error;
+    int          tag;
+    all_buffers(40, 1, 100);
+    for (int out = 0; out < 4; out++) begin
+        egress.buffer[out] = 8;
+    end
+    power_on(100.0);
+    set_weights(0, 0, 1);
+    set_flowlet(4, 4000);
+    for (int port = 0; port < PORTS; port++) begin
+        if (port != 9) begin
+            source(port, 0.4, 16'hFFFF, 2, 4);
+        end
+    end
+    wait_cycles(200);
+
+    // presetn in each pclk edge of a write: a write reported failed never
+    // lands later, one reported done has landed
+    for (int phase = 0; phase < 10; phase++) begin
+        shift_phase();
+        held = reg_expect[R_GROUP + 9];
+        value  = group_value(1 + random.below(4), random.below(16), random.below(16), random.below(16), random.below(16));
+        fork
+            apb_write(reg_addr(R_GROUP + 9), value, write_error);
+            begin
+                repeat (phase + 1) @(posedge pclk);
+                #(real'(random.below(9000)) / 1000.0);
+                asserted_at = $realtime;
+                pulse_apb_reset(80.0);
+            end
+        join
+        repeat (4) @(posedge pclk);
+        apb_read(reg_addr(R_GROUP + 9), first, error);
+        repeat (8) @(posedge pclk);
+        apb_read(reg_addr(R_GROUP + 9), second, error);
+        if (first !== second) begin
+            bench_error($sformatf("GROUP_9 changed from %h to %h after the APB reset (edge %0d)", first, second, phase));
+        end
+        if (first !== value && (!write_error || first !== held || u_apb.completed_at < asserted_at)) begin
+            bench_error($sformatf("GROUP_9 reads %h after a write of %h across the APB reset (edge %0d)", first, value, phase));
+        end
+        reg_expect[R_GROUP + 9] = second;
+        wait_cycles(40);
+    end
+
+    // A group write just before presetn is not repeated: the flow pinned
+    // after it keeps its output
+    for (int trial = 0; trial < 3; trial++) begin
+        remote_level[2] = 0;
+        remote_level[3] = 9;
+        apply_remote();
+        if (trial == 1) begin
+            reg_write(R_WEIGHTS, reg_expect[R_WEIGHTS]);
+        end
+        group_write(5, 2, 2, 3, 0, 0);
+        tag = probe_async(9, 21, 16'h5A00 + trial, 2);
+        repeat (2) @(posedge pclk);
+        #(real'(random.below(5000)) / 1000.0);
+        pulse_apb_reset(80.0);
+        if (trial == 2) begin
+            // Access in the first pclk cycle after the release
+            apb_write(reg_addr(R_WEIGHTS), 32'h0000_0200, error);
+            if (!error) begin
+                reg_expect[R_WEIGHTS] = 32'h0000_0200;
+            end
+            $display("note: write in the first pclk cycle after the APB reset: pslverr %0d", error);
+        end
+        repeat (10) @(posedge pclk);
+        remote_level[2] = 9;
+        remote_level[3] = 0;
+        apply_remote();
+        wait_tag(tag, 400);
+        probe(9, 21, 16'h5A00 + trial, 2);
+        reg_check(R_GROUP + 5);
+    end
+    reg_check_all();
+    drain(2000);
+    finish_checks(1);
+endtask
+
+// ============================================================================
+// apb: register map, access rules and the port enables
+// ============================================================================
+task automatic run_apb();
+    logic [11:0] unmapped [12];
+    logic [31:0] data;
+    bit          error;
+    longint      taken [PORTS];
+    all_buffers(64, 1, 100);
+    egress.buffer[15] = 0;
+    power_on(100.0);
+
+    // Reset values
+    reg_check_all();
+
+    // Writable bits, then a distinct value in each register
+    for (int index = 0; index < REGS; index++) begin
+        if (index != R_ERROR && index != R_COLLISIONS) begin
+            reg_write(index, 32'hFFFF_FFFF);
+            reg_check(index);
+        end
+    end
+    for (int index = 0; index < REGS; index++) begin
+        if (index != R_ERROR && index != R_COLLISIONS && index != R_PORT_EN) begin
+            reg_write(index, random.next32());
+        end
+    end
+    reg_check_all();
+
+    // Status registers and ID
+    reg_write(R_ERROR, 32'hFFFF_FFFF);
+    reg_write(R_COLLISIONS, 32'h0000_1234);
+    reg_write(R_ID, 32'h0000_0000);
+    reg_check(R_ERROR);
+    reg_check(R_COLLISIONS);
+    reg_check(R_ID);
+
+    // Addresses no register decodes
+    unmapped = '{12'h018, 12'h01C, 12'h020, 12'h03C, 12'h080, 12'h0C0,
+                 12'h100, 12'h204, 12'h440, 12'h840, 12'h844, 12'hFFC};
+    foreach (unmapped[index]) begin
+        apb_read(unmapped[index], data, error);
+        if (!error || data !== 32'h0) begin
+            bench_error($sformatf("read of unmapped %h: pslverr %0d, data %h", unmapped[index], error, data));
+        end
+        apb_write(unmapped[index], 32'hFFFF_FFFF, error);
+        if (!error) begin
+            bench_error($sformatf("write of unmapped %h completed without pslverr", unmapped[index]));
+        end
+    end
+    reg_check_all();
+    for (int index = 0; index < REGS; index++) begin
+        if (reg_mask(index) != 0 && index != R_ERROR && index != R_COLLISIONS) begin
+            reg_write(index, reg_default(index));
+        end
+    end
+
+    // A disabled input takes no descriptor, its queued packets still leave
+    for (int port = 0; port < PORTS; port++) begin
+        ingress.push(port, 15, 1, random.below(65536), -1, cycle_now, 0);
+    end
+    wait_cycles(60);
+    check_cong_out(15, 15);
+    reg_write(R_PORT_EN, 32'h0000_FF00);
+    for (int port = 0; port < PORTS; port++) begin
+        taken[port] = ingress.accepted[port];
+        for (int count = 0; count < 3; count++) begin
+            ingress.push(port, port % 15, 1, random.below(65536), -1, cycle_now, 0);
+        end
+    end
+    egress.set_buffer(15, 64);
+    wait_cycles(200);
+    for (int port = 0; port < 8; port++) begin
+        if (ingress.accepted[port] != taken[port]) begin
+            bench_error($sformatf("disabled input %0d took %0d descriptors", port, ingress.accepted[port] - taken[port]));
+        end
+    end
+    foreach (board.pkt[id]) begin
+        if (board.pkt[id].group == 15) begin
+            bench_error($sformatf("input %0d: packet for output 15 not scheduled while its input is disabled",
+                                  board.pkt[id].port));
+        end
+    end
+    reg_write(R_PORT_EN, 32'h0000_FFFF);
+    drain(1000);
+
+    // COLLISIONS: a second tag on a young entry of one group
+    group_write(0, 2, 1, 2, 0, 0);
+    board.flow_gap_cycles = (64 - 2) * 16 - 8;
+    probe(3, 16, 16'h1100, -1);
+    probe(3, 16, 16'h2200, -1);
+    probe(3, 16, 16'h2200, -1);
+    reg_expect[R_COLLISIONS] = 32'd2;
+    reg_check(R_COLLISIONS);
+    reg_write(R_COLLISIONS, 32'h0);
+    reg_check(R_COLLISIONS);
+    probe(3, 16, 16'h3300, -1);
+    reg_expect[R_COLLISIONS] = 32'd1;
+    reg_check(R_COLLISIONS);
+    reg_write(R_COLLISIONS, 32'h1234_5678);
+    reg_check(R_COLLISIONS);
+    drain(500);
+    board.flow_gap_cycles = 0;
+    finish_checks(1);
+endtask
+
+// ============================================================================
+// resets: both resets together, and each reset in each edge of a transfer
+// ============================================================================
+task automatic run_resets();
+    bit          error;
+    logic [31:0] value;
+    logic [31:0] held;
+    logic [31:0] after;
+    realtime     asserted_at;
+    bit          write_error;
+    bit          late;
+    int          kind;
+    all_buffers(40, 1, 100);
+    for (int out = 0; out < 4; out++) begin
+        egress.buffer[out] = 9;
+    end
+
+    // Power-on at the minimum length, both released at one instant
+    #(80.0 + real'(random.below(3000)) / 1000.0);
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    wait_cycles(12);
+    reg_check_all();
+    traffic_all(0.4, 2, 3);
+    wait_cycles(200);
+
+    // Both together in mid-traffic
+    for (int trial = 0; trial < 2; trial++) begin
+        shift_phase();
+        rst_n   = 1'b0;
+        presetn = 1'b0;
+        #(80.0);
+        rst_n   = 1'b1;
+        presetn = 1'b1;
+        repeat (4) @(posedge pclk);
+        reg_check(R_PORT_EN);
+        wait_cycles(150);
+    end
+
+    // Kind 0 both, 1 rst_n, 2 presetn; a write to FLOWLET_CTRL in flight
+    for (int trial = 0; trial < 24; trial++) begin
+        kind = trial % 3;
+        shift_phase();
+        held = reg_expect[R_FLOWLET];
+        value  = 32'h0002_0000 + 32'(random.below(65536));
+        fork
+            apb_write(reg_addr(R_FLOWLET), value, write_error);
+            begin
+                repeat (trial / 3 + 1) @(posedge pclk);
+                #(real'(random.below(9000)) / 1000.0);
+                asserted_at = $realtime;
+                if (kind != 2) begin
+                    rst_n = 1'b0;
+                end
+                if (kind != 1) begin
+                    presetn = 1'b0;
+                end
+                #(80.0);
+                rst_n   = 1'b1;
+                presetn = 1'b1;
+            end
+        join
+        repeat (4) @(posedge pclk);
+        apb_read(reg_addr(R_FLOWLET), after, error);
+        if (error) begin
+            bench_error($sformatf("APB read failed 4 pclk cycles after the reset (trial %0d)", trial));
+        end
+        // Completed after the reset could have reached the pclk half
+        late = u_apb.completed_at > asserted_at + 40.0;
+        case (kind)
+            1: begin
+                if (late && !write_error) begin
+                    bench_error($sformatf("write in flight at rst_n completed without pslverr (trial %0d)", trial));
+                end
+                if (after !== reg_default(R_FLOWLET)) begin
+                    bench_error($sformatf("FLOWLET_CTRL reads %h after rst_n, expected its default", after));
+                end
+            end
+            2: begin
+                if (!write_error && after !== value) begin
+                    bench_error($sformatf("FLOWLET_CTRL reads %h after presetn, the write of %h was reported done", after, value));
+                end
+                if (write_error && after !== value && after !== held) begin
+                    bench_error($sformatf("FLOWLET_CTRL reads %h after presetn, written %h, held %h", after, value, held));
+                end
+            end
+            default: begin
+                if (late && !write_error && after !== value) begin
+                    bench_error($sformatf("FLOWLET_CTRL reads %h after both resets, the write of %h was reported done", after, value));
+                end
+                if ((write_error || !late) && after !== reg_default(R_FLOWLET)) begin
+                    bench_error($sformatf("FLOWLET_CTRL reads %h after both resets, expected its default", after));
+                end
+            end
+        endcase
+        reg_expect[R_FLOWLET] = after;
+        wait_cycles(40);
+    end
+    drain(2000);
+    reg_check_all();
+    finish_checks(1);
+endtask
