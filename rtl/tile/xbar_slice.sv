@@ -12,9 +12,6 @@ module xbar_slice (
     output logic [511:0] egr_data
 );
 
-    // Stages from the final match to the select registers
-    localparam int DELAY = 4;
-
     // ------------------------------------------------------------------------
     // Input flit registers
     // ------------------------------------------------------------------------
@@ -45,40 +42,58 @@ module xbar_slice (
     // ------------------------------------------------------------------------
     // Final match delay
     // ------------------------------------------------------------------------
-    logic [15:0] fin_valid  [DELAY];
-    logic [2:0]  fin_len    [DELAY][16];
-    logic [3:0]  fin_output [DELAY][16];
+    // Final matches arrive only in phase-0 cycles, so two stages loaded at
+    // phase-0 edges give the four cycles to the flits. This phase flop
+    // leaves reset with the tile's own and so agrees with it.
+    logic phase;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            for (int k = 0; k < DELAY; k++) begin
-                fin_valid[k] <= '0;
-            end
+            phase <= 1'b0;
+        end else begin
+            phase <= ~phase;
+        end
+    end
+
+    logic        fin_clk;
+    logic [15:0] fin_valid  [2];
+    logic [2:0]  fin_len    [2][16];
+    logic [3:0]  fin_output [2][16];
+
+    clock_gate u_fin_gate (
+        .clk         (clk),
+        .enable      (~phase | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (fin_clk)
+    );
+
+    always_ff @(posedge fin_clk) begin
+        if (!rst_n) begin
+            fin_valid[0] <= '0;
+            fin_valid[1] <= '0;
         end else begin
             for (int i = 0; i < 16; i++) begin
                 fin_valid[0][i] <= fin_in[10*i+9];
             end
-            for (int k = 1; k < DELAY; k++) begin
-                fin_valid[k] <= fin_valid[k-1];
-            end
+            fin_valid[1] <= fin_valid[0];
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge fin_clk) begin
         for (int i = 0; i < 16; i++) begin
             fin_len[0][i]    <= fin_in[10*i+4 +: 3];
             fin_output[0][i] <= fin_in[10*i +: 4];
         end
-        for (int k = 1; k < DELAY; k++) begin
-            fin_len[k]    <= fin_len[k-1];
-            fin_output[k] <= fin_output[k-1];
-        end
+        fin_len[1]    <= fin_len[0];
+        fin_output[1] <= fin_output[0];
     end
 
     // ------------------------------------------------------------------------
     // Output selects
     // ------------------------------------------------------------------------
     // Final matches form a matching, so each output sees at most one hit.
+    // The second stage holds a match for two cycles, and the select loads
+    // at the end of the phase-0 one.
     logic [15:0] hit     [16];
     logic [2:0]  hit_len [16];
 
@@ -86,8 +101,8 @@ module xbar_slice (
         for (int o = 0; o < 16; o++) begin
             hit_len[o] = 3'd0;
             for (int i = 0; i < 16; i++) begin
-                hit[o][i]  = fin_valid[DELAY-1][i] & (fin_output[DELAY-1][i] == 4'(o));
-                hit_len[o] = hit_len[o] | ({3{hit[o][i]}} & fin_len[DELAY-1][i]);
+                hit[o][i]  = ~phase & fin_valid[1][i] & (fin_output[1][i] == 4'(o));
+                hit_len[o] = hit_len[o] | ({3{hit[o][i]}} & fin_len[1][i]);
             end
         end
     end
