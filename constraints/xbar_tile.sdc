@@ -1,0 +1,127 @@
+# ============================================================================
+# xbar_tile.sdc : timing constraints of the crossbar tile
+# ============================================================================
+# Units are those of the ASAP7 Liberty: ps and fF. MODE is func, shift or
+# capture for sign-off, and flow for the layout steps, which time func with
+# scan_en and test_mode free so that shift paths get hold repair.
+
+if {[info exists ::MODE]} {
+    set sdc_mode $::MODE
+} elseif {[info exists ::env(MODE)]} {
+    set sdc_mode $::env(MODE)
+} else {
+    set sdc_mode func
+}
+if {$sdc_mode ni {func shift capture flow}} {
+    error "xbar_tile.sdc: unknown MODE '$sdc_mode'"
+}
+set test_clocking [expr {$sdc_mode in {shift capture}}]
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+set clk_period [expr {$test_clocking ? 10000 : 1111}]
+
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Test mode
+# ----------------------------------------------------------------------------
+switch $sdc_mode {
+    func {
+        # Functional mode: scan shift off and reset bypass off
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    shift {
+        # Shift mode: chains load through SI at 100 MHz
+        set_case_analysis 1 [get_ports scan_en]
+        set_case_analysis 1 [get_ports test_mode]
+    }
+    capture {
+        # Capture mode: one functional clock at 100 MHz under test control
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 1 [get_ports test_mode]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Port drive and load
+# ----------------------------------------------------------------------------
+# Views for the top are written without a driving cell (SDC_NO_DRIVERS=1),
+# because the timing model would count it into every arc.
+if {!([info exists ::env(SDC_NO_DRIVERS)] && $::env(SDC_NO_DRIVERS))} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port groups
+# ----------------------------------------------------------------------------
+set alloc_inputs  [get_ports {req_in* gnt1_in* gnt2_in* acc_in* fin_in* deficit_in*}]
+set alloc_outputs [get_ports {req_out* gnt1_out* gnt2_out* acc_out* fin_out* deficit_out*}]
+set ingress_inputs [get_ports {ing_desc_valid* ing_desc_slot* ing_desc_len* ing_desc_group*
+                               ing_desc_hash* ing_flit_valid* ing_flit_data* egr_credit*}]
+set link_outputs  [get_ports {ing_desc_ready* ing_grant_valid* ing_grant_slot*
+                              egr_valid* egr_sop* egr_eop* egr_data*}]
+set top_inputs    [get_ports {sram_rdata* cfg_valid cfg_addr* cfg_data* cong_remote*}]
+set top_outputs   [get_ports {sram_ren* sram_raddr* sram_wen* sram_wlink* sram_waddr*
+                              sram_wdata* cong_local* stat_error* stat_collision*}]
+set control_inputs [get_ports {rst_n scan_en test_mode scan_in* tile_id*}]
+set scan_outputs  [get_ports {scan_out*}]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Delays count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+if {$test_clocking} {
+    # tester pins through the top, 100 MHz
+    set every_input  [concat $alloc_inputs $ingress_inputs $top_inputs $control_inputs]
+    set every_output [concat $alloc_outputs $link_outputs $top_outputs $scan_outputs]
+    set_input_delay  {*}$outside -max 4000 $every_input
+    set_input_delay  {*}$outside -min 0    $every_input
+    set_output_delay {*}$outside -max 4000 $every_output
+    set_output_delay {*}$outside -min 0    $every_output
+} else {
+    # allocator: 1111 - 30 uncertainty - 420 for the tile's capture half
+    set_input_delay  {*}$outside -max 661 $alloc_inputs
+    # allocator: 1111 - 30 uncertainty - 150 for the receiving tile's launch
+    set_output_delay {*}$outside -max 931 $alloc_outputs
+    # ingress: 500 outside the row, 100 top buffer and wire
+    set_input_delay  {*}$outside -max 600 $ingress_inputs
+    # ingress and egress links: 555 outside the row, 100 top wire and buffer
+    set_output_delay {*}$outside -max 655 $link_outputs
+    # SRAM read data (240 clock to Q derated, 120 wire), config and congestion registers
+    set_input_delay  {*}$outside -max 661 $top_inputs
+    # SRAM pins (300 wire and setup), status and congestion registers in the top
+    set_output_delay {*}$outside -max 661 $top_outputs
+    # reset and test controls: top register and repeated wire
+    set_input_delay  {*}$outside -max 661 $control_inputs
+    # scan outputs: top wire to the next chain or port
+    set_output_delay {*}$outside -max 661 $scan_outputs
+
+    set_input_delay  {*}$outside -min 0 [concat $alloc_inputs $ingress_inputs $top_inputs $control_inputs]
+    set_output_delay {*}$outside -min 0 [concat $alloc_outputs $link_outputs $top_outputs $scan_outputs]
+}
+
+# ----------------------------------------------------------------------------
+# Static strap
+# ----------------------------------------------------------------------------
+# tile_id is tied to the tile's index by the top and never switches, so no
+# path starts there; its input delay above only completes the port list.
+# Its value differs between copies, so case analysis would time one copy
+# only.
+set_false_path -from [get_ports tile_id*]
