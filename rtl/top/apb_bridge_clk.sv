@@ -10,8 +10,8 @@ module apb_bridge_clk (
     // From pclk
     input  logic        req_toggle,
     input  logic        req_write,
-    input  logic [9:0]  req_addr,
-    input  logic [31:0] req_wdata,
+    input  logic [11:0] req_addr,
+    input  logic [19:0] req_wdata,
     output logic        ack_toggle,
     output logic [31:0] rsp_rdata,
     output logic        rsp_error,
@@ -19,8 +19,8 @@ module apb_bridge_clk (
     // Register file
     output logic        access_valid,
     output logic        access_write,
-    output logic [9:0]  access_addr,
-    output logic [31:0] access_wdata,
+    output logic [11:0] access_addr,
+    output logic [19:0] access_wdata,
     input  logic [31:0] access_rdata,
     input  logic        access_error
 );

@@ -11,15 +11,15 @@ module apb_bridge_pclk (
     output logic        core_ready,
     input  logic        start,
     input  logic        start_write,
-    input  logic [9:0]  start_addr,
-    input  logic [31:0] start_wdata,
+    input  logic [11:0] start_addr,
+    input  logic [19:0] start_wdata,
     output logic        done,
 
     // Toward clk
     output logic        req_toggle,
     output logic        req_write,
-    output logic [9:0]  req_addr,
-    output logic [31:0] req_wdata,
+    output logic [11:0] req_addr,
+    output logic [19:0] req_wdata,
     input  logic        ack_toggle
 );
 

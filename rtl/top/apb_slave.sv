@@ -20,8 +20,8 @@ module apb_slave (
     input  logic        core_ready,
     output logic        start,
     output logic        start_write,
-    output logic [9:0]  start_addr,
-    output logic [31:0] start_wdata,
+    output logic [11:0] start_addr,
+    output logic [19:0] start_wdata,
     input  logic        done,
     input  logic [31:0] rsp_rdata,
     input  logic        rsp_error
@@ -31,27 +31,26 @@ module apb_slave (
     logic request;
     logic fail;
     logic finish;
-    logic [2:0] unused_inputs;
+    logic [11:0] unused_wdata;
 
-    // An access starts on psel alone, so the access phase needs no decode,
-    // and byte addresses are word aligned.
-    assign unused_inputs = {apb_penable, apb_paddr[1:0]};
+    // No register has a field above bit 19
+    assign unused_wdata = apb_pwdata[31:20];
 
     // Access start
-    // A request is taken in the setup phase, or in the access phase when
-    // presetn hid the setup phase. The completing cycle is excluded because
-    // psel and penable are still high in it.
-    assign request = apb_psel & ~waiting & ~apb_pready;
+    // A request is taken in the first access-phase cycle. The completing
+    // cycle is excluded because psel and penable are still high in it.
+    assign request = apb_psel & apb_penable & ~waiting & ~apb_pready;
     assign start   = request & core_ready;
 
     assign start_write = apb_pwrite;
-    assign start_addr  = apb_paddr[11:2];
-    assign start_wdata = apb_pwdata;
+    assign start_addr  = apb_paddr;
+    assign start_wdata = apb_pwdata[19:0];
 
     // Completion
-    // The core reset fails an access whether it is seen at the start or while
-    // the bridge waits, even if an acknowledge arrives in the same cycle.
-    assign fail   = (request | waiting) & ~core_ready;
+    // The core reset drops a waiting access back to a request, even if an
+    // acknowledge arrives in the same cycle, and a request fails while the
+    // core is in reset.
+    assign fail   = request & ~core_ready;
     assign finish = waiting & core_ready & done;
 
     // Outputs and state

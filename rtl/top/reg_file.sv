@@ -9,8 +9,8 @@ module reg_file (
     // Bridge access
     input  logic        access_valid,
     input  logic        access_write,
-    input  logic [9:0]  access_addr,
-    input  logic [31:0] access_wdata,
+    input  logic [11:0] access_addr,
+    input  logic [19:0] access_wdata,
     output logic [31:0] access_rdata,
     output logic        access_error,
 
@@ -28,22 +28,23 @@ module reg_file (
     // Register map
     // ------------------------------------------------------------------------
     localparam logic [31:0] ID_VALUE       = 32'h5842_0001;
-    localparam logic [9:0]  ID             = 10'd0;
-    localparam logic [9:0]  PORT_ENABLE    = 10'd1;
-    localparam logic [9:0]  SELECT_WEIGHTS = 10'd2;
-    localparam logic [9:0]  FLOWLET_CTRL   = 10'd3;
-    localparam logic [9:0]  ERROR          = 10'd4;
-    localparam logic [9:0]  COLLISIONS     = 10'd5;
-    localparam logic [5:0]  GROUP_BASE     = 6'd1;
+    localparam logic [11:0] ID             = 12'h000;
+    localparam logic [11:0] PORT_ENABLE    = 12'h004;
+    localparam logic [11:0] SELECT_WEIGHTS = 12'h008;
+    localparam logic [11:0] FLOWLET_CTRL   = 12'h00C;
+    localparam logic [11:0] ERROR          = 12'h010;
+    localparam logic [11:0] COLLISIONS     = 12'h014;
+    localparam logic [5:0]  GROUP_BASE     = 6'h01;
 
-    localparam logic [31:0] ENABLE_MASK    = 32'h0000_FFFF;
-    localparam logic [31:0] WEIGHTS_MASK   = 32'h0000_0333;
-    localparam logic [31:0] FLOWLET_MASK   = 32'h000F_FFFF;
-    localparam logic [31:0] GROUP_MASK     = 32'h0003_FFFF;
+    localparam logic [19:0] ENABLE_MASK    = 20'h0_FFFF;
+    localparam logic [19:0] WEIGHTS_MASK   = 20'h0_0333;
+    localparam logic [19:0] FLOWLET_MASK   = 20'hF_FFFF;
+    localparam logic [19:0] GROUP_MASK     = 20'h3_FFFF;
 
     // ------------------------------------------------------------------------
     // Decode
     // ------------------------------------------------------------------------
+    // The full byte address is decoded, so an unaligned offset is unmapped.
     logic sel_id;
     logic sel_enable;
     logic sel_weights;
@@ -60,7 +61,7 @@ module reg_file (
     assign sel_flowlet    = access_addr == FLOWLET_CTRL;
     assign sel_error      = access_addr == ERROR;
     assign sel_collisions = access_addr == COLLISIONS;
-    assign sel_group      = access_addr[9:4] == GROUP_BASE;
+    assign sel_group      = access_addr[11:6] == GROUP_BASE && access_addr[1:0] == 2'b00;
 
     assign access_error = ~(sel_id | sel_enable | sel_weights | sel_flowlet |
                             sel_error | sel_collisions | sel_group);
@@ -95,7 +96,7 @@ module reg_file (
                 weight_remote <= access_wdata[9:8];
             end
             if (write & sel_flowlet) begin
-                flowlet_ctrl <= access_wdata[19:0];
+                flowlet_ctrl <= access_wdata;
             end
         end
     end
@@ -104,7 +105,7 @@ module reg_file (
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 group_list[g] <= 18'(g);
-            end else if (write & sel_group & (access_addr[3:0] == 4'(g))) begin
+            end else if (write & sel_group & (access_addr[5:2] == 4'(g))) begin
                 group_list[g] <= access_wdata[17:0];
             end
         end
@@ -165,58 +166,28 @@ module reg_file (
     // ------------------------------------------------------------------------
     // Read data
     // ------------------------------------------------------------------------
-    logic [31:0] group_rdata;
-
-    assign group_rdata = {14'b0, group_list[access_addr[3:0]]};
-
-    always_comb begin
-        access_rdata = '0;
-        if (sel_id) begin
-            access_rdata = ID_VALUE;
-        end
-        if (sel_enable) begin
-            access_rdata = {16'b0, port_enable};
-        end
-        if (sel_weights) begin
-            access_rdata = {22'b0, weight_remote, 2'b0, weight_credit, 2'b0, weight_depth};
-        end
-        if (sel_flowlet) begin
-            access_rdata = {12'b0, flowlet_ctrl};
-        end
-        if (sel_error) begin
-            access_rdata = {16'b0, error_bits};
-        end
-        if (sel_collisions) begin
-            access_rdata = {16'b0, collisions};
-        end
-        if (sel_group) begin
-            access_rdata = group_rdata;
-        end
-    end
+    assign access_rdata = ({32{sel_id}}         & ID_VALUE) |
+                          ({32{sel_enable}}     & {16'b0, port_enable}) |
+                          ({32{sel_weights}}    & {22'b0, weight_remote, 2'b0, weight_credit,
+                                                   2'b0, weight_depth}) |
+                          ({32{sel_flowlet}}    & {12'b0, flowlet_ctrl}) |
+                          ({32{sel_error}}      & {16'b0, error_bits}) |
+                          ({32{sel_collisions}} & {16'b0, collisions}) |
+                          ({32{sel_group}}      & {14'b0, group_list[access_addr[5:2]]});
 
     // ------------------------------------------------------------------------
     // Config bus
     // ------------------------------------------------------------------------
-    // The broadcast carries the register's new value, with unlisted bits
-    // zero. Address and data follow the held access every cycle and are
-    // qualified by cfg_valid alone.
-    logic [31:0] cfg_mask;
+    // The broadcast carries the register's new value with unlisted bits zero.
+    // Address and data follow the held access every cycle and are qualified
+    // by cfg_valid alone. No register has a field above bit 19.
+    logic [19:0] cfg_mask;
+    logic [19:0] cfg_value;
 
-    always_comb begin
-        cfg_mask = '0;
-        if (sel_enable) begin
-            cfg_mask = ENABLE_MASK;
-        end
-        if (sel_weights) begin
-            cfg_mask = WEIGHTS_MASK;
-        end
-        if (sel_flowlet) begin
-            cfg_mask = FLOWLET_MASK;
-        end
-        if (sel_group) begin
-            cfg_mask = GROUP_MASK;
-        end
-    end
+    assign cfg_mask = ({20{sel_enable}}  & ENABLE_MASK) |
+                      ({20{sel_weights}} & WEIGHTS_MASK) |
+                      ({20{sel_flowlet}} & FLOWLET_MASK) |
+                      ({20{sel_group}}   & GROUP_MASK);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -227,8 +198,10 @@ module reg_file (
     end
 
     always_ff @(posedge clk) begin
-        cfg_addr <= access_addr[5:0];
-        cfg_data <= access_wdata & cfg_mask;
+        cfg_addr  <= access_addr[7:2];
+        cfg_value <= access_wdata & cfg_mask;
     end
+
+    assign cfg_data = {12'b0, cfg_value};
 
 endmodule

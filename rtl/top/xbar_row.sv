@@ -77,13 +77,13 @@ module xbar_row (
     logic        core_ready;
     logic        start;
     logic        start_write;
-    logic [9:0]  start_addr;
-    logic [31:0] start_wdata;
+    logic [11:0] start_addr;
+    logic [19:0] start_wdata;
     logic        done;
     logic        req_toggle;
     logic        req_write;
-    logic [9:0]  req_addr;
-    logic [31:0] req_wdata;
+    logic [11:0] req_addr;
+    logic [19:0] req_wdata;
     logic        ack_toggle;
     logic [31:0] rsp_rdata;
     logic        rsp_error;
@@ -128,8 +128,8 @@ module xbar_row (
 
     logic        access_valid;
     logic        access_write;
-    logic [9:0]  access_addr;
-    logic [31:0] access_wdata;
+    logic [11:0] access_addr;
+    logic [19:0] access_wdata;
     logic [31:0] access_rdata;
     logic        access_error;
 
