@@ -10,20 +10,18 @@ module alloc_accept (
     input  logic [79:0]  gnt1_in,
     input  logic [79:0]  gnt2_in,
     input  logic [15:0]  queue_ready,
-    input  logic         accept_survived,
-    input  logic [3:0]   accept_output,
     input  logic         fin_valid,
     input  logic         fin_it1,
     input  logic [3:0]   fin_output,
     output logic [4:0]   acc_out,
-    output logic         final_valid,
-    output logic         final_it1,
-    output logic [15:0]  final_select,
-    output logic [3:0]   final_output
+    output logic         accept_it2_valid,
+    output logic [3:0]   accept_it2_index,
+    output logic [3:0]   accept_it2_block,
+    output logic [15:0]  accept_it2_local
 );
 
-    // Accept 1 and the final match are decided in phase-1 cycles. The
-    // surviving accept is registered in the phase-0 cycle between them.
+    // Accept 1 and accept 2 work in phase-1 cycles. Accept 2 is used by the
+    // final match only when the input has no surviving iteration-1 accept.
 
     // ------------------------------------------------------------------------
     // Grants to this input
@@ -58,15 +56,17 @@ module alloc_accept (
     logic        accept_it1_any;
     logic [3:0]  accept_it1_index;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     rr_arbiter u_accept_it1 (
         .request     (granted_it1),
         .pointer     (pointer),
         .grant_valid (accept_it1_any),
-        /* verilator lint_off PINCONNECTEMPTY */
         .grant       (),
-        /* verilator lint_on PINCONNECTEMPTY */
-        .grant_index (accept_it1_index)
+        .grant_index (accept_it1_index),
+        .block_grant (),
+        .local_grant ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -77,53 +77,18 @@ module alloc_accept (
     end
 
     // ------------------------------------------------------------------------
-    // Surviving accept
+    // Accept 2
     // ------------------------------------------------------------------------
-    logic        kept_valid;
-    logic [3:0]  kept_output;
-    logic [15:0] kept_select;
-    logic        kept_ready;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            kept_valid <= 1'b0;
-        end else if (!phase) begin
-            kept_valid <= accept_survived;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!phase) begin
-            kept_output <= accept_output;
-        end
-    end
-
-    always_comb begin
-        for (int o = 0; o < 16; o++) begin
-            kept_select[o] = (kept_output == 4'(o));
-        end
-    end
-
-    assign kept_ready = kept_valid & |(kept_select & queue_ready);
-
-    // ------------------------------------------------------------------------
-    // Accept 2 and final match
-    // ------------------------------------------------------------------------
-    logic [15:0] accept_it2;
-    logic        accept_it2_any;
-    logic [3:0]  accept_it2_index;
-
+    /* verilator lint_off PINCONNECTEMPTY */
     rr_arbiter u_accept_it2 (
         .request     (granted_it2),
         .pointer     (pointer),
-        .grant_valid (accept_it2_any),
-        .grant       (accept_it2),
-        .grant_index (accept_it2_index)
+        .grant_valid (accept_it2_valid),
+        .grant       (),
+        .grant_index (accept_it2_index),
+        .block_grant (accept_it2_block),
+        .local_grant (accept_it2_local)
     );
-
-    assign final_valid  = phase & (kept_ready | accept_it2_any);
-    assign final_it1    = kept_ready;
-    assign final_select = kept_ready ? kept_select : accept_it2;
-    assign final_output = kept_ready ? kept_output : accept_it2_index;
+    /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

@@ -9,17 +9,20 @@ module port_hold (
     input  logic [159:0] fin_in,
     input  logic [79:0]  acc_in,
     output logic [15:0]  input_held_it1,
-    output logic [15:0]  input_held_it2,
-    output logic [15:0]  output_held_it1,
-    output logic [15:0]  output_held_it2,
+    output logic [15:0]  input_fin_held,
+    output logic [15:0]  output_busy_it1,
+    output logic [15:0]  output_busy_it2,
     output logic [15:0]  accept_kept,
     output logic [15:0]  accept_survived
 );
 
     // In a phase-0 cycle fin_in carries the final match of slot s-1, the
     // grant-2 arbiters and the cancellation work on slot s, and the grant-1
-    // arbiters on slot s+1. The it2 flags say whether a port is held in slot
-    // s, the it1 flags whether it is held in slot s+1.
+    // arbiters on slot s+1. input_held_it1 says whether an input is held in
+    // slot s+1, and input_fin_held whether fin(s-1) holds it in slot s. The
+    // busy flags give the part of an output's hold that finals up to s-2
+    // make, in slot s+1 (it1) and slot s (it2); each output's tile adds the
+    // part of fin(s-1) for its own outputs.
 
     // ------------------------------------------------------------------------
     // Broadcast fields
@@ -97,10 +100,9 @@ module port_hold (
     // ------------------------------------------------------------------------
     always_comb begin
         for (int p = 0; p < 16; p++) begin
-            input_held_it2[p]  = (input_remaining[p] != 2'd0) | (input_extent[p] != 2'd0);
             input_held_it1[p]  = input_remaining[p][1] | input_extent[p][1];
-            output_held_it2[p] = (output_remaining[p] != 2'd0) | (output_extent[p] != 2'd0);
-            output_held_it1[p] = output_remaining[p][1] | output_extent[p][1];
+            output_busy_it1[p] = output_remaining[p][1];
+            output_busy_it2[p] = (output_remaining[p] != 2'd0);
         end
     end
 
@@ -126,6 +128,7 @@ module port_hold (
             end
         end
         for (int i = 0; i < 16; i++) begin
+            input_fin_held[i]  = fin_holds[i];
             accept_kept[i]     = acc_valid[i] & ~fin_holds[i] & ~last_taken[i];
             accept_survived[i] = accept_kept[i] & ~output_taken[i];
         end

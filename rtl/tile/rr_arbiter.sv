@@ -7,7 +7,9 @@ module rr_arbiter (
     input  logic [3:0]  pointer,
     output logic        grant_valid,
     output logic [15:0] grant,
-    output logic [3:0]  grant_index
+    output logic [3:0]  grant_index,
+    output logic [3:0]  block_grant,
+    output logic [15:0] local_grant
 );
 
     // The priority chain is built as the two-level block carry lookahead of
@@ -84,25 +86,47 @@ module rr_arbiter (
     // ------------------------------------------------------------------------
     // Grant
     // ------------------------------------------------------------------------
-    // A requester at or above the pointer wins when no such requester comes
-    // before it. One below the pointer wins only when none is at or above.
+    // The winning block is the first block with a requester at or above the
+    // pointer, or the first block with any requester when there is none. In
+    // each block the local winner is found the same way, so a data select
+    // can run in two steps of four.
+    logic [1:0] local_index [4];
+
     always_comb begin
-        for (int i = 0; i < 16; i++) begin
-            if (upper_mask[i]) begin
-                grant[i] = request[i] & ~upper_before[i/4] & ~upper_prior[i];
+        for (int b = 0; b < 4; b++) begin
+            if (upper_any) begin
+                block_grant[b] = upper_block[b] & ~upper_before[b];
             end else begin
-                grant[i] = request[i] & ~upper_any & ~lower_before[i/4] & ~lower_prior[i];
+                block_grant[b] = lower_block[b] & ~lower_before[b];
             end
+            for (int i = 4*b; i < 4*b + 4; i++) begin
+                if (upper_block[b]) begin
+                    local_grant[i] = upper_request[i] & ~upper_prior[i];
+                end else begin
+                    local_grant[i] = request[i] & ~lower_prior[i];
+                end
+            end
+            local_index[b] = upper_block[b] ? first_index(upper_request[4*b +: 3])
+                                            : first_index(request[4*b +: 3]);
+        end
+        for (int i = 0; i < 16; i++) begin
+            grant[i] = block_grant[i/4] & local_grant[i];
         end
     end
+
+    // Position of the first set bit of four; the last bit needs no test
+    function automatic logic [1:0] first_index(input logic [2:0] bits);
+        return {~bits[0] & ~bits[1], ~bits[0] & (bits[1] | ~bits[2])};
+    endfunction
 
     // ------------------------------------------------------------------------
     // Index
     // ------------------------------------------------------------------------
     always_comb begin
-        grant_index = 4'd0;
-        for (int i = 0; i < 16; i++) begin
-            grant_index = grant_index | ({4{grant[i]}} & 4'(i));
+        grant_index[3:2] = upper_any ? first_index(upper_block[2:0]) : first_index(lower_block[2:0]);
+        grant_index[1:0] = 2'd0;
+        for (int b = 0; b < 4; b++) begin
+            grant_index[1:0] = grant_index[1:0] | ({2{block_grant[b]}} & local_index[b]);
         end
     end
 

@@ -16,10 +16,12 @@ module voq_ctrl (
     output logic [63:0]  depth,
     output logic [15:0]  req_out,
     output logic [15:0]  queue_ready,
-    input  logic         final_valid,
-    input  logic         final_it1,
-    input  logic [15:0]  final_select,
-    input  logic [3:0]   final_output,
+    input  logic         accept_survived,
+    input  logic [3:0]   accept_output,
+    input  logic         accept_it2_valid,
+    input  logic [3:0]   accept_it2_index,
+    input  logic [3:0]   accept_it2_block,
+    input  logic [15:0]  accept_it2_local,
     output logic [9:0]   fin_out,
     output logic         ing_grant_valid,
     output logic [6:0]   ing_grant_slot,
@@ -36,19 +38,25 @@ module voq_ctrl (
     // ------------------------------------------------------------------------
     // Queue state
     // ------------------------------------------------------------------------
+    // A final match in a phase-1 cycle is taken from the count register at
+    // the end of the phase-0 cycle after it, which keeps the late match off
+    // the count. Until then count_now subtracts it.
     logic [6:0]  head      [16];
     logic [2:0]  head_len  [16];
     logic [6:0]  tail      [16];
     logic [7:0]  count     [16];
+    logic [15:0] dequeue_pending;
+    logic [7:0]  count_now [16];
     logic [15:0] count_one;
     logic [15:0] count_more;
 
     always_comb begin
         for (int q = 0; q < 16; q++) begin
-            queue_ready[q] = (count[q] != 8'd0);
-            count_one[q]   = (count[q] == 8'd1);
-            count_more[q]  = (count[q] > 8'd1);
-            depth[4*q +: 4] = (count[q] > 8'd15) ? 4'd15 : count[q][3:0];
+            count_now[q]    = count[q] - 8'(dequeue_pending[q]);
+            queue_ready[q]  = (count_now[q] != 8'd0);
+            count_one[q]    = (count_now[q] == 8'd1);
+            count_more[q]   = (count_now[q] > 8'd1);
+            depth[4*q +: 4] = (count_now[q] > 8'd15) ? 4'd15 : count_now[q][3:0];
         end
     end
 
@@ -114,10 +122,6 @@ module voq_ctrl (
     // ------------------------------------------------------------------------
     // Each queue has a gated clock for its head, one for its tail and one for
     // its count. The direct head write of an enqueue wins over a link load.
-    logic [15:0] dequeue;
-
-    assign dequeue = final_select & {16{final_valid}};
-
     for (genvar q = 0; q < 16; q++) begin : g_queue
         logic head_clk;
         logic tail_clk;
@@ -139,7 +143,7 @@ module voq_ctrl (
 
         clock_gate u_count_gate (
             .clk         (clk),
-            .enable      (enq_hit[q] | dequeue[q] | ~rst_n),
+            .enable      (enq_hit[q] | dequeue_pending[q] | ~rst_n),
             .test_enable (scan_en),
             .gated_clk   (count_clk)
         );
@@ -166,9 +170,9 @@ module voq_ctrl (
         always_ff @(posedge count_clk) begin
             if (!rst_n) begin
                 occupancy <= 8'd0;
-            end else if (dequeue[q] && !enq_hit[q]) begin
+            end else if (dequeue_pending[q] && !enq_hit[q]) begin
                 occupancy <= occupancy - 8'd1;
-            end else if (enq_hit[q] && !dequeue[q]) begin
+            end else if (enq_hit[q] && !dequeue_pending[q]) begin
                 occupancy <= occupancy + 8'd1;
             end
         end
@@ -182,8 +186,10 @@ module voq_ctrl (
     // ------------------------------------------------------------------------
     // Starvation guard
     // ------------------------------------------------------------------------
-    // wait_slots counts the slots in which a queue has requested since its
-    // last final match, up to 32.
+    // A queue requests from the request load in which it holds a packet or
+    // takes one. wait_slots counts the slots in which it has requested since
+    // its last final match, up to 32.
+    logic [15:0] requesting;
     logic [5:0]  wait_slots [16];
     logic [15:0] waiting;
     logic [15:0] urgent;
@@ -193,14 +199,15 @@ module voq_ctrl (
 
     always_comb begin
         for (int q = 0; q < 16; q++) begin
-            waiting[q] = (wait_slots[q] != 6'd0);
-            urgent[q]  = wait_slots[q][5] & queue_ready[q];
+            requesting[q] = queue_ready[q] | enq_hit[q];
+            waiting[q]    = (wait_slots[q] != 6'd0);
+            urgent[q]     = wait_slots[q][5] & requesting[q];
         end
     end
 
     clock_gate u_wait_gate (
         .clk         (clk),
-        .enable      ((|queue_ready) | (|waiting) | ~rst_n),
+        .enable      ((|requesting) | (|waiting) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (wait_clk)
     );
@@ -212,7 +219,7 @@ module voq_ctrl (
             end
         end else if (phase) begin
             for (int q = 0; q < 16; q++) begin
-                if (!queue_ready[q]) begin
+                if (!requesting[q]) begin
                     wait_slots[q] <= 6'd0;
                 end else if (!wait_slots[q][5]) begin
                     wait_slots[q] <= wait_slots[q] + 6'd1;
@@ -228,7 +235,7 @@ module voq_ctrl (
     // ------------------------------------------------------------------------
     always_comb begin
         urgent_first = urgent & ~(urgent - 16'd1);
-        request_next = (urgent != 16'd0) ? urgent_first : queue_ready;
+        request_next = (urgent != 16'd0) ? urgent_first : requesting;
     end
 
     always_ff @(posedge clk) begin
@@ -240,62 +247,151 @@ module voq_ctrl (
     end
 
     // ------------------------------------------------------------------------
+    // Surviving accept
+    // ------------------------------------------------------------------------
+    logic        kept_valid;
+    logic [3:0]  kept_output;
+    logic [15:0] kept_select;
+    logic        kept_ready;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            kept_valid <= 1'b0;
+        end else if (!phase) begin
+            kept_valid <= accept_survived;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            kept_output <= 4'd0;
+        end else if (!phase) begin
+            kept_output <= accept_output;
+        end
+    end
+
+    always_comb begin
+        for (int q = 0; q < 16; q++) begin
+            kept_select[q] = (kept_output == 4'(q));
+        end
+    end
+
+    assign kept_ready = kept_valid & |(kept_select & queue_ready);
+
+    // ------------------------------------------------------------------------
     // Final match
     // ------------------------------------------------------------------------
-    // A queue whose link loads in this cycle takes its head and length from
-    // the returning link, so that back-to-back packets of one queue carry
-    // their own length.
-    logic [15:0] select_stored;
-    logic        select_loading;
-    logic [6:0]  stored_head;
-    logic [2:0]  stored_len;
+    // The input takes its surviving accept, else the accept-2 winner. A queue
+    // whose link loads in this cycle takes its head and length from the
+    // returning link, so that back-to-back packets of one queue each carry
+    // their own length. The accept-2 data is selected first within each
+    // block of four queues and then by the winning block.
+    logic        final_valid;
+    logic [15:0] final_select;
+    logic [3:0]  final_output;
+    logic        kept_loading;
+    logic [6:0]  kept_head;
+    logic [2:0]  kept_len;
+    logic        kept_last;
+    logic        kept_successor;
+    logic [6:0]  block_head      [4];
+    logic [2:0]  block_len       [4];
+    logic [3:0]  block_loading;
+    logic [3:0]  block_last;
+    logic [3:0]  block_successor;
+    logic [6:0]  other_head;
+    logic [2:0]  other_len;
+    logic        other_loading;
+    logic        other_last;
+    logic        other_successor;
     logic [6:0]  final_head;
     logic [2:0]  final_len;
     logic        final_last;
     logic        final_successor;
 
-    assign select_stored  = final_select & ~load_select;
-    assign select_loading = |(final_select & load_select);
+    assign final_valid  = phase & (kept_ready | accept_it2_valid);
+    assign final_output = kept_ready ? kept_output : accept_it2_index;
 
     always_comb begin
-        stored_head = 7'd0;
-        stored_len  = 3'd0;
         for (int q = 0; q < 16; q++) begin
-            stored_head = stored_head | ({7{select_stored[q]}} & head[q]);
-            stored_len  = stored_len | ({3{select_stored[q]}} & head_len[q]);
+            final_select[q] = kept_ready ? kept_select[q] : (accept_it2_block[q/4] & accept_it2_local[q]);
         end
     end
 
-    assign final_head      = stored_head | ({7{select_loading}} & link_word[6:0]);
-    assign final_len       = stored_len | ({3{select_loading}} & link_word[9:7]);
-    assign final_last      = |(final_select & count_one);
-    assign final_successor = |(final_select & (count_more | enq_hit));
+    always_comb begin
+        kept_loading   = |(kept_select & load_select);
+        kept_last      = |(kept_select & count_one);
+        kept_successor = |(kept_select & (count_more | enq_hit));
+        kept_head      = kept_loading ? link_word[6:0] : head[kept_output];
+        kept_len       = kept_loading ? link_word[9:7] : head_len[kept_output];
+    end
+
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            block_head[b]      = 7'd0;
+            block_len[b]       = 3'd0;
+            block_loading[b]   = 1'b0;
+            block_last[b]      = 1'b0;
+            block_successor[b] = 1'b0;
+            for (int q = 4*b; q < 4*b + 4; q++) begin
+                block_head[b]      = block_head[b] | ({7{accept_it2_local[q] & ~load_select[q]}} & head[q]);
+                block_len[b]       = block_len[b] | ({3{accept_it2_local[q] & ~load_select[q]}} & head_len[q]);
+                block_loading[b]   = block_loading[b] | (accept_it2_local[q] & load_select[q]);
+                block_last[b]      = block_last[b] | (accept_it2_local[q] & count_one[q]);
+                block_successor[b] = block_successor[b] | (accept_it2_local[q] & (count_more[q] | enq_hit[q]));
+            end
+        end
+        other_head      = 7'd0;
+        other_len       = 3'd0;
+        other_loading   = 1'b0;
+        other_last      = 1'b0;
+        other_successor = 1'b0;
+        for (int b = 0; b < 4; b++) begin
+            other_head      = other_head | ({7{accept_it2_block[b]}} & block_head[b]);
+            other_len       = other_len | ({3{accept_it2_block[b]}} & block_len[b]);
+            other_loading   = other_loading | (accept_it2_block[b] & block_loading[b]);
+            other_last      = other_last | (accept_it2_block[b] & block_last[b]);
+            other_successor = other_successor | (accept_it2_block[b] & block_successor[b]);
+        end
+    end
+
+    always_comb begin
+        if (kept_ready) begin
+            final_head      = kept_head;
+            final_len       = kept_len;
+            final_last      = kept_last;
+            final_successor = kept_successor;
+        end else begin
+            final_head      = other_head | ({7{other_loading}} & link_word[6:0]);
+            final_len       = other_len | ({3{other_loading}} & link_word[9:7]);
+            final_last      = other_last;
+            final_successor = other_successor;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            fin_out <= 10'd0;
+            fin_out         <= 10'd0;
+            dequeue_pending <= 16'd0;
         end else begin
-            fin_out <= {final_valid, final_it1, final_last, final_len, final_output};
+            fin_out         <= {final_valid, kept_ready, final_last, final_len, final_output};
+            dequeue_pending <= final_select & {16{final_valid}};
         end
     end
 
     // ------------------------------------------------------------------------
     // Grant and head read
     // ------------------------------------------------------------------------
-    logic       read_valid;
-    logic [3:0] read_queue;
-    logic       read_successor;
-    logic [2:0] read_len;
+    // fin_out holds the queue and length of the read for one cycle
+    logic read_successor;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             ing_grant_valid <= 1'b0;
             sram_ren        <= 1'b0;
-            read_valid      <= 1'b0;
         end else begin
             ing_grant_valid <= final_valid;
             sram_ren        <= final_valid;
-            read_valid      <= final_valid;
         end
     end
 
@@ -311,9 +407,7 @@ module voq_ctrl (
 
     always_ff @(posedge clk) begin
         if (final_valid) begin
-            read_queue     <= final_output;
             read_successor <= final_successor;
-            read_len       <= final_len;
         end
     end
 
@@ -321,15 +415,15 @@ module voq_ctrl (
         if (!rst_n) begin
             return_valid <= 1'b0;
         end else begin
-            return_valid <= read_valid;
+            return_valid <= fin_out[9];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (read_valid) begin
-            return_queue       <= read_queue;
+        if (fin_out[9]) begin
+            return_queue       <= fin_out[3:0];
             return_successor   <= read_successor;
-            return_len         <= read_len;
+            return_len         <= fin_out[6:4];
             return_bypass      <= write_bypass;
             return_bypass_link <= sram_wdata[9:0];
         end

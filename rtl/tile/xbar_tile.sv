@@ -114,9 +114,9 @@ module xbar_tile #(
     // Holds and cancellation
     // ------------------------------------------------------------------------
     logic [15:0] input_held_it1;
-    logic [15:0] input_held_it2;
-    logic [15:0] output_held_it1;
-    logic [15:0] output_held_it2;
+    logic [15:0] input_fin_held;
+    logic [15:0] output_busy_it1;
+    logic [15:0] output_busy_it2;
     logic [15:0] accept_kept;
     logic [15:0] accept_survived;
 
@@ -127,9 +127,9 @@ module xbar_tile #(
         .fin_in          (fin_in),
         .acc_in          (acc_in),
         .input_held_it1  (input_held_it1),
-        .input_held_it2  (input_held_it2),
-        .output_held_it1 (output_held_it1),
-        .output_held_it2 (output_held_it2),
+        .input_fin_held  (input_fin_held),
+        .output_busy_it1 (output_busy_it1),
+        .output_busy_it2 (output_busy_it2),
         .accept_kept     (accept_kept),
         .accept_survived (accept_survived)
     );
@@ -153,10 +153,10 @@ module xbar_tile #(
         logic [15:0] enq_hash;
         logic [63:0] depth;
         logic [15:0] queue_ready;
-        logic        final_valid;
-        logic        final_it1;
-        logic [15:0] final_select;
-        logic [3:0]  final_output;
+        logic        accept_it2_valid;
+        logic [3:0]  accept_it2_index;
+        logic [3:0]  accept_it2_block;
+        logic [15:0] accept_it2_local;
 
         assign input_index = {tile_id, 1'(j)};
 
@@ -223,11 +223,13 @@ module xbar_tile #(
             .enq_hash        (enq_hash),
             .depth           (depth),
             .req_out         (req_out[16*j +: 16]),
-            .queue_ready     (queue_ready),
-            .final_valid     (final_valid),
-            .final_it1       (final_it1),
-            .final_select    (final_select),
-            .final_output    (final_output),
+            .queue_ready      (queue_ready),
+            .accept_survived  (accept_survived[input_index]),
+            .accept_output    (acc_in[5*input_index +: 4]),
+            .accept_it2_valid (accept_it2_valid),
+            .accept_it2_index (accept_it2_index),
+            .accept_it2_block (accept_it2_block),
+            .accept_it2_local (accept_it2_local),
             .fin_out         (fin_out[10*j +: 10]),
             .ing_grant_valid (ing_grant_valid[j]),
             .ing_grant_slot  (ing_grant_slot[7*j +: 7]),
@@ -248,17 +250,15 @@ module xbar_tile #(
             .input_index     (input_index),
             .gnt1_in         (gnt1_in),
             .gnt2_in         (gnt2_in),
-            .queue_ready     (queue_ready),
-            .accept_survived (accept_survived[input_index]),
-            .accept_output   (acc_in[5*input_index +: 4]),
-            .fin_valid       (fin_in[10*input_index+9]),
-            .fin_it1         (fin_in[10*input_index+8]),
-            .fin_output      (fin_in[10*input_index +: 4]),
-            .acc_out         (acc_out[5*j +: 5]),
-            .final_valid     (final_valid),
-            .final_it1       (final_it1),
-            .final_select    (final_select),
-            .final_output    (final_output)
+            .queue_ready      (queue_ready),
+            .fin_valid        (fin_in[10*input_index+9]),
+            .fin_it1          (fin_in[10*input_index+8]),
+            .fin_output       (fin_in[10*input_index +: 4]),
+            .acc_out          (acc_out[5*j +: 5]),
+            .accept_it2_valid (accept_it2_valid),
+            .accept_it2_index (accept_it2_index),
+            .accept_it2_block (accept_it2_block),
+            .accept_it2_local (accept_it2_local)
         );
     end
 
@@ -277,9 +277,9 @@ module xbar_tile #(
             .output_index    (output_index),
             .request         (req_in[16*j +: 16]),
             .input_held_it1  (input_held_it1),
-            .input_held_it2  (input_held_it2),
-            .output_held_it1 (output_held_it1[output_index]),
-            .output_held_it2 (output_held_it2[output_index]),
+            .input_fin_held  (input_fin_held),
+            .output_busy_it1 (output_busy_it1[output_index]),
+            .output_busy_it2 (output_busy_it2[output_index]),
             .acc_in          (acc_in),
             .accept_kept     (accept_kept),
             .accept_survived (accept_survived),
