@@ -1,0 +1,72 @@
+# ============================================================================
+# platform.tcl : ASAP7 libraries, views and layers
+# ============================================================================
+
+if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
+    set platform_dir $::env(PLATFORM_DIR)
+} else {
+    set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# ----------------------------------------------------------------------------
+# Threshold flavours
+# ----------------------------------------------------------------------------
+# RVT first: it sets the flops, taps and tie cells. SLVT stays out unless a
+# run shows that it is needed.
+set vt_flavours {R L}
+if {[info exists ::env(TILE_VT)] && $::env(TILE_VT) ne ""} {
+    set vt_flavours $::env(TILE_VT)
+}
+
+# ----------------------------------------------------------------------------
+# Liberty by corner
+# ----------------------------------------------------------------------------
+proc corner_libs {corner} {
+    global lib_dir vt_flavours
+    set files {}
+    foreach vt $vt_flavours {
+        set tag [dict get {R RVT L LVT SL SLVT} $vt]
+        lappend files \
+            $lib_dir/asap7sc7p5t_AO_${tag}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${tag}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${tag}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+    }
+    return $files
+}
+set slow_libs    [corner_libs SS]
+set typical_libs [corner_libs TT]
+set fast_libs    [corner_libs FF]
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+set tech_lef  $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt $vt_flavours { string cat $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set setrc_tcl $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Cells barred
+# ----------------------------------------------------------------------------
+# The platform's small drives (xp, x1p) crowd the pins. DFFHQx4 and the
+# falling-edge flops have no scan twin.
+set dont_use_common {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_ASAP7* DFFL*_ASAP7* SDFL*_ASAP7* DHL*_ASAP7* DLL*_ASAP7*
+}
+
+# Layout adds no clock gates of its own.
+set dont_use_cells [concat $dont_use_common {ICG*_ASAP7*}]
+
+# Synthesis maps every flop to DFFHQNx1, which the scan swap turns into
+# SDFHx1. Scan flops come in only by the swap.
+set synth_dont_use_cells [concat $dont_use_common {DFFHQNx2_ASAP7* DFFHQNx3_ASAP7* SDF*_ASAP7*}]
+
+set site_name   asap7sc7p5t
+set tap_cell    TAPCELL_ASAP7_75t_R
+set tie_high    {TIEHIx1_ASAP7_75t_R H}
+set tie_low     {TIELOx1_ASAP7_75t_R L}

@@ -1,0 +1,99 @@
+# ============================================================================
+# settings.tcl : tile flow settings by stage
+# ============================================================================
+
+source flow/common/platform.tcl
+
+set design   xbar_tile
+set tile_dir [expr {[info exists ::env(TILE_DIR)] ? $::env(TILE_DIR) : "build/tile"}]
+set report_dir $tile_dir/reports
+file mkdir $report_dir
+
+set sdc_file constraints/xbar_tile.sdc
+
+# The layout times func with scan_en and test_mode free; checks may name a
+# sign-off mode.
+set MODE [expr {[info exists ::env(TILE_MODE)] ? $::env(TILE_MODE) : "flow"}]
+
+set thread_count 8
+
+# ----------------------------------------------------------------------------
+# Stage databases
+# ----------------------------------------------------------------------------
+set netlist_file $tile_dir/synth.v
+set floorplan_db $tile_dir/1_floorplan.odb
+set power_db     $tile_dir/2_power.odb
+set scan_swap_db $tile_dir/3_scan_swap.odb
+set global_db    $tile_dir/4_global_place.odb
+set stitch_db    $tile_dir/5_scan_stitch.odb
+set placed_db    $tile_dir/6_placed.odb
+set placed_def   $tile_dir/placed.def
+set placed_v     $tile_dir/placed.v
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline is sized so that the cells fill at most max_utilization of the
+# core once the clock tree and repair have added their share (growth) to the
+# scan netlist.
+set max_utilization 0.54
+set growth          0.15
+set aspect_ratio    1.0
+
+# Die edge to core, on the site grid (x) and a whole number of rows (y)
+set core_margin_x 1.08
+set core_margin_y 1.08
+
+# Pins: alternate layers, a fixed pitch along the edge, a free corner
+set pin_layers      {M3 M5}
+set pin_pitch       0.060
+set pin_corner_free 1.0
+
+# Crossbar bit columns: 32 bits of 16 ports, three columns between two M5
+# strap pairs
+set flit_bits      32
+set flit_ports     16
+set column_group   3
+
+# Edge keep-outs: a partial placement blockage along the two pin edges
+set edge_keepout_depth   2.16
+set edge_keepout_density 50
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width      0.018
+set rail_pitch      0.54
+set m5_strap_width  0.12
+set m5_strap_space  0.072
+set m5_strap_pitch  3.408
+set m5_pin_clear    0.10
+set m5_strap_offset 1.0
+set m6_strap_width  0.288
+set m6_strap_space  0.096
+set m6_strap_pitch  5.4
+set m6_strap_offset 0.513
+set supply_pin_layer M6
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# M1 holds cell pins and rails only; signals route on M2 to M6.
+set min_route_layer M2
+set max_route_layer M6
+set min_clock_layer M4
+set tap_distance    25
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains    4
+set scan_flop_map  {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L}
+set scan_band      1.08
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density  0.62
+set place_seed     1
+set setup_margin   0

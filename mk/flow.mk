@@ -1,0 +1,168 @@
+# ============================================================================
+# flow.mk : tile synthesis, layout stages and their checks
+# ============================================================================
+
+TILE_DIR  := $(BUILD)/tile
+TILE_RTL   = $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/common/*.sv))
+TILE_SDC  := constraints/xbar_tile.sdc
+TILE_TCL  := flow/common/platform.tcl flow/common/stage.tcl
+TILE_LOGS := $(TILE_DIR)/logs
+PYTHON    ?= python3
+
+export PLATFORM_DIR
+
+.PHONY: tile-synth tile-flowlet-counts tile-place tile-checks tile-floorplan-check \
+        tile-floorplan-check-bad tile-equiv tile-equiv-placed tile-ci tile-clean
+
+# ----------------------------------------------------------------------------
+# Settings by stage
+# ----------------------------------------------------------------------------
+# Each stage depends on the sections of settings.tcl that it reads, so an
+# edit reruns the flow from the first stage that reads the changed section.
+# A section's copy is rewritten only when its text changes.
+$(TILE_DIR)/settings/%.tcl: flow/tile/settings.tcl
+	@mkdir -p $(@D)
+	@awk -v want=$* ' \
+	    /^# -+$$/ { if (closing) closing = 0; else rule = 1; next } \
+	    rule && /^# [A-Z]/ { section = tolower($$2); rule = 0; closing = 1; next } \
+	    { rule = 0 } \
+	    (section == "" && want == "header") || section == want' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+tile_settings = $(addprefix $(TILE_DIR)/settings/,$(addsuffix .tcl,header stage $(1)))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The netlist is replaced only when its text changes, so an edit that leaves
+# it alone reruns nothing behind it.
+$(TILE_DIR)/synth.stamp: $(TILE_RTL) $(TILE_SDC) flow/common/platform.tcl $(SYNTH_TOOL_FILES)
+	@mkdir -p $(TILE_LOGS) $(TILE_DIR)/synth_run
+	@rm -rf $(TILE_DIR)/synth_run/synth_stages
+	@start=$$(date +%s); before=$$(cat $(TILE_RTL) | sha256sum); \
+	if $(SYNTH_TILE) $(TILE_DIR)/synth_run rtl $(TILE_RTL) > $(TILE_LOGS)/synth.log 2>&1; then \
+	    echo "synth: $$(( $$(date +%s) - start )) s" | tee -a $(TILE_LOGS)/times.txt; \
+	else \
+	    tail -30 $(TILE_LOGS)/synth.log; echo "synthesis failed: $(TILE_LOGS)/synth.log"; exit 1; \
+	fi; \
+	if [ "$$before" != "$$(cat $(TILE_RTL) | sha256sum)" ]; then \
+	    echo "the RTL changed during synthesis: run again"; exit 1; \
+	fi
+	@if ! cmp -s $(TILE_DIR)/synth_run/synth.v $(TILE_DIR)/synth.v; then \
+	    rm -rf $(TILE_DIR)/synth_stages; \
+	    cp -r $(TILE_DIR)/synth_run/synth_stages $(TILE_DIR)/synth_stages; \
+	    cp $(TILE_DIR)/synth_run/synth.v $(TILE_DIR)/synth.v; \
+	fi
+	@cp $(TILE_DIR)/synth_run/synth.sdc $(TILE_DIR)/synth_run/synth_*.rpt $(TILE_DIR)/
+	@touch $@
+
+$(TILE_DIR)/synth.v: $(TILE_DIR)/synth.stamp ;
+
+tile-synth: $(TILE_DIR)/synth.stamp
+	@grep -m1 -E "^ +[0-9]+ +[0-9.]+ cells" $(TILE_DIR)/synth_cells.rpt
+
+# FLOWLET_ENTRIES at 16, 32 and 64, set at synthesis time, for the sizing
+# decision; the RTL's own value is what the flow builds.
+FLOWLET_CHOICES := 16 32 64
+
+$(TILE_DIR)/flowlet_%/synth.v: $(TILE_RTL) $(TILE_SDC) flow/common/platform.tcl $(SYNTH_TOOL_FILES)
+	@mkdir -p $(@D)
+	$(SYNTH_TILE) $(@D) $* $(TILE_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+tile-flowlet-counts: $(foreach n,$(FLOWLET_CHOICES),$(TILE_DIR)/flowlet_$(n)/synth.v)
+	@printf "%-16s %8s %8s %10s\n" FLOWLET_ENTRIES cells flops "area um2" | tee $(TILE_DIR)/flowlet_counts.txt
+	@for n in $(FLOWLET_CHOICES); do \
+	    report=$(TILE_DIR)/flowlet_$$n/synth_cells.rpt; \
+	    cells=$$(awk '/ cells$$/ { print $$1; exit }' $$report); \
+	    area=$$(awk '/ cells$$/ { print $$2; exit }' $$report); \
+	    flops=$$(awk '/DFFHQN/ { sum += $$1 } END { print sum + 0 }' $$report); \
+	    printf "%-16s %8s %8s %10s\n" $$n $$cells $$flops $$area; \
+	done | tee -a $(TILE_DIR)/flowlet_counts.txt
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# run_stage NAME: one laypnr session on flow/tile/NAME.tcl, logged and timed
+define run_stage
+	@mkdir -p $(TILE_LOGS)
+	@start=$$(date +%s); \
+	if TILE_DIR=$(TILE_DIR) $(PNR) $(PNR_FLAGS) flow/tile/$(1).tcl > $(TILE_LOGS)/$(1).log 2>&1; then \
+	    echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(TILE_LOGS)/times.txt; \
+	else \
+	    tail -30 $(TILE_LOGS)/$(1).log; echo "$(1) failed: $(TILE_LOGS)/$(1).log"; exit 1; \
+	fi
+endef
+
+$(TILE_DIR)/1_floorplan.odb: $(TILE_DIR)/synth.v flow/tile/floorplan.tcl $(TILE_TCL) \
+                             $(call tile_settings,floorplan power routing scan)
+	$(call run_stage,floorplan)
+
+$(TILE_DIR)/2_power.odb: $(TILE_DIR)/1_floorplan.odb flow/tile/power.tcl $(TILE_TCL) \
+                         $(call tile_settings,power)
+	$(call run_stage,power)
+
+$(TILE_DIR)/3_scan_swap.odb: $(TILE_DIR)/2_power.odb flow/tile/scan_swap.tcl $(TILE_TCL) \
+                             $(call tile_settings,scan)
+	$(call run_stage,scan_swap)
+
+$(TILE_DIR)/4_global_place.odb: $(TILE_DIR)/3_scan_swap.odb flow/tile/global_place.tcl $(TILE_TCL) \
+                                $(TILE_SDC) $(call tile_settings,routing placement)
+	$(call run_stage,global_place)
+
+$(TILE_DIR)/5_scan_stitch.odb: $(TILE_DIR)/4_global_place.odb flow/tile/scan_stitch.tcl $(TILE_TCL) \
+                               $(call tile_settings,scan)
+	$(call run_stage,scan_stitch)
+
+$(TILE_DIR)/6_placed.odb $(TILE_DIR)/placed.def $(TILE_DIR)/placed.v &: \
+        $(TILE_DIR)/5_scan_stitch.odb flow/tile/place.tcl flow/tile/report.tcl $(TILE_TCL) \
+        $(TILE_SDC) $(call tile_settings,routing placement)
+	$(call run_stage,place)
+
+tile-place: $(TILE_DIR)/6_placed.odb
+	@cat $(TILE_DIR)/reports/placed_summary.rpt
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Constraints in every mode, supplies and macros of the placed tile
+TILE_MODES := flow func shift capture
+
+tile-checks: $(TILE_DIR)/6_placed.odb flow/tile/checks.tcl
+	@for mode in $(TILE_MODES); do \
+	    if TILE_MODE=$$mode TILE_DIR=$(TILE_DIR) $(PNR) $(PNR_FLAGS) flow/tile/checks.tcl \
+	            > $(TILE_LOGS)/checks_$$mode.log 2>&1; then \
+	        grep "^checks:" $(TILE_LOGS)/checks_$$mode.log; \
+	    else \
+	        tail -20 $(TILE_LOGS)/checks_$$mode.log; echo "checks failed in $$mode mode"; exit 1; \
+	    fi; \
+	done
+
+tile-floorplan-check: $(TILE_DIR)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/tile/settings.tcl \
+	    --chains $(TILE_DIR)/reports/scan_chains.rpt
+
+# A floorplan that breaks each rule must fail, each rule by name.
+tile-floorplan-check-bad:
+	@mkdir -p $(TILE_DIR)
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
+	        --settings tests/cases/floorplan_bad_settings.tcl > $(TILE_DIR)/floorplan_bad.log 2>&1; then \
+	    cat $(TILE_DIR)/floorplan_bad.log; echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	@cat $(TILE_DIR)/floorplan_bad.log
+	@missing=0; while read -r rule; do \
+	    grep -q "^FAIL $$rule:" $(TILE_DIR)/floorplan_bad.log || { echo "rule $$rule did not fail"; missing=1; }; \
+	done < tests/cases/floorplan_bad.expect; exit $$missing
+	@echo "check_floorplan failed the bad floorplan on every expected rule"
+
+# Synthesized and placed netlists against the RTL
+tile-equiv: $(TILE_DIR)/synth.v $(EQUIV_TOOL_FILES)
+	$(EQUIV_TILE) $(TILE_DIR)/synth.v $(TILE_DIR)/equiv_synth $(TILE_DIR)/synth_stages \
+	    $(EQUIV_BUDGET_S) $(TILE_RTL)
+
+tile-equiv-placed: $(TILE_DIR)/placed.v $(EQUIV_TOOL_FILES)
+	$(EQUIV_TILE) $(TILE_DIR)/placed.v $(TILE_DIR)/equiv_placed - $(EQUIV_BUDGET_S) $(TILE_RTL)
+
+tile-ci: tile-place tile-checks tile-floorplan-check tile-floorplan-check-bad tile-equiv tile-equiv-placed
+
+tile-clean:
+	rm -rf $(TILE_DIR)
