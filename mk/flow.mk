@@ -166,3 +166,20 @@ tile-ci: tile-place tile-checks tile-floorplan-check tile-floorplan-check-bad ti
 
 tile-clean:
 	rm -rf $(TILE_DIR)
+
+# ----------------------------------------------------------------------------
+# Row synthesis
+# ----------------------------------------------------------------------------
+# Tiles stay black boxes and the SRAMs macros. The row's layout takes its
+# netlist from here until it has a folder of its own.
+ROW_DIR ?= $(BUILD)/flow_scratch/row
+ROW_RTL  = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/tile/xbar_tile.sv
+
+.PHONY: row-synth
+
+$(ROW_DIR)/synth.v: $(ROW_RTL) constraints/xbar_row.sdc flow/common/platform.tcl tools/synth_row.tcl
+	@mkdir -p $(ROW_DIR)
+	$(SYNTH_ROW) $(ROW_DIR) $(ROW_RTL) > $(ROW_DIR)/synth.log 2>&1 || { tail -30 $(ROW_DIR)/synth.log; exit 1; }
+
+row-synth: $(ROW_DIR)/synth.v
+	@grep -m1 -E "^ +[0-9]+ +[0-9.]+ cells" $(ROW_DIR)/synth_cells.rpt
