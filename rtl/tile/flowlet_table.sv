@@ -25,7 +25,7 @@ module flowlet_table #(
     input  logic [3:0]            group_clear_index
 );
 
-    // Entries of one group
+    // Hash bits that index within a group
     localparam int HASH_BITS = INDEX_BITS - 4;
 
     // ------------------------------------------------------------------------
