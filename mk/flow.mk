@@ -138,8 +138,7 @@ tile-checks: $(TILE_DIR)/6_placed.odb flow/tile/checks.tcl
 	done
 
 tile-floorplan-check: $(TILE_DIR)/placed.def
-	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/tile/settings.tcl \
-	    --chains $(TILE_DIR)/reports/scan_chains.rpt
+	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/tile/settings.tcl
 
 # A floorplan that breaks each rule must fail, each rule by name.
 tile-floorplan-check-bad:
