@@ -20,10 +20,15 @@ BENCH_VFLAGS := --binary --timing -j 4 --threads 1 --timescale 1ns/1ps \
                 --top-module xbar_row_tb -Irtl/common -Itb \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_HEADERS)
+# A changed file list rebuilds the bench as a changed file does
+BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_CELLS)
+BENCH_LIST    := $(BENCH_DIR)/sources.txt
+$(shell mkdir -p $(BENCH_DIR); echo '$(BENCH_SOURCES)' | cmp -s - $(BENCH_LIST) || echo '$(BENCH_SOURCES)' > $(BENCH_LIST))
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_HEADERS) $(BENCH_LIST)
 	@mkdir -p $(BENCH_DIR)
 	verilator $(BENCH_VFLAGS) -Mdir $(BENCH_DIR)/obj -o xbar_row_tb \
-	    $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_CELLS) > $(BENCH_DIR)/build.log 2>&1 \
+	    $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	    || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
 # One run: its log, its wall time, and a verdict from the last line

@@ -140,7 +140,6 @@ class egress_model;
         // Credit check
         received[out]++;
         occupancy[out]++;
-        board.count_flit(out);
         if (received[out] > announced[out]) begin
             bench_error($sformatf("output %0d: flit beyond the %0d credits announced", out, announced[out]));
         end
@@ -149,9 +148,11 @@ class egress_model;
         if (current[out] < 0) begin
             if (sop !== 1'b1) begin
                 bench_error($sformatf("output %0d: flit without egr_sop outside a packet (word0 %h)", out, data[31:0]));
+                board.count_flit(out, -1);
                 return;
             end
             id = board.claim(out, cycle, data);
+            board.count_flit(out, (id < 0) ? -1 : board.pkt[id].port);
             if (id < 0) begin
                 return;
             end
@@ -166,6 +167,7 @@ class egress_model;
         // Later flits
         id   = current[out];
         flit = next_flit[out];
+        board.count_flit(out, board.pkt[id].port);
         if (sop !== 1'b0) begin
             bench_error($sformatf("output %0d: egr_sop on flit %0d of input %0d slot %0d", out, flit,
                                   board.pkt[id].port, board.pkt[id].slot));

@@ -53,7 +53,12 @@ class scoreboard;
     longint window_flits [PORTS];
     longint window_grants [PORTS];
     longint window_grants_io [PORTS][PORTS];
+    longint window_flits_io [PORTS][PORTS];
     longint total_flits;
+
+    // Event lines for triage, from +trace
+    bit     trace;
+    longint last_grant [PORTS];
 
     function new();
         next_id = 1;
@@ -65,6 +70,7 @@ class scoreboard;
         end
         flow_gap_cycles = 0;
         total_flits     = 0;
+        trace           = 0;
         for (int offset = 0; offset < 32; offset++) begin
             refill_hist[offset] = 0;
         end
@@ -77,6 +83,7 @@ class scoreboard;
             window_grants[port] = 0;
             for (int out = 0; out < PORTS; out++) begin
                 window_grants_io[port][out] = 0;
+                window_flits_io[port][out]  = 0;
             end
         end
     endfunction
@@ -88,7 +95,8 @@ class scoreboard;
             launch[index].delete();
         end
         for (int port = 0; port < PORTS; port++) begin
-            next_seq[port] = 0;
+            next_seq[port]   = 0;
+            last_grant[port] = -1;
             for (int slot = 0; slot < SLOTS; slot++) begin
                 slot_owner[port][slot] = -1;
             end
@@ -192,6 +200,10 @@ class scoreboard;
         next_seq[port]++;
         pkt[entry.id] = entry;
         slot_owner[port][slot] = entry.id;
+        if (trace) begin
+            $display("trace %0d accept in %0d slot %0d group %0d flits %0d hash %h", cycle, port, slot, req.group,
+                     entry.flits, entry.hash);
+        end
         accepted_count++;
         if (req.group < 16) begin
             if (queued_io[port][req.group] == 0 && last_grant_io[port][req.group] >= 0
@@ -224,6 +236,10 @@ class scoreboard;
         end
         slot_owner[port][slot] = -1;
         pkt[id].granted = cycle;
+        last_grant[port] = cycle;
+        if (trace) begin
+            $display("trace %0d grant in %0d slot %0d group %0d flits %0d", cycle, port, slot, pkt[id].group, pkt[id].flits);
+        end
         launch[cycle % 8].push_back(id);
         granted_count++;
         if (pkt[id].group < 16) begin
@@ -314,6 +330,9 @@ class scoreboard;
         end else begin
             last_seq_out[port][out] = entry.seq;
         end
+        if (trace) begin
+            $display("trace %0d leave in %0d slot %0d out %0d", cycle, port, entry.slot, out);
+        end
         if (entry.expect_output >= 0 && entry.expect_output != out) begin
             bench_error($sformatf("input %0d slot %0d group %0d hash %h: left on output %0d, expected %0d",
                                   port, entry.slot, entry.group, entry.hash, out, entry.expect_output));
@@ -402,6 +421,7 @@ class scoreboard;
             window_grants[port] = 0;
             for (int out = 0; out < PORTS; out++) begin
                 window_grants_io[port][out] = 0;
+                window_flits_io[port][out]  = 0;
             end
         end
     endfunction
@@ -411,10 +431,13 @@ class scoreboard;
         window_end = cycle;
     endfunction
 
-    function void count_flit(int out);
+    function void count_flit(int out, int port);
         total_flits++;
         if (measuring) begin
             window_flits[out]++;
+            if (port >= 0) begin
+                window_flits_io[port][out]++;
+            end
         end
     endfunction
 

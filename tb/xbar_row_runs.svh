@@ -497,11 +497,14 @@ task automatic run_fairness();
     real    lowest;
     longint latency;
     longint worst;
+    int     starved;
     int     tag;
     all_buffers(64, 1, 100);
     power_on(100.0);
 
-    // Backlogged 2-flit input against a one-deep 8-flit input on output 9
+    // Backlogged 2-flit input against a one-deep 8-flit input on output 9.
+    // The pointer moves at t+4 of the matching slot, so the 2-flit input
+    // takes three grants per 8-flit packet and the shares come out in flits.
     source(3, 1.0, 16'(1) << 9, 2, 2);
     ingress.cfg[3].max_outstanding = 32;
     ingress.refill_delay_min = 0;
@@ -512,16 +515,17 @@ task automatic run_fairness();
     board.start_window(cycle_now);
     wait_cycles(1200);
     board.stop_window(cycle_now);
-    total = board.window_grants_io[3][9] + board.window_grants_io[12][9];
+    total = board.window_flits_io[3][9] + board.window_flits_io[12][9];
     lowest = 1.0;
     for (int port = 3; port <= 12; port += 9) begin
-        share = (total == 0) ? 0.0 : real'(board.window_grants_io[port][9]) / real'(total);
-        $display("note: input %0d has %0.3f of the grants of output 9", port, share);
+        share = (total == 0) ? 0.0 : real'(board.window_flits_io[port][9]) / real'(total);
+        $display("note: input %0d has %0.3f of the flits and %0d grants of output 9", port, share,
+                 board.window_grants_io[port][9]);
         if (share < lowest) begin
             lowest = share;
         end
         if (share < 0.4 || share > 0.6) begin
-            bench_error($sformatf("input %0d has %0.3f of the grants of output 9, expected near 0.5", port, share));
+            bench_error($sformatf("input %0d has %0.3f of the flits of output 9, expected near 0.5", port, share));
         end
     end
     $display("FIGURE fair_share_min %0.3f", lowest);
@@ -549,12 +553,29 @@ task automatic run_fairness();
     end
     drain(2000);
 
-    // 3-flit streams A to P and B to Q; A holds one packet for Q
+    // 3-flit streams A to P and B to Q; A holds one packet for Q. The
+    // streams are restarted until A is free only in the slots where Q is
+    // held, so that only the starvation guard can serve the held packet.
     source(5, 1.0, 16'(1) << 2, 3, 3);
     source(6, 1.0, 16'(1) << 3, 3, 3);
+    ingress.cfg[5].max_outstanding = 6;
+    ingress.cfg[6].max_outstanding = 6;
     wait_cycles(100);
-    worst = 0;
+    worst   = 0;
+    starved = 0;
     for (int trial = 0; trial < 4; trial++) begin
+        for (int attempt = 0; attempt < 12; attempt++) begin
+            if (((board.last_grant[5] - board.last_grant[6]) % 4 + 4) % 4 == 2) begin
+                break;
+            end
+            ingress.cfg[6].on = 0;
+            wait_cycles(60 + random.below(4));
+            ingress.cfg[6].on = 1;
+            wait_cycles(60);
+        end
+        if (((board.last_grant[5] - board.last_grant[6]) % 4 + 4) % 4 == 2) begin
+            starved++;
+        end
         tag = new_tag();
         ingress.push(5, 3, 2, random.below(65536), -1, cycle_now, tag);
         wait_tag(tag, 1000);
@@ -569,6 +590,9 @@ task automatic run_fairness();
             end
         end
         wait_cycles(20 + random.below(40));
+    end
+    if (starved < 3) begin
+        bench_error($sformatf("bench: the streams met the starving phase in only %0d of 4 trials", starved));
     end
     $display("FIGURE starve_max_cycles %0d", worst);
     drain(2000);
@@ -666,6 +690,7 @@ task automatic run_reset_apb();
     logic [31:0] first;
     logic [31:0] second;
     realtime     asserted_at;
+    realtime     completed_at;
     bit          write_error;
     int          tag;
     all_buffers(40, 1, 100);
@@ -697,6 +722,7 @@ task automatic run_reset_apb();
                 pulse_apb_reset(80.0);
             end
         join
+        completed_at = u_apb.completed_at;
         repeat (4) @(posedge pclk);
         apb_read(reg_addr(R_GROUP + 9), first, error);
         repeat (8) @(posedge pclk);
@@ -704,7 +730,7 @@ task automatic run_reset_apb();
         if (first !== second) begin
             bench_error($sformatf("GROUP_9 changed from %h to %h after the APB reset (edge %0d)", first, second, phase));
         end
-        if (first !== value && (!write_error || first !== held || u_apb.completed_at < asserted_at)) begin
+        if (first !== value && (!write_error || first !== held || completed_at < asserted_at)) begin
             bench_error($sformatf("GROUP_9 reads %h after a write of %h across the APB reset (edge %0d)", first, value, phase));
         end
         reg_expect[R_GROUP + 9] = second;
@@ -863,6 +889,7 @@ task automatic run_resets();
     realtime     asserted_at;
     bit          write_error;
     bit          late;
+    realtime     completed_at;
     int          kind;
     all_buffers(40, 1, 100);
     for (int out = 0; out < 4; out++) begin
@@ -914,13 +941,16 @@ task automatic run_resets();
                 presetn = 1'b1;
             end
         join
+        completed_at = u_apb.completed_at;
         repeat (4) @(posedge pclk);
         apb_read(reg_addr(R_FLOWLET), after, error);
         if (error) begin
             bench_error($sformatf("APB read failed 4 pclk cycles after the reset (trial %0d)", trial));
         end
         // Completed after the reset could have reached the pclk half
-        late = u_apb.completed_at > asserted_at + 40.0;
+        late = completed_at > asserted_at + 40.0;
+        $display("note: reset trial %0d kind %0d: write completed %0.1f ns after the reset, pslverr %0d, reads %h",
+                 trial, kind, completed_at - asserted_at, write_error, after);
         case (kind)
             1: begin
                 if (late && !write_error) begin

@@ -498,7 +498,9 @@ module xbar_row_tb;
         return next_tag;
     endfunction
 
+    // +credits=N overrides the buffer size for triage
     function automatic void all_buffers(int size, int every, int chance);
+        void'($value$plusargs("credits=%d", size));
         for (int out = 0; out < PORTS; out++) begin
             egress.buffer[out] = size;
             egress.set_drain(out, every, chance);
@@ -653,6 +655,7 @@ module xbar_row_tb;
         $timeformat(-9, 3, " ns", 12);
         random   = new(longint'(seed));
         board    = new();
+        board.trace = $test$plusargs("trace");
         ingress  = new(board, random);
         egress   = new(board, random);
         next_tag = 0;
