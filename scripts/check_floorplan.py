@@ -301,28 +301,24 @@ def check_keepouts(report, settings, design, components, macros, sites, pins, wi
     (cx0, cy0, cx1, cy1), _ = core_box(design, sites)
     dbu = design["dbu"]
     depth = round(setting(settings, "edge_keepout_depth", float) * dbu)
-    density = setting(settings, "edge_keepout_density", float)
+    fill_limit = setting(settings, "edge_keepout_fill", float)
     blockages = []
     for words in design["sections"]["BLOCKAGES"]:
         if words[0] != "-" or words[1] != "PLACEMENT" or "RECT" not in words:
             continue
         at = words.index("RECT")
-        rect = tuple(int(words[at + offset]) for offset in (2, 3, 6, 7))
-        partial = float(words[words.index("PARTIAL") + 1]) if "PARTIAL" in words else 100.0
-        blockages.append((rect, partial))
+        blockages.append(tuple(int(words[at + offset]) for offset in (2, 3, 6, 7)))
+    fills = []
     for edge, (y0, y1) in (("south", (cy0, cy0 + depth)), ("north", (cy1 - depth, cy1))):
-        found = [partial for rect, partial in blockages
-                 if rect[0] <= cx0 and rect[2] >= cx1 and rect[1] <= y0 and rect[3] >= y1]
-        if not found:
+        if not any(r[0] <= cx0 and r[2] >= cx1 and r[1] <= y0 and r[3] >= y1 for r in blockages):
             faults.append(f"no placement keep-out {depth / dbu:.2f} um deep along the {edge} edge")
-        elif min(found) > density:
-            faults.append(f"{edge} keep-out lets {min(found):.0f}% in, over {density:.0f}%")
-        else:
-            cells = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] * dbu * dbu
-                        for c in components.values() if y0 <= c["y"] < y1)
-            filled = 100 * cells / ((cx1 - cx0) * (y1 - y0))
-            if filled > density + 10:
-                faults.append(f"cells fill {filled:.0f}% of the {edge} keep-out, over {density:.0f}%")
+            continue
+        cells = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] * dbu * dbu
+                    for c in components.values() if y0 <= c["y"] < y1)
+        fill = 100 * cells / ((cx1 - cx0) * (y1 - y0))
+        fills.append(f"{edge} {fill:.0f}%")
+        if fill > fill_limit:
+            faults.append(f"cells fill {fill:.0f}% of the {edge} keep-out, over {fill_limit:.0f}%")
     straps = [wire for wire in wires if wire[1] == "M5" and wire[5] - wire[3] > wire[4] - wire[2]]
     if not straps:
         faults.append("no M5 straps in SPECIALNETS")
@@ -333,7 +329,8 @@ def check_keepouts(report, settings, design, components, macros, sites, pins, wi
             if any(x0 < sx1 and sx0 < x1 for _, _, sx0, _, sx1, _ in straps):
                 faults.append(f"pin {name} lies under an M5 strap")
     report.rule("keepouts", faults,
-                f"edge keep-outs of {depth / dbu:.2f} um at {density:.0f}%, no pin under any of {len(straps)} M5 straps")
+                f"edge keep-outs of {depth / dbu:.2f} um filled {', '.join(fills)} (limit {fill_limit:.0f}%), "
+                f"no pin under any of {len(straps)} M5 straps")
 
 
 def check_pin_sides(report, settings, design, pins):

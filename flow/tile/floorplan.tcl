@@ -237,15 +237,15 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # ----------------------------------------------------------------------------
 # Edge keep-outs
 # ----------------------------------------------------------------------------
-# Each edge carries about a thousand pins, so the cells just inside are kept
-# thin to leave room for the wires that leave them. The blockages are soft,
-# because the taps and end caps already stand under them.
+# Each edge carries about a thousand pins, so logic is kept out of a band
+# just inside it to leave room for the wires that leave them; only the port
+# buffers are legalized there. The blockages are soft, since the taps stand
+# under them and DEF allows no partial blockage that is also soft.
 set core [$block getCoreArea]
 set depth [dbu $edge_keepout_depth]
 foreach {y0 y1} [list [$core yMin] [expr {[$core yMin] + $depth}] [expr {[$core yMax] - $depth}] [$core yMax]] {
     set blockage [odb::dbBlockage_create $block [$core xMin] $y0 [$core xMax] $y1]
     $blockage setSoft
-    $blockage setMaxDensity $edge_keepout_density
 }
 
 save_stage $floorplan_db

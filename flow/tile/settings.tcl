@@ -55,9 +55,10 @@ set flit_bits      32
 set flit_ports     16
 set column_group   3
 
-# Edge keep-outs: a partial placement blockage along the two pin edges
+# Edge keep-outs: a soft placement blockage along the two pin edges, which
+# taps and port buffers may fill to the given percentage
 set edge_keepout_depth   2.16
-set edge_keepout_density 50
+set edge_keepout_fill    30
 
 # ----------------------------------------------------------------------------
 # Power grid

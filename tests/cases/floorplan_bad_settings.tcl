@@ -4,7 +4,7 @@
 
 set max_utilization      0.54
 set edge_keepout_depth   2.16
-set edge_keepout_density 50
+set edge_keepout_fill    30
 set flit_bits            2
 set flit_ports           2
 set pin_layers           {M3 M5}
