@@ -142,5 +142,8 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # ----------------------------------------------------------------------------
 # rst_n and presetn assert at any time and are released through each
 # domain's reset synchronizer, so they are bounded to 1 ns and need no hold.
+# The input delays only name each reset's own clock.
+set_input_delay 0 -clock clk  [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
