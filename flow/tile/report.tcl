@@ -49,6 +49,9 @@ set summary [list \
     reg_to_reg        [worst_path -from [all_registers] -to [all_registers -data_pins]] \
     in_to_reg         [worst_path -from $input_ports -to [all_registers -data_pins]] \
     reg_to_out        [worst_path -from [all_registers] -to [all_outputs]] \
+    slew_violations   [sta::max_slew_violation_count] \
+    cap_violations    [sta::max_capacitance_violation_count] \
+    fanout_violations [sta::max_fanout_violation_count] \
     instances         $instances \
     taps              $taps \
     scan_flops        $scan_flops \
