@@ -48,14 +48,12 @@ module voq_ctrl (
     logic [15:0] dequeue_pending;
     logic [7:0]  count_now [16];
     logic [15:0] count_one;
-    logic [15:0] count_more;
 
     always_comb begin
         for (int q = 0; q < 16; q++) begin
             count_now[q]    = count[q] - 8'(dequeue_pending[q]);
             queue_ready[q]  = (count_now[q] != 8'd0);
             count_one[q]    = (count_now[q] == 8'd1);
-            count_more[q]   = (count_now[q] > 8'd1);
             depth[4*q +: 4] = (count_now[q] > 8'd15) ? 4'd15 : count_now[q][3:0];
         end
     end
@@ -86,6 +84,10 @@ module voq_ctrl (
     // The word read in the grant cycle returns one cycle later. A link write
     // to the same word in either of those cycles is not in the returned word
     // and is taken from the write registers instead.
+    logic       read_valid;
+    logic [3:0] read_queue;
+    logic [2:0] read_len;
+    logic       read_successor;
     logic       return_valid;
     logic [3:0] return_queue;
     logic       return_successor;
@@ -225,8 +227,8 @@ module voq_ctrl (
                     wait_slots[q] <= wait_slots[q] + 6'd1;
                 end
             end
-        end else if (fin_out[9]) begin
-            wait_slots[fin_out[3:0]] <= 6'd0;
+        end else if (read_valid) begin
+            wait_slots[read_queue] <= 6'd0;
         end
     end
 
@@ -293,21 +295,17 @@ module voq_ctrl (
     logic [6:0]  kept_head;
     logic [2:0]  kept_len;
     logic        kept_last;
-    logic        kept_successor;
     logic [6:0]  block_head      [4];
     logic [2:0]  block_len       [4];
     logic [3:0]  block_loading;
     logic [3:0]  block_last;
-    logic [3:0]  block_successor;
     logic [6:0]  other_head;
     logic [2:0]  other_len;
     logic        other_loading;
     logic        other_last;
-    logic        other_successor;
     logic [6:0]  final_head;
     logic [2:0]  final_len;
     logic        final_last;
-    logic        final_successor;
 
     assign final_valid  = phase & (kept_ready | accept_it2_valid);
     assign final_output = kept_ready ? kept_output : accept_it2_index;
@@ -321,7 +319,6 @@ module voq_ctrl (
     always_comb begin
         kept_loading   = |(kept_select & load_select);
         kept_last      = |(kept_select & count_one);
-        kept_successor = |(kept_select & (count_more | enq_hit));
         kept_head      = kept_loading ? link_word[6:0] : head[kept_output];
         kept_len       = kept_loading ? link_word[9:7] : head_len[kept_output];
     end
@@ -332,26 +329,22 @@ module voq_ctrl (
             block_len[b]       = 3'd0;
             block_loading[b]   = 1'b0;
             block_last[b]      = 1'b0;
-            block_successor[b] = 1'b0;
             for (int q = 4*b; q < 4*b + 4; q++) begin
                 block_head[b]      = block_head[b] | ({7{accept_it2_local[q] & ~load_select[q]}} & head[q]);
                 block_len[b]       = block_len[b] | ({3{accept_it2_local[q] & ~load_select[q]}} & head_len[q]);
                 block_loading[b]   = block_loading[b] | (accept_it2_local[q] & load_select[q]);
                 block_last[b]      = block_last[b] | (accept_it2_local[q] & count_one[q]);
-                block_successor[b] = block_successor[b] | (accept_it2_local[q] & (count_more[q] | enq_hit[q]));
             end
         end
         other_head      = 7'd0;
         other_len       = 3'd0;
         other_loading   = 1'b0;
         other_last      = 1'b0;
-        other_successor = 1'b0;
         for (int b = 0; b < 4; b++) begin
             other_head      = other_head | ({7{accept_it2_block[b]}} & block_head[b]);
             other_len       = other_len | ({3{accept_it2_block[b]}} & block_len[b]);
             other_loading   = other_loading | (accept_it2_block[b] & block_loading[b]);
             other_last      = other_last | (accept_it2_block[b] & block_last[b]);
-            other_successor = other_successor | (accept_it2_block[b] & block_successor[b]);
         end
     end
 
@@ -360,21 +353,21 @@ module voq_ctrl (
             final_head      = kept_head;
             final_len       = kept_len;
             final_last      = kept_last;
-            final_successor = kept_successor;
         end else begin
             final_head      = other_head | ({7{other_loading}} & link_word[6:0]);
             final_len       = other_len | ({3{other_loading}} & link_word[9:7]);
             final_last      = other_last;
-            final_successor = other_successor;
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             fin_out         <= 10'd0;
+            read_valid      <= 1'b0;
             dequeue_pending <= 16'd0;
         end else begin
             fin_out         <= {final_valid, kept_ready, final_last, final_len, final_output};
+            read_valid      <= final_valid;
             dequeue_pending <= final_select & {16{final_valid}};
         end
     end
@@ -382,9 +375,10 @@ module voq_ctrl (
     // ------------------------------------------------------------------------
     // Grant and head read
     // ------------------------------------------------------------------------
-    // fin_out holds the queue and length of the read for one cycle
-    logic read_successor;
-
+    // In the read cycle the matched queue still holds the head and length
+    // that the match used, and its count has not dropped yet, so the read
+    // pipeline takes them from the registered match instead of the late
+    // select.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             ing_grant_valid <= 1'b0;
@@ -405,9 +399,14 @@ module voq_ctrl (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (final_valid) begin
-            read_successor <= final_successor;
+    always_comb begin
+        read_queue     = 4'd0;
+        read_len       = 3'd0;
+        read_successor = 1'b0;
+        for (int q = 0; q < 16; q++) begin
+            read_queue     = read_queue | ({4{dequeue_pending[q]}} & 4'(q));
+            read_len       = read_len | ({3{dequeue_pending[q]}} & head_len[q]);
+            read_successor = read_successor | (dequeue_pending[q] & (count[q] > 8'd1));
         end
     end
 
@@ -415,15 +414,15 @@ module voq_ctrl (
         if (!rst_n) begin
             return_valid <= 1'b0;
         end else begin
-            return_valid <= fin_out[9];
+            return_valid <= read_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (fin_out[9]) begin
-            return_queue       <= fin_out[3:0];
+        if (read_valid) begin
+            return_queue       <= read_queue;
             return_successor   <= read_successor;
-            return_len         <= fin_out[6:4];
+            return_len         <= read_len;
             return_bypass      <= write_bypass;
             return_bypass_link <= sram_wdata[9:0];
         end
