@@ -77,6 +77,9 @@ set link_outputs  [get_ports {ing_desc_ready* ing_grant_valid* ing_grant_slot*
 set top_inputs    [get_ports {sram_rdata* cfg_valid cfg_addr* cfg_data* cong_remote*}]
 set top_outputs   [get_ports {sram_ren* sram_raddr* sram_wen* sram_wlink* sram_waddr*
                               sram_wdata* cong_local* stat_error* stat_collision*}]
+# tile_id is a static strap that the top ties to the tile's index. It is
+# timed as a top input, which costs nothing since it never switches: a false
+# path would leave it unbounded, and case analysis would time one copy only.
 set control_inputs [get_ports {rst_n scan_en test_mode scan_in* tile_id*}]
 set scan_outputs  [get_ports {scan_out*}]
 
@@ -116,12 +119,3 @@ if {$test_clocking} {
     set_input_delay  {*}$outside -min 0 [concat $alloc_inputs $ingress_inputs $top_inputs $control_inputs]
     set_output_delay {*}$outside -min 0 [concat $alloc_outputs $link_outputs $top_outputs $scan_outputs]
 }
-
-# ----------------------------------------------------------------------------
-# Static strap
-# ----------------------------------------------------------------------------
-# tile_id is tied to the tile's index by the top and never switches, so no
-# path starts there; its input delay above only completes the port list.
-# Its value differs between copies, so case analysis would time one copy
-# only.
-set_false_path -from [get_ports tile_id*]
