@@ -77,10 +77,8 @@ set link_outputs  [get_ports {ing_desc_ready* ing_grant_valid* ing_grant_slot*
 set top_inputs    [get_ports {sram_rdata* cfg_valid cfg_addr* cfg_data* cong_remote*}]
 set top_outputs   [get_ports {sram_ren* sram_raddr* sram_wen* sram_wlink* sram_waddr*
                               sram_wdata* cong_local* stat_error* stat_collision*}]
-# tile_id is a static strap that the top ties to the tile's index. It is
-# timed as a top input, which costs nothing since it never switches: a false
-# path would leave it unbounded, and case analysis would time one copy only.
-set control_inputs [get_ports {rst_n scan_en test_mode scan_in* tile_id*}]
+set control_inputs [get_ports {rst_n scan_en test_mode scan_in*}]
+set strap_inputs  [get_ports {tile_id*}]
 set scan_outputs  [get_ports {scan_out*}]
 
 # ----------------------------------------------------------------------------
@@ -92,7 +90,7 @@ set outside [at_mean_arrival clk]
 
 if {$test_clocking} {
     # tester pins through the top, 100 MHz
-    set every_input  [concat $alloc_inputs $ingress_inputs $top_inputs $control_inputs]
+    set every_input  [concat $alloc_inputs $ingress_inputs $top_inputs $control_inputs $strap_inputs]
     set every_output [concat $alloc_outputs $link_outputs $top_outputs $scan_outputs]
     set_input_delay  {*}$outside -max 4000 $every_input
     set_input_delay  {*}$outside -min 0    $every_input
@@ -115,7 +113,11 @@ if {$test_clocking} {
     set_input_delay  {*}$outside -max 661 $control_inputs
     # scan outputs: top wire to the next chain or port
     set_output_delay {*}$outside -max 661 $scan_outputs
+    # tile_id: a static strap that the top ties to the tile's index beside
+    # its pins; 50 covers the tie cell and wire. A false path would leave it
+    # unbounded, and case analysis would time one copy only.
+    set_input_delay  {*}$outside -max 50  $strap_inputs
 
-    set_input_delay  {*}$outside -min 0 [concat $alloc_inputs $ingress_inputs $top_inputs $control_inputs]
+    set_input_delay  {*}$outside -min 0 [concat $alloc_inputs $ingress_inputs $top_inputs $control_inputs $strap_inputs]
     set_output_delay {*}$outside -min 0 [concat $alloc_outputs $link_outputs $top_outputs $scan_outputs]
 }
