@@ -7,6 +7,9 @@ TILE_RTL   = $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/common/*.sv
 TILE_SDC  := constraints/xbar_tile.sdc
 TILE_TCL  := flow/common/platform.tcl flow/common/stage.tcl
 TILE_LOGS := $(TILE_DIR)/logs
+
+# rtl builds the RTL's FLOWLET_ENTRIES; a number overrides it for a study
+TILE_FLOWLET ?= rtl
 PYTHON    ?= python3
 
 export PLATFORM_DIR
@@ -40,7 +43,7 @@ $(TILE_DIR)/synth.stamp: $(TILE_RTL) $(TILE_SDC) flow/common/platform.tcl $(SYNT
 	@mkdir -p $(TILE_LOGS) $(TILE_DIR)/synth_run
 	@rm -rf $(TILE_DIR)/synth_run/synth_stages
 	@start=$$(date +%s); before=$$(cat $(TILE_RTL) | sha256sum); \
-	if $(SYNTH_TILE) $(TILE_DIR)/synth_run rtl $(TILE_RTL) > $(TILE_LOGS)/synth.log 2>&1; then \
+	if $(SYNTH_TILE) $(TILE_DIR)/synth_run $(TILE_FLOWLET) $(TILE_RTL) > $(TILE_LOGS)/synth.log 2>&1; then \
 	    echo "synth: $$(( $$(date +%s) - start )) s" | tee -a $(TILE_LOGS)/times.txt; \
 	else \
 	    tail -30 $(TILE_LOGS)/synth.log; echo "synthesis failed: $(TILE_LOGS)/synth.log"; exit 1; \
