@@ -358,7 +358,15 @@ t+3.
 
 Pointers. The grant pointer of output o moves to one past input i, and the
 accept pointer of input i to one past output o, only for a fin(s) entry with
-it1 set, in cycle t+4 when fin(s) is broadcast.
+it1 set. fin(s) is broadcast in cycle t+4, and both moves first take effect in
+iteration 1 of slot s+3 (grant-1 in t+6, accept-1 in t+7). The accept pointer
+is therefore held back one slot behind the cycle in which it could first be
+used. The two ends must move in the same slot, because with the accept
+pointer one slot ahead of the grant pointers the grant pointers of different
+outputs stay in step, and a slot-level model of the rule then matched only
+75% of the ports under saturated uniform traffic, against 99% with both in
+the same slot. Iteration 2 uses the same pointers as iteration 1 of its
+slot.
 
 Credits. Each output has a credit counter of flits that the egress partner
 can take, less the flits of final matches. It starts at 0 after reset and
