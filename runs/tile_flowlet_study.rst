@@ -32,8 +32,8 @@ tile without taps, with port buffers and repair.
    64                31,867       7,919      4,962.8      35,847       109.4     -2.5
    ================  ===========  =========  ===========  ===========  ========  =====
 
-Each step of depth changes the tile by about 1,700 synthesized cells and
-870 registers a doubling. At 16 entries the tile is still 26% above the
+Going from 16 to 32 entries adds 1,525 synthesized cells (870 registers),
+and from 32 to 64 adds 2,662 (1,734 registers). At 16 entries the tile is still 26% above the
 planned 25,000 placed instances, so no depth reaches the plan's size; 16
 comes nearest. All three met placed timing within 55 ps, and each passed
 the floorplan check at about 50% utilization.
