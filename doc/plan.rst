@@ -365,8 +365,8 @@ used. The two ends must move in the same slot, because with the accept
 pointer one slot ahead of the grant pointers the grant pointers of different
 outputs stay in step, and a slot-level model of the rule then matched only
 75% of the ports under saturated uniform traffic, against 99% with both in
-the same slot. Iteration 2 uses the same pointers as iteration 1 of its
-slot.
+the same slot. Iteration 2 uses the pointers as they stand in its own
+cycles.
 
 Credits. Each output has a credit counter of flits that the egress partner
 can take, less the flits of final matches. It starts at 0 after reset and

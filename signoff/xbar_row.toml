@@ -36,7 +36,7 @@ vars = { MODE = "capture" }
 # ----------------------------------------------------------------------------
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["tb/models/sram_monitor_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
+model = ["tb/models/fakeregfile_128x64.sv"]
 
 # ----------------------------------------------------------------------------
 # Scan

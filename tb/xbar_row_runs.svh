@@ -5,9 +5,14 @@
 // ============================================================================
 // Shared steps
 // ============================================================================
+// +outstanding=N caps the slots in use on each input, for triage
 task automatic traffic_all(real rate, int len_min, int len_max);
+    int limit;
+    limit = SLOTS;
+    void'($value$plusargs("outstanding=%d", limit));
     for (int port = 0; port < PORTS; port++) begin
         source(port, rate, 16'hFFFF, len_min, len_max);
+        ingress.cfg[port].max_outstanding = limit;
     end
 endtask
 

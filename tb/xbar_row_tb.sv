@@ -275,8 +275,11 @@ module xbar_row_tb;
     longint idle_clocks_total;
     bit     sram_cleared_in_reset;
 
+    // Edges before the first reset has acted are not judged
     task automatic sram_epoch_clear();
-        idle_clocks_total += sram_monitor_pkg::idle_clocks;
+        if (sram_cleared_in_reset) begin
+            idle_clocks_total += sram_monitor_pkg::idle_clocks;
+        end
         sram_monitor_pkg::clear_counts();
         sram_cleared_in_reset = 1;
     endtask

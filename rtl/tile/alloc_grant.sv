@@ -189,12 +189,17 @@ module alloc_grant (
     // ------------------------------------------------------------------------
     // The flits of the fin seen in a phase-0 cycle leave the counter at the
     // end of the phase-1 cycle after it, before the next check. A credit
-    // pulse counts at the end of its own cycle.
+    // pulse counts at the end of its own cycle. The counter stops at 127.
     logic [6:0] counter;
     logic [3:0] take_flits;
     logic       reserve_it1;
-    logic [8:0] counter_sum;
+    logic [7:0] counter_kept;
+    logic [6:0] counter_same;
+    logic [6:0] counter_more;
     logic [6:0] counter_next;
+    logic [6:0] reserved;
+    logic [6:0] base_same;
+    logic [6:0] base_more;
     logic [6:0] base_next;
 
     always_ff @(posedge clk) begin
@@ -207,20 +212,17 @@ module alloc_grant (
         end
     end
 
+    // Both outcomes of the credit pulse are formed from registers, and the
+    // pulse, which arrives late, only chooses between them.
     always_comb begin
-        counter_sum = {2'b00, counter} + {8'd0, egr_credit};
-        if (phase) begin
-            counter_sum = counter_sum - {5'd0, take_flits};
-        end
-        if (counter_sum[8]) begin
-            counter_next = 7'd0;
-        end else if (counter_sum[7]) begin
-            counter_next = 7'd127;
-        end else begin
-            counter_next = counter_sum[6:0];
-        end
-        base_next    = (reserve_it1 && counter_next < 7'd8) ? 7'd0
-                     : counter_next - {3'd0, reserve_it1, 3'd0};
+        counter_kept = {1'b0, counter} - (phase ? {4'd0, take_flits} : 8'd0);
+        counter_same = counter_kept[7] ? 7'd0 : counter_kept[6:0];
+        counter_more = (counter_same == 7'd127) ? 7'd127 : counter_same + 7'd1;
+        reserved     = {3'd0, reserve_it1, 3'd0};
+        base_same    = (counter_same < reserved) ? 7'd0 : counter_same - reserved;
+        base_more    = (counter_more < reserved) ? 7'd0 : counter_more - reserved;
+        counter_next = egr_credit ? counter_more : counter_same;
+        base_next    = egr_credit ? base_more : base_same;
     end
 
     always_ff @(posedge clk) begin
@@ -242,19 +244,30 @@ module alloc_grant (
     // ------------------------------------------------------------------------
     // Deficit level
     // ------------------------------------------------------------------------
+    logic [1:0] deficit_same;
+    logic [1:0] deficit_more;
+
+    always_comb begin
+        deficit_same = deficit_level(base_same);
+        deficit_more = deficit_level(base_more);
+    end
+
+    function automatic logic [1:0] deficit_level(input logic [6:0] available);
+        if (available >= 7'd24) begin
+            return 2'd0;
+        end else if (available >= 7'd16) begin
+            return 2'd1;
+        end else if (available >= 7'd8) begin
+            return 2'd2;
+        end
+        return 2'd3;
+    endfunction
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             deficit_out <= 2'd3;
         end else if (phase) begin
-            if (base_next >= 7'd24) begin
-                deficit_out <= 2'd0;
-            end else if (base_next >= 7'd16) begin
-                deficit_out <= 2'd1;
-            end else if (base_next >= 7'd8) begin
-                deficit_out <= 2'd2;
-            end else begin
-                deficit_out <= 2'd3;
-            end
+            deficit_out <= egr_credit ? deficit_more : deficit_same;
         end
     end
 

@@ -431,17 +431,35 @@ module voq_ctrl (
     // ------------------------------------------------------------------------
     // Descriptor check
     // ------------------------------------------------------------------------
-    logic length_error;
-    logic parity_error;
+    // The read word arrives late, so the check is split over two cycles:
+    // parities of five groups of five bits and the length compare first,
+    // their sum and the error pulse in the cycle after.
+    logic       check_valid;
+    logic       length_error;
+    logic [4:0] parity_group;
 
-    assign length_error = (sram_rdata[12:10] != return_len);
-    assign parity_error = ^sram_rdata[34:10];
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            check_valid <= 1'b0;
+        end else begin
+            check_valid <= return_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (return_valid) begin
+            length_error <= (sram_rdata[12:10] != return_len);
+            for (int g = 0; g < 5; g++) begin
+                parity_group[g] <= ^sram_rdata[10 + 5*g +: 5];
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             stat_error <= 1'b0;
         end else begin
-            stat_error <= return_valid & (length_error | parity_error);
+            stat_error <= check_valid & (length_error | ^parity_group);
         end
     end
 
