@@ -15,7 +15,7 @@ PYTHON    ?= python3
 export PLATFORM_DIR
 
 .PHONY: tile-synth tile-flowlet-counts tile-place tile-checks tile-floorplan-check \
-        tile-floorplan-check-bad tile-equiv tile-equiv-placed tile-ci tile-clean
+        tile-floorplan-check-bad tile-equiv tile-equiv-placed tile-equiv-bad tile-ci tile-clean
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -164,7 +164,24 @@ tile-equiv: $(TILE_DIR)/synth.v $(EQUIV_TOOL_FILES)
 tile-equiv-placed: $(TILE_DIR)/placed.v $(EQUIV_TOOL_FILES)
 	$(EQUIV_TILE) $(TILE_DIR)/placed.v $(TILE_DIR)/equiv_placed - $(EQUIV_BUDGET_S) $(TILE_RTL)
 
-tile-ci: tile-place tile-checks tile-floorplan-check tile-floorplan-check-bad tile-equiv tile-equiv-placed
+# A netlist with one gate changed must fail the same job as not equivalent.
+tile-equiv-bad: $(TILE_DIR)/synth.v tests/cases/equiv_bad.sed $(EQUIV_TOOL_FILES)
+	@mkdir -p $(TILE_DIR)/equiv_bad
+	sed -f tests/cases/equiv_bad.sed $(TILE_DIR)/synth.v > $(TILE_DIR)/equiv_bad/synth_bad.v
+	@if cmp -s $(TILE_DIR)/synth.v $(TILE_DIR)/equiv_bad/synth_bad.v; then \
+	    echo "equiv_bad.sed changed nothing in the netlist"; exit 1; \
+	fi
+	@if $(EQUIV_TILE) $(TILE_DIR)/equiv_bad/synth_bad.v $(TILE_DIR)/equiv_bad/work - \
+	        $(EQUIV_BUDGET_S) $(TILE_RTL) > $(TILE_DIR)/equiv_bad/equiv.log 2>&1; then \
+	    echo "the equivalence job passed a changed netlist"; exit 1; \
+	fi
+	@grep -q "NOT-EQUIVALENT" $(TILE_DIR)/equiv_bad/equiv.log || \
+	    { tail -5 $(TILE_DIR)/equiv_bad/equiv.log; echo "the job failed without finding the difference"; exit 1; }
+	@grep -m1 "Found difference" $(TILE_DIR)/equiv_bad/equiv.log | cut -c1-160
+	@echo "the equivalence job failed the changed netlist as expected"
+
+tile-ci: tile-place tile-checks tile-floorplan-check tile-floorplan-check-bad tile-equiv tile-equiv-placed \
+         tile-equiv-bad
 
 tile-clean:
 	rm -rf $(TILE_DIR)
