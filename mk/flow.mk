@@ -14,7 +14,7 @@ PYTHON    ?= python3
 
 export PLATFORM_DIR
 
-.PHONY: tile-synth tile-flowlet-counts tile-place tile-checks tile-floorplan-check \
+.PHONY: tile-synth tile-flowlet-counts tile-place tile-checks tile-checks-bad tile-floorplan-check \
         tile-floorplan-check-bad tile-equiv tile-equiv-placed tile-equiv-bad tile-ci tile-clean
 
 # ----------------------------------------------------------------------------
@@ -140,6 +140,22 @@ tile-checks: $(TILE_DIR)/6_placed.odb flow/tile/checks.tcl
 	    fi; \
 	done
 
+# Each check must fail on a placed tile with its own fault.
+CHECK_FAULTS := unmatched:match.nothing unconstrained:check_setup.found.gaps \
+                supply:supply.pins.are.unconnected macro:macro.faults
+
+tile-checks-bad: $(TILE_DIR)/6_placed.odb tests/cases/checks_bad.tcl
+	@for entry in $(CHECK_FAULTS); do \
+	    fault=$${entry%%:*}; expect=$${entry#*:}; \
+	    log=$(TILE_LOGS)/checks_bad_$$fault.log; \
+	    if CHECK_FAULT=$$fault TILE_DIR=$(TILE_DIR) $(PNR) $(PNR_FLAGS) tests/cases/checks_bad.tcl \
+	            > $$log 2>&1; then \
+	        tail -5 $$log; echo "the $$fault fault passed the checks"; exit 1; \
+	    fi; \
+	    grep -m1 "^FAIL: .*$$expect" $$log || { tail -5 $$log; echo "the $$fault fault failed for another reason"; exit 1; }; \
+	done
+	@echo "each check failed on its fault"
+
 tile-floorplan-check: $(TILE_DIR)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/tile/settings.tcl
 
@@ -180,7 +196,7 @@ tile-equiv-bad: $(TILE_DIR)/synth.v tests/cases/equiv_bad.sed $(EQUIV_TOOL_FILES
 	@grep -m1 "Found difference" $(TILE_DIR)/equiv_bad/equiv.log | cut -c1-160
 	@echo "the equivalence job failed the changed netlist as expected"
 
-tile-ci: tile-place tile-checks tile-floorplan-check tile-floorplan-check-bad tile-equiv tile-equiv-placed \
+tile-ci: tile-place tile-checks tile-checks-bad tile-floorplan-check tile-floorplan-check-bad tile-equiv tile-equiv-placed \
          tile-equiv-bad
 
 tile-clean:

@@ -33,7 +33,7 @@ proc read_timing {} {
     puts -nonewline $sdc_messages
     set unmatched [regexp -all -line {^\[WARNING STA-0(36[3-9]|471)\].*$} $sdc_messages]
     if {$unmatched} {
-        fail_stage "$unmatched constraints in $sdc_file match nothing"
+        fail_stage "constraints in $sdc_file match nothing ($unmatched warnings)"
     }
     source $setrc_tcl
     set_routing_layers -signal $min_route_layer-$max_route_layer \
