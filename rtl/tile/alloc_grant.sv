@@ -193,7 +193,6 @@ module alloc_grant (
     logic [6:0] counter;
     logic [3:0] take_flits;
     logic       reserve_it1;
-    logic [7:0] counter_kept;
     logic [6:0] counter_same;
     logic [6:0] counter_more;
     logic [6:0] counter_next;
@@ -202,21 +201,31 @@ module alloc_grant (
     logic [6:0] base_more;
     logic [6:0] base_next;
 
+    // take_flits holds the flits of the fin only in the phase-1 cycle
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            take_flits  <= 4'd0;
+            take_flits <= 4'd0;
+        end else if (!phase && fin_any) begin
+            take_flits <= {1'b0, fin_hit_len} + 4'd1;
+        end else begin
+            take_flits <= 4'd0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
             reserve_it1 <= 1'b0;
         end else if (!phase) begin
-            take_flits  <= fin_any ? {1'b0, fin_hit_len} + 4'd1 : 4'd0;
             reserve_it1 <= grant_it1_valid;
         end
     end
 
     // Both outcomes of the credit pulse are formed from registers, and the
-    // pulse, which arrives late, only chooses between them.
+    // pulse, which arrives late, only chooses between them. The flits taken
+    // were counted in before their grant, so the counter cannot go below
+    // zero.
     always_comb begin
-        counter_kept = {1'b0, counter} - (phase ? {4'd0, take_flits} : 8'd0);
-        counter_same = counter_kept[7] ? 7'd0 : counter_kept[6:0];
+        counter_same = counter - {3'd0, take_flits};
         counter_more = (counter_same == 7'd127) ? 7'd127 : counter_same + 7'd1;
         reserved     = {3'd0, reserve_it1, 3'd0};
         base_same    = (counter_same < reserved) ? 7'd0 : counter_same - reserved;
