@@ -69,8 +69,7 @@ module alloc_grant (
     // ------------------------------------------------------------------------
     // Pointer
     // ------------------------------------------------------------------------
-    logic [3:0]  pointer;
-    logic [15:0] kept_request;
+    logic [3:0] pointer;
 
     // Moves only on an iteration-1 match that became final
     always_ff @(posedge clk) begin
@@ -115,6 +114,7 @@ module alloc_grant (
     // Grant 2
     // ------------------------------------------------------------------------
     // kept_request is already masked by the holds of finals up to s-2
+    logic [15:0] kept_request;
     logic [15:0] request_it2;
     logic        grant_it2_any;
     logic [3:0]  grant_it2_index;
