@@ -71,15 +71,18 @@ set_load 10 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port groups
 # ----------------------------------------------------------------------------
-set apb_inputs   [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set apb_outputs  [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set cong_inputs  [get_ports {cong_in*}]
-set link_inputs  [get_ports {ing_desc_valid* ing_desc_slot* ing_desc_len* ing_desc_group*
-                             ing_desc_hash* ing_flit_valid* ing_flit_data* egr_credit*}]
-set link_outputs [get_ports {ing_desc_ready* ing_grant_valid* ing_grant_slot* egr_valid*
-                             egr_sop* egr_eop* egr_data* cong_out*}]
+set apb_inputs       [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs      [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set cong_inputs      [get_ports {cong_in*}]
+set link_inputs      [get_ports {ing_desc_valid* ing_desc_slot* ing_desc_len* ing_desc_group*
+                                 ing_desc_hash* ing_flit_valid* ing_flit_data* egr_credit*}]
+set link_outputs     [get_ports {ing_desc_ready* ing_grant_valid* ing_grant_slot* egr_valid*
+                                 egr_sop* egr_eop* egr_data* cong_out*}]
+set test_inputs      [get_ports {scan_en test_mode}]
 set pclk_scan_input  [get_ports {scan_in[33]}]
 set pclk_scan_output [get_ports {scan_out[33]}]
+
+# Chains 0 to 32 run on clk
 set clk_scan_inputs  {}
 set clk_scan_outputs {}
 for {set chain 0} {$chain < 33} {incr chain} {
@@ -107,7 +110,7 @@ set_input_delay  {*}$pclk_outside -min 0    $pclk_scan_input
 set_output_delay {*}$pclk_outside -max 4000 $pclk_scan_output
 set_output_delay {*}$pclk_outside -min 0    $pclk_scan_output
 
-set clk_inputs  [concat $cong_inputs $link_inputs [get_ports {scan_en test_mode}] $clk_scan_inputs]
+set clk_inputs  [concat $cong_inputs $link_inputs $test_inputs $clk_scan_inputs]
 set clk_outputs [concat $link_outputs $clk_scan_outputs]
 
 if {$test_clocking} {
@@ -121,7 +124,7 @@ if {$test_clocking} {
     set_input_delay  {*}$clk_outside -max 500 $link_inputs
     set_output_delay {*}$clk_outside -max 555 $link_outputs
     # scan and test pins, as the link ports
-    set_input_delay  {*}$clk_outside -max 500 [concat [get_ports {scan_en test_mode}] $clk_scan_inputs]
+    set_input_delay  {*}$clk_outside -max 500 [concat $test_inputs $clk_scan_inputs]
     set_output_delay {*}$clk_outside -max 555 $clk_scan_outputs
 }
 set_input_delay  {*}$clk_outside -min 0 $clk_inputs

@@ -68,18 +68,18 @@ set_load 10 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port groups
 # ----------------------------------------------------------------------------
-set alloc_inputs  [get_ports {req_in* gnt1_in* gnt2_in* acc_in* fin_in* deficit_in*}]
-set alloc_outputs [get_ports {req_out* gnt1_out* gnt2_out* acc_out* fin_out* deficit_out*}]
+set alloc_inputs   [get_ports {req_in* gnt1_in* gnt2_in* acc_in* fin_in* deficit_in*}]
+set alloc_outputs  [get_ports {req_out* gnt1_out* gnt2_out* acc_out* fin_out* deficit_out*}]
 set ingress_inputs [get_ports {ing_desc_valid* ing_desc_slot* ing_desc_len* ing_desc_group*
                                ing_desc_hash* ing_flit_valid* ing_flit_data* egr_credit*}]
-set link_outputs  [get_ports {ing_desc_ready* ing_grant_valid* ing_grant_slot*
-                              egr_valid* egr_sop* egr_eop* egr_data*}]
-set top_inputs    [get_ports {sram_rdata* cfg_valid cfg_addr* cfg_data* cong_remote*}]
-set top_outputs   [get_ports {sram_ren* sram_raddr* sram_wen* sram_wlink* sram_waddr*
-                              sram_wdata* cong_local* stat_error* stat_collision*}]
+set link_outputs   [get_ports {ing_desc_ready* ing_grant_valid* ing_grant_slot*
+                               egr_valid* egr_sop* egr_eop* egr_data*}]
+set top_inputs     [get_ports {sram_rdata* cfg_valid cfg_addr* cfg_data* cong_remote*}]
+set top_outputs    [get_ports {sram_ren* sram_raddr* sram_wen* sram_wlink* sram_waddr*
+                               sram_wdata* cong_local* stat_error* stat_collision*}]
 set control_inputs [get_ports {rst_n scan_en test_mode scan_in*}]
-set strap_inputs  [get_ports {tile_id*}]
-set scan_outputs  [get_ports {scan_out*}]
+set strap_inputs   [get_ports {tile_id*}]
+set scan_outputs   [get_ports {scan_out*}]
 
 # ----------------------------------------------------------------------------
 # Port budgets
