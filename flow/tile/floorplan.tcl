@@ -22,7 +22,8 @@ foreach inst [$block getInsts] {
     if {![dict exists $scan_flop_map $name]} continue
     set scan_master [$db findMaster [dict get $scan_flop_map $name]]
     incr flops
-    set swap_area [expr {$swap_area + [microns [expr {[$scan_master getWidth] - [[$inst getMaster] getWidth]}]] * 0.27}]
+    set extra_w [microns [expr {[$scan_master getWidth] - [[$inst getMaster] getWidth]}]]
+    set swap_area [expr {$swap_area + $extra_w * [microns [$scan_master getHeight]]}]
 }
 set synth_area [cell_area]
 set scan_area  [expr {$synth_area + $swap_area}]
@@ -130,21 +131,7 @@ proc in_keepout {x} {
     expr {$x > $left - $m5_pin_clear && $x < $left + $pair_w + $m5_pin_clear}
 }
 
-# x of each flit pin, column by column
-proc flit_slots {} {
-    global flit_bits flit_ports column_group column_w pin_pitch pair_w m5_pin_clear
-    set slots {}
-    for {set bit 0} {$bit < $flit_bits} {incr bit} {
-        set group [expr {$bit / $column_group}]
-        set start [expr {[pair_left $group] + $pair_w + $m5_pin_clear + ($bit % $column_group) * $column_w}]
-        for {set port 0} {$port < $flit_ports} {incr port} {
-            lappend slots [expr {$start + ($port + 0.5) * $pin_pitch}]
-        }
-    }
-    return $slots
-}
-
-# count more slots from x on, past the keep-outs, up to limit
+# count slots after x, past the keep-outs, up to limit
 proc free_slots {x count limit} {
     global pin_pitch
     set slots {}
@@ -160,8 +147,17 @@ proc free_slots {x count limit} {
     return $slots
 }
 
+# x of each flit pin, column by column
+set flit_x {}
+for {set bit 0} {$bit < $flit_bits} {incr bit} {
+    set group [expr {$bit / $column_group}]
+    set start [expr {[pair_left $group] + $pair_w + $m5_pin_clear + ($bit % $column_group) * $column_w}]
+    for {set port 0} {$port < $flit_ports} {incr port} {
+        lappend flit_x [expr {$start + ($port + 0.5) * $pin_pitch}]
+    }
+}
+
 # Widen the core until both edges hold their pins
-set flit_x [flit_slots]
 while 1 {
     set limit [expr {$core_margin_x + $core_w - $pin_corner_free}]
     if {![catch {free_slots [lindex $flit_x end] [llength $north_rest] $limit} north_x]
