@@ -32,11 +32,14 @@ with taps, and utilization is that area over the core.
    R3   c466379  e27c857  placed  2.5     0.0      13.0    routable   n/a  33,102      5152.8   50.0    101.5
    R4   92e5308  baf775c  placed  -25.6   -1685.7  17.2    routable   n/a  34,052      5217.3   49.6    102.5
    R5   27c919e  baf775c  placed  4.1     0.0      24.4    112%       n/a  33,217      5165.5   50.2    101.4
+   R6   27c919e  baf775c  cts     -28.9   -1398.1  8.8     n/a        n/a  n/a         5347.8   51.9    101.4
    F16  e2b9ff2  baf775c  placed  -0.4    -0.4     25.3    112%       n/a  31,454      4729.4   50.4    96.9
    F64  e2b9ff2  baf775c  placed  -2.5    -4.4     26.6    115%       n/a  35,847      5918.5   49.5    109.4
    ===  =======  =======  ======  ======  =======  ======  =========  ===  ==========  =======  ======  ======
 
-F16 and F64 set ``FLOWLET_ENTRIES`` to 16 and 64 at synthesis
+R6 is a trial clock tree with setup and hold repair on R5's placed tile, by
+hand and outside the flow's stages. F16 and F64 set ``FLOWLET_ENTRIES`` to
+16 and 64 at synthesis
 (``TILE_FLOWLET``); all others build the RTL's value of 32. Every run from R3
 on passed ``check_floorplan.py``, and R5 passed all of ``make tile-ci``.
 
@@ -54,6 +57,7 @@ The runs that decided something have a record of their own.
                                                synthesis guarded against RTL edits
    R3      ``tile_r3_edge_keepouts.rst``       edge keep-outs soft, not partial
    R4, R5  ``tile_r5_tile_id_budget.rst``      ``tile_id`` timed with a 50 ps budget
+   R6      ``tile_r6_cts_trial.rst``           15% growth for tree and repair holds
    F16     ``tile_flowlet_study.rst``          cell counts for the choice of
                                                ``FLOWLET_ENTRIES``
    ======  ==================================  ========================================
