@@ -2,9 +2,9 @@
 .. tile_r3_edge_keepouts.rst : soft edge keep-outs for a readable DEF
 .. ===========================================================================
 
-==============================
+================================
 R3: soft keep-outs at the edges
-==============================
+================================
 
 1 Cause
 =======
