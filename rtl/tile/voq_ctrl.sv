@@ -61,17 +61,26 @@ module voq_ctrl (
     // ------------------------------------------------------------------------
     // Enqueue
     // ------------------------------------------------------------------------
-    // A length of 0 is stored as 1, so every later stage sees two flits
+    // A descriptor from enq_* is written to the SRAM in the next cycle, and
+    // the queue takes it in that same cycle, from the write registers. The
+    // link write into the old tail follows one cycle later. A length of 0
+    // is stored as 1, so every later stage sees two flits.
     logic [2:0]  enq_length;
+    logic        store_valid;
+    logic [3:0]  store_queue;
+    logic [6:0]  store_slot;
+    logic [2:0]  store_length;
     logic [15:0] enq_hit;
     logic [15:0] enq_direct;
     logic        enq_linked;
 
-    assign enq_length = (enq_len == 3'd0) ? 3'd1 : enq_len;
+    assign enq_length   = (enq_len == 3'd0) ? 3'd1 : enq_len;
+    assign store_slot   = sram_waddr;
+    assign store_length = sram_wdata[12:10];
 
     always_comb begin
         for (int q = 0; q < 16; q++) begin
-            enq_hit[q]    = enq_valid & (enq_output == 4'(q));
+            enq_hit[q]    = store_valid & (store_queue == 4'(q));
             enq_direct[q] = enq_hit[q] & ~queue_ready[q];
         end
     end
@@ -157,8 +166,8 @@ module voq_ctrl (
 
         always_ff @(posedge head_clk) begin
             if (enq_direct[q]) begin
-                head_slot   <= enq_slot;
-                head_length <= enq_length;
+                head_slot   <= store_slot;
+                head_length <= store_length;
             end else begin
                 head_slot   <= link_word[6:0];
                 head_length <= link_word[9:7];
@@ -166,7 +175,7 @@ module voq_ctrl (
         end
 
         always_ff @(posedge tail_clk) begin
-            tail_slot <= enq_slot;
+            tail_slot <= store_slot;
         end
 
         always_ff @(posedge count_clk) begin
@@ -466,12 +475,10 @@ module voq_ctrl (
     // ------------------------------------------------------------------------
     // SRAM writes
     // ------------------------------------------------------------------------
-    // The descriptor write goes out in the cycle after the enqueue and the
-    // link write into the old tail in the cycle after that. The link field
-    // is loaded with the descriptor, because the descriptor write masks it.
-    logic       link_pending;
-    logic [6:0] link_address;
-    logic       desc_clk;
+    // The link field is loaded with the descriptor, because the descriptor
+    // write masks it, and goes out with the link write. Descriptors come at
+    // most every other cycle, so the two writes never meet.
+    logic desc_clk;
 
     clock_gate u_desc_gate (
         .clk         (clk),
@@ -482,8 +489,8 @@ module voq_ctrl (
 
     always_ff @(posedge desc_clk) begin
         if (!rst_n) begin
-            sram_wdata   <= 35'd0;
-            link_address <= 7'd0;
+            sram_wdata  <= 35'd0;
+            store_queue <= 4'd0;
         end else begin
             sram_wdata[34]    <= ^{enq_hash, enq_group, enq_length};
             sram_wdata[33:18] <= enq_hash;
@@ -491,28 +498,29 @@ module voq_ctrl (
             sram_wdata[12:10] <= enq_length;
             sram_wdata[9:7]   <= enq_length;
             sram_wdata[6:0]   <= enq_slot;
-            link_address      <= tail[enq_output];
+            store_queue       <= enq_output;
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            sram_wen     <= 1'b0;
-            sram_wlink   <= 1'b0;
-            sram_waddr   <= 7'd0;
-            link_pending <= 1'b0;
+            store_valid <= 1'b0;
+            sram_wen    <= 1'b0;
+            sram_wlink  <= 1'b0;
+            sram_waddr  <= 7'd0;
         end else if (enq_valid) begin
-            sram_wen     <= 1'b1;
-            sram_wlink   <= 1'b0;
-            sram_waddr   <= enq_slot;
-            link_pending <= enq_linked;
-        end else if (link_pending) begin
-            sram_wen     <= 1'b1;
-            sram_wlink   <= 1'b1;
-            sram_waddr   <= link_address;
-            link_pending <= 1'b0;
+            store_valid <= 1'b1;
+            sram_wen    <= 1'b1;
+            sram_wlink  <= 1'b0;
+            sram_waddr  <= enq_slot;
+        end else if (enq_linked) begin
+            store_valid <= 1'b0;
+            sram_wen    <= 1'b1;
+            sram_wlink  <= 1'b1;
+            sram_waddr  <= tail[store_queue];
         end else begin
-            sram_wen     <= 1'b0;
+            store_valid <= 1'b0;
+            sram_wen    <= 1'b0;
         end
     end
 
