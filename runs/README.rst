@@ -11,8 +11,9 @@ Tile layout runs
 
 Each run below took ``xbar_tile`` through synthesis, floorplan, power grid,
 scan swap, timing-driven global placement, scan stitch and placement repair
-with ``make tile-place`` (``make tile-ci`` for R5), on the RTL of the commit
-named in the second column. Timing is at the slow corner (SS, RVT and LVT)
+with ``make tile-place`` (``make tile-ci`` for R5 and R7), on the RTL of the
+commit in the third column. R7 ran in a fresh clone of the repository, as
+CI does, and took 54 s for all of ``tile-ci``. Timing is at the slow corner (SS, RVT and LVT)
 on placement parasitics with an ideal clock, so hold is not yet meaningful.
 No run was routed, so there is no DRC count. The overflow column gives the
 tightest global-routing area that ``check_routability`` found, as a share of
@@ -33,6 +34,7 @@ with taps, and utilization is that area over the core.
    R4   92e5308  baf775c  placed  -25.6   -1685.7  17.2    routable   n/a  34,052      5217.3   49.6    102.5
    R5   27c919e  baf775c  placed  4.1     0.0      24.4    112%       n/a  33,217      5165.5   50.2    101.4
    R6   27c919e  baf775c  cts     -28.9   -1398.1  8.8     n/a        n/a  n/a         5347.8   51.9    101.4
+   R7   d400647  a347772  placed  3.3     0.0      25.8    113%       n/a  32,857      5124.1   49.8    101.4
    F16  e2b9ff2  baf775c  placed  -0.4    -0.4     25.3    112%       n/a  31,454      4729.4   50.4    96.9
    F64  e2b9ff2  baf775c  placed  -2.5    -4.4     26.6    115%       n/a  35,847      5918.5   49.5    109.4
    ===  =======  =======  ======  ======  =======  ======  =========  ===  ==========  =======  ======  ======
@@ -41,7 +43,7 @@ R6 is a trial clock tree with setup and hold repair on R5's placed tile, by
 hand and outside the flow's stages. F16 and F64 set ``FLOWLET_ENTRIES`` to
 16 and 64 at synthesis
 (``TILE_FLOWLET``); all others build the RTL's value of 32. Every run from R3
-on passed ``check_floorplan.py``, and R5 passed all of ``make tile-ci``.
+on passed ``check_floorplan.py``, and R5 and R7 passed all of ``make tile-ci``.
 
 2 Records
 =========
