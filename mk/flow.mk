@@ -85,7 +85,7 @@ tile-flowlet-counts: $(foreach n,$(FLOWLET_CHOICES),$(TILE_DIR)/flowlet_$(n)/syn
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
-# run_stage NAME: one laypnr session on flow/tile/NAME.tcl, logged and timed
+# run_stage NAME: one layout session on flow/tile/NAME.tcl, logged and timed
 define run_stage
 	@mkdir -p $(TILE_LOGS)
 	@start=$$(date +%s); \

@@ -12,7 +12,7 @@ R6: trial clock tree on R5's tile
 The outline of the tile allows 15% of cell area for the clock tree and
 repair on top of the scan netlist. R6 checked that share on the placed
 database of R5 (``6_placed.odb``) with a trial that is no stage of the flow,
-run by hand in laypnr from the build folder:
+run by hand in a layout session from the build folder:
 
 ::
 
