@@ -68,7 +68,8 @@ module xbar_tile #(
     // ------------------------------------------------------------------------
     // Slot phase
     // ------------------------------------------------------------------------
-    // Every tile leaves reset in the same cycle, so all phase flops agree
+    // Every tile leaves reset in the same cycle, so all phase flops agree.
+    // The first cycle after reset is a phase-0 cycle.
     logic phase;
 
     always_ff @(posedge clk) begin
@@ -211,18 +212,18 @@ module xbar_tile #(
         );
 
         voq_ctrl u_voq_ctrl (
-            .clk             (clk),
-            .rst_n           (rst_n),
-            .scan_en         (scan_en),
-            .phase           (phase),
-            .enq_valid       (enq_valid),
-            .enq_output      (enq_output),
-            .enq_slot        (enq_slot),
-            .enq_len         (enq_len),
-            .enq_group       (enq_group),
-            .enq_hash        (enq_hash),
-            .depth           (depth),
-            .req_out         (req_out[16*j +: 16]),
+            .clk              (clk),
+            .rst_n            (rst_n),
+            .scan_en          (scan_en),
+            .phase            (phase),
+            .enq_valid        (enq_valid),
+            .enq_output       (enq_output),
+            .enq_slot         (enq_slot),
+            .enq_len          (enq_len),
+            .enq_group        (enq_group),
+            .enq_hash         (enq_hash),
+            .depth            (depth),
+            .req_out          (req_out[16*j +: 16]),
             .queue_ready      (queue_ready),
             .accept_survived  (accept_survived[input_index]),
             .accept_output    (acc_in[5*input_index +: 4]),
@@ -230,26 +231,26 @@ module xbar_tile #(
             .accept_it2_index (accept_it2_index),
             .accept_it2_block (accept_it2_block),
             .accept_it2_local (accept_it2_local),
-            .fin_out         (fin_out[10*j +: 10]),
-            .ing_grant_valid (ing_grant_valid[j]),
-            .ing_grant_slot  (ing_grant_slot[7*j +: 7]),
-            .sram_ren        (sram_ren[j]),
-            .sram_raddr      (sram_raddr[7*j +: 7]),
-            .sram_rdata      (sram_rdata[35*j +: 35]),
-            .sram_wen        (sram_wen[j]),
-            .sram_wlink      (sram_wlink[j]),
-            .sram_waddr      (sram_waddr[7*j +: 7]),
-            .sram_wdata      (sram_wdata[35*j +: 35]),
-            .stat_error      (stat_error[j])
+            .fin_out          (fin_out[10*j +: 10]),
+            .ing_grant_valid  (ing_grant_valid[j]),
+            .ing_grant_slot   (ing_grant_slot[7*j +: 7]),
+            .sram_ren         (sram_ren[j]),
+            .sram_raddr       (sram_raddr[7*j +: 7]),
+            .sram_rdata       (sram_rdata[35*j +: 35]),
+            .sram_wen         (sram_wen[j]),
+            .sram_wlink       (sram_wlink[j]),
+            .sram_waddr       (sram_waddr[7*j +: 7]),
+            .sram_wdata       (sram_wdata[35*j +: 35]),
+            .stat_error       (stat_error[j])
         );
 
         alloc_accept u_alloc_accept (
-            .clk             (clk),
-            .rst_n           (rst_n),
-            .phase           (phase),
-            .input_index     (input_index),
-            .gnt1_in         (gnt1_in),
-            .gnt2_in         (gnt2_in),
+            .clk              (clk),
+            .rst_n            (rst_n),
+            .phase            (phase),
+            .input_index      (input_index),
+            .gnt1_in          (gnt1_in),
+            .gnt2_in          (gnt2_in),
             .queue_ready      (queue_ready),
             .fin_valid        (fin_in[10*input_index+9]),
             .fin_it1          (fin_in[10*input_index+8]),
