@@ -117,7 +117,7 @@ $(TILE_DIR)/5_scan_stitch.odb: $(TILE_DIR)/4_global_place.odb flow/tile/scan_sti
 	$(call run_stage,scan_stitch)
 
 $(TILE_DIR)/6_placed.odb $(TILE_DIR)/placed.def $(TILE_DIR)/placed.v &: \
-        $(TILE_DIR)/5_scan_stitch.odb flow/tile/place.tcl flow/tile/report.tcl $(TILE_TCL) \
+        $(TILE_DIR)/5_scan_stitch.odb flow/tile/place.tcl flow/tile/report.tcl $(TILE_TCL) $(PNR_TOOL_FILES) \
         $(TILE_SDC) $(call tile_settings,routing placement)
 	$(call run_stage,place)
 

@@ -27,7 +27,6 @@ report_checks -path_delay max -to   $alloc_outputs -fields $fields -digits 1 >> 
 report_checks -path_delay max -from [all_registers] -to [all_registers -data_pins] \
     -fields $fields -digits 1 >> $paths
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $paths
-report_failing_paths -format tsv -file $report_dir/placed_failing.tsv
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -60,9 +59,10 @@ set summary [list \
     utilization_pct   [format %.1f [expr {100 * [cell_area] / [core_area]}]] \
 ]
 
-# Routability: a global route of a copy, which changes nothing
-set routable [check_routability -allow_congestion -report_file $report_dir/placed_congestion.rpt]
-lappend summary routable $routable
+# The tool layer may add reports of the layout tool's own to the summary.
+if {[info exists ::env(PNR_REPORT_HOOK)] && $::env(PNR_REPORT_HOOK) ne ""} {
+    source $::env(PNR_REPORT_HOOK)
+}
 
 set channel [open $report_dir/placed_summary.rpt w]
 foreach {key value} $summary {
