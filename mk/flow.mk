@@ -169,7 +169,7 @@ tile-floorplan-check-bad:
 	@cat $(TILE_DIR)/floorplan_bad.log
 	@missing=0; while read -r rule; do \
 	    grep -q "^FAIL $$rule:" $(TILE_DIR)/floorplan_bad.log || { echo "rule $$rule did not fail"; missing=1; }; \
-	done < tests/cases/floorplan_bad.expect; exit $$missing
+	done < <(grep -v '^#' tests/cases/floorplan_bad.expect); exit $$missing
 	@echo "check_floorplan failed the bad floorplan on every expected rule"
 
 # Synthesized and placed netlists against the RTL
