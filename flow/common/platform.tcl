@@ -13,8 +13,8 @@ set lef_dir $platform_dir/lef
 # ----------------------------------------------------------------------------
 # Threshold flavours
 # ----------------------------------------------------------------------------
-# RVT first: it sets the flops, taps and tie cells. SLVT stays out unless a
-# run shows that it is needed.
+# RVT and LVT, RVT read first. SLVT comes in only where a run needs it
+# (TILE_VT="R L SL"), and then for at most a quarter of the instances.
 set vt_flavours {R L}
 if {[info exists ::env(TILE_VT)] && $::env(TILE_VT) ne ""} {
     set vt_flavours $::env(TILE_VT)
@@ -68,5 +68,3 @@ set synth_dont_use_cells [concat $dont_use_common {DFFHQNx2_ASAP7* DFFHQNx3_ASAP
 
 set site_name   asap7sc7p5t
 set tap_cell    TAPCELL_ASAP7_75t_R
-set tie_high    {TIEHIx1_ASAP7_75t_R H}
-set tie_low     {TIELOx1_ASAP7_75t_R L}
