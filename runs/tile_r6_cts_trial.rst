@@ -44,12 +44,27 @@ From the scan netlist (4,758.8 um2) to the repaired tree the logic grew by
 2.1 points to spare for routing repair. The growth setting stays at 15%.
 
 Setup after the tree missed by 28.9 ps (TNS -1,398 ps), on the same
-allocator paths that bind at placement, ``fin_in`` into the grant-2
-registers. Port budgets count from the mean arrival, so the tree's latency
-does not enter them.
+allocator paths that bind at placement, into the grant-2 registers. The
+same trial on the placed tile of commit 735713e (RTL fab67d7) missed by
+28.0 ps, and its worst path shows the cause: the port budget counts from
+the register nearest the mean arrival (278.4 ps), but the grant-2 register
+is clocked at 235.6 ps, 43 ps early, while the logic itself still fits.
+
+::
+
+    278.4  278.4   clock network delay (propagated)
+    661.0  939.4 v input external delay
+      5.1  944.5 v acc_in[28] (in)
+     ...
+          1319.5 ^ g_output[1].u_alloc_grant.gnt2_out[0]$_SDFF_PP0_/D
+    235.6 1346.6   clock network delay (propagated)
+          -28.0   slack (VIOLATED)
+
+The tree's stage must therefore hold the registers on port paths near the
+mean arrival, which sign-off also asks for (within 30 ps on ASAP7).
 
 3 Not checked
 =============
 
-The trial tree is not saved, nor routed; its setup miss is for the tree's
-own stage to close. The tree's builder options were not tuned.
+The trial tree is not saved, nor routed, and the tree builder's options were
+not tuned; closing its setup miss is for the tree's own stage.
