@@ -256,7 +256,7 @@ class scoreboard;
     endfunction
 
     // ------------------------------------------------------------------------
-    // First flit on an output: the packet granted six cycles before
+    // First flit on an output, from the packet granted six cycles before
     // ------------------------------------------------------------------------
     function int claim(int out, longint cycle, logic [FLIT_BITS-1:0] data);
         int index;
@@ -338,7 +338,7 @@ class scoreboard;
                                   port, entry.slot, entry.group, entry.hash, out, entry.expect_output));
         end
 
-        // Link write: the queue held an older packet when this one arrived
+        // Link write when the queue held an older packet as this one arrived
         previous = last_match[port][out];
         if (previous >= 0) begin
             if (previous >= entry.accepted + ENQUEUE_MAX) begin
@@ -366,7 +366,7 @@ class scoreboard;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Flowlets: a young flow stays on its output
+    // Flowlets, where a young flow stays on its output
     // ------------------------------------------------------------------------
     function bit crosses_clear(int group, longint first, longint second);
         for (int index = 0; index < clear_begin[group].size(); index++) begin

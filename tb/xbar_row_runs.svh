@@ -3,7 +3,7 @@
 // ============================================================================
 
 // ============================================================================
-// Shared steps
+// Common steps
 // ============================================================================
 // +outstanding=N caps the slots in use on each input, for triage
 task automatic traffic_all(real rate, int len_min, int len_max);
@@ -255,8 +255,8 @@ task automatic run_adaptive();
     egress.set_buffer(12, 40);
     drain(1500);
 
-    // Congestion out counts requesting inputs, saturated at 15; each input
-    // has one queue waiting, so the starvation guard changes nothing
+    // Congestion out counts the requesting inputs and saturates at 15. Each
+    // input keeps one queue waiting, so the starvation guard changes nothing.
     for (int port = 0; port < PORTS; port++) begin
         ingress.push(port, 13, 1, 16'h0, -1, cycle_now, 0);
     end
@@ -280,7 +280,7 @@ task automatic run_adaptive();
     end
 
     // ------------------------------------------------------------------------
-    // Flowlets with a long gap; the group writes clear older entries
+    // Flowlets with a long gap, after group writes that clear older entries
     // ------------------------------------------------------------------------
     set_weights(0, 0, 1);
     set_flowlet(0, 2000);
@@ -294,7 +294,7 @@ task automatic run_adaptive();
     probe(0, 16, 16'hB201, 5);
     expected_collisions++;
 
-    // Group 17 keeps its own entries: same hash as the group 16 flow
+    // Group 17 keeps its own entries for the same hash as the group 16 flow
     favor(1, 0);
     probe(0, 17, 16'hA101, 8);
     probe(0, 17, 16'hD201, 8);
@@ -324,7 +324,7 @@ task automatic run_adaptive();
     probe(1, 16, 16'hA101, 6);
     probe(0, 17, 16'hA101, 8);
 
-    // Gap of 40 units of 4 cycles: young at 100 cycles, old at 260
+    // Gap of 40 units of 4 cycles, young at 100 cycles and old at 260
     set_flowlet(2, 40);
     reg_write(R_GROUP + 0, list0);
     favor(0, 0);
@@ -558,7 +558,7 @@ task automatic run_fairness();
     end
     drain(2000);
 
-    // 3-flit streams A to P and B to Q; A holds one packet for Q. The
+    // 3-flit streams A to P and B to Q, and A holds one packet for Q. The
     // streams are restarted until A is free only in the slots where Q is
     // held, so that only the starvation guard can serve the held packet.
     source(5, 1.0, 16'(1) << 2, 3, 3);
@@ -673,6 +673,8 @@ task automatic run_reset_core();
                 pulse_core_reset(80.0);
             end
         join
+        $display("note: rst_n at edge %0d: %s completed %0.1f ns after the reset, pslverr %0d", phase,
+                 write ? "write" : "read", u_apb.completed_at - asserted_at, error);
         if (u_apb.completed_at > asserted_at + 40.0 && !error) begin
             bench_error($sformatf("APB %s in flight at the core reset completed without pslverr (edge %0d)",
                                   write ? "write" : "read", phase));
@@ -738,6 +740,8 @@ task automatic run_reset_apb();
         if (first !== value && (!write_error || first !== held || completed_at < asserted_at)) begin
             bench_error($sformatf("GROUP_9 reads %h after a write of %h across the APB reset (edge %0d)", first, value, phase));
         end
+        $display("note: presetn at edge %0d: write completed %0.1f ns after the reset, pslverr %0d, %s", phase,
+                 completed_at - asserted_at, write_error, (first === value) ? "landed" : "not landed");
         reg_expect[R_GROUP + 9] = second;
         wait_cycles(40);
     end
@@ -923,7 +927,7 @@ task automatic run_resets();
         wait_cycles(150);
     end
 
-    // Kind 0 both, 1 rst_n, 2 presetn; a write to FLOWLET_CTRL in flight
+    // Kind 0 is both resets, 1 rst_n and 2 presetn, with a FLOWLET_CTRL write in flight
     for (int trial = 0; trial < 24; trial++) begin
         kind = trial % 3;
         shift_phase();

@@ -132,8 +132,8 @@ module xbar_row_tb;
         end
     end
 
-    // pclk is 10 ns at an odd offset; a stretch of one low phase moves its
-    // phase against clk between reset trials
+    // pclk runs at 10 ns from an odd offset. The reset runs stretch one low
+    // phase before each trial to move pclk against clk.
     initial begin
         pclk = 1'b0;
         pclk_stretch = 0.0;
@@ -162,7 +162,7 @@ module xbar_row_tb;
     end
 
     // ========================================================================
-    // Cycle loop: outputs are read and inputs driven at the falling edge
+    // Cycle loop, reading outputs and driving inputs at the falling edge
     // ========================================================================
     logic [6:0]           grant_slot_now [PORTS];
     logic [FLIT_BITS-1:0] egr_data_now [PORTS];
@@ -220,9 +220,9 @@ module xbar_row_tb;
         end
     end
 
-    // The models forget everything with the row; outputs are judged from the
+    // The models forget everything with the row. Outputs are judged from the
     // second edge, once the synchronous resets behind the asynchronous
-    // synchronizer have acted
+    // synchronizer have acted.
     task automatic reset_cycle();
         if (!in_reset) begin
             in_reset    = 1;
@@ -284,9 +284,9 @@ module xbar_row_tb;
         sram_cleared_in_reset = 1;
     endtask
 
-    // Reads equal grants; writes are one per descriptor plus the link writes,
+    // Reads equal grants. Writes are one per descriptor plus the link writes,
     // which the ports fix only where the previous packet of the queue was
-    // matched well before or well after the new descriptor arrived
+    // matched well before or well after the new descriptor arrived.
     task automatic check_sram(bit exact);
         longint reads;
         longint writes;
@@ -492,7 +492,7 @@ module xbar_row_tb;
     endtask
 
     // ========================================================================
-    // Traffic helpers
+    // Traffic set-up
     // ========================================================================
     int next_tag;
 
@@ -559,7 +559,7 @@ module xbar_row_tb;
         end
     endtask
 
-    // Tagged packet: wait until it has left, or give up
+    // Wait for a tagged packet to leave
     task automatic wait_tag(int tag, int limit);
         int waited;
         waited = 0;

@@ -1,5 +1,5 @@
 // ============================================================================
-// xbar_tb_pkg.sv : shared types and models of the row testbench
+// xbar_tb_pkg.sv : common types and models of the row testbench
 // ============================================================================
 
 package xbar_tb_pkg;
