@@ -39,3 +39,48 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets of the tile, from the half-iteration and port budgets
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name     = ["req_in*", "gnt1_in*", "gnt2_in*", "acc_in*", "fin_in*", "deficit_in*", "sram_rdata*", "cfg_*", "cong_remote*", "rst_n", "scan_en", "test_mode", "scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.661]
+
+[[timing.port]]
+name      = ["req_out*", "gnt1_out*", "gnt2_out*", "acc_out*", "fin_out*", "deficit_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.931]
+
+[[timing.port]]
+name     = ["ing_desc_valid*", "ing_desc_slot*", "ing_desc_len*", "ing_desc_group*", "ing_desc_hash*", "ing_flit_*", "egr_credit*"]
+modes    = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = ["ing_desc_ready*", "ing_grant_*", "egr_valid*", "egr_sop*", "egr_eop*", "egr_data*"]
+modes     = ["func"]
+output_ns = [0.0, 0.655]
+
+[[timing.port]]
+name      = ["sram_ren*", "sram_raddr*", "sram_wen*", "sram_wlink*", "sram_waddr*", "sram_wdata*", "cong_local*", "stat_*", "scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.661]
+
+# tile_id is tied at the top beside the tile's pins
+[[timing.port]]
+name     = ["tile_id*"]
+modes    = ["func"]
+input_ns = [0.0, 0.05]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 10
