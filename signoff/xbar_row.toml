@@ -32,6 +32,15 @@ sdc  = ["constraints/xbar_row.sdc"]
 vars = { MODE = "capture" }
 
 # ----------------------------------------------------------------------------
+# Test ports in func mode, timed as the link ports
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.555]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
