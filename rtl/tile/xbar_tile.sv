@@ -3,7 +3,7 @@
 // ============================================================================
 
 module xbar_tile #(
-    parameter int FLOWLET_ENTRIES = 32
+    parameter int FLOWLET_ENTRIES = 16
 ) (
     input  logic          clk,
     input  logic          rst_n,
