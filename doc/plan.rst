@@ -72,8 +72,11 @@ of its 9,300 switching ports gets a buffer and the allocator buses need about
 2,300 repeaters. Neither is synthesized logic.
 
 ``FLOWLET_ENTRIES`` (16 to 64, a power of two) sets the flowlet table depth of
-each input. It is chosen after the first synthesis to bring the tile nearest
-25,000 placed instances. Throughput does not depend on it.
+each input, one entry per adaptive group at 16. It was chosen after the first
+synthesis to bring the tile nearest 25,000 placed instances, and is 16. The
+placed tile holds 31,454 instances at 16 entries, 33,217 at 32 and 35,847 at
+64 (tile runs F16, R5 and F64), so no depth reaches the planned size and 16
+comes nearest. Throughput does not depend on the depth.
 
 2 Clocks, resets and test
 =========================
