@@ -10,7 +10,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 .DEFAULT_GOAL := all
 
 # Tool-specific commands and options
--include tools/tools.mk
+-include tools/*.mk
 
 # Stages, one fragment each
 -include mk/*.mk
