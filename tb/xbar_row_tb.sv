@@ -168,6 +168,7 @@ module xbar_row_tb;
     logic [FLIT_BITS-1:0] egr_data_now [PORTS];
     bit                   in_reset;
     int                   reset_edges;
+    int                   reset_rises;
     longint               release_cycle;
     longint               reset_count;
 
@@ -188,9 +189,20 @@ module xbar_row_tb;
         cong_in        = '0;
         in_reset       = 1;
         reset_edges    = 0;
+        reset_rises    = 0;
         release_cycle  = -1;
         reset_count    = 0;
         models_ready   = 0;
+    end
+
+    // Rising edges of clk in the current reset; a random start can give the
+    // loop a falling edge at time zero, so the loop does not count for itself
+    always @(posedge clk) begin
+        if (rst_n !== 1'b1) begin
+            reset_rises <= (reset_rises < 1000) ? reset_rises + 1 : reset_rises;
+        end else begin
+            reset_rises <= 0;
+        end
     end
 
     always @(negedge clk) begin
@@ -221,8 +233,8 @@ module xbar_row_tb;
     end
 
     // The models forget everything with the row. Outputs are judged from the
-    // second edge, once the synchronous resets behind the asynchronous
-    // synchronizer have acted.
+    // second rising edge, once the synchronous resets behind the
+    // asynchronous synchronizer have acted.
     task automatic reset_cycle();
         if (!in_reset) begin
             in_reset    = 1;
@@ -234,7 +246,7 @@ module xbar_row_tb;
             registers_to_default();
         end
         reset_edges++;
-        if (reset_edges >= 2) begin
+        if (reset_rises >= 2) begin
             if (ing_desc_ready !== 16'h0) begin
                 bench_error($sformatf("ing_desc_ready is %h in reset", ing_desc_ready));
             end
