@@ -870,6 +870,7 @@ task automatic run_apb();
     // COLLISIONS: a second tag on a young entry of one group
     group_write(0, 2, 1, 2, 0, 0);
     board.flow_gap_cycles = (64 - 2) * 16 - 8;
+    wait_cycles(40);
     probe(3, 16, 16'h1100, -1);
     probe(3, 16, 16'h2200, -1);
     probe(3, 16, 16'h2200, -1);
