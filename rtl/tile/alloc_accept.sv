@@ -39,14 +39,33 @@ module alloc_accept (
     // ------------------------------------------------------------------------
     // Accept pointer
     // ------------------------------------------------------------------------
+    // Moves only on an iteration-1 match that became final. The move seen in
+    // the fin broadcast is applied one cycle later, at the end of the next
+    // phase-1 cycle, so that it first counts in the same slot as the grant
+    // pointers' move.
     logic [3:0] pointer;
+    logic       move_pending;
+    logic [3:0] move_output;
 
-    // Moves only on an iteration-1 match that became final
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            move_pending <= 1'b0;
+        end else if (!phase) begin
+            move_pending <= fin_valid & fin_it1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!phase) begin
+            move_output <= fin_output;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pointer <= 4'd0;
-        end else if (!phase && fin_valid && fin_it1) begin
-            pointer <= fin_output + 4'd1;
+        end else if (phase && move_pending) begin
+            pointer <= move_output + 4'd1;
         end
     end
 
