@@ -155,7 +155,7 @@ named in its last column.
        so iteration 1 keeps granting A on Q and cancelling it, and A's
        packet for Q never leaves.
      - serious
-     - Starvation guard: a queue that has requested for 32 slots without a
+     - Starvation guard: a queue that has requested for 64 slots without a
        final match makes its input request only that queue until served.
      - ``fairness`` (bounded wait), reference model
    * - S2
