@@ -371,6 +371,13 @@ outputs stay in step, and a slot-level model of the rule then matched only
 the same slot. Iteration 2 uses the pointers as they stand in its own
 cycles.
 
+An output whose credits cover only one outstanding grant never grants in
+iteration 1, because its iteration-2 arbiter takes the credits first. Its
+grant pointer therefore also moves to one past input i on a fin(s) entry
+from iteration 2 that names it, when it made no iteration-1 grant in slot s,
+with the same timing. Without this the pointer of such an output stays
+still and one input wins it every time.
+
 Credits. Each output has a credit counter of flits that the egress partner
 can take, less the flits of final matches. It starts at 0 after reset and
 counts one up for each ``egr_credit`` pulse. Each grant that is not yet
