@@ -197,11 +197,19 @@ resource is given below.
    cycle                                           clear. COLLISIONS: the write's clear wins
    APB access while the core is in reset           completes with ``apb_pslverr`` = 1, changes
                                                    nothing
-   APB access in flight when ``rst_n`` asserts     completes with ``apb_pslverr`` = 1; a write
-                                                   may or may not have landed before the reset,
-                                                   and the reset then returns it to its default
+   APB access in flight when ``rst_n`` asserts     completes with ``apb_pslverr`` = 1 once the
+                                                   pclk side sees the reset, at most 3 ``pclk``
+                                                   cycles after ``rst_n`` falls; an access that
+                                                   completes earlier reports no error, and the
+                                                   reset then returns a written register to its
+                                                   default
    APB access while ``presetn`` is asserted        ``apb_pready`` stays 0; the access completes
                                                    after the release
+   APB write in flight when ``presetn`` asserts    performed again after the release, so the
+                                                   same value can land twice; a ``GROUP_g``
+                                                   write then clears the group's flowlet
+                                                   entries twice
+   APB access to an offset with bits 1:0 set       completes with ``apb_pslverr`` = 1, reads 0
    APB access in the first cycle after either      performed normally once the pclk-side copy of
    reset ends                                      the core reset has released; until then it
                                                    completes with ``apb_pslverr`` = 1

@@ -265,14 +265,19 @@ written with the new time and the chosen candidate index. The tag is written
 only on a miss.
 
 A write to ``GROUP_g`` clears the valid bit of every entry of group g; a clear
-wins over an update of the same entry in the same cycle. A background sweep
+wins over an update of the same entry in the same cycle. A descriptor that read
+its group's list before the clear arrives makes no table update, and one that
+reads the table in the cycle of the clear sees a miss. A background sweep
 visits one entry per cycle and clears it when now - last_seen is 2^15 or
 more, so that an old time never aliases as young after the counter wraps.
 
 4.5 Enqueue
 -----------
 
-The chosen output o selects VOQ(i, o). The descriptor word is written at
+A descriptor taken in cycle a leaves the selector with its output in cycle
+a+3. The queue depths that the selector uses are those of cycle a, so a
+descriptor two cycles behind another does not yet see the first one's
+enqueue. The chosen output o selects VOQ(i, o). The descriptor word is written at
 address ``slot`` of the input's SRAM. If the queue is not empty, a second
 write, masked to the link field, puts {next slot, next length} into the old
 tail's word. The two writes of one descriptor take two cycles, which at one
