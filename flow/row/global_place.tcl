@@ -1,0 +1,56 @@
+# ============================================================================
+# global_place.tcl : timing-driven global placement of the row
+# ============================================================================
+
+source flow/row/settings.tcl
+source flow/common/stage.tcl
+source flow/row/open.tcl
+set_thread_count $thread_count
+
+open_row_stage $scan_swap_db
+read_row_timing
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Long nets
+# ----------------------------------------------------------------------------
+# Nets whose fixed pins (tiles, SRAMs and ports) lie far apart get chains of
+# repeaters after placement, and port nets get port buffers. Until then
+# both are kept from the placer's own buffering.
+set long_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if {[llength [$net getBTerms]]} {
+        lappend long_nets [$net getName]
+        continue
+    }
+    if {[llength $xs] < 2} continue
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < [dbu $repeater_span]} continue
+    lappend long_nets [$net getName]
+}
+set_dont_touch [get_nets $long_nets]
+puts "long and port nets: [llength $long_nets] kept whole through global placement"
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+unset_dont_touch [get_nets $long_nets]
+
+estimate_parasitics -placement
+report_wns
+report_tns
+puts [format "global placement: utilization %.1f%% of the core" [expr {100 * [cell_area] / [core_area]}]]
+
+save_stage $global_db

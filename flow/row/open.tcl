@@ -1,0 +1,68 @@
+# ============================================================================
+# open.tcl : loading the row with its tile and SRAM views
+# ============================================================================
+
+# The SRAM's Liberty is in ns and pF, so the cells' files come first and
+# set the units.
+proc read_row_libraries {} {
+    global sram_lib tile_slow_lib
+    read_libraries
+    read_liberty $sram_lib
+    read_liberty $tile_slow_lib
+}
+
+proc open_row_netlist {netlist top} {
+    global tech_lef cell_lefs sram_lef tile_lef
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    read_lef $sram_lef
+    read_lef $tile_lef
+    read_row_libraries
+    read_verilog $netlist
+    link_design $top
+}
+
+proc open_row_stage {db} {
+    read_row_libraries
+    read_db $db
+}
+
+# Macros by master, in index order of the generate loop that names them.
+# The netlist escapes the loop's brackets.
+proc macros_of {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        if {![regexp $pattern [$inst getName] -> index]} {
+            fail_stage "$master instance [$inst getName] does not match $pattern"
+        }
+        lappend found [list $index $inst]
+    }
+    lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
+proc tiles {} {
+    macros_of xbar_tile {^g_tile\\?\[(\d+)\\?\]\.u_tile$}
+}
+
+proc srams {} {
+    macros_of fakeregfile_128x64 {^g_sram\\?\[(\d+)\\?\]\.u_desc_sram\.u_macro$}
+}
+
+proc matches_any {patterns name} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+# The row's wires of any length run on M4 to M7, so estimates take their
+# values from there rather than from the platform's average of the low
+# layers.
+proc read_row_timing {} {
+    global signal_rc_layers
+    read_timing
+    set_wire_rc -signal -layers $signal_rc_layers
+}

@@ -1,0 +1,158 @@
+# ============================================================================
+# settings.tcl : row flow settings by stage
+# ============================================================================
+
+source flow/common/platform.tcl
+
+set design  xbar_row
+set row_dir [expr {[info exists ::env(ROW_BUILD)] ? $::env(ROW_BUILD) : "build/row"}]
+set report_dir $row_dir/reports
+file mkdir $report_dir
+
+set sdc_file      constraints/xbar_row.sdc
+set tile_sdc_file constraints/xbar_tile.sdc
+
+# The layout times func with scan_en and test_mode free; checks may name a
+# sign-off mode.
+set MODE [expr {[info exists ::env(ROW_MODE)] ? $::env(ROW_MODE) : "flow"}]
+
+set thread_count 8
+
+# ----------------------------------------------------------------------------
+# Stage databases
+# ----------------------------------------------------------------------------
+set netlist_file $row_dir/synth.v
+set floorplan_db $row_dir/1_floorplan.odb
+set power_db     $row_dir/2_power.odb
+set scan_swap_db $row_dir/3_scan_swap.odb
+set global_db    $row_dir/4_global_place.odb
+set stitch_db    $row_dir/5_scan_stitch.odb
+set placed_db    $row_dir/6_placed.odb
+set placed_def   $row_dir/placed.def
+set placed_v     $row_dir/placed.v
+
+# ----------------------------------------------------------------------------
+# Tile views
+# ----------------------------------------------------------------------------
+# Early views come from the placed tile, final ones from the tile flow.
+set tile_view_dir [expr {[info exists ::env(ROW_TILE_VIEW_DIR)] ? $::env(ROW_TILE_VIEW_DIR) : "$row_dir/tile_early"}]
+set tile_lef      $tile_view_dir/xbar_tile.lef
+set tile_slow_lib $tile_view_dir/xbar_tile_SS.lib
+set sram_lef      $lef_dir/fakeregfile_128x64.lef
+set sram_lib      $lib_dir/fakeregfile_128x64.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Die edge to core, on the site grid (x) and a whole number of rows (y)
+set core_margin_x 1.08
+set core_margin_y 1.08
+
+# Bands above and below the tile row, and the ends beside it
+set north_band_min 42.0
+set south_band_min 40.0
+set west_end       16.0
+set east_end       6.0
+
+# Tiles stand on a grid common to the site and the M3, M5 and M7 tracks,
+# so that their pins meet the row's tracks.
+set tile_grid_x     1.728
+set tile_grid_y     8.64
+set channel_min     4.0
+set channel_max     10.0
+set tile_orientation R0
+
+# SRAMs: pins face the tile's SRAM pins across a gap that holds their hold
+# buffers
+set sram_pin_clear  3.0
+set sram_halo       1.0
+set macro_orientations {R0 MY}
+
+# Pins: the layer of the tile pin that a port meets, else alternating
+set pin_layers      {M3 M5}
+set pin_pitch       0.060
+set pin_corner_free 2.0
+set tie_cells       {TIEHI* TIELO*}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Rails and M5/M6 straps feed the row's own cells, M7 straps the tiles'
+# M6 pins, and M8/M9 carry the bumps' current over the die.
+set rail_width      0.018
+set rail_pitch      0.54
+set m5_strap_width  0.12
+set m5_strap_space  0.072
+set m5_strap_pitch  10.8
+set m5_strap_offset 2.0
+set m6_strap_width  0.288
+set m6_strap_space  0.096
+set m6_strap_pitch  10.8
+set m6_strap_offset 2.0
+set m7_strap_width  0.544
+set m7_strap_space  0.256
+set m7_strap_pitch  5.4
+set m7_strap_offset 1.0
+set top_strap_width 1.6
+set top_strap_space 2.4
+set top_strap_pitch 8.0
+set top_strap_offset 2.0
+
+# Cut pitches that keep the V6 and V8 arrays inside the deck's spacing
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# SRAM supply pins are M4 bars across the macro, joined by M5 straps
+set sram_strap_width  0.12
+set sram_strap_space  0.3
+set sram_strap_pitch  2.0
+
+# Bumps: a 50 um grid of 16 um pads, VDD and VSS alternating
+set bump_pitch 50.0
+set bump_size  16.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# M1 holds cell pins and rails only; signals route on M2 to M7, and M8 and
+# M9 carry supplies only.
+set min_route_layer M2
+set max_route_layer M7
+set min_clock_layer M4
+set tap_distance    25
+set signal_rc_layers {M6 M5}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The top's flops form chain 32 on clk and chain 33 on pclk. The reset
+# synchronizers' flops have an asynchronous reset, which no scan flop has;
+# test_mode bypasses them, so they stay off the chains.
+set scan_flop_map  {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L}
+set scan_kept      {DFFASRHQNx1_ASAP7_75t_*}
+set scan_chains    {32 clk 33 pclk}
+set scan_band      2.16
+set sync_pattern   {^(.*sync)\.stage\\?\[(\d+)\\?\]}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density   0.50
+set place_seed      1
+set setup_margin    0
+
+# Long nets: a chain of LVT repeaters repeater_span apart along the net,
+# each driving the loads of its own stretch. Nets with more loads are left
+# to repair's buffer trees.
+set repeater_cell      BUFx8_ASAP7_75t_L
+set repeater_span      150.0
+set repeater_max_loads 20
+set repeater_rows      32
+set repeater_row_step  1.08
+
+# Allocator buses stay on M6, with M7 for the drops into the tile pins
+set alloc_buses     {req_ gnt1_ gnt2_ acc_ fin_ deficit_}
+set alloc_layers    M6-M7
+
+set port_buffer     BUFx2_ASAP7_75t_R
+set repair_dont_use {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R}
