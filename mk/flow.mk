@@ -15,7 +15,8 @@ PYTHON    ?= python3
 export PLATFORM_DIR
 
 .PHONY: tile-synth tile-flowlet-counts tile-place tile-checks tile-checks-bad tile-floorplan-check \
-        tile-floorplan-check-bad tile-equiv tile-equiv-placed tile-equiv-bad tile-ci tile-clean
+        tile-floorplan-check-bad tile-equiv tile-equiv-placed tile-equiv-bad tile-ci tile-clean \
+        tile-cts tile-route tile-gds tile-views tile-image tile-final
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -123,6 +124,95 @@ $(TILE_DIR)/6_placed.odb $(TILE_DIR)/placed.def $(TILE_DIR)/placed.v &: \
 
 tile-place: $(TILE_DIR)/6_placed.odb
 	@cat $(TILE_DIR)/reports/placed_summary.rpt
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------------
+TILE_TIMING_TCL := flow/tile/corners.tcl flow/tile/clock_report.tcl
+
+$(TILE_DIR)/7_cts.odb: $(TILE_DIR)/6_placed.odb flow/tile/cts.tcl $(TILE_TIMING_TCL) $(TILE_TCL) \
+                       $(TILE_SDC) $(call tile_settings,routing clock repair)
+	$(call run_stage,cts)
+
+$(TILE_DIR)/8_global_route.odb: $(TILE_DIR)/7_cts.odb flow/tile/global_route.tcl $(TILE_TIMING_TCL) \
+                                $(TILE_TCL) $(TILE_SDC) $(call tile_settings,routing clock repair wiring)
+	$(call run_stage,global_route)
+
+$(TILE_DIR)/9_routed.odb: $(TILE_DIR)/8_global_route.odb flow/tile/detail_route.tcl $(TILE_TIMING_TCL) \
+                          $(TILE_TCL) $(TILE_SDC) $(call tile_settings,routing clock)
+	$(call run_stage,detail_route)
+
+$(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v &: \
+        $(TILE_DIR)/9_routed.odb flow/tile/finish.tcl flow/tile/final_report.tcl $(TILE_TIMING_TCL) \
+        $(TILE_TCL) $(TILE_SDC) $(call tile_settings,routing clock wiring)
+	$(call run_stage,finish)
+
+tile-cts: $(TILE_DIR)/7_cts.odb
+tile-route: $(TILE_DIR)/final.odb
+	@cat $(TILE_DIR)/reports/final_summary.rpt
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The platform's layer table with the LEF paths counted from the DEF's folder,
+# as the merge reads them; without them the vias are lost with a warning only.
+TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+TILE_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(TILE_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(TILE_LEFS) --reference-dir $(TILE_DIR)
+
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.def $(TILE_DIR)/klayout.lyt
+	@start=$$(date +%s); \
+	if klayout -zz -rd design_name=xbar_tile -rd in_def=$(TILE_DIR)/final.def -rd in_files="$(TILE_GDS)" \
+	        -rd seal_file="" -rd out_file=$(TILE_DIR)/merging.gds -rd tech_file=$(TILE_DIR)/klayout.lyt -rd layer_map="" \
+	        -r $(FLOW_HOME)/util/def2stream.py > $(TILE_LOGS)/gds.log 2>&1; then \
+	    echo "gds: $$(( $$(date +%s) - start )) s" | tee -a $(TILE_LOGS)/times.txt; \
+	else \
+	    tail -20 $(TILE_LOGS)/gds.log; echo "gds merge failed: $(TILE_LOGS)/gds.log"; exit 1; \
+	fi
+	@if grep -iE "warn|error" $(TILE_LOGS)/gds.log | grep -v "DEF UNITS does not match reader DBU"; then \
+	    echo "gds merge warned: $(TILE_LOGS)/gds.log"; exit 1; \
+	fi
+	@mv $(TILE_DIR)/merging.gds $@
+
+tile-gds: $(TILE_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# One session for each corner, from constraints without port drivers
+TILE_VIEW_CORNERS := SS TT FF
+TILE_VIEWS := $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_DIR)/views/xbar_tile_$(corner).lib)
+
+$(TILE_DIR)/views/xbar_tile_%.lib: $(TILE_DIR)/final.odb flow/tile/views.tcl $(TILE_TCL) $(TILE_SDC) \
+                                   $(call tile_settings,routing views)
+	@mkdir -p $(TILE_LOGS)
+	@start=$$(date +%s); \
+	if TILE_CORNER=$* SDC_NO_DRIVERS=1 TILE_DIR=$(TILE_DIR) $(PNR) $(PNR_FLAGS) flow/tile/views.tcl \
+	        > $(TILE_LOGS)/views_$*.log 2>&1; then \
+	    echo "views $*: $$(( $$(date +%s) - start )) s" | tee -a $(TILE_LOGS)/times.txt; \
+	else \
+	    tail -20 $(TILE_LOGS)/views_$*.log; echo "views $* failed: $(TILE_LOGS)/views_$*.log"; exit 1; \
+	fi
+
+# The slow session also writes the abstract and the netlist.
+$(TILE_DIR)/views/xbar_tile.lef $(TILE_DIR)/views/xbar_tile.v: $(TILE_DIR)/views/xbar_tile_SS.lib
+
+tile-views: $(TILE_VIEWS) $(TILE_DIR)/views/xbar_tile.lef
+	@ls $(TILE_DIR)/views
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+tile-image: $(TILE_DIR)/final.def flow/tile/image.tcl
+	QT_QPA_PLATFORM=offscreen TILE_DIR=$(TILE_DIR) openroad -no_init -no_splash -exit flow/tile/image.tcl \
+	    > $(TILE_LOGS)/image.log 2>&1 || { tail -20 $(TILE_LOGS)/image.log; exit 1; }
+	@ls -la $(TILE_DIR)/reports/layout.png
+
+tile-final: tile-route tile-gds tile-views
 
 # ----------------------------------------------------------------------------
 # Checks

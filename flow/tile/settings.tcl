@@ -29,6 +29,13 @@ set stitch_db    $tile_dir/5_scan_stitch.odb
 set placed_db    $tile_dir/6_placed.odb
 set placed_def   $tile_dir/placed.def
 set placed_v     $tile_dir/placed.v
+set cts_db       $tile_dir/7_cts.odb
+set groute_db    $tile_dir/8_global_route.odb
+set routed_db    $tile_dir/9_routed.odb
+set final_db     $tile_dir/final.odb
+set final_def    $tile_dir/final.def
+set final_v      $tile_dir/final.v
+set view_dir     $tile_dir/views
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -98,3 +105,52 @@ set scan_band      1.08
 set place_density  0.62
 set place_seed     1
 set setup_margin   0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# LVT buffers with BUFx12 at the root. The port paths pay the tree's 5%
+# derates on each side, so the shorter LVT tree leaves them more time.
+set cts_root_buffer      BUFx12_ASAP7_75t_L
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_max_skew         20
+set clock_wire_layer     M5
+
+# Registers on port paths must stay this close to the mean arrival.
+set port_register_window 30
+
+# scan_en reaches every scan flop and clock gate through buffers, none of
+# which drives more pins than this.
+set scan_enable_fanout   64
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Hold is repaired 10 ps past its check at both corners, because the top
+# times the tile flat, which reads hold 4 to 6 ps worse than the block alone,
+# and sign-off extracts the wires afresh.
+set hold_margin          10
+set cts_setup_margin     0
+set groute_setup_margin  0
+
+# ----------------------------------------------------------------------------
+# Wiring
+# ----------------------------------------------------------------------------
+# Global routing holds 15% of the tracks back for the detailed router. The
+# platform's 25% left the crossbar's mux columns one track over in a few
+# gcells.
+set route_adjustment     0.15
+
+# Fill and decap in both flavours, so that every gap finds its implant
+set filler_cells {}
+foreach vt $vt_flavours {
+    foreach cell {FILLER FILLERxp5 DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1} {
+        lappend filler_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# Corner names as the Liberty files end them, as sign-off names them too
+set view_corners         {SS TT FF}

@@ -1,0 +1,48 @@
+# ============================================================================
+# cts.tcl : tile clock tree, port budgets and timing repair
+# ============================================================================
+
+source flow/tile/settings.tcl
+source flow/common/stage.tcl
+source flow/tile/corners.tcl
+set_thread_count $thread_count
+
+open_corners $placed_db
+read_timing
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+clock_tree_synthesis \
+    -root_buf $cts_root_buffer \
+    -buf_list $cts_buffers \
+    -max_skew $cts_max_skew
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The constraints are read again so that the port delays count from the
+# register nearest the mean arrival of the built tree.
+read_tree_timing
+estimate_parasitics -placement
+report_corner_slack "tree"
+
+source flow/tile/clock_report.tcl
+check_port_registers $report_dir/cts_port_registers.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corner_slack "repaired"
+check_port_registers $report_dir/cts_port_registers.rpt
+check_scan_enable_tree $report_dir/cts_scan_enable.rpt $scan_enable_fanout
+
+save_stage $cts_db
