@@ -66,3 +66,23 @@ proc read_row_timing {} {
     read_timing
     set_wire_rc -signal -layers $signal_rc_layers
 }
+
+# check_setup also warns that the tiles' tied pins (tile_id, and scan_en
+# under case analysis) are constant inside their timing model. Those pins
+# are tied by design, so that warning is dropped and every other line
+# fails the check.
+proc check_row_constraints {report} {
+    check_setup -verbose > $report
+    set gaps {}
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+        if {[string trim $line] eq "" || [string match {\[WARNING STA-3793\]*} $line]} continue
+        lappend gaps $line
+    }
+    close $channel
+    if {[llength $gaps]} {
+        puts [join $gaps "\n"]
+        fail_stage "check_setup found gaps in the constraints (see $report)"
+    }
+    puts "constraints: check_setup clean but for the tiles' tied pins"
+}
