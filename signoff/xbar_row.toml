@@ -2,7 +2,7 @@
 # xbar_row.toml : sign-off configuration of the crossbar row
 # ============================================================================
 
-include = "signoff/xbar_row.limits.toml"
+include = ["signoff/xbar_row.limits.toml", "signoff/xbar_row_bumps.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
@@ -46,6 +46,13 @@ output_ns = [0.0, 0.555]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+# The tile's views come from the tile flow.
+[[macro]]
+name = "xbar_tile"
+lef  = "build/tile/views/xbar_tile.lef"
+gds  = "build/tile/final.gds"
+lib  = { SS = "build/tile/views/xbar_tile_SS.lib", TT = "build/tile/views/xbar_tile_TT.lib", FF = "build/tile/views/xbar_tile_FF.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
