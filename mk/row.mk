@@ -22,7 +22,7 @@ ROW_VIEWS := $(ROW_VIEW_DIR)/xbar_tile.lef $(ROW_VIEW_DIR)/xbar_tile_SS.lib
 export ROW_BUILD
 export ROW_TILE_VIEW_DIR := $(ROW_VIEW_DIR)
 
-.PHONY: row-views row-place row-checks row-checks-bad row-floorplan-check row-floorplan-check-bad \
+.PHONY: row-views row-place row-cts row-groute row-route row-gds row-checks row-checks-bad row-floorplan-check row-floorplan-check-bad \
         row-bumps row-bumps-check row-bumps-bad row-picture row-early row-ci row-clean
 
 # ----------------------------------------------------------------------------
@@ -113,6 +113,68 @@ $(ROW_BUILD)/6_placed.odb $(ROW_BUILD)/placed.def $(ROW_BUILD)/placed.v &: \
 
 row-place: $(ROW_BUILD)/6_placed.odb
 	@cat $(ROW_BUILD)/reports/placed_summary.rpt
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------------
+# The clock tree needs the tile's final views: an early model's clock pin
+# carries the placed tile's whole unbuffered clock net.
+ROW_TIMING_TCL := flow/row/clock_report.tcl
+
+$(ROW_BUILD)/7_cts.odb: $(ROW_BUILD)/6_placed.odb flow/row/cts.tcl $(ROW_TIMING_TCL) $(ROW_TCL) \
+                        constraints/xbar_row.sdc $(call row_settings,routing clock repair)
+	@if [ "$(ROW_TILE_VIEWS)" != final ]; then echo "the row's clock tree needs the tile's final views"; exit 1; fi
+	$(call run_row_stage,cts)
+
+$(ROW_BUILD)/8_global_route.odb: $(ROW_BUILD)/7_cts.odb flow/row/global_route.tcl $(ROW_TIMING_TCL) $(ROW_TCL) \
+                                 constraints/xbar_row.sdc $(call row_settings,routing clock repair wiring placement)
+	$(call run_row_stage,global_route)
+
+$(ROW_BUILD)/9_routed.odb: $(ROW_BUILD)/8_global_route.odb flow/row/detail_route.tcl $(ROW_TCL) \
+                           constraints/xbar_row.sdc $(call row_settings,routing clock)
+	$(call run_row_stage,detail_route)
+
+$(ROW_BUILD)/final.odb $(ROW_BUILD)/final.def $(ROW_BUILD)/final.v &: \
+        $(ROW_BUILD)/9_routed.odb flow/row/finish.tcl $(ROW_TIMING_TCL) $(ROW_TCL) \
+        constraints/xbar_row.sdc $(call row_settings,routing clock wiring)
+	$(call run_row_stage,finish)
+
+row-cts: $(ROW_BUILD)/7_cts.odb
+row-groute: $(ROW_BUILD)/8_global_route.odb
+row-route: $(ROW_BUILD)/final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The row's cells, the tiles' own GDS and the SRAMs, which have no layout in
+# the platform (GDS_ALLOW_EMPTY); the merge's note of each SRAM is expected.
+ROW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(ROW_VIEW_DIR)/xbar_tile.lef
+ROW_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+            $(BUILD)/tile/final.gds
+
+$(ROW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(ROW_LEFS) --reference-dir $(ROW_BUILD)
+
+$(ROW_BUILD)/final.gds: $(ROW_BUILD)/final.def $(ROW_BUILD)/klayout.lyt $(BUILD)/tile/final.gds
+	@start=$$(date +%s); \
+	if GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=xbar_row -rd in_def=$(ROW_BUILD)/final.def \
+	        -rd in_files="$(ROW_GDS)" -rd seal_file="" -rd out_file=$(ROW_BUILD)/merging.gds \
+	        -rd tech_file=$(ROW_BUILD)/klayout.lyt -rd layer_map="" \
+	        -r $(FLOW_HOME)/util/def2stream.py > $(ROW_LOGS)/gds.log 2>&1; then \
+	    echo "row gds: $$(( $$(date +%s) - start )) s" | tee -a $(ROW_LOGS)/times.txt; \
+	else \
+	    tail -20 $(ROW_LOGS)/gds.log; echo "row gds merge failed: $(ROW_LOGS)/gds.log"; exit 1; \
+	fi
+	@if grep -iE "warn|error" $(ROW_LOGS)/gds.log | grep -v "DEF UNITS does not match reader DBU" \
+	        | grep -v "LEF Cell 'fakeregfile_128x64' ignored. Matches GDS_ALLOW_EMPTY"; then \
+	    echo "row gds merge warned: $(ROW_LOGS)/gds.log"; exit 1; \
+	fi
+	@mv $(ROW_BUILD)/merging.gds $@
+
+row-gds: $(ROW_BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -42,6 +42,29 @@ set_dont_touch [get_nets $long_nets]
 puts "long and port nets: [llength $long_nets] kept whole through global placement"
 
 # ----------------------------------------------------------------------------
+# East end
+# ----------------------------------------------------------------------------
+# Registers that feed the east edge's ports keep to the strip beyond the
+# last tile.
+set last_tile [[lindex [tiles] end] getBBox]
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block east_end]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$last_tile xMax] [$core yMin] [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region east_end]
+set members 0
+foreach inst [$block getInsts] {
+    if {[matches_any $east_registers [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+if {!$members} {
+    fail_stage "no instance matches $east_registers"
+}
+puts "east end: $members registers"
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density -random_seed $place_seed

@@ -86,3 +86,56 @@ proc check_row_constraints {report} {
     }
     puts "constraints: check_setup clean but for the tiles' tied pins"
 }
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Setup is repaired at the slow corner and hold at both. The SRAM has one
+# typical view, which both corners take with the SDC's 10% derates.
+proc open_row_corners {db} {
+    global slow_libs fast_libs sram_lib tile_slow_lib tile_fast_lib
+    define_corners slow fast
+    foreach lib [concat $slow_libs [list $sram_lib $tile_slow_lib]] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $fast_libs [list $sram_lib $tile_fast_lib]] {
+        read_liberty -corner fast $lib
+    }
+    read_db $db
+}
+
+proc read_row_tree_timing {} {
+    global clock_wire_layers
+    set ::clock_tree_built 1
+    read_row_timing
+    set_wire_rc -clock -layers $clock_wire_layers
+}
+
+proc report_corner_slack {label} {
+    foreach corner {slow fast} {
+        puts [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner]]
+    }
+}
+
+# Allocator buses: every net that ends on a tile's allocator input keeps to
+# the bus layers, repeater stretches included.
+proc apply_alloc_layers {} {
+    global alloc_buses alloc_layers
+    set nets {}
+    foreach tile [tiles] {
+        foreach iterm [$tile getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [[$iterm getMTerm] getName]
+            foreach prefix $alloc_buses {
+                if {[string match "${prefix}in*" $pin]} {
+                    lappend nets [[$iterm getNet] getName]
+                }
+            }
+        }
+    }
+    set nets [lsort -unique $nets]
+    set_net_routing -layers $alloc_layers $nets
+    puts "allocator buses: [llength $nets] nets on $alloc_layers"
+}

@@ -12,14 +12,13 @@ read_lef $sram_lef
 read_lef $tile_lef
 read_def $::env(ROW_PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    gui::set_display_controls "Layers/$layer" visible true
+# Cells and macros over the pins; no straps or tracks
+set options {}
+foreach {control value} {
+    Layers/M7 false Layers/M8 false Layers/M9 false Layers/M6 false Layers/M5 false
+    Nets/Power false Nets/Ground false Tracks/Pref false Tracks/Non\ Pref false
+    Misc/Instances/Names false
+} {
+    lappend options -display_option [list $control $value]
 }
-if {[info exists ::env(ROW_PICTURE_LAYERS)]} {
-    gui::set_display_controls "Layers/*" visible false
-    foreach layer $::env(ROW_PICTURE_LAYERS) {
-        gui::set_display_controls "Layers/$layer" visible true
-    }
-}
-save_image -width $::env(ROW_PICTURE_WIDTH) $::env(ROW_PICTURE_PNG)
+save_image -width $::env(ROW_PICTURE_WIDTH) {*}$options $::env(ROW_PICTURE_PNG)

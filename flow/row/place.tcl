@@ -23,8 +23,8 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # A net that runs along the row gets a chain of repeaters from its driver
 # each way, one every repeater_span. Every load hangs on the chain's net of
 # its own stretch. The chains stand in the band of the net's pins, each net
-# on a row of its own in turn, and are kept from repair, which would trade
-# them for many short buffers.
+# on a row of its own in turn. Their nets are kept from repair, which would
+# trade them for many short buffers; the repeaters themselves may be sized.
 proc pin_xy {object} {
     if {[string match *dbBTerm* $object]} {
         set box [$object getBBox]
@@ -144,27 +144,11 @@ global_connect
 puts "repeaters: [llength $repeaters] $repeater_cell on [llength $chained] nets, one every $repeater_span um"
 set chain_nets [lmap net $chained { $net getName }]
 foreach repeater $repeaters {
-    set_dont_touch [get_cells [$repeater getName]]
     lappend chain_nets [[[$repeater findITerm Y] getNet] getName]
 }
 set_dont_touch [get_nets $chain_nets]
 
-# Allocator buses: every net from a tile's allocator output onwards
-set alloc_nets {}
-foreach tile [tiles] {
-    foreach iterm [$tile getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach prefix $alloc_buses {
-            if {[string match "${prefix}in*" $pin]} {
-                lappend alloc_nets [[$iterm getNet] getName]
-            }
-        }
-    }
-}
-set alloc_nets [lsort -unique $alloc_nets]
-set_net_routing -layers $alloc_layers $alloc_nets
-puts "allocator buses: [llength $alloc_nets] nets on $alloc_layers"
+apply_alloc_layers
 
 # ----------------------------------------------------------------------------
 # Repair

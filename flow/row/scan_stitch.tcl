@@ -53,8 +53,8 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Order
 # ----------------------------------------------------------------------------
-# Each chain walks bands from the north edge down, west to east and back.
-# A synchronizer's stages then move together behind its first one, in
+# Each chain walks strips from the west end east, each strip north to south
+# and back, so that it crosses the row once. A synchronizer's stages then move together behind its first one, in
 # stage order, so that a first stage feeds only its own second stage and
 # no chain ends on it.
 set band [dbu $scan_band]
@@ -66,9 +66,9 @@ dict for {chain clock} $scan_chains {
     set banded {}
     foreach flop [dict get $by_clock $clock] {
         lassign $flop inst x y
-        set row [expr {-($y / $band)}]
-        set along [expr {($row % 2) ? -$x : $x}]
-        lappend banded [list $inst $row $along]
+        set strip [expr {$x / $band}]
+        set along [expr {($strip % 2) ? $y : -$y}]
+        lappend banded [list $inst $strip $along]
     }
     set order [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $banded]] { lindex $flop 0 }]
 

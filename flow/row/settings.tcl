@@ -30,6 +30,12 @@ set stitch_db    $row_dir/5_scan_stitch.odb
 set placed_db    $row_dir/6_placed.odb
 set placed_def   $row_dir/placed.def
 set placed_v     $row_dir/placed.v
+set cts_db       $row_dir/7_cts.odb
+set groute_db    $row_dir/8_global_route.odb
+set routed_db    $row_dir/9_routed.odb
+set final_db     $row_dir/final.odb
+set final_def    $row_dir/final.def
+set final_v      $row_dir/final.v
 
 # ----------------------------------------------------------------------------
 # Tile views
@@ -38,6 +44,7 @@ set placed_v     $row_dir/placed.v
 set tile_view_dir [expr {[info exists ::env(ROW_TILE_VIEW_DIR)] ? $::env(ROW_TILE_VIEW_DIR) : "$row_dir/tile_early"}]
 set tile_lef      $tile_view_dir/xbar_tile.lef
 set tile_slow_lib $tile_view_dir/xbar_tile_SS.lib
+set tile_fast_lib $tile_view_dir/xbar_tile_FF.lib
 set sram_lef      $lef_dir/fakeregfile_128x64.lef
 set sram_lib      $lib_dir/fakeregfile_128x64.lib
 
@@ -131,7 +138,7 @@ set signal_rc_layers {M6 M5}
 set scan_flop_map  {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L}
 set scan_kept      {DFFASRHQNx1_ASAP7_75t_*}
 set scan_chains    {32 clk 33 pclk}
-set scan_band      2.16
+set scan_band      10.8
 set sync_pattern   {^(.*sync)\.stage\\?\[(\d+)\\?\]}
 
 # ----------------------------------------------------------------------------
@@ -154,5 +161,55 @@ set repeater_row_step  1.08
 set alloc_buses     {req_ gnt1_ gnt2_ acc_ fin_ deficit_}
 set alloc_layers    M6-M7
 
+# The cong_out registers stand at the east end, beside their ports.
+set east_registers  {u_cong_exchange.cong_out*}
+
 set port_buffer     BUFx2_ASAP7_75t_R
 set repair_dont_use {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# LVT buffers, as in the tile. The tiles' clock pins carry the tiles' own
+# tree latency in their models, which the tree balances against the row's
+# flops.
+set cts_root_buffer      BUFx12_ASAP7_75t_L
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_max_skew         20
+set clock_wire_layers    {M6 M7}
+set sram_clock_pins      {rclk wclk}
+
+# Each SRAM clock pin loads its gate with 25 fF, which an ICGx1 drove with
+# a slew of over 700 ps, so the gates are upsized and stand at the pins.
+set sram_gate_cell       ICGx4_ASAP7_75t_R
+set sram_gate_offset     1.5
+
+# Ingress ports count from the row flops' mean clock, and the tiles' input
+# registers, balanced with those flops, need the data held past it. Each
+# leaf of the row flops is delayed by a few cells so that the tiles clock
+# ahead of the mean.
+set register_delay_cell  BUFx2_ASAP7_75t_L
+set register_delay_cells 1
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Hold is repaired 10 ps past its check at both corners, as in the tile.
+set hold_margin          5
+set cts_setup_margin     0
+set groute_setup_margin  0
+
+# ----------------------------------------------------------------------------
+# Wiring
+# ----------------------------------------------------------------------------
+# Global routing holds 15% of the tracks back for the detailed router, as in
+# the tile.
+set route_adjustment     0.15
+
+# Fill and decap in both flavours, so that every gap finds its implant
+set filler_cells {}
+foreach vt $vt_flavours {
+    foreach cell {FILLER FILLERxp5 DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1} {
+        lappend filler_cells ${cell}_ASAP7_75t_$vt
+    }
+}

@@ -1,0 +1,58 @@
+# ============================================================================
+# global_route.tcl : row global route, repair on route estimates
+# ============================================================================
+
+source flow/row/settings.tcl
+source flow/common/stage.tcl
+source flow/row/open.tcl
+set_thread_count $thread_count
+
+open_row_corners $cts_db
+read_row_tree_timing
+apply_alloc_layers
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+global_route -congestion_report_file $report_dir/congestion_first.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corner_slack "global route"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $groute_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Guides
+# ----------------------------------------------------------------------------
+# The repaired netlist is routed once more in full, so that the guides and
+# the congestion report describe what the detailed router gets.
+with_output_to_variable route_messages {
+    global_route -verbose -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt
+}
+puts $route_messages
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)$} $route_messages -> over_h over_v overflow]} {
+    fail_stage "the global route printed no congestion table"
+}
+puts "global route: overflow $overflow ($over_h horizontal, $over_v vertical)"
+if {$overflow} {
+    fail_stage "global route leaves an overflow of $overflow (see $report_dir/congestion.rpt)"
+}
+
+estimate_parasitics -global_routing
+report_corner_slack "repaired"
+source flow/row/clock_report.tcl
+
+set antennas [check_antennas -report_file $report_dir/antenna_global.rpt]
+puts "global route: $antennas antenna violations"
+
+save_stage $groute_db
