@@ -14,13 +14,13 @@ const
   NLEN    : 2;
   BUF     : 10;
   MAXPEND : 3;
-  RESET_ORDER : 0;
+  RESET_ORDER : 1;
   FAULT   : 0;
 
 -- reset release order
---   0  the three parties leave reset in any order (as specified)
---   1  the egress partner starts its credits only after the row has left
---      reset
+--   0  the three parties leave reset in any order
+--   1  the egress partner's first credit pulse comes after the row has
+--      left reset, as its 4-cycle wait after the rst_n release ensures
 
 -- planted faults
 --   1  a grant leaves out the reservation of the newest unresolved grant

@@ -8,8 +8,8 @@
 const
   NSLOT : 3;
   NQ    : 2;
-  NLEN  : 2;
-  TCRED : 10;
+  NLEN  : 3;
+  TCRED : 9;
   FAULT : 0;
 
 -- planted faults
@@ -19,6 +19,7 @@ const
 --      direct head set
 --   4  grant-1 leaves out the grant-2 reservation
 --   5  no bypass of the link write in t+4
+--   6  enqueue stage takes descriptors in back-to-back cycles
 
 type
   Slot   : scalarset(NSLOT);
@@ -129,7 +130,9 @@ var
   ihold : Hold;
   ohold : array [Queue] of Hold;
 
-  ap : Queue;
+  -- accept pointer and its move, which waits one slot
+  ap     : Queue;
+  apMove : Acc;
 
   -- output 0 credits
   cred : Credit;
@@ -360,6 +363,7 @@ begin
   takeZ := 0;
   ihold := 0;
   ap := 0;
+  clear_acc(apMove);
   cred := 0;
   crd := false;
   clear_loop();
@@ -371,7 +375,7 @@ end;
 
 ruleset n : Slot; q : Queue; k : LenKey do
   rule "descriptor"
-    !enq.valid & !gap & own[n] = Free
+    !enq.valid & (!gap | FAULT = 6) & own[n] = Free
   ==>
   begin
     enq.valid := true;
@@ -427,12 +431,19 @@ ruleset a1 : GrantA; b1 : boolean; a2 : GrantA; b2 : boolean;
     takeZ := 0;
     crd := false;
 
+    -- pointer move of the fin broadcast a slot ago, then this one's
+    if apMove.valid then
+      ap := apMove.out;
+    end;
+    clear_acc(apMove);
+    if finZ.valid & finZ.it1 then
+      apMove.valid := true;
+      apMove.out := (finZ.out + 1) % NQ;
+    end;
+
     -- read of the head word, bypass of the link write in t+4
     clear_loop();
     if finZ.valid then
-      if finZ.it1 then
-        ap := (finZ.out + 1) % NQ;
-      end;
       lp.valid := true;
       lp.succ := !finZ.last;
       lp.q := finZ.out;
