@@ -1,0 +1,31 @@
+# ============================================================================
+# model.mk : Murphi models and reference model of the row
+# ============================================================================
+
+MODEL_DIR    := $(BUILD)/model
+MODEL_PYTHON ?= python3
+
+.PHONY: model model-murphi model-ref model-ref-plant model-rates
+
+# Every Murphi run and planted fault, 4 threads and 300 s each
+model-murphi:
+	$(MODEL_PYTHON) model/run_models.py --build $(MODEL_DIR) \
+	    --threads 4 --seconds 300
+
+model-ref:
+	$(MODEL_PYTHON) model/xbar_ref.py check
+
+# The same check on a planted bad input must fail
+model-ref-plant:
+	! $(MODEL_PYTHON) model/xbar_ref.py check --plant hold
+
+model-rates:
+	$(MODEL_PYTHON) model/xbar_ref.py rates > tests/cases/model_rates.txt
+
+# Every part runs even when an earlier one fails
+model:
+	@status=0; \
+	$(MAKE) --no-print-directory model-murphi || status=1; \
+	$(MAKE) --no-print-directory model-ref || status=1; \
+	$(MAKE) --no-print-directory model-ref-plant || status=1; \
+	exit $$status
