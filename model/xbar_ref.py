@@ -1,0 +1,558 @@
+#!/usr/bin/env python3
+# ============================================================================
+# xbar_ref.py : slot-level reference model of the crossbar row
+# ============================================================================
+
+import argparse
+import collections
+import random
+import sys
+
+PORTS = 16
+PERIOD_NS = 1000.0 / 900.0
+FLIT_BITS = 256
+LINE_GBPS = FLIT_BITS / PERIOD_NS
+SLOTS = 128
+RESERVE = 8
+GUARD_SLOTS = 64
+
+# Cycles from the accepting edge to the edge that enqueues the descriptor
+ENQUEUE_DELAY = 3
+# Grant to first flit at the ingress, and at the egress
+GRANT_TO_INGRESS = 4
+GRANT_TO_EGRESS = 6
+# Flit on egr_data to the cycle in which its credit pulse is counted
+CREDIT_DELAY = 2
+# First credit pulse after the reset release
+ANNOUNCE_FROM = 4
+
+
+def gbps(flits, cycles):
+    return flits * FLIT_BITS / (cycles * PERIOD_NS) if cycles else 0.0
+
+
+def stream_gbps(flits):
+    return LINE_GBPS * flits / (2 * ((flits + 1) // 2))
+
+
+class ModelError(Exception):
+    pass
+
+
+# ============================================================================
+# Ingress: one source per input, as the testbench drives it
+# ============================================================================
+
+class Source:
+    def __init__(self, rate, dests, flits):
+        self.rate = rate
+        self.dests = dests
+        self.flits = flits
+        self.tokens = 0.0
+        self.pending = collections.deque()
+        self.presenting = None
+        self.busy = 0
+        self.last_accept = -10
+
+
+# ============================================================================
+# Row
+# ============================================================================
+
+class Row:
+    def __init__(self, buffer=64, guard=GUARD_SLOTS, seed=1, plant=None,
+                 guard_mode='held'):
+        self.random = random.Random(seed)
+        self.plant = plant
+        self.guard = guard
+        self.guard_mode = guard_mode
+        self.cycle = 0
+
+        self.sources = [None] * PORTS
+        self.voq = [[collections.deque() for _ in range(PORTS)]
+                    for _ in range(PORTS)]
+        self.arrivals = collections.defaultdict(list)
+
+        # allocation state, one slot of iteration 1 and one of iteration 2
+        self.req = [[False] * PORTS for _ in range(PORTS)]
+        self.req_kept = [[False] * PORTS for _ in range(PORTS)]
+        self.grant1 = {}
+        self.grant2 = {}
+        self.accepted = {}
+        self.surviving = {}
+        self.final = {}
+        self.hold_in = [-1] * PORTS
+        self.hold_out = [-1] * PORTS
+        self.grant_ptr = [0] * PORTS
+        self.accept_ptr = [0] * PORTS
+        self.pointer_moves = collections.defaultdict(list)
+        self.it1_granted = collections.defaultdict(set)
+        self.wait = [[0] * PORTS for _ in range(PORTS)]
+
+        # credits
+        self.counter = [0] * PORTS
+        self.reserved = [collections.Counter() for _ in range(PORTS)]
+        self.to_announce = [buffer] * PORTS
+        self.announced = [0] * PORTS
+        self.received = [0] * PORTS
+        self.credit_in = collections.defaultdict(list)
+        self.egress_at = collections.defaultdict(list)
+
+        # flits and their measurement
+        self.egress_busy = [set() for _ in range(PORTS)]
+        self.ingress_busy = [set() for _ in range(PORTS)]
+        self.egress_flits = collections.defaultdict(int)
+        self.window = None
+        self.finals = 0
+        self.slots_seen = 0
+        self.longest_wait = 0
+
+    # ------------------------------------------------------------------------
+    # Helpers
+    # ------------------------------------------------------------------------
+    def count(self, i, o):
+        return len(self.voq[i][o])
+
+    def held_slots(self, flits):
+        if self.plant == 'hold':
+            return max(1, flits // 2)
+        return (flits + 1) // 2
+
+    @staticmethod
+    def round_robin(pointer, candidates):
+        best = None
+        for port in candidates:
+            distance = (port - pointer) % PORTS
+            if best is None or distance < best[0]:
+                best = (distance, port)
+        return None if best is None else best[1]
+
+    def available(self, o):
+        return self.counter[o] - RESERVE * sum(self.reserved[o].values())
+
+    # ------------------------------------------------------------------------
+    # Ingress and descriptor link
+    # ------------------------------------------------------------------------
+    def ingress_step(self, c):
+        for i, src in enumerate(self.sources):
+            if src is None:
+                continue
+            flits = src.flits
+            make = True
+            if src.rate < 1.0:
+                src.tokens = min(4.0, src.tokens + src.rate)
+                make = src.tokens >= flits
+            if make and len(src.pending) < 2 and \
+                    src.busy + len(src.pending) < SLOTS:
+                src.pending.append((flits, self.random.choice(src.dests)))
+                if src.rate < 1.0:
+                    src.tokens -= flits
+
+            if src.presenting is None and src.pending and src.busy < SLOTS:
+                src.presenting = src.pending.popleft()
+                src.busy += 1
+            ready = src.last_accept != c - 1
+            if src.presenting is not None and ready:
+                flits, o = src.presenting
+                self.arrivals[c + ENQUEUE_DELAY].append((i, o, flits))
+                src.presenting = None
+                src.last_accept = c
+
+    def enqueue(self, c):
+        for i, o, flits in self.arrivals.pop(c, []):
+            self.voq[i][o].append(flits)
+
+    # ------------------------------------------------------------------------
+    # Credits: announcement, return and counter
+    # ------------------------------------------------------------------------
+    def credit_step(self, c):
+        for o in self.credit_in.pop(c, []):
+            self.counter[o] += 1
+
+        # the partner drains each flit in the cycle it arrives
+        for o in self.egress_at.pop(c, []):
+            self.received[o] += 1
+            if self.received[o] > self.announced[o]:
+                raise ModelError('output %d receives more flits than its '
+                                 'credits' % o)
+            if self.window and self.window[0] <= c < self.window[1]:
+                self.egress_flits[o] += 1
+            self.to_announce[o] += 1
+
+        # one pulse a cycle
+        if c < ANNOUNCE_FROM:
+            return
+        for o in range(PORTS):
+            if self.to_announce[o] > 0:
+                self.to_announce[o] -= 1
+                self.announced[o] += 1
+                self.credit_in[c + CREDIT_DELAY].append(o)
+
+    def deliver(self, c, i, o, flits):
+        start_in = c + GRANT_TO_INGRESS
+        start_out = c + GRANT_TO_EGRESS
+        for k in range(flits):
+            if start_in + k in self.ingress_busy[i]:
+                raise ModelError('input %d sends two flits in cycle %d'
+                                 % (i, start_in + k))
+            self.ingress_busy[i].add(start_in + k)
+            x = start_out + k
+            if x in self.egress_busy[o]:
+                raise ModelError('output %d carries two flits in cycle %d'
+                                 % (o, x))
+            self.egress_busy[o].add(x)
+            self.egress_at[x].append(o)
+
+    # ------------------------------------------------------------------------
+    # Phase 0: broadcast of fin(s-2), cancellation, grant-2(s-1), grant-1(s)
+    # ------------------------------------------------------------------------
+    def phase0(self, c, s):
+        broadcast = self.final
+        for i, (o, flits, it1, last) in broadcast.items():
+            self.counter[o] -= flits
+            if self.counter[o] < 0:
+                raise ModelError('output %d credit counter below zero' % o)
+            self.sources[i].busy -= 1
+            self.deliver(c, i, o, flits)
+            start = 2 * (s - 2)
+            if it1 or s - 2 not in self.it1_granted[o]:
+                self.pointer_moves[start + 6].append(
+                    ('grant', o, (i + 1) % PORTS))
+            if it1:
+                self.pointer_moves[start + 7].append(
+                    ('accept', i, (o + 1) % PORTS))
+        for o in range(PORTS):
+            self.reserved[o].pop(s - 2, None)
+            self.it1_granted[o].discard(s - 2)
+
+        # cancellation of acc(s-1)
+        self.surviving = {}
+        for i, o in self.accepted.items():
+            if self.hold_in[i] >= s - 1 or self.hold_out[o] >= s - 1:
+                continue
+            fin = broadcast.get(i)
+            if fin and fin[0] == o and fin[3]:
+                continue
+            self.surviving[i] = o
+        taken_in = set(self.surviving)
+        taken_out = set(self.surviving.values())
+
+        # grant-2 of slot s-1 decides first
+        self.grant2 = {}
+        for o in range(PORTS):
+            if self.hold_out[o] >= s - 1 or o in taken_out:
+                continue
+            if self.available(o) < RESERVE:
+                continue
+            candidates = [i for i in range(PORTS)
+                          if self.req_kept[i][o] and self.hold_in[i] < s - 1
+                          and i not in taken_in]
+            i = self.round_robin(self.grant_ptr[o], candidates)
+            if i is not None:
+                self.grant2[o] = i
+                self.reserved[o][s - 1] += 1
+
+        # grant-1 of slot s counts grant-2's reservation
+        self.grant1 = {}
+        for o in range(PORTS):
+            if self.hold_out[o] >= s:
+                continue
+            if self.available(o) < RESERVE:
+                continue
+            candidates = [i for i in range(PORTS)
+                          if self.req[i][o] and self.hold_in[i] < s]
+            i = self.round_robin(self.grant_ptr[o], candidates)
+            if i is not None:
+                self.grant1[o] = i
+                self.reserved[o][s] += 1
+                self.it1_granted[o].add(s)
+
+    # ------------------------------------------------------------------------
+    # Phase 1: accept-1(s), fin(s-1), request load for s+1
+    # ------------------------------------------------------------------------
+    def phase1(self, c, s):
+        accepted = {}
+        for i in range(PORTS):
+            offers = [o for o, g in self.grant1.items()
+                      if g == i and self.count(i, o) > 0]
+            o = self.round_robin(self.accept_ptr[i], offers)
+            if o is not None:
+                accepted[i] = o
+
+        final = {}
+        for i in range(PORTS):
+            if i in self.surviving:
+                o, it1 = self.surviving[i], True
+            else:
+                offers = [o for o, g in self.grant2.items()
+                          if g == i and self.count(i, o) > 0]
+                o, it1 = self.round_robin(self.accept_ptr[i], offers), False
+            if o is None:
+                continue
+            if self.count(i, o) == 0:
+                raise ModelError('final match on empty queue (%d, %d)'
+                                 % (i, o))
+            last = self.count(i, o) == 1
+            flits = self.voq[i][o].popleft()
+            until = s - 1 + self.held_slots(flits) - 1
+            self.hold_in[i] = until
+            self.hold_out[o] = until
+            self.wait[i][o] = 0
+            final[i] = (o, flits, it1, last)
+        self.finals += len(final)
+        self.slots_seen += 1
+
+        self.accepted = accepted
+        self.final = final
+        self.enqueue(c)
+
+        # requests of slot s+1, with the starvation guard
+        self.req_kept = self.req
+        self.req = []
+        for i in range(PORTS):
+            wanted = [self.count(i, o) > 0 for o in range(PORTS)]
+            urgent = None
+            for o in range(PORTS):
+                if wanted[o] and (self.guard_mode == 'held'
+                                  or self.req_kept[i][o]):
+                    self.wait[i][o] += 1
+                    self.longest_wait = max(self.longest_wait, self.wait[i][o])
+                else:
+                    self.wait[i][o] = 0
+                if urgent is None and self.guard and \
+                        self.wait[i][o] >= self.guard:
+                    urgent = o
+            if urgent is not None:
+                wanted = [o == urgent for o in range(PORTS)]
+            self.req.append(wanted)
+
+    # ------------------------------------------------------------------------
+    # Clock
+    # ------------------------------------------------------------------------
+    def step(self):
+        c = self.cycle
+        for kind, port, value in self.pointer_moves.pop(c, []):
+            if kind == 'grant':
+                self.grant_ptr[port] = value
+            else:
+                self.accept_ptr[port] = value
+        self.credit_step(c)
+        self.ingress_step(c)
+        if c % 2 == 0:
+            self.phase0(c, c // 2)
+            self.enqueue(c)
+        else:
+            self.phase1(c, c // 2)
+        self.cycle += 1
+
+    def run(self, warm, window):
+        for _ in range(warm):
+            self.step()
+        self.window = (self.cycle, self.cycle + window)
+        finals_before, slots_before = self.finals, self.slots_seen
+        for _ in range(window):
+            self.step()
+        # flits of matches made inside the window still land after it
+        for _ in range(GRANT_TO_EGRESS + 16):
+            self.step()
+        matched = (self.finals - finals_before) / float(
+            PORTS * max(1, self.slots_seen - slots_before))
+        rates = [gbps(self.egress_flits[o], window) for o in range(PORTS)]
+        return rates, matched
+
+
+# ============================================================================
+# Workloads of the specification's testbench runs
+# ============================================================================
+
+FULL_RATE = 200.0 * PERIOD_NS / FLIT_BITS
+PARTIAL = ((1, 9), (6, 2), (11, 15), (12, 4))
+
+
+def full(seed=1, plant=None, mode='held', warm=300, window=3000):
+    row = Row(seed=seed, plant=plant, guard_mode=mode)
+    for i in range(PORTS):
+        row.sources[i] = Source(FULL_RATE, list(range(PORTS)), 2)
+    rates, matched = row.run(warm, window)
+    exhausted = sum(1 for src in row.sources if src.busy >= SLOTS)
+    return rates, matched, exhausted
+
+
+def saturate(seed=1, plant=None, mode='held'):
+    row = Row(seed=seed, plant=plant, guard_mode=mode)
+    for i in range(PORTS):
+        row.sources[i] = Source(1.0, list(range(PORTS)), 2)
+    rates, matched = row.run(400, 2000)
+    return rates, matched, row.longest_wait
+
+
+def partial(seed=1, plant=None, mode='held'):
+    row = Row(seed=seed, plant=plant, guard_mode=mode)
+    for i, o in PARTIAL:
+        row.sources[i] = Source(1.0, [o], 2)
+    rates, _ = row.run(300, 2000)
+    return rates
+
+
+def streams(seed=1, plant=None, mode='held'):
+    row = Row(buffer=100, seed=seed, plant=plant, guard_mode=mode)
+    for flits in range(2, 9):
+        row.sources[8 + flits - 2] = Source(1.0, [flits - 2], flits)
+    rates, _ = row.run(300, 1500)
+    return {flits: rates[flits - 2] for flits in range(2, 9)}
+
+
+# Input 0 streams 3-flit packets to output 5, inputs 1 and 2 stream them to
+# outputs 6 and 7, and input 0 holds one packet for each of 6 and 7. Without
+# the guard the packet for 7 never leaves.
+def starving(seed=1, plant=None, mode='held', guard=GUARD_SLOTS):
+    row = Row(seed=seed, plant=plant, guard_mode=mode, guard=guard)
+    row.sources[0] = Source(1.0, [5], 3)
+    row.sources[1] = Source(1.0, [6], 3)
+    row.sources[2] = Source(1.0, [7], 3)
+    for c in range(4000):
+        if c == 40:
+            row.voq[0][6].append(3)
+            row.voq[0][7].append(3)
+        row.step()
+        if c > 40 and row.count(0, 6) == 0 and row.count(0, 7) == 0:
+            return c - 40
+    return None
+
+
+# ============================================================================
+# Report and self-check
+# ============================================================================
+
+def mean(values):
+    return sum(values) / len(values)
+
+
+def report(seed, mode):
+    full_rates, full_matched, _ = full(seed, mode=mode)
+    sat_rates, sat_matched, sat_wait = saturate(seed, mode=mode)
+    part_rates = partial(seed, mode=mode)
+    stream_rates = streams(seed, mode=mode)
+    used = [o for _, o in PARTIAL]
+
+    lines = ['# generated by: python3 model/xbar_ref.py rates > '
+             'tests/cases/model_rates.txt',
+             '# Reference model of the row at %.0f MHz, %d-bit flits, '
+             'seed %d, starvation' % (1000.0 / PERIOD_NS, FLIT_BITS, seed),
+             '# guard counting while the queue holds a packet. Rates in Gb/s '
+             'on egr_data',
+             '# inside the testbench run\'s window.',
+             '']
+
+    lines.append('%-10s %8s %8s %8s %8s' % ('workload', 'figure', 'mean',
+                                            'lowest', 'highest'))
+    part_used = [part_rates[o] for o in used]
+    for name, rates, figure in (
+            ('full', full_rates, mean(full_rates)),
+            ('saturate', sat_rates, mean(sat_rates)),
+            ('partial', part_used, min(part_used)),
+            ('stream3', [stream_rates[3]], stream_rates[3])):
+        lines.append('%-10s %8.1f %8.1f %8.1f %8.1f' % (
+            name, figure, mean(rates), min(rates), max(rates)))
+    lines.append('')
+    lines.append('matched ports per slot: full %.3f, saturate %.3f'
+                 % (full_matched, sat_matched))
+    lines.append('longest request wait under saturate: %d slots' % sat_wait)
+    lines.append('')
+
+    lines.append('%-6s %8s %8s %8s' % ('output', 'full', 'saturate',
+                                       'partial'))
+    for o in range(PORTS):
+        lines.append('%-6d %8.1f %8.1f %8.1f' % (
+            o, full_rates[o], sat_rates[o], part_rates[o]))
+    lines.append('')
+
+    lines.append('%-6s %6s %12s %8s %8s' % ('flits', 'slots', 'cycles used',
+                                            'model', 'table'))
+    for flits in range(2, 9):
+        slots = (flits + 1) // 2
+        lines.append('%-6d %6d %12s %8.1f %8.1f' % (
+            flits, slots, '%d of %d' % (flits, 2 * slots),
+            stream_rates[flits], stream_gbps(flits)))
+    lines.append('')
+
+    lines.append('full workload by seed and guard counting (exhausted: inputs '
+                 'with all 128 slots in use)')
+    lines.append('%-6s %-14s %8s %10s' % ('seed', 'guard counts', 'figure',
+                                          'exhausted'))
+    for counting in ('held', 'sent'):
+        for other in range(1, 6):
+            rates, _, exhausted = full(other, mode=counting)
+            lines.append('%-6d %-14s %8.1f %10d' % (
+                other, 'while held' if counting == 'held' else 'when sent',
+                mean(rates), exhausted))
+    return lines
+
+
+def check(seed, plant, mode):
+    results = []
+
+    def expect(name, good, detail):
+        results.append(good)
+        print('%-36s %s  %s' % (name, 'PASS' if good else 'FAIL', detail))
+
+    try:
+        stream_rates = streams(seed, plant, mode)
+        for flits in range(2, 9):
+            want = stream_gbps(flits)
+            got = stream_rates[flits]
+            expect('stream of %d-flit packets' % flits,
+                   abs(got - want) <= 0.005 * want,
+                   '%.1f Gb/s, table %.1f' % (got, want))
+
+        sat_rates, _, _ = saturate(seed, plant, mode)
+        expect('saturate above 200 Gb/s', mean(sat_rates) > 200.0,
+               '%.1f Gb/s' % mean(sat_rates))
+
+        figures = []
+        exhausted = 0
+        for other in range(1, 5):
+            rates, _, stuck = full(other, plant, mode)
+            figures.append(mean(rates))
+            exhausted += stuck
+        expect('full carries 200 Gb/s, seeds 1 to 4',
+               min(figures) >= 196.0 and exhausted == 0,
+               '%s Gb/s, %d inputs out of slots'
+               % (' '.join('%.1f' % f for f in figures), exhausted))
+
+        part_rates = partial(seed, plant, mode)
+        low = min(part_rates[o] for _, o in PARTIAL)
+        expect('partial at line rate', low >= 0.99 * LINE_GBPS,
+               'lowest %.1f Gb/s' % low)
+
+        waited = starving(seed, plant, mode)
+        expect('guard serves a starving queue', waited is not None,
+               'served after %s cycles' % waited)
+    except ModelError as error:
+        expect('row rules hold', False, str(error))
+
+    failed = results.count(False)
+    print('%d passed, %d failed' % (len(results) - failed, failed))
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('command', choices=('rates', 'check'))
+    parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--guard-counts', choices=('held', 'sent'),
+                        default='held',
+                        help='guard counts slots in which the queue holds a '
+                             'packet, or only those in which its request '
+                             'was sent')
+    parser.add_argument('--plant', choices=('hold',),
+                        help='bad input: holds of floor(F/2) slots')
+    args = parser.parse_args()
+    if args.command == 'rates':
+        print('\n'.join(report(args.seed, args.guard_counts)))
+        return 0
+    return check(args.seed, args.plant, args.guard_counts)
+
+
+if __name__ == '__main__':
+    sys.exit(main())
