@@ -5,6 +5,7 @@
 source flow/tile/settings.tcl
 source flow/common/stage.tcl
 source flow/tile/corners.tcl
+source flow/tile/port_buffers.tcl
 set_thread_count $thread_count
 
 open_corners $placed_db
@@ -37,6 +38,7 @@ check_port_registers $report_dir/cts_port_registers.rpt
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+mend_port_buffers $port_buffer_cell
 detailed_placement
 check_placement -verbose
 

@@ -5,6 +5,7 @@
 source flow/tile/settings.tcl
 source flow/common/stage.tcl
 source flow/tile/corners.tcl
+source flow/tile/route_checks.tcl
 set_thread_count $thread_count
 
 open_corners $routed_db
@@ -18,11 +19,11 @@ global_connect
 check_placement -verbose
 check_supplies {VDD VSS}
 
-detailed_route -check_only -output_drc $report_dir/final_drc.rpt
-set channel [open $report_dir/final_drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $channel]]
-close $channel
+set markers [router_markers $report_dir/final_drc.rpt]
 puts "final: $markers router markers"
+if {$markers} {
+    fail_stage "$markers router markers remain (see $report_dir/final_drc.rpt)"
+}
 
 # ----------------------------------------------------------------------------
 # Databases

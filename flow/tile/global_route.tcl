@@ -5,6 +5,8 @@
 source flow/tile/settings.tcl
 source flow/common/stage.tcl
 source flow/tile/corners.tcl
+source flow/tile/port_buffers.tcl
+source flow/tile/route_checks.tcl
 set_thread_count $thread_count
 
 open_corners $cts_db
@@ -26,6 +28,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+mend_port_buffers $port_buffer_cell
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -34,20 +37,8 @@ check_placement -verbose
 # Guides
 # ----------------------------------------------------------------------------
 # The repaired netlist is routed once more in full, so that the guides and
-# the congestion report describe what the detailed router gets. Overflow is
-# read from the router's own table, whose total counts tracks over the
-# adjusted capacity.
-with_output_to_variable route_messages {
-    global_route -verbose -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt
-}
-puts $route_messages
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)$} $route_messages -> over_h over_v overflow]} {
-    fail_stage "the global route printed no congestion table"
-}
-puts "global route: overflow $overflow ($over_h horizontal, $over_v vertical)"
-if {$overflow} {
-    fail_stage "global route leaves an overflow of $overflow (see $report_dir/congestion.rpt)"
-}
+# the congestion report describe what the detailed router gets.
+route_without_overflow $report_dir/congestion.rpt
 
 estimate_parasitics -global_routing
 report_corner_slack "repaired"

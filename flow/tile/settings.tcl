@@ -132,6 +132,7 @@ set scan_enable_fanout   64
 set hold_margin          10
 set cts_setup_margin     0
 set groute_setup_margin  0
+set port_buffer_cell     BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Wiring
@@ -154,3 +155,19 @@ foreach vt $vt_flavours {
 # ----------------------------------------------------------------------------
 # Corner names as the Liberty files end them, as sign-off names them too
 set view_corners         {SS TT FF}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+set eco_spef_dir         build/signoff/xbar_tile/parasitics
+set eco_db               $tile_dir/eco.odb
+set eco_def              $tile_dir/eco.def
+set eco_v                $tile_dir/eco.v
+set eco_setup_margin     2
+set eco_hold_margin      5
+
+# A register that misses setup at its input, while what it launches has this
+# much slack, gets its clock later by one buffer. The port-register window
+# still holds it near the mean.
+set eco_skew_buffer      BUFx2_ASAP7_75t_L
+set eco_skew_spare       40
