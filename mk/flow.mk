@@ -16,7 +16,7 @@ export PLATFORM_DIR
 
 .PHONY: tile-synth tile-flowlet-counts tile-place tile-checks tile-checks-bad tile-floorplan-check \
         tile-floorplan-check-bad tile-equiv tile-equiv-placed tile-equiv-bad tile-ci tile-clean \
-        tile-cts tile-route tile-gds tile-views tile-image tile-final
+        tile-cts tile-route tile-gds tile-views tile-image tile-final tile-eco tile-route-checks-bad
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -128,7 +128,8 @@ tile-place: $(TILE_DIR)/6_placed.odb
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finish
 # ----------------------------------------------------------------------------
-TILE_TIMING_TCL := flow/tile/corners.tcl flow/tile/clock_report.tcl
+TILE_TIMING_TCL := flow/tile/corners.tcl flow/tile/clock_report.tcl flow/tile/port_buffers.tcl \
+                   flow/tile/route_checks.tcl
 
 $(TILE_DIR)/7_cts.odb: $(TILE_DIR)/6_placed.odb flow/tile/cts.tcl $(TILE_TIMING_TCL) $(TILE_TCL) \
                        $(TILE_SDC) $(call tile_settings,routing clock repair)
@@ -164,17 +165,17 @@ $(TILE_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(TILE_LEFS) --reference-dir $(TILE_DIR)
 
-$(TILE_DIR)/final.gds: $(TILE_DIR)/final.def $(TILE_DIR)/klayout.lyt
+$(TILE_DIR)/%.gds: $(TILE_DIR)/%.def $(TILE_DIR)/klayout.lyt
 	@start=$$(date +%s); \
-	if klayout -zz -rd design_name=xbar_tile -rd in_def=$(TILE_DIR)/final.def -rd in_files="$(TILE_GDS)" \
+	if klayout -zz -rd design_name=xbar_tile -rd in_def=$< -rd in_files="$(TILE_GDS)" \
 	        -rd seal_file="" -rd out_file=$(TILE_DIR)/merging.gds -rd tech_file=$(TILE_DIR)/klayout.lyt -rd layer_map="" \
-	        -r $(FLOW_HOME)/util/def2stream.py > $(TILE_LOGS)/gds.log 2>&1; then \
-	    echo "gds: $$(( $$(date +%s) - start )) s" | tee -a $(TILE_LOGS)/times.txt; \
+	        -r $(FLOW_HOME)/util/def2stream.py > $(TILE_LOGS)/gds_$*.log 2>&1; then \
+	    echo "gds $*: $$(( $$(date +%s) - start )) s" | tee -a $(TILE_LOGS)/times.txt; \
 	else \
-	    tail -20 $(TILE_LOGS)/gds.log; echo "gds merge failed: $(TILE_LOGS)/gds.log"; exit 1; \
+	    tail -20 $(TILE_LOGS)/gds_$*.log; echo "gds merge failed: $(TILE_LOGS)/gds_$*.log"; exit 1; \
 	fi
-	@if grep -iE "warn|error" $(TILE_LOGS)/gds.log | grep -v "DEF UNITS does not match reader DBU"; then \
-	    echo "gds merge warned: $(TILE_LOGS)/gds.log"; exit 1; \
+	@if grep -iE "warn|error" $(TILE_LOGS)/gds_$*.log | grep -v "DEF UNITS does not match reader DBU"; then \
+	    echo "gds merge warned: $(TILE_LOGS)/gds_$*.log"; exit 1; \
 	fi
 	@mv $(TILE_DIR)/merging.gds $@
 
@@ -213,6 +214,49 @@ tile-image: $(TILE_DIR)/final.def flow/tile/image.tcl
 	@ls -la $(TILE_DIR)/reports/layout.png
 
 tile-final: tile-route tile-gds tile-views
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# A round on the routed tile with the parasitics of the last sign-off run,
+# which must have judged the final DEF as it stands. The result replaces the
+# final database, DEF, netlist and GDS, and the one before it is kept as
+# pre_eco.*, so that the views and a new sign-off run take the ECO.
+TILE_SIGNOFF_DIR := $(BUILD)/signoff/xbar_tile
+TILE_FINAL       := final.odb final.def final.v final.gds
+
+tile-eco: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds flow/tile/eco.tcl $(TILE_TIMING_TCL) $(TILE_TCL)
+	@for corner in SS FF; do \
+	    spef=$(TILE_SIGNOFF_DIR)/parasitics/$$corner.spef; \
+	    if [ ! -f $$spef ]; then echo "no sign-off parasitics at $$spef: run sign-off first"; exit 1; fi; \
+	    if [ $$spef -ot $(TILE_DIR)/final.def ]; then echo "$$spef is older than the final DEF: run sign-off again"; exit 1; fi; \
+	done
+	$(call run_stage,eco)
+	@$(MAKE) --no-print-directory $(TILE_DIR)/eco.gds
+	@for file in $(TILE_FINAL); do cp $(TILE_DIR)/$$file $(TILE_DIR)/pre_eco.$${file#final.}; done
+	@for file in $(TILE_FINAL); do cp $(TILE_DIR)/eco.$${file#final.} $(TILE_DIR)/$$file; done
+	@touch $(TILE_DIR)/final.gds
+	@echo "eco: final.* now hold the ECO; the layout before it is pre_eco.*"
+
+# ----------------------------------------------------------------------------
+# Stage checks on bad databases
+# ----------------------------------------------------------------------------
+# Each check of the stages after placement must fail on a database with its
+# own fault.
+ROUTE_FAULTS := window:arrivals.lie.over scan_enable:scan_en.tree.reaches output_buffer:outputs.lack \
+                overflow:leaves.an.overflow markers:router.markers.remain
+
+tile-route-checks-bad: $(TILE_DIR)/7_cts.odb $(TILE_DIR)/9_routed.odb tests/cases/route_checks_bad.tcl
+	@for entry in $(ROUTE_FAULTS); do \
+	    fault=$${entry%%:*}; expect=$${entry#*:}; \
+	    log=$(TILE_LOGS)/route_checks_bad_$$fault.log; \
+	    if CHECK_FAULT=$$fault TILE_DIR=$(TILE_DIR) $(PNR) $(PNR_FLAGS) tests/cases/route_checks_bad.tcl \
+	            > $$log 2>&1; then \
+	        tail -5 $$log; echo "the $$fault fault passed the checks"; exit 1; \
+	    fi; \
+	    grep -m1 "^FAIL: .*$$expect" $$log || { tail -5 $$log; echo "the $$fault fault failed for another reason"; exit 1; }; \
+	done
+	@echo "each stage check failed on its fault"
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -1,0 +1,151 @@
+# ============================================================================
+# eco.tcl : timing ECO of the routed tile on sign-off parasitics
+# ============================================================================
+
+source flow/tile/settings.tcl
+source flow/common/stage.tcl
+source flow/tile/corners.tcl
+source flow/tile/port_buffers.tcl
+source flow/tile/clock_report.tcl
+source flow/tile/route_checks.tcl
+set_thread_count $thread_count
+
+open_corners $final_db
+read_tree_timing
+set block [ord::get_db_block]
+
+foreach {corner view} {slow SS fast FF} {
+    set spef $eco_spef_dir/$view.spef
+    if {![file exists $spef]} {
+        fail_stage "no sign-off parasitics at $spef"
+    }
+    read_spef -corner $corner $spef
+}
+report_corner_slack "sign-off parasitics"
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $states
+}
+
+remove_fillers
+set before [cell_states]
+global_route -start_incremental
+
+# Cells that stand keep their places; only new and resized ones move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
+# Registers that miss setup at their data input and launch only paths with
+# slack to spare are clocked one buffer later.
+proc worst_setup {args} {
+    set paths [find_timing_paths -scene slow -path_delay max {*}$args]
+    if {![llength $paths]} { return "" }
+    sta::time_sta_ui [[lindex $paths 0] slack]
+}
+
+set skewed {}
+foreach path [find_timing_paths -scene slow -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [$path pin]
+    if {[get_property $pin is_port]} continue
+    set register [get_full_name [$pin instance]]
+    if {$register in $skewed} continue
+    set spare [worst_setup -from [get_pins $register/CLK]]
+    if {$spare eq "" || $spare < $eco_skew_spare} continue
+    insert_buffer -buffer_cell $eco_skew_buffer -load_pins [get_pins $register/CLK] \
+        -buffer_name eco_skew -net_name eco_skew
+    lappend skewed $register
+}
+puts "eco: [llength $skewed] registers clocked one buffer later"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+mend_port_buffers $port_buffer_cell
+
+set changed {}
+dict for {name state} [cell_states] {
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+        [$block findInst $name] setPlacementStatus PLACED
+        lappend changed $name
+    }
+}
+detailed_placement
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+check_port_registers $report_dir/eco_port_registers.rpt
+
+# Wires of every net on a new, resized or moved cell are routed again.
+set after [cell_states]
+set touched {}
+dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+set removed [llength [lmap name [dict keys $before] { if {[dict exists $after $name]} continue; set name }]]
+puts "eco: [llength $changed] cells new or resized, $removed removed, [dict size $touched] nets routed again"
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Route and fill
+# ----------------------------------------------------------------------------
+detailed_route \
+    -bottom_routing_layer $min_route_layer \
+    -top_routing_layer $max_route_layer \
+    -output_drc $report_dir/eco_drc.rpt \
+    -verbose 1
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies {VDD VSS}
+
+set markers [router_markers $report_dir/eco_drc.rpt]
+puts "eco: $markers router markers"
+if {$markers} {
+    fail_stage "$markers router markers remain (see $report_dir/eco_drc.rpt)"
+}
+
+save_stage $eco_db
+write_def $eco_def
+write_verilog -remove_cells [concat $filler_cells $tap_cell] $eco_v
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $tile_dir/eco.spef
+read_spef $tile_dir/eco.spef
+report_corner_slack "eco"
