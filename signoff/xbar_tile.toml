@@ -32,6 +32,20 @@ sdc  = ["constraints/xbar_tile.sdc"]
 vars = { MODE = "capture" }
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_data[20]", "cfg_data[21]", "cfg_data[22]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]",
+          "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
+reason = "the configuration bus is the register file's 32-bit write data; no register that a tile shadows has a field above bit 19"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile has no reset synchronizer for test_mode to bypass; the port keeps the tile's pins those of the row's test interface"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
