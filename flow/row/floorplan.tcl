@@ -358,6 +358,9 @@ foreach sram $sram_list {
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+# Rows stop a halo short of every macro, so that no tap or end cap stands
+# in an SRAM's keep-out.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 save_stage $floorplan_db

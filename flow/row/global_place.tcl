@@ -12,34 +12,25 @@ read_row_timing
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Long nets
+# Port and macro nets
 # ----------------------------------------------------------------------------
-# Nets whose fixed pins (tiles, SRAMs and ports) lie far apart get chains of
-# repeaters after placement, and port nets get port buffers. Until then
-# both are kept from the placer's own buffering.
+# Nets that touch a port, a tile or an SRAM get port buffers or, where they
+# turn out long, chains of repeaters after placement. Until then they are
+# kept from the placer's own buffering, which strung small buffers along
+# the nets from the tiles to the row's logic.
 set long_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
-    set xs {}
+    set fixed [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
-        if {![[[$iterm getInst] getMaster] isBlock]} continue
-        lassign [$iterm getAvgXY] ok x y
-        lappend xs $x
+        if {[[[$iterm getInst] getMaster] isBlock]} { incr fixed }
     }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    }
-    if {[llength [$net getBTerms]]} {
+    if {$fixed} {
         lappend long_nets [$net getName]
-        continue
     }
-    if {[llength $xs] < 2} continue
-    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < [dbu $repeater_span]} continue
-    lappend long_nets [$net getName]
 }
 set_dont_touch [get_nets $long_nets]
-puts "long and port nets: [llength $long_nets] kept whole through global placement"
+puts "port and macro nets: [llength $long_nets] kept whole through global placement"
 
 # ----------------------------------------------------------------------------
 # East end

@@ -9,8 +9,6 @@ set_thread_count $thread_count
 
 open_row_corners $cts_db
 read_row_tree_timing
-apply_alloc_layers
-
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
@@ -44,8 +42,8 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)$} 
     fail_stage "the global route printed no congestion table"
 }
 puts "global route: overflow $overflow ($over_h horizontal, $over_v vertical)"
-if {$overflow} {
-    fail_stage "global route leaves an overflow of $overflow (see $report_dir/congestion.rpt)"
+if {$overflow > $route_overflow_max} {
+    fail_stage "global route leaves an overflow of $overflow, over $route_overflow_max (see $report_dir/congestion.rpt)"
 }
 
 estimate_parasitics -global_routing

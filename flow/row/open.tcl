@@ -58,13 +58,8 @@ proc matches_any {patterns name} {
     return 0
 }
 
-# The row's wires of any length run on M4 to M7, so estimates take their
-# values from there rather than from the platform's average of the low
-# layers.
 proc read_row_timing {} {
-    global signal_rc_layers
     read_timing
-    set_wire_rc -signal -layers $signal_rc_layers
 }
 
 # check_setup also warns that the tiles' tied pins (tile_id, and scan_en
@@ -119,23 +114,3 @@ proc report_corner_slack {label} {
     }
 }
 
-# Allocator buses: every net that ends on a tile's allocator input keeps to
-# the bus layers, repeater stretches included.
-proc apply_alloc_layers {} {
-    global alloc_buses alloc_layers
-    set nets {}
-    foreach tile [tiles] {
-        foreach iterm [$tile getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            set pin [[$iterm getMTerm] getName]
-            foreach prefix $alloc_buses {
-                if {[string match "${prefix}in*" $pin]} {
-                    lappend nets [[$iterm getNet] getName]
-                }
-            }
-        }
-    }
-    set nets [lsort -unique $nets]
-    set_net_routing -layers $alloc_layers $nets
-    puts "allocator buses: [llength $nets] nets on $alloc_layers"
-}

@@ -133,9 +133,9 @@ foreach net [$block getNets] {
     set slot [expr {[llength $chained] % $repeater_rows}]
     set mean_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
     if {$mean_y < ($tile_south + $tile_north) / 2} {
-        set row_y [expr {$tile_south - [dbu [expr {1.5 + $slot * $repeater_row_step}]]}]
+        set row_y [expr {$tile_south - [dbu [expr {$repeater_row_clear + $slot * $repeater_row_step}]]}]
     } else {
-        set row_y [expr {$tile_north + [dbu [expr {1.5 + ($slot % 6) * $repeater_row_step}]]}]
+        set row_y [expr {$tile_north + [dbu [expr {$repeater_row_clear + ($slot % 6) * $repeater_row_step}]]}]
     }
     lappend repeaters {*}[chain_net $net $row_y]
     lappend chained $net
@@ -147,8 +147,6 @@ foreach repeater $repeaters {
     lappend chain_nets [[[$repeater findITerm Y] getNet] getName]
 }
 set_dont_touch [get_nets $chain_nets]
-
-apply_alloc_layers
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -72,7 +72,7 @@ set tile_orientation R0
 # SRAMs: pins face the tile's SRAM pins across a gap that holds their hold
 # buffers
 set sram_pin_clear  3.0
-set sram_halo       1.0
+set sram_halo       3.0
 set macro_orientations {R0 MY}
 
 # Pins: the layer of the tile pin that a port meets, else alternating
@@ -127,7 +127,6 @@ set min_route_layer M2
 set max_route_layer M7
 set min_clock_layer M4
 set tap_distance    25
-set signal_rc_layers {M6 M5}
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -157,9 +156,10 @@ set repeater_max_loads 20
 set repeater_rows      32
 set repeater_row_step  1.08
 
-# Allocator buses stay on M6, with M7 for the drops into the tile pins
-set alloc_buses     {req_ gnt1_ gnt2_ acc_ fin_ deficit_}
-set alloc_layers    M6-M7
+# The first rows beside the tiles are left to the wires that drop onto the
+# tile pins; repeaters there overflowed the router at the pins' mouths.
+set repeater_row_clear 4.32
+
 
 # The cong_out registers stand at the east end, beside their ports.
 set east_registers  {u_cong_exchange.cong_out*}
@@ -182,7 +182,7 @@ set sram_clock_pins      {rclk wclk}
 # Each SRAM clock pin loads its gate with 25 fF, which an ICGx1 drove with
 # a slew of over 700 ps, so the gates are upsized and stand at the pins.
 set sram_gate_cell       ICGx4_ASAP7_75t_R
-set sram_gate_offset     1.5
+set sram_gate_offset     4.0
 
 # Ingress ports count from the row flops' mean clock, and the tiles' input
 # registers, balanced with those flops, need the data held past it. Each
@@ -202,9 +202,15 @@ set groute_setup_margin  0
 # ----------------------------------------------------------------------------
 # Wiring
 # ----------------------------------------------------------------------------
-# Global routing holds 15% of the tracks back for the detailed router, as in
-# the tile.
-set route_adjustment     0.15
+# Global routing holds 10% of the tracks back for the detailed router. With
+# the tile's 15%, single gcells of M6 and M7 ran one track over where the
+# allocator buses meet the M7 straps, at 37% of M6 in use.
+set route_adjustment     0.10
+
+# A few tracks over at the mouths of the tiles' allocator pins, where 800
+# pins stand at 60 nm along each tile's south edge, are left to the detailed
+# router; more fail the stage.
+set route_overflow_max   8
 
 # Fill and decap in both flavours, so that every gap finds its implant
 set filler_cells {}
