@@ -129,7 +129,7 @@ tile-place: $(TILE_DIR)/6_placed.odb
 # Clock tree, routing and finish
 # ----------------------------------------------------------------------------
 TILE_TIMING_TCL := flow/tile/corners.tcl flow/tile/clock_report.tcl flow/tile/port_buffers.tcl \
-                   flow/tile/route_checks.tcl
+                   flow/tile/route_checks.tcl flow/tile/useful_skew.tcl
 
 $(TILE_DIR)/7_cts.odb: $(TILE_DIR)/6_placed.odb flow/tile/cts.tcl $(TILE_TIMING_TCL) $(TILE_TCL) \
                        $(TILE_SDC) $(call tile_settings,routing clock repair)

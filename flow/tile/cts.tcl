@@ -6,6 +6,7 @@ source flow/tile/settings.tcl
 source flow/common/stage.tcl
 source flow/tile/corners.tcl
 source flow/tile/port_buffers.tcl
+source flow/tile/useful_skew.tcl
 set_thread_count $thread_count
 
 open_corners $placed_db
@@ -31,6 +32,15 @@ report_corner_slack "tree"
 
 source flow/tile/clock_report.tcl
 check_port_registers $report_dir/cts_port_registers.rpt
+
+# ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
+# The port budgets lose the tree's derates on every port path. Registers
+# that take late data from a port and launch only paths with room to spare
+# get that time back from a later clock, within the port-register window.
+delay_late_registers $skew_buffer $skew_capture_limit $skew_launch_spare
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -8,6 +8,7 @@ source flow/tile/corners.tcl
 source flow/tile/port_buffers.tcl
 source flow/tile/clock_report.tcl
 source flow/tile/route_checks.tcl
+source flow/tile/useful_skew.tcl
 set_thread_count $thread_count
 
 open_corners $final_db
@@ -50,27 +51,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Useful skew
 # ----------------------------------------------------------------------------
-# Registers that miss setup at their data input and launch only paths with
-# slack to spare are clocked one buffer later.
-proc worst_setup {args} {
-    set paths [find_timing_paths -scene slow -path_delay max {*}$args]
-    if {![llength $paths]} { return "" }
-    sta::time_sta_ui [[lindex $paths 0] slack]
-}
-
-set skewed {}
-foreach path [find_timing_paths -scene slow -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
-    set pin [$path pin]
-    if {[get_property $pin is_port]} continue
-    set register [get_full_name [$pin instance]]
-    if {$register in $skewed} continue
-    set spare [worst_setup -from [get_pins $register/CLK]]
-    if {$spare eq "" || $spare < $eco_skew_spare} continue
-    insert_buffer -buffer_cell $eco_skew_buffer -load_pins [get_pins $register/CLK] \
-        -buffer_name eco_skew -net_name eco_skew
-    lappend skewed $register
-}
-puts "eco: [llength $skewed] registers clocked one buffer later"
+delay_late_registers $skew_buffer $eco_skew_capture $eco_skew_spare
 
 # ----------------------------------------------------------------------------
 # Repair

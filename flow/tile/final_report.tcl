@@ -16,6 +16,7 @@ report_checks -scene slow -path_delay min -group_path_count 3 -digits 1 >> $path
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/final_limits.rpt
 report_clock_skew > $report_dir/final_clock.rpt
 report_clock_latency >> $report_dir/final_clock.rpt
+check_port_registers $report_dir/final_port_registers.rpt
 
 # ----------------------------------------------------------------------------
 # Summary

@@ -119,6 +119,14 @@ set clock_wire_layer     M5
 # Registers on port paths must stay this close to the mean arrival.
 set port_register_window 30
 
+# Useful skew: one buffer for the registers of a leaf net that come within
+# the capture limit of missing setup and launch with the spare slack or
+# more. BUFx6f adds about 20 ps at the slow corner, which keeps them inside
+# the window where BUFx2, BUFx4 and BUFx8 did not.
+set skew_buffer          BUFx6f_ASAP7_75t_L
+set skew_capture_limit   10
+set skew_launch_spare    60
+
 # scan_en reaches every scan flop and clock gate through buffers, none of
 # which drives more pins than this.
 set scan_enable_fanout   64
@@ -165,9 +173,5 @@ set eco_def              $tile_dir/eco.def
 set eco_v                $tile_dir/eco.v
 set eco_setup_margin     2
 set eco_hold_margin      5
-
-# A register that misses setup at its input, while what it launches has this
-# much slack, gets its clock later by one buffer. The port-register window
-# still holds it near the mean.
-set eco_skew_buffer      BUFx2_ASAP7_75t_L
+set eco_skew_capture     0
 set eco_skew_spare       40
