@@ -9,12 +9,9 @@ module alloc_grant (
     input  logic [3:0]   output_index,
     input  logic [15:0]  request,
     input  logic [15:0]  input_held_it1,
-    input  logic [15:0]  input_fin_held,
-    input  logic         output_busy_it1,
-    input  logic         output_busy_it2,
+    input  logic [15:0]  input_free_it2,
     input  logic [79:0]  acc_in,
     input  logic [15:0]  accept_kept,
-    input  logic [15:0]  accept_survived,
     input  logic [159:0] fin_in,
     input  logic         egr_credit,
     output logic [4:0]   gnt1_out,
@@ -52,12 +49,31 @@ module alloc_grant (
     // ------------------------------------------------------------------------
     // Output holds
     // ------------------------------------------------------------------------
-    logic output_held_it1;
-    logic output_held_it2;
-    logic output_matched;
+    // remaining counts the slots from s+1 on for which finals up to s-2 hold
+    // this output. A packet of len+1 flits holds it for len[2:1] slots after
+    // its own.
+    logic [1:0] remaining;
+    logic [1:0] extent;
+    logic       output_held_it1;
+    logic       output_held_it2;
+    logic       output_matched;
 
-    assign output_held_it1 = output_busy_it1 | (fin_any & fin_hit_len[2]);
-    assign output_held_it2 = output_busy_it2 | (fin_any & (fin_hit_len[2] | fin_hit_len[1]));
+    assign extent = fin_any ? fin_hit_len[2:1] : 2'd0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            remaining <= 2'd0;
+        end else if (!phase) begin
+            if (extent > remaining) begin
+                remaining <= extent - 2'd1;
+            end else if (remaining != 2'd0) begin
+                remaining <= remaining - 2'd1;
+            end
+        end
+    end
+
+    assign output_held_it1 = remaining[1] | extent[1];
+    assign output_held_it2 = (remaining != 2'd0) | (extent != 2'd0);
 
     always_comb begin
         output_matched = 1'b0;
@@ -118,23 +134,41 @@ module alloc_grant (
     logic [15:0] request_it2;
     logic        grant_it2_any;
     logic [3:0]  grant_it2_index;
+    logic        grant_it2_blocked;
     logic        grant_it2_valid;
 
-    assign request_it2 = kept_request & ~input_fin_held & ~accept_survived;
+    assign request_it2 = kept_request & input_free_it2;
 
-    /* verilator lint_off PINCONNECTEMPTY */
-    rr_arbiter u_grant_it2 (
-        .request     (request_it2),
-        .pointer     (pointer),
-        .grant_valid (grant_it2_any),
-        .grant       (),
-        .grant_index (grant_it2_index),
-        .block_grant (),
-        .local_grant ()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
+    // The input mask arrives late, so the two passes of the round robin
+    // (requests at and above the pointer, then all requests) are resolved
+    // side by side and the upper pass is chosen at the end.
+    logic [15:0] upper_mask;
+    logic [15:0] pass_request [2];
+    logic [3:0]  pass_index   [2];
+    logic        upper_any;
 
-    assign grant_it2_valid = grant_it2_any & ~output_held_it2 & ~output_matched & credit_ok8;
+    always_comb begin
+        for (int i = 0; i < 16; i++) begin
+            upper_mask[i] = (4'(i) >= pointer);
+        end
+        pass_request[0] = request_it2 & upper_mask;
+        pass_request[1] = request_it2;
+        for (int n = 0; n < 2; n++) begin
+            pass_index[n] = 4'd0;
+            for (int r = 15; r >= 0; r--) begin
+                if (pass_request[n][r]) begin
+                    pass_index[n] = 4'(r);
+                end
+            end
+        end
+        upper_any = |pass_request[0];
+    end
+
+    assign grant_it2_index = upper_any ? pass_index[0] : pass_index[1];
+    assign grant_it2_any   = |request_it2;
+
+    assign grant_it2_blocked = ~grant_it2_any | output_held_it2 | output_matched;
+    assign grant_it2_valid   = ~grant_it2_blocked & credit_ok8;
 
     // ------------------------------------------------------------------------
     // Grant 1
@@ -159,21 +193,28 @@ module alloc_grant (
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // Grant 2 is the older slot and takes its 8 credits first
-    assign grant_it1_credit = credit_ok16 | (credit_ok8 & ~grant_it2_valid);
+    // Grant 2 is the older slot and takes its 8 credits first. Both credit
+    // outcomes are formed before grant 2 settles, which only picks one.
+    assign grant_it1_credit = grant_it2_blocked ? credit_ok8 : credit_ok16;
     assign grant_it1_valid  = grant_it1_any & ~output_held_it1 & grant_it1_credit;
 
     // ------------------------------------------------------------------------
     // Grant registers
     // ------------------------------------------------------------------------
+    // The input fields are read only with their valid bit and carry no reset
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            gnt1_out <= 5'd0;
-            gnt2_out <= 5'd0;
+            gnt1_out[4] <= 1'b0;
+            gnt2_out[4] <= 1'b0;
         end else begin
-            gnt1_out <= {grant_it1_valid & ~phase, grant_it1_index};
-            gnt2_out <= {grant_it2_valid & ~phase, grant_it2_index};
+            gnt1_out[4] <= grant_it1_valid & ~phase;
+            gnt2_out[4] <= grant_it2_valid & ~phase;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        gnt1_out[3:0] <= grant_it1_index;
+        gnt2_out[3:0] <= grant_it2_index;
     end
 
     always_ff @(posedge clk) begin

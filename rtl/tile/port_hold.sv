@@ -9,9 +9,7 @@ module port_hold (
     input  logic [159:0] fin_in,
     input  logic [79:0]  acc_in,
     output logic [15:0]  input_held_it1,
-    output logic [15:0]  input_fin_held,
-    output logic [15:0]  output_busy_it1,
-    output logic [15:0]  output_busy_it2,
+    output logic [15:0]  input_free_it2,
     output logic [15:0]  accept_kept,
     output logic [15:0]  accept_survived
 );
@@ -19,10 +17,9 @@ module port_hold (
     // In a phase-0 cycle fin_in carries the final match of slot s-1, the
     // grant-2 arbiters and the cancellation work on slot s, and the grant-1
     // arbiters on slot s+1. input_held_it1 says whether an input is held in
-    // slot s+1, and input_fin_held whether fin(s-1) holds it in slot s. The
-    // busy flags give the part of an output's hold that finals up to s-2
-    // make, in slot s+1 (it1) and slot s (it2); each output's tile adds the
-    // part of fin(s-1) for its own outputs.
+    // slot s+1, and input_free_it2 whether it can take an iteration-2 grant
+    // of slot s: fin(s-1) does not hold it and it has no surviving accept.
+    // Output holds are kept by each output's own grant unit.
 
     // ------------------------------------------------------------------------
     // Broadcast fields
@@ -46,44 +43,29 @@ module port_hold (
     end
 
     // ------------------------------------------------------------------------
-    // Extent of the new holds
+    // Input holds
     // ------------------------------------------------------------------------
     // A packet of len+1 flits holds its ports for len[2:1] slots after its
     // own, so 1 (two flits) holds none and 7 (eight flits) holds three.
-    logic [1:0] input_extent  [16];
-    logic [1:0] output_extent [16];
+    // input_remaining counts the slots from s+1 on for which finals up to
+    // s-2 hold each input.
+    logic [1:0] input_extent    [16];
+    logic [1:0] input_remaining [16];
 
     always_comb begin
         for (int i = 0; i < 16; i++) begin
             input_extent[i] = fin_valid[i] ? fin_len[i][2:1] : 2'd0;
         end
-        for (int o = 0; o < 16; o++) begin
-            output_extent[o] = 2'd0;
-            for (int i = 0; i < 16; i++) begin
-                if (fin_valid[i] && fin_output[i] == 4'(o)) begin
-                    output_extent[o] = output_extent[o] | fin_len[i][2:1];
-                end
-            end
-        end
     end
-
-    // ------------------------------------------------------------------------
-    // Remaining held slots
-    // ------------------------------------------------------------------------
-    // Slots from s+1 on for which finals up to s-2 hold each port
-    logic [1:0] input_remaining  [16];
-    logic [1:0] output_remaining [16];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            for (int p = 0; p < 16; p++) begin
-                input_remaining[p]  <= 2'd0;
-                output_remaining[p] <= 2'd0;
+            for (int i = 0; i < 16; i++) begin
+                input_remaining[i] <= 2'd0;
             end
         end else if (!phase) begin
-            for (int p = 0; p < 16; p++) begin
-                input_remaining[p]  <= next_remaining(input_remaining[p], input_extent[p]);
-                output_remaining[p] <= next_remaining(output_remaining[p], output_extent[p]);
+            for (int i = 0; i < 16; i++) begin
+                input_remaining[i] <= next_remaining(input_remaining[i], input_extent[i]);
             end
         end
     end
@@ -95,14 +77,9 @@ module port_hold (
         return (longest == 2'd0) ? 2'd0 : longest - 2'd1;
     endfunction
 
-    // ------------------------------------------------------------------------
-    // Held flags
-    // ------------------------------------------------------------------------
     always_comb begin
-        for (int p = 0; p < 16; p++) begin
-            input_held_it1[p]  = input_remaining[p][1] | input_extent[p][1];
-            output_busy_it1[p] = output_remaining[p][1];
-            output_busy_it2[p] = (output_remaining[p] != 2'd0);
+        for (int i = 0; i < 16; i++) begin
+            input_held_it1[i] = input_remaining[i][1] | input_extent[i][1];
         end
     end
 
@@ -128,9 +105,9 @@ module port_hold (
             end
         end
         for (int i = 0; i < 16; i++) begin
-            input_fin_held[i]  = fin_holds[i];
             accept_kept[i]     = acc_valid[i] & ~fin_holds[i] & ~last_taken[i];
             accept_survived[i] = accept_kept[i] & ~output_taken[i];
+            input_free_it2[i]  = ~fin_holds[i] & (~acc_valid[i] | last_taken[i] | output_taken[i]);
         end
     end
 

@@ -115,9 +115,7 @@ module xbar_tile #(
     // Holds and cancellation
     // ------------------------------------------------------------------------
     logic [15:0] input_held_it1;
-    logic [15:0] input_fin_held;
-    logic [15:0] output_busy_it1;
-    logic [15:0] output_busy_it2;
+    logic [15:0] input_free_it2;
     logic [15:0] accept_kept;
     logic [15:0] accept_survived;
 
@@ -128,9 +126,7 @@ module xbar_tile #(
         .fin_in          (fin_in),
         .acc_in          (acc_in),
         .input_held_it1  (input_held_it1),
-        .input_fin_held  (input_fin_held),
-        .output_busy_it1 (output_busy_it1),
-        .output_busy_it2 (output_busy_it2),
+        .input_free_it2  (input_free_it2),
         .accept_kept     (accept_kept),
         .accept_survived (accept_survived)
     );
@@ -278,12 +274,9 @@ module xbar_tile #(
             .output_index    (output_index),
             .request         (req_in[16*j +: 16]),
             .input_held_it1  (input_held_it1),
-            .input_fin_held  (input_fin_held),
-            .output_busy_it1 (output_busy_it1[output_index]),
-            .output_busy_it2 (output_busy_it2[output_index]),
+            .input_free_it2  (input_free_it2),
             .acc_in          (acc_in),
             .accept_kept     (accept_kept),
-            .accept_survived (accept_survived),
             .fin_in          (fin_in),
             .egr_credit      (egr_credit[j]),
             .gnt1_out        (gnt1_out[5*j +: 5]),
