@@ -5,7 +5,7 @@
 MODEL_DIR    := $(BUILD)/model
 MODEL_PYTHON ?= python3
 
-.PHONY: model model-murphi model-ref model-ref-plant model-rates
+.PHONY: model model-murphi model-ref model-ref-plant model-rates model-cases
 
 # Every Murphi run and planted fault, 4 threads and 300 s each
 model-murphi:
@@ -21,6 +21,15 @@ model-ref-plant:
 
 model-rates:
 	$(MODEL_PYTHON) model/xbar_ref.py rates > tests/cases/model_rates.txt
+
+# One thread gives the shortest counterexample of each case
+MODEL_CASES := pipeline_fault1 pipeline_fault2 pipeline_fault3 pipeline_fault4 \
+               pipeline_fault5 pipeline_fault6 messages_early messages_fault1 \
+               messages_fault2 messages_fault3
+
+model-cases:
+	$(MODEL_PYTHON) model/run_models.py --build $(MODEL_DIR) --threads 1 \
+	    --only $(MODEL_CASES) --cases tests/cases/model_counterexamples.txt
 
 # Every part runs even when an earlier one fails
 model:

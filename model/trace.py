@@ -111,17 +111,20 @@ def pipeline_table(steps):
                         ' last' if after.get('finZ.last') == 'true' else ''))
                 if after.get('accO.valid') == 'true':
                     events.append('acc o%s' % after.get('accO.out'))
+                take = after.get('takeZ', '0')
+                if take != '0':
+                    events.append('o0 takes %s' % take)
             counts = '%s/%s' % (after.get('count[0]'), after.get('count[1]'))
             heads = '%s/%s' % (short(after.get('head[0]')),
                                short(after.get('head[1]')))
             rows.append((str(cycle), before.get('phase', '?'), counts, heads,
-                         '; '.join(events)))
+                         after.get('cred', '-'), '; '.join(events)))
             cycle += 1
         before = after
-    lines = ['%-5s %-5s %-6s %-9s %s' % ('cycle', 'phase', 'count', 'head',
-                                         'events')]
+    lines = ['%-5s %-5s %-6s %-9s %-4s %s' % ('cycle', 'phase', 'count',
+                                              'head', 'cred', 'events')]
     for row in rows:
-        lines.append('%-5s %-5s %-6s %-9s %s' % row)
+        lines.append('%-5s %-5s %-6s %-9s %-4s %s' % row)
     return lines
 
 
