@@ -274,7 +274,7 @@ listed below.
    ==============================  =========  ===============================
    value                           setting    reason
    ==============================  =========  ===============================
-   accept edge to enqueue edge     3 cycles   skid buffer, selector, VOQ write
+   accept edge to enqueue edge     3 cycles   specification, section 4.5
    grant to first flit, ingress    4 cycles   interface
    grant to first flit, egress     6 cycles   interface
    egress flit to counted credit   2 cycles   partner drains in the arrival

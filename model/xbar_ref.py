@@ -18,6 +18,12 @@ GUARD_SLOTS = 64
 
 # Cycles from the accepting edge to the edge that enqueues the descriptor
 ENQUEUE_DELAY = 3
+
+# Checks that fail with the specification's rules until it settles them
+LISTED_MISSES = {
+    ('full carries 200 Gb/s, seeds 1 to 4', 'held'):
+        'G1: the starvation guard collapses an input',
+}
 # Grant to first flit at the ingress, and at the egress
 GRANT_TO_INGRESS = 4
 GRANT_TO_EGRESS = 6
@@ -494,6 +500,9 @@ def check(seed, plant, mode):
 
     def expect(name, good, detail):
         results.append(good)
+        miss = LISTED_MISSES.get((name, mode))
+        if miss and not good:
+            detail += '  [listed miss ' + miss + ']'
         print('%-36s %s  %s' % (name, 'PASS' if good else 'FAIL', detail))
 
     try:
