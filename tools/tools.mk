@@ -6,10 +6,12 @@
 SYNTH_TILE := gatesyn tools/synth_tile.tcl
 SYNTH_ROW  := gatesyn tools/synth_row.tcl
 
-# Layout: laypnr runs OpenROAD Tcl; the hook adds its own reports
+# Layout: laypnr runs OpenROAD Tcl; hooks add its own reports and options
 PNR        := laypnr
 PNR_FLAGS  := -no_init -no_splash -threads $(THREADS) -exit
 export PNR_REPORT_HOOK := tools/pnr_report_hook.tcl
+export PNR_CTS_HOOK    := tools/pnr_cts_hook.tcl
+export PNR_CHECK_HOOK  := tools/pnr_check_hook.tcl
 
 # Equivalence: eqcheck job of a tile netlist against its RTL
 EQUIV_TILE := tools/eq_tile.sh
@@ -19,3 +21,5 @@ EQUIV_BUDGET_S ?= 1800
 SYNTH_TOOL_FILES := tools/synth_tile.tcl
 EQUIV_TOOL_FILES := tools/eq_tile.sh tools/eq_tile.job.in
 PNR_TOOL_FILES   := tools/pnr_report_hook.tcl
+CTS_TOOL_FILES   := tools/pnr_cts_hook.tcl
+CHECK_TOOL_FILES := tools/pnr_check_hook.tcl
