@@ -132,7 +132,7 @@ TILE_TIMING_TCL := flow/tile/corners.tcl flow/tile/clock_report.tcl flow/tile/po
                    flow/tile/route_checks.tcl flow/tile/useful_skew.tcl
 
 $(TILE_DIR)/7_cts.odb: $(TILE_DIR)/6_placed.odb flow/tile/cts.tcl $(TILE_TIMING_TCL) $(TILE_TCL) \
-                       $(TILE_SDC) $(call tile_settings,routing clock repair)
+                       $(CTS_TOOL_FILES) $(TILE_SDC) $(call tile_settings,routing clock repair)
 	$(call run_stage,cts)
 
 $(TILE_DIR)/8_global_route.odb: $(TILE_DIR)/7_cts.odb flow/tile/global_route.tcl $(TILE_TIMING_TCL) \
@@ -145,7 +145,7 @@ $(TILE_DIR)/9_routed.odb: $(TILE_DIR)/8_global_route.odb flow/tile/detail_route.
 
 $(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v &: \
         $(TILE_DIR)/9_routed.odb flow/tile/finish.tcl flow/tile/final_report.tcl $(TILE_TIMING_TCL) \
-        $(TILE_TCL) $(TILE_SDC) $(call tile_settings,routing clock wiring)
+        $(CHECK_TOOL_FILES) $(TILE_TCL) $(TILE_SDC) $(call tile_settings,routing clock wiring)
 	$(call run_stage,finish)
 
 tile-cts: $(TILE_DIR)/7_cts.odb
@@ -225,7 +225,8 @@ tile-final: tile-route tile-gds tile-views
 TILE_SIGNOFF_DIR := $(BUILD)/signoff/xbar_tile
 TILE_FINAL       := final.odb final.def final.v final.gds
 
-tile-eco: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds flow/tile/eco.tcl $(TILE_TIMING_TCL) $(TILE_TCL)
+tile-eco: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds flow/tile/eco.tcl $(TILE_TIMING_TCL) $(TILE_TCL) \
+          $(CHECK_TOOL_FILES)
 	@for corner in SS FF; do \
 	    spef=$(TILE_SIGNOFF_DIR)/parasitics/$$corner.spef; \
 	    if [ ! -f $$spef ]; then echo "no sign-off parasitics at $$spef: run sign-off first"; exit 1; fi; \

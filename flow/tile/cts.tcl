@@ -16,10 +16,15 @@ set_wire_rc -clock -layer $clock_wire_layer
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
+# The tool layer bounds the tree's skew where its builder needs telling.
+set cts_options {}
+if {[info exists ::env(PNR_CTS_HOOK)] && $::env(PNR_CTS_HOOK) ne ""} {
+    source $::env(PNR_CTS_HOOK)
+}
 clock_tree_synthesis \
     -root_buf $cts_root_buffer \
     -buf_list $cts_buffers \
-    -max_skew $cts_max_skew
+    {*}$cts_options
 
 # ----------------------------------------------------------------------------
 # Port budgets

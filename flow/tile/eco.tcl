@@ -57,8 +57,8 @@ delay_late_registers $skew_buffer $eco_skew_capture $eco_skew_spare
 # Repair
 # ----------------------------------------------------------------------------
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 mend_port_buffers $port_buffer_cell
 
 set changed {}

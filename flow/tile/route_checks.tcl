@@ -18,9 +18,18 @@ proc route_without_overflow {report} {
     }
 }
 
-# Markers of the router's own check on the wires as they stand
+# Markers of the router's own check on the wires as they stand, which the
+# tool layer gives as router_check
+if {[info exists ::env(PNR_CHECK_HOOK)] && $::env(PNR_CHECK_HOOK) ne ""} {
+    source $::env(PNR_CHECK_HOOK)
+}
+
 proc router_markers {report} {
-    detailed_route -check_only -output_drc $report
+    if {[info commands router_check] eq ""} {
+        fail_stage "no check of the routed wires is defined (PNR_CHECK_HOOK)"
+    }
+    file delete $report
+    router_check $report
     if {![file exists $report]} {
         fail_stage "the router's check wrote no report"
     }
