@@ -295,7 +295,7 @@ begin
   end;
 end;
 
--- Descriptor write, count and tail of this cycle's enqueue. A queue that is
+-- Descriptor write, head and tail of this cycle's enqueue. A queue that is
 -- empty in this cycle takes the descriptor as its head directly.
 procedure do_enqueue(var direct : boolean; var nextlw : Link);
 var q : Queue;
