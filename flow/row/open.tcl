@@ -58,8 +58,14 @@ proc matches_any {patterns name} {
     return 0
 }
 
+# The row's long wires run on M4 to M7, and the router put the buses on M4
+# as well as M6, so estimates take M4 and M5's values. The platform's
+# average of the low layers read 180 ps worse than sign-off's extraction on
+# the slowest grant path, and M6 alone 70 ps better.
 proc read_row_timing {} {
+    global signal_rc_layers
     read_timing
+    set_wire_rc -signal -layers $signal_rc_layers
 }
 
 # check_setup also warns that the tiles' tied pins (tile_id, and scan_en

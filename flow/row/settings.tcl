@@ -127,6 +127,7 @@ set min_route_layer M2
 set max_route_layer M7
 set min_clock_layer M4
 set tap_distance    25
+set signal_rc_layers {M4 M5}
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -151,7 +152,7 @@ set setup_margin    0
 # each driving the loads of its own stretch. Nets with more loads are left
 # to repair's buffer trees.
 set repeater_cell      BUFx8_ASAP7_75t_L
-set repeater_span      150.0
+set repeater_span      120.0
 set repeater_max_loads 20
 set repeater_rows      32
 set repeater_row_step  1.08
