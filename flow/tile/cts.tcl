@@ -52,6 +52,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
+
+# A new port buffer is sized by a second pass that removes no buffer.
+if {[mend_port_buffers $port_buffer_cell]} {
+    repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal
+}
 repair_timing -hold -hold_margin $hold_margin
 mend_port_buffers $port_buffer_cell
 detailed_placement

@@ -58,6 +58,9 @@ delay_late_registers $skew_buffer $eco_skew_capture $eco_skew_spare
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
+if {[mend_port_buffers $port_buffer_cell]} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 mend_port_buffers $port_buffer_cell
 

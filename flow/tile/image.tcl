@@ -10,6 +10,9 @@ foreach lef $cell_lefs {
 }
 read_def $final_def
 
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Layers/*" visible true
-save_image -resolution 0.25 $report_dir/layout.png
+# Signal wires over the cells; the rails and straps would hide them.
+save_image -resolution 0.3 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/Fill\ cell false} \
+    $report_dir/layout.png

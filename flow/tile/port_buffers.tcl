@@ -2,9 +2,10 @@
 # port_buffers.tcl : a buffer of its own at every switching port
 # ============================================================================
 
-# Repairs may take out the buffer of an input and leave logic on its pin.
-# Such an input gets a new buffer that takes over all of its loads. An
-# output whose pin is not driven by a buffer alone ends the stage.
+# Setup repair may take out the buffer of an input and leave logic on its
+# pin. Such an input gets a new buffer that takes over all of its loads, and
+# the count of them is returned. An output whose pin is not driven by a
+# buffer alone ends the stage.
 proc mend_port_buffers {buffer_cell} {
     set block [ord::get_db_block]
     set mended {}
@@ -38,4 +39,5 @@ proc mend_port_buffers {buffer_cell} {
     if {[llength $faults]} {
         fail_stage "[llength $faults] outputs lack a buffer of their own: [lrange $faults 0 9]"
     }
+    return [llength $mended]
 }

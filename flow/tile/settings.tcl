@@ -113,7 +113,11 @@ set setup_margin   0
 # derates on each side, so the shorter LVT tree leaves them more time.
 set cts_root_buffer      BUFx12_ASAP7_75t_L
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_max_skew         20
+
+# The builder keeps about 37 ps of its skew bound back for legalizing and
+# routing, so a bound of 20 ps forced a deeper tree. At 40 ps the tree is
+# shorter, and the port-register window still holds every register.
+set cts_max_skew         40
 set clock_wire_layer     M5
 
 # Registers on port paths must stay this close to the mean arrival.
