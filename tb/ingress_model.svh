@@ -234,10 +234,12 @@ class ingress_model;
             next_flits[port] = random.range(cfg[port].len_min, cfg[port].len_max);
         end
         flits = next_flits[port];
+        // The bucket holds at least the longest packet, or a long packet
+        // would never be sent
         if (cfg[port].rate < 1.0) begin
             tokens[port] += cfg[port].rate;
-            if (tokens[port] > 4.0) begin
-                tokens[port] = 4.0;
+            if (tokens[port] > 4.0 && tokens[port] > real'(cfg[port].len_max)) begin
+                tokens[port] = (cfg[port].len_max > 4) ? real'(cfg[port].len_max) : 4.0;
             end
             if (tokens[port] < real'(flits)) begin
                 return;
