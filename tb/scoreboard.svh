@@ -60,6 +60,9 @@ class scoreboard;
     bit     trace;
     longint last_grant [PORTS];
 
+    // Allocator reference, fed with every descriptor taken
+    alloc_model model;
+
     function new();
         next_id = 1;
         for (int group = 0; group < GROUPS; group++) begin
@@ -205,6 +208,9 @@ class scoreboard;
                      entry.flits, entry.hash);
         end
         accepted_count++;
+        if (model != null) begin
+            model.accept(port, slot, (req.group < 16) ? req.group : req.expect_output, entry.flits, cycle);
+        end
         if (req.group < 16) begin
             if (queued_io[port][req.group] == 0 && last_grant_io[port][req.group] >= 0
                     && cycle - last_grant_io[port][req.group] + 1 < 32) begin

@@ -108,6 +108,7 @@ task automatic run_partial();
     outputs = '{9, 2, 15, 4};
     all_buffers(64, 1, 100);
     power_on(100.0);
+    sync_allocator();
     used = '0;
     for (int index = 0; index < 4; index++) begin
         source(inputs[index], 1.0, 16'(1) << outputs[index], 2, 2);
@@ -434,6 +435,13 @@ task automatic run_refill();
     longint grants;
     all_buffers(64, 1, 100);
     power_on(100.0);
+    sync_allocator();
+
+    // Mixed lengths at moderate load between every input and output, so
+    // that holds of one to three slots meet iteration-1 accepts everywhere
+    traffic_all(0.3, 2, 8);
+    wait_cycles(1200);
+    drain(1000);
 
     // One-deep chains: each grant brings the next descriptor a fixed number
     // of cycles after the final match
@@ -506,6 +514,7 @@ task automatic run_fairness();
     int     tag;
     all_buffers(64, 1, 100);
     power_on(100.0);
+    sync_allocator();
 
     // Backlogged 2-flit input against a one-deep 8-flit input on output 9.
     // The pointer moves at t+4 of the matching slot, so the 2-flit input
@@ -535,6 +544,21 @@ task automatic run_fairness();
     end
     $display("FIGURE fair_share_min %0.3f", lowest);
     drain(1000);
+
+    // Each input backlogged on outputs i+d and i+d+1, so that output o sees
+    // inputs o-d-1 and o-d, and over all d every output wraps its pointer
+    // from above every requester back to each input. Every second d sends
+    // mixed lengths, whose holds meet the other input's requests. The
+    // allocator model checks every grant.
+    for (int shift = 0; shift < PORTS; shift++) begin
+        for (int port = 0; port < PORTS; port++) begin
+            source(port, 1.0, (16'(1) << ((port + shift) % PORTS)) | (16'(1) << ((port + shift + 1) % PORTS)),
+                   2, (shift % 2 == 0) ? 2 : 8);
+            ingress.cfg[port].max_outstanding = 6;
+        end
+        wait_cycles(80);
+        drain(400);
+    end
 
     // Sixteen backlogged inputs on output 0
     for (int port = 0; port < PORTS; port++) begin

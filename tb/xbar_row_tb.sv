@@ -113,6 +113,7 @@ module xbar_row_tb;
     scoreboard    board;
     ingress_model ingress;
     egress_model  egress;
+    alloc_model   model;
 
     // ========================================================================
     // Clocks
@@ -221,8 +222,10 @@ module xbar_row_tb;
                     ingress.release_reset(cycle_now);
                     egress.release_reset(cycle_now);
                 end
+                model.step(cycle_now, ing_grant_valid, grant_slot_now, cong_out);
                 ingress.step(cycle_now, ing_desc_ready, ing_grant_valid, grant_slot_now);
                 egress.step(cycle_now, egr_valid, egr_sop, egr_eop, egr_data_now);
+                model.credit(egress.credit, cycle_now);
                 board.end_cycle(cycle_now);
             end
             drive_inputs();
@@ -243,6 +246,7 @@ module xbar_row_tb;
             ingress.reset();
             egress.reset();
             board.reset();
+            model.reset();
             registers_to_default();
         end
         reset_edges++;
@@ -571,6 +575,20 @@ module xbar_row_tb;
         end
     endtask
 
+    // One packet from every input to a distinct output, into an idle row
+    // with its credits announced, so that every arbiter sees one request and
+    // every pointer moves to a known input or output. Odd inputs send one
+    // cycle later, which fixes the model's store delay from cong_out.
+    task automatic sync_allocator();
+        int shift;
+        shift = random.below(PORTS);
+        model.sync(cycle_now);
+        for (int port = 0; port < PORTS; port++) begin
+            ingress.push(port, (port + shift) % PORTS, 1, random.below(65536), -1, cycle_now + 2 + port % 2, 0);
+        end
+        drain(300);
+    endtask
+
     // Wait for a tagged packet to leave
     task automatic wait_tag(int tag, int limit);
         int waited;
@@ -648,6 +666,8 @@ module xbar_row_tb;
             $display("note: %0d flowlet pairs checked", pairs);
         end
         check_sram(sram_exact);
+        $display("note: allocator model checked %0d slots and %0d finals, stopped %0d times",
+                 model.slots_checked, model.finals_checked, model.losses);
         $display("FIGURE cycles %0d", cycle_now);
         $display("note: %0d packets delivered, %0d core resets", board.delivered_count, reset_count);
     endtask
@@ -671,6 +691,8 @@ module xbar_row_tb;
         random   = new(longint'(seed));
         board    = new();
         board.trace = $test$plusargs("trace");
+        model    = new();
+        board.model = model;
         ingress  = new(board, random);
         egress   = new(board, random);
         next_tag = 0;

@@ -185,6 +185,7 @@ package xbar_tb_pkg;
     endfunction
 
     `include "tb_random.svh"
+    `include "alloc_model.svh"
     `include "scoreboard.svh"
     `include "ingress_model.svh"
     `include "egress_model.svh"
