@@ -170,6 +170,7 @@ module xbar_row_tb;
     bit                   in_reset;
     int                   reset_edges;
     int                   reset_rises;
+    int                   release_rises;
     longint               release_cycle;
     longint               reset_count;
 
@@ -191,6 +192,7 @@ module xbar_row_tb;
         in_reset       = 1;
         reset_edges    = 0;
         reset_rises    = 0;
+        release_rises  = 0;
         release_cycle  = -1;
         reset_count    = 0;
         models_ready   = 0;
@@ -200,9 +202,11 @@ module xbar_row_tb;
     // loop a falling edge at time zero, so the loop does not count for itself
     always @(posedge clk) begin
         if (rst_n !== 1'b1) begin
-            reset_rises <= (reset_rises < 1000) ? reset_rises + 1 : reset_rises;
+            reset_rises   <= (reset_rises < 1000) ? reset_rises + 1 : reset_rises;
+            release_rises <= 0;
         end else begin
-            reset_rises <= 0;
+            reset_rises   <= 0;
+            release_rises <= (release_rises < 1000) ? release_rises + 1 : release_rises;
         end
     end
 
@@ -222,6 +226,7 @@ module xbar_row_tb;
                     ingress.release_reset(cycle_now);
                     egress.release_reset(cycle_now);
                 end
+                check_release();
                 model.step(cycle_now, ing_grant_valid, grant_slot_now, cong_out);
                 ingress.step(cycle_now, ing_desc_ready, ing_grant_valid, grant_slot_now);
                 egress.step(cycle_now, egr_valid, egr_sop, egr_eop, egr_data_now);
@@ -263,6 +268,16 @@ module xbar_row_tb;
         end
         if (reset_edges == 10) begin
             sram_epoch_clear();
+        end
+    endtask
+
+    // The core's synchronizer releases after two flops of clk, so the
+    // flops behind it still take their reset at the second rising edge
+    // after rst_n rises and ing_desc_ready is 0 until the third.
+    task automatic check_release();
+        if (release_rises == 2 && ing_desc_ready !== 16'h0) begin
+            bench_error($sformatf("ing_desc_ready is %h after the second rising edge of clk since rst_n was released",
+                                  ing_desc_ready));
         end
     endtask
 
