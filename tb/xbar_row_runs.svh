@@ -909,6 +909,23 @@ task automatic run_apb();
     reg_check(R_COLLISIONS);
     drain(500);
     board.flow_gap_cycles = 0;
+
+    // Register accesses with clk at 100 MHz, the rate of shift and capture.
+    // The clk half of the bridge then needs several pclk cycles, so an
+    // access that completed before its acknowledge returned would read the
+    // previous access's data.
+    set_clk_period(10.3);
+    for (int index = 0; index < REGS; index++) begin
+        if (index != R_ERROR && index != R_COLLISIONS && index != R_PORT_EN) begin
+            reg_write(index, random.next32());
+        end
+    end
+    reg_check_all();
+    for (int index = R_GROUP; index < REGS; index++) begin
+        reg_write(index, reg_default(index));
+    end
+    reg_check_all();
+    set_clk_period(period_ns);
     finish_checks(1);
 endtask
 

@@ -296,6 +296,13 @@ module xbar_row_tb;
         egr_credit = egress.credit;
     endtask
 
+    // A new clk period from the next low phase on, glitch free
+    task automatic set_clk_period(real period);
+        clk_high = real'($rtoi(period * 500.0)) / 1000.0;
+        clk_low  = period - clk_high;
+        wait_cycles(2);
+    endtask
+
     task automatic wait_cycles(int count);
         repeat (count) @(negedge clk);
     endtask
