@@ -37,6 +37,33 @@ task automatic group_levels(int group, int level0, int level1, int level2, int l
     apply_remote();
 endtask
 
+// Levels of every row of cong_in, and the maximum the row must take
+task automatic apply_rows(int levels [3][PORTS]);
+    for (int out = 0; out < PORTS; out++) begin
+        remote_level[out] = 0;
+        for (int row = 0; row < 3; row++) begin
+            cong_in[(16*row + out)*4 +: 4] = 4'(levels[row][out]);
+            if (levels[row][out] > remote_level[out]) begin
+                remote_level[out] = levels[row][out];
+            end
+        end
+    end
+    wait_cycles(8);
+endtask
+
+// Output the selector picks from the remote levels alone, with no flowlet
+// hit, under the weights last written
+function automatic int remote_choice(int group, int hash);
+    logic [31:0] value;
+    int          cost [4];
+    value = board.group_list[group];
+    for (int index = 0; index < 4; index++) begin
+        cost[index] = (index < group_count(value))
+                    ? int'(reg_expect[R_WEIGHTS][9:8]) * remote_level[group_candidate(value, index)] : 0;
+    end
+    return group_candidate(value, select_index(group_count(value), hash & 3, cost));
+endfunction
+
 task automatic favor(int group, int index);
     int levels [4];
     for (int candidate = 0; candidate < 4; candidate++) begin
@@ -366,7 +393,125 @@ task automatic run_adaptive();
     wait_cycles(400);
     drain(3000);
     board.flow_gap_cycles = 0;
+    for (int out = 8; out <= 10; out++) begin
+        egress.set_buffer(out, 40);
+    end
+    remote_fields();
+    groups_every_input();
     finish_checks(1);
+endtask
+
+// ----------------------------------------------------------------------------
+// Every field of cong_in, through the selector of every input
+// ----------------------------------------------------------------------------
+// Group g lists output g, then its partner g^8. In each round one row
+// carries a test level for the outputs of one half and the other half
+// carries a reference level, so that one bit stuck or inverted in that
+// row's field turns the choice. Levels 7 against 6 and 8 against 7 find a
+// bit stuck at 0, with ties to the tested output; 0 against 1 finds a bit
+// stuck at 1, with ties to the reference.
+task automatic remote_fields();
+    int levels [3][PORTS];
+    int tested [3];
+    int reference [3];
+    int start [3];
+    int group;
+    int hash;
+    int tags [PORTS];
+    tested    = '{7, 8, 0};
+    reference = '{6, 7, 1};
+    start     = '{0, 0, 1};
+    set_flowlet(4, 0);
+    for (int g = 0; g < GROUPS; g++) begin
+        group_write(g, 2, g, g ^ 8, 0, 0);
+    end
+    for (int row = 0; row < 3; row++) begin
+        set_weights(0, 0, row + 1);
+        for (int half = 0; half < 2; half++) begin
+            for (int variant = 0; variant < 3; variant++) begin
+                for (int out = 0; out < PORTS; out++) begin
+                    for (int other = 0; other < 3; other++) begin
+                        levels[other][out] = 0;
+                    end
+                    if (out / 8 == half) begin
+                        levels[row][out] = tested[variant];
+                    end else begin
+                        levels[random.below(3)][out] = reference[variant];
+                    end
+                end
+                apply_rows(levels);
+                for (int port = 0; port < PORTS; port++) begin
+                    group = 8 * half + (port + row + 3 * variant) % 8;
+                    hash  = (random.below(16384) << 2) | start[variant];
+                    tags[port] = new_tag();
+                    ingress.push(port, 16 + group, 1, hash, remote_choice(group, hash), cycle_now, tags[port]);
+                end
+                for (int port = 0; port < PORTS; port++) begin
+                    wait_tag(tags[port], 400);
+                end
+            end
+        end
+    end
+    drain(400);
+endtask
+
+// ----------------------------------------------------------------------------
+// Group lists, flowlet tags and group clears on every input
+// ----------------------------------------------------------------------------
+// Each input sends one descriptor of every group in four passes. The first
+// misses and chooses by the remote levels; the second, with the levels
+// reversed, hits with the same tag; the third hits with the other tag and
+// counts a collision; the fourth follows a write of one group, whose
+// entries alone miss. Tags alternate between 0xFF and 0x00, so every tag bit
+// is written both ways on every input.
+task automatic groups_every_input();
+    int          first [PORTS][GROUPS];
+    int          hash;
+    int          cleared;
+    logic [7:0]  tag;
+    set_weights(0, 0, 1);
+    set_flowlet(4, 16'hFFFF);
+    for (int g = 0; g < GROUPS; g++) begin
+        group_write(g, 2 + g % 3, (5*g + 1) % 16, (5*g + 4) % 16, (5*g + 7) % 16, (5*g + 10) % 16);
+    end
+    reg_write(R_COLLISIONS, 32'h0);
+    collisions_known = 1;
+    for (int pass = 0; pass < 4; pass++) begin
+        for (int out = 0; out < PORTS; out++) begin
+            remote_level[out] = (pass == 0) ? out : 15 - out;
+        end
+        apply_remote();
+        if (pass == 3) begin
+            cleared = random.below(GROUPS);
+            reg_write(R_GROUP + cleared, board.group_list[cleared]);
+            wait_cycles(30);
+        end
+        for (int port = 0; port < PORTS; port++) begin
+            for (int step = 0; step < GROUPS; step++) begin
+                int g;
+                int expected;
+                g   = (port + step) % GROUPS;
+                tag = ((port + g) % 2 == 0) ? 8'hFF : 8'h00;
+                if (pass >= 2) begin
+                    tag = ~tag;
+                end
+                hash = {tag, 8'(port * 16 + g)};
+                if (pass == 0) begin
+                    first[port][g] = remote_choice(g, hash);
+                    expected = first[port][g];
+                end else if (pass == 3 && g == cleared) begin
+                    expected = remote_choice(g, hash);
+                end else begin
+                    expected = first[port][g];
+                end
+                ingress.push(port, 16 + g, 1, hash, expected, cycle_now, 0);
+            end
+        end
+        drain(1000);
+        reg_expect[R_COLLISIONS] = (pass < 2) ? 32'd0 : (pass == 2) ? 32'd256 : 32'd496;
+        reg_check(R_COLLISIONS);
+    end
+    reg_write(R_COLLISIONS, 32'h0);
 endtask
 
 // ============================================================================
