@@ -52,16 +52,23 @@ foreach inst [$block getInsts] {
 # Useful skew
 # ----------------------------------------------------------------------------
 delay_late_registers $skew_buffer $eco_skew_capture $eco_skew_spare
+set moved_nets [move_to_later_leaves $eco_leaf_reach $eco_leaf_target $eco_leaf_margin]
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# A repair runs only where its check misses the margin, so that a met
+# check gains no cells.
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
+if {[worst_slack -max] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+}
 if {[mend_port_buffers $port_buffer_cell]} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+if {[worst_slack -min] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
 mend_port_buffers $port_buffer_cell
 
 set changed {}
@@ -93,6 +100,9 @@ dict for {name state} $after {
             }
         }
     }
+}
+foreach name $moved_nets {
+    dict set touched $name [$block findNet $name]
 }
 set removed [llength [lmap name [dict keys $before] { if {[dict exists $after $name]} continue; set name }]]
 puts "eco: [llength $changed] cells new or resized, $removed removed, [dict size $touched] nets routed again"

@@ -179,3 +179,10 @@ set eco_setup_margin     2
 set eco_hold_margin      5
 set eco_skew_capture     0
 set eco_skew_spare       40
+
+# A register under the target setup slack (ps) at its input may move to a
+# leaf net of the tree within the reach (um) that brings it to the target
+# and leaves its launches the margin (ps).
+set eco_leaf_reach       20
+set eco_leaf_target      3
+set eco_leaf_margin      3
