@@ -27,7 +27,8 @@ the reference model's figures by ``make model-rates`` into
 ``tests/cases/model_rates.txt``.
 
 The runs below were measured on the project's 15-core machine with other
-work running. The whole target took 12 min 38 s.
+work running. The whole target took 12 min 38 s. A second run took
+13 min 59 s under a heavier load, with its longest run at 212 s.
 
 .. table:: Murphi runs
 
