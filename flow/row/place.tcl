@@ -70,9 +70,9 @@ proc new_repeater {input x y} {
 # A launch repeater beside the driver takes the loads of the first half
 # stretch each way; repeater n of a direction stands (n - 1/2) stretches out
 # and takes the loads of the stretch around n.
-proc chain_net {net row_y} {
+proc chain_net {net row_y loads} {
     global repeater_span
-    lassign [net_ends $net] driver loads
+    lassign [net_ends $net] driver
     lassign [pin_xy $driver] driver_x driver_y
     set span [dbu $repeater_span]
     lassign [new_repeater $net $driver_x $row_y] launch launch_net
@@ -111,11 +111,23 @@ set tile_south [[lindex $tile_boxes 0] yMin]
 set tile_north [[lindex $tile_boxes 0] yMax]
 set chain_count 0
 set chained {}
+set whole_nets {}
 set repeaters {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
     lassign [net_ends $net] driver loads
-    if {$driver eq "" || ![llength $loads] || [llength $loads] > $repeater_max_loads} continue
+    if {$driver eq "" || ![llength $loads]} continue
+
+    # A net with many loads keeps them for repair's tree, but its tile pins
+    # take a chain of their own, as the core reset into the eight tiles does.
+    set whole 1
+    if {[llength $loads] > $repeater_max_loads} {
+        set whole 0
+        set loads [lmap load $loads {
+            expr {[string match *dbITerm* $load] && [[[$load getInst] getMaster] isBlock] ? $load : [continue]}
+        }]
+        if {[llength $loads] < 2 || [llength $loads] > $repeater_max_loads} continue
+    }
     set clock_loads [lmap load $loads {
         expr {[string match *dbITerm* $load] && [[$load getMTerm] getName] in {CLK clk rclk wclk} ? 1 : [continue]}
     }]
@@ -137,12 +149,15 @@ foreach net [$block getNets] {
     } else {
         set row_y [expr {$tile_north + [dbu [expr {$repeater_row_clear + ($slot % 6) * $repeater_row_step}]]}]
     }
-    lappend repeaters {*}[chain_net $net $row_y]
+    lappend repeaters {*}[chain_net $net $row_y $loads]
     lappend chained $net
+    if {$whole} {
+        lappend whole_nets $net
+    }
 }
 global_connect
 puts "repeaters: [llength $repeaters] $repeater_cell on [llength $chained] nets, one every $repeater_span um"
-set chain_nets [lmap net $chained { $net getName }]
+set chain_nets [lmap net $whole_nets { $net getName }]
 foreach repeater $repeaters {
     lappend chain_nets [[[$repeater findITerm Y] getNet] getName]
 }
