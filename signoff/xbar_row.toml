@@ -55,6 +55,15 @@ gds  = "build/tile/final.gds"
 lib  = { SS = "build/tile/views/xbar_tile_SS.lib", TT = "build/tile/views/xbar_tile_TT.lib", FF = "build/tile/views/xbar_tile_FF.lib" }
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+          "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the APB slave carries write data bits 19:0 into the bridge; no register has a field above bit 19"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
