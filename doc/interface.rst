@@ -173,7 +173,8 @@ resource is given below.
    two writes to one SRAM word                     cannot happen: the descriptor write and the
                                                    link write of one input alternate, and a word
                                                    is written by a link write only while its
-                                                   slot is queued
+                                                   slot is queued or in the cycle of its grant,
+                                                   before the ingress can reuse the slot
    SRAM read and link write of one word, same      the read returns the old word; the head takes
    cycle                                           the link from the write (bypass)
    enqueue and dequeue of one queue, same cycle    both take effect: the count is unchanged, the

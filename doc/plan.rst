@@ -371,9 +371,9 @@ iteration 1 of slot s+3 (grant-1 in t+6, accept-1 in t+7). The accept pointer
 is therefore held back one slot behind the cycle in which it could first be
 used. The two ends must move in the same slot, because with the accept
 pointer one slot ahead of the grant pointers the grant pointers of different
-outputs stay in step, and a slot-level model of the rule then matched only
-75% of the ports under saturated uniform traffic, against 99% with both in
-the same slot. Iteration 2 uses the pointers as they stand in its own
+outputs stay in step, and the reference model then matched only 87% of the
+ports under saturated uniform traffic, against 95% with both in the same
+slot. Iteration 2 uses the pointers as they stand in its own
 cycles.
 
 An output whose credits cover only one outstanding grant never grants in
@@ -394,16 +394,21 @@ slot) decides first, and the grant-1 arbiter counts its grant. The counter
 therefore never goes below zero, and the egress partner never receives more
 flits than it has announced.
 
-Starvation guard. A queue that has requested for 64 slots in a row without a
-final match is urgent. While an input has an urgent queue it requests only
-the lowest-numbered urgent queue. The threshold lies well above the waits of
-ordinary traffic: with 16 deep queues an input serves each about once in 16
-slots, and a slot-level model of the allocator under saturated uniform
-traffic matched 96% of the ports with a threshold of 64 slots or more, but
-only 69% with 32, where the guard fires on ordinary waits. The output's round-robin pointer then
+Starvation guard. Each queue counts the slots in a row in which its request
+was sent without a final match. A slot in which the queue holds a packet but
+its request is held back by the guard restarts the count. A queue whose count
+reaches 64 is urgent, and while an input has an urgent queue it requests only
+the lowest-numbered urgent queue. The output's round-robin pointer then
 reaches it within 16 of the output's free slots, so that a queue whose input
 and output are never free in the same slot (a 3-flit stream meeting a 3-flit
-stream) is still served.
+stream) is still served. The threshold lies above the waits of ordinary
+traffic, in which an input with 16 deep queues serves each about once in 16
+slots. Counting the held-back slots too lets an ordinary wait make one queue
+urgent, the input's other queues then pass the threshold while held back,
+and the input ends with every slot in use. The reference model showed that
+collapse under the full workload with every seed, and none with the rule
+above. Under saturated uniform traffic it matched 94% of the ports with a
+threshold of 64 and 63% with 32.
 
 4.7 Dequeue, head loop and grant
 --------------------------------
