@@ -303,16 +303,16 @@ lines are compared against.
    ========  ================  ======  =======  =======  ==================
    workload  testbench figure  figure  lowest   highest  note
    ========  ================  ======  =======  =======  ==================
-   full      ``full_gbps``     197.0   189.2    203.5    mean of outputs
+   full      ``full_gbps``     198.4   190.0    205.4    mean of outputs
    saturate  ``port_gbps``     218.6   209.0    225.1    mean of outputs
    partial   ``partial_gbps``  230.4   230.4    230.4    lowest of four
    stream3   ``stream3_gbps``  172.8   172.8    172.8    one pair
    ========  ================  ======  =======  =======  ==================
 
-The full figure of seed 1 is already lowered by the guard collapse of
-section 4.5, which begins at cycle 2,939. Seeds 2 and 4, which do not
-collapse, give 198.7 and 198.6, and every seed gives 198.4 to 198.7 when the
-guard counts only sent requests. The offered 200 Gb/s is not reached inside
+With the guard counting only sent requests, as the specification now states,
+seeds 1 to 4 give 198.4 to 198.7. With the guard's first rule the full
+figure of seed 1 was 197.0, lowered by the collapse of section 4.5 from
+cycle 2,939 on. The offered 200 Gb/s is not reached inside
 the window because the queues are still filling after 300 cycles of warm-up.
 After 3,000 cycles of warm-up the same run carries 200.1. Saturate rises in
 the same way, to 224.0 (97.2% of the ports matched) after 2,000 cycles of
@@ -413,9 +413,9 @@ Two rules avoid it in the model, over seeds 1 to 8 and 20,000 cycles each.
    counts while the queue holds a packet, 128  0 of 8     97 slots
    ==========================================  =========  ===============
 
-Both rules still serve the starving queue of section 4.3. The rule is the
-specification's to choose. The model's default follows the specification's
-present text.
+Both rules still serve the starving queue of section 4.3. The specification
+took the second rule (count only slots whose request was sent), and the
+model's default follows it.
 
 5 Findings
 ==========
@@ -430,8 +430,8 @@ The planted faults of sections 2.4 and 3.4 are not findings.
    ===  ================  ==============================================  ============================
    M1   messages          credits pulsed before the row leaves reset      the interface now holds the
                           are lost, and a small buffer stalls its output  first pulse back 4 cycles
-   G1   reference         the starvation guard collapses an input under   open, section 4.5
-                          the full workload
+   G1   reference         the starvation guard collapses an input under   the guard now counts only
+                          the full workload                               slots whose request was sent
    P1   pipeline          a link write lands in the grant cycle of its    wording of the collision
                           word, after the slot is no longer queued        table, harmless
    ===  ================  ==============================================  ============================
@@ -458,8 +458,8 @@ decided as below.
                                                write port needs (fault 6 shows why)
    earliest slot reuse                         the cycle after the grant, with the descriptor
                                                written at once
-   "requested for 64 slots"                    counts while the queue holds a packet (section
-                                               4.5 gives the other reading)
+   "requested for 64 slots"                    counts only slots whose request was sent, as the
+                                               specification now states
    grant resolution order (message model)      oldest first; each grant may become final
    partner announcement (message model)        whole buffer in one step
    partner credit timing (reference model)     drain in the arrival cycle, one pulse a cycle,

@@ -67,7 +67,7 @@ class Source:
 
 class Row:
     def __init__(self, buffer=64, guard=GUARD_SLOTS, seed=1, plant=None,
-                 guard_mode='held'):
+                 guard_mode='sent'):
         self.random = random.Random(seed)
         self.plant = plant
         self.guard = guard
@@ -375,7 +375,7 @@ FULL_RATE = 200.0 * PERIOD_NS / FLIT_BITS
 PARTIAL = ((1, 9), (6, 2), (11, 15), (12, 4))
 
 
-def full(seed=1, plant=None, mode='held', warm=300, window=3000):
+def full(seed=1, plant=None, mode='sent', warm=300, window=3000):
     row = Row(seed=seed, plant=plant, guard_mode=mode)
     for i in range(PORTS):
         row.sources[i] = Source(FULL_RATE, list(range(PORTS)), 2)
@@ -384,7 +384,7 @@ def full(seed=1, plant=None, mode='held', warm=300, window=3000):
     return rates, matched, exhausted
 
 
-def saturate(seed=1, plant=None, mode='held'):
+def saturate(seed=1, plant=None, mode='sent'):
     row = Row(seed=seed, plant=plant, guard_mode=mode)
     for i in range(PORTS):
         row.sources[i] = Source(1.0, list(range(PORTS)), 2)
@@ -392,7 +392,7 @@ def saturate(seed=1, plant=None, mode='held'):
     return rates, matched, row.longest_wait
 
 
-def partial(seed=1, plant=None, mode='held'):
+def partial(seed=1, plant=None, mode='sent'):
     row = Row(seed=seed, plant=plant, guard_mode=mode)
     for i, o in PARTIAL:
         row.sources[i] = Source(1.0, [o], 2)
@@ -400,7 +400,7 @@ def partial(seed=1, plant=None, mode='held'):
     return rates
 
 
-def streams(seed=1, plant=None, mode='held'):
+def streams(seed=1, plant=None, mode='sent'):
     row = Row(buffer=100, seed=seed, plant=plant, guard_mode=mode)
     for flits in range(2, 9):
         row.sources[8 + flits - 2] = Source(1.0, [flits - 2], flits)
@@ -411,7 +411,7 @@ def streams(seed=1, plant=None, mode='held'):
 # Input 0 streams 3-flit packets to output 5, inputs 1 and 2 stream them to
 # outputs 6 and 7, and input 0 holds one packet for each of 6 and 7. Without
 # the guard the packet for 7 never leaves.
-def starving(seed=1, plant=None, mode='held', guard=GUARD_SLOTS):
+def starving(seed=1, plant=None, mode='sent', guard=GUARD_SLOTS):
     row = Row(seed=seed, plant=plant, guard_mode=mode, guard=guard)
     row.sources[0] = Source(1.0, [5], 3)
     row.sources[1] = Source(1.0, [6], 3)
@@ -445,7 +445,7 @@ def report(seed, mode):
              'tests/cases/model_rates.txt',
              '# Reference model of the row at %.0f MHz, %d-bit flits, '
              'seed %d, starvation' % (1000.0 / PERIOD_NS, FLIT_BITS, seed),
-             '# guard counting while the queue holds a packet. Rates in Gb/s '
+             '# guard counting the slots whose request was sent. Rates in Gb/s '
              'on egr_data',
              '# inside the testbench run\'s window.',
              '']
@@ -550,7 +550,7 @@ def main():
     parser.add_argument('command', choices=('rates', 'check'))
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--guard-counts', choices=('held', 'sent'),
-                        default='held',
+                        default='sent',
                         help='guard counts slots in which the queue holds a '
                              'packet, or only those in which its request '
                              'was sent')
