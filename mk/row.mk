@@ -53,6 +53,13 @@ $(ROW_BUILD)/synth.stamp: $(ROW_DIR)/synth.v
 $(ROW_BUILD)/synth.v: $(ROW_BUILD)/synth.stamp ;
 
 # ----------------------------------------------------------------------------
+# SRAM abstract
+# ----------------------------------------------------------------------------
+$(ROW_BUILD)/fakeregfile_128x64.lef: $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef scripts/row_sram_lef.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/row_sram_lef.py --lef $< --out $@
+
+# ----------------------------------------------------------------------------
 # Early tile views
 # ----------------------------------------------------------------------------
 # One session a corner from the placed tile; the slow one writes the LEF.
@@ -88,7 +95,8 @@ define run_row_stage
 	fi
 endef
 
-$(ROW_BUILD)/1_floorplan.odb: $(ROW_BUILD)/synth.v $(ROW_VIEWS) flow/row/floorplan.tcl $(ROW_TCL) \
+$(ROW_BUILD)/1_floorplan.odb: $(ROW_BUILD)/synth.v $(ROW_VIEWS) $(ROW_BUILD)/fakeregfile_128x64.lef \
+                              flow/row/floorplan.tcl $(ROW_TCL) \
                               $(call row_settings,floorplan routing)
 	$(call run_row_stage,floorplan)
 
@@ -150,11 +158,11 @@ row-route: $(ROW_BUILD)/final.odb
 # the platform (GDS_ALLOW_EMPTY); the merge's note of each SRAM is expected.
 ROW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-            $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(ROW_VIEW_DIR)/xbar_tile.lef
+            $(ROW_BUILD)/fakeregfile_128x64.lef $(ROW_VIEW_DIR)/xbar_tile.lef
 ROW_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
             $(BUILD)/tile/final.gds
 
-$(ROW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(ROW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(ROW_BUILD)/fakeregfile_128x64.lef
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(ROW_LEFS) --reference-dir $(ROW_BUILD)
 
@@ -251,7 +259,7 @@ row-bumps-bad: scripts/row_bumps.py tests/cases/row_floorplan_bad.def
 # ----------------------------------------------------------------------------
 # Picture and early sign-off
 # ----------------------------------------------------------------------------
-row-picture: $(ROW_BUILD)/placed.def flow/row/picture.tcl
+row-picture: $(ROW_BUILD)/placed.def flow/row/picture.tcl $(ROW_BUILD)/fakeregfile_128x64.lef
 	QT_QPA_PLATFORM=offscreen ROW_PICTURE_DEF=$< ROW_PICTURE_PNG=runs/row_layout.png ROW_PICTURE_WIDTH=1600 \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/row/picture.tcl > $(ROW_LOGS)/picture.log 2>&1 \
 	    || { tail -10 $(ROW_LOGS)/picture.log; exit 1; }

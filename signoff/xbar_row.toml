@@ -43,8 +43,11 @@ output_ns = [0.0, 0.555]
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# The layout's SRAM abstract has its supply bars clear of the pins; it is
+# written from the kit's by scripts/row_sram_lef.py.
 [[macro]]
 name  = "fakeregfile_128x64"
+lef   = "build/row/fakeregfile_128x64.lef"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 # The tile's views come from the tile flow.

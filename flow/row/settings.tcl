@@ -45,7 +45,9 @@ set tile_view_dir [expr {[info exists ::env(ROW_TILE_VIEW_DIR)] ? $::env(ROW_TIL
 set tile_lef      $tile_view_dir/xbar_tile.lef
 set tile_slow_lib $tile_view_dir/xbar_tile_SS.lib
 set tile_fast_lib $tile_view_dir/xbar_tile_FF.lib
-set sram_lef      $lef_dir/fakeregfile_128x64.lef
+# The SRAM's abstract is a run-time copy whose supply bars stand clear of
+# its pins (scripts/row_sram_lef.py).
+set sram_lef      $row_dir/fakeregfile_128x64.lef
 set sram_lib      $lib_dir/fakeregfile_128x64.lib
 
 # ----------------------------------------------------------------------------
