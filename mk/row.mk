@@ -4,7 +4,7 @@
 
 ROW_BUILD := $(BUILD)/row
 ROW_LOGS  := $(ROW_BUILD)/logs
-ROW_TCL   := flow/common/platform.tcl flow/common/stage.tcl flow/row/open.tcl $(ROW_PNR_TOOL_FILES)
+ROW_TCL   := flow/common/platform.tcl flow/common/stage.tcl flow/row/open.tcl
 
 # Tile views: final from the tile flow once it has written them, early ones
 # from the placed tile before that. ROW_TILE_VIEWS=early or final forces one.

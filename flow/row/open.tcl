@@ -66,10 +66,6 @@ proc read_row_timing {} {
     global signal_rc_layers
     read_timing
     set_wire_rc -signal -layers $signal_rc_layers
-    # The tool layer may add settings of the layout tool's own.
-    if {[info exists ::env(ROW_PNR_HOOK)] && $::env(ROW_PNR_HOOK) ne ""} {
-        source $::env(ROW_PNR_HOOK)
-    }
 }
 
 # check_setup also warns that the tiles' tied pins (tile_id, and scan_en
