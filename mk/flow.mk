@@ -222,7 +222,8 @@ tile-final: tile-route tile-gds tile-views
 # which must have judged the final DEF as it stands. The result replaces the
 # final database, DEF, netlist and GDS, and the one before it is kept as
 # pre_eco.*, so that the views and a new sign-off run take the ECO.
-TILE_SIGNOFF_DIR := $(BUILD)/signoff/xbar_tile
+TILE_SIGNOFF_DIR ?= $(BUILD)/signoff/xbar_tile
+export TILE_SIGNOFF_DIR
 TILE_FINAL       := final.odb final.def final.v final.gds
 
 tile-eco: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds flow/tile/eco.tcl $(TILE_TIMING_TCL) $(TILE_TCL) \
@@ -233,7 +234,7 @@ tile-eco: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds flow/tile/eco.tcl $(TILE_T
 	    if [ $$spef -ot $(TILE_DIR)/final.def ]; then echo "$$spef is older than the final DEF: run sign-off again"; exit 1; fi; \
 	done
 	$(call run_stage,eco)
-	@$(MAKE) --no-print-directory $(TILE_DIR)/eco.gds
+	@$(MAKE) --no-print-directory TILE_DIR=$(TILE_DIR) $(TILE_DIR)/eco.gds
 	@for file in $(TILE_FINAL); do cp $(TILE_DIR)/$$file $(TILE_DIR)/pre_eco.$${file#final.}; done
 	@for file in $(TILE_FINAL); do cp $(TILE_DIR)/eco.$${file#final.} $(TILE_DIR)/$$file; done
 	@touch $(TILE_DIR)/final.gds

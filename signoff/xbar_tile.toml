@@ -8,10 +8,14 @@ design  = "designs/xbar_tile.json"
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
+# A layout built in another folder is judged with -D tile=FOLDER.
+[vars]
+tile = "build/tile"
+
 [files]
-synth = "build/tile/synth.v"
-def   = "build/tile/final.def"
-gds   = "build/tile/final.gds"
+synth = "$tile/synth.v"
+def   = "$tile/final.def"
+gds   = "$tile/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

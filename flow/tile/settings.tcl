@@ -171,7 +171,8 @@ set view_corners         {SS TT FF}
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-set eco_spef_dir         build/signoff/xbar_tile/parasitics
+set eco_signoff_dir      [expr {[info exists ::env(TILE_SIGNOFF_DIR)] ? $::env(TILE_SIGNOFF_DIR) : "build/signoff/xbar_tile"}]
+set eco_spef_dir         $eco_signoff_dir/parasitics
 set eco_db               $tile_dir/eco.odb
 set eco_def              $tile_dir/eco.def
 set eco_v                $tile_dir/eco.v
