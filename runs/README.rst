@@ -13,14 +13,20 @@ Each run below took ``xbar_tile`` through synthesis, floorplan, power grid,
 scan swap, timing-driven global placement, scan stitch and placement repair
 with ``make tile-place`` (``make tile-ci`` for R5 and R7), on the RTL of the
 commit in the third column. R7 ran in a fresh clone of the repository, as
-CI does, and took 54 s for all of ``tile-ci``. Timing is at the slow corner (SS, RVT and LVT)
-on placement parasitics with an ideal clock, so hold is not yet meaningful.
-No run was routed, so there is no DRC count. The overflow column gives the
-tightest global-routing area that ``check_routability`` found, as a share of
-what detailed routing fills with ease.
+CI does, and took 54 s for all of ``tile-ci``. Up to R7 timing is at the
+slow corner (SS, RVT and LVT) on placement parasitics with an ideal clock,
+so hold is not yet meaningful, and the overflow column gives the tightest
+global-routing area that ``check_routability`` found, as a share of what
+detailed routing fills with ease.
 
-The table lists every run on the project's RTL. Area is the placed cell area
-with taps, and utilization is that area over the core.
+From R8 on, the runs went on through the clock tree, global and detailed
+routing and fill (``make tile-final``, under two minutes from synthesis).
+Their timing is extracted from the routed tile, WNS and TNS are setup at
+SS, hold is the worse of SS and FF, overflow counts tracks over the global
+route's capacity, and DRC counts the router's markers.
+
+The table lists every run on the project's RTL. Area is the cell area with
+taps and without fill, and utilization is that area over the core.
 
 .. table:: Tile runs
 
@@ -35,15 +41,20 @@ with taps, and utilization is that area over the core.
    R5   27c919e  baf775c  placed  4.1     0.0      24.4    112%       n/a  33,217      5165.5   50.2    101.4
    R6   27c919e  baf775c  cts     -28.9   -1398.1  8.8     n/a        n/a  n/a         5347.8   51.9    101.4
    R7   d400647  a347772  placed  3.3     0.0      25.8    113%       n/a  32,857      5124.1   49.8    101.4
+   R8   cb270df  e9919a7  routed  -21.5   -525.9   4.2     0          0    34,689      5041.2   53.1    97.4
+   R9   3414ac6  e9919a7  routed  -23.1   -278.9   5.4     0          0    34,608      5040.5   53.1    97.4
+   R10  845ff22  90eb2c0  routed  -14.4   -121.5   9.5     0          0    33,655      4954.5   53.4    96.2
+   R11  33b1197  90eb2c0  routed  -3.6    -9.4     9.6     0          0    33,371      4901.1   52.9    96.2
    F16  e2b9ff2  baf775c  placed  -0.4    -0.4     25.3    112%       n/a  31,454      4729.4   50.4    96.9
    F64  e2b9ff2  baf775c  placed  -2.5    -4.4     26.6    115%       n/a  35,847      5918.5   49.5    109.4
    ===  =======  =======  ======  ======  =======  ======  =========  ===  ==========  =======  ======  ======
 
 R6 is a trial clock tree with setup and hold repair on R5's placed tile, by
-hand and outside the flow's stages. F16 and F64 set ``FLOWLET_ENTRIES`` to
-16 and 64 at synthesis
-(``TILE_FLOWLET``); all others build the RTL's value of 32. Every run from R3
-on passed ``check_floorplan.py``, and R5 and R7 passed all of ``make tile-ci``.
+hand and outside the flow's stages. R9 and R11 start from the placed tile
+of R8 and R10. F16 and F64 set ``FLOWLET_ENTRIES`` to 16 and 64 at
+synthesis (``TILE_FLOWLET``); all others build the RTL's value, 32 up to R7
+and 16 from R8 on. Every run from R3 on passed ``check_floorplan.py``, and
+R5, R7 and R10 passed all of ``make tile-ci``.
 
 2 Records
 =========
@@ -60,6 +71,99 @@ The runs that decided something have a record of their own.
    R3      ``tile_r3_edge_keepouts.rst``       edge keep-outs soft, not partial
    R4, R5  ``tile_r5_tile_id_budget.rst``      ``tile_id`` timed with a 50 ps budget
    R6      ``tile_r6_cts_trial.rst``           15% growth for tree and repair holds
+   R8      ``tile_r8_first_route.rst``         LVT tree on M5 wire values, 15% of
+                                               the tracks held back; first sign-off
+   R9      ``tile_r9_useful_skew.rst``         later clocks for registers fed late
+                                               by ports
+   R10,    ``tile_r11_tree_bound.rst``         skew bound of 40 ps, port buffers
+   R11                                         sized after repair
    F16     ``tile_flowlet_study.rst``          cell counts for the choice of
                                                ``FLOWLET_ENTRIES``
    ======  ==================================  ========================================
+
+3 Row runs
+==========
+
+3.1 Floorplan
+-------------
+
+The row is one strip of eight tiles in R0, west to east in index order.
+Each tile steps 103.680 um, a whole number of 1.728 um units, so that the
+tiles' M3, M5 and M7 pins meet the row's tracks; with the tile's 98.334 um
+that leaves channels of 5.346 um. The bands and ends below come from the
+row settings and give a die of 848.502 x 184.950 um.
+
+.. table:: Row floorplan (run F1)
+
+   ===========  ==========  ===================================================
+   part         size (um)   contents
+   ===========  ==========  ===================================================
+   north band   42.120      16 SRAMs against the north edge, each pair 18.44 um
+                            apart around its tile's SRAM pins, halos of 3 um;
+                            ingress port buffers; long-net repeaters
+   tile row     98.550      eight tiles, channels kept free of cells
+   south band   42.120      allocator repeaters in 32 rows from 4.32 um below
+                            the tiles; egress port buffers
+   west end     16.200      APB, bridge, register file, congestion inputs
+   east end     6.048       the 64 ``cong_out`` registers, in a region
+   ===========  ==========  ===================================================
+
+The grid has M1 and M2 rails, M5 and M6 straps every 10.8 um in the bands,
+M7 straps every 5.4 um over the whole die onto the tiles' M6 pins, and
+1.6 um M8 and M9 straps every 8 um. ``signoff/xbar_row_bumps.toml`` places
+68 bumps of 16 um on a 50 um grid, VDD and VSS in a checkerboard, each fed
+on the two M9 straps of its net under the pad.
+
+3.2 Runs
+--------
+
+Each run took ``xbar_row`` from row synthesis (tiles as black boxes) through
+the stage named, with ``make row-place``, ``row-cts`` or ``row-route``.
+Timing is at the slow corner on placement estimates unless the stage says
+otherwise; the allocator columns give the worst of the request, grant and
+accept paths between tiles 0 and 7, both ways. The tile views were early
+ones from the placed tile, or the tile flow's final views of the time.
+
+.. table:: Row runs
+
+   ===  =======  =====  ======  ========  ========  ========  ==========  =========  ======
+   run  flow     tile   stage   request   grant     accept    instances   hold       DRC
+                 views          (ps)      (ps)      (ps)      (no taps)   buffers
+   ===  =======  =====  ======  ========  ========  ========  ==========  =========  ======
+   P1   8beda5a  early  placed  -130.7    -204.1    -215.6    21,958      n/a        n/a
+        before
+   P2   8beda5a  early  placed  159.6     11.9      28.4      20,144      n/a        n/a
+   P3   46530f6  final  placed  186.8     67.9      46.6      19,412      n/a        n/a
+   C5   6042fa6  final  cts     n/a       n/a       n/a       n/a         1,985      n/a
+   D1   cf11143  final  routed  n/a       n/a       n/a       n/a         n/a        245,319
+        before
+   F1   c78845b  final  routed  165.9     32.1      58.0      19,253      7,510      2,266
+   F2   212e518  final  routed  165.6     33.8      57.1      30,258      5,923      0
+   F3   897a168  final  routed  see F2    see F2    see F2    26,180      7,380      0
+   ===  =======  =====  ======  ========  ========  ========  ==========  =========  ======
+
+P1 and D1 ran on the flow as it stood before the commit named. D1 kept the
+allocator nets on M6 and M7. The allocator columns of F1 to F3 are placed
+estimates; the instances of F2 and F3 are those of the routed netlist, with
+hold buffers, and those of the earlier runs the placed ones. F1's hold
+buffers are 1,200 from the tree stage and 6,310 from global route. The
+placed cells fill 1.9% of the core without macros. In a fresh clone of
+c78845b ``make row-ci`` built the tile, its early views and the placed row
+and ran every row check in 3 min 43 s.
+
+3.3 Records
+-----------
+
+.. table:: Row run records
+
+   ========  ==================================  ==========================================
+   run       record                              decision
+   ========  ==================================  ==========================================
+   P1 to P3  ``row_p1_bus_repeaters.rst``        repeater chains of the flow's own, sized
+                                                 by repair, on every long net
+   C1 to C5  ``row_c1_clock_tree.rst``           SRAM gates on their tiles' clock nets;
+                                                 row flops one cell behind the tiles
+   D1 to F3  ``row_f1_first_route.rst``          no layer limits on the buses; SRAM
+                                                 abstract with its bars clear of the pins;
+                                                 first sign-off runs
+   ========  ==================================  ==========================================
