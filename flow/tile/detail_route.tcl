@@ -18,5 +18,8 @@ detailed_route \
 
 set antennas [check_antennas -report_file $report_dir/antenna_routed.rpt]
 puts "detailed route: $antennas antenna violations"
+if {$antennas} {
+    fail_stage "$antennas antenna violations after the detailed route"
+}
 
 save_stage $routed_db

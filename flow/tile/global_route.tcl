@@ -51,7 +51,12 @@ report_corner_slack "repaired"
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
+# The kit's LEF has no antenna rules and no diode cell, so there is nothing
+# to repair. A violation under other rules ends the stage.
 set antennas [check_antennas -report_file $report_dir/antenna_global.rpt]
 puts "global route: $antennas antenna violations"
+if {$antennas} {
+    fail_stage "$antennas antenna violations on the global routes"
+}
 
 save_stage $groute_db
