@@ -24,7 +24,7 @@ report_corner_slack "global route"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $groute_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $groute_hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -197,8 +197,11 @@ set register_delay_cells 1
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Hold is repaired 10 ps past its check at both corners, as in the tile.
+# Hold is repaired 5 ps past its check at the tree, where the ingress
+# ports sit within 10 ps of it, and 10 ps past it at global route: F2's
+# routed ingress read 8 ps worse than its global route.
 set hold_margin          5
+set groute_hold_margin   10
 set cts_setup_margin     0
 set groute_setup_margin  0
 
