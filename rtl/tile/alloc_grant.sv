@@ -29,18 +29,18 @@ module alloc_grant (
     logic [15:0] fin_hit;
     logic        fin_any;
     logic [2:0]  fin_hit_len;
-    logic        pointer_move;
-    logic [3:0]  pointer_input;
+    logic        fin_hit_it1;
+    logic [3:0]  fin_hit_input;
 
     always_comb begin
         fin_hit_len   = 3'd0;
-        pointer_move  = 1'b0;
-        pointer_input = 4'd0;
+        fin_hit_it1   = 1'b0;
+        fin_hit_input = 4'd0;
         for (int i = 0; i < 16; i++) begin
             fin_hit[i]    = fin_in[10*i+9] & (fin_in[10*i +: 4] == output_index);
             fin_hit_len   = fin_hit_len | ({3{fin_hit[i]}} & fin_in[10*i+4 +: 3]);
-            pointer_move  = pointer_move | (fin_hit[i] & fin_in[10*i+8]);
-            pointer_input = pointer_input | ({4{fin_hit[i] & fin_in[10*i+8]}} & 4'(i));
+            fin_hit_it1   = fin_hit_it1 | (fin_hit[i] & fin_in[10*i+8]);
+            fin_hit_input = fin_hit_input | ({4{fin_hit[i]}} & 4'(i));
         end
     end
 
@@ -85,14 +85,22 @@ module alloc_grant (
     // ------------------------------------------------------------------------
     // Pointer
     // ------------------------------------------------------------------------
+    // The pointer moves on an iteration-1 match that became final, and on an
+    // iteration-2 final of a slot in which this output made no iteration-1
+    // grant. An output whose credits cover one grant never grants in
+    // iteration 1, and its pointer would otherwise stay put.
     logic [3:0] pointer;
+    logic       pointer_move;
+    logic       reserve_it1;
+    logic       reserve_it1_older;
 
-    // Moves only on an iteration-1 match that became final
+    assign pointer_move = fin_any & (fin_hit_it1 | ~reserve_it1_older);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pointer <= 4'd0;
         end else if (!phase && pointer_move) begin
-            pointer <= pointer_input + 4'd1;
+            pointer <= fin_hit_input + 4'd1;
         end
     end
 
@@ -233,7 +241,6 @@ module alloc_grant (
     // pulse counts at the end of its own cycle. The counter stops at 127.
     logic [6:0] counter;
     logic [3:0] take_flits;
-    logic       reserve_it1;
     logic [6:0] counter_same;
     logic [6:0] counter_more;
     logic [6:0] counter_next;
@@ -253,11 +260,14 @@ module alloc_grant (
         end
     end
 
+    // The older flag belongs to the slot whose fin arrives in this cycle
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            reserve_it1 <= 1'b0;
+            reserve_it1       <= 1'b0;
+            reserve_it1_older <= 1'b0;
         end else if (!phase) begin
-            reserve_it1 <= grant_it1_valid;
+            reserve_it1       <= grant_it1_valid;
+            reserve_it1_older <= reserve_it1;
         end
     end
 

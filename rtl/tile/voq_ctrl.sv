@@ -198,10 +198,11 @@ module voq_ctrl (
     // Starvation guard
     // ------------------------------------------------------------------------
     // A queue requests from the request load in which it holds a packet or
-    // takes one. wait_slots counts the slots in which it has requested since
-    // its last final match, up to 32.
+    // takes one. wait_slots counts the request loads in a row that sent its
+    // request since its last final match, up to 64. A load that holds the
+    // request back for an urgent queue restarts the count.
     logic [15:0] requesting;
-    logic [5:0]  wait_slots [16];
+    logic [6:0]  wait_slots [16];
     logic [15:0] waiting;
     logic [15:0] urgent;
     logic [15:0] urgent_first;
@@ -211,8 +212,8 @@ module voq_ctrl (
     always_comb begin
         for (int q = 0; q < 16; q++) begin
             requesting[q] = queue_ready[q] | enq_hit[q];
-            waiting[q]    = (wait_slots[q] != 6'd0);
-            urgent[q]     = wait_slots[q][5] & requesting[q];
+            waiting[q]    = (wait_slots[q] != 7'd0);
+            urgent[q]     = wait_slots[q][6] & requesting[q];
         end
     end
 
@@ -226,18 +227,18 @@ module voq_ctrl (
     always_ff @(posedge wait_clk) begin
         if (!rst_n) begin
             for (int q = 0; q < 16; q++) begin
-                wait_slots[q] <= 6'd0;
+                wait_slots[q] <= 7'd0;
             end
         end else if (phase) begin
             for (int q = 0; q < 16; q++) begin
-                if (!requesting[q]) begin
-                    wait_slots[q] <= 6'd0;
-                end else if (!wait_slots[q][5]) begin
-                    wait_slots[q] <= wait_slots[q] + 6'd1;
+                if (!request_next[q]) begin
+                    wait_slots[q] <= 7'd0;
+                end else if (!wait_slots[q][6]) begin
+                    wait_slots[q] <= wait_slots[q] + 7'd1;
                 end
             end
         end else if (read_valid) begin
-            wait_slots[read_queue] <= 6'd0;
+            wait_slots[read_queue] <= 7'd0;
         end
     end
 
