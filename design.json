@@ -81,7 +81,8 @@
   "spec": "doc/plan.rst",
   "model": "model/xbar_ref.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "xbar_tile"
   ],
   "platform": "asap7",
   "flow": {
