@@ -24,6 +24,12 @@ foreach {corner view} {slow SS fast FF} {
 }
 report_corner_slack "sign-off parasitics"
 
+# The port budgets count from the register nearest the mean arrival, and
+# sign-off's mean, which counts other clock edges too, can pick another one
+# than this session. That moves every port path alike, by an amount read
+# from sign-off's worst path timed here, which the edits below allow for.
+set port_shift [signoff_port_shift $eco_signoff_dir/timing/func/SS/setup.rpt]
+
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
@@ -51,8 +57,8 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Useful skew
 # ----------------------------------------------------------------------------
-delay_late_registers $skew_buffer $eco_skew_capture $eco_skew_spare
-set moved_nets [move_to_later_leaves $eco_leaf_reach $eco_leaf_target $eco_leaf_margin]
+delay_late_registers $skew_buffer $eco_skew_capture $eco_skew_spare $port_shift
+set moved_nets [move_to_later_leaves $eco_leaf_reach $eco_leaf_target $eco_leaf_margin $port_shift]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -66,7 +72,22 @@ if {[worst_slack -max] < $eco_setup_margin} {
 if {[mend_port_buffers $port_buffer_cell]} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 }
-if {[worst_slack -min] < $eco_hold_margin} {
+
+# Hold that the edits took under the margin gets one buffer at the pin where
+# setup has room, which spares the padding that a whole hold repair gives
+# every narrow end. Repair takes only what is still missed.
+set padded 0
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $eco_hold_margin] {
+    set pin [$path pin]
+    if {[get_property $pin is_port]} continue
+    set room [worst_setup_slack -to $pin]
+    if {$room eq "" || $room < $eco_hold_room} continue
+    insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+    incr padded
+}
+puts "eco: $padded hold ends padded with one buffer"
+if {[worst_slack -min] < 0} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
 mend_port_buffers $port_buffer_cell

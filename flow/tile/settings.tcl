@@ -178,6 +178,8 @@ set eco_def              $tile_dir/eco.def
 set eco_v                $tile_dir/eco.v
 set eco_setup_margin     2
 set eco_hold_margin      5
+set eco_hold_buffer      BUFx2_ASAP7_75t_R
+set eco_hold_room        50
 set eco_skew_capture     0
 set eco_skew_spare       40
 
