@@ -5,11 +5,16 @@
 // The model predicts every final match, and so every grant and every
 // cong_out level, from the descriptors taken and the credit pulses sent. It
 // predicts only while its inputs are certain: it stops at an arbiter whose
-// pointer it has not yet seen move, at a queue near the starvation guard, at
-// credits that could run short and at an adaptive descriptor whose output
-// the test does not know. It starts again once the row has drained, with
-// every pointer unknown, so a run puts the pointers in a known state with
-// sync() before the traffic it wants checked.
+// pointer it has not yet seen move, at credits that could run short and at
+// an adaptive descriptor whose output the test does not know. It starts
+// again once the row has drained, with every pointer unknown, so a run puts
+// the pointers in a known state with sync() before the traffic it wants
+// checked.
+//
+// The starvation guard counts the request loads in a row that sent a
+// queue's request. A final match of slot s restarts the count from the load
+// of req(s+3), the first after its broadcast, and a load that holds the
+// request back for an urgent queue restarts it too.
 
 typedef struct {
     int     slot;
@@ -32,9 +37,9 @@ class alloc_model;
     // ------------------------------------------------------------------------
     // Settings
     // ------------------------------------------------------------------------
-    // Waits below the guard threshold with margin, credits that cover the
-    // grant in flight of every slot that can still reserve
-    int guard_safe;
+    // Guard threshold, and credits that cover the grant in flight of every
+    // slot that can still reserve
+    int guard_slots;
     int credit_safe;
 
     // ------------------------------------------------------------------------
@@ -87,7 +92,7 @@ class alloc_model;
     longint losses;
 
     function new();
-        guard_safe  = 26;
+        guard_slots = 64;
         credit_safe = 32;
         store_delay = -1;
         delay_low   = 0;
@@ -477,6 +482,7 @@ class alloc_model;
     // ------------------------------------------------------------------------
     function void compute_slot(longint t);
         logic [15:0] request [PORTS];
+        logic [15:0] urgent;
         logic [15:0] column;
         logic [15:0] held_in_1;
         logic [15:0] held_in_all;
@@ -491,25 +497,29 @@ class alloc_model;
         int          choice;
         int          ring;
         int          count;
-        int          requested;
         model_fin_t  previous;
         model_fin_t  fin [PORTS];
 
         ring = slot_ring(t);
 
-        // Requests of the load at the end of t-1
+        // Requests of the load at the end of t-1, with the guard
         for (int port = 0; port < PORTS; port++) begin
-            requested = 0;
             for (int out = 0; out < PORTS; out++) begin
+                previous = fin_of(t - 6, port);
+                if (previous.valid && previous.out == out) begin
+                    wait_slots[port][out] = 0;
+                end
                 request[port][out] = (count_at(port, out, t, t - 6) > 0);
-                requested += int'(request[port][out]);
+                urgent[out] = request[port][out] && wait_slots[port][out] >= guard_slots;
+            end
+            if (urgent != 16'h0) begin
+                request[port] = urgent & ~(urgent - 16'd1);
             end
             for (int out = 0; out < PORTS; out++) begin
-                wait_slots[port][out] = request[port][out] ? wait_slots[port][out] + 1 : 0;
-                if (wait_slots[port][out] >= guard_safe && requested > 1) begin
-                    lose($sformatf("queue %0d -> %0d waits %0d slots beside other requests", port, out,
-                                   wait_slots[port][out]), t);
-                    return;
+                if (!request[port][out]) begin
+                    wait_slots[port][out] = 0;
+                end else if (wait_slots[port][out] < guard_slots) begin
+                    wait_slots[port][out]++;
                 end
             end
         end
@@ -624,7 +634,6 @@ class alloc_model;
                     break;
                 end
             end
-            wait_slots[port][choice] = 0;
             flits_taken[choice] += fin[port].flits;
         end
 
@@ -636,10 +645,14 @@ class alloc_model;
             gp_ring[ring][port]  = grant_pointer(t - 2, port);
             ap_ring[ring][port]  = accept_pointer(t - 2, port);
         end
+        // An output that made no iteration-1 grant in the slot also moves
+        // on its iteration-2 final
         for (int port = 0; port < PORTS; port++) begin
-            if (fin[port].valid && fin[port].it1) begin
+            if (fin[port].valid && (fin[port].it1 || grant_1[fin[port].out] < 0)) begin
                 gp_ring[ring][fin[port].out] = (port + 1) % 16;
-                ap_ring[ring][port]          = (fin[port].out + 1) % 16;
+            end
+            if (fin[port].valid && fin[port].it1) begin
+                ap_ring[ring][port] = (fin[port].out + 1) % 16;
             end
         end
         prune(t);

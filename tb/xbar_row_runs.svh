@@ -95,6 +95,7 @@ task automatic run_full();
     real rate;
     all_buffers(64, 1, 100);
     power_on(100.0);
+    sync_allocator();
     rate = 200.0 * period_ns / real'(FLIT_BITS);
     traffic_all(rate, 2, 2);
     wait_cycles(300);
@@ -112,6 +113,7 @@ endtask
 task automatic run_saturate();
     all_buffers(64, 1, 100);
     power_on(100.0);
+    sync_allocator();
     traffic_all(1.0, 2, 2);
     wait_cycles(400);
     board.start_window(cycle_now);
