@@ -772,7 +772,109 @@ task automatic run_fairness();
     end
     $display("FIGURE starve_max_cycles %0d", worst);
     drain(2000);
+    sweep_finish();
     finish_checks(1);
+endtask
+
+// ============================================================================
+// Flowlet sweep, around the fairness traffic
+// ============================================================================
+// With k = 0 an entry is old 32,768 cycles after its last update. Every
+// input writes groups 0 to 14 three cycles apart and group 15 100 cycles
+// later, and the fairness traffic, which has no adaptive descriptor, runs
+// while they age. The same descriptors come again 32,774 cycles after each
+// first one, so each lands within the 16 cycles in which its entry is old
+// but not yet swept. Their reads stop the sweep, which then steps two
+// entries for every three cycles, so on every input one of them updates the
+// entry that the sweep visits in that cycle, and the update must win. Group
+// 15 is swept after these updates, and its clear must leave every other
+// entry alone. With the levels reversed, groups 0 to 14 must then hit and
+// group 15 must miss.
+localparam longint SWEEP_AGE = 32774;
+
+longint sweep_first [PORTS][GROUPS];
+int     sweep_hash [PORTS][GROUPS];
+int     sweep_output [PORTS][GROUPS];
+
+task automatic sweep_start();
+    int tags [PORTS][GROUPS];
+    // Group writes with clk at 100 MHz, where an APB access takes a tenth
+    // of the clk cycles
+    set_clk_period(10.3);
+    set_weights(0, 0, 1);
+    set_flowlet(0, 16'hFFFF);
+    for (int g = 0; g < GROUPS; g++) begin
+        group_write(g, 2 + g % 3, (5*g + 1) % 16, (5*g + 4) % 16, (5*g + 7) % 16, (5*g + 10) % 16);
+    end
+    set_clk_period(period_ns);
+    for (int out = 0; out < PORTS; out++) begin
+        remote_level[out] = out;
+    end
+    apply_remote();
+    for (int port = 0; port < PORTS; port++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+            sweep_hash[port][g]   = {8'h5A, 8'(port * 16 + g)};
+            sweep_output[port][g] = remote_choice(g, sweep_hash[port][g]);
+            tags[port][g] = new_tag();
+            ingress.push(port, 16 + g, 1, sweep_hash[port][g], sweep_output[port][g],
+                         cycle_now + 4 + ((g < 15) ? 3 * g : 3 * 14 + 100), tags[port][g]);
+        end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+            wait_tag(tags[port][g], 600);
+            sweep_first[port][g] = ingress.accept_cycle_of_tag[tags[port][g]];
+        end
+    end
+    drain(200);
+endtask
+
+task automatic sweep_finish();
+    int     tags [PORTS][GROUPS];
+    longint taken;
+    longint swept;
+    if (cycle_now > sweep_first[0][0] + SWEEP_AGE - 20) begin
+        bench_error("bench: the fairness traffic outlasted the flowlet age");
+    end
+    while (cycle_now < sweep_first[0][0] + SWEEP_AGE - 20) begin
+        wait_cycles(1);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+        for (int g = 0; g < GROUPS - 1; g++) begin
+            tags[port][g] = new_tag();
+            ingress.push(port, 16 + g, 1, sweep_hash[port][g], sweep_output[port][g],
+                         sweep_first[port][g] + SWEEP_AGE, tags[port][g]);
+        end
+    end
+    swept = 0;
+    for (int port = 0; port < PORTS; port++) begin
+        for (int g = 0; g < GROUPS - 1; g++) begin
+            wait_tag(tags[port][g], 200);
+            taken = ingress.accept_cycle_of_tag[tags[port][g]];
+            if (taken != sweep_first[port][g] + SWEEP_AGE) begin
+                bench_error($sformatf("bench: input %0d group %0d came again %0d cycles after its first write",
+                                      port, g, taken - sweep_first[port][g]));
+            end
+        end
+        if (sweep_first[port][GROUPS - 1] > swept) begin
+            swept = sweep_first[port][GROUPS - 1];
+        end
+    end
+    while (cycle_now < swept + 32768 + 40) begin
+        wait_cycles(1);
+    end
+    for (int out = 0; out < PORTS; out++) begin
+        remote_level[out] = 15 - out;
+    end
+    apply_remote();
+    for (int port = 0; port < PORTS; port++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+            ingress.push(port, 16 + g, 1, sweep_hash[port][g],
+                         (g == GROUPS - 1) ? remote_choice(g, sweep_hash[port][g]) : sweep_output[port][g],
+                         cycle_now, 0);
+        end
+    end
+    drain(1000);
 endtask
 
 // ============================================================================
