@@ -661,6 +661,7 @@ task automatic run_fairness();
     int     tag;
     all_buffers(64, 1, 100);
     power_on(100.0);
+    sweep_start();
     sync_allocator();
 
     // Backlogged 2-flit input against a one-deep 8-flit input on output 9.
