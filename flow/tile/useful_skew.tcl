@@ -79,8 +79,8 @@ proc clock_arrival {pin} {
 # net of the tree that arrives later by enough to reach the target and
 # leaves the launches margin ps. This gives a few picoseconds where a buffer
 # gives twenty. Each move is timed again and taken back if it misses, and a
-# leaf net takes one register at most. The nets whose pins changed are
-# returned.
+# leaf net gains or loses one register at most, since the registers that
+# stay on it see its new load. The nets whose pins changed are returned.
 proc move_to_later_leaves {reach target margin {port_shift 0}} {
     set block [ord::get_db_block]
     set leaves {}
@@ -111,6 +111,7 @@ proc move_to_later_leaves {reach target margin {port_shift 0}} {
         if {$spare eq "" || $spare - $margin < $need} continue
         set now [clock_arrival $clock_pin]
         set own [get_full_name [get_nets -of_objects $clock_pin]]
+        if {[dict exists $touched $own]} continue
         lassign [[$block findInst $register] getLocation] rx ry
         set choices {}
         dict for {name entry} $leaves {
