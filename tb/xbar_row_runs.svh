@@ -590,6 +590,24 @@ task automatic run_refill();
     wait_cycles(1200);
     drain(1000);
 
+    // Mixed lengths backlogged from input i to outputs i+a and i+b, with
+    // offsets drawn again in each of eight rounds, so that outputs often
+    // lose their first grant to another accept and grant again in
+    // iteration 2
+    for (int round = 0; round < 8; round++) begin
+        logic [15:0] offsets;
+        offsets = '0;
+        while ($countones(offsets) < 2) begin
+            offsets[random.below(PORTS)] = 1'b1;
+        end
+        for (int port = 0; port < PORTS; port++) begin
+            source(port, 1.0, 16'((32'(offsets) << port) | (32'(offsets) >> (PORTS - port))), 2, 8);
+            ingress.cfg[port].max_outstanding = 6;
+        end
+        wait_cycles(160);
+        drain(400);
+    end
+
     // One-deep chains: each grant brings the next descriptor a fixed number
     // of cycles after the final match
     for (int offset = 1; offset <= 10; offset++) begin
