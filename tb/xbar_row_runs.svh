@@ -522,11 +522,52 @@ endtask
 task automatic run_lengths();
     real rate;
     all_buffers(100, 1, 100);
-    for (int pair = 0; pair < 8; pair++) begin
-        egress.buffer[8 + pair] = 8 + pair % 3;
-        egress.set_drain(8 + pair, 1 + pair % 3, (pair >= 6) ? 60 : 100);
+    for (int out = 0; out < PORTS; out++) begin
+        egress.buffer[out] = 8 + out % 3;
+        egress.set_drain(out, 1 + out % 3, (out % 8 >= 6) ? 60 : 100);
     end
     power_on(100.0);
+
+    // Mixed lengths from every input to every output, one output per input
+    // at a time. Every output waits on its small, slowly drained buffer, so
+    // a flit count taken wrongly for any one pair soon shows as a flit
+    // beyond the credits announced.
+    for (int shift = 0; shift < PORTS; shift++) begin
+        for (int port = 0; port < PORTS; port++) begin
+            source(port, 1.0, 16'(1) << ((port + shift) % PORTS), 2, 8);
+            ingress.cfg[port].limit = 4;
+        end
+        do begin
+            wait_cycles(10);
+        end while (!(ingress.idle() && board.outstanding() == 0));
+    end
+    drain(1000);
+
+    // Every partner grows its buffer to 15 flits and then holds it. After
+    // one 8-flit packet the row has 7 credits and must not grant the next,
+    // so a flit count taken short for any earlier packet of an output lets
+    // one packet too many through.
+    for (int out = 0; out < PORTS; out++) begin
+        egress.set_buffer(out, 15);
+    end
+    wait_cycles(20);
+    for (int out = 0; out < PORTS; out++) begin
+        egress.hold[out] = 1;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+        for (int count = 0; count < 2; count++) begin
+            ingress.push(port, (port + 5) % PORTS, 7, random.below(65536), -1, cycle_now, 0);
+        end
+    end
+    wait_cycles(150);
+    for (int out = 0; out < PORTS; out++) begin
+        egress.hold[out] = 0;
+    end
+    drain(1000);
+    for (int out = 0; out < 8; out++) begin
+        egress.set_buffer(out, 100);
+        egress.set_drain(out, 1, 100);
+    end
 
     // Mixed lengths into one queue each
     for (int pair = 0; pair < 8; pair++) begin
