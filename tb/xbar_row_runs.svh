@@ -1122,9 +1122,14 @@ task automatic run_apb();
     logic [31:0] data;
     bit          error;
     longint      taken [PORTS];
+    // The run keeps clk at 100 MHz, the rate of shift and capture, until its
+    // last block. The clk half of the bridge then needs several pclk cycles,
+    // so an access that completed before its acknowledge returned would read
+    // the previous access's data.
     all_buffers(64, 1, 100);
     egress.buffer[15] = 0;
-    power_on(100.0);
+    set_clk_period(10.3);
+    power_on(200.0);
 
     // Reset values
     reg_check_all();
@@ -1219,21 +1224,6 @@ task automatic run_apb();
     drain(500);
     board.flow_gap_cycles = 0;
 
-    // Register accesses with clk at 100 MHz, the rate of shift and capture.
-    // The clk half of the bridge then needs several pclk cycles, so an
-    // access that completed before its acknowledge returned would read the
-    // previous access's data.
-    set_clk_period(10.3);
-    for (int index = 0; index < REGS; index++) begin
-        if (index != R_ERROR && index != R_COLLISIONS && index != R_PORT_EN) begin
-            reg_write(index, random.next32());
-        end
-    end
-    reg_check_all();
-    for (int index = R_GROUP; index < REGS; index++) begin
-        reg_write(index, reg_default(index));
-    end
-    reg_check_all();
     set_clk_period(period_ns);
     finish_checks(1);
 endtask
