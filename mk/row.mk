@@ -259,7 +259,10 @@ row-bumps-bad: scripts/row_bumps.py tests/cases/row_floorplan_bad.def
 # ----------------------------------------------------------------------------
 # Picture and early sign-off
 # ----------------------------------------------------------------------------
-row-picture: $(ROW_BUILD)/placed.def flow/row/picture.tcl $(ROW_BUILD)/fakeregfile_128x64.lef
+# The routed row once it exists, else the placed one
+ROW_PICTURE_DEF = $(firstword $(wildcard $(ROW_BUILD)/final.def) $(ROW_BUILD)/placed.def)
+
+row-picture: $(ROW_PICTURE_DEF) flow/row/picture.tcl $(ROW_BUILD)/fakeregfile_128x64.lef
 	QT_QPA_PLATFORM=offscreen ROW_PICTURE_DEF=$< ROW_PICTURE_PNG=runs/row_layout.png ROW_PICTURE_WIDTH=1600 \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/row/picture.tcl > $(ROW_LOGS)/picture.log 2>&1 \
 	    || { tail -10 $(ROW_LOGS)/picture.log; exit 1; }
