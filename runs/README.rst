@@ -127,8 +127,8 @@ ones from the placed tile, or the tile flow's final views of the time.
 .. table:: Row runs
 
    ===  =======  =====  ======  ========  ========  ========  ==========  =========  ======
-   run  flow     tile   stage   request   grant     accept    instances   hold       DRC
-                 views          (ps)      (ps)      (ps)      (no taps)   buffers
+   run  flow     tile   stage   request   grant     accept    instances   hold       router
+                 views          (ps)      (ps)      (ps)      (no taps)   buffers    markers
    ===  =======  =====  ======  ========  ========  ========  ==========  =========  ======
    P1   8beda5a  early  placed  -130.7    -204.1    -215.6    21,958      n/a        n/a
         before
@@ -139,15 +139,18 @@ ones from the placed tile, or the tile flow's final views of the time.
         before
    F1   c78845b  final  routed  165.9     32.1      58.0      19,253      7,510      2,266
    F2   212e518  final  routed  165.6     33.8      57.1      30,258      5,923      0
-   F3   897a168  final  routed  see F2    see F2    see F2    26,180      7,380      0
+   F3   897a168  final  routed  -29.7     -21.7     -9.0      26,180      7,380      0
+   F4   0abbc11  final  routed  165.6     33.8      57.1      30,808      6,473      0
    ===  =======  =====  ======  ========  ========  ========  ==========  =========  ======
 
 P1 and D1 ran on the flow as it stood before the commit named. D1 kept the
-allocator nets on M6 and M7. The allocator columns of F1 to F3 are placed
-estimates; the instances of F2 and F3 are those of the routed netlist, with
-hold buffers, and those of the earlier runs the placed ones. F1's hold
-buffers are 1,200 from the tree stage and 6,310 from global route. The
-placed cells fill 1.9% of the core without macros. In a fresh clone of
+allocator nets on M6 and M7. The allocator columns of F1 to F4 are placed
+estimates; the instances of F2 to F4 are those of the routed netlist, with
+hold buffers, and those of the earlier runs the placed ones. F3 turned off
+the layout tool's crosstalk cures and was dropped. F1's hold buffers are
+1,200 from the tree stage and 6,310 from global route. The placed cells fill
+1.9% of the core without macros. Sign-off's own checks of F1 and F2 are in
+the record of F1. In a fresh clone of
 c78845b ``make row-ci`` built the tile, its early views and the placed row
 and ran every row check in 3 min 43 s.
 
@@ -163,7 +166,7 @@ and ran every row check in 3 min 43 s.
                                                  by repair, on every long net
    C1 to C5  ``row_c1_clock_tree.rst``           SRAM gates on their tiles' clock nets;
                                                  row flops one cell behind the tiles
-   D1 to F3  ``row_f1_first_route.rst``          no layer limits on the buses; SRAM
+   D1 to F4  ``row_f1_first_route.rst``          no layer limits on the buses; SRAM
                                                  abstract with its bars clear of the pins;
-                                                 first sign-off runs
+                                                 crosstalk cures kept; first sign-off runs
    ========  ==================================  ==========================================
