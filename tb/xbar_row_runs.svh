@@ -1110,7 +1110,10 @@ task automatic run_reset_apb();
         reg_check(R_GROUP + 5);
     end
     reg_check_all();
-    drain(2000);
+
+    // Outputs 0 to 3 take one packet per credit round trip, so their
+    // backlog needs up to about 4,100 cycles
+    drain(6000);
     finish_checks(1);
 endtask
 
