@@ -87,9 +87,10 @@ class alloc_model;
     longint      seen_cycle [16];
 
     // Counts for the run summary
-    longint slots_checked;
-    longint finals_checked;
-    longint losses;
+    longint      slots_checked;
+    longint      finals_checked;
+    longint      losses;
+    logic [15:0] guard_inputs;
 
     function new();
         guard_slots = 64;
@@ -101,6 +102,7 @@ class alloc_model;
         slots_checked  = 0;
         finals_checked = 0;
         losses         = 0;
+        guard_inputs   = '0;
         for (int index = 0; index < 16; index++) begin
             seen_cycle[index] = -100;
         end
@@ -514,6 +516,7 @@ class alloc_model;
             end
             if (urgent != 16'h0) begin
                 request[port] = urgent & ~(urgent - 16'd1);
+                guard_inputs[port] = 1'b1;
             end
             for (int out = 0; out < PORTS; out++) begin
                 if (!request[port][out]) begin
