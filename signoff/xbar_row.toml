@@ -32,13 +32,15 @@ sdc  = ["constraints/xbar_row.sdc"]
 vars = { MODE = "capture" }
 
 # ----------------------------------------------------------------------------
-# Test ports in func mode, timed as the link ports
+# Test ports in func mode
 # ----------------------------------------------------------------------------
+# Static in functional mode: the chip's test controller holds them, and
+# scan_en at 0 deselects every chain. Shift and capture time them at 100 MHz.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
 modes     = ["func"]
-input_ns  = [0.0, 0.5]
-output_ns = [0.0, 0.555]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # ----------------------------------------------------------------------------
 # Macros
