@@ -1,0 +1,147 @@
+# ============================================================================
+# own_checks.mk : flat timing, floorplan figures and drop of the row
+# ============================================================================
+
+.PHONY: flat-timing flat-timing-bad floorplan-metrics floorplan-metrics-bad ir-drop ir-drop-bad \
+        ir-drop-placeholder
+
+OWN_COMMIT = $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow scripts constraints mk tools || echo ' with edits')
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+FLAT_DIR          := $(BUILD)/flat
+FLAT_MODES        := func shift capture
+FLAT_CORNERS      := SS FF
+FLAT_ROW_NETLIST  := $(BUILD)/row/final.v
+FLAT_TILE_NETLIST := $(BUILD)/tile/final.v
+FLAT_ROW_SPEF     := $(BUILD)/row/final.spef
+FLAT_TILE_SPEF    := $(BUILD)/tile/final.spef
+FLAT_SDC          := constraints/xbar_row.sdc
+FLAT_FILES        := flow/flat/timing.tcl scripts/flat_timing.py $(FLAT_SDC)
+
+# flat_session FOLDER MODE CORNER SDC TILE_SPEFS: one session, logged in FOLDER
+define flat_session
+mkdir -p $(1) && FLAT_DIR=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(4) FLAT_TILE_SPEFS="$(5)" \
+    FLAT_ROW_NETLIST=$(FLAT_ROW_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_ROW_SPEF=$(FLAT_ROW_SPEF) \
+    FLAT_THREADS=$(FLAT_THREADS) $(PNR) $(FLAT_PNR_FLAGS) flow/flat/timing.tcl > $(1)/session.log 2>&1
+endef
+
+# Every session runs, one after the other, so that the verdict covers them
+# all; one that fails leaves no summary, which the verdict counts.
+flat-timing: $(FLAT_FILES)
+	@rm -rf $(FLAT_DIR)/sessions
+	@for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        folder=$(FLAT_DIR)/sessions/$${mode}_$${corner}; start=$$(date +%s); \
+	        if $(call flat_session,$$folder,$$mode,$$corner,$(FLAT_SDC),$(foreach k,0 1 2 3 4 5 6 7,$(FLAT_TILE_SPEF))); then \
+	            echo "flat $$mode $$corner: $$(( $$(date +%s) - start )) s"; \
+	        else \
+	            tail -5 $$folder/session.log; echo "flat $$mode $$corner failed: $$folder/session.log"; \
+	        fi; \
+	    done; \
+	done
+	@echo "make flat-timing at $(OWN_COMMIT)" > $(FLAT_DIR)/flat_timing.rpt
+	@$(PYTHON) scripts/flat_timing.py --dir $(FLAT_DIR)/sessions --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	    | tee -a $(FLAT_DIR)/flat_timing.rpt; exit $${PIPESTATUS[0]}
+
+# Two bad inputs: clk timed 300 ps short must fail the allocator paths, and
+# a tile copy without its parasitics must end the session before timing.
+flat-timing-bad: $(FLAT_FILES) tests/cases/flat_timing_bad.sdc
+	@rm -rf $(FLAT_DIR)/bad
+	@$(call flat_session,$(FLAT_DIR)/bad/tight/func_SS,func,SS,tests/cases/flat_timing_bad.sdc,$(foreach k,0 1 2 3 4 5 6 7,$(FLAT_TILE_SPEF))) \
+	    || { tail -5 $(FLAT_DIR)/bad/tight/func_SS/session.log; echo "the tight session did not finish"; exit 1; }
+	@if $(PYTHON) scripts/flat_timing.py --dir $(FLAT_DIR)/bad/tight --modes func --corners SS \
+	        > $(FLAT_DIR)/bad/tight.log 2>&1; then \
+	    cat $(FLAT_DIR)/bad/tight.log; echo "flat timing passed clk 300 ps short"; exit 1; \
+	fi
+	@grep -m3 "^FAIL func SS: allocator" $(FLAT_DIR)/bad/tight.log || \
+	    { cat $(FLAT_DIR)/bad/tight.log; echo "flat timing failed the tight clock for another reason"; exit 1; }
+	@if $(call flat_session,$(FLAT_DIR)/bad/missing/func_SS,func,SS,$(FLAT_SDC),$(foreach k,0 1 2 3 4,$(FLAT_TILE_SPEF)) $(FLAT_DIR)/bad/absent.spef $(FLAT_TILE_SPEF) $(FLAT_TILE_SPEF)); then \
+	    echo "the session ran with tile 5's parasitics missing"; exit 1; \
+	fi
+	@grep -m1 "^FAIL: missing or empty input .*absent.spef" $(FLAT_DIR)/bad/missing/func_SS/session.log || \
+	    { tail -5 $(FLAT_DIR)/bad/missing/func_SS/session.log; echo "the session failed for another reason"; exit 1; }
+	@if $(PYTHON) scripts/flat_timing.py --dir $(FLAT_DIR)/bad/missing --modes func --corners SS; then \
+	    echo "flat timing passed without a summary"; exit 1; \
+	fi
+	@echo "flat timing failed the tight clock and the missing parasitics as expected"
+
+# ----------------------------------------------------------------------------
+# Floorplan figures
+# ----------------------------------------------------------------------------
+FLOORPLAN_DIR := $(BUILD)/flat/floorplan
+
+floorplan_metrics = $(PYTHON) scripts/floorplan_metrics.py --tile-def $(1) --tile-netlist $(2) --row-def $(3) \
+    --tile-lef $(4) --tile-settings flow/tile/settings.tcl --row-settings flow/row/settings.tcl
+
+floorplan-metrics: scripts/floorplan_metrics.py
+	@mkdir -p $(FLOORPLAN_DIR)
+	@echo "make floorplan-metrics at $(OWN_COMMIT)" > $(FLOORPLAN_DIR)/floorplan_metrics.rpt
+	@$(call floorplan_metrics,$(BUILD)/tile/final.def,$(BUILD)/tile/final.v,$(BUILD)/row/final.def,$(BUILD)/tile/views/xbar_tile.lef) \
+	    | tee -a $(FLOORPLAN_DIR)/floorplan_metrics.rpt; exit $${PIPESTATUS[0]}
+
+# The bad floorplan must fail each limit by name.
+floorplan-metrics-bad: scripts/floorplan_metrics.py tests/cases/floorplan_metrics_bad.expect
+	@mkdir -p $(FLOORPLAN_DIR)
+	@if $(call floorplan_metrics,tests/cases/floorplan_metrics_bad_tile.def,tests/cases/floorplan_metrics_bad_tile.v,tests/cases/floorplan_metrics_bad_row.def,tests/cases/floorplan_metrics_bad.lef) \
+	        > $(FLOORPLAN_DIR)/bad.log 2>&1; then \
+	    cat $(FLOORPLAN_DIR)/bad.log; echo "floorplan_metrics passed a bad floorplan"; exit 1; \
+	fi
+	@cat $(FLOORPLAN_DIR)/bad.log
+	@missing=0; while read -r limit; do \
+	    grep -q "^FAIL $$limit:" $(FLOORPLAN_DIR)/bad.log || { echo "limit $$limit did not fail"; missing=1; }; \
+	done < <(grep -v '^#' tests/cases/floorplan_metrics_bad.expect); exit $$missing
+	@echo "floorplan_metrics failed the bad floorplan on every expected limit"
+
+# ----------------------------------------------------------------------------
+# Static drop
+# ----------------------------------------------------------------------------
+IR_DIR   := $(BUILD)/ir
+IR_POWER := $(BUILD)/power/power_full.json
+IR_FILES := flow/flat/ir_row.tcl flow/flat/ir_tile.tcl flow/flat/ir_common.tcl scripts/ir_drop.py
+
+# ir_run FOLDER POWER: loads, the row's analysis, the tile's at each position
+define ir_run
+rm -rf $(1) && mkdir -p $(1) && \
+$(PYTHON) scripts/ir_drop.py prepare --power $(2) --bumps signoff/xbar_row_bumps.toml \
+    --limits signoff/xbar_row.limits.toml --row-settings flow/row/settings.tcl --libs $(PLATFORM_DIR)/lib/NLDM \
+    --out $(1) && \
+{ IR_DIR=$(1) IR_LOADS=$(1)/loads.tcl IR_ROW_DEF=$(BUILD)/row/final.def IR_ROW_SPEF=$(BUILD)/row/final.spef \
+    IR_SRAM_LEF=$(BUILD)/row/fakeregfile_128x64.lef IR_TILE_LEF=$(BUILD)/tile/views/xbar_tile.lef \
+    IR_TILE_LIB=$(BUILD)/tile/views/xbar_tile_SS.lib IR_THREADS=$(FLAT_THREADS) \
+    $(PNR) $(FLAT_PNR_FLAGS) flow/flat/ir_row.tcl > $(1)/row.log 2>&1 || \
+    { tail -5 $(1)/row.log; echo "row drop analysis failed: $(1)/row.log"; false; }; } && \
+{ IR_DIR=$(1) IR_LOADS=$(1)/loads.tcl IR_TILE_DEF=$(BUILD)/tile/final.def IR_TILE_SPEF=$(BUILD)/tile/final.spef \
+    IR_FEED_DIR=$(1)/feeds IR_THREADS=$(FLAT_THREADS) \
+    $(PNR) $(FLAT_PNR_FLAGS) flow/flat/ir_tile.tcl > $(1)/tile.log 2>&1 || \
+    { tail -5 $(1)/tile.log; echo "tile drop analysis failed: $(1)/tile.log"; false; }; }
+endef
+
+ir-drop: $(IR_FILES)
+	@$(call ir_run,$(IR_DIR)/run,$(IR_POWER))
+	@echo "make ir-drop at $(OWN_COMMIT)" > $(IR_DIR)/ir_drop.rpt
+	@$(PYTHON) scripts/ir_drop.py judge --dir $(IR_DIR)/run | tee -a $(IR_DIR)/ir_drop.rpt; exit $${PIPESTATUS[0]}
+
+# Placeholder loads, for work on the analysis while the power figures are
+# not yet written; its figures are no measurement.
+ir-drop-placeholder: $(IR_FILES) tests/cases/ir_power_placeholder.json
+	@$(call ir_run,$(IR_DIR)/placeholder,tests/cases/ir_power_placeholder.json)
+	@$(PYTHON) scripts/ir_drop.py judge --dir $(IR_DIR)/placeholder
+
+# Ten times the placeholder's tile power must fail at the tiles, and a
+# missing power file must stop the run before any analysis.
+ir-drop-bad: $(IR_FILES) tests/cases/ir_power_bad.json
+	@$(call ir_run,$(IR_DIR)/bad,tests/cases/ir_power_bad.json)
+	@if $(PYTHON) scripts/ir_drop.py judge --dir $(IR_DIR)/bad > $(IR_DIR)/bad.log 2>&1; then \
+	    cat $(IR_DIR)/bad.log; echo "ir_drop passed ten times the tile power"; exit 1; \
+	fi
+	@grep -m2 "^FAIL tile [0-7] V" $(IR_DIR)/bad.log || \
+	    { cat $(IR_DIR)/bad.log; echo "ir_drop failed the heavy tiles for another reason"; exit 1; }
+	@if $(PYTHON) scripts/ir_drop.py prepare --power $(IR_DIR)/absent.json --bumps signoff/xbar_row_bumps.toml \
+	        --limits signoff/xbar_row.limits.toml --row-settings flow/row/settings.tcl --libs $(PLATFORM_DIR)/lib/NLDM \
+	        --out $(IR_DIR)/absent > $(IR_DIR)/absent.log 2>&1; then \
+	    echo "ir_drop prepared loads without a power file"; exit 1; \
+	fi
+	@grep -m1 "absent.json is missing" $(IR_DIR)/absent.log || { cat $(IR_DIR)/absent.log; exit 1; }
+	@echo "ir_drop failed the heavy tiles and the missing power file as expected"
