@@ -18,7 +18,7 @@ FLAT_TILE_NETLIST := $(BUILD)/tile/final.v
 FLAT_ROW_SPEF     := $(BUILD)/row/final.spef
 FLAT_TILE_SPEF    := $(BUILD)/tile/final.spef
 FLAT_SDC          := constraints/xbar_row.sdc
-FLAT_FILES        := flow/flat/timing.tcl scripts/flat_timing.py $(FLAT_SDC)
+FLAT_FILES        := flow/flat/timing.tcl flow/flat/common.tcl scripts/flat_timing.py $(FLAT_SDC)
 
 # flat_session FOLDER MODE CORNER SDC TILE_SPEFS: one session, logged in FOLDER
 define flat_session
@@ -99,7 +99,7 @@ floorplan-metrics-bad: scripts/floorplan_metrics.py tests/cases/floorplan_metric
 # ----------------------------------------------------------------------------
 IR_DIR   := $(BUILD)/ir
 IR_POWER := $(BUILD)/power/power_full.json
-IR_FILES := flow/flat/ir_row.tcl flow/flat/ir_tile.tcl flow/flat/ir_common.tcl scripts/ir_drop.py
+IR_FILES := flow/flat/ir_row.tcl flow/flat/ir_tile.tcl flow/flat/ir_common.tcl flow/flat/common.tcl scripts/ir_drop.py
 
 # ir_run FOLDER POWER: loads, the row's analysis, the tile's at each position
 define ir_run

@@ -29,6 +29,7 @@ FIELDS = {
     "row_netlist": rf"({PATH})",
     "tile_netlist": rf"({PATH})",
     "row_spef": rf"({PATH})",
+    "inputs": r"((?:\w+=[0-9a-f]{12}@[-0-9T:]+ ?)+)",
     "spef_warnings": r"(\d+)",
     "unannotated": r"(\d+)",
     "dangling": r"(\d+)",
@@ -127,9 +128,18 @@ def main():
         return 2
 
     first = next(iter(sessions.values()))
+    changed = sorted(f"{mode} {corner}" for (mode, corner), values in sessions.items()
+                     if values["inputs"] != first["inputs"])
+    if changed:
+        print(f"ERROR: the inputs changed between sessions ({', '.join(changed)} read other files)")
+        return 2
     print(f"flat timing: {first['row_netlist'][0]} with {first['tile_netlist'][0]} in every tile, "
           f"parasitics {first['row_spef'][0]} and " +
           ", ".join(sorted({first[f'spef_{k}'][0] for k in range(TILES)})))
+    print(f"inputs (checksum@time): {first['inputs'][0].strip()}")
+    times = dict(re.findall(r"(\w+)=[0-9a-f]+@(\S+)", first["inputs"][0]))
+    if max(times.get("tile_netlist", ""), times.get("tile_spef", "")) > times.get("row_netlist", ""):
+        print("note: the tile is newer than the row, which was built on an earlier tile")
     print()
     header = (f"{'mode':<8} {'corner':<6} {'setup WNS':>9} {'TNS':>11} {'hold WNS':>9} {'TNS':>11} "
               + " ".join(f"{bus + ' ' + d.replace('_', '-'):>12}" for bus in SHOWN_BUSES for d in DIRECTIONS)

@@ -13,6 +13,7 @@ when a drop is over it, 2 when an input is missing or cannot be read.
 
 import argparse
 import csv
+import hashlib
 import json
 import math
 import os
@@ -124,7 +125,9 @@ def prepare(args):
         handle.write(f"set sram_w       {{{' '.join(f'{w:.6e}' for w in watts['srams_mw'])}}}\n")
         handle.write(f"set row_cells_w  {row_cells_w:.6e}\n")
     with open(os.path.join(args.out, "loads.json"), "w") as handle:
-        json.dump({"power": args.power, "power_corner": corner, "supply_v": supply, "nominal_v": nominal,
+        with open(args.power, "rb") as source:
+            power_sum = hashlib.sha256(source.read()).hexdigest()[:12]
+        json.dump({"power": args.power, "power_sha": power_sum, "power_corner": corner, "supply_v": supply, "nominal_v": nominal,
                    "load_scale": LOAD_SCALE, "limit_share": LIMIT_SHARE, "tile_w": watts["tiles_mw"],
                    "sram_w": watts["srams_mw"], "row_cells_w": row_cells_w}, handle, indent=1)
     print(f"ir loads: {LOAD_SCALE:g} x {power['total_mw']:.2f} mW from {args.power}, supply {supply:g} V at {corner}, "
@@ -237,6 +240,13 @@ def judge(args):
     print(f"ir drop: {loads['load_scale']:g} x full load from {loads['power']}, supply {supply:g} V at "
           f"{loads['power_corner']}, limit {1000 * limit:.1f} mV per rail "
           f"({100 * loads['limit_share']:g}% of {loads['nominal_v']:g} V)")
+    stamps = " ".join(row.get("inputs", []) + tile.get("inputs", []))
+    print(f"inputs (checksum@time): power={loads['power_sha']} {stamps}")
+    times = dict(re.findall(r"(\w+)=[0-9a-f]+@(\S+)", stamps))
+    if "tile_def" not in times or "row_def" not in times:
+        raise InputError("the summaries do not name their layouts")
+    if times["tile_def"] > times["row_def"]:
+        print("note: the tile is newer than the row, which was built on an earlier tile")
     print()
     print(f"{'tile':<5} {'power mW':>9} " + " ".join(
         f"{net + ' ' + part:>10}" for net in SUPPLIES for part in ("top", "tile", "sum")) + f" {'worst %':>8}")

@@ -2,19 +2,7 @@
 # ir_common.tcl : loads and drop analysis shared by both levels
 # ============================================================================
 
-proc required {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        fail_stage "$name is not set"
-    }
-    return $::env($name)
-}
-
-proc existing {path} {
-    if {![file isfile $path] || [file size $path] == 0} {
-        fail_stage "missing or empty input $path"
-    }
-    return $path
-}
+source flow/flat/common.tcl
 
 proc plain {name} {
     string map {\\ {}} $name

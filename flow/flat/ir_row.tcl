@@ -123,6 +123,7 @@ foreach net {VDD VSS} {
     lappend figures row_$net "[dict get $result total_w] [dict get $result worst_v] [dict get $result drop_v]"
 }
 lappend figures cells $cells supply_v $supply_v
+lappend figures inputs "row_def=[stamp $row_def] row_spef=[stamp $row_spef] tile_lef=[stamp $tile_lef]"
 lappend figures tiles [join [lmap inst $tile_insts { plain [$inst getName] }] ,]
 lappend figures srams [join [lmap inst $sram_insts { plain [$inst getName] }] ,]
 write_figures $ir_dir/row_summary.rpt $figures

@@ -52,4 +52,5 @@ for {set k 0} {$k < [llength $tile_w]} {incr k} {
     }
 }
 lappend figures cells $cells supply_v $supply_v
+lappend figures inputs "tile_def=[stamp $tile_def] tile_spef=[stamp $tile_spef]"
 write_figures $ir_dir/tile_summary.rpt $figures

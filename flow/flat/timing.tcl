@@ -6,20 +6,7 @@
 
 source flow/common/platform.tcl
 source flow/common/stage.tcl
-
-proc required {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        fail_stage "$name is not set"
-    }
-    return $::env($name)
-}
-
-proc existing {path} {
-    if {![file isfile $path] || [file size $path] == 0} {
-        fail_stage "missing or empty input $path"
-    }
-    return $path
-}
+source flow/flat/common.tcl
 
 set flat_dir     [required FLAT_DIR]
 set mode         [required FLAT_MODE]
@@ -30,6 +17,11 @@ set row_spef     [existing [required FLAT_ROW_SPEF]]
 set tile_spefs   [lmap path [required FLAT_TILE_SPEFS] { existing $path }]
 set sdc_file     [existing [required FLAT_SDC]]
 set thread_count [required FLAT_THREADS]
+
+set stamps [list row_netlist=[stamp $row_netlist] tile_netlist=[stamp $tile_netlist] row_spef=[stamp $row_spef]]
+foreach path [lsort -unique $tile_spefs] {
+    lappend stamps tile_spef=[stamp $path]
+}
 
 set tile_count 8
 if {[llength $tile_spefs] != $tile_count} {
@@ -343,6 +335,7 @@ set summary [list \
     row_netlist       $row_netlist \
     tile_netlist      $tile_netlist \
     row_spef          $row_spef \
+    inputs            [join $stamps] \
 ]
 foreach name $tiles spef $tile_spefs {
     lappend summary spef_[string map {g_tile\[ "" \].u_tile ""} $name] $spef
