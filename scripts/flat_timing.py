@@ -47,6 +47,7 @@ FIELDS = {
     "link_offset_ps": rf"({NUMBER}) ({NUMBER})",
     "registers": r"(\d+)",
     "mean_arrival_ps": rf"({NUMBER})",
+    "reference_ps": rf"({NUMBER}) ({PATH})",
 }
 for k in range(TILES):
     FIELDS[f"spef_{k}"] = rf"({PATH})"
@@ -173,7 +174,8 @@ def main():
               f"clock at {values['port_arrival_ps'][0]} to {values['port_arrival_ps'][1]} ps; "
               f"{values['link_registers'][0]} link port registers at {values['link_offset_ps'][0]} to "
               f"{values['link_offset_ps'][1]} ps from the mean of {values['registers'][0]} registers "
-              f"({values['mean_arrival_ps'][0]} ps); "
+              f"({values['mean_arrival_ps'][0]} ps), port budgets from {values['reference_ps'][1]} at "
+              f"{values['reference_ps'][0]} ps; "
               + ", ".join(f"{bus} {d.replace('_', '-')} {number(values[f'{bus}_{d}'][0]):.1f}"
                           for bus in BUSES if bus not in SHOWN_BUSES for d in DIRECTIONS))
 

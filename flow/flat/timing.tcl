@@ -320,6 +320,11 @@ if {![dict size $link_registers]} {
 }
 set all_times [dict values $arrivals]
 set mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+
+# The register that the constraints' port budgets count from, asked again
+# of the same helper that the SDC calls
+set reference [dict get [lrange [at_mean_arrival clk] 2 end] -reference_pin]
+set reference_time [arrival_of [lindex [get_pins $reference] 0]]
 set link_times [dict values $link_registers]
 set link_low  [expr {[tcl::mathfunc::min {*}$link_times] - $mean}]
 set link_high [expr {[tcl::mathfunc::max {*}$link_times] - $mean}]
@@ -359,7 +364,8 @@ lappend summary \
     link_registers    [dict size $link_registers] \
     link_offset_ps    [format "%.1f %.1f" $link_low $link_high] \
     registers         [dict size $arrivals] \
-    mean_arrival_ps   [format %.1f $mean]
+    mean_arrival_ps   [format %.1f $mean] \
+    reference_ps      "[format %.1f $reference_time] [get_full_name $reference]"
 
 set channel [open $summary_file.new w]
 foreach {key value} $summary {
