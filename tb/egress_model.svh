@@ -128,6 +128,11 @@ class egress_model;
             if (sop !== 1'b0 || eop !== 1'b0) begin
                 bench_error($sformatf("output %0d: egr_sop %b egr_eop %b without egr_valid", out, sop, eop));
             end
+            // The one-hot mux of an idle output has no select set, so a
+            // select held past its packet shows here as stale flit bits
+            if (data !== '0) begin
+                bench_error($sformatf("output %0d: egr_data not zero without egr_valid (word0 %h)", out, data[31:0]));
+            end
             if (current[out] >= 0) begin
                 bench_error($sformatf("output %0d: gap after flit %0d of input %0d slot %0d", out, next_flit[out] - 1,
                                       board.pkt[current[out]].port, board.pkt[current[out]].slot));
