@@ -1,0 +1,280 @@
+.. ===========================================================================
+.. own_checks.rst : flat timing, floorplan figures and drop of the row
+.. ===========================================================================
+
+====================================
+Lodgepole-XBAR checks across levels
+====================================
+
+1 Flat timing
+=============
+
+1.1 Method
+----------
+
+Sign-off times the row with each tile as a timing model, so no sign-off run
+sees a path through two tiles and the top at once. ``make flat-timing``
+therefore times the routed row flat. Each session reads the routed row
+netlist and the routed tile netlist for all eight tile instances, the row's
+extracted parasitics, and one parasitics file for each tile copy, attached to
+its instance with ``read_spef -path``. The row constraints are read with
+their own mode variable and with the port drivers that sign-off also uses.
+The 5% on-chip variation and the SRAM's 10% derate come from the constraints
+themselves. One session covers one mode and one corner, so the six sessions
+are func, shift and capture at SS and FF, one after the other with 4
+threads. Each session took about 10 s.
+
+Each session reports the figures below.
+
+.. table:: Figures of a flat timing session
+
+   ==========================  ===================================================
+   figure                      content
+   ==========================  ===================================================
+   setup and hold              WNS and TNS over every endpoint of the row
+   endpoints by level          worst setup and hold slack into each tile copy and
+                               into the top's own registers
+   allocator paths             worst request, grant, accept, final and deficit
+                               path from tile 0 to tile 7 and back, with its
+                               start, end and clock skew
+   port registers              clock arrival at the registers that launch into
+                               and capture from any tile's allocator ports, and
+                               the skew of each such path
+   link port registers         clock arrival at the registers behind the row's
+                               ingress, egress and congestion ports, against the
+                               mean of all registers
+   reference register          the register that the port budgets count from
+   annotation                  drivers without parasitics, in full or in part
+   inputs                      checksum and time of every netlist and SPEF read
+   ==========================  ===================================================
+
+1.2 Verdict
+-----------
+
+``scripts/flat_timing.py`` reads the six summaries and fails the check on
+any of the conditions below. A summary that is missing, that does not end
+with its closing line, or that holds a line it cannot parse ends the check
+with exit 2, and so does a set of sessions that read different inputs.
+
+.. table:: Fail conditions of the flat timing check
+
+   ==============================  ===============================================
+   condition                       reason
+   ==============================  ===============================================
+   setup or hold WNS below 0       in any mode at any corner
+   allocator path slack below 0    tile 0 to tile 7 or back, any of the five buses
+   annotated drivers               any driver with no or partial parasitics, but
+                                   for outputs whose net has no other pin
+   missing input                   a netlist, SPEF or constraint file missing or
+                                   empty ends the session before timing
+   ==============================  ===============================================
+
+``make flat-timing-bad`` must see the check fail twice. Constraints that add
+300 ps to the setup uncertainty of ``clk`` (``tests/cases/flat_timing_bad.sdc``)
+must fail the allocator paths, and a session whose tile 5 parasitics file is
+missing must stop before timing and leave the verdict without a summary.
+
+1.3 Figures
+-----------
+
+The figures below come from ``make flat-timing`` at commit 2173f21, on the
+routed row of 08:34 UTC and the routed tile of 08:47 UTC, 23 December 2026.
+The tile was routed again after the row had been built on an earlier one, so
+the row's tile views and the tile netlist differ by one tile run. The
+verdict was a fail with 8 faults.
+
+.. table:: Flat timing of the routed row (ps)
+
+   =======  ======  =========  ===========  ========  ===========  ==================  ===============
+   mode     corner  setup WNS  setup TNS    hold WNS  hold TNS     allocator 0 to 7    allocator 7 to 0
+   =======  ======  =========  ===========  ========  ===========  ==================  ===============
+   func     SS      -621.7     -6342062.1   -753.1    -172618.0    +70.1 to +154.8     +17.7 to +81.8
+   func     FF      -97.5      -2138.8      -458.6    -104614.2    +432.6 to +518.9    +418.0 to +479.3
+   shift    SS      +84.0      0.0          -753.1    -172618.0    over 8,900          over 8,900
+   shift    FF      +421.8     0.0          -458.6    -104614.2    over 9,300          over 9,300
+   capture  SS      +83.6      0.0          -753.1    -172618.0    over 8,900          over 8,900
+   capture  FF      +421.6     0.0          -458.6    -104614.2    over 9,300          over 9,300
+   =======  ======  =========  ===========  ========  ===========  ==================  ===============
+
+The allocator columns give the worst of the request, grant and accept paths.
+At func SS the grant path from tile 7 to tile 0 is the tightest (+17.7 ps),
+then accept (+27.5 ps) and request (+81.8 ps). Hold inside the tiles holds
+at every corner, with the least margin at FF in tile 7 (+0.8 ps) and tile 4
+(+3.4 ps), against +8.0 ps for the tile timed alone in its own flow.
+
+The port registers of the allocator buses, 3,095 at SS, are clocked between
+639.0 and 709.8 ps, a spread of 70.9 ps, and the skew along their paths runs
+from -41.0 to +58.8 ps. At FF the spread is 36.6 ps.
+
+Every failure comes from the row's own registers. They are clocked at about
+1,400 ps at SS, some 700 ps after the tiles' registers (mean 680.8 ps), and
+the link port registers lie from -37.8 to +653.7 ps around that mean. The
+row's own finish report read setup WNS -619.3 ps and hold WNS -249.4 ps at
+the slow corner on the same layout. Flat timing reads hold 500 ps worse
+because the port budgets count from the mean clock arrival of every register,
+which in the flat row is a tile register at 680.8 ps, where the row run with
+tile models counts from the top's flops alone. The worst setup path runs
+from a ``cong_out`` register into its port, and the worst hold path from
+``cong_in`` into its register. Setup into the tiles fails at func SS by
+-202.0 ps in tile 0 down to -581.2 ps in tile 7, on paths that start at the
+top's late registers. Of the 2,469 failing endpoints in tile 7, 2,355 start
+at the core reset synchronizer and the rest at the register file's
+configuration bus and the congestion registers.
+
+1.4 Limits of the check
+-----------------------
+
+- One extraction serves both corners, as in the layout flow. No minimum or
+  maximum RC corner is timed.
+- Crosstalk is not timed.
+- Reading the tile parasitics under the row gives 32 warnings that several
+  entries of one net are summed (``STA-3280``, 4 for each copy), which a
+  read of the tile alone does not give. They are counted and not judged.
+- The 642 carry outputs of adders that drive no load have no parasitics and
+  are not counted as unannotated.
+- Clock arrival is taken midway between early and late arrival, as in the
+  tile flow, and the skew of a path is the difference of those midpoints.
+
+2 Floorplan figures
+===================
+
+2.1 Method
+----------
+
+``make floorplan-metrics`` runs ``scripts/floorplan_metrics.py`` on the
+routed tile DEF and netlist, the routed row DEF and the tile abstract that
+the row placed. The figures and limits are given below. The tile's cells in
+the DEF, without fill and taps, must be exactly those of its netlist, and
+the tile's die must be the size of its abstract. Otherwise the check ends
+with exit 2.
+
+.. table:: Floorplan limits
+
+   ===============  =====================================================  ======================
+   figure           definition                                             limit
+   ===============  =====================================================  ======================
+   utilization      tile cell area with taps, without fill and decap,      54% (tile settings)
+                    over the core area of the rows
+   channels         gap between the placed outlines of tiles adjacent in   10 um (row settings)
+                    x, each tile present once
+   SLVT share       SLVT instances over instances without taps and fill,   25%
+                    in the tile, in the top, and over the row with the
+                    tile counted eight times
+   ===============  =====================================================  ======================
+
+``make floorplan-metrics-bad`` runs the check on a small tile and row
+(``tests/cases/floorplan_metrics_bad_*``) that break every limit, and each
+limit must fail by name.
+
+2.2 Figures
+-----------
+
+``make floorplan-metrics`` at commit 2173f21 on the same layouts passed every
+limit.
+
+.. table:: Floorplan figures of the routed row
+
+   ===================================  ===================
+   figure                               value
+   ===================================  ===================
+   tile cell area with taps             4,953.0 um2
+   tile core                            9,327.5 um2
+   tile utilization                     53.1%
+   channels between tiles               5.022 um, all seven
+   tile instances, SLVT                 33,657, none
+   top instances, SLVT                  38,381, none
+   row instances, SLVT                  307,637, none
+   ===================================  ===================
+
+The row's netlist is not compared with its DEF, and channels are measured
+in x only, since the tiles stand in one row.
+
+3 Static drop at every tile position
+====================================
+
+3.1 Method
+----------
+
+The limit is 3% of the nominal supply on each rail at 1.25 times full-load
+power. The nominal supply is read from the kit's TT Liberty (0.7 V), so the
+limit is 21.0 mV on VDD and on VSS. Current is power over the supply of the
+power corner, read from the SS Liberty (0.63 V), since sign-off takes power
+at SS. The drop at a tile position is the row's drop at that tile's supply
+pins plus the tile's own drop from its pins to its cells.
+
+``make ir-drop`` runs ``scripts/ir_drop.py`` and two analysis sessions.
+
+1. ``ir_drop.py prepare`` reads the full-load figures
+   (``build/power/power_full.json``, with ``tiles_mw``, ``row_cells_mw``,
+   ``srams_mw`` and ``total_mw``), scales them by 1.25 and writes the loads
+   and the bump feed files. Each supply is fed at the points of
+   ``signoff/xbar_row_bumps.toml`` on the M9 straps, each point 1.6 um wide.
+2. ``ir_row.tcl`` loads the routed row, gives each tile and SRAM its own
+   power and spreads the row cells' power over the cells, and analyzes VDD
+   and VSS. It also writes, for each tile, the centres of the vias from the
+   row's M7 straps onto the tile's M6 pins, in the tile's coordinates.
+3. ``ir_tile.tcl`` loads the routed tile and, for each of the eight
+   positions, feeds it at that position's vias and draws that tile's power.
+4. ``ir_drop.py judge`` adds the two drops of each position and rail.
+
+Power within a level is spread over its cells in proportion to the timer's
+estimate of each cell at the default switching activity, so the clock tree
+and the busy logic draw more. Fill, decap and taps draw nothing. M8 and M9
+have no resistance in the platform's values, so 0.01 ohm/um is set on both,
+as sign-off sets it.
+
+The check fails when a position's sum, an SRAM or a top cell is over the
+limit on either rail. It ends with exit 2 when the power figures are missing
+or do not add up to their total, when the analyses draw a total power more
+than 1% from the figures, or when a voltage file lacks a tile's pin.
+``make ir-drop-bad`` must see it fail at the tiles with ten times the tile
+power (``tests/cases/ir_power_bad.json``), and stop for a missing power
+file.
+
+3.2 Figures
+-----------
+
+The full-load figures were not yet written when this section was, so the
+check has no result on them, and ``make ir-drop`` stops at its first step.
+The analysis was developed with ``make ir-drop-placeholder``, whose loads
+(``tests/cases/ir_power_placeholder.json``) are no measurement. Each tile
+takes 20.4 mW, the routed tile's own power estimate at the default activity,
+each SRAM the specification's 2.5 mW, and the row's cells a round 30 mW. On
+those loads at commit 2173f21 the results below were seen.
+
+.. table:: Drop at each tile position with placeholder loads (mV, limit 21.0)
+
+   ====  =======  ========  =======  =======  ========  =======
+   tile  VDD top  VDD tile  VDD sum  VSS top  VSS tile  VSS sum
+   ====  =======  ========  =======  =======  ========  =======
+   0     8.15     1.88      10.03    8.36     1.81      10.17
+   1     7.40     1.87      9.26     7.65     1.79      9.43
+   2     6.32     1.87      8.19     7.02     1.78      8.79
+   3     6.77     1.84      8.61     6.51     1.77      8.29
+   4     6.15     1.88      8.04     6.94     1.80      8.74
+   5     6.69     1.88      8.57     6.50     1.81      8.31
+   6     6.37     1.87      8.24     6.81     1.79      8.60
+   7     6.63     1.87      8.50     6.24     1.78      8.02
+   ====  =======  ========  =======  =======  ========  =======
+
+The tile positions stay under half the limit. The north band does not. Its
+cells reach 89.8 mV on VDD and 73.5 mV on VSS at the clock gates of SRAM 12,
+against the north die edge, and 1,274 of the top's cells read over 21 mV on
+VDD. Most of those stand in the band's first rows, 3.5 to 6.2 um above the
+tiles and most of all above tiles 0 and 1, and the rest in its last rows at
+the north edge. The SRAMs themselves read up to 13.9 mV on VDD and 17.5 mV
+on VSS at their pins. The cause in the grid was not traced.
+
+3.3 Limits of the check
+-----------------------
+
+- The analysis gives a macro one voltage for each supply pin, at the
+  centre of its outline. How it weighs the 324 vias under a tile's pins is
+  the tool's, and the spread of the row's voltage over those vias is not
+  seen.
+- The SRAM's own internal drop is not modeled. Its pins are taken as its
+  load.
+- The drop is static. Decap, switching peaks and current density are not
+  checked.
+- The shape of the load within a level follows the default activity, not
+  the full workload. Only the totals come from the workload.
