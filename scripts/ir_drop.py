@@ -139,7 +139,18 @@ def prepare(args):
 # judge
 # ----------------------------------------------------------------------------
 
-def read_figures(path):
+FLOAT = r"-?\d+(?:\.\d+)?(?:e[-+]?\d+)?"
+STAMP = r"\w+=[0-9a-f]{12}@[-0-9T:]+"
+ANALYSIS = rf"{FLOAT} {FLOAT} {FLOAT}"
+COMMON_FIELDS = {"cells": r"\d+", "supply_v": FLOAT, "inputs": rf"{STAMP}(?: {STAMP})*"}
+ROW_FIELDS = dict(COMMON_FIELDS, tiles=r"[^\s,]+(?:,[^\s,]+)*", srams=r"[^\s,]+(?:,[^\s,]+)*",
+                  **{f"row_{net}": ANALYSIS for net in SUPPLIES},
+                  **{f"feeds_{k}_{net}": r"[1-9]\d*" for k in range(TILES) for net in SUPPLIES})
+TILE_FIELDS = dict(COMMON_FIELDS, **{f"tile_{k}_{net}": ANALYSIS for k in range(TILES) for net in SUPPLIES})
+
+
+def read_figures(path, fields):
+    """Every known figure of a summary, each once; any other line fails."""
     if not os.path.isfile(path):
         raise InputError(f"{path} is missing: the analysis did not finish")
     values = {}
@@ -148,20 +159,19 @@ def read_figures(path):
     if not lines or lines[-1] != "end":
         raise InputError(f"{path} does not end with its closing line")
     for line in lines[:-1]:
-        match = re.fullmatch(r"(\w+)\s+(.+)", line)
-        if not match:
+        match = re.fullmatch(r"(\w+)\s+(.+?)\s*", line)
+        if not match or match.group(1) not in fields or match.group(1) in values \
+                or not re.fullmatch(fields[match.group(1)], match.group(2)):
             raise InputError(f"{path}: cannot read {line!r}")
         values[match.group(1)] = match.group(2).split()
+    missing = sorted(set(fields) - set(values))
+    if missing:
+        raise InputError(f"{path} lacks {', '.join(missing)}")
     return values
 
 
 def analysis_power(values, key, path):
-    if key not in values or len(values[key]) != 3:
-        raise InputError(f"{path} has no figures for {key}")
-    try:
-        return float(values[key][0])
-    except ValueError:
-        raise InputError(f"{path}: {key} does not start with a power")
+    return float(values[key][0])
 
 
 def voltages(path, net):
@@ -209,10 +219,13 @@ def judge(args):
     limit = loads["limit_share"] * loads["nominal_v"]
     row_file = os.path.join(args.dir, "row_summary.rpt")
     tile_file = os.path.join(args.dir, "tile_summary.rpt")
-    row = read_figures(row_file)
-    tile = read_figures(tile_file)
-    names = row.get("tiles", [""])[0].split(",")
-    srams = row.get("srams", [""])[0].split(",")
+    row = read_figures(row_file, ROW_FIELDS)
+    tile = read_figures(tile_file, TILE_FIELDS)
+    for path, values in ((row_file, row), (tile_file, tile)):
+        if abs(float(values["supply_v"][0]) - supply) > 1e-6:
+            raise InputError(f"{path} was fed at {values['supply_v'][0]} V, not the loads' {supply:g} V")
+    names = row["tiles"][0].split(",")
+    srams = row["srams"][0].split(",")
     if names != [TILE_NAME.format(k) for k in range(TILES)] or len(srams) != SRAMS:
         raise InputError(f"{row_file} names the tiles {names} and {len(srams)} SRAMs")
 
@@ -240,7 +253,7 @@ def judge(args):
     print(f"ir drop: {loads['load_scale']:g} x full load from {loads['power']}, supply {supply:g} V at "
           f"{loads['power_corner']}, limit {1000 * limit:.1f} mV per rail "
           f"({100 * loads['limit_share']:g}% of {loads['nominal_v']:g} V)")
-    stamps = " ".join(row.get("inputs", []) + tile.get("inputs", []))
+    stamps = " ".join(row["inputs"] + tile["inputs"])
     print(f"inputs (checksum@time): power={loads['power_sha']} {stamps}")
     times = dict(re.findall(r"(\w+)=[0-9a-f]+@(\S+)", stamps))
     if "tile_def" not in times or "row_def" not in times:
