@@ -99,12 +99,18 @@ floorplan-metrics-bad: scripts/floorplan_metrics.py tests/cases/floorplan_metric
 # ----------------------------------------------------------------------------
 IR_DIR   := $(BUILD)/ir
 IR_POWER := $(BUILD)/power/power_full.json
+IR_BUMPS := signoff/xbar_row_bumps.toml
 IR_FILES := flow/flat/ir_row.tcl flow/flat/ir_tile.tcl flow/flat/ir_common.tcl flow/flat/common.tcl scripts/ir_drop.py
 
-# ir_run FOLDER POWER: loads, the row's analysis, the tile's at each position
+# ir_run FOLDER POWER: bumps of the routed row, loads, the row's analysis and
+# the tile's at each position
 define ir_run
 rm -rf $(1) && mkdir -p $(1) && \
-$(PYTHON) scripts/ir_drop.py prepare --power $(2) --bumps signoff/xbar_row_bumps.toml \
+$(PYTHON) scripts/row_bumps.py --def $(BUILD)/row/final.def --settings flow/row/settings.tcl --out $(1)/bumps.toml \
+    > $(1)/bumps.log && \
+{ diff -q <(grep '^ ' $(1)/bumps.toml) <(grep '^ ' $(IR_BUMPS)) > /dev/null || \
+    echo "note: $(IR_BUMPS) differs from the bumps of the routed row, which the analysis takes"; } && \
+$(PYTHON) scripts/ir_drop.py prepare --power $(2) --bumps $(1)/bumps.toml \
     --limits signoff/xbar_row.limits.toml --row-settings flow/row/settings.tcl --libs $(PLATFORM_DIR)/lib/NLDM \
     --out $(1) && \
 { IR_DIR=$(1) IR_LOADS=$(1)/loads.tcl IR_ROW_DEF=$(BUILD)/row/final.def IR_ROW_SPEF=$(BUILD)/row/final.spef \
