@@ -446,9 +446,11 @@ def hierarchy_port(design, top, path, module_name, pin_net, through_gates, memo)
 
 
 def instance_index(design, module_name, name):
-    table = design.graphs.setdefault(("names", module_name), {
-        inst_name: index for index, (_, inst_name, _) in enumerate(design.modules[module_name].instances)})
-    return table[name]
+    key = ("names", module_name)
+    if key not in design.graphs:
+        design.graphs[key] = {inst_name: index
+                              for index, (_, inst_name, _) in enumerate(design.modules[module_name].instances)}
+    return design.graphs[key][name]
 
 
 def instance_master(design, module_name, name):
