@@ -179,6 +179,20 @@ module reset_x_tb;
         end
     endtask
 
+    // Unknown checked bits before the first clock edge, which shows that the
+    // run starts from X
+    int unknown_at_start = 0;
+
+    initial begin
+        #(CLK_PERIOD_NS / 4);
+        for (int group = 0; group < GROUPS; group++) begin
+            automatic logic [15:0] value = group_value(group);
+            for (int bit_index = 0; bit_index < GROUP_WIDTH[group]; bit_index++) begin
+                if ($isunknown(value[bit_index])) unknown_at_start++;
+            end
+        end
+    end
+
     always @(posedge clk) begin
         #(CLK_PERIOD_NS / 4);
         if (checking) begin
@@ -230,6 +244,7 @@ module reset_x_tb;
             $display("%s %2d bits  %5d samples  %6d unknown  %s", padded(GROUP_NAME[group], 16),
                      GROUP_WIDTH[group], samples[group], unknown[group], pass ? "PASS" : "FAIL");
         end
+        $display("unknown before the first clock edge: %0d of %0d checked bits", unknown_at_start, 5 * 16 + 2);
         $display("ing_desc_ready all 1 after %0d clk cycles of checking", ready_cycle);
         $display("unknown bits at the end (not checked): ing_grant_slot %0d of 112, egr_data %0d of 4096, cong_out %0d of 64, apb_prdata %0d of 32, scan_out %0d of 34",
                  unknown_bits(ing_grant_slot, 112), unknown_bits(egr_data, 4096), unknown_bits(cong_out, 64),
