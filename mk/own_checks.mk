@@ -100,10 +100,11 @@ floorplan-metrics-bad: scripts/floorplan_metrics.py tests/cases/floorplan_metric
 IR_DIR   := $(BUILD)/ir
 IR_POWER := $(BUILD)/power/power_full.json
 IR_BUMPS := signoff/xbar_row_bumps.toml
-IR_FILES := flow/flat/ir_row.tcl flow/flat/ir_tile.tcl flow/flat/ir_common.tcl flow/flat/common.tcl scripts/ir_drop.py
+IR_FILES := flow/flat/ir_row.tcl flow/flat/ir_tile.tcl flow/flat/ir_flat.tcl flow/flat/ir_common.tcl \
+            flow/flat/common.tcl scripts/ir_drop.py scripts/ir_flat_def.py
 
-# ir_run FOLDER POWER: bumps of the routed row, loads, the row's analysis and
-# the tile's at each position
+# ir_run FOLDER POWER: bumps of the routed row, loads, the row's analysis,
+# the tile's at each position, and the row with the tiles merged into it
 define ir_run
 rm -rf $(1) && mkdir -p $(1) && \
 $(PYTHON) scripts/row_bumps.py --def $(BUILD)/row/final.def --settings flow/row/settings.tcl --out $(1)/bumps.toml \
@@ -121,7 +122,12 @@ $(PYTHON) scripts/ir_drop.py prepare --power $(2) --bumps $(1)/bumps.toml \
 { IR_DIR=$(1) IR_LOADS=$(1)/loads.tcl IR_TILE_DEF=$(BUILD)/tile/final.def IR_TILE_SPEF=$(BUILD)/tile/final.spef \
     IR_FEED_DIR=$(1)/feeds IR_THREADS=$(FLAT_THREADS) \
     $(PNR) $(FLAT_PNR_FLAGS) flow/flat/ir_tile.tcl > $(1)/tile.log 2>&1 || \
-    { tail -5 $(1)/tile.log; echo "tile drop analysis failed: $(1)/tile.log"; false; }; }
+    { tail -5 $(1)/tile.log; echo "tile drop analysis failed: $(1)/tile.log"; false; }; } && \
+$(PYTHON) scripts/ir_flat_def.py --row-def $(BUILD)/row/final.def --tile-def $(BUILD)/tile/final.def \
+    --out $(1)/merged.def > $(1)/merged_def.log && \
+{ IR_DIR=$(1) IR_LOADS=$(1)/loads.tcl IR_FLAT_DEF=$(1)/merged.def IR_SRAM_LEF=$(BUILD)/row/fakeregfile_128x64.lef \
+    IR_THREADS=$(FLAT_THREADS) $(PNR) $(FLAT_PNR_FLAGS) flow/flat/ir_flat.tcl > $(1)/merged.log 2>&1 || \
+    { tail -5 $(1)/merged.log; echo "merged drop analysis failed: $(1)/merged.log"; false; }; }
 endef
 
 ir-drop: $(IR_FILES)

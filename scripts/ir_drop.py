@@ -147,6 +147,7 @@ ROW_FIELDS = dict(COMMON_FIELDS, tiles=r"[^\s,]+(?:,[^\s,]+)*", srams=r"[^\s,]+(
                   **{f"row_{net}": ANALYSIS for net in SUPPLIES},
                   **{f"feeds_{k}_{net}": r"[1-9]\d*" for k in range(TILES) for net in SUPPLIES})
 TILE_FIELDS = dict(COMMON_FIELDS, **{f"tile_{k}_{net}": ANALYSIS for k in range(TILES) for net in SUPPLIES})
+FLAT_FIELDS = dict(COMMON_FIELDS, **{f"flat_{net}": ANALYSIS for net in SUPPLIES})
 
 
 def read_figures(path, fields):
@@ -219,9 +220,11 @@ def judge(args):
     limit = loads["limit_share"] * loads["nominal_v"]
     row_file = os.path.join(args.dir, "row_summary.rpt")
     tile_file = os.path.join(args.dir, "tile_summary.rpt")
+    flat_file = os.path.join(args.dir, "flat_summary.rpt")
     row = read_figures(row_file, ROW_FIELDS)
     tile = read_figures(tile_file, TILE_FIELDS)
-    for path, values in ((row_file, row), (tile_file, tile)):
+    flat = read_figures(flat_file, FLAT_FIELDS)
+    for path, values in ((row_file, row), (tile_file, tile), (flat_file, flat)):
         if abs(float(values["supply_v"][0]) - supply) > 1e-6:
             raise InputError(f"{path} was fed at {values['supply_v'][0]} V, not the loads' {supply:g} V")
     names = row["tiles"][0].split(",")
@@ -234,6 +237,16 @@ def judge(args):
     worst_top = {}
     for net in SUPPLIES:
         check_power(f"row {net}", analysis_power(row, f"row_{net}", row_file), expected_row)
+        check_power(f"merged {net}", analysis_power(flat, f"flat_{net}", flat_file), expected_row)
+        merged = voltages(os.path.join(args.dir, f"flat_{net}.csv"), net)
+        by_tile = {}
+        for name, volts in merged.items():
+            match = re.match(r"tile(\d)_", name)
+            key = int(match.group(1)) if match else ("SRAMs" if name in srams else "top cells")
+            by_tile[key] = max(by_tile.get(key, 0.0), drop_of(net, supply, volts))
+        missing = [key for key in list(range(TILES)) + ["SRAMs", "top cells"] if key not in by_tile]
+        if missing:
+            raise InputError(f"flat_{net}.csv has no cells of {missing}")
         top = voltages(os.path.join(args.dir, f"row_{net}.csv"), net)
         for k, name in enumerate(names):
             if name not in top:
@@ -241,19 +254,19 @@ def judge(args):
             check_power(f"tile {k} {net}", analysis_power(tile, f"tile_{k}_{net}", tile_file), loads["tile_w"][k])
             inside = voltages(os.path.join(args.dir, f"tile_{k}_{net}.csv"), net)
             tile_drop = max(drop_of(net, supply if net == "VDD" else 0.0, v) for v in inside.values())
-            results[(k, net)] = (drop_of(net, supply, top[name]), tile_drop)
+            results[(k, net)] = (drop_of(net, supply, top[name]), tile_drop, by_tile[k])
         others = {name: v for name, v in top.items() if name not in names}
         for label, members in (("SRAMs", [n for n in others if n in srams]),
                                ("top cells", [n for n in others if n not in srams])):
             if not members:
                 raise InputError(f"row_{net}.csv has no {label}")
             worst = max(members, key=lambda n: drop_of(net, supply, others[n]))
-            worst_top[(label, net)] = (drop_of(net, supply, others[worst]), worst)
+            worst_top[(label, net)] = (drop_of(net, supply, others[worst]), worst, by_tile[label])
 
     print(f"ir drop: {loads['load_scale']:g} x full load from {loads['power']}, supply {supply:g} V at "
           f"{loads['power_corner']}, limit {1000 * limit:.1f} mV per rail "
           f"({100 * loads['limit_share']:g}% of {loads['nominal_v']:g} V)")
-    stamps = " ".join(row["inputs"] + tile["inputs"])
+    stamps = " ".join(row["inputs"] + tile["inputs"] + flat["inputs"])
     print(f"inputs (checksum@time): power={loads['power_sha']} {stamps}")
     times = dict(re.findall(r"(\w+)=[0-9a-f]+@(\S+)", stamps))
     if "tile_def" not in times or "row_def" not in times:
@@ -262,27 +275,32 @@ def judge(args):
         print("note: the tile is newer than the row, which was built on an earlier tile")
     print()
     print(f"{'tile':<5} {'power mW':>9} " + " ".join(
-        f"{net + ' ' + part:>10}" for net in SUPPLIES for part in ("top", "tile", "sum")) + f" {'worst %':>8}")
+        f"{net + ' ' + part:>10}" for net in SUPPLIES for part in ("top", "tile", "sum", "merged"))
+        + f" {'worst %':>8}")
     faults = []
     for k in range(TILES):
         cells = []
         worst = 0.0
         for net in SUPPLIES:
-            top_drop, tile_drop = results[(k, net)]
+            top_drop, tile_drop, merged_drop = results[(k, net)]
             total = top_drop + tile_drop
-            worst = max(worst, total)
-            cells += [top_drop, tile_drop, total]
+            worst = max(worst, total, merged_drop)
+            cells += [top_drop, tile_drop, total, merged_drop]
             if total > limit:
                 faults.append(f"tile {k} {net}: {1000 * top_drop:.2f} mV in the row and {1000 * tile_drop:.2f} mV "
                               f"inside, {1000 * total:.2f} mV against {1000 * limit:.1f}")
+            if merged_drop > limit:
+                faults.append(f"tile {k} {net}: {1000 * merged_drop:.2f} mV in the merged grid against "
+                              f"{1000 * limit:.1f}")
         print(f"{k:<5} {1000 * loads['tile_w'][k]:>9.3f} " + " ".join(f"{1000 * c:>10.2f}" for c in cells)
               + f" {100 * worst / loads['nominal_v']:>8.2f}")
-    print("(drops in mV)")
+    print("(drops in mV; merged: the row with the tiles' grids and cells in it)")
     print()
-    for (label, net), (drop, name) in worst_top.items():
-        print(f"{label} {net}: worst {1000 * drop:.2f} mV at {name}")
-        if drop > limit:
-            faults.append(f"{label} {net}: {1000 * drop:.2f} mV at {name}, against {1000 * limit:.1f}")
+    for (label, net), (drop, name, merged_drop) in worst_top.items():
+        print(f"{label} {net}: worst {1000 * drop:.2f} mV at {name}, {1000 * merged_drop:.2f} mV merged")
+        if max(drop, merged_drop) > limit:
+            faults.append(f"{label} {net}: {1000 * max(drop, merged_drop):.2f} mV, worst at {name}, "
+                          f"against {1000 * limit:.1f}")
 
     print()
     for fault in faults:

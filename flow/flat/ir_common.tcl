@@ -55,10 +55,22 @@ proc spread_power {weights total_w} {
     if {$sum <= 0} {
         fail_stage "the cells' power estimates add up to nothing"
     }
+    set ::spread {}
     foreach {name weight} $loads {
-        set_pdnsim_inst_power -inst $name -power [expr {$total_w * $weight / $sum}]
+        set power [expr {$total_w * $weight / $sum}]
+        set_pdnsim_inst_power -inst $name -power $power
+        dict set ::spread $name $power
     }
     return [expr {[llength $loads] / 2}]
+}
+
+# Writes each instance's power, for the analysis of the merged row
+proc write_powers {path powers} {
+    set channel [open $path w]
+    dict for {name power} $powers {
+        puts $channel [list $name $power]
+    }
+    close $channel
 }
 
 # ----------------------------------------------------------------------------

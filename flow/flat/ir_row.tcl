@@ -65,9 +65,12 @@ if {[llength $tile_insts] != [llength $tile_w] || [llength $sram_insts] != [llen
 foreach inst $tile_insts power $tile_w {
     set_pdnsim_inst_power -inst [$inst getName] -power $power
 }
+set powers $::spread
 foreach inst $sram_insts power $sram_w {
     set_pdnsim_inst_power -inst [$inst getName] -power $power
+    dict set powers [$inst getName] $power
 }
+write_powers $ir_dir/row_powers.txt $powers
 set_pdnsim_net_voltage -net VDD -voltage $supply_v
 set_pdnsim_net_voltage -net VSS -voltage 0
 

@@ -46,6 +46,7 @@ set_pdnsim_net_voltage -net VSS -voltage 0
 set figures {}
 for {set k 0} {$k < [llength $tile_w]} {incr k} {
     set cells [spread_power $weights [lindex $tile_w $k]]
+    write_powers $ir_dir/tile_${k}_powers.txt $::spread
     foreach net {VDD VSS} {
         set result [analyze_net $net [existing $feed_dir/tile_${k}_$net.vsrc] $ir_dir/tile_${k}_$net.csv]
         lappend figures tile_${k}_$net "[dict get $result total_w] [dict get $result worst_v] [dict get $result drop_v]"
