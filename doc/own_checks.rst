@@ -202,20 +202,28 @@ power corner, read from the SS Liberty (0.63 V), since sign-off takes power
 at SS. The drop at a tile position is the row's drop at that tile's supply
 pins plus the tile's own drop from its pins to its cells.
 
-``make ir-drop`` runs ``scripts/ir_drop.py`` and two analysis sessions.
+``make ir-drop`` runs ``scripts/ir_drop.py`` and three analysis sessions.
 
-1. ``ir_drop.py prepare`` reads the full-load figures
+1. ``scripts/row_bumps.py`` places the bumps on the routed row's M9 straps,
+   as it does for sign-off, and a difference from
+   ``signoff/xbar_row_bumps.toml`` is noted. Each feed point is 1.6 um wide.
+2. ``ir_drop.py prepare`` reads the full-load figures
    (``build/power/power_full.json``, with ``tiles_mw``, ``row_cells_mw``,
    ``srams_mw`` and ``total_mw``), scales them by 1.25 and writes the loads
-   and the bump feed files. Each supply is fed at the points of
-   ``signoff/xbar_row_bumps.toml`` on the M9 straps, each point 1.6 um wide.
-2. ``ir_row.tcl`` loads the routed row, gives each tile and SRAM its own
+   and the feed files of both supplies.
+3. ``ir_row.tcl`` loads the routed row, gives each tile and SRAM its own
    power and spreads the row cells' power over the cells, and analyzes VDD
    and VSS. It also writes, for each tile, the centres of the vias from the
    row's M7 straps onto the tile's M6 pins, in the tile's coordinates.
-3. ``ir_tile.tcl`` loads the routed tile and, for each of the eight
+4. ``ir_tile.tcl`` loads the routed tile and, for each of the eight
    positions, feeds it at that position's vias and draws that tile's power.
-4. ``ir_drop.py judge`` adds the two drops of each position and rail.
+5. ``scripts/ir_flat_def.py`` writes the row with each tile instance
+   replaced by the tile's cells and supply wiring, moved to its place, and
+   ``ir_flat.tcl`` analyzes that merged grid from the bumps down to every
+   cell, each cell drawing the power that the level sessions gave it.
+6. ``ir_drop.py judge`` adds the row's and the tile's drop of each position
+   and rail, and compares the sum with the merged grid's worst drop inside
+   that tile.
 
 Power within a level is spread over its cells in proportion to the timer's
 estimate of each cell at the default switching activity, so the clock tree
@@ -223,13 +231,20 @@ and the busy logic draw more. Fill, decap and taps draw nothing. M8 and M9
 have no resistance in the platform's values, so 0.01 ohm/um is set on both,
 as sign-off sets it.
 
-The check fails when a position's sum, an SRAM or a top cell is over the
-limit on either rail. It ends with exit 2 when the power figures are missing
-or do not add up to their total, when the analyses draw a total power more
-than 1% from the figures, or when a voltage file lacks a tile's pin.
+The analysis by levels gives a tile one voltage for each supply pin, at the
+centre of its outline, however it weighs the 324 vias under the pin. The
+merged grid sees the spread of the row's voltage over those vias, and reads
+more than the sum by levels wherever that spread matters, so both are
+judged.
+
+The check fails when a position's sum, its merged figure, an SRAM or a top
+cell is over the limit on either rail. It ends with exit 2 when the power
+figures are missing or do not add up to their total, when an analysis draws
+a total power more than 1% from the figures, when a summary holds a line it
+cannot read, or when a voltage file lacks a tile's pin or a tile's cells.
 ``make ir-drop-bad`` must see it fail at the tiles with ten times the tile
 power (``tests/cases/ir_power_bad.json``), and stop for a missing power
-file.
+file. The three sessions took 30 s in all.
 
 3.2 Figures
 -----------
@@ -240,38 +255,41 @@ The analysis was developed with ``make ir-drop-placeholder``, whose loads
 (``tests/cases/ir_power_placeholder.json``) are no measurement. Each tile
 takes 20.4 mW, the routed tile's own power estimate at the default activity,
 each SRAM the specification's 2.5 mW, and the row's cells a round 30 mW. On
-those loads at commit 2173f21 the results below were seen.
+those loads at commit 5e22f7c the results below were seen.
 
 .. table:: Drop at each tile position with placeholder loads (mV, limit 21.0)
 
-   ====  =======  ========  =======  =======  ========  =======
-   tile  VDD top  VDD tile  VDD sum  VSS top  VSS tile  VSS sum
-   ====  =======  ========  =======  =======  ========  =======
-   0     8.15     1.88      10.03    8.36     1.81      10.17
-   1     7.40     1.87      9.26     7.65     1.79      9.43
-   2     6.32     1.87      8.19     7.02     1.78      8.79
-   3     6.77     1.84      8.61     6.51     1.77      8.29
-   4     6.15     1.88      8.04     6.94     1.80      8.74
-   5     6.69     1.88      8.57     6.50     1.81      8.31
-   6     6.37     1.87      8.24     6.81     1.79      8.60
-   7     6.63     1.87      8.50     6.24     1.78      8.02
-   ====  =======  ========  =======  =======  ========  =======
+   ====  =======  ========  =======  ==========  =======  ========  =======  ==========
+   tile  VDD top  VDD tile  VDD sum  VDD merged  VSS top  VSS tile  VSS sum  VSS merged
+   ====  =======  ========  =======  ==========  =======  ========  =======  ==========
+   0     8.15     1.88      10.03    10.54       8.36     1.81      10.17    9.40
+   1     7.40     1.87      9.26     9.82        7.65     1.79      9.43     8.00
+   2     6.32     1.87      8.19     8.76        7.02     1.78      8.79     8.94
+   3     6.77     1.84      8.61     9.18        6.51     1.77      8.29     8.35
+   4     6.15     1.88      8.04     8.36        6.94     1.80      8.74     9.22
+   5     6.69     1.88      8.57     8.86        6.50     1.81      8.31     8.60
+   6     6.37     1.87      8.24     8.26        6.81     1.79      8.60     9.24
+   7     6.63     1.87      8.50     8.65        6.24     1.78      8.02     8.74
+   ====  =======  ========  =======  ==========  =======  ========  =======  ==========
 
-The tile positions stay under half the limit. The north band does not. Its
-cells reach 89.8 mV on VDD and 73.5 mV on VSS at the clock gates of SRAM 12,
-against the north die edge, and 1,274 of the top's cells read over 21 mV on
-VDD. Most of those stand in the band's first rows, 3.5 to 6.2 um above the
-tiles and most of all above tiles 0 and 1, and the rest in its last rows at
-the north edge. The SRAMs themselves read up to 13.9 mV on VDD and 17.5 mV
-on VSS at their pins. The cause in the grid was not traced.
+The tile positions stay under half the limit. The merged grid reads up to
+0.64 mV more than the sum by levels, and 1.43 mV less at tile 1 on VSS. With
+ten times the tile power (``make ir-drop-bad``) tile 0 read 71.2 mV by
+levels and 79.0 mV merged on VDD, so the sum by levels is not a bound.
+
+The north band does not stay within the limit. Its cells reach 89.9 mV on
+VDD and 73.8 mV on VSS at the clock gates of SRAM 12, against the north die
+edge, and 1,274 of the top's cells read over 21 mV on VDD in the row
+analysis. Most of those stand in the band's first rows, 3.5 to 6.2 um above
+the tiles and most of all above tiles 0 and 1, and the rest in its last rows
+at the north edge. The SRAMs themselves read up to 14.0 mV on VDD and
+17.5 mV on VSS at their pins. The cause in the grid was not traced.
 
 3.3 Limits of the check
 -----------------------
 
-- The analysis gives a macro one voltage for each supply pin, at the
-  centre of its outline. How it weighs the 324 vias under a tile's pins is
-  the tool's, and the spread of the row's voltage over those vias is not
-  seen.
+- The merged grid leaves out the tiles' fill, decap and taps, which draw
+  nothing, and the signal nets.
 - The SRAM's own internal drop is not modeled. Its pins are taken as its
   load.
 - The drop is static. Decap, switching peaks and current density are not
