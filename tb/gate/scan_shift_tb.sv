@@ -18,7 +18,7 @@ module scan_shift_tb;
     // ------------------------------------------------------------------------
     // Clocks and shift-mode controls
     // ------------------------------------------------------------------------
-    // Both clocks run at 100 MHz; pclk lags clk by a quarter period so that
+    // Both clocks run at 100 MHz, and pclk lags clk by a quarter period so that
     // the two domains never share an edge.
     logic clk  = 1'b0;
     logic pclk = 1'b0;
@@ -31,36 +31,6 @@ module scan_shift_tb;
     logic [CHAINS-1:0] scan_in = '0;
     wire  [CHAINS-1:0] scan_out;
 
-`ifdef SCAN_TILE_ONLY
-    xbar_tile dut (
-        .clk            (clk),
-        .rst_n          (1'b1),
-        .scan_en        (1'b1),
-        .test_mode      (1'b1),
-        .scan_in        (scan_in),
-        .scan_out       (scan_out),
-        .tile_id        (3'd0),
-        .ing_desc_valid ('0),
-        .ing_desc_slot  ('0),
-        .ing_desc_len   ('0),
-        .ing_desc_group ('0),
-        .ing_desc_hash  ('0),
-        .ing_flit_valid ('0),
-        .ing_flit_data  ('0),
-        .egr_credit     ('0),
-        .sram_rdata     ('0),
-        .cfg_valid      (1'b0),
-        .cfg_addr       ('0),
-        .cfg_data       ('0),
-        .cong_remote    ('0),
-        .req_in         ('0),
-        .gnt1_in        ('0),
-        .gnt2_in        ('0),
-        .acc_in         ('0),
-        .fin_in         ('0),
-        .deficit_in     ('0)
-    );
-`else
     xbar_row dut (
         .clk            (clk),
         .rst_n          (1'b1),
@@ -85,7 +55,6 @@ module scan_shift_tb;
         .apb_paddr      ('0),
         .apb_pwdata     ('0)
     );
-`endif
 
     // ------------------------------------------------------------------------
     // Pattern
