@@ -95,7 +95,8 @@ PASS`` or ``SCAN SHIFT FAIL``.
 -----------
 
 The results below are from ``make scan-shift`` at commit 79e7793, on the row
-netlist with MD5 f9ade2d0 and the tile netlist with MD5 46b9d316.
+netlist with MD5 f9ade2d0 and the tile netlist with MD5 46b9d316. The table
+groups the chains by tile position, since every tile gives the same four.
 
 .. table:: Scan chains of the routed row
 
@@ -110,8 +111,7 @@ netlist with MD5 f9ade2d0 and the tile netlist with MD5 46b9d316.
 
 All 43,609 scan flops of the design are on the chains, every scan flop and
 all 1,224 clock gates take SE from ``scan_en``, and the chain lengths agree
-with the layout's stitch reports. No link
-holds an inverter. The run simulated 27.36 us in 1.3 to 1.7 s of wall time,
+with the layout's stitch reports. No link holds an inverter. The run simulated 27.36 us in 1.3 to 1.7 s of wall time,
 and the trace took 3.5 s. Two runs gave the same log.
 
 2.4 Bad input
