@@ -70,7 +70,13 @@ def read_power(path):
         raise InputError(f"{path}: a tile or the row's cells draw no power")
     if abs(parts - total) > 0.001 * total:
         raise InputError(f"{path}: the parts add up to {parts:.3f} mW, not total_mw {total:.3f}")
-    return {"tiles_mw": tiles, "srams_mw": srams, "row_cells_mw": row_cells, "total_mw": total}
+    corner = power.get("corner")
+    if corner is not None:
+        match = re.match(r"^(SS|TT|FF)\b.*?([0-9.]+)\s*V\b", str(corner))
+        if not match:
+            raise InputError(f"{path}: corner {corner!r} names no corner of SS, TT or FF and its supply")
+        corner = (match.group(1), float(match.group(2)))
+    return {"tiles_mw": tiles, "srams_mw": srams, "row_cells_mw": row_cells, "total_mw": total, "corner": corner}
 
 
 def supply_of(lib_dir, corner):
@@ -95,10 +101,19 @@ def read_toml(path):
 def prepare(args):
     power = read_power(args.power)
     limits = read_toml(args.limits)
-    corner = limits.get("power", {}).get("corner")
-    if corner not in ("SS", "TT", "FF"):
-        raise InputError(f"{args.limits} names no power corner of SS, TT or FF")
-    supply = supply_of(args.libs, corner)
+    signoff_corner = limits.get("power", {}).get("corner")
+    if power["corner"] is not None:
+        corner, stated = power["corner"]
+        supply = supply_of(args.libs, corner)
+        if abs(stated - supply) > 1e-6:
+            raise InputError(f"{args.power} states {stated:g} V at {corner}, where the kit's Liberty gives {supply:g} V")
+    elif signoff_corner in ("SS", "TT", "FF"):
+        corner = signoff_corner
+        supply = supply_of(args.libs, corner)
+    else:
+        raise InputError(f"neither {args.power} nor {args.limits} names a power corner of SS, TT or FF")
+    if corner != signoff_corner:
+        print(f"note: the power figures are at {corner}, sign-off's power corner is {signoff_corner}")
     nominal = supply_of(args.libs, "TT")
     sources = read_toml(args.bumps).get("power", {}).get("sources", {})
     feed_size = setting(read_settings(args.row_settings), "top_strap_width", float)
