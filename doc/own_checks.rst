@@ -244,46 +244,52 @@ a total power more than 1% from the figures, when a summary holds a line it
 cannot read, or when a voltage file lacks a tile's pin or a tile's cells.
 ``make ir-drop-bad`` must see it fail at the tiles with ten times the tile
 power (``tests/cases/ir_power_bad.json``), and stop for a missing power
-file. The three sessions took 30 s in all.
+file. The three sessions took 30 s in all. ``make ir-drop-placeholder``
+runs the same on the loads of ``tests/cases/ir_power_placeholder.json``,
+which are no measurement, for work on the check itself.
 
 3.2 Figures
 -----------
 
-The full-load figures were not yet written when this section was, so the
-check has no result on them, and ``make ir-drop`` stops at its first step.
-The analysis was developed with ``make ir-drop-placeholder``, whose loads
-(``tests/cases/ir_power_placeholder.json``) are no measurement. Each tile
-takes 20.4 mW, the routed tile's own power estimate at the default activity,
-each SRAM the specification's 2.5 mW, and the row's cells a round 30 mW. On
-those loads at commit 5e22f7c the results below were seen.
+The figures below come from ``make ir-drop`` at commit 8279d8a, on the
+routed row and tile of section 1.3 and the full-load figures of the ``full``
+workload written at 09:13 UTC (171.9 mW in all, 10.5 mW for tile 0 and
+about 13.0 mW for each other tile, 30.3 mW for the row's cells and 2.5 mW
+for each SRAM). Those figures are at TT, 0.7 V and 25 C, so the current is
+power over 0.7 V, while sign-off takes power at SS. The verdict was a fail
+on two rails, both in the top.
 
-.. table:: Drop at each tile position with placeholder loads (mV, limit 21.0)
+.. table:: Drop at each tile position at 1.25 times full load (mV, limit 21.0)
 
-   ====  =======  ========  =======  ==========  =======  ========  =======  ==========
-   tile  VDD top  VDD tile  VDD sum  VDD merged  VSS top  VSS tile  VSS sum  VSS merged
-   ====  =======  ========  =======  ==========  =======  ========  =======  ==========
-   0     8.15     1.88      10.03    10.54       8.36     1.81      10.17    9.40
-   1     7.40     1.87      9.26     9.82        7.65     1.79      9.43     8.00
-   2     6.32     1.87      8.19     8.76        7.02     1.78      8.79     8.94
-   3     6.77     1.84      8.61     9.18        6.51     1.77      8.29     8.35
-   4     6.15     1.88      8.04     8.36        6.94     1.80      8.74     9.22
-   5     6.69     1.88      8.57     8.86        6.50     1.81      8.31     8.60
-   6     6.37     1.87      8.24     8.26        6.81     1.79      8.60     9.24
-   7     6.63     1.87      8.50     8.65        6.24     1.78      8.02     8.74
-   ====  =======  ========  =======  ==========  =======  ========  =======  ==========
+   ====  ========  =======  ========  =======  ==========  =======  ========  =======  ==========
+   tile  load mW   VDD top  VDD tile  VDD sum  VDD merged  VSS top  VSS tile  VSS sum  VSS merged
+   ====  ========  =======  ========  =======  ==========  =======  ========  =======  ==========
+   0     13.155    5.90     0.89      6.79     6.84        5.97     0.86      6.83     6.06
+   1     16.272    5.31     1.09      6.39     6.55        5.26     1.04      6.30     5.29
+   2     16.272    4.22     1.09      5.31     5.65        5.01     1.04      6.05     5.81
+   3     16.263    4.56     1.08      5.65     5.94        4.42     1.03      5.45     5.38
+   4     16.256    3.99     1.11      5.10     5.35        4.66     1.05      5.71     5.72
+   5     16.265    4.42     1.10      5.52     5.72        4.30     1.06      5.36     5.31
+   6     16.274    4.33     1.09      5.42     5.32        4.61     1.04      5.64     5.82
+   7     16.252    4.52     1.09      5.61     5.66        4.09     1.04      5.13     5.42
+   ====  ========  =======  ========  =======  ==========  =======  ========  =======  ==========
 
-The tile positions stay under half the limit. The merged grid reads up to
-0.64 mV more than the sum by levels, and 1.43 mV less at tile 1 on VSS. With
-ten times the tile power (``make ir-drop-bad``) tile 0 read 71.2 mV by
-levels and 79.0 mV merged on VDD, so the sum by levels is not a bound.
+Every tile position stays within a third of the limit. The worst is tile 0
+at 6.84 mV merged on VDD, 0.98% of 0.7 V. The tile's own drop is about
+1.1 mV, under the specification's 0.4% share for the tile (2.8 mV at full
+load, 3.5 mV at 1.25 times), and the row's drop at the tile pins is at most
+6.0 mV. The merged grid reads up to 0.34 mV more than the sum by levels,
+and 1.01 mV less at tile 1 on VSS. With ten times the placeholder's tile
+power (``make ir-drop-bad``) tile 0 read 71.2 mV by levels and 79.0 mV
+merged on VDD, so the sum by levels is not a bound.
 
-The north band does not stay within the limit. Its cells reach 89.9 mV on
-VDD and 73.8 mV on VSS at the clock gates of SRAM 12, against the north die
-edge, and 1,274 of the top's cells read over 21 mV on VDD in the row
-analysis. Most of those stand in the band's first rows, 3.5 to 6.2 um above
-the tiles and most of all above tiles 0 and 1, and the rest in its last rows
-at the north edge. The SRAMs themselves read up to 14.0 mV on VDD and
-17.5 mV on VSS at their pins. The cause in the grid was not traced.
+The north band fails. Its cells reach 86.2 mV on VDD and 70.0 mV on VSS at
+the clock gates of SRAM 12, against the north die edge. Of the top's cells,
+1,078 read over 21 mV on VDD and 1,909 on VSS. Most of them stand in the
+band's first rows, 3.5 to 6.2 um above the tiles and most of all above
+tile 0, and the rest in its last rows at the north edge. The SRAMs read up
+to 12.0 mV on VDD and 15.3 mV on VSS at their pins. The cause in the grid
+was not traced.
 
 3.3 Limits of the check
 -----------------------
@@ -296,3 +302,5 @@ at the north edge. The SRAMs themselves read up to 14.0 mV on VDD and
   checked.
 - The shape of the load within a level follows the default activity, not
   the full workload. Only the totals come from the workload.
+- The power figures are at TT. At SS, where sign-off takes power, the
+  currents and drops would differ.
