@@ -7,7 +7,7 @@ POWER_SIM_DIR   := $(POWER_DIR)/sim
 POWER_WORKLOADS := full partial idle
 POWER_TILES     := 0 1 2 3 4 5 6 7
 
-.PHONY: power power-bad power-sim sram-enables sram-enables-bad power-clean
+.PHONY: power power-inputs power-report power-bad power-sim sram-enables sram-enables-report sram-enables-bad power-clean
 
 .PRECIOUS: $(POWER_SIM_DIR)/%.log $(POWER_SIM_DIR)/%.saif $(POWER_DIR)/%/row.rpt
 
@@ -31,29 +31,22 @@ POWER_TILE_LIB     := $(POWER_INPUTS)/xbar_tile_TT.lib
 POWER_ROW_NETLIST  := $(POWER_INPUTS)/xbar_row.v
 POWER_ROW_SPEF     := $(POWER_INPUTS)/xbar_row.spef
 
-define power_copy
-	@test -f $(1) || { echo "power: missing release input $(1)"; exit 1; }
-	@mkdir -p $(@D)
-	@cmp -s $(1) $@ || { cp $(1) $@.new && mv $@.new $@ && echo "power: input $@ from $(1)"; }
-endef
+# power-inputs renews the copies. Each target below takes them as plain files,
+# so that it reruns only when a copy changed.
+POWER_COPIES := $(POWER_RELEASE_TILE_NETLIST):$(POWER_TILE_NETLIST) $(POWER_RELEASE_TILE_SPEF):$(POWER_TILE_SPEF) \
+                $(POWER_RELEASE_TILE_LIB):$(POWER_TILE_LIB) $(POWER_RELEASE_ROW_NETLIST):$(POWER_ROW_NETLIST) \
+                $(POWER_RELEASE_ROW_SPEF):$(POWER_ROW_SPEF)
 
-$(POWER_TILE_NETLIST): POWER_FORCE
-	$(call power_copy,$(POWER_RELEASE_TILE_NETLIST))
+power-inputs:
+	@mkdir -p $(POWER_INPUTS)
+	@for pair in $(POWER_COPIES); do \
+	    source=$${pair%%:*}; copy=$${pair#*:}; \
+	    test -f $$source || { echo "power: missing release input $$source"; exit 1; }; \
+	    cmp -s $$source $$copy || { cp $$source $$copy.new && mv $$copy.new $$copy && echo "power: $$copy from $$source"; }; \
+	done
 
-$(POWER_TILE_SPEF): POWER_FORCE
-	$(call power_copy,$(POWER_RELEASE_TILE_SPEF))
-
-$(POWER_TILE_LIB): POWER_FORCE
-	$(call power_copy,$(POWER_RELEASE_TILE_LIB))
-
-$(POWER_ROW_NETLIST): POWER_FORCE
-	$(call power_copy,$(POWER_RELEASE_ROW_NETLIST))
-
-$(POWER_ROW_SPEF): POWER_FORCE
-	$(call power_copy,$(POWER_RELEASE_ROW_SPEF))
-
-.PHONY: POWER_FORCE
-POWER_FORCE:
+$(POWER_INPUTS)/%:
+	@echo "power: no $@, which make power-inputs copies"; exit 1
 
 POWER_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
 POWER_TT_LIBS   = $(sort $(wildcard $(POWER_LIB_DIR)/asap7sc7p5t_*_[RL]VT_TT_nldm_2*.lib*))
@@ -101,12 +94,16 @@ $(POWER_SIM_DIR)/%.saif: $(POWER_SIM_DIR)/%.log
 	echo "power activity $*: $$(( $$(date +%s) - start )) s, from $$start_ps ps"
 	@mv $@.run $@
 
-power-sim: $(foreach workload,$(POWER_WORKLOADS),$(POWER_SIM_DIR)/$(workload).saif)
+power-sim: power-inputs
+	@$(MAKE) --no-print-directory $(foreach workload,$(POWER_WORKLOADS),$(POWER_SIM_DIR)/$(workload).saif)
 
 # ----------------------------------------------------------------------------
 # SRAM enables
 # ----------------------------------------------------------------------------
-sram-enables: $(foreach workload,$(POWER_WORKLOADS),$(POWER_SIM_DIR)/$(workload).log) scripts/power_report.py
+sram-enables: power-inputs
+	@$(MAKE) --no-print-directory sram-enables-report
+
+sram-enables-report: $(foreach workload,$(POWER_WORKLOADS),$(POWER_SIM_DIR)/$(workload).log) scripts/power_report.py
 	$(PYTHON) scripts/power_report.py enables --logs $(POWER_SIM_DIR) --out $(POWER_DIR)/sram_enables.json
 
 # The bad case's idle run enables SRAM 5 and clocks SRAM 9 with its enable low.
@@ -152,7 +149,10 @@ $(POWER_DIR)/%/row.rpt: $(POWER_SIM_DIR)/%.saif $(POWER_TILE_NETLIST) $(POWER_TI
 	    { tail -20 $(@D)/row.log; echo "power: analysis of the row failed"; exit 1; }
 	@mv $@.run $@
 
-power: $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload)/row.rpt) scripts/power_report.py
+power: power-inputs
+	@$(MAKE) --no-print-directory power-report
+
+power-report: $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload)/row.rpt) scripts/power_report.py
 	$(PYTHON) scripts/power_report.py power --logs $(POWER_SIM_DIR) --dir $(POWER_DIR) --summary $(POWER_DIR)/summary.txt
 
 # The bad case's idle standard cells take about 22% of full load, and a second

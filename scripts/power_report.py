@@ -162,7 +162,7 @@ def read_power(path, design):
 
 
 def macro_index(name, kind):
-    match = re.search(rf"g_{kind}\[(\d+)\]", name)
+    match = re.search(rf"g_{kind}\[(\d+)\]", name.replace("\\", ""))
     return int(match.group(1)) if match else None
 
 
