@@ -49,8 +49,11 @@ $(POWER_INPUTS)/%:
 	@echo "power: no $@, which make power-inputs copies"; exit 1
 
 POWER_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
-POWER_TT_LIBS   = $(sort $(wildcard $(POWER_LIB_DIR)/asap7sc7p5t_*_[RL]VT_TT_nldm_2*.lib*))
+POWER_TT_LIBS   = $(sort $(wildcard $(POWER_LIB_DIR)/asap7sc7p5t_*VT_TT_nldm_2*.lib*))
 POWER_SRAM_LIB := $(POWER_LIB_DIR)/fakeregfile_128x64.lib
+
+# The tile's timing ECO may swap cells to SLVT, so every flavour is read.
+POWER_FLAVOURS := R L SL
 
 POWER_KIT_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
                     asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
@@ -135,7 +138,7 @@ $(POWER_DIR)/%/row.rpt: $(POWER_SIM_DIR)/%.saif $(POWER_TILE_NETLIST) $(POWER_TI
 	    $(PYTHON) scripts/power_saif.py --saif $< --scope "power_tb/bench/dut/$$name" \
 	        --netlist $(POWER_TILE_NETLIST) --top xbar_tile --liberty $(POWER_TT_LIBS) \
 	        --out $(@D)/tile_$$tile.saif --summary $(@D)/tile_$${tile}_annotation.json || exit 1; \
-	    POWER_LEVEL=tile POWER_THREADS=$(POWER_THREADS) POWER_NETLIST=$(POWER_TILE_NETLIST) \
+	    TILE_VT="$(POWER_FLAVOURS)" POWER_LEVEL=tile POWER_THREADS=$(POWER_THREADS) POWER_NETLIST=$(POWER_TILE_NETLIST) \
 	    POWER_SPEF=$(POWER_TILE_SPEF) POWER_SAIF=$(@D)/tile_$$tile.saif POWER_REPORT=$(@D)/tile_$$tile.rpt \
 	        $(POWER_PNR) scripts/power_analysis.tcl > $(@D)/tile_$$tile.log 2>&1 || \
 	        { tail -20 $(@D)/tile_$$tile.log; echo "power: analysis of tile $$tile failed"; exit 1; }; \
@@ -143,7 +146,7 @@ $(POWER_DIR)/%/row.rpt: $(POWER_SIM_DIR)/%.saif $(POWER_TILE_NETLIST) $(POWER_TI
 	@$(PYTHON) scripts/power_saif.py --saif $< --scope power_tb/bench/dut \
 	    --netlist $(POWER_ROW_NETLIST) --top xbar_row --liberty $(POWER_TT_LIBS) $(POWER_SRAM_LIB) $(POWER_TILE_LIB) \
 	    --out $(@D)/row.saif --summary $(@D)/row_annotation.json
-	@POWER_LEVEL=row POWER_THREADS=$(POWER_THREADS) POWER_NETLIST=$(POWER_ROW_NETLIST) POWER_TILE_LIB=$(POWER_TILE_LIB) \
+	@TILE_VT="$(POWER_FLAVOURS)" POWER_LEVEL=row POWER_THREADS=$(POWER_THREADS) POWER_NETLIST=$(POWER_ROW_NETLIST) POWER_TILE_LIB=$(POWER_TILE_LIB) \
 	POWER_SPEF=$(POWER_ROW_SPEF) POWER_SAIF=$(@D)/row.saif POWER_REPORT=$@.run \
 	    $(POWER_PNR) scripts/power_analysis.tcl > $(@D)/row.log 2>&1 || \
 	    { tail -20 $(@D)/row.log; echo "power: analysis of the row failed"; exit 1; }

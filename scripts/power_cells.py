@@ -2,13 +2,11 @@
 # ============================================================================
 # power_cells.py : cell models for netlist activity runs
 # ============================================================================
-"""Writes one Verilog file with the kit's RVT cell models, an LVT twin of
-each, and every UDP once.
+"""Writes one Verilog file with the kit's RVT cell models, an LVT and an SLVT
+twin of each, and every UDP once.
 
 The kit gives behavioural models for RVT only, and the flavours differ in
-timing alone. The celldefine marks are dropped, because the simulator leaves
-cells marked so out of its activity file, and the power tool needs the
-activity of every cell pin.
+timing alone.
 """
 
 import argparse
@@ -17,7 +15,6 @@ import sys
 
 MODULE = re.compile(r"^\s*module\s+(\w+_ASAP7_75t_R)\b")
 PRIMITIVE = re.compile(r"^\s*primitive\s+(\w+)")
-CELLDEFINE = re.compile(r"^\s*`(end)?celldefine\b")
 
 
 def blocks(path):
@@ -26,8 +23,6 @@ def blocks(path):
     current = None
     with open(path) as handle:
         for line in handle:
-            if CELLDEFINE.match(line):
-                continue
             if current is None:
                 module = MODULE.match(line)
                 primitive = PRIMITIVE.match(line)
@@ -70,9 +65,10 @@ def main():
             handle.writelines(lines)
         for lines in modules:
             handle.writelines(lines)
-        for lines in modules:
-            handle.writelines(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_L", line) for line in lines)
-    print(f"power_cells: {len(modules)} cells in RVT and LVT, {len(primitives)} UDPs, in {args.out}")
+        for flavour in ("L", "SL"):
+            for lines in modules:
+                handle.writelines(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", line) for line in lines)
+    print(f"power_cells: {len(modules)} cells in RVT, LVT and SLVT, {len(primitives)} UDPs, in {args.out}")
 
 
 if __name__ == "__main__":
