@@ -51,6 +51,7 @@ puts $channel "design $design"
 puts $channel "saif $::env(POWER_SAIF)"
 close $channel
 
+report_parasitic_annotation >> $report
 report_activity_annotation >> $report
 report_power -digits 6 >> $report
 

@@ -37,7 +37,8 @@ def power_table(rows):
 def report(design, total_w, saif, instances=()):
     internal, switching = 0.6 * total_w, 0.39 * total_w
     leakage = total_w - internal - switching
-    lines = [f"design {design}", f"saif {saif}", "saif        35820", "unannotated 107344"]
+    lines = [f"design {design}", f"saif {saif}", "Found 22 unannotated drivers.",
+             "Found 0 partially unannotated drivers.", "saif        35820", "unannotated 107344"]
     lines += power_table([
         f"Total                {internal:.6e} {switching:.6e} {leakage:.6e} {total_w:.6e} 100.0%",
         "                            60.0%        39.0%         1.0%",
@@ -105,7 +106,7 @@ def main():
 
     with open(os.path.join(os.path.dirname(args.out.rstrip("/")), "power_bad_cut.rpt"), "w") as handle:
         text = report("xbar_tile", CASE["partial"]["tile"] * 1e-3, "partial/tile_3.saif")
-        handle.write("\n".join(text.splitlines()[:7]) + "\n")
+        handle.write("\n".join(text.splitlines()[:9]) + "\n")
     print(f"power_case: wrote {args.out}")
 
 

@@ -127,6 +127,8 @@ NUMBER = r"[-+]?\d+(?:\.\d+)?(?:e[-+]?\d+)?"
 TOTAL = re.compile(rf"^Total\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+[\d.]+%$")
 INSTANCE = re.compile(rf"^\s*({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+(\S+)$")
 ANNOTATION = re.compile(r"^(saif|vcd|unannotated)\s+(\d+)$")
+PARASITICS = re.compile(r"^Found (\d+) unannotated drivers\.$")
+BARE_SHARE_MAX = 0.02
 
 
 def read_power(path, design):
@@ -149,6 +151,16 @@ def read_power(path, design):
     if annotation.get("saif", 0) == 0:
         raise InputError(f"{path}: no pins annotated from the SAIF")
 
+    # Unconnected outputs have no parasitics; a SPEF that misses the
+    # netlist leaves far more drivers bare.
+    bare = [PARASITICS.match(line) for line in lines if PARASITICS.match(line)]
+    if len(bare) != 1:
+        raise InputError(f"{path}: no count of drivers without parasitics")
+    bare_drivers = int(bare[0].group(1))
+    if bare_drivers > BARE_SHARE_MAX * annotation["saif"]:
+        raise InputError(f"{path}: {bare_drivers} drivers without parasitics, over "
+                         f"{100 * BARE_SHARE_MAX:.0f}% of the {annotation['saif']} annotated pins")
+
     instances = {}
     header = next((i for i, line in enumerate(lines) if re.match(r"^\s+Internal\s+Switching\s+Leakage\s+Total$", line)), None)
     if header is not None:
@@ -158,7 +170,7 @@ def read_power(path, design):
                 raise InputError(f"{path}: unparsed instance line '{line}'")
             instances[match.group(5)] = [float(value) for value in match.groups()[:4]]
     return {"internal": total[0], "switching": total[1], "leakage": total[2], "total": total[3],
-            "annotated_pins": annotation["saif"], "instances": instances}
+            "annotated_pins": annotation["saif"], "bare_drivers": bare_drivers, "instances": instances}
 
 
 def macro_index(name, kind):
@@ -170,10 +182,12 @@ def workload_power(folder, workload, counts, full_counts):
     """Record of one workload, in mW."""
     tiles = []
     tile_pins = 0
+    tile_bare = 0
     for index in range(TILES):
         report = read_power(os.path.join(folder, workload, f"tile_{index}.rpt"), "xbar_tile")
         tiles.append(report["total"] * 1e3)
         tile_pins += report["annotated_pins"]
+        tile_bare += report["bare_drivers"]
 
     row = read_power(os.path.join(folder, workload, "row.rpt"), "xbar_row")
     tile_lines = {}
@@ -223,6 +237,7 @@ def workload_power(folder, workload, counts, full_counts):
         "window_cycles": [counts["window"]["first_cycle"], counts["window"]["last_cycle"]],
         "window_ns": [counts["window"]["start_ns"], counts["window"]["stop_ns"]],
         "annotated_pins": {"tiles": tile_pins, "row": row["annotated_pins"]},
+        "drivers_without_parasitics": {"tiles": tile_bare, "row": row["bare_drivers"]},
         "annotated_nets": {name: [value["annotated_nets"], value["driven_nets"]] for name, value in annotation.items()},
         "corner": "TT, 0.7 V, 25 C",
     }
