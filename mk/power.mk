@@ -92,6 +92,7 @@ $(POWER_SIM_DIR)/%.saif: $(POWER_SIM_DIR)/%.log
 	        $(call power_activity,$@.run,$$start_ps) > $(POWER_SIM_DIR)/$*_window.log 2>&1; then \
 	    tail -20 $(POWER_SIM_DIR)/$*_window.log; echo "power: window run $* failed"; exit 1; \
 	fi; \
+	! grep -m5 "BENCH FAIL" $(POWER_SIM_DIR)/$*_window.log || { echo "power: window run $* failed"; exit 1; }; \
 	grep -qxF "$$window" $(POWER_SIM_DIR)/$*_window.log || \
 	    { echo "power: window run $* saw another window than $<"; exit 1; }; \
 	echo "power activity $*: $$(( $$(date +%s) - start )) s, from $$start_ps ps"
