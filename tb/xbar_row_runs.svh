@@ -832,8 +832,43 @@ task automatic run_fairness();
     end
     $display("FIGURE starve_max_cycles %0d", worst);
     drain(2000);
+    hold_cancel();
     sweep_finish();
     finish_checks(1);
+endtask
+
+// ----------------------------------------------------------------------------
+// Cancellation as the grant-2 arbiters of another tile see it
+// ----------------------------------------------------------------------------
+// Input 1 keeps 3- and 4-flit packets queued for output 8, so about every
+// second slot follows a final that holds it. Input 2 sends 4-flit packets
+// to six outputs that no other input requests and 2-flit packets to output
+// 10, input 3 2-flit packets to output 10 alone. Input 2 accepts its
+// outputs in turn and mostly declines output 10's iteration-1 grant. Output
+// 10 must then give its iteration-2 grant to input 3, since input 2's
+// accept survives a final of input 1 that names another output. An output
+// tile that saw input 2 as free would grant it again, and the allocator
+// model would miss input 3's grant.
+task automatic hold_cancel();
+    int others [6];
+    others = '{4, 5, 6, 7, 12, 13};
+    source(1, 1.0, 16'(1) << 8, 3, 4);
+    ingress.cfg[1].max_outstanding = 4;
+    ingress.refill_delay_min = 0;
+    ingress.refill_delay_max = 0;
+    foreach (others[index]) begin
+        ingress.refill_len[2][others[index]] = 4;
+        ingress.push(2, others[index], 3, random.below(65536), -1, cycle_now, 0);
+        ingress.push(2, others[index], 3, random.below(65536), -1, cycle_now, 0);
+    end
+    ingress.refill_len[2][10] = 2;
+    ingress.refill_len[3][10] = 2;
+    for (int count = 0; count < 4; count++) begin
+        ingress.push(2, 10, 1, random.below(65536), -1, cycle_now, 0);
+        ingress.push(3, 10, 1, random.below(65536), -1, cycle_now, 0);
+    end
+    wait_cycles(400);
+    drain(1000);
 endtask
 
 // ============================================================================
@@ -893,6 +928,8 @@ task automatic sweep_finish();
     int     tags [PORTS][GROUPS];
     longint taken;
     longint swept;
+    $display("note: fairness traffic ended %0d cycles before the flowlet age",
+             sweep_first[0][0] + SWEEP_AGE - 20 - cycle_now);
     if (cycle_now > sweep_first[0][0] + SWEEP_AGE - 20) begin
         bench_error("bench: the fairness traffic outlasted the flowlet age");
     end
