@@ -162,6 +162,26 @@ ungated tree and take a clock edge every cycle whether or not the tile
 carries traffic. The idle limit cannot be met without gating these
 registers, and the partial limit follows from the same floor.
 
+The ungated registers of one tile are spread over its units as below,
+counted in the tile netlist of section 4.
+
+.. table:: Registers on the ungated clock tree, one tile
+
+   ===================  ==========  ========
+   unit                 ungated     gated
+   ===================  ==========  ========
+   ``xbar_slice``       1,329       512
+   ``upport_select``    648         864
+   ``voq_ctrl``         506         800
+   ``cfg_shadow``       321         0
+   ``desc_in``          130         0
+   ``alloc_grant``,     169         0
+   ``alloc_accept``,
+   ``port_hold``,
+   phase
+   ``egress_ctrl``      60          0
+   ===================  ==========  ========
+
 4.3 SRAM enables
 ----------------
 
