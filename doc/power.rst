@@ -106,18 +106,19 @@ while it is not enabled.
 =========
 
 The figures in this section were made at commit 592428b, in an export of
-that commit, by ``make power`` and then ``make sram-enables``, each with::
+that commit, by ``make power`` and then ``make sram-enables``, each with the
+two settings below. The row is the routed row ``build/row/final.v`` (sha256
+beginning 0fceb90f) with its SPEF, both written at 08:34 UTC on
+23 December 2026. The tile is the routed tile before its timing ECO (sha256
+beginning 097c6b09, see section 5).
+
+::
 
    POWER_RELEASE_TILE_NETLIST=build/tile/finished.v
    POWER_RELEASE_TILE_SPEF=build/tile/finished.spef
 
 An earlier run at commit 7983782 and a run in the working checkout gave the
 same figures to the last digit reported.
-
-with the routed row ``build/row/final.v`` (sha256 beginning 0fceb90f) and
-its SPEF, both written at 08:34 UTC on 23 December 2026. The tile netlist
-is the routed tile before its timing ECO (sha256 beginning 097c6b09, see
-section 5).
 
 4.1 Power by workload
 ---------------------
