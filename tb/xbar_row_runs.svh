@@ -718,8 +718,22 @@ task automatic run_fairness();
     longint worst;
     int     starved;
     int     tag;
+    string  only;
     all_buffers(64, 1, 100);
     power_on(100.0);
+
+    // +case=NAME runs one directed case of this run alone, for triage
+    if ($value$plusargs("case=%s", only)) begin
+        sync_allocator();
+        case (only)
+            "hold_cancel":     hold_cancel();
+            "guard_threshold": guard_threshold();
+            default:           bench_error($sformatf("unknown case %s", only));
+        endcase
+        finish_checks(1);
+        return;
+    end
+
     sweep_start();
     sync_allocator();
 
@@ -833,6 +847,7 @@ task automatic run_fairness();
     $display("FIGURE starve_max_cycles %0d", worst);
     drain(2000);
     hold_cancel();
+    guard_threshold();
     sweep_finish();
     finish_checks(1);
 endtask
@@ -869,6 +884,47 @@ task automatic hold_cancel();
     end
     wait_cycles(400);
     drain(1000);
+endtask
+
+// ----------------------------------------------------------------------------
+// Guard threshold against waits just under it
+// ----------------------------------------------------------------------------
+// Fourteen inputs keep 8-flit packets queued for output 7, so each waits
+// about 52 slots between its finals there, under the threshold of 64.
+// Input 5 also sends 2-flit packets to output 12, which no other input
+// requests. A queue of input 5 that turned urgent before 64 slots would
+// hold those requests back, and the allocator model would miss their
+// grants. The output 7 queue of input 5 is kept deep first, so that its
+// count runs from its last final match, then one packet deep with a gap
+// before each refill, so that it runs from a load without its request.
+task automatic guard_threshold();
+    int contested;
+    int side;
+    int depth;
+    contested = 7;
+    side      = 12;
+    egress.set_buffer(contested, 96);
+    for (int mode = 0; mode < 2; mode++) begin
+        ingress.refill_delay_min = 2 * mode;
+        ingress.refill_delay_max = 4 * mode;
+        for (int port = 0; port < PORTS; port++) begin
+            if (port == 9 || port == side) begin
+                continue;
+            end
+            depth = (mode == 1 && port == 5) ? 1 : 3;
+            ingress.refill_len[port][contested] = 8;
+            for (int count = 0; count < depth; count++) begin
+                ingress.push(port, contested, 7, random.below(65536), -1, cycle_now, 0);
+            end
+        end
+        ingress.refill_len[5][side] = 2;
+        ingress.push(5, side, 1, random.below(65536), -1, cycle_now, 0);
+        ingress.push(5, side, 1, random.below(65536), -1, cycle_now, 0);
+        wait_cycles(500);
+        drain(1500);
+    end
+    ingress.refill_delay_min = 1;
+    ingress.refill_delay_max = 1;
 endtask
 
 // ============================================================================
