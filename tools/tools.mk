@@ -12,6 +12,7 @@ PNR_FLAGS  := -no_init -no_splash -threads $(THREADS) -exit
 export PNR_REPORT_HOOK := tools/pnr_report_hook.tcl
 export PNR_CTS_HOOK    := tools/pnr_cts_hook.tcl
 export PNR_CHECK_HOOK  := tools/pnr_check_hook.tcl
+export PNR_ECO_HOOK    := tools/pnr_eco_hook.tcl
 
 # Equivalence: eqcheck job of a tile netlist against its RTL
 EQUIV_TILE := tools/eq_tile.sh
@@ -23,3 +24,4 @@ EQUIV_TOOL_FILES := tools/eq_tile.sh tools/eq_tile.job.in
 PNR_TOOL_FILES   := tools/pnr_report_hook.tcl
 CTS_TOOL_FILES   := tools/pnr_cts_hook.tcl
 CHECK_TOOL_FILES := tools/pnr_check_hook.tcl
+ECO_TOOL_FILES   := tools/pnr_eco_hook.tcl
