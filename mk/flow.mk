@@ -129,7 +129,7 @@ tile-place: $(TILE_DIR)/6_placed.odb
 # Clock tree, routing and finish
 # ----------------------------------------------------------------------------
 TILE_TIMING_TCL := flow/tile/corners.tcl flow/tile/clock_report.tcl flow/tile/port_buffers.tcl \
-                   flow/tile/route_checks.tcl flow/tile/useful_skew.tcl
+                   flow/tile/route_checks.tcl flow/tile/useful_skew.tcl flow/tile/vt_swap.tcl
 
 $(TILE_DIR)/7_cts.odb: $(TILE_DIR)/6_placed.odb flow/tile/cts.tcl $(TILE_TIMING_TCL) $(TILE_TCL) \
                        $(CTS_TOOL_FILES) $(TILE_SDC) $(call tile_settings,routing clock repair)
@@ -143,25 +143,26 @@ $(TILE_DIR)/9_routed.odb: $(TILE_DIR)/8_global_route.odb flow/tile/detail_route.
                           $(TILE_TCL) $(TILE_SDC) $(call tile_settings,routing clock)
 	$(call run_stage,detail_route)
 
-$(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v &: \
+$(TILE_DIR)/10_finished.odb $(TILE_DIR)/finished.def $(TILE_DIR)/finished.v &: \
         $(TILE_DIR)/9_routed.odb flow/tile/finish.tcl flow/tile/final_report.tcl $(TILE_TIMING_TCL) \
         $(CHECK_TOOL_FILES) $(TILE_TCL) $(TILE_SDC) $(call tile_settings,routing clock wiring)
 	$(call run_stage,finish)
 
 tile-cts: $(TILE_DIR)/7_cts.odb
-tile-route: $(TILE_DIR)/final.odb
-	@cat $(TILE_DIR)/reports/final_summary.rpt
+tile-route: $(TILE_DIR)/10_finished.odb
+	@cat $(TILE_DIR)/reports/finished_summary.rpt
 
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
 # The platform's layer table with the LEF paths counted from the DEF's folder,
 # as the merge reads them; without them the vias are lost with a warning only.
+# SLVT comes in with the ECO.
 TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
-TILE_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(TILE_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(TILE_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt mk/flow.mk
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(TILE_LEFS) --reference-dir $(TILE_DIR)
 
@@ -213,32 +214,36 @@ tile-image: $(TILE_DIR)/final.def flow/tile/image.tcl
 	    > $(TILE_LOGS)/image.log 2>&1 || { tail -20 $(TILE_LOGS)/image.log; exit 1; }
 	@ls -la $(TILE_DIR)/reports/layout.png
 
-tile-final: tile-route tile-gds tile-views
+tile-final: tile-eco tile-gds tile-views
 
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-# A round on the routed tile with the parasitics of the last sign-off run,
-# which must have judged the final DEF as it stands. The result replaces the
-# final database, DEF, netlist and GDS, and the one before it is kept as
-# pre_eco.*, so that the views and a new sign-off run take the ECO.
-TILE_SIGNOFF_DIR ?= $(BUILD)/signoff/xbar_tile
+# Sign-off times the finished tile, and the ECO stage edits it on those
+# parasitics into the final one. sign-off exits 1 while timing fails, which
+# is what the ECO is for, so only its reports decide.
+TILE_SIGNOFF_DIR ?= $(BUILD)/signoff/xbar_tile_finished
 export TILE_SIGNOFF_DIR
-TILE_FINAL       := final.odb final.def final.v final.gds
 
-tile-eco: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds flow/tile/eco.tcl $(TILE_TIMING_TCL) $(TILE_TCL) \
-          $(CHECK_TOOL_FILES)
-	@for corner in SS FF; do \
-	    spef=$(TILE_SIGNOFF_DIR)/parasitics/$$corner.spef; \
-	    if [ ! -f $$spef ]; then echo "no sign-off parasitics at $$spef: run sign-off first"; exit 1; fi; \
-	    if [ $$spef -ot $(TILE_DIR)/final.def ]; then echo "$$spef is older than the final DEF: run sign-off again"; exit 1; fi; \
+$(TILE_SIGNOFF_DIR)/parasitics/SS.spef $(TILE_SIGNOFF_DIR)/parasitics/FF.spef &: \
+        $(TILE_DIR)/finished.def signoff/xbar_tile.toml $(TILE_SDC)
+	@mkdir -p $(TILE_LOGS)
+	@signoff run signoff/xbar_tile.toml -D tile=$(TILE_DIR) -D layout=finished --only timing --out $(TILE_SIGNOFF_DIR) -j 4 \
+	    > $(TILE_LOGS)/eco_signoff.log 2>&1; status=$$?; \
+	tail -3 $(TILE_LOGS)/eco_signoff.log; \
+	if [ $$status -gt 1 ]; then echo "sign-off of the finished tile stopped: $(TILE_LOGS)/eco_signoff.log"; exit 1; fi
+	@for file in parasitics/SS.spef parasitics/FF.spef timing/func/SS/setup.rpt; do \
+	    test -s $(TILE_SIGNOFF_DIR)/$$file || { echo "sign-off wrote no $$file"; exit 1; }; \
 	done
+
+$(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v &: \
+        $(TILE_DIR)/10_finished.odb $(TILE_SIGNOFF_DIR)/parasitics/SS.spef $(TILE_SIGNOFF_DIR)/parasitics/FF.spef \
+        flow/tile/eco.tcl flow/tile/final_report.tcl $(TILE_TIMING_TCL) $(CHECK_TOOL_FILES) $(ECO_TOOL_FILES) $(TILE_TCL) $(TILE_SDC) \
+        $(call tile_settings,routing clock wiring eco)
 	$(call run_stage,eco)
-	@$(MAKE) --no-print-directory TILE_DIR=$(TILE_DIR) $(TILE_DIR)/eco.gds
-	@for file in $(TILE_FINAL); do cp $(TILE_DIR)/$$file $(TILE_DIR)/pre_eco.$${file#final.}; done
-	@for file in $(TILE_FINAL); do cp $(TILE_DIR)/eco.$${file#final.} $(TILE_DIR)/$$file; done
-	@touch $(TILE_DIR)/final.gds
-	@echo "eco: final.* now hold the ECO; the layout before it is pre_eco.*"
+
+tile-eco: $(TILE_DIR)/final.odb
+	@cat $(TILE_DIR)/reports/final_summary.rpt
 
 # ----------------------------------------------------------------------------
 # Stage checks on bad databases

@@ -8,14 +8,16 @@ design  = "designs/xbar_tile.json"
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
-# A layout built in another folder is judged with -D tile=FOLDER.
+# A layout built in another folder is judged with -D tile=FOLDER, and the
+# layout before its ECO with -D layout=finished.
 [vars]
-tile = "build/tile"
+tile   = "build/tile"
+layout = "final"
 
 [files]
 synth = "$tile/synth.v"
-def   = "$tile/final.def"
-gds   = "$tile/final.gds"
+def   = "$tile/$layout.def"
+gds   = "$tile/$layout.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -20,6 +20,31 @@ if {[info exists ::env(TILE_VT)] && $::env(TILE_VT) ne ""} {
     set vt_flavours $::env(TILE_VT)
 }
 
+# The tile's timing ECO may swap cells of missed paths to SLVT, so sessions
+# on the final layout call read_final_flavours before reading any view.
+proc read_final_flavours {} {
+    global vt_flavours slow_libs typical_libs fast_libs cell_lefs lef_dir filler_cells
+    if {"SL" ni $vt_flavours} {
+        lappend vt_flavours SL
+    }
+    set filler_cells [flavour_fillers]
+    set slow_libs    [corner_libs SS]
+    set typical_libs [corner_libs TT]
+    set fast_libs    [corner_libs FF]
+    set cell_lefs [lmap vt $vt_flavours { string cat $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+}
+
+proc flavour_fillers {} {
+    global vt_flavours
+    set cells {}
+    foreach vt $vt_flavours {
+        foreach cell {FILLER FILLERxp5 DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1} {
+            lappend cells ${cell}_ASAP7_75t_$vt
+        }
+    }
+    return $cells
+}
+
 # ----------------------------------------------------------------------------
 # Liberty by corner
 # ----------------------------------------------------------------------------

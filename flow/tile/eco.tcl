@@ -9,9 +9,14 @@ source flow/tile/port_buffers.tcl
 source flow/tile/clock_report.tcl
 source flow/tile/route_checks.tcl
 source flow/tile/useful_skew.tcl
+source flow/tile/vt_swap.tcl
 set_thread_count $thread_count
 
-open_corners $final_db
+read_final_flavours
+open_corners $finished_db
+if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
+    read_lef -library [lindex $cell_lefs end]
+}
 read_tree_timing
 set block [ord::get_db_block]
 
@@ -65,12 +70,20 @@ set moved_nets [move_to_later_leaves $eco_leaf_reach $eco_leaf_target $eco_leaf_
 # ----------------------------------------------------------------------------
 # A repair runs only where its check misses the margin, so that a met
 # check gains no cells.
+# Sign-off reads port paths port_shift later than this session, so the
+# margin covers that as well.
+set setup_margin [expr {$eco_setup_margin + max(0.0, $port_shift)}]
+if {[info exists ::env(PNR_ECO_HOOK)] && $::env(PNR_ECO_HOOK) ne ""} {
+    source $::env(PNR_ECO_HOOK)
+}
+set slvt_cells [swap_to_slvt [expr {$setup_margin + $eco_slvt_extra}] $eco_slvt_rounds]
+puts "eco: [llength $slvt_cells] cells swapped to SLVT"
 repair_design
-if {[worst_slack -max] < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin
+if {[worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
 }
 if {[mend_port_buffers $port_buffer_cell]} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 }
 
 # Hold that the edits took under the margin gets one buffer at the pin where
@@ -153,14 +166,17 @@ if {$markers} {
     fail_stage "$markers router markers remain (see $report_dir/eco_drc.rpt)"
 }
 
-save_stage $eco_db
-write_def $eco_def
-write_verilog -remove_cells [concat $filler_cells $tap_cell] $eco_v
+save_stage $final_db
+write_def $final_def
+write_verilog -remove_cells [concat $filler_cells $tap_cell] $final_v
 
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $tile_dir/eco.spef
-read_spef $tile_dir/eco.spef
-report_corner_slack "eco"
+write_spef $tile_dir/final.spef
+read_spef $tile_dir/final.spef
+report_corner_slack "final"
+
+set summary_stage final
+source flow/tile/final_report.tcl

@@ -8,15 +8,15 @@ source flow/tile/clock_report.tcl
 # ----------------------------------------------------------------------------
 # Paths and limits
 # ----------------------------------------------------------------------------
-set paths $report_dir/final_paths.rpt
+set paths $report_dir/${summary_stage}_paths.rpt
 set fields {slew cap fanout}
 report_checks -scene slow -path_delay max -group_path_count 10 -fields $fields -digits 1  > $paths
 report_checks -scene fast -path_delay min -group_path_count 10 -fields $fields -digits 1 >> $paths
 report_checks -scene slow -path_delay min -group_path_count 3 -digits 1 >> $paths
-report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/final_limits.rpt
-report_clock_skew > $report_dir/final_clock.rpt
-report_clock_latency >> $report_dir/final_clock.rpt
-check_port_registers $report_dir/final_port_registers.rpt
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/${summary_stage}_limits.rpt
+report_clock_skew > $report_dir/${summary_stage}_clock.rpt
+report_clock_latency >> $report_dir/${summary_stage}_clock.rpt
+check_port_registers $report_dir/${summary_stage}_port_registers.rpt
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -72,10 +72,10 @@ lappend summary \
     core_area_um2     [format %.1f [core_area]] \
     utilization_pct   [format %.1f [expr {100 * $logic_area / [core_area]}]]
 
-set channel [open $report_dir/final_summary.rpt w]
+set channel [open $report_dir/${summary_stage}_summary.rpt w]
 foreach {key value} $summary {
     puts $channel [format "%-18s %s" $key $value]
 }
 close $channel
-puts [read [set channel [open $report_dir/final_summary.rpt]]]
+puts [read [set channel [open $report_dir/${summary_stage}_summary.rpt]]]
 close $channel

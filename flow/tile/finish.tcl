@@ -1,5 +1,5 @@
 # ============================================================================
-# finish.tcl : fill, final database and extracted timing of the tile
+# finish.tcl : fill, finished database and extracted timing of the tile
 # ============================================================================
 
 source flow/tile/settings.tcl
@@ -29,16 +29,17 @@ if {$markers} {
 # Databases
 # ----------------------------------------------------------------------------
 # Written before extraction, which drops the router's patches.
-save_stage $final_db
-write_def $final_def
-write_verilog -remove_cells [concat $filler_cells $tap_cell] $final_v
+save_stage $finished_db
+write_def $finished_def
+write_verilog -remove_cells [concat $filler_cells $tap_cell] $finished_v
 
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $tile_dir/final.spef
-read_spef $tile_dir/final.spef
-report_corner_slack "final"
+write_spef $tile_dir/finished.spef
+read_spef $tile_dir/finished.spef
+report_corner_slack "finished"
 
+set summary_stage finished
 source flow/tile/final_report.tcl

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/tile/settings.tcl
+read_final_flavours
 
 read_lef $tech_lef
 foreach lef $cell_lefs {

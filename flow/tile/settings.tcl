@@ -32,6 +32,9 @@ set placed_v     $tile_dir/placed.v
 set cts_db       $tile_dir/7_cts.odb
 set groute_db    $tile_dir/8_global_route.odb
 set routed_db    $tile_dir/9_routed.odb
+set finished_db  $tile_dir/10_finished.odb
+set finished_def $tile_dir/finished.def
+set finished_v   $tile_dir/finished.v
 set final_db     $tile_dir/final.odb
 set final_def    $tile_dir/final.def
 set final_v      $tile_dir/final.v
@@ -154,13 +157,8 @@ set port_buffer_cell     BUFx2_ASAP7_75t_R
 # gcells.
 set route_adjustment     0.15
 
-# Fill and decap in both flavours, so that every gap finds its implant
-set filler_cells {}
-foreach vt $vt_flavours {
-    foreach cell {FILLER FILLERxp5 DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1} {
-        lappend filler_cells ${cell}_ASAP7_75t_$vt
-    }
-}
+# Fill and decap in every flavour, so that every gap finds its implant
+set filler_cells [flavour_fillers]
 
 # ----------------------------------------------------------------------------
 # Views
@@ -173,10 +171,12 @@ set view_corners         {SS TT FF}
 # ----------------------------------------------------------------------------
 set eco_signoff_dir      [expr {[info exists ::env(TILE_SIGNOFF_DIR)] ? $::env(TILE_SIGNOFF_DIR) : "build/signoff/xbar_tile"}]
 set eco_spef_dir         $eco_signoff_dir/parasitics
-set eco_db               $tile_dir/eco.odb
-set eco_def              $tile_dir/eco.def
-set eco_v                $tile_dir/eco.v
 set eco_setup_margin     2
+
+# Logic of paths under the setup margin plus this much (ps) goes to SLVT,
+# in up to this many rounds.
+set eco_slvt_extra       8
+set eco_slvt_rounds      4
 set eco_hold_margin      5
 set eco_hold_buffer      BUFx2_ASAP7_75t_R
 set eco_hold_room        50

@@ -81,6 +81,42 @@ proc clock_arrival {pin} {
 # gives twenty. Each move is timed again and taken back if it misses, and a
 # leaf net gains or loses one register at most, since the registers that
 # stay on it see its new load. The nets whose pins changed are returned.
+# The clock gate or port that a clock net hangs from, through buffers and
+# inverters of the tree.
+proc clock_root {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+                break
+            }
+        }
+        if {$input eq ""} {
+            return [$inst getName]
+        }
+        set net $input
+    }
+}
+
+# A register moves only to a leaf under its own clock gate, so that its
+# enable stays as it was.
 proc move_to_later_leaves {reach target margin {port_shift 0}} {
     set block [ord::get_db_block]
     set leaves {}
@@ -93,7 +129,7 @@ proc move_to_later_leaves {reach target margin {port_shift 0}} {
         set inst [$block findInst [get_full_name [$driver instance]]]
         if {$inst eq "NULL"} continue
         lassign [$inst getLocation] x y
-        dict set leaves $name [list [clock_arrival $pin] $x $y]
+        dict set leaves $name [list [clock_arrival $pin] $x $y [clock_root $name]]
     }
     set touched {}
     set moved 0
@@ -113,11 +149,12 @@ proc move_to_later_leaves {reach target margin {port_shift 0}} {
         set own [get_full_name [get_nets -of_objects $clock_pin]]
         if {[dict exists $touched $own]} continue
         lassign [[$block findInst $register] getLocation] rx ry
+        set own_root [lindex [dict get $leaves $own] 3]
         set choices {}
         dict for {name entry} $leaves {
-            lassign $entry arrival x y
+            lassign $entry arrival x y root
             set later [expr {$arrival - $now}]
-            if {$name eq $own || [dict exists $touched $name]} continue
+            if {$name eq $own || $root ne $own_root || [dict exists $touched $name]} continue
             if {$later < $need || $later > $spare - $margin} continue
             set distance [expr {abs($x - $rx) + abs($y - $ry)}]
             if {$distance <= [dbu $reach]} {

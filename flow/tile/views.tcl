@@ -15,6 +15,7 @@ if {$corner ni $view_corners} {
 }
 file mkdir $view_dir
 
+read_final_flavours
 foreach lib [corner_libs $corner] {
     read_liberty $lib
 }

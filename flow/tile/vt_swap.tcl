@@ -1,0 +1,37 @@
+# ============================================================================
+# vt_swap.tcl : SLVT twins for cells of missed paths
+# ============================================================================
+
+# Logic cells of paths under the margin (ps) go to their SLVT twin, which
+# has the same footprint and pins, so no wire moves. Registers keep their
+# flavour, since a faster launch eats the fast corner's hold. Returns the
+# cells swapped.
+proc swap_to_slvt {margin rounds} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set swapped {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin]
+        set count 0
+        foreach path $paths {
+            foreach ref [get_property $path points] {
+                set pin [get_property $ref pin]
+                if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+                set inst [$block findInst [get_full_name [get_property $pin instance]]]
+                if {$inst eq "NULL"} continue
+                set name [[$inst getMaster] getName]
+                if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} continue
+                if {[regexp {^(SDF|DFF|ICG)} $name]} continue
+                set twin [$db findMaster ${stem}SL]
+                if {$twin eq "NULL"} continue
+                $inst swapMaster $twin
+                lappend swapped [$inst getName]
+                incr count
+            }
+        }
+        puts [format "slvt swap round %d: %d paths under %.1f ps, %d cells swapped, setup WNS %.1f ps" \
+            $round [llength $paths] $margin $count [worst_slack -max]]
+        if {$count == 0} break
+    }
+    return $swapped
+}
