@@ -2,13 +2,27 @@
 # signoff.mk : whole rebuild and sign-off of both levels
 # ============================================================================
 
-.PHONY: signoff signoff-tile signoff-row
+.PHONY: signoff signoff-tile signoff-row signoff-scripts row-final
 
-# Each level to GDS, then its whole sign-off run, tile first
-signoff: signoff-tile signoff-row
+SIGNOFF_SCRIPTS := scan-shift reset-x flat-timing floorplan-metrics power sram-enables ir-drop
 
+# Every level and script runs even when one before it fails, since each
+# failure is listed work; the exit status still reports any of them.
+signoff:
+	@$(MAKE) --no-print-directory -k signoff-tile signoff-row signoff-scripts; status=$$?; \
+	echo "make signoff: exit $$status; verdicts in $(BUILD)/signoff/*/report.json"; \
+	exit $$status
+
+# The tile to GDS through its ECO, then its whole sign-off run
 signoff-tile: tile-final
-	signoff run signoff/xbar_tile.toml --out $(BUILD)/signoff/xbar_tile -j 4
+	signoff run signoff/xbar_tile.toml --record --out $(BUILD)/signoff/xbar_tile -j 4
 
-signoff-row: signoff-tile row-gds
-	signoff run signoff/xbar_row.toml --out $(BUILD)/signoff/xbar_row -j 4
+# The row on the tile's final views, which the row's own make reads at start
+row-final: tile-final
+	@$(MAKE) --no-print-directory row-gds ROW_TILE_VIEWS=final
+
+signoff-row: row-final
+	signoff run signoff/xbar_row.toml --record --out $(BUILD)/signoff/xbar_row -j 4
+
+signoff-scripts: row-final
+	@$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS)
