@@ -92,7 +92,11 @@ set rail_width      0.018
 set rail_pitch      0.54
 set m5_strap_width  0.12
 set m5_strap_space  0.072
-set m5_strap_pitch  10.8
+
+# The gaps between SRAM pairs are 12.4 um wide inside their halos, and at a
+# pitch of 10.8 um some held no M5 strap, so their rails hung from straps
+# far away (86 mV at 1.25 times full load). At 5.4 um each gap holds two.
+set m5_strap_pitch  5.4
 set m5_strap_offset 2.0
 set m6_strap_width  0.288
 set m6_strap_space  0.096
