@@ -38,6 +38,9 @@ read_sdc -read_dir /opt/signoff constraints/xbar_row.sdc
 set_clock_latency 0 [get_clocks {clk pclk}]
 set_dont_touch [get_cells -quiet *u_icg]
 
+# The reset bypass cells keep their form, which case analysis can follow.
+set_dont_touch [get_cells -quiet {*u_bypass_inv *u_bypass_mux}]
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
