@@ -2,6 +2,7 @@
   "top": "xbar_row",
   "files": [
     "rtl/common/clock_gate.sv",
+    "rtl/common/reset_bypass.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/synchronizer.sv",
     "rtl/tile/alloc_accept.sv",

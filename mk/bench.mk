@@ -13,7 +13,8 @@ BENCH_RTL     ?= $(filter %_pkg.sv,$(BENCH_RTL_ALL)) $(filter-out %_pkg.sv,$(BEN
 BENCH_MODELS  := tb/models/sram_monitor_pkg.sv tb/models/fakeregfile_128x64.sv
 BENCH_TB      := tb/xbar_tb_pkg.sv tb/apb_master.sv tb/xbar_row_tb.sv
 BENCH_HEADERS := $(wildcard tb/*.svh)
-BENCH_CELLS   := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_CELLS   := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                 asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 BENCH_BIN     := $(BENCH_DIR)/obj/xbar_row_tb
 
 BENCH_VFLAGS := --binary --timing -j 4 --threads 1 --timescale 1ns/1ps \

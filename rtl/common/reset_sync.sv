@@ -24,6 +24,11 @@ module reset_sync (
     end
 
     // Scan bypass
-    assign rst_out_n = test_mode ? rst_in_n : second;
+    reset_bypass u_bypass (
+        .test_mode  (test_mode),
+        .rst_in_n   (rst_in_n),
+        .rst_sync_n (second),
+        .rst_out_n  (rst_out_n)
+    );
 
 endmodule
