@@ -76,3 +76,52 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+# clk and pclk are asynchronous. The APB bridge passes a request toggle to
+# clk and an acknowledge toggle back, each through four flops, and each half
+# is held in reset by the other domain's reset copy (two plain flops).
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_apb_bridge_pclk.req_toggle", "u_apb_bridge_clk.ack_toggle"]
+stages   = 4
+gated_by = ["u_apb_bridge_clk.u_apb_reset_sync.stage", "u_apb_bridge_pclk.u_core_reset_sync.stage"]
+reason   = "bridge request and acknowledge toggles; each half is also cleared by the other domain's reset copy"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge_pclk.req_write", "u_apb_bridge_pclk.req_addr", "u_apb_bridge_pclk.req_wdata"]
+to     = ["u_apb_bridge_clk.access_write", "u_apb_bridge_clk.access_addr", "u_apb_bridge_clk.access_wdata"]
+reason = "request word held from its toggle until the acknowledge; clk loads it on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge_clk.rsp_rdata", "u_apb_bridge_clk.rsp_error"]
+to     = ["u_apb_slave.apb_prdata", "u_apb_slave.apb_pslverr"]
+reason = "response word held from the acknowledge toggle until the next request; pclk loads it on the synchronized toggle"
+
+# Each reset asserts at once in its own domain and leaves it through two
+# flops, and reaches the other domain through a plain two-flop copy.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.first", "u_core_reset_sync.second", "u_apb_bridge_pclk.u_core_reset_sync.stage"]
+modes  = ["func"]
+reason = "core reset synchronizer, and the APB half's copy of the core reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.first", "u_apb_reset_sync.second", "u_apb_bridge_clk.u_apb_reset_sync.stage"]
+modes  = ["func"]
+reason = "APB reset synchronizer, and the core half's copy of the APB reset"
+
+# In capture, test_mode takes both resets past their synchronizers to the
+# registers, and the tester changes them only while the clocks are stopped.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["capture"]
+reason = "reset bypass of test mode; resets change only with the clocks stopped"
