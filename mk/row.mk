@@ -22,7 +22,7 @@ ROW_VIEWS := $(ROW_VIEW_DIR)/xbar_tile.lef $(ROW_VIEW_DIR)/xbar_tile_SS.lib
 export ROW_BUILD
 export ROW_TILE_VIEW_DIR := $(ROW_VIEW_DIR)
 
-.PHONY: row-views row-place row-cts row-groute row-route row-gds row-checks row-checks-bad row-floorplan-check row-floorplan-check-bad \
+.PHONY: row-views row-place row-cts row-groute row-route row-gds row-handoff row-checks row-checks-bad row-floorplan-check row-floorplan-check-bad \
         row-bumps row-bumps-check row-bumps-bad row-picture row-early row-ci row-clean
 
 # ----------------------------------------------------------------------------
@@ -183,6 +183,30 @@ $(ROW_BUILD)/final.gds: $(ROW_BUILD)/final.def $(ROW_BUILD)/klayout.lyt $(BUILD)
 	@mv $(ROW_BUILD)/merging.gds $@
 
 row-gds: $(ROW_BUILD)/final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# One session for each corner, in func mode, from constraints without port
+# drivers
+ROW_HANDOFF := $(foreach corner,SS TT FF,$(ROW_BUILD)/handoff/xbar_row_$(corner).lib)
+
+$(ROW_BUILD)/handoff/xbar_row_%.lib: $(ROW_BUILD)/final.odb flow/row/handoff.tcl $(ROW_TCL) constraints/xbar_row.sdc \
+                                     $(ROW_VIEW_DIR)/xbar_tile_%.lib
+	@mkdir -p $(ROW_LOGS)
+	@if ROW_CORNER=$* ROW_MODE=func SDC_NO_DRIVERS=1 $(PNR) $(PNR_FLAGS) flow/row/handoff.tcl \
+	        > $(ROW_LOGS)/handoff_$*.log 2>&1; then \
+	    grep "^hand-off" $(ROW_LOGS)/handoff_$*.log; \
+	else \
+	    tail -20 $(ROW_LOGS)/handoff_$*.log; echo "hand-off views $* failed: $(ROW_LOGS)/handoff_$*.log"; exit 1; \
+	fi
+
+# The slow session also writes the abstract, netlist and constraints.
+$(ROW_BUILD)/handoff/xbar_row.lef $(ROW_BUILD)/handoff/xbar_row.v $(ROW_BUILD)/handoff/xbar_row.sdc: \
+        $(ROW_BUILD)/handoff/xbar_row_SS.lib
+
+row-handoff: $(ROW_HANDOFF) $(ROW_BUILD)/handoff/xbar_row.lef
+	@ls $(ROW_BUILD)/handoff
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -19,7 +19,7 @@ signoff-tile: tile-final
 
 # The row on the tile's final views, which the row's own make reads at start
 row-final: tile-final
-	@$(MAKE) --no-print-directory row-gds ROW_TILE_VIEWS=final
+	@$(MAKE) --no-print-directory row-gds row-handoff ROW_TILE_VIEWS=final
 
 signoff-row: row-final
 	signoff run signoff/xbar_row.toml --record --out $(BUILD)/signoff/xbar_row -j 4
