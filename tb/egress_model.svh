@@ -96,6 +96,16 @@ class egress_model;
         return 1;
     endfunction
 
+    // Every partner has drained its buffer and announced it again
+    function bit all_returned();
+        for (int out = 0; out < PORTS; out++) begin
+            if (occupancy[out] != 0 || to_announce[out] != 0) begin
+                return 0;
+            end
+        end
+        return 1;
+    endfunction
+
     // Credits the row holds and has not used
     function longint row_credits(int out);
         return announced[out] - received[out];

@@ -520,7 +520,9 @@ endtask
 // lengths: 2 to 8 flits back to back, small credit counts, stream rates
 // ============================================================================
 task automatic run_lengths();
-    real rate;
+    real    rate;
+    real    share;
+    longint shared;
     all_buffers(100, 1, 100);
     for (int out = 0; out < PORTS; out++) begin
         egress.buffer[out] = 8 + out % 3;
@@ -564,6 +566,30 @@ task automatic run_lengths();
         egress.hold[out] = 0;
     end
     drain(1000);
+
+    // Again with 15 held credits, output o is offered a 4-flit packet from
+    // input o+5, a second 4-flit packet from input o+7 two slots later and
+    // an 8-flit packet from input o+6 two slots after that. The second
+    // final leaves 7 credits, so the 8-flit packet must wait for the
+    // partner, also in the cycle in which that final takes its flits and
+    // the output is no longer held. The pointer then stands at input o+6,
+    // ahead of the stale request of input o+7.
+    for (int waited = 0; waited < 200 && !egress.all_returned(); waited++) begin
+        wait_cycles(1);
+    end
+    for (int out = 0; out < PORTS; out++) begin
+        egress.hold[out] = 1;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+        ingress.push(port, (port + 11) % PORTS, 3, random.below(65536), -1, cycle_now + 2, 0);
+        ingress.push(port, (port + 9) % PORTS, 3, random.below(65536), -1, cycle_now + 6, 0);
+        ingress.push(port, (port + 10) % PORTS, 7, random.below(65536), -1, cycle_now + 10, 0);
+    end
+    wait_cycles(150);
+    for (int out = 0; out < PORTS; out++) begin
+        egress.hold[out] = 0;
+    end
+    drain(1000);
     for (int out = 0; out < 8; out++) begin
         egress.set_buffer(out, 100);
         egress.set_drain(out, 1, 100);
@@ -590,14 +616,27 @@ task automatic run_lengths();
     end
     drain(4000);
 
-    // Streams of equal packets, one length on each pair
+    // Streams of equal packets, one length on each pair. Beside them inputs
+    // 4 and 7 share output 15, whose 15 credits cover one grant, so that it
+    // grants in iteration 2 and its pointer must move on those finals.
     for (int flits = 2; flits <= 8; flits++) begin
         source(8 + flits - 2, 1.0, 16'(1) << (flits - 2), flits, flits);
     end
+    source(4, 1.0, 16'h8000, 2, 2);
+    source(7, 1.0, 16'h8000, 2, 2);
     wait_cycles(300);
     board.start_window(cycle_now);
     wait_cycles(1500);
     board.stop_window(cycle_now);
+    shared = board.window_grants_io[4][15] + board.window_grants_io[7][15];
+    for (int port = 4; port <= 7; port += 3) begin
+        share = (shared == 0) ? 0.0 : real'(board.window_grants_io[port][15]) / real'(shared);
+        $display("note: input %0d has %0.3f of %0d grants of output 15", port, share, shared);
+        if (shared < 40 || share < 0.4 || share > 0.6) begin
+            bench_error($sformatf("input %0d has %0.3f of %0d grants of output 15, expected near 0.5", port, share,
+                                  shared));
+        end
+    end
     for (int flits = 2; flits <= 8; flits++) begin
         rate = board.window_gbps(flits - 2, period_ns);
         $display("note: %0d-flit stream %0.1f Gb/s, expected %0.1f", flits, rate, stream_gbps(flits));
