@@ -107,33 +107,53 @@ module xbar_slice (
         end
     end
 
+    // One gate of each output clocks its select copies, hold count and data
+    // bits. It opens on a final match to the output, while the select is
+    // set, and in the cycle after the select clears, when the data returns
+    // to 0. A hold count is never set without its select.
+    logic [15:0] output_clk;
+    logic [15:0] selected;
+    logic [15:0] selected_last;
+
+    for (genvar o = 0; o < 16; o++) begin : g_gate
+        clock_gate u_output_gate (
+            .clk         (clk),
+            .enable      ((hit[o] != 16'd0) | selected[o] | selected_last[o] | ~rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (output_clk[o])
+        );
+    end
+
     // Each select is kept twice, one copy for each half of the data bits, so
     // that a select bit drives 16 mux gates.
     logic [15:0] select_low  [16];
     logic [15:0] select_high [16];
-    logic [2:0]  hold        [16];
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            for (int o = 0; o < 16; o++) begin
-                select_low[o]  <= '0;
-                select_high[o] <= '0;
-                hold[o]        <= 3'd0;
-            end
-        end else begin
-            for (int o = 0; o < 16; o++) begin
-                if (hit[o] != 16'd0) begin
-                    select_low[o]  <= hit[o];
-                    select_high[o] <= hit[o];
-                    hold[o]        <= hit_len[o];
-                end else if (hold[o] != 3'd0) begin
-                    hold[o] <= hold[o] - 3'd1;
-                end else begin
-                    select_low[o]  <= '0;
-                    select_high[o] <= '0;
-                end
+    for (genvar o = 0; o < 16; o++) begin : g_select
+        logic [15:0] low_q;
+        logic [15:0] high_q;
+        logic [2:0]  hold_q;
+
+        always_ff @(posedge output_clk[o]) begin
+            if (!rst_n) begin
+                low_q  <= '0;
+                high_q <= '0;
+                hold_q <= 3'd0;
+            end else if (hit[o] != 16'd0) begin
+                low_q  <= hit[o];
+                high_q <= hit[o];
+                hold_q <= hit_len[o];
+            end else if (hold_q != 3'd0) begin
+                hold_q <= hold_q - 3'd1;
+            end else begin
+                low_q  <= '0;
+                high_q <= '0;
             end
         end
+
+        assign select_low[o]  = low_q;
+        assign select_high[o] = high_q;
+        assign selected[o]    = low_q != 16'd0;
     end
 
     // ------------------------------------------------------------------------
@@ -151,10 +171,26 @@ module xbar_slice (
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int o = 0; o < 16; o++) begin
-            egr_data[32*o +: 32] <= switched[o];
+    // Without a select the mux gives 0, so an output register that loaded
+    // once after its select cleared holds 0 in the idle cycles that follow.
+    for (genvar o = 0; o < 16; o++) begin : g_output
+        logic        last_q;
+        logic [31:0] data_q;
+
+        always_ff @(posedge output_clk[o]) begin
+            if (!rst_n) begin
+                last_q <= 1'b0;
+            end else begin
+                last_q <= selected[o];
+            end
         end
+
+        always_ff @(posedge output_clk[o]) begin
+            data_q <= switched[o];
+        end
+
+        assign selected_last[o]     = last_q;
+        assign egr_data[32*o +: 32] = data_q;
     end
 
 endmodule
