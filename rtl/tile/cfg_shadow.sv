@@ -5,6 +5,7 @@
 module cfg_shadow (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic [2:0]   tile_id,
     input  logic         cfg_valid,
     input  logic [5:0]   cfg_addr,
@@ -41,8 +42,20 @@ module cfg_shadow (
     // ------------------------------------------------------------------------
     // Global fields
     // ------------------------------------------------------------------------
+    // The global fields and the clear pulse share one gate, which opens on
+    // any config bus write and in the cycle after a group write, when the
+    // pulse falls.
+    logic global_clk;
+
+    clock_gate u_global_gate (
+        .clk         (clk),
+        .enable      (cfg_valid | group_clear | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (global_clk)
+    );
+
     // Only this tile's two enable bits are kept.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge global_clk) begin
         if (!rst_n) begin
             port_enable   <= 2'b11;
             w_d           <= 2'd1;
@@ -69,22 +82,32 @@ module cfg_shadow (
     // ------------------------------------------------------------------------
     // Group lists
     // ------------------------------------------------------------------------
-    logic [17:0] group_list [16];
+    // Writes are rare, so one gate serves all 16 lists.
+    logic list_clk;
+
+    clock_gate u_list_gate (
+        .clk         (clk),
+        .enable      (group_write | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (list_clk)
+    );
 
     for (genvar g = 0; g < 16; g++) begin : g_group
-        always_ff @(posedge clk) begin
+        logic [17:0] list_q;
+
+        always_ff @(posedge list_clk) begin
             if (!rst_n) begin
-                group_list[g] <= 18'(g);
-            end else if (group_write && (cfg_addr[3:0] == 4'(g))) begin
-                group_list[g] <= cfg_data[17:0];
+                list_q <= 18'(g);
+            end else if (cfg_addr[3:0] == 4'(g)) begin
+                list_q <= cfg_data[17:0];
             end
         end
 
-        assign group_lists[18*g +: 18] = group_list[g];
+        assign group_lists[18*g +: 18] = list_q;
     end
 
     // Clear pulse, in step with the new list
-    always_ff @(posedge clk) begin
+    always_ff @(posedge global_clk) begin
         if (!rst_n) begin
             group_clear <= 1'b0;
         end else begin
@@ -92,7 +115,7 @@ module cfg_shadow (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge global_clk) begin
         if (group_write) begin
             group_clear_index <= cfg_addr[3:0];
         end

@@ -5,6 +5,7 @@
 module desc_in (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        enable,
     input  logic        ing_desc_valid,
     output logic        ing_desc_ready,
@@ -50,13 +51,25 @@ module desc_in (
     end
 
     // Head entry
-    always_ff @(posedge clk) begin
+    logic head_load;
+    logic head_clk;
+
+    assign head_load = (desc_take & second_valid) | (accept & (desc_take | ~desc_valid));
+
+    clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_load),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
         if (desc_take & second_valid) begin
             desc_slot  <= second_slot;
             desc_len   <= second_len;
             desc_group <= second_group;
             desc_hash  <= second_hash;
-        end else if (accept & (desc_take | ~desc_valid)) begin
+        end else begin
             desc_slot  <= ing_desc_slot;
             desc_len   <= arriving_len;
             desc_group <= ing_desc_group;
@@ -65,13 +78,23 @@ module desc_in (
     end
 
     // Skid entry
-    always_ff @(posedge clk) begin
-        if (accept & desc_valid & ~desc_take) begin
-            second_slot  <= ing_desc_slot;
-            second_len   <= arriving_len;
-            second_group <= ing_desc_group;
-            second_hash  <= ing_desc_hash;
-        end
+    logic skid_load;
+    logic skid_clk;
+
+    assign skid_load = accept & desc_valid & ~desc_take;
+
+    clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_load),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+        second_slot  <= ing_desc_slot;
+        second_len   <= arriving_len;
+        second_group <= ing_desc_group;
+        second_hash  <= ing_desc_hash;
     end
 
 endmodule

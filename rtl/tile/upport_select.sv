@@ -154,7 +154,18 @@ module upport_select #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Stage data loads only with a descriptor. Later stages read it only
+    // behind their valid bits.
+    logic s1_clk;
+
+    clock_gate u_s1_gate (
+        .clk         (clk),
+        .enable      (desc_take),
+        .test_enable (scan_en),
+        .gated_clk   (s1_clk)
+    );
+
+    always_ff @(posedge s1_clk) begin
         s1_slot            <= desc_slot;
         s1_len             <= desc_len;
         s1_group           <= desc_group;
@@ -191,9 +202,18 @@ module upport_select #(
         end
     end
 
+    logic s2_clk;
+
+    clock_gate u_s2_gate (
+        .clk         (clk),
+        .enable      (s1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s2_clk)
+    );
+
     // A group clear after the list was read makes the stored index stale,
     // so the update of this descriptor is dropped.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge s2_clk) begin
         s2_slot            <= s1_slot;
         s2_len             <= s1_len;
         s2_group           <= s1_group;
@@ -278,7 +298,16 @@ module upport_select #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic enq_clk;
+
+    clock_gate u_enq_gate (
+        .clk         (clk),
+        .enable      (s2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (enq_clk)
+    );
+
+    always_ff @(posedge enq_clk) begin
         enq_output <= final_output;
         enq_slot   <= s2_slot;
         enq_len    <= s2_len;

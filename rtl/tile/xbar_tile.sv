@@ -96,6 +96,7 @@ module xbar_tile #(
     cfg_shadow u_cfg_shadow (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .tile_id           (tile_id),
         .cfg_valid         (cfg_valid),
         .cfg_addr          (cfg_addr),
@@ -160,6 +161,7 @@ module xbar_tile #(
         desc_in u_desc_in (
             .clk            (clk),
             .rst_n          (rst_n),
+            .scan_en        (scan_en),
             .enable         (port_enable[j]),
             .ing_desc_valid (ing_desc_valid[j]),
             .ing_desc_ready (ing_desc_ready[j]),
