@@ -65,8 +65,9 @@ The ingress must present the first flit of a granted packet exactly 4 cycles
 after the cycle in which ``ing_grant_valid`` is 1, and the other flits in the
 cycles that follow, with ``ing_flit_valid`` set. The row sends it on its
 output 6 cycles after the grant and holds no flit back. ``egr_data`` is the
-flit as received. The egress partner starts with no credits outstanding after
-reset and announces its buffer by ``egr_credit`` pulses, at most 127 in all.
+flit as received, and is 0 in each cycle in which ``egr_valid`` is 0. The
+egress partner starts with no credits outstanding after reset and announces
+its buffer by ``egr_credit`` pulses, at most 127 in all.
 It sends its first pulse no earlier than 4 ``clk`` cycles after ``rst_n`` is
 released. Pulses in the cycles before that can be lost while the row's reset
 synchronizer releases.

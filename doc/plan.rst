@@ -152,12 +152,43 @@ the core reset has released (at most 3 ``pclk`` cycles).
 ---------------
 
 Clock gates (``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``) sit behind the
-wrapper ``clock_gate``. They gate the tile's input flit registers by
-``ing_flit_valid``, the flowlet table and queue state by their write enables,
-and each SRAM's ``rclk`` and ``wclk`` by its read and write enables. An SRAM is
-therefore clocked only in cycles that access it, and never while idle. A gate
-in front of flops with a synchronous reset is also enabled while that reset is
-asserted, so those flops take their reset while no write is under way.
+wrapper ``clock_gate``. A gate is enabled in the cycles in which its registers
+can load a new value, and serves at least 16 registers. They gate the tile's
+input flit registers by ``ing_flit_valid``, the flowlet table and queue state
+by their write enables, and each SRAM's ``rclk`` and ``wclk`` by its read and
+write enables. An SRAM is therefore clocked only in cycles that
+access it, and never while idle. A gate in front of flops with a synchronous
+reset is also enabled while that reset is asserted, so those flops take their
+reset while no write is under way.
+
+One gate of each output in the crossbar slice clocks its two select copies,
+its hold count and its 32 output data bits. It is enabled in the cycle of a
+final match to that output, while the select is set, and in the one cycle
+after the select clears, which returns ``egr_data`` to 0. The output register
+then holds 0 with its clock stopped. The configuration shadow has one gate for
+the group lists and one for the global fields, enabled by config bus writes.
+The descriptor skid buffer is gated by its loads, and each data stage of the
+up-port selector by the valid bit of the stage before it. The allocator, the
+egress control, the queue control, the flowlet time base and the valid bits
+stay on the ungated clock, 598 registers in all.
+
+The gated registers of one tile, counted from the RTL, are given below.
+
+.. table:: Gated registers of a tile
+
+   =================  =========  =====  =========  ==============================
+   unit               instances  gates  registers  enables
+   =================  =========  =====  =========  ==============================
+   ``xbar_slice``     1          33     1,856      flit valid, phase 0, output
+                                                   active
+   ``voq_ctrl``       2          100    1,102      enqueue, dequeue, link load,
+                                                   starvation count, SRAM write
+   ``flowlet_table``  2          32     864        entry update, clear, sweep
+   ``upport_select``  2          6      514        stage valid
+   ``cfg_shadow``     1          2      321        config bus write
+   ``desc_in``        2          4      124        head and skid load
+   total                         177    4,781      of 5,379 registers
+   =================  =========  =====  =========  ==============================
 
 2.4 Scan
 --------
