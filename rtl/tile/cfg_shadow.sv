@@ -42,20 +42,19 @@ module cfg_shadow (
     // ------------------------------------------------------------------------
     // Global fields
     // ------------------------------------------------------------------------
-    // The global fields and the clear pulse share one gate, which opens on
-    // any config bus write and in the cycle after a group write, when the
-    // pulse falls.
-    logic global_clk;
+    // One gate serves the whole shadow. It opens on any config bus write and
+    // in the cycle after a group write, when the clear pulse falls.
+    logic shadow_clk;
 
-    clock_gate u_global_gate (
+    clock_gate u_shadow_gate (
         .clk         (clk),
         .enable      (cfg_valid | group_clear | ~rst_n),
         .test_enable (scan_en),
-        .gated_clk   (global_clk)
+        .gated_clk   (shadow_clk)
     );
 
     // Only this tile's two enable bits are kept.
-    always_ff @(posedge global_clk) begin
+    always_ff @(posedge shadow_clk) begin
         if (!rst_n) begin
             port_enable   <= 2'b11;
             w_d           <= 2'd1;
@@ -82,23 +81,13 @@ module cfg_shadow (
     // ------------------------------------------------------------------------
     // Group lists
     // ------------------------------------------------------------------------
-    // Writes are rare, so one gate serves all 16 lists.
-    logic list_clk;
-
-    clock_gate u_list_gate (
-        .clk         (clk),
-        .enable      (group_write | ~rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (list_clk)
-    );
-
     for (genvar g = 0; g < 16; g++) begin : g_group
         logic [17:0] list_q;
 
-        always_ff @(posedge list_clk) begin
+        always_ff @(posedge shadow_clk) begin
             if (!rst_n) begin
                 list_q <= 18'(g);
-            end else if (cfg_addr[3:0] == 4'(g)) begin
+            end else if (group_write && (cfg_addr[3:0] == 4'(g))) begin
                 list_q <= cfg_data[17:0];
             end
         end
@@ -107,7 +96,7 @@ module cfg_shadow (
     end
 
     // Clear pulse, in step with the new list
-    always_ff @(posedge global_clk) begin
+    always_ff @(posedge shadow_clk) begin
         if (!rst_n) begin
             group_clear <= 1'b0;
         end else begin
@@ -115,7 +104,7 @@ module cfg_shadow (
         end
     end
 
-    always_ff @(posedge global_clk) begin
+    always_ff @(posedge shadow_clk) begin
         if (group_write) begin
             group_clear_index <= cfg_addr[3:0];
         end

@@ -50,26 +50,24 @@ module desc_in (
         end
     end
 
-    // Head entry
-    logic head_load;
-    logic head_clk;
+    // Both entries load only on an accept or a take, so they share a gate
+    logic entry_clk;
 
-    assign head_load = (desc_take & second_valid) | (accept & (desc_take | ~desc_valid));
-
-    clock_gate u_head_gate (
+    clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (head_load),
+        .enable      (accept | desc_take),
         .test_enable (scan_en),
-        .gated_clk   (head_clk)
+        .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge head_clk) begin
+    // Head entry
+    always_ff @(posedge entry_clk) begin
         if (desc_take & second_valid) begin
             desc_slot  <= second_slot;
             desc_len   <= second_len;
             desc_group <= second_group;
             desc_hash  <= second_hash;
-        end else begin
+        end else if (accept & (desc_take | ~desc_valid)) begin
             desc_slot  <= ing_desc_slot;
             desc_len   <= arriving_len;
             desc_group <= ing_desc_group;
@@ -78,23 +76,13 @@ module desc_in (
     end
 
     // Skid entry
-    logic skid_load;
-    logic skid_clk;
-
-    assign skid_load = accept & desc_valid & ~desc_take;
-
-    clock_gate u_skid_gate (
-        .clk         (clk),
-        .enable      (skid_load),
-        .test_enable (scan_en),
-        .gated_clk   (skid_clk)
-    );
-
-    always_ff @(posedge skid_clk) begin
-        second_slot  <= ing_desc_slot;
-        second_len   <= arriving_len;
-        second_group <= ing_desc_group;
-        second_hash  <= ing_desc_hash;
+    always_ff @(posedge entry_clk) begin
+        if (accept & desc_valid & ~desc_take) begin
+            second_slot  <= ing_desc_slot;
+            second_len   <= arriving_len;
+            second_group <= ing_desc_group;
+            second_hash  <= ing_desc_hash;
+        end
     end
 
 endmodule

@@ -154,18 +154,19 @@ module upport_select #(
         end
     end
 
-    // Stage data loads only with a descriptor. Later stages read it only
-    // behind their valid bits.
-    logic s1_clk;
+    // One gate clocks the data of all three stages while a descriptor is
+    // taken or in flight. Each stage reads the one before only behind its
+    // valid bit.
+    logic stage_clk;
 
-    clock_gate u_s1_gate (
+    clock_gate u_stage_gate (
         .clk         (clk),
-        .enable      (desc_take),
+        .enable      (desc_take | s1_valid | s2_valid),
         .test_enable (scan_en),
-        .gated_clk   (s1_clk)
+        .gated_clk   (stage_clk)
     );
 
-    always_ff @(posedge s1_clk) begin
+    always_ff @(posedge stage_clk) begin
         s1_slot            <= desc_slot;
         s1_len             <= desc_len;
         s1_group           <= desc_group;
@@ -202,18 +203,9 @@ module upport_select #(
         end
     end
 
-    logic s2_clk;
-
-    clock_gate u_s2_gate (
-        .clk         (clk),
-        .enable      (s1_valid),
-        .test_enable (scan_en),
-        .gated_clk   (s2_clk)
-    );
-
     // A group clear after the list was read makes the stored index stale,
     // so the update of this descriptor is dropped.
-    always_ff @(posedge s2_clk) begin
+    always_ff @(posedge stage_clk) begin
         s2_slot            <= s1_slot;
         s2_len             <= s1_len;
         s2_group           <= s1_group;
@@ -298,16 +290,7 @@ module upport_select #(
         end
     end
 
-    logic enq_clk;
-
-    clock_gate u_enq_gate (
-        .clk         (clk),
-        .enable      (s2_valid),
-        .test_enable (scan_en),
-        .gated_clk   (enq_clk)
-    );
-
-    always_ff @(posedge enq_clk) begin
+    always_ff @(posedge stage_clk) begin
         enq_output <= final_output;
         enq_slot   <= s2_slot;
         enq_len    <= s2_len;

@@ -107,20 +107,27 @@ module xbar_slice (
         end
     end
 
-    // One gate of each output clocks its select copies, hold count and data
-    // bits. It opens on a final match to the output, while the select is
-    // set, and in the cycle after the select clears, when the data returns
-    // to 0. A hold count is never set without its select.
-    logic [15:0] output_clk;
+    // One gate for each pair of outputs clocks their select copies, hold
+    // counts and data bits. It opens on a final match to either output,
+    // while either select is set, and in the cycle after a select clears,
+    // when the data returns to 0. A hold count is never set without its
+    // select. Outputs are paired to halve the gate count, because each gate
+    // adds to the testbench's run time.
     logic [15:0] selected;
     logic [15:0] selected_last;
+    logic [15:0] output_active;
+    logic [7:0]  output_clk;
 
-    for (genvar o = 0; o < 16; o++) begin : g_gate
+    for (genvar o = 0; o < 16; o++) begin : g_active
+        assign output_active[o] = (hit[o] != 16'd0) | selected[o] | selected_last[o];
+    end
+
+    for (genvar p = 0; p < 8; p++) begin : g_gate
         clock_gate u_output_gate (
             .clk         (clk),
-            .enable      ((hit[o] != 16'd0) | selected[o] | selected_last[o] | ~rst_n),
+            .enable      (output_active[2*p] | output_active[2*p+1] | ~rst_n),
             .test_enable (scan_en),
-            .gated_clk   (output_clk[o])
+            .gated_clk   (output_clk[p])
         );
     end
 
@@ -134,7 +141,7 @@ module xbar_slice (
         logic [15:0] high_q;
         logic [2:0]  hold_q;
 
-        always_ff @(posedge output_clk[o]) begin
+        always_ff @(posedge output_clk[o/2]) begin
             if (!rst_n) begin
                 low_q  <= '0;
                 high_q <= '0;
@@ -177,7 +184,7 @@ module xbar_slice (
         logic        last_q;
         logic [31:0] data_q;
 
-        always_ff @(posedge output_clk[o]) begin
+        always_ff @(posedge output_clk[o/2]) begin
             if (!rst_n) begin
                 last_q <= 1'b0;
             end else begin
@@ -185,7 +192,7 @@ module xbar_slice (
             end
         end
 
-        always_ff @(posedge output_clk[o]) begin
+        always_ff @(posedge output_clk[o/2]) begin
             data_q <= switched[o];
         end
 
