@@ -161,16 +161,17 @@ access it, and never while idle. A gate in front of flops with a synchronous
 reset is also enabled while that reset is asserted, so those flops take their
 reset while no write is under way.
 
-One gate of each output in the crossbar slice clocks its two select copies,
-its hold count and its 32 output data bits. It is enabled in the cycle of a
-final match to that output, while the select is set, and in the one cycle
-after the select clears, which returns ``egr_data`` to 0. The output register
-then holds 0 with its clock stopped. The configuration shadow has one gate for
-the group lists and one for the global fields, enabled by config bus writes.
-The descriptor skid buffer is gated by its loads, and each data stage of the
-up-port selector by the valid bit of the stage before it. The allocator, the
-egress control, the queue control, the flowlet time base and the valid bits
-stay on the ungated clock, 598 registers in all.
+In the crossbar slice, one gate for each pair of outputs clocks their select
+copies, hold counts and 32-bit output data registers. It is enabled in the
+cycle of a final match to either output, while either select is set, and in
+the one cycle after a select clears, which returns ``egr_data`` to 0. The
+output register then holds 0 with its clock stopped. Outputs are paired
+because each gate adds to the testbench's run time (section 9). The
+configuration shadow has one gate, enabled by config bus writes, the
+descriptor buffer one for its two entries, and the up-port selector one for
+the data of its three stages. The allocator, the egress control, the queue
+control, the flowlet time base and the valid bits stay on the ungated clock,
+598 registers in all.
 
 The gated registers of one tile, counted from the RTL, are given below.
 
@@ -179,15 +180,15 @@ The gated registers of one tile, counted from the RTL, are given below.
    =================  =========  =====  =========  ==============================
    unit               instances  gates  registers  enables
    =================  =========  =====  =========  ==============================
-   ``xbar_slice``     1          33     1,856      flit valid, phase 0, output
-                                                   active
+   ``xbar_slice``     1          25     1,856      flit valid, phase 0, output
+                                                   pair active
    ``voq_ctrl``       2          100    1,102      enqueue, dequeue, link load,
                                                    starvation count, SRAM write
    ``flowlet_table``  2          32     864        entry update, clear, sweep
-   ``upport_select``  2          6      514        stage valid
-   ``cfg_shadow``     1          2      321        config bus write
-   ``desc_in``        2          4      124        head and skid load
-   total                         177    4,781      of 5,379 registers
+   ``upport_select``  2          2      514        descriptor taken or in flight
+   ``cfg_shadow``     1          1      321        config bus write
+   ``desc_in``        2          2      124        accept or take
+   total                         162    4,781      of 5,379 registers
    =================  =========  =====  =========  ==============================
 
 2.4 Scan
