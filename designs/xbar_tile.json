@@ -31,6 +31,7 @@
   "bench": {
     "top": "xbar_row_tb",
     "files": [
+      "rtl/common/reset_bypass.sv",
       "rtl/common/reset_sync.sv",
       "rtl/common/synchronizer.sv",
       "rtl/top/apb_bridge_clk.sv",
