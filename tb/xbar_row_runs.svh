@@ -664,30 +664,6 @@ task automatic run_refill();
     power_on(100.0);
     sync_allocator();
 
-    // Mixed lengths at moderate load between every input and output, so
-    // that holds of one to three slots meet iteration-1 accepts everywhere
-    traffic_all(0.3, 2, 8);
-    wait_cycles(1200);
-    drain(1000);
-
-    // Mixed lengths backlogged from input i to outputs i+a and i+b, with
-    // offsets drawn again in each of eight rounds, so that outputs often
-    // lose their first grant to another accept and grant again in
-    // iteration 2
-    for (int round = 0; round < 8; round++) begin
-        logic [15:0] offsets;
-        offsets = '0;
-        while ($countones(offsets) < 2) begin
-            offsets[random.below(PORTS)] = 1'b1;
-        end
-        for (int port = 0; port < PORTS; port++) begin
-            source(port, 1.0, 16'((32'(offsets) << port) | (32'(offsets) >> (PORTS - port))), 2, 8);
-            ingress.cfg[port].max_outstanding = 6;
-        end
-        wait_cycles(160);
-        drain(400);
-    end
-
     // One-deep chains: each grant brings the next descriptor a fixed number
     // of cycles after the final match
     for (int offset = 1; offset <= 10; offset++) begin
@@ -747,7 +723,7 @@ task automatic run_refill();
 endtask
 
 // ============================================================================
-// fairness: round-robin shares and the starvation guard
+// fairness: round-robin shares, holds, cancellation and the starvation guard
 // ============================================================================
 task automatic run_fairness();
     longint total;
@@ -887,8 +863,36 @@ task automatic run_fairness();
     drain(2000);
     hold_cancel();
     guard_threshold();
+    mixed_holds();
     sweep_finish();
     finish_checks(1);
+endtask
+
+// ----------------------------------------------------------------------------
+// Holds and second grants of mixed lengths
+// ----------------------------------------------------------------------------
+// Mixed lengths at moderate load between every input and output, so that
+// holds of one to three slots meet iteration-1 accepts everywhere. Then
+// mixed lengths backlogged from input i to outputs i+a and i+b, with the
+// offsets drawn again in each of eight rounds, so that outputs often lose
+// their first grant to another accept and grant again in iteration 2.
+task automatic mixed_holds();
+    traffic_all(0.3, 2, 8);
+    wait_cycles(1200);
+    drain(1000);
+    for (int round = 0; round < 8; round++) begin
+        logic [15:0] offsets;
+        offsets = '0;
+        while ($countones(offsets) < 2) begin
+            offsets[random.below(PORTS)] = 1'b1;
+        end
+        for (int port = 0; port < PORTS; port++) begin
+            source(port, 1.0, 16'((32'(offsets) << port) | (32'(offsets) >> (PORTS - port))), 2, 8);
+            ingress.cfg[port].max_outstanding = 6;
+        end
+        wait_cycles(160);
+        drain(400);
+    end
 endtask
 
 // ----------------------------------------------------------------------------
