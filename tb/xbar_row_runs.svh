@@ -423,10 +423,14 @@ task automatic remote_fields();
     tested    = '{7, 8, 0};
     reference = '{6, 7, 1};
     start     = '{0, 0, 1};
+    // List writes with clk at 100 MHz, where an APB access takes a tenth
+    // of the clk cycles
+    set_clk_period(10.3);
     set_flowlet(4, 0);
     for (int g = 0; g < GROUPS; g++) begin
         group_write(g, 2, g, g ^ 8, 0, 0);
     end
+    set_clk_period(period_ns);
     for (int row = 0; row < 3; row++) begin
         set_weights(0, 0, row + 1);
         for (int half = 0; half < 2; half++) begin
@@ -471,12 +475,14 @@ task automatic groups_every_input();
     int          hash;
     int          cleared;
     logic [7:0]  tag;
+    set_clk_period(10.3);
     set_weights(0, 0, 1);
     set_flowlet(4, 16'hFFFF);
     for (int g = 0; g < GROUPS; g++) begin
         group_write(g, 2 + g % 3, (5*g + 1) % 16, (5*g + 4) % 16, (5*g + 7) % 16, (5*g + 10) % 16);
     end
     reg_write(R_COLLISIONS, 32'h0);
+    set_clk_period(period_ns);
     collisions_known = 1;
     for (int pass = 0; pass < 4; pass++) begin
         for (int out = 0; out < PORTS; out++) begin
