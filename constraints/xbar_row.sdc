@@ -125,9 +125,9 @@ if {$test_clocking} {
     set_output_delay {*}$clk_outside -max 555 $link_outputs
     # Scan pins are static in functional mode, held by the chip's test
     # controller, and scan_en deselects every chain. They are timed from the
-    # clock edge here, and at 100 MHz in shift and capture.
-    set_input_delay  {*}$clk_outside -max 0 [concat $test_inputs $clk_scan_inputs]
-    set_output_delay {*}$clk_outside -max 0 $clk_scan_outputs
+    # clock edge here, 10 ps after it, and at 100 MHz in shift and capture.
+    set_input_delay  {*}$clk_outside -max 10 [concat $test_inputs $clk_scan_inputs]
+    set_output_delay {*}$clk_outside -max 10 $clk_scan_outputs
 }
 set_input_delay  {*}$clk_outside -min 0 $clk_inputs
 set_output_delay {*}$clk_outside -min 0 $clk_outputs
