@@ -21,28 +21,9 @@ set block [ord::get_db_block]
 # tree and hang, once it is built, on the clock net of the tile that
 # drives the SRAM, whose registers are clocked about 200 ps behind the
 # tile's pin.
-set gate_master [[ord::get_db] findMaster $sram_gate_cell]
-set tile_list [tiles]
-set gates {}
-set index 0
-foreach sram [srams] {
-    set facing [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
-    foreach pin $sram_clock_pins {
-        set iterm [$sram findITerm $pin]
-        set gate ""
-        foreach gate_pin [[$iterm getNet] getITerms] {
-            if {[$gate_pin isOutputSignal]} { set gate [$gate_pin getInst] }
-        }
-        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
-            fail_stage "[$sram getName]/$pin is not driven by a clock gate"
-        }
-        $gate swapMaster $gate_master
-        lassign [$iterm getAvgXY] ok x y
-        $gate setLocation [expr {$x + $facing * [dbu $sram_gate_offset] - ($facing < 0 ? [$gate_master getWidth] : 0)}] $y
-        [$gate findITerm CLK] disconnect
-        lappend gates [list $gate [lindex $tile_list [expr {$index / 2}]]]
-    }
-    incr index
+set gates [place_sram_gates]
+foreach entry $gates {
+    [[lindex $entry 0] findITerm CLK] disconnect
 }
 detailed_placement
 

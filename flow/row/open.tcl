@@ -120,3 +120,31 @@ proc report_corner_slack {label} {
     }
 }
 
+# Each SRAM's clock gates stand beside its clock pins, facing the SRAM's
+# logic side. Returns each gate with the tile that drives its SRAM.
+proc place_sram_gates {} {
+    global sram_gate_cell sram_clock_pins sram_gate_offset
+    set gate_master [[ord::get_db] findMaster $sram_gate_cell]
+    set tile_list [tiles]
+    set gates {}
+    set index 0
+    foreach sram [srams] {
+        set facing [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
+        foreach pin $sram_clock_pins {
+            set iterm [$sram findITerm $pin]
+            set gate ""
+            foreach gate_pin [[$iterm getNet] getITerms] {
+                if {[$gate_pin isOutputSignal]} { set gate [$gate_pin getInst] }
+            }
+            if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+                fail_stage "[$sram getName]/$pin is not driven by a clock gate"
+            }
+            $gate swapMaster $gate_master
+            lassign [$iterm getAvgXY] ok x y
+            $gate setLocation [expr {$x + $facing * [dbu $sram_gate_offset] - ($facing < 0 ? [$gate_master getWidth] : 0)}] $y
+            lappend gates [list $gate [lindex $tile_list [expr {$index / 2}]]]
+        }
+        incr index
+    }
+    return $gates
+}

@@ -18,6 +18,15 @@ set block [ord::get_db_block]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # ----------------------------------------------------------------------------
+# SRAM clock gates
+# ----------------------------------------------------------------------------
+# The gates go beside their SRAMs before the repeater chains are planned,
+# since the clock tree stage puts them there. A chain planned to a gate's
+# placed spot ran 540 um west and back (tile 7's sram_wen[1], 0.53 ns of
+# slew at SRAM 15's gate at sign-off).
+place_sram_gates
+
+# ----------------------------------------------------------------------------
 # Repeaters
 # ----------------------------------------------------------------------------
 # A net that runs along the row gets a chain of repeaters from its driver
