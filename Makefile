@@ -5,7 +5,9 @@
 SHELL        := /bin/bash
 BUILD        ?= build
 THREADS      ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME
 
 .DEFAULT_GOAL := all
 
