@@ -4,7 +4,7 @@
 # file: rtl/tile/voq_ctrl.sv
 # run: fairness
 # plusargs: +case=guard_threshold
-# expect: expected the grant of slot
+# expect: inputs request it in the slot
 /if (!request_next\[q\]) begin/{
     n
     s/wait_slots\[q\] <= 7'd0;/wait_slots[q] <= 7'd16;/
