@@ -45,9 +45,17 @@ taps and without fill, and utilization is that area over the core.
    R9   3414ac6  e9919a7  routed  -23.1   -278.9   5.4     0          0    34,608      5040.5   53.1    97.4
    R10  845ff22  90eb2c0  routed  -14.4   -121.5   9.5     0          0    33,655      4954.5   53.4    96.2
    R11  33b1197  90eb2c0  routed  -3.6    -9.4     9.6     0          0    33,371      4901.1   52.9    96.2
+   R12  d3bd757  355153c  ECO     7.0     0.0      8.7     0          0    33,657      4953.0   53.1    96.5
+   R13  7d2ae57  c7a9e3e  ECO     9.5     0.0      8.0     0          0    34,061      4982.7   53.0    97.0
    F16  e2b9ff2  baf775c  placed  -0.4    -0.4     25.3    112%       n/a  31,454      4729.4   50.4    96.9
    F64  e2b9ff2  baf775c  placed  -2.5    -4.4     26.6    115%       n/a  35,847      5918.5   49.5    109.4
    ===  =======  =======  ======  ======  =======  ======  =========  ===  ==========  =======  ======  ======
+
+R12 and R13 ran in fresh clones through ``make signoff``, with the tile's
+timing ECO as the last layout stage, and their timing is sign-off's own
+(setup at SS, hold at FF, extracted by sign-off). R13 holds the clock
+gates of commits e5725e5 to c7a9e3e. Both passed the whole sign-off of the
+tile (``SIGNOFF PASS xbar_tile``).
 
 R6 is a trial clock tree with setup and hold repair on R5's placed tile, by
 hand and outside the flow's stages. R9 and R11 start from the placed tile
@@ -77,6 +85,9 @@ The runs that decided something have a record of their own.
                                                by ports
    R10,    ``tile_r11_tree_bound.rst``         skew bound of 40 ps, port buffers
    R11                                         sized after repair
+   R12     ``tile_r12_slvt_eco.rst``           ECO stage on sign-off parasitics with
+                                               SLVT twins; leaf moves kept under
+                                               their own clock gate
    F16     ``tile_flowlet_study.rst``          cell counts for the choice of
                                                ``FLOWLET_ENTRIES``
    ======  ==================================  ========================================
@@ -141,7 +152,16 @@ ones from the placed tile, or the tile flow's final views of the time.
    F2   212e518  final  routed  165.6     33.8      57.1      30,258      5,923      0
    F3   897a168  final  routed  -29.7     -21.7     -9.0      26,180      7,380      0
    F4   0abbc11  final  routed  165.6     33.8      57.1      30,808      6,473      0
+   F5   d3bd757  R12    routed  155.5     94.1      112.4     34,800      10,663     18
+   F6   7d2ae57  R13    routed  148.1     104.3     116.2     31,296      6,557      0
    ===  =======  =====  ======  ========  ========  ========  ==========  =========  ======
+
+F5 and F6 ran in fresh clones through ``make signoff`` on the final views
+of tiles R12 and R13. Their allocator columns are placed estimates, their
+instances are sign-off's placed cells of the row, without the tiles, and
+their hold buffers are counted by name in the routed DEF. F5 missed setup
+at sign-off by 9.3 ps on 60 congestion inputs behind hold buffers, F6 by
+33.6 ps on one SRAM gate enable (``release_7d2ae57.rst``).
 
 P1 and D1 ran on the flow as it stood before the commit named. D1 kept the
 allocator nets on M6 and M7. The allocator columns of F1 to F4 are placed
@@ -169,4 +189,6 @@ and ran every row check in 3 min 43 s.
    D1 to F4  ``row_f1_first_route.rst``          no layer limits on the buses; SRAM
                                                  abstract with its bars clear of the pins;
                                                  crosstalk cures kept; first sign-off runs
+   F6, R13   ``release_7d2ae57.rst``             release run of the frozen RTL: both
+                                                 sign-off runs and the own checks
    ========  ==================================  ==========================================
