@@ -296,6 +296,15 @@ edges. Commit 0d6eeb7 adds the odd edge, and the adaptive run then fails on
 sign-off's own mutated netlist with mutant 13 on and passes with none. The
 tile's draw was not run again.
 
+The release runs of commits e3b88bb and 19c8df7 each
+left the same five mutants alive. In the row's draw, 26 and 90 are the
+mutants argued below, and 30 is the flit gate enable of input 5 in tile 7
+(``~rst_n`` stuck at 1), which is row mutant 7 of the table. In the tile's
+draw, 25 inverts ``~rst_n`` in input 12's flit gate enable, as tile
+mutant 19 does, and 93 is tile mutant 93 of the table. Each release run
+caught 93.3% of the row's mutants and 95% of its control mutants, and
+96.7% and 95% of the tile's.
+
 2.1 Equivalent mutants
 ----------------------
 

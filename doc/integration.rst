@@ -169,23 +169,23 @@ and ``cong_out`` are registered in the row itself, and APB in the ``pclk``
 domain of the row.
 
 The figures below come from the port skew reports of ``make handoff`` in a
-fresh clone of commit e3b88bb (release 1.0, tile R15 and row F8, on the
+fresh clone of commit 19c8df7 (release 1.1, tile R16 and row F10, on the
 trunk), as the mean of early and late arrival.
 
-.. table:: Clock insertion to the port registers (release 1.0, F8 and R15)
+.. table:: Clock insertion to the port registers (release 1.1, F10 and R16)
 
    ===================================  ============  ============
    point                                SS (ps)       FF (ps)
    ===================================  ============  ============
-   row ``clk`` pin to tile ``clk``      424 to 427    272 to 275
-   pins, mean                           426           274
+   row ``clk`` pin to tile ``clk``      417 to 418    269 to 270
+   pins, mean                           418           269
    tile ``clk`` pin to its link port    219           127
    registers, mean (inputs)
    tile ``clk`` pin to its link port    224           130
    registers, mean (outputs)
-   row ``clk`` pin to ``cong_in``       674           418
+   row ``clk`` pin to ``cong_in``       665           412
    registers, mean
-   row ``clk`` pin to ``cong_out``      668           410
+   row ``clk`` pin to ``cong_out``      662           407
    registers, mean
    row ``pclk`` pin to APB registers,   80            44
    mean
@@ -193,8 +193,8 @@ trunk), as the mean of early and late arrival.
 
 A neighbour that launches into the row or captures from it must see ``clk``
 at its own registers with the same insertion as the row's port registers,
-about 645 ps at SS and 401 ps at FF from the row's ``clk`` pin for the
-ingress inputs in release 1.0. Whatever the neighbour's
+about 637 ps at SS and 396 ps at FF from the row's ``clk`` pin for the
+ingress inputs in release 1.1. Whatever the neighbour's
 clock arrives earlier or later comes out of the budgets of section 5.1
 (setup on one side, hold on the other), since these count from the row's
 own mean arrival. The spread among a tile's port registers is 20 to 110 ps
@@ -299,25 +299,21 @@ the row's north and south bands.
 10 Open items
 =============
 
-The items below stand open for the integrator. The sign-off items among
-them are listed in ``signoff/pending`` with their figures. Each state names
-the run that gave it.
+The items below stand open for the integrator. No sign-off item is open:
+both levels passed their whole sign-off in release 1.1 (commit 19c8df7,
+runs R16 and F10), and ``signoff/pending`` is empty. Each state names the
+run that gave it.
 
 .. table:: Open items
 
    ==============================  ===================================================
    item                            state
    ==============================  ===================================================
-   row setup, func SS              -14.0 ps on five endpoints of release 1.0 (F8),
-                                   the allocator buses from tile 7 to tile 0 and
-                                   two ingress valid bits; the flow of commit
-                                   5e99da5 gives +2.2 ps on the same tile (F9,
-                                   sign-off's slack items only)
-   row slew                        10 pins over 320 ps in F8, worst 385 ps at a bus
-                                   repeater; none in F9
-   idle power                      13.14% of full load at SS, 11.05% at TT (F8 and
-                                   R15), within 15%
-   static drop                     worst 15.7 mV against 18.9 mV at SS (F8),
+   row setup margin, func SS       +2.2 ps at sign-off (F10); the row flow has no
+                                   timing ECO stage after routing
+   idle power                      13.29% of full load at SS, 11.18% at TT (F10 and
+                                   R16), within 15%
+   static drop                     worst 12.6 mV against 18.9 mV at SS (F10),
                                    section 6
    SRAM views                      typical only, section 7
    SRAM layout                     none in the row's GDS, section 7

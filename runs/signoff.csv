@@ -11,19 +11,19 @@ xbar_row,bench_sram_unclocked_enables,0
 xbar_row,bench_sram_write_clocks,39715
 xbar_row,bench_starve_max_cycles,142
 xbar_row,bench_stream3_gbps,172.8
-xbar_row,cell_area_um2,3532.78
+xbar_row,cell_area_um2,3336.85
 xbar_row,core_area_um2,155308
 xbar_row,die_area_um2,157539
 xbar_row,excepted_endpoints,2136
 xbar_row,exceptions,12
-xbar_row,hold_slack_ns,0.010289
+xbar_row,hold_slack_ns,0.010263
 xbar_row,max_delays_ns,1
 xbar_row,period_ns,1.111
-xbar_row,power_mw,117.836
-xbar_row,setup_slack_ns,-0.013991
+xbar_row,power_mw,116.784
+xbar_row,setup_slack_ns,0.002183
 xbar_row,synth_cells,2783
 xbar_row,timed_endpoints,52262
-xbar_row,wire_length_um,1.09649e+06
+xbar_row,wire_length_um,1.11022e+06
 xbar_tile,bench_cycles,3865
 xbar_tile,bench_fair_share_min,0.428
 xbar_tile,bench_full_gbps,198.4

@@ -15,44 +15,45 @@ flow on its port through a flowlet table. The row is built as eight identical
 hardened tiles (`xbar_tile`) and a top (`xbar_row`) with the 16 SRAMs, the
 APB3 register block and the congestion exchange.
 
-![Routed row F8 of release 1.0: tiles, SRAMs, the row's own cells by kind, clock nets and M9 straps](runs/row_layout.png)
+![Routed row F10 of release 1.1: tiles, SRAMs, the row's own cells by kind, clock nets and M9 straps](runs/row_layout.png)
 
-**The design is not signed off.** Release 1.0 is commit e3b88bb. `make
-signoff` in a fresh clone of it built both levels to GDS: the tile passes
-its whole sign-off (`SIGNOFF PASS xbar_tile`, run R15), and the row fails
-on setup (-14.0 ps on five endpoints) and slew (ten pins over the limit), while every one of the project's own checks but flat timing passes. Every open item stands in `signoff/pending` with its figure and
-cause, and `runs/release_e3b88bb.rst` records the run.
+**Both levels are signed off.** Release 1.1 is commit 19c8df7. `make
+signoff` in a fresh clone of it built both levels to GDS and gave
+`SIGNOFF PASS xbar_tile` (run R16) and `SIGNOFF PASS xbar_row` (run F10),
+and every one of the project's own checks passed. `signoff/pending` is
+empty, and `runs/release_19c8df7.rst` records the run. The row meets setup
+by 2.2 ps at the slow corner.
 
 ## Targets and results
 
 The figures below come from `make signoff` and `make handoff` in a fresh
-clone of commit e3b88bb (tile run R15, row run F8 in `runs/README.rst`)
+clone of commit 19c8df7 (tile run R16, row run F10 in `runs/README.rst`)
 unless the row says otherwise. Timing is sign-off's, setup at the slow
 corner (SS, 0.63 V, 100 C) and hold at the fast corner, with 5% OCV.
 Power and drop are judged at SS, as the specification sets.
 
 | target (specification) | limit | measured | where |
 |---|---|---|---|
-| core clock, tile, routed | 1111 ps | setup +9.8 ps, hold +7.8 ps | R15, sign-off |
-| core clock, row, routed | 1111 ps | setup -14.0 ps on 5 endpoints (allocator tile 7 to 0, ingress valid), hold +10.3 ps | F8, sign-off |
-| slew at the row | 320 ps | 10 pins over, worst 385 ps at a repeater | F8, sign-off |
-| core clock, flat row (both levels' netlists, sign-off's row extraction) | 1111 ps | setup -13.6 ps (the same allocator paths), hold +9.7 ps | F8, `make flat-timing` |
+| core clock, tile, routed | 1111 ps | setup +9.8 ps, hold +7.8 ps | R16, sign-off |
+| core clock, row, routed | 1111 ps | setup +2.2 ps, hold +10.3 ps | F10, sign-off |
+| slew at the row | 320 ps | no pin over | F10, sign-off |
+| core clock, flat row (both levels' netlists, sign-off's row extraction) | 1111 ps | setup +2.2 ps, hold +9.7 ps | F10, `make flat-timing` |
 | throughput per port, saturated minimum packets | 200 Gb/s | 220.4 Gb/s | bench `saturate` |
 | power workload delivered rate | 200 Gb/s offered | 198.4 Gb/s (queues still filling in the window) | bench `full` |
-| die area, tile / row | 9,825 / 157,540 um2 | 9,824.2 / 157,538.9 um2 | R15, F8 |
-| tile utilization after scan, tree and repair | 54% | 53.1% | R15 |
+| die area, tile / row | 9,825 / 157,540 um2 | 9,824.2 / 157,538.9 um2 | R16, F10 |
+| tile utilization after scan, tree and repair | 54% | 53.1% | R16 |
 | channels between tiles | 10 um | 4.5 um | `make floorplan-metrics` |
 | SLVT share of instances | 25% | 0.9% of the tile, 0.8% of the row | `make floorplan-metrics` |
 | SRAM clocked or enabled while idle | never | 0 edges, 0 enables | bench `idle`, `make sram-enables` |
-| idle standard-cell power against full load (SS) | 15% | 13.14% (13.25 of 100.85 mW); 11.05% at TT | `make power` |
-| partial power against full load (SS) | 40% | 36.72% (51.72 of 140.85 mW); 35.87% at TT | `make power` |
-| static IR drop at 1.25 times full load (SS) | 3% (18.9 mV) | 15.7 mV (VSS) and 12.3 mV (VDD) at top cells; every tile position at most 0.96% | `make ir-drop` |
+| idle standard-cell power against full load (SS) | 15% | 13.29% (13.24 of 99.60 mW); 11.18% at TT | `make power` |
+| partial power against full load (SS) | 40% | 36.84% (51.43 of 139.60 mW); 35.98% at TT | `make power` |
+| static IR drop at 1.25 times full load (SS) | 3% (18.9 mV) | 12.6 mV (VSS) and 11.1 mV (VDD) at top cells; every tile position at most 0.93% | `make ir-drop` |
 | scan chains shift end to end | 34 chains | 34 of 34, 43,737 flops | `make scan-shift` |
 | control outputs known after reset (four states) | all | every control bit, five reset orders | `make reset-x` |
 | test coverage of the RTL (tile / row) | 90% lines and branches | 98.6%, 97.7% / 98.6%, 97.8% | sign-off |
 | mutants caught (tile / row) | 85% all, 70% control | 96.7%, 95% / 93.3%, 95% | sign-off |
 | bench runs together | 40 s | 24.1 s (`make bench`, commit 79dfd9e) | bench |
-| placed instances | about 212,000 | 8 x 34,067 + 31,420 = 303,956 | R15, F8 |
+| placed instances | about 212,000 | 8 x 34,067 + 28,339 = 300,875 | R16, F10 |
 
 The tile is about 1.36 times its planned 25,000 instances at the smallest
 flowlet table (16 entries), so its outline is about 99 um square rather
@@ -79,19 +80,21 @@ Closed since commit 7d2ae57, each in a run record in `runs/`:
   extraction, and on sign-off's extraction the two agree within 0.4 ps
   (`runs/row_flat_vs_abstract.rst`).
 
-Open, as listed in `signoff/pending`:
+- Row setup and slew (F10: setup repair moves no cells, so the bus
+  repeaters stay on their spans, and repairs 10 ps past its check at
+  global route; `runs/row_f8_new_tile.rst`, `runs/release_19c8df7.rst`).
+- Flat timing, which reads the same +2.2 ps as sign-off on F10.
 
-- Row setup: -14.0 ps at SS on five endpoints of F8 (the allocator buses
-  from tile 7 to tile 0, two ingress valid bits), the third miss after F6
-  and F7. Setup repair had moved the bus repeaters off their spans. The
-  flow of commits 5e99da5 and cc21607 at HEAD keeps them in place and reads
-  +2.2 ps on the same tile (run F9, `runs/row_f8_new_tile.rst`), with only
-  sign-off's slack and electrical checks run on it.
-- Row slew: ten pins over 320 ps on those bus repeaters in F8, none in F9.
-- Flat timing fails on the same paths as sign-off (-13.6 ps).
-- The row's three remaining mutant survivors and the tile's two change only
-  a clock gate's enable or are argued equivalent
-  (`doc/design_review.rst`, section 2).
+Open, none of them on `signoff/pending`:
+
+- The row meets setup by only 2.2 ps at SS, and the row flow has no timing
+  ECO stage of its own to recover a loss after routing.
+- The row's three mutant survivors and the tile's two change only a clock
+  gate's enable or are argued equivalent (`doc/design_review.rst`,
+  section 2).
+- Idle power is 13.29% of full load at SS, within 15%.
+- The SRAM has a typical view only; glitch power, SRAM leakage and the drop
+  inside the SRAMs are not judged.
 
 ## RTL changes after the freeze
 
