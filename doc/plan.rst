@@ -273,7 +273,9 @@ The gated registers of one tile are given below. They are counted by
 register of the synthesized tile netlist back through the clock gates to
 ``clk`` (``make tile-synth`` on the RTL of commit e5bf543, which keeps every
 register). The flowlet table is counted apart from the up-port selector
-that holds it.
+that holds it. ``make tile-clock-gates`` prints the count, and ``make
+tile-clock-gates-bad`` shows it stopping on a netlist whose register
+clock does not trace to ``clk``.
 
 .. table:: Gated registers of a tile
 

@@ -196,3 +196,23 @@ ir-drop-bad: $(IR_FILES) tests/cases/ir_power_bad.json
 	fi
 	@grep -m1 "no_corner.json names no corner" $(IR_DIR)/no_corner.log || { cat $(IR_DIR)/no_corner.log; exit 1; }
 	@echo "ir_drop failed the heavy tiles, the missing power file and the missing corner as expected"
+
+# ----------------------------------------------------------------------------
+# Gated registers of a tile
+# ----------------------------------------------------------------------------
+# The table of gated registers in doc/plan.rst, counted on the synthesized
+# tile; the count stops with exit 2 on a register or gate that does not
+# trace to the clock port.
+.PHONY: tile-clock-gates tile-clock-gates-bad
+
+tile-clock-gates: $(TILE_DIR)/synth.v scripts/tile_clock_gates.py
+	$(PYTHON) scripts/tile_clock_gates.py $(TILE_DIR)/synth.v
+
+tile-clock-gates-bad: scripts/tile_clock_gates.py tests/cases/tile_clock_gates_bad.v
+	@mkdir -p $(BUILD)
+	@$(PYTHON) scripts/tile_clock_gates.py tests/cases/tile_clock_gates_bad.v > $(BUILD)/tile_clock_gates_bad.log 2>&1; status=$$?; \
+	cat $(BUILD)/tile_clock_gates_bad.log; \
+	if [ $$status -ne 2 ]; then echo "tile_clock_gates exited $$status on a bad netlist, not 2"; exit 1; fi; \
+	if ! grep -q "u_xbar_slice.out_q\[0\]: net loose_clk does not reach clk" $(BUILD)/tile_clock_gates_bad.log; then \
+	    echo "tile_clock_gates failed the bad netlist for another reason"; exit 1; fi; \
+	echo "tile_clock_gates stopped on the register whose clock does not trace"
