@@ -35,6 +35,11 @@ set_reset_inputs {rst_n presetn}
 # ----------------------------------------------------------------------------
 set MODE func
 read_sdc -read_dir /opt/signoff constraints/xbar_row.sdc
+
+# An ECO's synthesis may add constraints of its own.
+if {[info exists ::env(SYNTH_EXTRA_SDC)] && $::env(SYNTH_EXTRA_SDC) ne ""} {
+    read_sdc $::env(SYNTH_EXTRA_SDC)
+}
 set_clock_latency 0 [get_clocks {clk pclk}]
 set_dont_touch [get_cells -quiet *u_icg]
 
