@@ -136,21 +136,24 @@ In functional use ``scan_en`` and ``test_mode`` are 0.
 ===========
 
 Registers sit in the ``clk`` domain and are reset by ``rst_n``. Addresses are
-byte offsets.
+byte offsets. Two revisions of the row exist. Revision 1 is release 1.1.
+Revision 2 is release 1.2, made from release 1.1's routed row by ECO 1, which
+changes only ``ID`` and the write of ``COLLISIONS``. The map below gives
+revision 2, and section 3.1 gives both revisions of the two registers.
 
 .. table:: Register map
 
    ========  ===============  ======  ===============  ==========================================
    offset    name             access  reset            fields
    ========  ===============  ======  ===============  ==========================================
-   0x000     ID               RO      0x5842_0001      identification
+   0x000     ID               RO      0x5842_0002      identification, revision 2
    0x004     PORT_ENABLE      RW      0x0000_FFFF      [15:0] input enable
    0x008     SELECT_WEIGHTS   RW      0x0000_0111      [1:0] w_d, [5:4] w_c, [9:8] w_r
    0x00C     FLOWLET_CTRL     RW      0x0004_0040      [15:0] gap in time units, [19:16] k,
                                                        time unit 2^k cycles
    0x010     ERROR            RW1C    0x0000_0000      [15:0] descriptor check failed, per input
-   0x014     COLLISIONS       RO/WC   0x0000_0000      [15:0] flowlet collisions, saturating;
-                                                       any write clears
+   0x014     COLLISIONS       RW      0x0000_0000      [15:0] flowlet collisions, saturating;
+                                                       a write subtracts its data [15:0]
    0x040+4g  GROUP_g, g 0-15  RW      g                [3:0] cand 0, [7:4] cand 1, [11:8] cand 2,
                                                        [15:12] cand 3, [17:16] count minus one
    ========  ===============  ======  ===============  ==========================================
@@ -159,6 +162,39 @@ Bits not listed read 0 and ignore writes. A write to ID is ignored without
 error. A disabled input holds ``ing_desc_ready`` at 0; queued packets of it are
 still scheduled. A write to ``GROUP_g`` clears the flowlet entries of group g
 in every input.
+
+3.1 Revisions of ID and COLLISIONS
+----------------------------------
+
+``COLLISIONS`` counts flowlet collisions. A collision pulse on a tile's
+``stat_collision`` is added to the count at the second rising edge of ``clk``
+after the pulse, and the collisions of every tile in one cycle are added
+together. The count saturates at 0xFFFF. The two revisions differ only in
+what a write does, and in the value of ``ID``. The revisions are compared in
+the table below, where C is the count before the edge at which the write is
+performed, N the number of collisions added at that edge and W the write's
+data bits 15:0.
+
+.. table:: ID and COLLISIONS by revision
+
+   ===========================  ======================================  ======================================
+   item                         revision 1 (release 1.1)                revision 2 (release 1.2, ECO 1)
+   ===========================  ======================================  ======================================
+   ID                           0x5842_0001                             0x5842_0002
+   COLLISIONS, no write         min(C + N, 0xFFFF)                      min(C + N, 0xFFFF)
+   COLLISIONS, write of W       0; the N collisions of that edge are    min(max(C - W, 0) + N, 0xFFFF)
+                                lost
+   ===========================  ======================================  ======================================
+
+In revision 2, software reads the count and writes the value read back, so
+that the collisions counted between the read and the write stay in the count.
+For example, a read of 5, three collisions, and a write of 5 leave 3. A write
+of 0 changes nothing, and a write of 0xFFFF clears the count except for the
+collisions of that edge. The subtraction is floored at 0 before N is added: a
+count of 3, a write of 5 and two collisions at the edge of the write leave 2.
+Once the count has saturated, collisions beyond 0xFFFF are lost, so a read of
+0xFFFF and a write of 0xFFFF leave only the N collisions of the write's edge.
+Bits 31:16 of the write are ignored.
 
 4 Where requests meet
 =====================
@@ -196,7 +232,11 @@ resource is given below.
    flowlet update and sweep on one entry, same     the update wins
    cycle
    APB write and a register's own update, same     ERROR: a set from a tile wins over the write's
-   cycle                                           clear. COLLISIONS: the write's clear wins
+   cycle                                           clear. COLLISIONS: the write subtracts its
+                                                   data from the count, floored at 0, and the
+                                                   collisions of that edge are still added
+                                                   (revision 2); the write's clear wins and
+                                                   they are lost (revision 1)
    APB access while the core is in reset           completes with ``apb_pslverr`` = 1, changes
                                                    nothing
    APB access in flight when ``rst_n`` asserts     completes with ``apb_pslverr`` = 1 once the

@@ -814,3 +814,93 @@ The VOQ linked lists, the overlapped slots and the credit links are
 model-checked in Murphi: one model of the messages between ingress, row and
 egress, and one of the enqueue and dequeue pipeline with its SRAM, bypasses,
 slot overlap, cancellation and credit reservation.
+
+10 ECO 1: revision 2 of the register block
+==========================================
+
+Revision 2 changes two registers of the top's register block (section 3.1
+of the interface specification). A write to ``COLLISIONS`` subtracts its
+data from the count instead of clearing it, and ``ID`` reads 0x5842_0002.
+No port, tile, SRAM, clock or register address changes.
+
+Release 1.1 is signed off at both levels, and the change lies inside the
+top's own logic, so it is made as an ECO on the release row's routed
+database. The release's RTL, testbench and scripts stay as they are, and
+``make`` still rebuilds release 1.1 exactly. The tiles, their views, the
+floorplan, the clock tree and every placed cell of the release row are
+kept. Only the logic in front of the changed registers is replaced.
+
+10.1 Changed registers
+----------------------
+
+The patch changes the next state of 18 registers. The table below lists
+them.
+
+.. table:: Registers whose next state ECO 1 changes
+
+   ====================================  ========================================
+   register                              change
+   ====================================  ========================================
+   ``u_reg_file.collisions[15:0]``       the write subtracts its data, floored at
+                                         0, and the cycle's collisions are added
+   ``u_apb_bridge_clk.rsp_rdata[1:0]``   the read of ``ID`` gives bits 1:0 = 10
+                                         in place of 01
+   ====================================  ========================================
+
+The new count is formed as one sum, C + N - W, beside the floor test C < W,
+so that a single carry network stands in front of the count's registers.
+Written as a subtraction followed by the addition, the logic took about
+1 ns at SS, and the routed row's wires then left it 220 ps past the clock.
+Synthesis of the patched row gets a 700 ps limit on paths into the count
+(``eco/synth.sdc``), so that it builds a wider carry network. Sign-off times
+those paths at the full period.
+
+10.2 Flow
+---------
+
+The ECO is a script by stage on the release row's routed database, with the
+RTL, testbench and model changes as patches in ``eco/`` that ``make``
+applies to a copy in the build folder.
+
+.. table:: ECO 1 stages
+
+   ================  ==========================================================
+   stage             work
+   ================  ==========================================================
+   sources           copy of ``rtl/``, ``tb/`` and ``model/`` with
+                     ``eco/rtl.patch`` and ``eco/bench.patch`` applied
+   synthesis         the release's row synthesis on the patched copy, with
+                     ``eco/synth.sdc``
+   cones             ``scripts/eco_cones.py`` takes the fan-in cones of the 18
+                     registers from that netlist, down to registers, macros,
+                     clock gates and the reset bypass cells
+   edit              new cells and nets, D pins moved to the new cones, dead
+                     gates swept, new cells placed in free sites near their
+                     pins with every start cell locked, incremental global
+                     route
+   repair            on sign-off's parasitics of the release row: SLVT twins
+                     of the cells of paths under 8 ps, then setup and hold
+                     repair that keeps every footprint, new cells legalized
+   route             detailed route of the nets whose pins changed, fill,
+                     extraction, GDS
+   sign-off          ``signoff/xbar_row_eco1.toml``: the row's locked limits,
+                     the bump file, a ``[frozen]`` table and the ECO's goals
+   ================  ==========================================================
+
+A new cell reads each cone leaf from the net of that leaf's buffer tree
+whose driver stands nearest, so that far nets such as the core reset's root
+gain no load and keep their wires. A timing-only ECO uses the same edit and
+route stages without a cone file.
+
+10.3 Goals
+----------
+
+The ECO's own goals bound the frozen figures that sign-off measures against
+the release row. Their bounds follow from the patch. The new cones hold 272
+cells and the replaced ones 98, so at most 300 cells are added (the cones
+and up to 28 repair buffers) and 110 removed. No start cell moves, and at
+most 20 change size in place. The nets routed again are those of the new
+cells and of the cells removed, about 430, bounded at 500. Setup and hold
+at sign-off must be no worse than release 1.1's (+2.2 ps at func SS and
++10.3 ps at FF). The run record of ECO 1 in ``runs/`` gives the measured
+figures.

@@ -1,0 +1,179 @@
+# ============================================================================
+# edit.tcl : cones, repair and global route of an ECO on the routed row
+# ============================================================================
+
+source flow/eco/settings.tcl
+source flow/common/stage.tcl
+source flow/row/open.tcl
+source flow/row/clock_report.tcl
+source flow/eco/cones.tcl
+source flow/tile/vt_swap.tcl
+set_thread_count $thread_count
+
+open_row_corners $eco_start_db
+if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
+    read_lef -library [lindex $cell_lefs end]
+}
+read_row_tree_timing
+set block [ord::get_db_block]
+
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $states
+}
+
+# Sign-off's parasitics of the start row time every net that it had.
+proc read_signoff_parasitics {} {
+    global eco_spef_dir
+    foreach {corner view} {slow SS fast FF} {
+        set spef $eco_spef_dir/$view.spef
+        if {![file exists $spef]} {
+            fail_stage "no sign-off parasitics at $spef"
+        }
+        read_spef -corner $corner $spef
+    }
+}
+
+read_signoff_parasitics
+report_corner_slack "start"
+set before [cell_states]
+set start_hold_buffers [llength [lsearch -all -glob [dict keys $before] hold*]]
+
+# ----------------------------------------------------------------------------
+# Cones
+# ----------------------------------------------------------------------------
+remove_fillers
+global_route -start_incremental
+
+# Start cells keep their places; only new cells move.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+set removed {}
+set lost_pins {}
+if {$eco_cones ne ""} {
+    source $eco_cones
+    set old_nets [eco_take_cones $eco_cells $eco_nets $eco_roots]
+    lassign [eco_sweep $old_nets] removed lost_pins
+    set new_cells [lmap entry $eco_cells { lindex $entry 0 }]
+    eco_spread $new_cells
+    detailed_placement -max_displacement $eco_place_reach
+    puts "cones: [eco_rebind_leaves $new_cells] pins moved to a nearer net of their leaf's buffer tree"
+    puts "cones: [llength $eco_roots] registers, [llength $new_cells] cells added, [llength $removed] removed"
+    set channel [open $report_dir/cones.rpt w]
+    puts $channel "registers [llength $eco_roots]"
+    foreach entry $eco_roots {
+        puts $channel "register [lindex $entry 0]"
+    }
+    foreach name $new_cells {
+        set inst [$block findInst $name]
+        puts $channel "added $name [[$inst getMaster] getName] [lmap value [$inst getLocation] { microns $value }]"
+    }
+    foreach entry $removed {
+        puts $channel "removed [join $entry]"
+    }
+    close $channel
+}
+global_route -end_incremental
+save_stage $eco_cones_db
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Nets without sign-off parasitics, the new ones, are timed on the global
+# route; every other net keeps sign-off's figures.
+estimate_parasitics -global_routing
+read_signoff_parasitics
+report_corner_slack "cones"
+
+global_route -start_incremental
+set repaired_from [cell_states]
+set setup_repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -match_cell_footprint}
+foreach hook {PNR_REPAIR_HOOK PNR_ECO_HOOK} {
+    if {[info exists ::env($hook)] && $::env($hook) ne ""} {
+        source $::env($hook)
+    }
+}
+# Paths under the margin first get SLVT twins of their logic cells, which
+# keep every footprint, then setup repair where that was not enough.
+set slvt_cells [swap_to_slvt $eco_setup_margin $eco_slvt_rounds]
+puts "eco: [llength $slvt_cells] cells swapped to SLVT"
+if {[worst_slack -max -corner slow] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
+}
+if {[worst_slack -min -corner fast] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
+}
+
+# A start cell may change its size in place only; a new cell finds a site.
+set after [cell_states]
+dict for {name state} $after {
+    set inst [$block findInst $name]
+    if {![dict exists $before $name]} {
+        $inst setPlacementStatus PLACED
+    } elseif {[[$inst getMaster] getWidth] ne [[[ord::get_db] findMaster [lindex [dict get $before $name] 0]] getWidth]} {
+        fail_stage "repair changed the footprint of start cell $name"
+    }
+}
+detailed_placement -max_displacement $eco_place_reach
+global_route -end_incremental
+save_stage $eco_repair_db
+
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+set after [cell_states]
+set touched [dict create]
+foreach name $lost_pins {
+    dict set touched $name 1
+}
+set added 0
+set resized 0
+set moved 0
+dict for {name state} $after {
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[lrange [dict get $before $name] 1 2] ne [lrange $state 1 2]} {
+        incr moved
+    } else {
+        # A cell resized in place keeps its pins, so its wires stand.
+        if {[lindex [dict get $before $name] 0] ne [lindex $state 0]} { incr resized }
+        continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+if {$moved} {
+    fail_stage "$moved start cells moved"
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+set end_hold_buffers [llength [lsearch -all -glob [dict keys $after] hold*]]
+puts "eco: $added cells added, [llength $removed] removed, $resized resized, $moved moved, $rerouted nets to route again"
+puts "eco: hold buffers $start_hold_buffers at the start, $end_hold_buffers now"
+
+estimate_parasitics -global_routing
+read_signoff_parasitics
+report_corner_slack "repaired"
+report_checks -path_delay max -corner slow -group_path_count 5 -format end > $report_dir/repaired_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format end > $report_dir/repaired_hold.rpt
+
+save_stage $eco_groute_db

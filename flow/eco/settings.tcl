@@ -1,0 +1,51 @@
+# ============================================================================
+# settings.tcl : ECO settings on the routed row
+# ============================================================================
+
+source flow/row/settings.tcl
+
+# Repair may swap a start cell to SLVT, which keeps its footprint, so every
+# session on the ECO's row reads the SLVT views, and fill comes in all three
+# flavours, so that a gap beside an SLVT cell finds its implant.
+read_final_flavours
+
+# ----------------------------------------------------------------------------
+# Databases
+# ----------------------------------------------------------------------------
+# The ECO starts from a routed row and writes a row of its own. Sign-off's
+# parasitics of the start time the repair.
+set eco_dir       [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "build/eco"}]
+set eco_start_db  [expr {[info exists ::env(ECO_START_DB)] ? $::env(ECO_START_DB) : "build/row/final.odb"}]
+set eco_spef_dir  [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "build/signoff/xbar_row/parasitics"}]
+set report_dir    $eco_dir/reports
+file mkdir $report_dir
+
+# A functional ECO names its cones, written by scripts/eco_cones.py; a
+# timing ECO names none.
+set eco_cones     [expr {[info exists ::env(ECO_CONES)] ? $::env(ECO_CONES) : ""}]
+
+set eco_cones_db  $eco_dir/1_cones.odb
+set eco_repair_db $eco_dir/2_repaired.odb
+set eco_groute_db $eco_dir/3_global_route.odb
+set eco_routed_db $eco_dir/4_routed.odb
+set final_db      $eco_dir/final.odb
+set final_def     $eco_dir/final.def
+set final_v       $eco_dir/final.v
+set final_spef    $eco_dir/final.spef
+
+# ----------------------------------------------------------------------------
+# Cones
+# ----------------------------------------------------------------------------
+# New cells go to the free site nearest the mean place of the pins they
+# connect, at most eco_place_reach um away.
+set eco_place_reach 40
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Setup is repaired 8 ps past its check and hold to its check, on sign-off's
+# parasitics. Sizes keep their footprint and no start cell moves, so only
+# new cells need places.
+set eco_setup_margin 8
+set eco_hold_margin  0
+set eco_slvt_rounds  4

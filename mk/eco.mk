@@ -1,0 +1,202 @@
+# ============================================================================
+# eco.mk : ECO 1 on the routed row, its sources, bench and sign-off
+# ============================================================================
+
+ECO_BUILD   := $(BUILD)/eco
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_CONFIG  := signoff/xbar_row_eco1.toml
+
+# The release row and the tile's final views, which the ECO starts from
+ECO_ROW        := $(BUILD)/row
+ECO_TILE_VIEWS := $(BUILD)/tile/views
+
+.PHONY: eco-src eco-bench eco-bench-one eco-synth eco-cones eco-edit eco-route eco-gds eco-final eco-frozen \
+        eco-frozen-check signoff-eco eco-ci
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+# A copy of the release's RTL, bench and model with the patches applied. The
+# copy is renewed only when its text changes, so that its dates follow its
+# content.
+ECO_ORIGINALS := $(shell find rtl tb model -type f 2>/dev/null | sort)
+
+$(ECO_SRC)/stamp: $(ECO_ORIGINALS) $(ECO_PATCHES)
+	@rm -rf $(ECO_BUILD)/src_new
+	@mkdir -p $(ECO_BUILD)/src_new
+	@cp -r rtl tb model $(ECO_BUILD)/src_new/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -s -p1 -d $(ECO_BUILD)/src_new --no-backup-if-mismatch < $$patch \
+	        || { echo "$$patch does not apply to the release sources"; exit 1; }; \
+	done
+	@mkdir -p $(ECO_SRC)
+	@cd $(ECO_BUILD)/src_new && find . -type f | while read -r file; do \
+	    if ! cmp -s "$$file" "../src/$$file"; then mkdir -p "../src/$$(dirname "$$file")"; cp "$$file" "../src/$$file"; fi; \
+	done
+	@rm -rf $(ECO_BUILD)/src_new
+	@touch $@
+
+$(ECO_SRC)/rtl/% $(ECO_SRC)/tb/% $(ECO_SRC)/model/%: $(ECO_SRC)/stamp ;
+
+eco-src: $(ECO_SRC)/stamp
+	@echo "eco: patched sources in $(ECO_SRC)"
+
+# ----------------------------------------------------------------------------
+# Bench on the patched RTL
+# ----------------------------------------------------------------------------
+# The row's bench rules, run inside the patched copy
+ECO_BENCH_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/mk/bench.mk BUILD=$(abspath $(ECO_BUILD))
+
+eco-bench: $(ECO_SRC)/stamp
+	@$(ECO_BENCH_MAKE) bench
+
+eco-bench-one: $(ECO_SRC)/stamp
+	@$(ECO_BENCH_MAKE) bench-one TEST=$(TEST)
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched row
+# ----------------------------------------------------------------------------
+# The same synthesis as the release row, on the patched copy. Its netlist is
+# the ECO's reference for equivalence and the source of the new cones.
+ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv)) \
+          $(ECO_SRC)/rtl/tile/xbar_tile.sv
+
+$(ECO_BUILD)/synth/synth.v: $(ECO_SRC)/stamp constraints/xbar_row.sdc eco/synth.sdc flow/common/platform.tcl tools/synth_row.tcl
+	@mkdir -p $(ECO_BUILD)/synth
+	@start=$$(date +%s); \
+	if SYNTH_EXTRA_SDC=eco/synth.sdc $(SYNTH_ROW) $(ECO_BUILD)/synth $(ECO_RTL) > $(ECO_BUILD)/synth/synth.log 2>&1; then \
+	    echo "eco synthesis: $$(( $$(date +%s) - start )) s"; \
+	else \
+	    tail -30 $(ECO_BUILD)/synth/synth.log; echo "eco synthesis failed: $(ECO_BUILD)/synth/synth.log"; exit 1; \
+	fi
+
+eco-synth: $(ECO_BUILD)/synth/synth.v
+	@grep -m1 -E "^ +[0-9]+ +[0-9.]+ cells" $(ECO_BUILD)/synth/synth_cells.rpt
+
+# ----------------------------------------------------------------------------
+# Cones
+# ----------------------------------------------------------------------------
+# The registers whose next state the patch changes: the count, and the two
+# read data bits that carry ID's change. A cone ends at registers, latches,
+# clock gates, macros and the reset bypass cells, which keep their names.
+ECO_REGISTERS := 'u_reg_file\.collisions\[\d+\]\$$_SDFF_PP0_' 'u_apb_bridge_clk\.rsp_rdata\[[01]\]\$$_DFFE_PP_'
+ECO_LEAVES    := 'DFF.*' 'SDF.*' 'ICG.*' 'DHL.*' 'DLL.*' 'xbar_tile' 'fakeregfile_128x64' \
+                 '.*u_bypass_(inv|mux)' '.*u_icg'
+ECO_LEFS       = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(ECO_TILE_VIEWS)/xbar_tile.lef $(ECO_ROW)/fakeregfile_128x64.lef
+
+$(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/synth/synth.v scripts/eco_cones.py $(ECO_TILE_VIEWS)/xbar_tile.lef \
+                        $(ECO_ROW)/fakeregfile_128x64.lef
+	$(PYTHON) scripts/eco_cones.py --netlist $< --lef $(ECO_LEFS) --registers $(ECO_REGISTERS) \
+	    --leaves $(ECO_LEAVES) --prefix eco1_ --out $@ | tee $(ECO_BUILD)/cones.log
+
+eco-cones: $(ECO_BUILD)/cones.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off parasitics of the release row
+# ----------------------------------------------------------------------------
+# The repair times every net that the release row had on sign-off's own
+# extraction of it.
+ECO_RELEASE_SIGNOFF := $(ECO_BUILD)/release_signoff
+ECO_RELEASE_SPEFS   := $(ECO_RELEASE_SIGNOFF)/parasitics/SS.spef $(ECO_RELEASE_SIGNOFF)/parasitics/FF.spef
+
+$(ECO_RELEASE_SPEFS) &: $(ECO_ROW)/final.def signoff/xbar_row.toml
+	signoff run signoff/xbar_row.toml --only parasitics --out $(ECO_RELEASE_SIGNOFF) -j 4
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+ECO_TCL   := flow/eco/settings.tcl flow/row/settings.tcl flow/common/platform.tcl flow/common/stage.tcl \
+             flow/row/open.tcl flow/row/clock_report.tcl
+ECO_LOGS  := $(ECO_BUILD)/logs
+ECO_ENV    = ECO_BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_ROW)/final.odb ECO_SPEF_DIR=$(ECO_RELEASE_SIGNOFF)/parasitics \
+             ECO_CONES=$(ECO_BUILD)/cones.tcl ROW_BUILD=$(ECO_ROW) ROW_TILE_VIEW_DIR=$(ECO_TILE_VIEWS)
+
+# run_eco_stage NAME: one layout session on flow/eco/NAME.tcl, logged and timed
+define run_eco_stage
+	@mkdir -p $(ECO_LOGS)
+	@start=$$(date +%s); \
+	if $(ECO_ENV) $(PNR) $(PNR_FLAGS) flow/eco/$(1).tcl > $(ECO_LOGS)/$(1).log 2>&1; then \
+	    grep -E '^(cones|eco|start|repaired|final)' $(ECO_LOGS)/$(1).log; \
+	    echo "eco $(1): $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt; \
+	else \
+	    tail -30 $(ECO_LOGS)/$(1).log; echo "eco $(1) failed: $(ECO_LOGS)/$(1).log"; exit 1; \
+	fi
+endef
+
+$(ECO_BUILD)/3_global_route.odb: $(ECO_ROW)/final.odb $(ECO_BUILD)/cones.tcl $(ECO_RELEASE_SPEFS) \
+                                 flow/eco/edit.tcl flow/eco/cones.tcl $(ECO_TCL) $(PNR_REPAIR_HOOK) $(PNR_ECO_HOOK) \
+                                 constraints/xbar_row.sdc
+	$(call run_eco_stage,edit)
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef &: \
+        $(ECO_BUILD)/3_global_route.odb flow/eco/route.tcl $(ECO_TCL) constraints/xbar_row.sdc
+	$(call run_eco_stage,route)
+
+eco-edit: $(ECO_BUILD)/3_global_route.odb
+eco-route: $(ECO_BUILD)/final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The release row's merge, on the ECO's DEF, with the SLVT cells that its
+# repair may use
+ECO_LEFS_GDS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(ECO_ROW)/fakeregfile_128x64.lef $(ECO_TILE_VIEWS)/xbar_tile.lef
+
+$(ECO_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(ECO_ROW)/fakeregfile_128x64.lef mk/eco.mk
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(ECO_LEFS_GDS) --reference-dir $(ECO_BUILD)
+
+ECO_GDS_INPUTS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BUILD)/tile/final.gds
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(ECO_BUILD)/klayout.lyt $(BUILD)/tile/final.gds
+	@start=$$(date +%s); \
+	if GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=xbar_row -rd in_def=$(ECO_BUILD)/final.def \
+	        -rd in_files="$(ECO_GDS_INPUTS)" -rd seal_file="" -rd out_file=$(ECO_BUILD)/merging.gds \
+	        -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map="" \
+	        -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LOGS)/gds.log 2>&1; then \
+	    echo "eco gds: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt; \
+	else \
+	    tail -20 $(ECO_LOGS)/gds.log; echo "eco gds merge failed: $(ECO_LOGS)/gds.log"; exit 1; \
+	fi
+	@if grep -iE "warn|error" $(ECO_LOGS)/gds.log | grep -v "DEF UNITS does not match reader DBU" \
+	        | grep -v "LEF Cell 'fakeregfile_128x64' ignored. Matches GDS_ALLOW_EMPTY"; then \
+	    echo "eco gds merge warned: $(ECO_LOGS)/gds.log"; exit 1; \
+	fi
+	@mv $(ECO_BUILD)/merging.gds $@
+
+eco-gds: $(ECO_BUILD)/final.gds
+
+# ----------------------------------------------------------------------------
+# Frozen table
+# ----------------------------------------------------------------------------
+# The removed cells of the replaced cones are the only exceptions to the
+# frozen placement. The committed table must name exactly those that the
+# ECO's script removed.
+ECO_FROZEN := signoff/xbar_row_eco1_frozen.toml
+
+eco-frozen: $(ECO_BUILD)/final.odb scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py --cones $(ECO_BUILD)/reports/cones.rpt --out $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_BUILD)/final.odb scripts/eco_frozen.py
+	@$(PYTHON) scripts/eco_frozen.py --cones $(ECO_BUILD)/reports/cones.rpt --out $(ECO_BUILD)/frozen.toml
+	@cmp -s $(ECO_BUILD)/frozen.toml $(ECO_FROZEN) || \
+	    { diff $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml | head -10; echo "$(ECO_FROZEN) is stale: make eco-frozen"; exit 1; }
+	@echo "frozen: $(ECO_FROZEN) names the cells that the ECO removed"
+
+# ----------------------------------------------------------------------------
+# Whole ECO and its sign-off
+# ----------------------------------------------------------------------------
+eco-final: eco-gds eco-frozen-check
+
+signoff-eco: eco-final
+	signoff run $(ECO_CONFIG) --record --out $(BUILD)/signoff/xbar_row_eco1 -j 4
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+eco-ci: $(ECO_SRC)/stamp
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/ci/signoff_eco -j 4
