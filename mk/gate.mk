@@ -3,7 +3,7 @@
 # ============================================================================
 
 GATE_DIR          := $(BUILD)/gate
-GATE_ROW_NETLIST  ?= $(BUILD)/row/final.v
+GATE_ROW_NETLIST  ?= $(OWN_ROW)/final.v
 GATE_TILE_NETLIST ?= $(BUILD)/tile/final.v
 GATE_KIT          := $(PLATFORM_DIR)/verilog/stdcell
 GATE_CELLS        := $(GATE_DIR)/cells/asap7_cells.v
@@ -94,6 +94,7 @@ $(GATE_DIR)/scan/scan_chains.svh: $(GATE_ROW_COPY) $(GATE_TILE_COPY) $(GATE_CELL
 # Pass: the simulator exits 0 and the testbench ends in its PASS line with
 # every chain counted.
 scan-shift: $(GATE_DIR)/scan/scan_shift.log
+	@echo "scan shift of $(GATE_ROW_NETLIST) with $(GATE_TILE_NETLIST) in every tile"
 	@grep -E '^chain +[0-9]+ ' $<
 	@if [ "$$(cat $(GATE_DIR)/scan/scan_shift.rc)" = 0 ] && grep -q "^SCAN SHIFT PASS: $(GATE_CHAINS) chains" $< \
 	        && ! grep -q 'SCAN SHIFT FAIL' $<; then \
@@ -150,6 +151,7 @@ define reset_verdict
 endef
 
 reset-x: $(GATE_DIR)/reset/reset_x.log
+	@echo "reset from X of $(GATE_ROW_NETLIST) with $(GATE_TILE_NETLIST) in every tile"
 	@grep -h -E '^(ing_|egr_|apb_)[a-z_]+ +[0-9]+ bits' $(GATE_DIR)/reset/reset_x_together.log
 	@$(call reset_verdict,$(GATE_DIR)/reset) | tee $(GATE_DIR)/reset/summary.txt
 	@! grep -q ' FAIL ' $(GATE_DIR)/reset/summary.txt || { echo "reset-x failed: $(GATE_DIR)/reset"; exit 1; }

@@ -6,9 +6,22 @@ HANDOFF_DIR  := $(BUILD)/handoff
 HANDOFF_TILE := $(HANDOFF_DIR)/xbar_tile
 HANDOFF_ROW  := $(HANDOFF_DIR)/xbar_row
 
-# The row's folder and views, named here since row.mk comes later
-HANDOFF_ROW_BUILD := $(BUILD)/row
+# Row that the own checks and the hand-off judge: its folder of final.*
+# files and its sign-off results. Both are named here, since this file is
+# read before own_checks.mk and its rules need them. The release row is
+# judged with OWN_ROW=$(BUILD)/row OWN_ROW_SIGNOFF=$(BUILD)/signoff/xbar_row.
+OWN_ROW         ?= $(BUILD)/eco
+OWN_ROW_SIGNOFF ?= $(BUILD)/signoff/xbar_row_eco1
+
+# The ECO's repair swaps a few row cells to SLVT, so sessions on the row
+# read all three flavours.
+OWN_ROW_FLAVOURS := R L SL
+
+# The row's folder and views, named here since row.mk comes later. The SRAM
+# abstract stays the release row's.
+HANDOFF_ROW_BUILD := $(OWN_ROW)
 HANDOFF_VIEW_DIR  := $(TILE_DIR)/views
+HANDOFF_SRAM_LEF  := $(BUILD)/row/fakeregfile_128x64.lef
 
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift capture
@@ -16,7 +29,7 @@ HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(mode)_SS $(mode)_FF)
 HANDOFF_CHECKS   := power sram-enables ir-drop
 
 .PHONY: handoff handoff-checks handoff-files handoff-reports handoff-manifest handoff-timing-bad pin-table \
-        pin-table-bad row-instances handoff-clean
+        pin-table-bad row-instances eco-handoff-views handoff-clean
 
 # ----------------------------------------------------------------------------
 # Whole hand-off
@@ -26,6 +39,8 @@ HANDOFF_CHECKS   := power sram-enables ir-drop
 # their reports are handed over with them and listed in checks.txt.
 handoff:
 	@$(MAKE) --no-print-directory row-final
+	@$(MAKE) --no-print-directory eco-final ROW_TILE_VIEWS=final
+	@$(MAKE) --no-print-directory eco-handoff-views ROW_TILE_VIEWS=final
 	@$(MAKE) --no-print-directory handoff-checks
 	@$(MAKE) --no-print-directory handoff-files ROW_TILE_VIEWS=final
 	@$(MAKE) --no-print-directory handoff-manifest ROW_TILE_VIEWS=final
@@ -76,6 +91,31 @@ $(HANDOFF_ROW)/xbar_row_%.spef: $(HANDOFF_ROW_BUILD)/handoff/xbar_row_%.lib
 $(HANDOFF_ROW)/xbar_row.gds: $(HANDOFF_ROW_BUILD)/final.gds
 	$(call handoff_copy,$<)
 
+# The judged row's own views, one session a corner on its final.odb, as
+# row-handoff writes them for the release row. The release row keeps the
+# rules of row.mk.
+OWN_ROW_HANDOFF := $(foreach corner,$(HANDOFF_CORNERS),$(OWN_ROW)/handoff/xbar_row_$(corner).lib)
+
+ifneq ($(abspath $(OWN_ROW)),$(abspath $(BUILD)/row))
+$(OWN_ROW)/handoff/xbar_row_%.lib: $(OWN_ROW)/final.odb $(HANDOFF_VIEW_DIR)/xbar_tile_%.lib flow/row/handoff.tcl \
+                                   flow/row/settings.tcl flow/row/open.tcl flow/common/platform.tcl \
+                                   flow/common/stage.tcl constraints/xbar_row.sdc
+	@mkdir -p $(OWN_ROW)/logs
+	@if TILE_VT="$(OWN_ROW_FLAVOURS)" ROW_BUILD=$(OWN_ROW) ROW_TILE_VIEW_DIR=$(HANDOFF_VIEW_DIR) ROW_CORNER=$* \
+	        ROW_MODE=func SDC_NO_DRIVERS=1 \
+	        $(PNR) $(PNR_FLAGS) flow/row/handoff.tcl > $(OWN_ROW)/logs/handoff_$*.log 2>&1; then \
+	    grep "^hand-off" $(OWN_ROW)/logs/handoff_$*.log; \
+	else \
+	    tail -20 $(OWN_ROW)/logs/handoff_$*.log; echo "hand-off views $* failed: $(OWN_ROW)/logs/handoff_$*.log"; exit 1; \
+	fi
+
+$(OWN_ROW)/handoff/xbar_row.lef $(OWN_ROW)/handoff/xbar_row.v $(OWN_ROW)/handoff/xbar_row.sdc: \
+        $(OWN_ROW)/handoff/xbar_row_SS.lib
+endif
+
+eco-handoff-views: $(OWN_ROW_HANDOFF) $(OWN_ROW)/handoff/xbar_row.lef
+	@ls $(OWN_ROW)/handoff
+
 # ----------------------------------------------------------------------------
 # Timing and constraints by mode
 # ----------------------------------------------------------------------------
@@ -108,7 +148,7 @@ $(HANDOFF_TILE)/timing/%.log: $(HANDOFF_TILE_SPEFS) $(TILE_DIR)/final.odb $(TILE
 $(HANDOFF_ROW)/timing/%.log: $(HANDOFF_ROW_SPEFS) $(HANDOFF_ROW_BUILD)/final.odb constraints/xbar_row.sdc \
                              $(foreach corner,SS FF,$(HANDOFF_VIEW_DIR)/xbar_tile_$(corner).lib) \
                              $(HANDOFF_TIMING_FILES) flow/row/settings.tcl flow/row/open.tcl
-	$(call handoff_session,row,$(HANDOFF_ROW),$(HANDOFF_ROW)/xbar_row,ROW_BUILD=$(HANDOFF_ROW_BUILD) ROW_TILE_VIEW_DIR=$(HANDOFF_VIEW_DIR))
+	$(call handoff_session,row,$(HANDOFF_ROW),$(HANDOFF_ROW)/xbar_row,TILE_VT="$(OWN_ROW_FLAVOURS)" ROW_BUILD=$(HANDOFF_ROW_BUILD) ROW_TILE_VIEW_DIR=$(HANDOFF_VIEW_DIR))
 
 # A session without its parasitics must stop before any report.
 handoff-timing-bad: scripts/handoff_timing.tcl $(TILE_DIR)/final.odb
@@ -170,7 +210,7 @@ $(HANDOFF_TILE)/xbar_tile_layout.png: $(TILE_DIR)/final.def scripts/layout_pictu
 	@mkdir -p $(@D)
 	@$(call tile_picture,$<,$@)
 
-$(HANDOFF_ROW)/xbar_row_layout.png: $(HANDOFF_ROW_BUILD)/final.def $(HANDOFF_ROW_BUILD)/fakeregfile_128x64.lef \
+$(HANDOFF_ROW)/xbar_row_layout.png: $(HANDOFF_ROW_BUILD)/final.def $(HANDOFF_SRAM_LEF) \
                                     $(HANDOFF_VIEW_DIR)/xbar_tile.lef scripts/layout_picture.py scripts/row_instances.py
 	@mkdir -p $(@D)
 	@$(call row_picture,$<,$@)
@@ -224,7 +264,7 @@ handoff-manifest:
 	    test -s $$file || { echo "hand-off: missing or empty $$file"; missing=1; }; \
 	done; exit $$missing
 	@commit="$(OWN_COMMIT)"; cd $(HANDOFF_DIR) && { \
-	    echo "make handoff at $$commit"; echo; \
+	    echo "make handoff at $$commit, row $(OWN_ROW)"; echo; \
 	    cat checks.txt; echo; \
 	    find xbar_tile xbar_row -type f ! -name '*.run' | sort | xargs sha256sum | \
 	        while read -r sum file; do printf "%-48s %12d  %s\n" $$file $$(stat -c %s $$file) $${sum:0:16}; done; \

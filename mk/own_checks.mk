@@ -2,8 +2,10 @@
 # own_checks.mk : flat timing, floorplan figures and drop of the row
 # ============================================================================
 
-.PHONY: flat-timing flat-timing-bad floorplan-metrics floorplan-metrics-bad ir-drop ir-drop-bad
+.PHONY: flat-timing flat-timing-bad floorplan-metrics floorplan-metrics-bad ir-drop ir-drop-bad \
+        row-hold-buffers row-hold-buffers-bad
 
+# The judged row, OWN_ROW and OWN_ROW_SIGNOFF, is set in handoff.mk.
 OWN_COMMIT = $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow scripts constraints mk tools || echo ' with edits')
 
 # ----------------------------------------------------------------------------
@@ -12,7 +14,7 @@ OWN_COMMIT = $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow scri
 FLAT_DIR          := $(BUILD)/flat
 FLAT_MODES        := func shift capture
 FLAT_CORNERS      := SS FF
-FLAT_ROW_NETLIST  := $(BUILD)/row/final.v
+FLAT_ROW_NETLIST  := $(OWN_ROW)/final.v
 FLAT_TILE_NETLIST := $(BUILD)/tile/final.v
 FLAT_TILE_SPEF    := $(BUILD)/tile/final.spef
 FLAT_SDC          := constraints/xbar_row.sdc
@@ -22,14 +24,14 @@ FLAT_FILES        := flow/flat/timing.tcl flow/flat/common.tcl scripts/flat_timi
 # held to sign-off's worst paths of its mode and corner. The router's
 # extraction (FLAT_ROW_EXTRACTION=router) reads long wires up to 50 ps
 # faster, so it is timed without that comparison.
-FLAT_SIGNOFF_DIR    ?= $(BUILD)/signoff/xbar_row
+FLAT_SIGNOFF_DIR    ?= $(OWN_ROW_SIGNOFF)
 FLAT_ROW_EXTRACTION ?= signoff
 ifeq ($(FLAT_ROW_EXTRACTION),signoff)
 flat_row_spef = $(FLAT_SIGNOFF_DIR)/parasitics/$(1).spef
 flat_compare  = $(FLAT_SIGNOFF_DIR)/timing/$(1)/$(2)/sta.tsv
 FLAT_VERDICT_FLAGS := --compare
 else ifeq ($(FLAT_ROW_EXTRACTION),router)
-flat_row_spef = $(BUILD)/row/final.spef
+flat_row_spef = $(OWN_ROW)/final.spef
 flat_compare  =
 FLAT_VERDICT_FLAGS :=
 else
@@ -58,7 +60,7 @@ flat-timing: $(FLAT_FILES)
 	        fi; \
 	    done; \
 	done
-	@echo "make flat-timing at $(OWN_COMMIT), row extraction $(FLAT_ROW_EXTRACTION)" > $(FLAT_DIR)/flat_timing.rpt
+	@echo "make flat-timing at $(OWN_COMMIT), row $(OWN_ROW), row extraction $(FLAT_ROW_EXTRACTION)" > $(FLAT_DIR)/flat_timing.rpt
 	@$(PYTHON) scripts/flat_timing.py --dir $(FLAT_DIR)/sessions --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
 	    $(FLAT_VERDICT_FLAGS) | tee -a $(FLAT_DIR)/flat_timing.rpt; exit $${PIPESTATUS[0]}
 
@@ -103,8 +105,8 @@ floorplan_metrics = $(PYTHON) scripts/floorplan_metrics.py --tile-def $(1) --til
 
 floorplan-metrics: scripts/floorplan_metrics.py
 	@mkdir -p $(FLOORPLAN_DIR)
-	@echo "make floorplan-metrics at $(OWN_COMMIT)" > $(FLOORPLAN_DIR)/floorplan_metrics.rpt
-	@$(call floorplan_metrics,$(BUILD)/tile/final.def,$(BUILD)/tile/final.v,$(BUILD)/row/final.def,$(BUILD)/tile/views/xbar_tile.lef) \
+	@echo "make floorplan-metrics at $(OWN_COMMIT), row $(OWN_ROW)" > $(FLOORPLAN_DIR)/floorplan_metrics.rpt
+	@$(call floorplan_metrics,$(BUILD)/tile/final.def,$(BUILD)/tile/final.v,$(OWN_ROW)/final.def,$(BUILD)/tile/views/xbar_tile.lef) \
 	    | tee -a $(FLOORPLAN_DIR)/floorplan_metrics.rpt; exit $${PIPESTATUS[0]}
 
 # The bad floorplan must fail each limit by name.
@@ -135,13 +137,13 @@ IR_FILES    := flow/flat/ir_row.tcl flow/flat/ir_tile.tcl flow/flat/ir_flat.tcl 
 # into it
 define ir_run
 rm -rf $(1) && mkdir -p $(1) && \
-$(PYTHON) scripts/row_bumps.py --def $(BUILD)/row/final.def --settings flow/row/settings.tcl --out $(1)/bumps.toml \
+$(PYTHON) scripts/row_bumps.py --def $(OWN_ROW)/final.def --settings flow/row/settings.tcl --out $(1)/bumps.toml \
     > $(1)/bumps.log && \
 { diff -q <(grep '^ ' $(1)/bumps.toml) <(grep '^ ' $(IR_BUMPS)) > /dev/null || \
     echo "note: $(IR_BUMPS) differs from the bumps of the routed row, which the analysis takes"; } && \
 $(PYTHON) scripts/ir_drop.py prepare --power $(2) --corner $(3) --bumps $(1)/bumps.toml \
     --row-settings flow/row/settings.tcl --libs $(PLATFORM_DIR)/lib/NLDM --out $(1) && \
-{ IR_DIR=$(1) IR_LOADS=$(1)/loads.tcl IR_ROW_DEF=$(BUILD)/row/final.def IR_ROW_SPEF=$(BUILD)/row/final.spef \
+{ IR_DIR=$(1) IR_LOADS=$(1)/loads.tcl IR_ROW_DEF=$(OWN_ROW)/final.def IR_ROW_SPEF=$(OWN_ROW)/final.spef \
     IR_SRAM_LEF=$(BUILD)/row/fakeregfile_128x64.lef IR_TILE_LEF=$(BUILD)/tile/views/xbar_tile.lef \
     IR_TILE_LIB=$(BUILD)/tile/views/xbar_tile_SS.lib IR_THREADS=$(FLAT_THREADS) \
     $(PNR) $(FLAT_PNR_FLAGS) flow/flat/ir_row.tcl > $(1)/row.log 2>&1 || \
@@ -150,7 +152,7 @@ $(PYTHON) scripts/ir_drop.py prepare --power $(2) --corner $(3) --bumps $(1)/bum
     IR_FEED_DIR=$(1)/feeds IR_THREADS=$(FLAT_THREADS) \
     $(PNR) $(FLAT_PNR_FLAGS) flow/flat/ir_tile.tcl > $(1)/tile.log 2>&1 || \
     { tail -5 $(1)/tile.log; echo "tile drop analysis failed: $(1)/tile.log"; false; }; } && \
-$(PYTHON) scripts/ir_flat_def.py --row-def $(BUILD)/row/final.def --tile-def $(BUILD)/tile/final.def \
+$(PYTHON) scripts/ir_flat_def.py --row-def $(OWN_ROW)/final.def --tile-def $(BUILD)/tile/final.def \
     --out $(1)/merged.def > $(1)/merged_def.log && \
 { IR_DIR=$(1) IR_LOADS=$(1)/loads.tcl IR_FLAT_DEF=$(1)/merged.def IR_SRAM_LEF=$(BUILD)/row/fakeregfile_128x64.lef \
     IR_THREADS=$(FLAT_THREADS) $(PNR) $(FLAT_PNR_FLAGS) flow/flat/ir_flat.tcl > $(1)/merged.log 2>&1 || \
@@ -162,7 +164,7 @@ endef
 # target only when its inputs do.
 ir-drop: $(IR_FILES)
 	@$(call ir_run,$(IR_DIR)/run,$(IR_POWER),SS)
-	@echo "make ir-drop at $(OWN_COMMIT)" > $(IR_DIR)/ir_drop.rpt
+	@echo "make ir-drop at $(OWN_COMMIT), row $(OWN_ROW)" > $(IR_DIR)/ir_drop.rpt
 	@$(PYTHON) scripts/ir_drop.py judge --dir $(IR_DIR)/run | tee -a $(IR_DIR)/ir_drop.rpt; status=$${PIPESTATUS[0]}; \
 	[ $$status -le 1 ] || exit $$status; \
 	$(call ir_run,$(IR_DIR)/TT,$(IR_POWER_TT),TT) || exit 2; \
@@ -172,8 +174,9 @@ ir-drop: $(IR_FILES)
 	exit $$status
 
 # 204 mW a tile, about twenty times its full load, must fail at the tiles,
-# and a missing power file, or one that names no corner, must stop the run
-# before any analysis.
+# and the verdict must stop without the row's cells, which name the loads
+# beside the worst nodes. A missing power file, or one that names no
+# corner, must stop the run before any analysis.
 ir-drop-bad: $(IR_FILES) tests/cases/ir_power_bad.json
 	@$(call ir_run,$(IR_DIR)/bad,tests/cases/ir_power_bad.json,SS)
 	@if $(PYTHON) scripts/ir_drop.py judge --dir $(IR_DIR)/bad > $(IR_DIR)/bad.log 2>&1; then \
@@ -181,6 +184,10 @@ ir-drop-bad: $(IR_FILES) tests/cases/ir_power_bad.json
 	fi
 	@grep -m2 "^FAIL tile [0-7] V" $(IR_DIR)/bad.log || \
 	    { cat $(IR_DIR)/bad.log; echo "ir_drop failed the heavy tiles for another reason"; exit 1; }
+	@rm $(IR_DIR)/bad/row_cells.txt
+	@$(PYTHON) scripts/ir_drop.py judge --dir $(IR_DIR)/bad > $(IR_DIR)/bad_cells.log 2>&1; status=$$?; \
+	[ $$status -eq 2 ] && grep -m1 "row_cells.txt is missing" $(IR_DIR)/bad_cells.log || \
+	    { cat $(IR_DIR)/bad_cells.log; echo "ir_drop judged without the row's cells (exit $$status)"; exit 1; }
 	@if $(PYTHON) scripts/ir_drop.py prepare --power $(IR_DIR)/absent.json --corner SS --bumps $(IR_BUMPS) \
 	        --row-settings flow/row/settings.tcl --libs $(PLATFORM_DIR)/lib/NLDM \
 	        --out $(IR_DIR)/absent > $(IR_DIR)/absent.log 2>&1; then \
@@ -195,7 +202,39 @@ ir-drop-bad: $(IR_FILES) tests/cases/ir_power_bad.json
 	    echo "ir_drop prepared loads from power figures without a corner"; exit 1; \
 	fi
 	@grep -m1 "no_corner.json names no corner" $(IR_DIR)/no_corner.log || { cat $(IR_DIR)/no_corner.log; exit 1; }
-	@echo "ir_drop failed the heavy tiles, the missing power file and the missing corner as expected"
+	@echo "ir_drop failed the heavy tiles, the missing cell list, the missing power file and the missing corner as expected"
+
+# ----------------------------------------------------------------------------
+# Hold buffers of the row
+# ----------------------------------------------------------------------------
+HOLD_DIR  := $(FLAT_DIR)/hold
+HOLD_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+row_hold_buffers = $(PYTHON) scripts/row_hold_buffers.py --netlist $(1) --def $(2) $(addprefix --lef ,$(3))
+
+row-hold-buffers: scripts/row_hold_buffers.py
+	@mkdir -p $(HOLD_DIR)
+	@echo "make row-hold-buffers at $(OWN_COMMIT), row $(OWN_ROW)" > $(HOLD_DIR)/row_hold_buffers.rpt
+	@$(call row_hold_buffers,$(OWN_ROW)/final.v,$(OWN_ROW)/final.def,$(HOLD_LEFS) $(BUILD)/row/fakeregfile_128x64.lef \
+	    $(BUILD)/tile/views/xbar_tile.lef) | tee -a $(HOLD_DIR)/row_hold_buffers.rpt; exit $${PIPESTATUS[0]}
+
+# The bad netlist carries an attribute line, and its DEF lacks hold2. Each
+# must stop the count, as must a missing netlist.
+HOLD_BAD := tests/cases/row_hold_buffers_bad
+
+row-hold-buffers-bad: scripts/row_hold_buffers.py $(HOLD_BAD).v $(HOLD_BAD).def
+	@rm -rf $(HOLD_DIR)/bad; mkdir -p $(HOLD_DIR)/bad
+	@sed '/(\* keep \*)/d' $(HOLD_BAD).v > $(HOLD_DIR)/bad/plain.v
+	@cmp -s $(HOLD_BAD).v $(HOLD_DIR)/bad/plain.v && { echo "$(HOLD_BAD).v has no attribute line"; exit 1; } || true
+	@for case in "$(HOLD_BAD).v:unparsed text '\* keep" "$(HOLD_DIR)/bad/plain.v:hold2 of the netlist is not in" \
+	        "$(HOLD_DIR)/bad/absent.v:absent.v is missing"; do \
+	    netlist=$${case%%:*}; expect=$${case#*:}; \
+	    $(call row_hold_buffers,$$netlist,$(HOLD_BAD).def,$(HOLD_LEFS)) > $(HOLD_DIR)/bad/run.log 2>&1; status=$$?; \
+	    cat $(HOLD_DIR)/bad/run.log; \
+	    [ $$status -eq 2 ] && grep -q "^ERROR: .*$$expect" $(HOLD_DIR)/bad/run.log || \
+	        { echo "row_hold_buffers did not stop on $$netlist (exit $$status)"; exit 1; }; \
+	done
+	@echo "row_hold_buffers stopped on the attribute line, the buffer missing from the DEF and the missing netlist"
 
 # ----------------------------------------------------------------------------
 # Gated registers of a tile

@@ -15,16 +15,16 @@ POWER_TILES     := 0 1 2 3 4 5 6 7
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-# The routed netlists, parasitics and tile view come from the release layout
-# runs. They are read through copies, renewed only when the text changes,
-# and are never prerequisites of a target here, so that no make call of this
-# file remakes a layout.
+# The routed netlists, parasitics and tile view come from the release tile
+# and the judged row (OWN_ROW). They are read through copies, renewed only
+# when the text changes, and are never prerequisites of a target here, so
+# that no make call of this file remakes a layout.
 POWER_RELEASE_TILE_NETLIST ?= $(BUILD)/tile/final.v
 POWER_RELEASE_TILE_SPEF    ?= $(BUILD)/tile/final.spef
 POWER_RELEASE_TILE_LIB_SS  ?= $(BUILD)/tile/views/xbar_tile_SS.lib
 POWER_RELEASE_TILE_LIB_TT  ?= $(BUILD)/tile/views/xbar_tile_TT.lib
-POWER_RELEASE_ROW_NETLIST  ?= $(BUILD)/row/final.v
-POWER_RELEASE_ROW_SPEF     ?= $(BUILD)/row/final.spef
+POWER_RELEASE_ROW_NETLIST  ?= $(OWN_ROW)/final.v
+POWER_RELEASE_ROW_SPEF     ?= $(OWN_ROW)/final.spef
 
 POWER_INPUTS       := $(POWER_DIR)/inputs
 POWER_TILE_NETLIST := $(POWER_INPUTS)/xbar_tile.v
@@ -64,8 +64,18 @@ POWER_KIT_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_
                     asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
 POWER_CELLS      := $(POWER_DIR)/cells/asap7sc7p5t.v
 
+# The row after ECO 1 answers with revision 2 of its registers, so its runs
+# take the testbench of the ECO's patched copy; the release row keeps tb/.
+ifeq ($(abspath $(OWN_ROW)),$(abspath $(BUILD)/row))
+POWER_BENCH := .
+POWER_BENCH_STAMP :=
+else
+POWER_BENCH := $(ECO_SRC)
+POWER_BENCH_STAMP := $(ECO_SRC)/stamp
+endif
+
 POWER_SOURCES := $(POWER_ROW_NETLIST) $(POWER_TILE_NETLIST) $(POWER_CELLS) \
-                 $(BENCH_MODELS) $(BENCH_TB) tb/power/power_tb.sv
+                 $(addprefix $(POWER_BENCH)/,$(BENCH_MODELS) $(BENCH_TB)) tb/power/power_tb.sv
 
 $(POWER_CELLS): $(POWER_KIT_MODELS) scripts/power_cells.py
 	@mkdir -p $(@D)
@@ -75,7 +85,7 @@ $(POWER_CELLS): $(POWER_KIT_MODELS) scripts/power_cells.py
 # Simulation of the routed netlists
 # ----------------------------------------------------------------------------
 # Whole bench run: verdict, window and SRAM counts
-$(POWER_SIM_DIR)/%.log: $(POWER_SOURCES) $(BENCH_HEADERS) $(POWER_TOOL_FILES)
+$(POWER_SIM_DIR)/%.log: $(POWER_SOURCES) $(addprefix $(POWER_BENCH)/,$(BENCH_HEADERS)) $(POWER_TOOL_FILES)
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
 	$(POWER_SIM) $(POWER_SOURCES) +test=$* +period_ns=$(BENCH_PERIOD) > $@.run 2>&1; status=$$?; \
@@ -199,7 +209,8 @@ power-report: $(POWER_REPORTS) scripts/power_report.py scripts/power_breakdown.p
 	    [ $${PIPESTATUS[0]} -le 1 ] || exit 2; \
 	done; \
 	for workload in $(POWER_WORKLOADS); do cp $(POWER_DIR)/$(POWER_JUDGED)/power_$$workload.json $(POWER_DIR)/; done; \
-	cat $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/$(corner)/summary.txt $(POWER_DIR)/$(corner)/breakdown.txt) \
+	{ echo "make power at $(OWN_COMMIT), row $(POWER_RELEASE_ROW_NETLIST)"; \
+	  cat $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/$(corner)/summary.txt $(POWER_DIR)/$(corner)/breakdown.txt); } \
 	    > $(POWER_DIR)/summary.txt; \
 	exit $$status
 

@@ -290,7 +290,7 @@ ROW_PICTURE_DEF = $(firstword $(wildcard $(ROW_BUILD)/final.def) $(ROW_BUILD)/pl
 # row_picture DEF PNG
 row_picture = $(PICTURE_PYTHON) scripts/layout_picture.py --def $(1) --level row \
     --title "xbar_row, $(if $(findstring final,$(1)),routed,placed)" $(if $(findstring final,$(1)),,--placed) \
-    --lef $(wordlist 2,5,$(ROW_LEFS)) --straps M9 --clock-width 0.6 --width 2000 --out $(2)
+    --lef $(wordlist 2,5,$(ROW_LEFS)) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --straps M9 --clock-width 0.6 --width 2000 --out $(2)
 
 row-picture: $(ROW_PICTURE_DEF) scripts/layout_picture.py scripts/row_instances.py $(ROW_BUILD)/fakeregfile_128x64.lef
 	@mkdir -p $(ROW_BUILD)/reports

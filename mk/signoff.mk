@@ -38,4 +38,4 @@ signoff-eco-run:
 
 # The own scripts judge the row that is handed off, the one after ECO 1.
 signoff-scripts: eco-final
-	@$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS)
+	@$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) row-hold-buffers

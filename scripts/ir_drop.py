@@ -36,6 +36,11 @@ LOAD_SCALE = 1.25
 # The analysis prints its total power to three figures.
 POWER_TOLERANCE = 0.01
 
+# The cells named beside a rail's worst node of the row: the nearest that
+# switch, so neither fill, taps, tie cells nor decaps
+NEIGHBOURS = 3
+QUIET_MASTER = re.compile(r"^(FILLER|DECAP|TAPCELL|TIE)")
+
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -183,16 +188,17 @@ def analysis_power(values, key, path):
     return float(values[key][0])
 
 
-def voltages(path, net):
-    """Lowest and highest voltage of each instance's pins on the net."""
+def voltages(path, net, places=None):
+    """Lowest and highest voltage of each instance's pins on the net, and
+    with places, where each of the two stands in um."""
     if not os.path.isfile(path):
         raise InputError(f"{path} is missing")
     found = {}
     with open(path, newline="") as handle:
         reader = csv.reader(handle)
         header = next(reader, None)
-        if header is None or [field.strip() for field in header][:2] != ["Instance", "Terminal"] \
-                or header[-1].strip() != "Voltage":
+        if header is None or [field.strip() for field in header] != \
+                ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
             raise InputError(f"{path} does not have the voltage file's columns")
         for number, row in enumerate(reader, 2):
             if len(row) != len(header):
@@ -201,14 +207,56 @@ def voltages(path, net):
                 continue
             try:
                 volts = float(row[-1])
+                where = (float(row[3]), float(row[4]))
             except ValueError:
-                raise InputError(f"{path} line {number}: {row[-1]!r} is not a voltage")
+                raise InputError(f"{path} line {number}: {row[3:]!r} is not a place and a voltage")
             name = row[0].strip().replace("\\", "")
             low, high = found.get(name, (volts, volts))
             found[name] = (min(low, volts), max(high, volts))
+            if places is not None:
+                low_place, high_place = places.get(name, (where, where))
+                places[name] = (where if volts <= low else low_place, where if volts >= high else high_place)
     if not found:
         raise InputError(f"{path} has no pins of {net}")
     return found
+
+
+def read_cells(path, powers_path):
+    """Master, centre and power of every switching cell of the row."""
+    powers = {}
+    if not os.path.isfile(powers_path):
+        raise InputError(f"{powers_path} is missing")
+    with open(powers_path) as handle:
+        for number, line in enumerate(handle, 1):
+            match = re.fullmatch(r"\{?(\S+?)\}?\s+(" + FLOAT + r")\s*", line, re.IGNORECASE)
+            if not match:
+                raise InputError(f"{powers_path} line {number}: cannot read {line.strip()!r}")
+            powers[match.group(1).replace("\\", "")] = float(match.group(2))
+    cells = {}
+    if not os.path.isfile(path):
+        raise InputError(f"{path} is missing")
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            try:
+                name, master, x, y = words[0], words[1], float(words[2]), float(words[3])
+            except (IndexError, ValueError):
+                raise InputError(f"{path} line {number}: cannot read {line.strip()!r}")
+            if len(words) != 4:
+                raise InputError(f"{path} line {number}: cannot read {line.strip()!r}")
+            if QUIET_MASTER.match(master):
+                continue
+            if name not in powers:
+                raise InputError(f"{path}: {name} has no power in {powers_path}")
+            cells[name] = (master, x, y, powers[name])
+    if not cells:
+        raise InputError(f"{path} names no switching cell")
+    return cells
+
+
+def neighbours(cells, where, count=NEIGHBOURS):
+    x, y = where
+    return sorted(((math.hypot(cx - x, cy - y), name) for name, (_, cx, cy, _) in cells.items()))[:count]
 
 
 def drop_of(net, supply, low_high):
@@ -241,8 +289,10 @@ def judge(args):
         raise InputError(f"{row_file} names the tiles {names} and {len(srams)} SRAMs")
 
     expected_row = sum(loads["tile_w"]) + sum(loads["sram_w"]) + loads["row_cells_w"]
+    switching = read_cells(os.path.join(args.dir, "row_cells.txt"), os.path.join(args.dir, "row_powers.txt"))
     results = {}
     worst_top = {}
+    nearby = {}
     for net in SUPPLIES:
         check_power(f"row {net}", analysis_power(row, f"row_{net}", row_file), expected_row)
         check_power(f"merged {net}", analysis_power(flat, f"flat_{net}", flat_file), expected_row)
@@ -255,7 +305,8 @@ def judge(args):
         missing = [key for key in list(range(TILES)) + ["SRAMs", "top cells"] if key not in by_tile]
         if missing:
             raise InputError(f"flat_{net}.csv has no cells of {missing}")
-        top = voltages(os.path.join(args.dir, f"row_{net}.csv"), net)
+        places = {}
+        top = voltages(os.path.join(args.dir, f"row_{net}.csv"), net, places)
         for k, name in enumerate(names):
             if name not in top:
                 raise InputError(f"row_{net}.csv has no {net} pin of {name}")
@@ -270,6 +321,13 @@ def judge(args):
                 raise InputError(f"row_{net}.csv has no {label}")
             worst = max(members, key=lambda n: drop_of(net, supply, others[n]))
             worst_top[(label, net)] = (drop_of(net, supply, others[worst]), worst, by_tile[label])
+            if label == "top cells":
+                where = places[worst][0 if net == "VDD" else 1]
+                for distance, name in neighbours(switching, where):
+                    if name not in top:
+                        raise InputError(f"row_{net}.csv has no {net} pin of {name}")
+                    nearby.setdefault(net, []).append((name, distance, drop_of(net, supply, top[name])))
+                nearby[(net, "at")] = where
 
     print(f"ir drop: {loads['load_scale']:g} x full load from {loads['power']}, supply {supply:g} V at "
           f"{loads['power_corner']}, limit {1000 * limit:.1f} mV per rail "
@@ -306,6 +364,13 @@ def judge(args):
     print()
     for (label, net), (drop, name, merged_drop) in worst_top.items():
         print(f"{label} {net}: worst {1000 * drop:.2f} mV at {name}, {1000 * merged_drop:.2f} mV merged")
+        if label == "top cells":
+            x, y = nearby[(net, "at")]
+            print(f"  worst node at ({x:.3f}, {y:.3f}) um; nearest switching cells (um from it, load, own drop):")
+            for neighbour, distance, own in nearby[net]:
+                master, _, _, watts = switching[neighbour]
+                print(f"    {neighbour:<40} {master:<22} {distance:>6.2f} um {1e6 * watts:>8.2f} uW "
+                      f"{1000 * own:>6.2f} mV")
         if max(drop, merged_drop) > limit:
             faults.append(f"{label} {net}: {1000 * max(drop, merged_drop):.2f} mV, worst at {name}, "
                           f"against {1000 * limit:.1f}")

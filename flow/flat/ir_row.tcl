@@ -71,6 +71,19 @@ foreach inst $sram_insts power $sram_w {
     dict set powers [$inst getName] $power
 }
 write_powers $ir_dir/row_powers.txt $powers
+
+# Each load's master and centre in um, by which the verdict names the cells
+# beside a rail's worst node
+set channel [open $ir_dir/row_cells.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![is_load $master]} continue
+    set box [$inst getBBox]
+    puts $channel [format "%s %s %.4f %.4f" [plain [$inst getName]] [$master getName] \
+        [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+}
+close $channel
+
 set_pdnsim_net_voltage -net VDD -voltage $supply_v
 set_pdnsim_net_voltage -net VSS -voltage 0
 
