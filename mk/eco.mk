@@ -12,7 +12,7 @@ ECO_ROW        := $(BUILD)/row
 ECO_TILE_VIEWS := $(BUILD)/tile/views
 
 .PHONY: eco-src eco-bench eco-bench-one eco-synth eco-cones eco-edit eco-route eco-gds eco-final eco-frozen \
-        eco-frozen-check signoff-eco eco-ci
+        eco-frozen-check eco-checks-bad signoff-eco eco-ci
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -187,6 +187,25 @@ eco-frozen-check: $(ECO_BUILD)/final.odb scripts/eco_frozen.py
 	    { diff $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml | head -10; echo "$(ECO_FROZEN) is stale: make eco-frozen"; exit 1; }
 	@echo "frozen: $(ECO_FROZEN) names the cells that the ECO removed"
 
+# A cone that reads an undriven net, and a cone report with a line of an
+# unknown kind, must each stop their script.
+eco-checks-bad: scripts/eco_cones.py scripts/eco_frozen.py tests/cases/eco_cones_bad.v tests/cases/eco_frozen_bad.rpt
+	@mkdir -p $(ECO_BUILD)/bad
+	@if $(PYTHON) scripts/eco_cones.py --netlist tests/cases/eco_cones_bad.v \
+	        --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --registers 'count\[0\].*' \
+	        --leaves 'DFF.*' --out $(ECO_BUILD)/bad/cones.tcl > $(ECO_BUILD)/bad/cones.log 2>&1; then \
+	    echo "eco_cones.py took a cone with an undriven net"; exit 1; \
+	fi
+	@grep -m1 "^FAIL: net n2 in the cone of .* has no driver" $(ECO_BUILD)/bad/cones.log || \
+	    { cat $(ECO_BUILD)/bad/cones.log; echo "eco_cones.py failed for another reason"; exit 1; }
+	@if $(PYTHON) scripts/eco_frozen.py --cones tests/cases/eco_frozen_bad.rpt --out $(ECO_BUILD)/bad/frozen.toml \
+	        > $(ECO_BUILD)/bad/frozen.log 2>&1; then \
+	    echo "eco_frozen.py passed a report with an unknown line"; exit 1; \
+	fi
+	@grep -m1 "^FAIL: .*unparsed line: moved" $(ECO_BUILD)/bad/frozen.log || \
+	    { cat $(ECO_BUILD)/bad/frozen.log; echo "eco_frozen.py failed for another reason"; exit 1; }
+	@echo "each ECO script stopped on its bad input"
+
 # ----------------------------------------------------------------------------
 # Whole ECO and its sign-off
 # ----------------------------------------------------------------------------
@@ -198,5 +217,10 @@ signoff-eco: eco-final
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
+# The ECO configuration's lock, design and bench, the patched bench's reads
+# against the model's, and the ECO scripts on their bad inputs
 eco-ci: $(ECO_SRC)/stamp
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/ci/signoff_eco -j 4
+	@$(MAKE) --no-print-directory eco-checks-bad eco-model eco-model-bad
+	@$(MAKE) --no-print-directory eco-bench
+	@$(MAKE) --no-print-directory eco-reads eco-reads-bad
