@@ -899,8 +899,11 @@ The ECO's own goals bound the frozen figures that sign-off measures against
 the release row. Their bounds follow from the patch. The new cones hold 272
 cells and the replaced ones 98, so at most 300 cells are added (the cones
 and up to 28 repair buffers) and 110 removed. No start cell moves, and at
-most 20 change size in place. The nets routed again are those of the new
-cells and of the cells removed, about 430, bounded at 500. Setup and hold
+most 20 change size in place. The nets whose pins change are those of the
+new cells, of the cells removed and of the cells that change size, about
+440. The detailed router also rewires neighbours of those nets to make
+room, which sign-off counts as rerouted too, so the bound is 650, half as
+much again. Setup and hold
 at sign-off must be no worse than release 1.1's (+2.2 ps at func SS and
 +10.3 ps at FF). The run record of ECO 1 in ``runs/`` gives the measured
 figures.

@@ -19,7 +19,8 @@ gds   = "build/eco/final.gds"
 # Goals of the ECO
 # ----------------------------------------------------------------------------
 # Sizes follow the patch: 272 cells in the new cones, 98 in the replaced
-# ones, and their nets (doc/plan.rst, section on ECO 1, derives them).
+# ones, and their nets with up to half as many neighbours that the router
+# moves to make room (doc/plan.rst, section 10.3, derives them).
 [[goal]]
 figure = "cells_added"
 max = 300
@@ -38,7 +39,7 @@ max = 20
 
 [[goal]]
 figure = "nets_rerouted"
-max = 500
+max = 650
 
 # Timing no worse than release 1.1's sign-off
 [[goal]]
