@@ -37,5 +37,9 @@ signoff-eco-run:
 	signoff run $(ECO_CONFIG) --record --out $(BUILD)/signoff/xbar_row_eco1 -j 4
 
 # The own scripts judge the row that is handed off, the one after ECO 1.
-signoff-scripts: eco-final
-	@$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) row-hold-buffers
+# They run in a make of their own, which reads the tile's final views: a
+# make that started before the tile had views takes the early ones, and as
+# a prerequisite here the ECO row then rebuilt the row on them.
+signoff-scripts:
+	@$(MAKE) --no-print-directory eco-final ROW_TILE_VIEWS=final
+	@$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) row-hold-buffers ROW_TILE_VIEWS=final
