@@ -50,6 +50,7 @@ taps and without fill, and utilization is that area over the core.
    R14  0e81abe  c7a9e3e  ECO     9.5     0.0      8.0     0          0    34,061      4982.7   53.0    97.0
    R15  e3b88bb  e5bf543  ECO     9.8     0.0      7.8     0          0    34,067      4990.4   53.1    97.0
    R16  19c8df7  e5bf543  ECO     9.8     0.0      7.8     0          0    34,067      4990.4   53.1    97.0
+   R17  e313b6e  e5bf543  ECO     9.8     0.0      7.8     0          0    34,067      4990.4   53.1    97.0
    F16  e2b9ff2  baf775c  placed  -0.4    -0.4     25.3    112%       n/a  31,454      4729.4   50.4    96.9
    F64  e2b9ff2  baf775c  placed  -2.5    -4.4     26.6    115%       n/a  35,847      5918.5   49.5    109.4
    ===  =======  =======  ======  ======  =======  ======  =========  ===  ==========  =======  ======  ======
@@ -60,9 +61,10 @@ timing ECO as the last layout stage, and their timing is sign-off's own
 gates of commits e5725e5 to c7a9e3e. All three passed the whole sign-off
 of the tile (``SIGNOFF PASS xbar_tile``). R14 has the fixed outline of
 commit 0e81abe and repeats R13 exactly.
-R15 and R16 are the release runs of commits e3b88bb and 19c8df7, on the
-RTL of e5bf543, through ``make signoff`` in fresh clones; both passed the
-whole sign-off of the tile, and R16 repeats R15 exactly.
+R15, R16 and R17 are the runs of ``make signoff`` of commits e3b88bb,
+19c8df7 and e313b6e, on the RTL of e5bf543, through ``make signoff`` in fresh clones;
+each passed the whole sign-off of the tile, and R16 and R17 repeat R15
+exactly.
 
 R6 is a trial clock tree with setup and hold repair on R5's placed tile, by
 hand and outside the flow's stages. R9 and R11 start from the placed tile
@@ -165,6 +167,9 @@ ones from the placed tile, or the tile flow's final views of the time.
    F8   e3b88bb  R15    routed  n/a       n/a       n/a       31,420      6,228      0
    F9   5e99da5  R15    routed  n/a       n/a       n/a       n/a         3,452      0
    F10  19c8df7  R16    routed  n/a       n/a       n/a       28,339      3,452      0
+   F11  e313b6e  R17    routed  n/a       n/a       n/a       28,339      3,452      0
+   E5   9c3c4d0  final  ECO 1   n/a       n/a       n/a       28,513      3,452      0
+   E6   e313b6e  R17    ECO 1   n/a       n/a       n/a       28,513      3,452      0
    B0   0e81abe  final  routed  153.8     92.9      116.7     34,011      9,254      0
    T1   a726495  final  routed  154.1     90.6      116.9     28,400      3,262      0
    T5   a726495  final  routed  154.1     90.6      116.9     28,740      3,629      0
@@ -186,7 +191,17 @@ sign-off's placed cells.
 F10 is release 1.1 (``release_19c8df7.rst``), the flow of F9 on tile
 R16 in a fresh clone through ``make signoff``: it passed the whole sign-off
 with setup +2.2 ps at func SS and hold +10.3 ps at FF, and its instances
-are sign-off's placed cells.
+are sign-off's placed cells. F11 is the release row built again from the
+same flow on tile R17 in the fresh clone of e313b6e, and passed its whole
+sign-off again.
+
+E5 and E6 are ECO 1 on the routed release row (``eco1_collisions.rst``):
+272 cells added, 98 removed, ten resized in place to SLVT and none moved.
+E5 ran on a development build, E6 in the fresh clone of e313b6e on F11,
+where ``make signoff`` passed all three sign-offs but stopped before the
+own checks (``eco1_collisions.rst``, section 4). Sign-off's timing of both is setup +8.1 ps at func SS and hold
++10.3 ps at FF; their instances are sign-off's placed cells and their hold
+buffers are those of F10, none added or removed.
 
 B0 and the T runs took the final views of the tile of the release run of
 commit 0e81abe. B0 is the flow of 0e81abe; T1, T5 and T6 are a726495 with
@@ -231,6 +246,10 @@ and ran every row check in 3 min 43 s.
                                                  10 ps in hand; slack and slew met
    F10, R16  ``release_19c8df7.rst``             release 1.1: both levels pass their
                                                  whole sign-off, every own check passes
+   E1 to E6  ``eco1_collisions.rst``             ECO 1 on the routed row: one carry
+                                                 network built for 700 ps, leaves read
+                                                 near their cells, SLVT twins in place;
+                                                 three sign-offs pass at e313b6e
    B0, T1    ``row_t1_clock_trunk.rst``          tile clock pins on a trunk of the flow's
    to T8                                         own; row registers 138 ps behind the
                                                  tiles at FF

@@ -24,6 +24,31 @@ xbar_row,setup_slack_ns,0.002183
 xbar_row,synth_cells,2783
 xbar_row,timed_endpoints,52262
 xbar_row,wire_length_um,1.11022e+06
+xbar_row_eco1,bench_cycles,3865
+xbar_row_eco1,bench_fair_share_min,0.428
+xbar_row_eco1,bench_full_gbps,198.4
+xbar_row_eco1,bench_partial_gbps,230.4
+xbar_row_eco1,bench_port_gbps,220.4
+xbar_row_eco1,bench_refill_match_rate,0.487
+xbar_row_eco1,bench_sram_idle_clocks,0
+xbar_row_eco1,bench_sram_read_clocks,22928
+xbar_row_eco1,bench_sram_unclocked_enables,0
+xbar_row_eco1,bench_sram_write_clocks,39715
+xbar_row_eco1,bench_starve_max_cycles,142
+xbar_row_eco1,bench_stream3_gbps,172.8
+xbar_row_eco1,cell_area_um2,3353.68
+xbar_row_eco1,core_area_um2,155308
+xbar_row_eco1,die_area_um2,157539
+xbar_row_eco1,excepted_endpoints,2136
+xbar_row_eco1,exceptions,12
+xbar_row_eco1,hold_slack_ns,0.010263
+xbar_row_eco1,max_delays_ns,1
+xbar_row_eco1,period_ns,1.111
+xbar_row_eco1,power_mw,116.789
+xbar_row_eco1,setup_slack_ns,0.00814
+xbar_row_eco1,synth_cells,3000
+xbar_row_eco1,timed_endpoints,52262
+xbar_row_eco1,wire_length_um,1.11319e+06
 xbar_tile,bench_cycles,3865
 xbar_tile,bench_fair_share_min,0.428
 xbar_tile,bench_full_gbps,198.4

@@ -15,45 +15,58 @@ flow on its port through a flowlet table. The row is built as eight identical
 hardened tiles (`xbar_tile`) and a top (`xbar_row`) with the 16 SRAMs, the
 APB3 register block and the congestion exchange.
 
-![Routed row F10 of release 1.1: tiles, SRAMs, the row's own cells by kind, clock nets and M9 straps](runs/row_layout.png)
+![Routed row after ECO 1 (E5, whose DEF equals E6's): tiles, SRAMs, the row's own cells by kind, clock nets and M9 straps](runs/row_layout.png)
 
-**Both levels are signed off.** Release 1.1 is commit 19c8df7. `make
-signoff` in a fresh clone of it built both levels to GDS and gave
-`SIGNOFF PASS xbar_tile` (run R16) and `SIGNOFF PASS xbar_row` (run F10),
-and every one of the project's own checks passed. `signoff/pending` is
-empty, and `runs/release_19c8df7.rst` records the run. The row meets setup
-by 2.2 ps at the slow corner.
+**Release 1.1 (commit 19c8df7) is signed off; ECO 1 has passed sign-off
+but is not yet released.** ECO 1 makes revision 2 of the register block on
+the routed release row: a write to `COLLISIONS` subtracts its data from
+the count instead of clearing it, and `ID` reads 0x5842_0002
+(`doc/interface.rst`, section 3.1). `make signoff` in a fresh clone of
+commit e313b6e gave `SIGNOFF PASS` for `xbar_tile` (run R17), `xbar_row`
+(run F11) and `xbar_row_eco1` (run E6). It then exited with status 2: its
+own-check stage rebuilt the row on the tile's early views, a fault of the
+Makefile fixed in commit 3b4a6e1, so the own checks and `make handoff` did
+not run on E6. The own checks all passed on the development ECO row E5,
+whose routed DEF is byte-identical to E6's. Release 1.2 needs one more
+`make signoff` and `make handoff` in a fresh clone of the fixed commit.
+`runs/eco1_collisions.rst` records the ECO, and `tb/pending` is empty.
 
 ## Targets and results
 
-The figures below come from `make signoff` and `make handoff` in a fresh
-clone of commit 19c8df7 (tile run R16, row run F10 in `runs/README.rst`)
-unless the row says otherwise. Timing is sign-off's, setup at the slow
-corner (SS, 0.63 V, 100 C) and hold at the fast corner, with 5% OCV.
-Power and drop are judged at SS, as the specification sets.
+The figures below come from `make signoff` and `make handoff` in fresh
+clones of commit 19c8df7 (release 1.1: tile run R16, row run F10) and
+commit e313b6e (tile run R17, release row F11, row after ECO 1 run E6),
+as listed in `runs/README.rst`. The own checks' figures of the ECO column
+come from the development row E5 (commit 9c3c4d0), whose routed DEF is
+byte-identical to E6's. Timing is sign-off's, setup at the slow corner (SS, 0.63 V,
+100 C) and hold at the fast corner, with 5% OCV. Power and drop are judged
+at SS, as the specification sets. Once released, the row's figures
+are those of the row after ECO 1.
 
-| target (specification) | limit | measured | where |
-|---|---|---|---|
-| core clock, tile, routed | 1111 ps | setup +9.8 ps, hold +7.8 ps | R16, sign-off |
-| core clock, row, routed | 1111 ps | setup +2.2 ps, hold +10.3 ps | F10, sign-off |
-| slew at the row | 320 ps | no pin over | F10, sign-off |
-| core clock, flat row (both levels' netlists, sign-off's row extraction) | 1111 ps | setup +2.2 ps, hold +9.7 ps | F10, `make flat-timing` |
-| throughput per port, saturated minimum packets | 200 Gb/s | 220.4 Gb/s | bench `saturate` |
-| power workload delivered rate | 200 Gb/s offered | 198.4 Gb/s (queues still filling in the window) | bench `full` |
-| die area, tile / row | 9,825 / 157,540 um2 | 9,824.2 / 157,538.9 um2 | R16, F10 |
-| tile utilization after scan, tree and repair | 54% | 53.1% | R16 |
-| channels between tiles | 10 um | 4.5 um | `make floorplan-metrics` |
-| SLVT share of instances | 25% | 0.9% of the tile, 0.8% of the row | `make floorplan-metrics` |
-| SRAM clocked or enabled while idle | never | 0 edges, 0 enables | bench `idle`, `make sram-enables` |
-| idle standard-cell power against full load (SS) | 15% | 13.29% (13.24 of 99.60 mW); 11.18% at TT | `make power` |
-| partial power against full load (SS) | 40% | 36.84% (51.43 of 139.60 mW); 35.98% at TT | `make power` |
-| static IR drop at 1.25 times full load (SS) | 3% (18.9 mV) | 12.6 mV (VSS) and 11.1 mV (VDD) at top cells; every tile position at most 0.93% | `make ir-drop` |
-| scan chains shift end to end | 34 chains | 34 of 34, 43,737 flops | `make scan-shift` |
-| control outputs known after reset (four states) | all | every control bit, five reset orders | `make reset-x` |
-| test coverage of the RTL (tile / row) | 90% lines and branches | 98.6%, 97.7% / 98.6%, 97.8% | sign-off |
-| mutants caught (tile / row) | 85% all, 70% control | 96.7%, 95% / 93.3%, 95% | sign-off |
-| bench runs together | 40 s | 24.1 s (`make bench`, commit 79dfd9e) | bench |
-| placed instances | about 212,000 | 8 x 34,067 + 28,339 = 300,875 | R16, F10 |
+| target (specification) | limit | release 1.1 | after ECO 1 | where |
+|---|---|---|---|---|
+| core clock, tile, routed | 1111 ps | setup +9.8 ps, hold +7.8 ps | setup +9.8 ps, hold +7.8 ps | R16, R17, sign-off |
+| core clock, row, routed | 1111 ps | setup +2.2 ps, hold +10.3 ps | setup +8.1 ps, hold +10.3 ps | F10, E6, sign-off |
+| slew at the row | 320 ps | no pin over | no pin over | F10, E6, sign-off |
+| core clock, flat row (both levels' netlists, sign-off's row extraction) | 1111 ps | setup +2.2 ps, hold +9.7 ps | setup +8.1 ps, hold +9.7 ps | `make flat-timing` |
+| ECO 1 cells added, removed, resized, moved | 300, 110, 20, 0 | n/a | 272, 98, 10, 0 | E6, sign-off `frozen` |
+| ECO 1 nets routed again | 650 | n/a | 579 | E6, sign-off `frozen` |
+| throughput per port, saturated minimum packets | 200 Gb/s | 220.4 Gb/s | 220.4 Gb/s | bench `saturate` |
+| power workload delivered rate | 200 Gb/s offered | 198.4 Gb/s | 198.4 Gb/s | bench `full` (queues still filling in the window) |
+| die area, tile / row | 9,825 / 157,540 um2 | 9,824.2 / 157,538.9 um2 | 9,824.2 / 157,538.9 um2 | sign-off |
+| tile utilization after scan, tree and repair | 54% | 53.1% | 53.1% | R16, R17 |
+| channels between tiles | 10 um | 4.5 um | 4.5 um | `make floorplan-metrics` |
+| SLVT share of instances | 25% | 0.9% of the tile, 0.8% of the row | 0.9% of the tile, 0.8% of the row (10 cells of the top) | `make floorplan-metrics` |
+| SRAM clocked or enabled while idle | never | 0 edges, 0 enables | 0 edges, 0 enables | bench `idle`, `make sram-enables` |
+| idle standard-cell power against full load (SS) | 15% | 13.29%; 11.18% at TT | 13.30% (13.24 of 99.60 mW); 11.18% at TT | `make power` |
+| partial power against full load (SS) | 40% | 36.84%; 35.98% at TT | 36.84% (51.43 of 139.60 mW); 35.98% at TT | `make power` |
+| static IR drop at 1.25 times full load (SS) | 3% (18.9 mV) | 12.6 mV (VSS), 11.1 mV (VDD) at top cells; tiles at most 0.93% | 15.3 mV (VSS), 11.3 mV (VDD) at top cells; tiles at most 0.97% | `make ir-drop` |
+| scan chains shift end to end | 34 chains | 34 of 34, 43,737 flops | 34 of 34, 43,737 flops | `make scan-shift` |
+| control outputs known after reset (four states) | all | every control bit, five reset orders | every control bit, five reset orders | `make reset-x` |
+| test coverage of the RTL (tile / row) | 90% lines and branches | 98.6%, 97.7% / 98.6%, 97.8% | 98.6%, 97.7% / 98.8%, 98.2% | sign-off |
+| mutants caught (tile / row) | 85% all, 70% control | 96.7%, 95% / 93.3%, 95% | 96.7%, 95% / 93.3%, 95% | sign-off |
+| bench runs together | 40 s | 24.1 s (`make bench`, commit 79dfd9e) | 31.1 s (`make eco-bench`, commit 9c3c4d0) | bench |
+| placed instances | about 212,000 | 8 x 34,067 + 28,339 = 300,875 | 8 x 34,067 + 28,513 = 301,049 | sign-off |
 
 The tile is about 1.36 times its planned 25,000 instances at the smallest
 flowlet table (16 entries), so its outline is about 99 um square rather
@@ -85,14 +98,37 @@ Closed since commit 7d2ae57, each in a run record in `runs/`:
   global route; `runs/row_f8_new_tile.rst`, `runs/release_19c8df7.rst`).
 - Flat timing, which reads the same +2.2 ps as sign-off on F10.
 
-Open, none of them on `signoff/pending`:
+Closed by ECO 1 (`runs/eco1_collisions.rst`):
 
-- The row meets setup by only 2.2 ps at SS, and the row flow has no timing
-  ECO stage of its own to recover a loss after routing.
+- ECO 1, revision 2 of `COLLISIONS` and `ID`, on the routed release row:
+  272 cells added, 98 removed, none of the release row's cells moved, its
+  3,452 hold buffers kept.
+- The row's setup margin: the ECO's timing stage, on sign-off's parasitics
+  of the release row, swapped the ten cells of the two ingress valid paths
+  into tile 7 to their SLVT twins in place, and setup at func SS rose from
+  +2.2 ps to +8.1 ps.
+- `make ir-drop` names the switching cells nearest each rail's worst node,
+  and `make row-hold-buffers` counts the hold buffers by the class of path
+  they pad (1,900 output ports, 1,130 row registers, 410 tile ingress
+  inputs, 12 others).
+
+Open, none of them on `tb/pending`:
+
+- Release 1.2: one `make signoff` and `make handoff` in a fresh clone of
+  commit 3b4a6e1 or later, so that the own checks and the hand-off run on
+  E6 in the same run as the three sign-offs.
+
 - The row's three mutant survivors and the tile's two change only a clock
   gate's enable or are argued equivalent (`doc/design_review.rst`,
-  section 2).
-- Idle power is 13.29% of full load at SS, within 15%.
+  section 2). Sign-off's draw of 55 mutants over the row after ECO 1 hit
+  none of the new logic; eight faults planted in it (`make eco-bench-bad`)
+  each fail the bench.
+- The bench pins the count after a `COLLISIONS` write that arrives amid
+  collisions only where the write neither floors nor saturates; those two
+  cases are checked in the reference model only.
+- The new cells raised the worst VSS drop of the top cells from 12.6 mV to
+  15.3 mV at SS, against 18.9 mV.
+- Idle power is 13.30% of full load at SS, within 15%.
 - The SRAM has a typical view only; glitch power, SRAM leakage and the drop
   inside the SRAMs are not judged.
 
@@ -100,7 +136,11 @@ Open, none of them on `signoff/pending`:
 
 The RTL was frozen at commit 7d2ae57. Commit e5bf543 changed it once since,
 with ten more tile clock gates, called for by the idle power figure at SS
-of 17.09% of full load against 15% (`doc/power.rst`, run P1).
+of 17.09% of full load against 15% (`doc/power.rst`, run P1). Release 1.1's
+RTL, testbench and scripts stay as they are. ECO 1 changes the register
+block as a patch in `eco/` (RTL, testbench, reference model, synthesis
+constraint and design description), which `make` applies to a copy in
+`build/eco/src`; `doc/plan.rst`, section 10, describes it.
 
 ## Building and testing
 
@@ -110,10 +150,13 @@ The test command, which CI runs, is
 
 It runs sign-off's `lock`, `design`, `bench`, `mutants` and `coverage`
 checks at both levels, the tile flow through placement with its checks and
-equivalence proof, the floorplan rule checks, and the early sign-off runs
-of both levels. `make signoff` rebuilds both levels from a clean checkout
-to GDS, the tile's timing ECO and the row's hand-off views included, runs
-the whole sign-off of each level with `signoff run`, and then the project's own checks:
+equivalence proof, the floorplan rule checks, the early sign-off runs of
+both levels, and ECO 1's `lock`, `design` and `bench` with its patched
+bench, model and script checks. `make signoff` rebuilds both levels from a
+clean checkout to GDS, the tile's timing ECO, the release row and ECO 1 on
+it included, runs the whole sign-off of the tile, the release row and the
+row after ECO 1 (`signoff/xbar_row_eco1.toml`) with `signoff run`, and
+then the project's own checks on the row after ECO 1:
 `scan-shift`, `reset-x`, `flat-timing`, `floorplan-metrics`, `power`,
 `sram-enables` and `ir-drop`, each with a `-bad` target that shows it
 failing on a bad input (`doc/gate_level.rst`, `doc/power.rst`,
@@ -138,8 +181,9 @@ runs each step. Build outputs go to `build/`.
 | `tb/` | self-checking testbench and the SRAM model |
 | `model/` | Murphi models and the Python reference model |
 | `constraints/` | SDC of both levels, by mode |
-| `flow/` | layout stages of the tile and the row |
+| `flow/` | layout stages of the tile, the row and the row's ECO |
 | `tools/` | tool-specific scripts and make include |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `eco/` | ECO 1: RTL and testbench patches, synthesis constraint, design description |
+| `signoff/` | sign-off configurations (ECO 1's with its frozen table) and locked limits; the pending list is `tb/pending` |
 | `runs/` | table and records of the layout runs, pictures |
 | `tests/cases/` | inputs that the project's own checks use, bad cases included |
