@@ -17,8 +17,8 @@ edge and its column channels on the south edge. ``cong_in`` from the other
 rows, APB, clocks, resets and test pins are on the west edge, and
 ``cong_out`` is on the east edge.
 
-The row that ``make handoff`` now writes is the routed row of release 1.1
-after ECO 1, which has passed sign-off but is not yet released, which makes revision 2 of the register block: a write to
+The row that ``make handoff`` now writes is release 1.2: the routed row of
+release 1.1 after ECO 1, which makes revision 2 of the register block: a write to
 ``COLLISIONS`` subtracts its data from the count, and ``ID`` reads
 0x5842_0002 (interface specification, section 3.1). Its outline, pins,
 pin order, clock tree and the places of all release 1.1 cells are those of
@@ -179,8 +179,8 @@ domain of the row.
 The figures below come from the port skew reports of ``make handoff`` in a
 fresh clone of commit 19c8df7 (release 1.1, tile R16 and row F10, on the
 trunk), as the mean of early and late arrival. ECO 1 keeps the clock tree,
-and the same reports of the row after ECO 1 (E5, development build) read
-within 0.1 ps of these.
+and the same reports of release 1.2 (E7, commit 4721c81) read within
+0.1 ps of these.
 
 .. table:: Clock insertion to the port registers (release 1.1, F10 and R16)
 
@@ -233,10 +233,10 @@ below the top of the core. On it the top cells drop 12.06 mV (VDD) and
 12.63 mV (VSS) at SS in run N1, and 10.95 mV and 13.15 mV in run N2, the row
 of commit a726495 with the clock trunk, on the power figures of the routed
 row of commit 7d2ae57. Every tile position stays within 6.3 mV. On the row
-after ECO 1 (E5) the worst top-cell node on VSS, at (89.6, 157.7) um
-beside three of the ECO's new cells in the west end, drops 15.3 mV at SS,
-against 12.6 mV before the ECO, and VDD 11.3 mV; the report names the
-switching cells nearest each rail's worst node.
+after ECO 1 (release 1.2, run E7) the worst top-cell node on VSS, at
+(89.6, 157.7) um beside three of the ECO's new cells in the west end,
+drops 15.3 mV at SS, against 12.6 mV before the ECO, and VDD 11.3 mV; the
+report names the switching cells nearest each rail's worst node.
 
 7 SRAM views
 ============
@@ -315,21 +315,20 @@ the row's north and south bands.
 
 The items below stand open for the integrator. No sign-off item is open:
 the tile, the release row and the row after ECO 1 passed their whole
-sign-off in one ``make signoff`` of commit e313b6e (runs R17, F11 and E6),
-and ``tb/pending`` is empty. The own checks of that run did not run on E6
-(a Makefile fault, fixed in 3b4a6e1); their figures below are of E5, whose
-routed DEF equals E6's. Each state names the run that gave it.
+sign-off, and every own check passed on the row after ECO 1, in one ``make
+signoff`` of commit 4721c81 (release 1.2: runs R18, F12 and E7), and
+``tb/pending`` is empty. Each state names the run that gave it.
 
 .. table:: Open items
 
    ==============================  ===================================================
    item                            state
    ==============================  ===================================================
-   row setup margin, func SS       +8.1 ps at sign-off (E6), +2.2 ps before ECO 1
+   row setup margin, func SS       +8.1 ps at sign-off (E7), +2.2 ps before ECO 1
                                    (F10)
-   idle power                      13.30% of full load at SS, 11.18% at TT (E5 and
-                                   R17), within 15%
-   static drop                     worst 15.3 mV against 18.9 mV at SS (E5), at top
+   idle power                      13.30% of full load at SS, 11.18% at TT (E7 and
+                                   R18), within 15%
+   static drop                     worst 15.3 mV against 18.9 mV at SS (E7), at top
                                    cells near ECO 1's new cells, section 6
    ``COLLISIONS`` write amid       the testbench pins the result only where the
    collisions                      write neither floors nor saturates; the reference

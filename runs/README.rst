@@ -51,6 +51,7 @@ taps and without fill, and utilization is that area over the core.
    R15  e3b88bb  e5bf543  ECO     9.8     0.0      7.8     0          0    34,067      4990.4   53.1    97.0
    R16  19c8df7  e5bf543  ECO     9.8     0.0      7.8     0          0    34,067      4990.4   53.1    97.0
    R17  e313b6e  e5bf543  ECO     9.8     0.0      7.8     0          0    34,067      4990.4   53.1    97.0
+   R18  4721c81  e5bf543  ECO     9.8     0.0      7.8     0          0    34,067      4990.4   53.1    97.0
    F16  e2b9ff2  baf775c  placed  -0.4    -0.4     25.3    112%       n/a  31,454      4729.4   50.4    96.9
    F64  e2b9ff2  baf775c  placed  -2.5    -4.4     26.6    115%       n/a  35,847      5918.5   49.5    109.4
    ===  =======  =======  ======  ======  =======  ======  =========  ===  ==========  =======  ======  ======
@@ -61,10 +62,10 @@ timing ECO as the last layout stage, and their timing is sign-off's own
 gates of commits e5725e5 to c7a9e3e. All three passed the whole sign-off
 of the tile (``SIGNOFF PASS xbar_tile``). R14 has the fixed outline of
 commit 0e81abe and repeats R13 exactly.
-R15, R16 and R17 are the runs of ``make signoff`` of commits e3b88bb,
-19c8df7 and e313b6e, on the RTL of e5bf543, through ``make signoff`` in fresh clones;
-each passed the whole sign-off of the tile, and R16 and R17 repeat R15
-exactly.
+R15, R16, R17 and R18 are the runs of ``make signoff`` of commits e3b88bb,
+19c8df7, e313b6e and 4721c81, on the RTL of e5bf543, in fresh clones;
+each passed the whole sign-off of the tile, and R16 to R18 repeat R15
+exactly. R16 is the tile of release 1.1 and R18 that of release 1.2.
 
 R6 is a trial clock tree with setup and hold repair on R5's placed tile, by
 hand and outside the flow's stages. R9 and R11 start from the placed tile
@@ -168,8 +169,10 @@ ones from the placed tile, or the tile flow's final views of the time.
    F9   5e99da5  R15    routed  n/a       n/a       n/a       n/a         3,452      0
    F10  19c8df7  R16    routed  n/a       n/a       n/a       28,339      3,452      0
    F11  e313b6e  R17    routed  n/a       n/a       n/a       28,339      3,452      0
+   F12  4721c81  R18    routed  n/a       n/a       n/a       28,339      3,452      0
    E5   9c3c4d0  final  ECO 1   n/a       n/a       n/a       28,513      3,452      0
    E6   e313b6e  R17    ECO 1   n/a       n/a       n/a       28,513      3,452      0
+   E7   4721c81  R18    ECO 1   n/a       n/a       n/a       28,513      3,452      0
    B0   0e81abe  final  routed  153.8     92.9      116.7     34,011      9,254      0
    T1   a726495  final  routed  154.1     90.6      116.9     28,400      3,262      0
    T5   a726495  final  routed  154.1     90.6      116.9     28,740      3,629      0
@@ -193,13 +196,17 @@ R16 in a fresh clone through ``make signoff``: it passed the whole sign-off
 with setup +2.2 ps at func SS and hold +10.3 ps at FF, and its instances
 are sign-off's placed cells. F11 is the release row built again from the
 same flow on tile R17 in the fresh clone of e313b6e, and passed its whole
-sign-off again.
+sign-off again; F12 is the same in the fresh clone of 4721c81, on tile
+R18.
 
-E5 and E6 are ECO 1 on the routed release row (``eco1_collisions.rst``):
+E5, E6 and E7 are ECO 1 on the routed release row (``eco1_collisions.rst``):
 272 cells added, 98 removed, ten resized in place to SLVT and none moved.
 E5 ran on a development build, E6 in the fresh clone of e313b6e on F11,
 where ``make signoff`` passed all three sign-offs but stopped before the
-own checks (``eco1_collisions.rst``, section 4). Sign-off's timing of both is setup +8.1 ps at func SS and hold
+own checks (``eco1_collisions.rst``, section 4). E7 is release 1.2, the
+fresh clone of 4721c81 on F12, where ``make signoff`` passed all three
+sign-offs and every own check and ``make handoff`` wrote the ECO row's
+views. Sign-off's timing of all three is setup +8.1 ps at func SS and hold
 +10.3 ps at FF; their instances are sign-off's placed cells and their hold
 buffers are those of F10, none added or removed.
 
@@ -246,10 +253,11 @@ and ran every row check in 3 min 43 s.
                                                  10 ps in hand; slack and slew met
    F10, R16  ``release_19c8df7.rst``             release 1.1: both levels pass their
                                                  whole sign-off, every own check passes
-   E1 to E6  ``eco1_collisions.rst``             ECO 1 on the routed row: one carry
+   E1 to E7  ``eco1_collisions.rst``             ECO 1 on the routed row: one carry
                                                  network built for 700 ps, leaves read
                                                  near their cells, SLVT twins in place;
-                                                 three sign-offs pass at e313b6e
+                                                 release 1.2 (E7, F12, R18) passes all
+                                                 three sign-offs and the own checks
    B0, T1    ``row_t1_clock_trunk.rst``          tile clock pins on a trunk of the flow's
    to T8                                         own; row registers 138 ps behind the
                                                  tiles at FF

@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ============================================================
-E1 to E6: ECO 1, COLLISIONS write and ID on the release row
+E1 to E7: ECO 1, COLLISIONS write and ID on the release row
 ============================================================
 
 1 Change
@@ -22,8 +22,8 @@ change.
 ======
 
 E1 to E5 ran on a development build whose tile and release row are those
-of the flow of commit 9c3c4d0, equal to release 1.1's; E6 is the release
-run. Timing before routing is the edit stage's own, on sign-off's
+of the flow of commit 9c3c4d0, equal to release 1.1's; E6 and E7 are
+release runs, and E7 is release 1.2. Timing before routing is the edit stage's own, on sign-off's
 parasitics of the release row for every net that it had and on the global
 route for new nets. Sign-off's timing is setup at func SS and hold at FF.
 
@@ -42,7 +42,8 @@ route for new nets. Sign-off's timing is setup at func SS and hold at FF.
    E4   E3, leaves read from the nearest    +1.7         +1.7         +1.9        +10.3
         net of their buffer tree
    E5   E4, SLVT twins on paths under 8 ps  +1.7         +8.2         +8.1        +10.3
-   E6   E5 in a fresh clone of e313b6e   +1.7         +8.2         +8.1        +10.3
+   E6   E5 in a fresh clone of e313b6e      +1.7         +8.2         +8.1        +10.3
+   E7   E5 in a fresh clone of 4721c81      +1.7         +8.2         +8.1        +10.3
    ===  ==================================  ===========  ===========  ==========  ==========
 
 E1 took the cones of the first patch, which subtracted the data and then
@@ -101,8 +102,8 @@ rewired 140 neighbours of those nets to make room, which sign-off counts as
 rerouted. The bound is now 650, half as much again (commit e313b6e). The
 release run of that commit is E6.
 
-4 Release run
-=============
+4 Release runs
+==============
 
 ``make signoff THREADS=8`` ran in a fresh clone of commit e313b6e from
 06:30 UTC. The tile (R17) passed its whole sign-off with R16's figures, the
@@ -138,8 +139,65 @@ in a make of their own on the final views. On E5 every own check passed:
 34 chains and 43,737 flops shifted, five reset orders clean, flat timing
 +8.1 ps setup and +9.7 ps hold, idle power 13.30% at SS, no SRAM enable at
 idle, drop 15.3 mV (VSS) and 11.3 mV (VDD) against 18.9 mV, and ``make
-handoff`` wrote every view of the ECO row there. Release 1.2 waits for one
-run of the fixed commit.
+handoff`` wrote every view of the ECO row there.
+
+E7 is release 1.2: ``make signoff THREADS=8`` and then ``make handoff
+THREADS=8`` in a fresh clone of commit 4721c81, which holds the fix of
+3b4a6e1, on 2026-12-24. The run started at 09:58 UTC. The tile (R18)
+passed its sign-off at 10:55, the release row (F12) reached its final
+layout at 10:56 and the ECO row (E7) at 11:00. The two row sign-offs, side
+by side, ended at 12:20 and 12:23, the own checks at 12:30 and ``make
+handoff`` at 12:34. Both makes exited with status 0, and the own-check
+stage rebuilt nothing (its make found the row's GDS up to date). E7's
+routed DEF is byte-identical to E5's and E6's.
+
+::
+
+    SIGNOFF PASS xbar_tile: 27 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, faults, record
+    SIGNOFF PASS xbar_row: 29 passed; not applicable: frozen, antenna, rebuilt,
+    faults, record
+    PASS  frozen       7 of 7 items passed, 146 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS xbar_row_eco1: 30 passed; not applicable: antenna, rebuilt,
+    faults, record
+
+Sign-off's figures of E7 equal E6's to the last digit in its report:
+cells added 272, removed 98, resized 10, moved 0, nets rerouted 579, setup
++8.14 ps at func SS and hold +10.26 ps at FF. ``runs/signoff.csv``, which
+the three runs wrote with ``--record``, is unchanged, and so are both
+layout pictures.
+
+.. table:: Own checks of release 1.2 (E7, in the same run)
+
+   ====================  ======  ====================================================
+   check                 result  figure
+   ====================  ======  ====================================================
+   scan-shift            pass    34 chains, 43,737 flops, 27.44 us simulated
+   reset-x               pass    every control bit known, five reset orders
+   flat-timing           pass    setup +8.1 ps at func SS, hold +9.7 ps at FF; sign-
+                                 off's 20 worst paths of each mode and corner read
+                                 within 0.7 ps flat
+   floorplan-metrics     pass    utilization 53.1%, channels 4.5 um, SLVT 10 of the
+                                 top's 28,513 instances, 0.8% of the row's 301,049
+   power                 pass    at SS: idle 13.243 of 99.602 mW, 13.30%; partial
+                                 51.433 of 139.602 mW, 36.84%; at TT 11.18% and 35.98%
+   sram-enables          pass    0 enables at idle
+   ir-drop               pass    at SS against 18.9 mV: top cells 11.30 mV (VDD) and
+                                 15.30 mV (VSS), the VSS node at (89.6, 157.7) um
+                                 beside eco1_g246, eco1_g253 and eco1_g252; tile
+                                 positions at most 0.97%; at TT 17.29 mV against
+                                 21.0 mV
+   row-hold-buffers      pass    3,452 counted, 3,452 in the netlist and the DEF
+   ====================  ======  ====================================================
+
+``make handoff`` wrote 70 files into ``build/handoff``: both levels' GDS,
+LEF, Liberty and SPEF at SS, TT and FF, the netlists, each mode's SDC, the
+timing and port skew reports, the power, enable and drop reports and the
+tile's pin table. The hand-off timing of the ECO row's views reads setup
++23.3 ps and hold +31.2 ps at SS, +153.7 and +18.6 ps at TT, +232.8 and
++10.3 ps at FF. Its port skew report reads the tile clock pins at 417.4 to
+418.3 ps at SS (268.5 to 269.8 ps at FF), as in release 1.1.
 
 5 Not checked
 =============

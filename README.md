@@ -15,46 +15,44 @@ flow on its port through a flowlet table. The row is built as eight identical
 hardened tiles (`xbar_tile`) and a top (`xbar_row`) with the 16 SRAMs, the
 APB3 register block and the congestion exchange.
 
-![Routed row after ECO 1 (E5, whose DEF equals E6's): tiles, SRAMs, the row's own cells by kind, clock nets and M9 straps](runs/row_layout.png)
+![Routed row of release 1.2 (run E7): tiles, SRAMs, the row's own cells by kind, clock nets and M9 straps](runs/row_layout.png)
 
-**Release 1.1 (commit 19c8df7) is signed off; ECO 1 has passed sign-off
-but is not yet released.** ECO 1 makes revision 2 of the register block on
-the routed release row: a write to `COLLISIONS` subtracts its data from
-the count instead of clearing it, and `ID` reads 0x5842_0002
-(`doc/interface.rst`, section 3.1). `make signoff` in a fresh clone of
-commit e313b6e gave `SIGNOFF PASS` for `xbar_tile` (run R17), `xbar_row`
-(run F11) and `xbar_row_eco1` (run E6). It then exited with status 2: its
-own-check stage rebuilt the row on the tile's early views, a fault of the
-Makefile fixed in commit 3b4a6e1, so the own checks and `make handoff` did
-not run on E6. The own checks all passed on the development ECO row E5,
-whose routed DEF is byte-identical to E6's. Release 1.2 needs one more
-`make signoff` and `make handoff` in a fresh clone of the fixed commit.
-`runs/eco1_collisions.rst` records the ECO, and `tb/pending` is empty.
+**Release 1.2 (commit 4721c81) is signed off: the row after ECO 1 is the
+row handed off.** ECO 1 makes revision 2 of the register block on the
+routed row of release 1.1 (commit 19c8df7): a write to `COLLISIONS`
+subtracts its data from the count instead of clearing it, and `ID` reads
+0x5842_0002 (`doc/interface.rst`, section 3.1). One `make signoff` in a
+fresh clone of commit 4721c81 gave `SIGNOFF PASS` for `xbar_tile` (run
+R18), `xbar_row` (the release row built again, run F12) and
+`xbar_row_eco1` (the row after ECO 1, run E7), and every own check passed
+on E7; `make handoff` then wrote E7's views. Release 1.1 stays as it was:
+`make` still builds and signs off its row, and ECO 1 is applied to a copy.
+`runs/eco1_collisions.rst` records the ECO and the release run, and
+`tb/pending` is empty.
 
 ## Targets and results
 
 The figures below come from `make signoff` and `make handoff` in fresh
 clones of commit 19c8df7 (release 1.1: tile run R16, row run F10) and
-commit e313b6e (tile run R17, release row F11, row after ECO 1 run E6),
-as listed in `runs/README.rst`. The own checks' figures of the ECO column
-come from the development row E5 (commit 9c3c4d0), whose routed DEF is
-byte-identical to E6's. Timing is sign-off's, setup at the slow corner (SS, 0.63 V,
-100 C) and hold at the fast corner, with 5% OCV. Power and drop are judged
-at SS, as the specification sets. Once released, the row's figures
-are those of the row after ECO 1.
+commit 4721c81 (release 1.2: tile run R18, release row F12, row after
+ECO 1 run E7), as listed in `runs/README.rst`; each release's own checks
+ran in its own run. Timing is sign-off's, setup at the slow corner (SS,
+0.63 V, 100 C) and hold at the fast corner, with 5% OCV. Power and drop
+are judged at SS, as the specification sets. The row handed off is that of
+release 1.2.
 
-| target (specification) | limit | release 1.1 | after ECO 1 | where |
+| target (specification) | limit | release 1.1 | release 1.2 (after ECO 1) | where |
 |---|---|---|---|---|
-| core clock, tile, routed | 1111 ps | setup +9.8 ps, hold +7.8 ps | setup +9.8 ps, hold +7.8 ps | R16, R17, sign-off |
-| core clock, row, routed | 1111 ps | setup +2.2 ps, hold +10.3 ps | setup +8.1 ps, hold +10.3 ps | F10, E6, sign-off |
-| slew at the row | 320 ps | no pin over | no pin over | F10, E6, sign-off |
+| core clock, tile, routed | 1111 ps | setup +9.8 ps, hold +7.8 ps | setup +9.8 ps, hold +7.8 ps | R16, R18, sign-off |
+| core clock, row, routed | 1111 ps | setup +2.2 ps, hold +10.3 ps | setup +8.1 ps, hold +10.3 ps | F10, E7, sign-off |
+| slew at the row | 320 ps | no pin over | no pin over | F10, E7, sign-off |
 | core clock, flat row (both levels' netlists, sign-off's row extraction) | 1111 ps | setup +2.2 ps, hold +9.7 ps | setup +8.1 ps, hold +9.7 ps | `make flat-timing` |
-| ECO 1 cells added, removed, resized, moved | 300, 110, 20, 0 | n/a | 272, 98, 10, 0 | E6, sign-off `frozen` |
-| ECO 1 nets routed again | 650 | n/a | 579 | E6, sign-off `frozen` |
+| ECO 1 cells added, removed, resized, moved | 300, 110, 20, 0 | n/a | 272, 98, 10, 0 | E7, sign-off `frozen` |
+| ECO 1 nets routed again | 650 | n/a | 579 | E7, sign-off `frozen` |
 | throughput per port, saturated minimum packets | 200 Gb/s | 220.4 Gb/s | 220.4 Gb/s | bench `saturate` |
 | power workload delivered rate | 200 Gb/s offered | 198.4 Gb/s | 198.4 Gb/s | bench `full` (queues still filling in the window) |
 | die area, tile / row | 9,825 / 157,540 um2 | 9,824.2 / 157,538.9 um2 | 9,824.2 / 157,538.9 um2 | sign-off |
-| tile utilization after scan, tree and repair | 54% | 53.1% | 53.1% | R16, R17 |
+| tile utilization after scan, tree and repair | 54% | 53.1% | 53.1% | R16, R18 |
 | channels between tiles | 10 um | 4.5 um | 4.5 um | `make floorplan-metrics` |
 | SLVT share of instances | 25% | 0.9% of the tile, 0.8% of the row | 0.9% of the tile, 0.8% of the row (10 cells of the top) | `make floorplan-metrics` |
 | SRAM clocked or enabled while idle | never | 0 edges, 0 enables | 0 edges, 0 enables | bench `idle`, `make sram-enables` |
@@ -65,7 +63,7 @@ are those of the row after ECO 1.
 | control outputs known after reset (four states) | all | every control bit, five reset orders | every control bit, five reset orders | `make reset-x` |
 | test coverage of the RTL (tile / row) | 90% lines and branches | 98.6%, 97.7% / 98.6%, 97.8% | 98.6%, 97.7% / 98.8%, 98.2% | sign-off |
 | mutants caught (tile / row) | 85% all, 70% control | 96.7%, 95% / 93.3%, 95% | 96.7%, 95% / 93.3%, 95% | sign-off |
-| bench runs together | 40 s | 24.1 s (`make bench`, commit 79dfd9e) | 31.1 s (`make eco-bench`, commit 9c3c4d0) | bench |
+| bench runs together | 40 s | 24.1 s (`make bench`, commit 79dfd9e) | 31.1 s (`make eco-bench`, commit 9c3c4d0); 25.0 s in sign-off's bench check of E7 | bench |
 | placed instances | about 212,000 | 8 x 34,067 + 28,339 = 300,875 | 8 x 34,067 + 28,513 = 301,049 | sign-off |
 
 The tile is about 1.36 times its planned 25,000 instances at the smallest
@@ -111,12 +109,14 @@ Closed by ECO 1 (`runs/eco1_collisions.rst`):
   and `make row-hold-buffers` counts the hold buffers by the class of path
   they pad (1,900 output ports, 1,130 row registers, 410 tile ingress
   inputs, 12 others).
+- Release 1.2 (E7, commit 4721c81): one `make signoff` in a fresh clone
+  passed all three sign-offs and every own check on the row after ECO 1,
+  and `make handoff` wrote its views (`runs/eco1_collisions.rst`,
+  section 4). The own-check stage runs in a make of its own on the tile's
+  final views (commit 3b4a6e1), since in run E6 it had rebuilt the row on
+  the early views.
 
 Open, none of them on `tb/pending`:
-
-- Release 1.2: one `make signoff` and `make handoff` in a fresh clone of
-  commit 3b4a6e1 or later, so that the own checks and the hand-off run on
-  E6 in the same run as the three sign-offs.
 
 - The row's three mutant survivors and the tile's two change only a clock
   gate's enable or are argued equivalent (`doc/design_review.rst`,
