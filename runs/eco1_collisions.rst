@@ -199,6 +199,20 @@ tile's pin table. The hand-off timing of the ECO row's views reads setup
 +10.3 ps at FF. Its port skew report reads the tile clock pins at 417.4 to
 418.3 ps at SS (268.5 to 269.8 ps at FF), as in release 1.1.
 
+After the release run, ``signoff run signoff/xbar_row_eco1.toml
+--release`` ran once more on E7 in the same clone, with its own output
+folder, from 13:14 to 13:53 UTC. The release bars count no open item and
+compare each figure with ``runs/signoff.csv``; all passed:
+
+::
+
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS xbar_row_eco1: 31 passed; not applicable: antenna, rebuilt,
+    faults
+
+The tile's and the release row's configurations were not run with
+``--release``.
+
 5 Not checked
 =============
 
