@@ -210,8 +210,18 @@ compare each figure with ``runs/signoff.csv``; all passed:
     SIGNOFF PASS xbar_row_eco1: 31 passed; not applicable: antenna, rebuilt,
     faults
 
-The tile's and the release row's configurations were not run with
-``--release``.
+The tile's and the release row's configurations then ran with
+``--release`` side by side on R18 and F12, from 13:56 to 14:40 UTC, and
+both passed, each figure equal to ``runs/signoff.csv``:
+
+::
+
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS xbar_tile: 28 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS xbar_row: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults
 
 5 Not checked
 =============

@@ -25,7 +25,9 @@ subtracts its data from the count instead of clearing it, and `ID` reads
 fresh clone of commit 4721c81 gave `SIGNOFF PASS` for `xbar_tile` (run
 R18), `xbar_row` (the release row built again, run F12) and
 `xbar_row_eco1` (the row after ECO 1, run E7), and every own check passed
-on E7; `make handoff` then wrote E7's views. Release 1.1 stays as it was:
+on E7; `make handoff` then wrote E7's views. All three configurations
+passed again with sign-off's release bars (`--release`) on that run's
+layouts, each figure equal to `runs/signoff.csv`. Release 1.1 stays as it was:
 `make` still builds and signs off its row, and ECO 1 is applied to a copy.
 `runs/eco1_collisions.rst` records the ECO and the release run, and
 `tb/pending` is empty.
