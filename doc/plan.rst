@@ -851,16 +851,20 @@ The new count is formed as one sum, C + N - W, beside the floor test C < W,
 so that a single carry network stands in front of the count's registers.
 Written as a subtraction followed by the addition, the logic took about
 1 ns at SS, and the routed row's wires then left it 220 ps past the clock.
-Synthesis of the patched row gets a 700 ps limit on paths into the count
-(``eco/synth.sdc``), so that it builds a wider carry network. Sign-off times
-those paths at the full period.
+Synthesis of the patched row gets a 700 ps limit on paths into the count,
+so that it builds a wider carry network. Sign-off times those paths at the
+full period. The limit now stands in ``constraints/xbar_row_synth.sdc``
+(section 10.4).
 
 10.2 Flow
 ---------
 
 The ECO is a script by stage on the release row's routed database, with the
 RTL, testbench and model changes as patches in ``eco/`` that ``make``
-applies to a copy in the build folder.
+applies to a copy in the build folder. The table names the files of
+release 1.2 (commit 4721c81). The patches, the synthesis constraint's first
+place and the sign-off configuration have since been retired (section
+10.4), and the stages stay as the row's post-route ECO and timing stage.
 
 .. table:: ECO 1 stages
 
@@ -907,3 +911,21 @@ much again. Setup and hold
 at sign-off must be no worse than release 1.1's (+2.2 ps at func SS and
 +10.3 ps at FF). The run record of ECO 1 in ``runs/`` gives the measured
 figures.
+
+10.4 Revision 2 in the mainline
+-------------------------------
+
+After release 1.2, ECO 1's patches were applied to ``rtl/``, ``tb/`` and
+``model/`` themselves, which then equal release 1.2's patched copy byte for
+byte. The row is synthesized from ``rtl/`` with the count's 700 ps limit of
+``constraints/xbar_row_synth.sdc``, and placed and routed by the row flow,
+so that a rebuild of the mainline gives a row of revision 2 with no ECO.
+Release 1.2 stays buildable from its own commit.
+
+The ECO stages stay as the row's post-route ECO and timing stage
+(``mk/eco.mk``, ``flow/eco/``). They start from the routed row and sign-off's
+parasitics of it. Without patches the stage is a timing ECO: the repair of
+section 10.2 with no cones. A later functional ECO names its patches, the
+registers whose next state they change, its sign-off configuration and its
+frozen table in ``ECO_PATCHES``, ``ECO_REGISTERS``, ``ECO_CONFIG`` and
+``ECO_FROZEN``.

@@ -1,25 +1,35 @@
 # ============================================================================
-# eco.mk : ECO 1 on the routed row, its sources, bench and sign-off
+# eco.mk : post-route ECO and timing stage of the routed row
 # ============================================================================
 
-ECO_BUILD   := $(BUILD)/eco
-ECO_SRC     := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_CONFIG  := signoff/xbar_row_eco1.toml
+# The stage starts from the routed row and sign-off's parasitics of it. A
+# timing ECO names nothing more: its repair runs on every net as sign-off
+# timed it. A functional ECO also names its patches (to rtl/, tb/ and
+# model/, applied to a copy), the registers whose next state they change,
+# its own sign-off configuration and its frozen table, for example
+#   make signoff-eco ECO_PATCHES="eco/rtl.patch eco/bench.patch" \
+#       ECO_REGISTERS='u_reg_file\.count\[\d+\].*' ECO_CONFIG=signoff/xbar_row_eco2.toml \
+#       ECO_FROZEN=signoff/xbar_row_eco2_frozen.toml
+ECO_BUILD     := $(BUILD)/eco
+ECO_SRC       := $(ECO_BUILD)/src
+ECO_PATCHES   ?=
+ECO_REGISTERS ?=
+ECO_CONFIG    ?=
+ECO_FROZEN    ?=
+ECO_SYNTH_SDC ?= $(ROW_SYNTH_SDC)
 
-# The release row and the tile's final views, which the ECO starts from
+# The routed row and the tile's final views, which the ECO starts from
 ECO_ROW        := $(BUILD)/row
 ECO_TILE_VIEWS := $(BUILD)/tile/views
 
 .PHONY: eco-src eco-bench eco-bench-one eco-synth eco-cones eco-edit eco-route eco-gds eco-final eco-frozen \
-        eco-frozen-check eco-checks-bad signoff-eco eco-ci
+        eco-frozen-check eco-checks-bad signoff-eco
 
 # ----------------------------------------------------------------------------
 # Patched sources
 # ----------------------------------------------------------------------------
-# A copy of the release's RTL, bench and model with the patches applied. The
-# copy is renewed only when its text changes, so that its dates follow its
-# content.
+# A copy of the RTL, bench and model with the patches applied. The copy is
+# renewed only when its text changes, so that its dates follow its content.
 ECO_ORIGINALS := $(shell find rtl tb model -type f 2>/dev/null | sort)
 
 $(ECO_SRC)/stamp: $(ECO_ORIGINALS) $(ECO_PATCHES)
@@ -28,7 +38,7 @@ $(ECO_SRC)/stamp: $(ECO_ORIGINALS) $(ECO_PATCHES)
 	@cp -r rtl tb model $(ECO_BUILD)/src_new/
 	@for patch in $(ECO_PATCHES); do \
 	    patch -s -p1 -d $(ECO_BUILD)/src_new --no-backup-if-mismatch < $$patch \
-	        || { echo "$$patch does not apply to the release sources"; exit 1; }; \
+	        || { echo "$$patch does not apply to the sources"; exit 1; }; \
 	done
 	@mkdir -p $(ECO_SRC)
 	@cd $(ECO_BUILD)/src_new && find . -type f | while read -r file; do \
@@ -57,15 +67,16 @@ eco-bench-one: $(ECO_SRC)/stamp
 # ----------------------------------------------------------------------------
 # Synthesis of the patched row
 # ----------------------------------------------------------------------------
-# The same synthesis as the release row, on the patched copy. Its netlist is
-# the ECO's reference for equivalence and the source of the new cones.
+# The row's own synthesis, on the patched copy. Its netlist is the ECO's
+# reference for equivalence and the source of the new cones.
 ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv)) \
           $(ECO_SRC)/rtl/tile/xbar_tile.sv
 
-$(ECO_BUILD)/synth/synth.v: $(ECO_SRC)/stamp constraints/xbar_row.sdc eco/synth.sdc flow/common/platform.tcl tools/synth_row.tcl
+$(ECO_BUILD)/synth/synth.v: $(ECO_SRC)/stamp constraints/xbar_row.sdc $(ECO_SYNTH_SDC) flow/common/platform.tcl \
+                           tools/synth_row.tcl
 	@mkdir -p $(ECO_BUILD)/synth
 	@start=$$(date +%s); \
-	if SYNTH_EXTRA_SDC=eco/synth.sdc $(SYNTH_ROW) $(ECO_BUILD)/synth $(ECO_RTL) > $(ECO_BUILD)/synth/synth.log 2>&1; then \
+	if SYNTH_EXTRA_SDC=$(ECO_SYNTH_SDC) $(SYNTH_ROW) $(ECO_BUILD)/synth $(ECO_RTL) > $(ECO_BUILD)/synth/synth.log 2>&1; then \
 	    echo "eco synthesis: $$(( $$(date +%s) - start )) s"; \
 	else \
 	    tail -30 $(ECO_BUILD)/synth/synth.log; echo "eco synthesis failed: $(ECO_BUILD)/synth/synth.log"; exit 1; \
@@ -77,10 +88,9 @@ eco-synth: $(ECO_BUILD)/synth/synth.v
 # ----------------------------------------------------------------------------
 # Cones
 # ----------------------------------------------------------------------------
-# The registers whose next state the patch changes: the count, and the two
-# read data bits that carry ID's change. A cone ends at registers, latches,
-# clock gates, macros and the reset bypass cells, which keep their names.
-ECO_REGISTERS := 'u_reg_file\.collisions\[\d+\]\$$_SDFF_PP0_' 'u_apb_bridge_clk\.rsp_rdata\[[01]\]\$$_DFFE_PP_'
+# The registers whose next state the patches change. A cone ends at
+# registers, latches, clock gates, macros and the reset bypass cells, which
+# keep their names.
 ECO_LEAVES    := 'DFF.*' 'SDF.*' 'ICG.*' 'DHL.*' 'DLL.*' 'xbar_tile' 'fakeregfile_128x64' \
                  '.*u_bypass_(inv|mux)' '.*u_icg'
 ECO_LEFS       = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -88,15 +98,16 @@ ECO_LEFS       = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_
 
 $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/synth/synth.v scripts/eco_cones.py $(ECO_TILE_VIEWS)/xbar_tile.lef \
                         $(ECO_ROW)/fakeregfile_128x64.lef
+	@test -n "$(ECO_REGISTERS)" || { echo "eco: patches without ECO_REGISTERS"; exit 1; }
 	$(PYTHON) scripts/eco_cones.py --netlist $< --lef $(ECO_LEFS) --registers $(ECO_REGISTERS) \
-	    --leaves $(ECO_LEAVES) --prefix eco1_ --out $@ | tee $(ECO_BUILD)/cones.log
+	    --leaves $(ECO_LEAVES) --prefix eco_ --out $@ | tee $(ECO_BUILD)/cones.log
 
 eco-cones: $(ECO_BUILD)/cones.tcl
 
 # ----------------------------------------------------------------------------
-# Sign-off parasitics of the release row
+# Sign-off parasitics of the routed row
 # ----------------------------------------------------------------------------
-# The repair times every net that the release row had on sign-off's own
+# The repair times every net that the routed row had on sign-off's own
 # extraction of it.
 ECO_RELEASE_SIGNOFF := $(ECO_BUILD)/release_signoff
 ECO_RELEASE_SPEFS   := $(ECO_RELEASE_SIGNOFF)/parasitics/SS.spef $(ECO_RELEASE_SIGNOFF)/parasitics/FF.spef
@@ -110,8 +121,9 @@ $(ECO_RELEASE_SPEFS) &: $(ECO_ROW)/final.def signoff/xbar_row.toml
 ECO_TCL   := flow/eco/settings.tcl flow/row/settings.tcl flow/common/platform.tcl flow/common/stage.tcl \
              flow/row/open.tcl flow/row/clock_report.tcl
 ECO_LOGS  := $(ECO_BUILD)/logs
+ECO_CONES := $(if $(ECO_PATCHES),$(ECO_BUILD)/cones.tcl)
 ECO_ENV    = ECO_BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_ROW)/final.odb ECO_SPEF_DIR=$(ECO_RELEASE_SIGNOFF)/parasitics \
-             ECO_CONES=$(ECO_BUILD)/cones.tcl ROW_BUILD=$(ECO_ROW) ROW_TILE_VIEW_DIR=$(ECO_TILE_VIEWS)
+             ECO_CONES=$(ECO_CONES) ROW_BUILD=$(ECO_ROW) ROW_TILE_VIEW_DIR=$(ECO_TILE_VIEWS)
 
 # run_eco_stage NAME: one layout session on flow/eco/NAME.tcl, logged and timed
 define run_eco_stage
@@ -125,7 +137,7 @@ define run_eco_stage
 	fi
 endef
 
-$(ECO_BUILD)/3_global_route.odb: $(ECO_ROW)/final.odb $(ECO_BUILD)/cones.tcl $(ECO_RELEASE_SPEFS) \
+$(ECO_BUILD)/3_global_route.odb: $(ECO_ROW)/final.odb $(ECO_CONES) $(ECO_RELEASE_SPEFS) \
                                  flow/eco/edit.tcl flow/eco/cones.tcl $(ECO_TCL) $(PNR_REPAIR_HOOK) $(PNR_ECO_HOOK) \
                                  constraints/xbar_row.sdc
 	$(call run_eco_stage,edit)
@@ -140,8 +152,8 @@ eco-route: $(ECO_BUILD)/final.odb
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
-# The release row's merge, on the ECO's DEF, with the SLVT cells that its
-# repair may use
+# The row's merge, on the ECO's DEF, with the SLVT cells that its repair may
+# use
 ECO_LEFS_GDS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(ECO_ROW)/fakeregfile_128x64.lef $(ECO_TILE_VIEWS)/xbar_tile.lef
@@ -174,18 +186,22 @@ eco-gds: $(ECO_BUILD)/final.gds
 # Frozen table
 # ----------------------------------------------------------------------------
 # The removed cells of the replaced cones are the only exceptions to the
-# frozen placement. The committed table must name exactly those that the
-# ECO's script removed.
-ECO_FROZEN := signoff/xbar_row_eco1_frozen.toml
-
+# frozen placement. The ECO's committed table must name exactly those that
+# its script removed. A timing ECO removes none.
 eco-frozen: $(ECO_BUILD)/final.odb scripts/eco_frozen.py
+	@test -n "$(ECO_FROZEN)" || { echo "eco: name the frozen table, ECO_FROZEN=signoff/NAME_frozen.toml"; exit 1; }
 	$(PYTHON) scripts/eco_frozen.py --cones $(ECO_BUILD)/reports/cones.rpt --out $(ECO_FROZEN)
 
 eco-frozen-check: $(ECO_BUILD)/final.odb scripts/eco_frozen.py
+ifneq ($(ECO_PATCHES),)
+	@test -n "$(ECO_FROZEN)" || { echo "eco: name the frozen table, ECO_FROZEN=signoff/NAME_frozen.toml"; exit 1; }
 	@$(PYTHON) scripts/eco_frozen.py --cones $(ECO_BUILD)/reports/cones.rpt --out $(ECO_BUILD)/frozen.toml
 	@cmp -s $(ECO_BUILD)/frozen.toml $(ECO_FROZEN) || \
 	    { diff $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml | head -10; echo "$(ECO_FROZEN) is stale: make eco-frozen"; exit 1; }
 	@echo "frozen: $(ECO_FROZEN) names the cells that the ECO removed"
+else
+	@echo "frozen: a timing ECO, no cell removed"
+endif
 
 # A cone that reads an undriven net, and a cone report with a line of an
 # unknown kind, must each stop their script.
@@ -212,15 +228,5 @@ eco-checks-bad: scripts/eco_cones.py scripts/eco_frozen.py tests/cases/eco_cones
 eco-final: eco-gds eco-frozen-check
 
 signoff-eco: eco-final
-	signoff run $(ECO_CONFIG) --record --out $(BUILD)/signoff/xbar_row_eco1 -j 4
-
-# ----------------------------------------------------------------------------
-# CI
-# ----------------------------------------------------------------------------
-# The ECO configuration's lock, design and bench, the patched bench's reads
-# against the model's, and the ECO scripts on their bad inputs
-eco-ci: $(ECO_SRC)/stamp
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/ci/signoff_eco -j 4
-	@$(MAKE) --no-print-directory eco-checks-bad eco-model eco-model-bad
-	@$(MAKE) --no-print-directory eco-bench
-	@$(MAKE) --no-print-directory eco-reads eco-reads-bad
+	@test -n "$(ECO_CONFIG)" || { echo "eco: name the ECO's configuration, ECO_CONFIG=signoff/NAME.toml"; exit 1; }
+	signoff run $(ECO_CONFIG) --record --out $(BUILD)/signoff/$(basename $(notdir $(ECO_CONFIG))) -j 4

@@ -360,9 +360,14 @@ ROW_RTL  = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) 
 
 .PHONY: row-synth
 
-$(ROW_DIR)/synth.v: $(ROW_RTL) constraints/xbar_row.sdc flow/common/platform.tcl tools/synth_row.tcl
+# The COLLISIONS count's carry network is asked for in less than the period,
+# as constraints/xbar_row_synth.sdc gives its reason.
+ROW_SYNTH_SDC := constraints/xbar_row_synth.sdc
+
+$(ROW_DIR)/synth.v: $(ROW_RTL) constraints/xbar_row.sdc $(ROW_SYNTH_SDC) flow/common/platform.tcl tools/synth_row.tcl
 	@mkdir -p $(ROW_DIR)
-	$(SYNTH_ROW) $(ROW_DIR) $(ROW_RTL) > $(ROW_DIR)/synth.log 2>&1 || { tail -30 $(ROW_DIR)/synth.log; exit 1; }
+	SYNTH_EXTRA_SDC=$(ROW_SYNTH_SDC) $(SYNTH_ROW) $(ROW_DIR) $(ROW_RTL) > $(ROW_DIR)/synth.log 2>&1 \
+	    || { tail -30 $(ROW_DIR)/synth.log; exit 1; }
 
 row-synth: $(ROW_DIR)/synth.v
 	@grep -m1 -E "^ +[0-9]+ +[0-9.]+ cells" $(ROW_DIR)/synth_cells.rpt

@@ -8,12 +8,12 @@ HANDOFF_ROW  := $(HANDOFF_DIR)/xbar_row
 
 # Row that the own checks and the hand-off judge: its folder of final.*
 # files and its sign-off results. Both are named here, since this file is
-# read before own_checks.mk and its rules need them. The release row is
-# judged with OWN_ROW=$(BUILD)/row OWN_ROW_SIGNOFF=$(BUILD)/signoff/xbar_row.
-OWN_ROW         ?= $(BUILD)/eco
-OWN_ROW_SIGNOFF ?= $(BUILD)/signoff/xbar_row_eco1
+# read before own_checks.mk and its rules need them. A row after a
+# post-route ECO is judged with OWN_ROW=$(BUILD)/eco and its sign-off folder.
+OWN_ROW         ?= $(BUILD)/row
+OWN_ROW_SIGNOFF ?= $(BUILD)/signoff/xbar_row
 
-# The ECO's repair swaps a few row cells to SLVT, so sessions on the row
+# A post-route repair may swap row cells to SLVT, so sessions on the row
 # read all three flavours.
 OWN_ROW_FLAVOURS := R L SL
 
@@ -29,7 +29,7 @@ HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(mode)_SS $(mode)_FF)
 HANDOFF_CHECKS   := power sram-enables ir-drop
 
 .PHONY: handoff handoff-checks handoff-files handoff-reports handoff-manifest handoff-timing-bad pin-table \
-        pin-table-bad row-instances eco-handoff-views handoff-clean
+        pin-table-bad row-instances own-row-views handoff-clean
 
 # ----------------------------------------------------------------------------
 # Whole hand-off
@@ -39,8 +39,7 @@ HANDOFF_CHECKS   := power sram-enables ir-drop
 # their reports are handed over with them and listed in checks.txt.
 handoff:
 	@$(MAKE) --no-print-directory row-final
-	@$(MAKE) --no-print-directory eco-final ROW_TILE_VIEWS=final
-	@$(MAKE) --no-print-directory eco-handoff-views ROW_TILE_VIEWS=final
+	@$(MAKE) --no-print-directory own-row-views ROW_TILE_VIEWS=final
 	@$(MAKE) --no-print-directory handoff-checks
 	@$(MAKE) --no-print-directory handoff-files ROW_TILE_VIEWS=final
 	@$(MAKE) --no-print-directory handoff-manifest ROW_TILE_VIEWS=final
@@ -92,8 +91,8 @@ $(HANDOFF_ROW)/xbar_row.gds: $(HANDOFF_ROW_BUILD)/final.gds
 	$(call handoff_copy,$<)
 
 # The judged row's own views, one session a corner on its final.odb, as
-# row-handoff writes them for the release row. The release row keeps the
-# rules of row.mk.
+# row-handoff writes them for the routed row. The routed row keeps the rules
+# of row.mk.
 OWN_ROW_HANDOFF := $(foreach corner,$(HANDOFF_CORNERS),$(OWN_ROW)/handoff/xbar_row_$(corner).lib)
 
 ifneq ($(abspath $(OWN_ROW)),$(abspath $(BUILD)/row))
@@ -113,7 +112,7 @@ $(OWN_ROW)/handoff/xbar_row.lef $(OWN_ROW)/handoff/xbar_row.v $(OWN_ROW)/handoff
         $(OWN_ROW)/handoff/xbar_row_SS.lib
 endif
 
-eco-handoff-views: $(OWN_ROW_HANDOFF) $(OWN_ROW)/handoff/xbar_row.lef
+own-row-views: $(OWN_ROW_HANDOFF) $(OWN_ROW)/handoff/xbar_row.lef
 	@ls $(OWN_ROW)/handoff
 
 # ----------------------------------------------------------------------------

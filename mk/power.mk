@@ -64,15 +64,8 @@ POWER_KIT_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_
                     asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
 POWER_CELLS      := $(POWER_DIR)/cells/asap7sc7p5t.v
 
-# The row after ECO 1 answers with revision 2 of its registers, so its runs
-# take the testbench of the ECO's patched copy; the release row keeps tb/.
-ifeq ($(abspath $(OWN_ROW)),$(abspath $(BUILD)/row))
 POWER_BENCH := .
 POWER_BENCH_STAMP :=
-else
-POWER_BENCH := $(ECO_SRC)
-POWER_BENCH_STAMP := $(ECO_SRC)/stamp
-endif
 
 POWER_SOURCES := $(POWER_ROW_NETLIST) $(POWER_TILE_NETLIST) $(POWER_CELLS) \
                  $(addprefix $(POWER_BENCH)/,$(BENCH_MODELS) $(BENCH_TB)) tb/power/power_tb.sv

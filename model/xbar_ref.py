@@ -495,6 +495,209 @@ def report(seed, mode):
     return lines
 
 
+# ============================================================================
+# COLLISIONS register, revisions 1 and 2
+# ============================================================================
+
+COUNT_MAX = 0xFFFF
+# Collisions at each edge of the testbench's streams: every input is taken
+# every other cycle, half the inputs in each phase
+STREAM_PER_EDGE = 8
+
+
+def collisions_next(revision, count, added, write=False, data=0, plant=None):
+    """Count after one edge that adds collisions, with or without a write"""
+    if write and revision == 1:
+        return 0
+    if write:
+        count -= data & 0xFFFF
+        if plant != 'wrap':
+            count = max(count, 0)
+        count &= 0xFFFF
+    return min(count + added, COUNT_MAX)
+
+
+def collide(revision, count, collisions, plant=None):
+    return collisions_next(revision, count, collisions, plant=plant)
+
+
+def window_reads(revision, count, spread, data, plant=None, outside=True):
+    """Reads after a stream whose edges add spread[i], for a write landing
+    at each edge of the stream, and with outside also before its first edge
+    and after its last. No write follows, so the edges after the write's
+    add up with one saturation."""
+    total = sum(spread)
+    reads = set()
+    if outside:
+        written = collisions_next(revision, count, 0, True, data, plant)
+        reads.add(collide(revision, written, total, plant))
+        reads.add(collisions_next(revision, collide(revision, count, total,
+                                                    plant),
+                                  0, True, data, plant))
+    value = count
+    later = total
+    for added in spread:
+        later -= added
+        written = collisions_next(revision, value, added, True, data, plant)
+        reads.add(collide(revision, written, later, plant))
+        value = collide(revision, value, added, plant)
+    return reads
+
+
+def even_spread(collisions):
+    spread = [STREAM_PER_EDGE] * (collisions // STREAM_PER_EDGE)
+    if collisions % STREAM_PER_EDGE:
+        spread.append(collisions % STREAM_PER_EDGE)
+    return spread
+
+
+def random_spread(collisions, generator):
+    spread = []
+    while collisions:
+        added = min(generator.randint(1, 16), collisions)
+        spread.append(added)
+        collisions -= added
+    return spread
+
+
+# The testbench's sequences: each step is a list of operations, then a read.
+# ('collide', n) counts n collisions with no write, ('write', data) is a
+# write with no collision near it, and ('window', n, data) a write landing
+# somewhere in a stream of n collisions.
+COLLISION_RUNS = (
+    ('adaptive', 0, (
+        ('read', [('collide', 2)]),
+        ('write_back', [('collide', 2), ('write', 2)]),
+        ('write_zero', [('write', 0)]),
+        ('floor', [('write', 0xFFFF0003)]),
+        ('count_up', [('collide', 1)]),
+        ('old_entry', [('collide', 1)]),
+    )),
+    ('adaptive', 0, (
+        ('groups_pass0', []),
+        ('groups_pass1', []),
+        ('groups_pass2', [('collide', 256)]),
+        ('groups_pass3', [('collide', 240)]),
+        ('groups_write_zero', [('write', 0)]),
+        ('groups_write', [('write', 0x100)]),
+    )),
+    ('apb', 0, (
+        ('probes', [('collide', 2)]),
+        ('write_zero', [('write', 0)]),
+        ('probe', [('collide', 1)]),
+        ('high_bits', [('write', 0xFFFF0002)]),
+        ('stream_read', [('collide', 4)]),
+        ('stream_write_back', [('collide', 3), ('write', 5)]),
+        ('stream_floor', [('write', 0x000F0005)]),
+        ('stream_count_up', [('collide', 2)]),
+        ('window1_read', [('collide', 298)]),
+        ('window1', [('window', 2000, 300)]),
+        ('window2', [('window', 2000, 1000)]),
+        ('window3', [('window', 2000, 2500)]),
+        ('saturated', [('collide', 0x10000 - 2500 + 400)]),
+        ('write_at_max', [('write', 0x100)]),
+        ('saturated_again', [('collide', 300)]),
+        ('window_at_max', [('window', 2000, 0)]),
+        ('clear_at_max', [('write', 0xFFFF)]),
+        ('count_from_zero', [('collide', 7)]),
+        ('cleared', [('write', 7)]),
+    )),
+)
+
+
+def describe(operations):
+    words = []
+    for operation in operations:
+        if operation[0] == 'collide':
+            words.append('%d collision%s' % (operation[1],
+                                             '' if operation[1] == 1 else 's'))
+        elif operation[0] == 'write':
+            words.append('write %08X' % operation[1])
+        else:
+            words.append('write %08X in %d collisions' % (operation[2],
+                                                          operation[1]))
+    return ', '.join(words) if words else 'none'
+
+
+def show(values):
+    low, high = min(values), max(values)
+    return '%04X' % low if low == high else '%04X-%04X' % (low, high)
+
+
+def collision_table(plant=None):
+    """Reads of every step by revision. A window step must give one read in
+    revision 2 whatever its landing edge and its spread of collisions over
+    the stream's edges. Revision 1 is shown over the edges of the even
+    spread, since the testbench makes sure the write lands inside the
+    stream."""
+    lines = ['%-9s %-18s %-40s %-5s %s' % ('run', 'step', 'stimulus',
+                                           'rev2', 'rev1')]
+    generator = random.Random(1)
+    for run, start, steps in COLLISION_RUNS:
+        counts = {1: {start}, 2: {start}}
+        for step, operations in steps:
+            for revision in (1, 2):
+                values = set()
+                for count in counts[revision]:
+                    values |= run_operations(revision, count, operations,
+                                             generator, plant)
+                counts[revision] = values
+            if len(counts[2]) != 1:
+                raise ModelError('%s %s: revision 2 reads %s by the landing '
+                                 'edge' % (run, step, show(counts[2])))
+            lines.append('%-9s %-18s %-40s %-5s %s' % (
+                run, step, describe(operations), show(counts[2]),
+                show(counts[1])))
+    return lines
+
+
+def run_operations(revision, count, operations, generator, plant=None):
+    values = {count}
+    for operation in operations:
+        following = set()
+        for value in values:
+            if operation[0] == 'collide':
+                following.add(collide(revision, value, operation[1], plant))
+            elif operation[0] == 'write':
+                following.add(collisions_next(revision, value, 0, True,
+                                              operation[1], plant))
+            else:
+                _, collisions, data = operation
+                following |= window_reads(revision, value,
+                                          even_spread(collisions), data, plant,
+                                          outside=revision == 2)
+                if revision == 2:
+                    for _ in range(20):
+                        spread = random_spread(collisions, generator)
+                        following |= window_reads(revision, value, spread,
+                                                  data, plant)
+        values = following
+    return values
+
+
+def collision_rules(plant=None):
+    """The examples of the interface's table of ID and COLLISIONS"""
+    def next2(count, added, write=False, data=0):
+        return collisions_next(2, count, added, write, data, plant)
+
+    return (
+        ('read 5, 3 more, write 5 leaves 3',
+         next2(collide(2, 5, 3, plant), 0, True, 5) == 3),
+        ('write 0 changes nothing', next2(1234, 0, True, 0) == 1234),
+        ('write FFFF keeps the edge\'s',
+         next2(40000, 6, True, 0xFFFF) == 6),
+        ('3, write 5, 2 more leaves 2',
+         next2(3, 2, True, 5) == 2),
+        ('FFFF, write FFFF leaves the edge\'s',
+         next2(COUNT_MAX, 9, True, 0xFFFF) == 9),
+        ('saturated, more are lost', next2(COUNT_MAX, 16) == COUNT_MAX),
+        ('write bits 31:16 ignored',
+         next2(10, 0, True, 0xFFFF0004) == 6),
+        ('revision 1 write clears',
+         collisions_next(1, 500, 7, True, 3) == 0),
+    )
+
+
 def check(seed, plant, mode):
     results = []
 
@@ -503,7 +706,7 @@ def check(seed, plant, mode):
         miss = LISTED_MISSES.get((name, mode))
         if miss and not good:
             detail += '  [listed miss ' + miss + ']'
-        print('%-36s %s  %s' % (name, 'PASS' if good else 'FAIL', detail))
+        print('%-44s %s  %s' % (name, 'PASS' if good else 'FAIL', detail))
 
     try:
         stream_rates = streams(seed, plant, mode)
@@ -540,6 +743,15 @@ def check(seed, plant, mode):
     except ModelError as error:
         expect('row rules hold', False, str(error))
 
+    for name, good in collision_rules(plant):
+        expect('COLLISIONS ' + name, good, '')
+    try:
+        table = collision_table(plant)
+        expect('COLLISIONS bench reads pinned', True,
+               '%d reads' % (len(table) - 1))
+    except ModelError as error:
+        expect('COLLISIONS bench reads pinned', False, str(error))
+
     failed = results.count(False)
     print('%d passed, %d failed' % (len(results) - failed, failed))
     return 1 if failed else 0
@@ -547,18 +759,26 @@ def check(seed, plant, mode):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('command', choices=('rates', 'check'))
+    parser.add_argument('command', choices=('rates', 'check', 'collisions'))
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--guard-counts', choices=('held', 'sent'),
                         default='sent',
                         help='guard counts slots in which the queue holds a '
                              'packet, or only those in which its request '
                              'was sent')
-    parser.add_argument('--plant', choices=('hold',),
-                        help='bad input: holds of floor(F/2) slots')
+    parser.add_argument('--plant', choices=('hold', 'wrap'),
+                        help='bad input: holds of floor(F/2) slots, or a '
+                             'COLLISIONS write that wraps below 0')
     args = parser.parse_args()
     if args.command == 'rates':
         print('\n'.join(report(args.seed, args.guard_counts)))
+        return 0
+    if args.command == 'collisions':
+        try:
+            print('\n'.join(collision_table(args.plant)))
+        except ModelError as error:
+            print('COLLISIONS: %s' % error)
+            return 1
         return 0
     return check(args.seed, args.plant, args.guard_counts)
 

@@ -20,7 +20,7 @@ add() { names+=("$1"); commands+=("$2"); }
 add row_function  "signoff run signoff/xbar_row.toml --only lock,design,bench,mutants,coverage --out $build/ci/signoff_row_function -j 4"
 add tile_function "signoff run signoff/xbar_tile.toml --only lock,design,bench,mutants,coverage --out $build/ci/signoff_tile_function -j 4"
 add flow          "make --no-print-directory BUILD=$build ci-flow"
-add eco_function  "make --no-print-directory BUILD=$build eco-ci"
+add collisions    "make --no-print-directory BUILD=$build collisions-ci"
 
 # Function checks and the flow side by side
 declare -A pids

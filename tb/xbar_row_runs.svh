@@ -101,6 +101,12 @@ task automatic probe(int port, int group, int hash, int expected);
     wait_cycles(12);
 endtask
 
+// A COLLISIONS read, logged with its step for the table of reads
+task automatic collisions_check(string step);
+    reg_check(R_COLLISIONS);
+    $display("collisions %s %s %04h", test_name, step, reg_expect[R_COLLISIONS][15:0]);
+endtask
+
 function automatic int probe_async(int port, int group, int hash, int expected);
     int tag;
     tag = new_tag();
@@ -242,6 +248,7 @@ task automatic run_adaptive();
     int          chosen;
     int          tag;
     logic [31:0] list0;
+    logic [31:0] read_back;
     all_buffers(40, 1, 100);
     egress.buffer[8]  = 11;
     egress.buffer[9]  = 19;
@@ -369,17 +376,24 @@ task automatic run_adaptive();
     // Each input keeps its own table
     probe(1, 16, 16'hA101, 7);
 
-    // COLLISIONS counts, and any write clears it
+    // COLLISIONS counts, and a write subtracts its data. Writing back the
+    // value read keeps the collisions counted since the read.
     reg_expect[R_COLLISIONS] = 32'(expected_collisions);
-    reg_check(R_COLLISIONS);
-    reg_write(R_COLLISIONS, 32'hFFFF_FFFF);
-    reg_check(R_COLLISIONS);
+    collisions_check("read");
+    read_back = reg_expect[R_COLLISIONS];
     probe(0, 16, 16'hB201, 5);
-    reg_expect[R_COLLISIONS] = 32'd1;
-    reg_check(R_COLLISIONS);
+    probe(0, 16, 16'hB201, 5);
+    reg_expect[R_COLLISIONS] += 2;
+    reg_write(R_COLLISIONS, read_back);
+    collisions_check("write_back");
     reg_write(R_COLLISIONS, 32'h0);
-    reg_check(R_COLLISIONS);
-    expected_collisions = 0;
+    collisions_check("write_zero");
+    reg_write(R_COLLISIONS, 32'hFFFF_0003);
+    collisions_check("floor");
+    probe(0, 16, 16'hB201, 5);
+    reg_expect[R_COLLISIONS] += 1;
+    collisions_check("count_up");
+    expected_collisions = reg_expect[R_COLLISIONS];
 
     // A write of the same list clears group 16 in every input, not group 17
     favor(0, 2);
@@ -402,7 +416,7 @@ task automatic run_adaptive();
     probe(0, 16, 16'hB201, 5);
     expected_collisions++;
     reg_expect[R_COLLISIONS] = 32'(expected_collisions);
-    reg_check(R_COLLISIONS);
+    collisions_check("old_entry");
 
     // ------------------------------------------------------------------------
     // Loaded flowlets and list rewrites in mid-traffic
@@ -688,9 +702,13 @@ task automatic groups_every_input();
     for (int g = 0; g < GROUPS; g++) begin
         group_write(g, 2 + g % 3, (5*g + 1) % 16, (5*g + 4) % 16, (5*g + 7) % 16, (5*g + 10) % 16);
     end
-    reg_write(R_COLLISIONS, 32'h0);
-    set_clk_period(period_ns);
+    // The loaded traffic left a count unknown to the bench, and writing
+    // back the value read clears it
+    reg_check(R_COLLISIONS);
     collisions_known = 1;
+    reg_write(R_COLLISIONS, reg_expect[R_COLLISIONS]);
+    reg_check(R_COLLISIONS);
+    set_clk_period(period_ns);
     for (int pass = 0; pass < 4; pass++) begin
         for (int out = 0; out < PORTS; out++) begin
             remote_level[out] = (pass == 0) ? out : 15 - out;
@@ -724,9 +742,12 @@ task automatic groups_every_input();
         end
         drain(1000);
         reg_expect[R_COLLISIONS] = (pass < 2) ? 32'd0 : (pass == 2) ? 32'd256 : 32'd496;
-        reg_check(R_COLLISIONS);
+        collisions_check($sformatf("groups_pass%0d", pass));
     end
     reg_write(R_COLLISIONS, 32'h0);
+    collisions_check("groups_write_zero");
+    reg_write(R_COLLISIONS, 32'h0000_0100);
+    collisions_check("groups_write");
 endtask
 
 // ============================================================================
@@ -1577,19 +1598,178 @@ task automatic run_apb();
     probe(3, 16, 16'h2200, -1);
     probe(3, 16, 16'h2200, -1);
     reg_expect[R_COLLISIONS] = 32'd2;
-    reg_check(R_COLLISIONS);
+    collisions_check("probes");
     reg_write(R_COLLISIONS, 32'h0);
-    reg_check(R_COLLISIONS);
+    collisions_check("write_zero");
     probe(3, 16, 16'h3300, -1);
-    reg_expect[R_COLLISIONS] = 32'd1;
-    reg_check(R_COLLISIONS);
-    reg_write(R_COLLISIONS, 32'h1234_5678);
-    reg_check(R_COLLISIONS);
+    reg_expect[R_COLLISIONS] += 1;
+    collisions_check("probe");
+    reg_write(R_COLLISIONS, 32'hFFFF_0002);
+    collisions_check("high_bits");
     drain(500);
     board.flow_gap_cycles = 0;
 
     set_clk_period(period_ns);
+    collision_streams();
     finish_checks(1);
+endtask
+
+// ----------------------------------------------------------------------------
+// COLLISIONS under streams of collisions
+// ----------------------------------------------------------------------------
+// Input p sends to group p/4, whose list is outputs 4(p/4) to 4(p/4)+3, and
+// with all weights 0 its first descriptor picks index p mod 4, output p.
+// Every later descriptor of the input carries another tag and hits that
+// young entry, so it counts exactly one collision. Every checked read is
+// printed on a 'collisions' line, and these lines must equal the revision 2
+// column of the reference model's table of COLLISIONS reads.
+localparam logic [15:0] TAG_FIRST   = 16'h5A00;
+localparam logic [15:0] TAG_COLLIDE = 16'hC300;
+
+task automatic collision_streams();
+    logic [31:0] read_back;
+    set_weights(0, 0, 0);
+    set_flowlet(4, 16'hFFFF);
+    for (int q = 0; q < 4; q++) begin
+        group_write(q, 4, 4*q, 4*q + 1, 4*q + 2, 4*q + 3);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+        ingress.push(port, 16 + port / 4, 1, TAG_FIRST | 16'(port % 4), port, cycle_now, 0);
+    end
+    drain(500);
+
+    // Read, collisions, write of the value read
+    collide(4, 0);
+    collisions_check("stream_read");
+    read_back = reg_expect[R_COLLISIONS];
+    collide(3, 0);
+    reg_write(R_COLLISIONS, read_back);
+    collisions_check("stream_write_back");
+
+    // Floor at 0, bits 19:16 set, and counting up again
+    reg_write(R_COLLISIONS, 32'h000F_0005);
+    collisions_check("stream_floor");
+    collide(2, 0);
+    collisions_check("stream_count_up");
+
+    // Writes that land while collisions are counted
+    collide(298, 0);
+    collisions_check("window1_read");
+    collisions_window("window1", 2000, reg_expect[R_COLLISIONS]);
+    collisions_window("window2", 2000, 32'd1000);
+    collisions_window("window3", 2000, 32'd2500);
+
+    // Saturation, a write at 0xFFFF, and a write while saturated and counting.
+    // The inputs take at most eight descriptors a cycle together, so the
+    // stream to 0xFFFF lasts about 7,900 cycles, some 4 s of this run.
+    collide(32'h1_0000 - int'(reg_expect[R_COLLISIONS]) + 400, 0);
+    collisions_check("saturated");
+    reg_write(R_COLLISIONS, 32'h0000_0100);
+    collisions_check("write_at_max");
+    collide(300, 0);
+    collisions_check("saturated_again");
+    collisions_window("window_at_max", 2000, 32'h0);
+    reg_write(R_COLLISIONS, 32'h0000_FFFF);
+    collisions_check("clear_at_max");
+    collide(7, 0);
+    collisions_check("count_from_zero");
+    reg_write(R_COLLISIONS, reg_expect[R_COLLISIONS]);
+    collisions_check("cleared");
+endtask
+
+// Colliding descriptors spread over the inputs, odd inputs one cycle behind,
+// so that some input is taken in every cycle. Tagged descriptors are left
+// running for a window, the others are drained and counted.
+task automatic collide(int count, bit running);
+    int sent;
+    for (int port = 0; port < PORTS; port++) begin
+        sent = count / PORTS + ((port < count % PORTS) ? 1 : 0);
+        for (int index = 0; index < sent; index++) begin
+            ingress.push(port, 16 + port / 4, 1, TAG_COLLIDE | 16'(port % 4), port, cycle_now + 2 + port % 2,
+                         running ? new_tag() : 0);
+        end
+    end
+    if (!running) begin
+        drain(count / 4 + 500);
+        reg_expect[R_COLLISIONS] = 32'(collisions_next(int'(reg_expect[R_COLLISIONS]), count, 0, 32'h0));
+    end
+endtask
+
+// A write of data while count collisions are counted. The edge at which the
+// write lands in clk is not known, so the stream runs well before the APB
+// write starts and well after it completes, and the step checks that a
+// descriptor was taken in every cycle from LEAD_MARGIN before the start to
+// LEAD_MARGIN after the completion. This assumes that a collision is counted
+// less than LEAD_MARGIN cycles after its descriptor is taken.
+//
+// The read that follows is pinned only if the write gives the same count at
+// whatever edge it lands: a write before the first collision and one after
+// the last must agree, which holds when the count before the stream is at
+// least the data and the count stays below 0xFFFF, or when the count is
+// saturated and stays so. The read then shows that the write subtracted its
+// data and that the collisions of its own edge were kept, the latter only
+// in a cycle with a collision. It cannot show at which edge the write
+// landed, nor how many collisions that edge carried.
+localparam int LEAD_MARGIN = 24;
+
+task automatic collisions_window(string step, int count, logic [31:0] data);
+    int     first_tag;
+    int     start_count;
+    int     early;
+    int     late;
+    longint started;
+    longint completed;
+    longint taken;
+    longint first_taken;
+    longint last_taken;
+    int     quiet;
+    bit     busy [longint];
+    bit     error;
+
+    start_count = int'(reg_expect[R_COLLISIONS]);
+    early  = collisions_next(start_count, count, 1, data);
+    late   = collisions_next(collisions_next(start_count, count, 0, 32'h0), 0, 1, data);
+    if (early != late) begin
+        bench_error($sformatf("COLLISIONS %s: a write of %h gives %h or %h by its landing edge", step, data, early, late));
+    end
+
+    first_tag = next_tag + 1;
+    collide(count, 1);
+    wait_cycles(2 * LEAD_MARGIN);
+    started = cycle_now;
+    apb_write(reg_addr(R_COLLISIONS), data, error);
+    completed = cycle_now;
+    if (error) begin
+        bench_error($sformatf("APB write of %h to COLLISIONS failed", data));
+    end
+    drain(count / 4 + 500);
+    reg_expect[R_COLLISIONS] = 32'(early);
+
+    first_taken = -1;
+    last_taken  = -1;
+    for (int tag = first_tag; tag <= next_tag; tag++) begin
+        taken = ingress.accept_cycle_of_tag[tag];
+        busy[taken] = 1;
+        if (first_taken < 0 || taken < first_taken) begin
+            first_taken = taken;
+        end
+        if (taken > last_taken) begin
+            last_taken = taken;
+        end
+    end
+    quiet = 0;
+    for (longint cycle = started - LEAD_MARGIN; cycle <= completed + LEAD_MARGIN; cycle++) begin
+        if (!busy.exists(cycle)) begin
+            quiet++;
+        end
+    end
+    $display("note: COLLISIONS %s: descriptors taken in cycles %0d to %0d, write from %0d to %0d, %0d cycles without one",
+             step, first_taken, last_taken, started, completed, quiet);
+    if (first_taken > started - LEAD_MARGIN || last_taken < completed + LEAD_MARGIN) begin
+        bench_error($sformatf("COLLISIONS %s: the stream of cycles %0d to %0d does not cover the write of cycles %0d to %0d",
+                              step, first_taken, last_taken, started, completed));
+    end
+    collisions_check(step);
 endtask
 
 // ============================================================================

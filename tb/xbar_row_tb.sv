@@ -414,7 +414,7 @@ module xbar_row_tb;
 
     function automatic logic [31:0] reg_default(int index);
         case (index)
-            R_ID:         return 32'h5842_0001;
+            R_ID:         return 32'h5842_0002;
             R_PORT_EN:    return 32'h0000_FFFF;
             R_WEIGHTS:    return 32'h0000_0111;
             R_FLOWLET:    return 32'h0004_0040;
@@ -455,12 +455,25 @@ module xbar_row_tb;
         collisions_known = 1;
     endfunction
 
-    // Value a register holds after a write of data
+    // COLLISIONS at an edge that adds the added collisions, with or without
+    // a write of data
+    function automatic int collisions_next(int count, int added, bit write, logic [31:0] data);
+        int next;
+        next = count;
+        if (write) begin
+            next = (count > int'(data[15:0])) ? count - int'(data[15:0]) : 0;
+        end
+        next += added;
+        return (next > 16'hFFFF) ? 16'hFFFF : next;
+    endfunction
+
+    // Value a register holds after a write of data, with no collision at
+    // the edge of the write
     function automatic logic [31:0] reg_after_write(int index, logic [31:0] data);
         case (index)
             R_ID:         return reg_expect[index];
             R_ERROR:      return reg_expect[index] & ~data;
-            R_COLLISIONS: return 32'h0;
+            R_COLLISIONS: return 32'(collisions_next(int'(reg_expect[index]), 0, 1, data));
             default:      return data & reg_mask(index);
         endcase
     endfunction

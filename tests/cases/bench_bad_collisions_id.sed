@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_bad_id.sed : ID still reads revision 1
+# bench_bad_collisions_id.sed : ID still reads revision 1
 # ============================================================================
 # file: rtl/top/reg_file.sv
 # run: apb

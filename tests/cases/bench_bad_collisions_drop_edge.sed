@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_bad_drop_edge.sed : collisions of a write's edge are lost
+# bench_bad_collisions_drop_edge.sed : collisions of a write's edge are lost
 # ============================================================================
 # The write subtracts its data, but the collisions counted at its own edge
 # are dropped. Only a write landing at an edge that carries collisions shows.

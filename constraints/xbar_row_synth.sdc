@@ -1,13 +1,14 @@
 # ============================================================================
-# synth.sdc : synthesis constraints of ECO 1's patched row
+# xbar_row_synth.sdc : row synthesis constraints beside the row's own
 # ============================================================================
 
-# New COLLISIONS logic
+# COLLISIONS count
 # ----------------------------------------------------------------------------
 # Synthesis only. The write's difference and the count's sum end in one carry
 # network before the count's registers. Built for the full period, it came to
 # about 1 ns of gates at SS, which the routed row's wires then took 220 ps
-# past the clock. Asked for in 700 ps, synthesis builds a wider network, and
-# the cones met the clock on the release row's placement. Sign-off times the
-# registers at the full period of the row's constraints.
+# past the clock (ECO 1, runs/eco1_collisions.rst). Asked for in 700 ps,
+# synthesis builds a wider network that meets the clock on the row's
+# placement. Sign-off times the registers at the full period of the row's
+# constraints.
 set_max_delay 700 -to [get_cells {u_reg_file.collisions*}]

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_bad_high_bits.sed : a COLLISIONS write subtracts data bits 19:16 too
+# bench_bad_collisions_high_bits.sed : a COLLISIONS write subtracts data bits 19:16 too
 # ============================================================================
 # file: rtl/top/reg_file.sv
 # run: apb

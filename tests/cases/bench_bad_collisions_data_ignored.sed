@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_bad_data_ignored.sed : a COLLISIONS write ignores its data
+# bench_bad_collisions_data_ignored.sed : a COLLISIONS write ignores its data
 # ============================================================================
 # file: rtl/top/reg_file.sv
 # run: apb

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_bad_no_floor.sed : a COLLISIONS write below 0 wraps
+# bench_bad_collisions_no_floor.sed : a COLLISIONS write below 0 wraps
 # ============================================================================
 # A write of more than the count wraps modulo 2^16 instead of stopping at 0.
 # file: rtl/top/reg_file.sv

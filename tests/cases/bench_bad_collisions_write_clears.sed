@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_bad_write_clears.sed : a COLLISIONS write clears, as in revision 1
+# bench_bad_collisions_write_clears.sed : a COLLISIONS write clears, as in revision 1
 # ============================================================================
 # The write clears the count and loses the collisions of its edge.
 # file: rtl/top/reg_file.sv

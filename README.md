@@ -27,10 +27,20 @@ R18), `xbar_row` (the release row built again, run F12) and
 `xbar_row_eco1` (the row after ECO 1, run E7), and every own check passed
 on E7; `make handoff` then wrote E7's views. All three configurations
 passed again with sign-off's release bars (`--release`) on that run's
-layouts, each figure equal to `runs/signoff.csv`. Release 1.1 stays as it was:
-`make` still builds and signs off its row, and ECO 1 is applied to a copy.
-`runs/eco1_collisions.rst` records the ECO and the release run, and
-`tb/pending` is empty.
+layouts, each figure equal to `runs/signoff.csv`.
+`runs/eco1_collisions.rst` records the ECO and the release run.
+
+Revision 2 is now in the mainline: `rtl/`, `tb/` and `model/` hold ECO 1's
+changes, and the row is synthesized, placed and routed from them. The
+mainline is the work towards release 1.3 (the same function with less idle
+power and fewer hold buffers) and is not signed off until a release run of
+it passes. Each release is rebuilt from its own commit:
+
+| release | commit | contents | rebuilt by |
+|---|---|---|---|
+| 1.1 | 19c8df7 | revision 1 registers; tile R16, row F10 | `make signoff` in a fresh clone of 19c8df7 |
+| 1.2 | 4721c81 | release 1.1's routed row after ECO 1 (revision 2); tile R18, row E7 | `make signoff` in a fresh clone of 4721c81, which builds release 1.1's row and ECO 1 on it |
+| 1.3 | not yet | revision 2 from RTL, with power and hold recovery | `make signoff` in a fresh clone of its commit |
 
 ## Targets and results
 
@@ -123,8 +133,9 @@ Open, none of them on `tb/pending`:
 - The row's three mutant survivors and the tile's two change only a clock
   gate's enable or are argued equivalent (`doc/design_review.rst`,
   section 2). Sign-off's draw of 55 mutants over the row after ECO 1 hit
-  none of the new logic; eight faults planted in it (`make eco-bench-bad`)
-  each fail the bench.
+  none of the new logic; eight faults planted in it
+  (`tests/cases/bench_bad_collisions_*.sed`, run by `make bench-bad`) each
+  fail the bench.
 - The bench pins the count after a `COLLISIONS` write that arrives amid
   collisions only where the write neither floors nor saturates; those two
   cases are checked in the reference model only.
@@ -138,11 +149,13 @@ Open, none of them on `tb/pending`:
 
 The RTL was frozen at commit 7d2ae57. Commit e5bf543 changed it once since,
 with ten more tile clock gates, called for by the idle power figure at SS
-of 17.09% of full load against 15% (`doc/power.rst`, run P1). Release 1.1's
-RTL, testbench and scripts stay as they are. ECO 1 changes the register
-block as a patch in `eco/` (RTL, testbench, reference model, synthesis
-constraint and design description), which `make` applies to a copy in
-`build/eco/src`; `doc/plan.rst`, section 10, describes it.
+of 17.09% of full load against 15% (`doc/power.rst`, run P1). ECO 1 made
+revision 2 of the register block as a patch on a copy of release 1.1's
+sources (`doc/plan.rst`, section 10). Its RTL, testbench and reference
+model changes were then applied to the mainline, which equals release
+1.2's patched sources byte for byte. The one synthesis constraint that the
+patched row needed, on the `COLLISIONS` count's carry network, stands in
+`constraints/xbar_row_synth.sdc` with its reason.
 
 ## Building and testing
 
@@ -153,16 +166,21 @@ The test command, which CI runs, is
 It runs sign-off's `lock`, `design`, `bench`, `mutants` and `coverage`
 checks at both levels, the tile flow through placement with its checks and
 equivalence proof, the floorplan rule checks, the early sign-off runs of
-both levels, and ECO 1's `lock`, `design` and `bench` with its patched
-bench, model and script checks. `make signoff` rebuilds both levels from a
-clean checkout to GDS, the tile's timing ECO, the release row and ECO 1 on
-it included, runs the whole sign-off of the tile, the release row and the
-row after ECO 1 (`signoff/xbar_row_eco1.toml`) with `signoff run`, and
-then the project's own checks on the row after ECO 1:
-`scan-shift`, `reset-x`, `flat-timing`, `floorplan-metrics`, `power`,
-`sram-enables` and `ir-drop`, each with a `-bad` target that shows it
-failing on a bad input (`doc/gate_level.rst`, `doc/power.rst`,
-`doc/own_checks.rst`). Other targets: `make bench` (the testbench alone),
+both levels, the `COLLISIONS` reads of the reference model and the
+testbench against `tests/cases/collisions_reads.txt`, and the ECO scripts
+on their bad inputs. `make signoff` rebuilds both levels from a clean
+checkout to GDS, the tile's timing ECO included, runs the whole sign-off
+of the tile and the row with `signoff run`, and then the project's own
+checks on the row: `scan-shift`, `reset-x`, `flat-timing`,
+`floorplan-metrics`, `power`, `sram-enables` and `ir-drop`, each with a
+`-bad` target that shows it failing on a bad input (`doc/gate_level.rst`,
+`doc/power.rst`, `doc/own_checks.rst`). The row's post-route ECO and
+timing stage (`mk/eco.mk`, `flow/eco/`) starts from the routed row and
+sign-off's parasitics of it: `make eco-final` repairs timing in place, and
+a functional ECO names its patches, changed registers, sign-off
+configuration and frozen table in `ECO_PATCHES`, `ECO_REGISTERS`,
+`ECO_CONFIG` and `ECO_FROZEN` (`make signoff-eco`). Other targets:
+`make bench` (the testbench alone),
 `make tile-final` and `make row-gds` (layouts), `make handoff` (GDS, LEF,
 Liberty and SPEF at SS, TT and FF, netlist, each mode's SDC, timing, power,
 drop and SRAM enable reports and the tile's pin table of both levels, in
@@ -183,9 +201,8 @@ runs each step. Build outputs go to `build/`.
 | `tb/` | self-checking testbench and the SRAM model |
 | `model/` | Murphi models and the Python reference model |
 | `constraints/` | SDC of both levels, by mode |
-| `flow/` | layout stages of the tile, the row and the row's ECO |
+| `flow/` | layout stages of the tile and the row, and the row's post-route ECO and timing stage |
 | `tools/` | tool-specific scripts and make include |
-| `eco/` | ECO 1: RTL and testbench patches, synthesis constraint, design description |
-| `signoff/` | sign-off configurations (ECO 1's with its frozen table) and locked limits; the pending list is `tb/pending` |
+| `signoff/` | sign-off configurations and locked limits; the pending list is `tb/pending` |
 | `runs/` | table and records of the layout runs, pictures |
 | `tests/cases/` | inputs that the project's own checks use, bad cases included |
