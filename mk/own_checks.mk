@@ -212,11 +212,14 @@ HOLD_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 
 row_hold_buffers = $(PYTHON) scripts/row_hold_buffers.py --netlist $(1) --def $(2) $(addprefix --lef ,$(3))
 
+# Release 1.3's bound on the row's hold buffers (release 1.2 held 3,452)
+HOLD_MAX := 1000
+
 row-hold-buffers: scripts/row_hold_buffers.py
 	@mkdir -p $(HOLD_DIR)
 	@echo "make row-hold-buffers at $(OWN_COMMIT), row $(OWN_ROW)" > $(HOLD_DIR)/row_hold_buffers.rpt
 	@$(call row_hold_buffers,$(OWN_ROW)/final.v,$(OWN_ROW)/final.def,$(HOLD_LEFS) $(BUILD)/row/fakeregfile_128x64.lef \
-	    $(BUILD)/tile/views/xbar_tile.lef) | tee -a $(HOLD_DIR)/row_hold_buffers.rpt; exit $${PIPESTATUS[0]}
+	    $(BUILD)/tile/views/xbar_tile.lef) --max $(HOLD_MAX) | tee -a $(HOLD_DIR)/row_hold_buffers.rpt; exit $${PIPESTATUS[0]}
 
 # The bad netlist carries an attribute line, and its DEF lacks hold2. Each
 # must stop the count, as must a missing netlist.
@@ -234,7 +237,14 @@ row-hold-buffers-bad: scripts/row_hold_buffers.py $(HOLD_BAD).v $(HOLD_BAD).def
 	    [ $$status -eq 2 ] && grep -q "^ERROR: .*$$expect" $(HOLD_DIR)/bad/run.log || \
 	        { echo "row_hold_buffers did not stop on $$netlist (exit $$status)"; exit 1; }; \
 	done
-	@echo "row_hold_buffers stopped on the attribute line, the buffer missing from the DEF and the missing netlist"
+	@sed 's/^COMPONENTS 2 ;/COMPONENTS 3 ;\n    - hold2 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 3240 1080 ) N ;/' \
+	    $(HOLD_BAD).def > $(HOLD_DIR)/bad/both.def
+	@$(call row_hold_buffers,$(HOLD_DIR)/bad/plain.v,$(HOLD_DIR)/bad/both.def,$(HOLD_LEFS)) --max 1 \
+	    > $(HOLD_DIR)/bad/max.log 2>&1; status=$$?; \
+	cat $(HOLD_DIR)/bad/max.log; \
+	[ $$status -eq 1 ] && grep -q "^FAIL: .* hold buffers in the row (at most 1)" $(HOLD_DIR)/bad/max.log || \
+	    { echo "row_hold_buffers did not fail a count over its bound (exit $$status)"; exit 1; }
+	@echo "row_hold_buffers stopped on the attribute line, the buffer missing from the DEF and the missing netlist, and failed a count over its bound"
 
 # ----------------------------------------------------------------------------
 # Gated registers of a tile

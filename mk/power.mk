@@ -192,8 +192,8 @@ power-report: $(POWER_REPORTS) scripts/power_report.py scripts/power_breakdown.p
 	        --out $(POWER_DIR)/$$corner/breakdown.json > $(POWER_DIR)/$$corner/breakdown.txt || \
 	        { cat $(POWER_DIR)/$$corner/breakdown.txt; echo "power: breakdown at $$corner failed"; exit 1; }; \
 	done
-	@$(PYTHON) scripts/power_report.py power --corner $(POWER_JUDGED) --logs $(POWER_SIM_DIR) --dir $(POWER_DIR)/$(POWER_JUDGED) \
-	    --summary $(POWER_DIR)/$(POWER_JUDGED)/summary.txt; status=$$?; \
+	@$(PYTHON) scripts/power_report.py power --aim --corner $(POWER_JUDGED) --logs $(POWER_SIM_DIR) \
+	    --dir $(POWER_DIR)/$(POWER_JUDGED) --summary $(POWER_DIR)/$(POWER_JUDGED)/summary.txt; status=$$?; \
 	[ $$status -le 1 ] || exit $$status; \
 	for corner in $(filter-out $(POWER_JUDGED),$(POWER_CORNERS)); do \
 	    echo "record at $$corner:"; \
@@ -229,7 +229,17 @@ power-bad: scripts/power_report.py
 	cat $(POWER_BAD)/cut.log; \
 	[ $$status -eq 2 ] && grep -q "tile_3.rpt: no single parsed Total line" $(POWER_BAD)/cut.log || \
 	    { echo "power_report did not refuse the cut report (exit $$status)"; exit 1; }
-	@echo "power check failed the bad case and refused the cut report"
+	@rm -rf $(POWER_BAD)/aim; cp -r $(POWER_BAD)/case $(POWER_BAD)/aim
+	@sed -i 's/^Total  *1.500000e-03 9.750000e-04 2.500000e-05 2.500000e-03/Total                9.000000e-04 5.850000e-04 1.500000e-05 1.500000e-03/' \
+	    $(POWER_BAD)/aim/idle/tile_*.rpt
+	@if $(PYTHON) scripts/power_report.py power --aim --corner SS --logs $(POWER_BAD)/aim/sim --dir $(POWER_BAD)/aim \
+	        --summary $(POWER_BAD)/aim/summary.txt > $(POWER_BAD)/aim.log 2>&1; then \
+	    cat $(POWER_BAD)/aim.log; echo "power_report passed an idle share over the aim"; exit 1; \
+	fi
+	@cat $(POWER_BAD)/aim.log
+	@grep -q "^PASS: idle std cell .* (limit 15%)" $(POWER_BAD)/aim.log && grep -q "^FAIL: idle std cell .* (aim 12%)" $(POWER_BAD)/aim.log || \
+	    { echo "power_report failed the aim case for another reason"; exit 1; }
+	@echo "power check failed the bad case and the aim case, and refused the cut report"
 	@$(MAKE) --no-print-directory power-breakdown-bad
 
 # The breakdown refuses a copy of the SS idle reports that lacks one

@@ -21,6 +21,7 @@ SRAMS = 16
 TILES = 8
 SRAM_FULL_MW = 2.5
 IDLE_SHARE_MAX = 0.15
+IDLE_SHARE_AIM = 0.12
 PARTIAL_SHARE_MAX = 0.40
 WORKLOADS = ("full", "partial", "idle")
 CORNERS = {"SS": "SS, 0.63 V, 100 C", "TT": "TT, 0.7 V, 25 C"}
@@ -308,6 +309,11 @@ def step_power(args):
          f"{full['total_mw']:.3f} mW (limit {100 * PARTIAL_SHARE_MAX:.0f}%)"),
         (idle_enables == 0, f"idle SRAM enables in the window: {idle_enables}"),
     ]
+    # The design's aim, a step inside the limit, is judged beside it.
+    if args.aim:
+        checks.append((idle_share <= IDLE_SHARE_AIM,
+                       f"idle std cell is {100 * idle_share:.2f}% of full std cell "
+                       f"(aim {100 * IDLE_SHARE_AIM:.0f}%)"))
     for passed, text in checks:
         lines.append(f"{'PASS' if passed else 'FAIL'}: {text}")
     lines += [f"FAIL: {failure}" for failure in failures]
@@ -328,6 +334,7 @@ def main():
     power.add_argument("--dir", required=True, help="folder of <workload>/ reports, gets the JSON files")
     power.add_argument("--corner", required=True, choices=sorted(CORNERS))
     power.add_argument("--summary", required=True)
+    power.add_argument("--aim", action="store_true", help="also judge the idle share against the design's aim")
     args = parser.parse_args()
 
     try:

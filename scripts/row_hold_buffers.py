@@ -400,6 +400,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="routed row netlist without fill and taps")
     parser.add_argument("--def", dest="def_file", required=True, help="routed row DEF")
     parser.add_argument("--lef", action="append", required=True, help="LEF of the cells, SRAM and tile (repeated)")
+    parser.add_argument("--max", type=int, help="most hold buffers that the row may hold")
     args = parser.parse_args()
 
     try:
@@ -438,6 +439,10 @@ def main():
         print(f"ERROR: the classes hold {total} buffers of {len(in_netlist)}, unknown classes {unknown}")
         return 2
     print(f"hold buffers: {total} counted, {len(in_netlist)} in the netlist and the DEF")
+    if args.max is not None:
+        passed = total <= args.max
+        print(f"{'PASS' if passed else 'FAIL'}: {total} hold buffers in the row (at most {args.max})")
+        return 0 if passed else 1
     return 0
 
 
