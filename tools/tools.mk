@@ -14,6 +14,7 @@ export PNR_CTS_HOOK    := tools/pnr_cts_hook.tcl
 export PNR_CHECK_HOOK  := tools/pnr_check_hook.tcl
 export PNR_ECO_HOOK    := tools/pnr_eco_hook.tcl
 export PNR_REPAIR_HOOK := tools/pnr_repair_hook.tcl
+export PNR_HOLD_HOOK   := tools/pnr_hold_hook.tcl
 
 # Equivalence: eqcheck job of a tile netlist against its RTL
 EQUIV_TILE := tools/eq_tile.sh
@@ -26,3 +27,4 @@ PNR_TOOL_FILES   := tools/pnr_report_hook.tcl
 CTS_TOOL_FILES   := tools/pnr_cts_hook.tcl
 CHECK_TOOL_FILES := tools/pnr_check_hook.tcl
 ECO_TOOL_FILES   := tools/pnr_eco_hook.tcl
+HOLD_TOOL_FILES  := tools/pnr_hold_hook.tcl
