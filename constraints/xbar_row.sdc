@@ -2,8 +2,8 @@
 # xbar_row.sdc : timing constraints of the crossbar row
 # ============================================================================
 # Units are those of the ASAP7 Liberty: ps and fF. MODE is func, shift or
-# capture for sign-off, and flow for the layout steps (func with scan_en and
-# test_mode free).
+# capture for sign-off, and flow for the layout steps (func with scan_en
+# free).
 
 if {[info exists ::MODE]} {
     set sdc_mode $::MODE
@@ -57,6 +57,13 @@ switch $sdc_mode {
         # Capture mode: one functional clock at 100 MHz, synchronizers bypassed
         set_case_analysis 0 [get_ports scan_en]
         set_case_analysis 1 [get_ports test_mode]
+    }
+    flow {
+        # Layout steps: scan shift free, synchronizers in use. test_mode is
+        # constant in every sign-off mode. Left free, it gave the layout a
+        # path through the reset bypass into the APB read data that no mode
+        # times, which setup repair then chased (-114 ps at the tree stage).
+        set_case_analysis 0 [get_ports test_mode]
     }
 }
 

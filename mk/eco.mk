@@ -2,9 +2,9 @@
 # eco.mk : post-route ECO and timing stage of the routed row
 # ============================================================================
 
-# The stage starts from the routed row and sign-off's parasitics of it. A
-# timing ECO names nothing more: its repair runs on every net as sign-off
-# timed it. A functional ECO also names its patches (to rtl/, tb/ and
+# The stage starts from the routed row and sign-off's parasitics of it, and
+# its row is the one that sign-off judges. A timing ECO names nothing more:
+# its repair runs on every net as sign-off timed it. A functional ECO also names its patches (to rtl/, tb/ and
 # model/, applied to a copy), the registers whose next state they change,
 # its own sign-off configuration and its frozen table, for example
 #   make signoff-eco ECO_PATCHES="eco/rtl.patch eco/bench.patch" \
@@ -109,11 +109,11 @@ eco-cones: $(ECO_BUILD)/cones.tcl
 # ----------------------------------------------------------------------------
 # The repair times every net that the routed row had on sign-off's own
 # extraction of it.
-ECO_RELEASE_SIGNOFF := $(ECO_BUILD)/release_signoff
-ECO_RELEASE_SPEFS   := $(ECO_RELEASE_SIGNOFF)/parasitics/SS.spef $(ECO_RELEASE_SIGNOFF)/parasitics/FF.spef
+ECO_START_SIGNOFF := $(ECO_BUILD)/start_signoff
+ECO_START_SPEFS   := $(ECO_START_SIGNOFF)/parasitics/SS.spef $(ECO_START_SIGNOFF)/parasitics/FF.spef
 
-$(ECO_RELEASE_SPEFS) &: $(ECO_ROW)/final.def signoff/xbar_row.toml
-	signoff run signoff/xbar_row.toml --only parasitics --out $(ECO_RELEASE_SIGNOFF) -j 4
+$(ECO_START_SPEFS) &: $(ECO_ROW)/final.def signoff/xbar_row.toml
+	signoff run signoff/xbar_row.toml -D row=$(ECO_ROW) --only parasitics --out $(ECO_START_SIGNOFF) -j 4
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -122,7 +122,7 @@ ECO_TCL   := flow/eco/settings.tcl flow/row/settings.tcl flow/common/platform.tc
              flow/row/open.tcl flow/row/clock_report.tcl
 ECO_LOGS  := $(ECO_BUILD)/logs
 ECO_CONES := $(if $(ECO_PATCHES),$(ECO_BUILD)/cones.tcl)
-ECO_ENV    = ECO_BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_ROW)/final.odb ECO_SPEF_DIR=$(ECO_RELEASE_SIGNOFF)/parasitics \
+ECO_ENV    = ECO_BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_ROW)/final.odb ECO_SPEF_DIR=$(ECO_START_SIGNOFF)/parasitics \
              ECO_CONES=$(ECO_CONES) ROW_BUILD=$(ECO_ROW) ROW_TILE_VIEW_DIR=$(ECO_TILE_VIEWS)
 
 # run_eco_stage NAME: one layout session on flow/eco/NAME.tcl, logged and timed
@@ -137,8 +137,8 @@ define run_eco_stage
 	fi
 endef
 
-$(ECO_BUILD)/3_global_route.odb: $(ECO_ROW)/final.odb $(ECO_CONES) $(ECO_RELEASE_SPEFS) \
-                                 flow/eco/edit.tcl flow/eco/cones.tcl $(ECO_TCL) $(PNR_REPAIR_HOOK) $(PNR_ECO_HOOK) \
+$(ECO_BUILD)/3_global_route.odb: $(ECO_ROW)/final.odb $(ECO_CONES) $(ECO_START_SPEFS) \
+                                 flow/eco/edit.tcl flow/eco/cones.tcl $(ECO_TCL) $(PNR_REPAIR_HOOK) $(PNR_ECO_HOOK) $(HOLD_TOOL_FILES) \
                                  constraints/xbar_row.sdc
 	$(call run_eco_stage,edit)
 

@@ -132,11 +132,11 @@ TILE_TIMING_TCL := flow/tile/corners.tcl flow/tile/clock_report.tcl flow/tile/po
                    flow/tile/route_checks.tcl flow/tile/useful_skew.tcl flow/tile/vt_swap.tcl
 
 $(TILE_DIR)/7_cts.odb: $(TILE_DIR)/6_placed.odb flow/tile/cts.tcl $(TILE_TIMING_TCL) $(TILE_TCL) \
-                       $(CTS_TOOL_FILES) $(TILE_SDC) $(call tile_settings,routing clock repair)
+                       $(CTS_TOOL_FILES) $(HOLD_TOOL_FILES) $(TILE_SDC) $(call tile_settings,routing clock repair)
 	$(call run_stage,cts)
 
 $(TILE_DIR)/8_global_route.odb: $(TILE_DIR)/7_cts.odb flow/tile/global_route.tcl $(TILE_TIMING_TCL) \
-                                $(TILE_TCL) $(TILE_SDC) $(call tile_settings,routing clock repair wiring)
+                                $(HOLD_TOOL_FILES) $(TILE_TCL) $(TILE_SDC) $(call tile_settings,routing clock repair wiring)
 	$(call run_stage,global_route)
 
 $(TILE_DIR)/9_routed.odb: $(TILE_DIR)/8_global_route.odb flow/tile/detail_route.tcl $(TILE_TIMING_TCL) \
@@ -245,7 +245,7 @@ $(TILE_SIGNOFF_DIR)/parasitics/SS.spef $(TILE_SIGNOFF_DIR)/parasitics/FF.spef &:
 
 $(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v &: \
         $(TILE_DIR)/10_finished.odb $(TILE_SIGNOFF_DIR)/parasitics/SS.spef $(TILE_SIGNOFF_DIR)/parasitics/FF.spef \
-        flow/tile/eco.tcl flow/tile/final_report.tcl $(TILE_TIMING_TCL) $(CHECK_TOOL_FILES) $(ECO_TOOL_FILES) $(TILE_TCL) $(TILE_SDC) \
+        flow/tile/eco.tcl flow/tile/final_report.tcl $(TILE_TIMING_TCL) $(CHECK_TOOL_FILES) $(ECO_TOOL_FILES) $(HOLD_TOOL_FILES) $(TILE_TCL) $(TILE_SDC) \
         $(call tile_settings,routing clock wiring eco)
 	$(call run_stage,eco)
 

@@ -8,9 +8,9 @@ HANDOFF_ROW  := $(HANDOFF_DIR)/xbar_row
 
 # Row that the own checks and the hand-off judge: its folder of final.*
 # files and its sign-off results. Both are named here, since this file is
-# read before own_checks.mk and its rules need them. A row after a
-# post-route ECO is judged with OWN_ROW=$(BUILD)/eco and its sign-off folder.
-OWN_ROW         ?= $(BUILD)/row
+# read before own_checks.mk and its rules need them. The row is that of the
+# post-route timing stage.
+OWN_ROW         ?= $(BUILD)/eco
 OWN_ROW_SIGNOFF ?= $(BUILD)/signoff/xbar_row
 
 # A post-route repair may swap row cells to SLVT, so sessions on the row

@@ -129,12 +129,12 @@ row-place: $(ROW_BUILD)/6_placed.odb
 # carries the placed tile's whole unbuffered clock net.
 ROW_TIMING_TCL := flow/row/clock_report.tcl
 
-$(ROW_BUILD)/7_cts.odb: $(ROW_BUILD)/6_placed.odb flow/row/cts.tcl $(ROW_TIMING_TCL) $(ROW_TCL) $(PNR_REPAIR_HOOK) \
+$(ROW_BUILD)/7_cts.odb: $(ROW_BUILD)/6_placed.odb flow/row/cts.tcl $(ROW_TIMING_TCL) $(ROW_TCL) $(PNR_REPAIR_HOOK) $(HOLD_TOOL_FILES) \
                         constraints/xbar_row.sdc $(call row_settings,routing clock repair)
 	@if [ "$(ROW_TILE_VIEWS)" != final ]; then echo "the row's clock tree needs the tile's final views"; exit 1; fi
 	$(call run_row_stage,cts)
 
-$(ROW_BUILD)/8_global_route.odb: $(ROW_BUILD)/7_cts.odb flow/row/global_route.tcl $(ROW_TIMING_TCL) $(ROW_TCL) $(PNR_REPAIR_HOOK) \
+$(ROW_BUILD)/8_global_route.odb: $(ROW_BUILD)/7_cts.odb flow/row/global_route.tcl $(ROW_TIMING_TCL) $(ROW_TCL) $(PNR_REPAIR_HOOK) $(HOLD_TOOL_FILES) \
                                  constraints/xbar_row.sdc $(call row_settings,routing clock repair wiring placement)
 	$(call run_row_stage,global_route)
 

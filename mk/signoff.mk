@@ -17,9 +17,11 @@ signoff:
 signoff-tile: tile-final
 	signoff run signoff/xbar_tile.toml --record --out $(BUILD)/signoff/xbar_tile -j 4
 
-# The row on the tile's final views, which the row's own make reads at start
+# The row on the tile's final views, which the row's own make reads at
+# start, through its post-route timing stage
 row-final: tile-final
-	@$(MAKE) --no-print-directory row-gds row-handoff ROW_TILE_VIEWS=final
+	@$(MAKE) --no-print-directory row-gds ROW_TILE_VIEWS=final
+	@$(MAKE) --no-print-directory eco-final ROW_TILE_VIEWS=final
 
 signoff-row: row-final
 	signoff run signoff/xbar_row.toml --record --out $(BUILD)/signoff/xbar_row -j 4

@@ -8,10 +8,23 @@ design  = "design.json"
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
+# The row is judged after its post-route timing stage (build/eco). The
+# routed row before it is timed with -D row=build/row, for the stage's
+# parasitics.
+[vars]
+row = "build/eco"
+
 [files]
 synth = "build/row/synth.v"
-def   = "build/row/final.def"
-gds   = "build/row/final.gds"
+def   = "$row/final.def"
+gds   = "$row/final.gds"
+
+# The post-route stage swaps cells in place and may add repair buffers, but
+# moves no cell of the routed row and keeps its ports, pins and tree.
+[frozen]
+start  = "build/row/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the post-route timing stage edits the routed row in place"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -126,3 +139,37 @@ scheme = "other"
 from   = ["rst_n", "presetn"]
 modes  = ["capture"]
 reason = "reset bypass of test mode; resets change only with the clocks stopped"
+
+# ----------------------------------------------------------------------------
+# Margins
+# ----------------------------------------------------------------------------
+# Release 1.3 keeps release 1.2's smallest margins in every mode: setup at
+# least 8.0 ps at SS and hold at least 7.5 ps at FF.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.008
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min    = 0.008
+
+[[goal]]
+figure = "setup_slack_capture_SS_ns"
+min    = 0.008
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.0075
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.0075
+
+[[goal]]
+figure = "hold_slack_capture_FF_ns"
+min    = 0.0075
+
+# The post-route stage moves no cell of the routed row.
+[[goal]]
+figure = "cells_moved"
+max    = 0

@@ -104,3 +104,32 @@ input_ns = [0.0, 0.05]
 name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Margins
+# ----------------------------------------------------------------------------
+# Release 1.3 keeps release 1.2's smallest margins in every mode: setup at
+# least 8.0 ps at SS and hold at least 7.5 ps at FF.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.008
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min    = 0.008
+
+[[goal]]
+figure = "setup_slack_capture_SS_ns"
+min    = 0.008
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.0075
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.0075
+
+[[goal]]
+figure = "hold_slack_capture_FF_ns"
+min    = 0.0075

@@ -41,6 +41,15 @@ proc read_timing {} {
     set_dont_use $dont_use_cells
 }
 
+# Options of hold repair that the layout tool's hook adds
+proc hold_repair_options {} {
+    set hold_repair_options {}
+    if {[info exists ::env(PNR_HOLD_HOOK)] && $::env(PNR_HOLD_HOOK) ne ""} {
+        source $::env(PNR_HOLD_HOOK)
+    }
+    return $hold_repair_options
+}
+
 proc save_stage {db} {
     write_db $db
     puts "saved $db"

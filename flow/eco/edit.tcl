@@ -109,7 +109,7 @@ if {[worst_slack -max -corner slow] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
 }
 if {[worst_slack -min -corner fast] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
+    repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint {*}[hold_repair_options]
 }
 
 # A start cell may change its size in place only; a new cell finds a site.

@@ -43,9 +43,10 @@ set eco_place_reach 40
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Setup is repaired 8 ps past its check and hold to its check, on sign-off's
-# parasitics. Sizes keep their footprint and no start cell moves, so only
-# new cells need places.
-set eco_setup_margin 8
-set eco_hold_margin  0
+# Setup is repaired 9 ps past its check and hold 9 ps past its check, on
+# sign-off's parasitics, so that sign-off reads at least the release's 8.0
+# and 7.5 ps with a picosecond in hand. Sizes keep their footprint and no
+# start cell moves, so only new cells need places.
+set eco_setup_margin 9
+set eco_hold_margin  9
 set eco_slvt_rounds  4

@@ -122,16 +122,32 @@ set_net_routing -layers $trunk_layers [get_nets [lmap net $trunk_nets { $net get
 # ----------------------------------------------------------------------------
 # Each register on the port's net goes to a tap on the clock net of the
 # tile nearest it in x, and the tree builder builds one tree below each tap.
+# The early registers share one tap, on the trunk net of the tile nearest
+# their mean x, which gets no lag cells.
+proc nearest_tile {pins x} {
+    lindex [lsort -integer -index 0 [lmap pin $pins { list [expr {abs([lindex $pin 0] - $x)}] [lindex $pin 1] }]] 0 1
+}
+
 set groups [dict create]
+set early {}
+set early_x 0
 foreach iterm $registers {
     lassign [$iterm getAvgXY] ok x y
-    set nearest [lindex [lsort -integer -index 0 [lmap pin $pins { list [expr {abs([lindex $pin 0] - $x)}] [lindex $pin 1] }]] 0 1]
-    dict lappend groups $nearest $iterm
+    if {[matches_any $row_early_registers [string map {\\ {}} [[$iterm getInst] getName]]]} {
+        lappend early $iterm
+        incr early_x $x
+        continue
+    }
+    dict lappend groups [nearest_tile $pins $x] $iterm
+}
+set taps [lmap {tile iterms} $groups { list row_clock_tap_[lsearch [tiles] $tile] $tile $iterms }]
+if {[llength $early]} {
+    lappend taps [list row_clock_early [nearest_tile $pins [expr {$early_x / [llength $early]}]] $early]
 }
 set tap_master [[ord::get_db] findMaster $register_tap_cell]
 set tree_nets {}
-dict for {tile iterms} $groups {
-    set name row_clock_tap_[lsearch [tiles] $tile]
+foreach entry $taps {
+    lassign $entry name tile iterms
     lassign [[$tile findITerm clk] getAvgXY] ok x y
     set tap [odb::dbInst_create $block $tap_master $name]
     set tap_net [odb::dbNet_create $block ${name}_net]
@@ -202,7 +218,7 @@ if {[info exists ::env(PNR_REPAIR_HOOK)] && $::env(PNR_REPAIR_HOOK) ne ""} {
 }
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin {*}$setup_repair_options
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 detailed_placement
 check_placement -verbose
 

@@ -52,7 +52,7 @@ if {[info exists ::env(PNR_REPAIR_HOOK)] && $::env(PNR_REPAIR_HOOK) ne ""} {
 }
 repair_design
 repair_timing -setup -setup_margin $groute_setup_margin {*}$setup_repair_options
-repair_timing -hold -hold_margin $groute_hold_margin
+repair_timing -hold -hold_margin $groute_hold_margin {*}[hold_repair_options]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -228,6 +228,15 @@ set row_register_lag       138
 set register_delay_cell    BUFx2_ASAP7_75t_L
 set register_delay_max     40
 
+# The congestion input registers capture ports that count from the row
+# registers' own mean clock, over 16 ps of wire, and needed 1,119 hold
+# buffers in release 1.2 (about 53 ps short each at FF, most of it the
+# derates of 410 ps of insertion). On a tap of their own without the lag
+# they are clocked some 48 ps ahead of the mean at SS, inside the port
+# registers' 55.5 ps window, and their inputs have some 400 ps of setup
+# room in a 610 ps budget.
+set row_early_registers    {u_cong_exchange.cong_in_q*}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

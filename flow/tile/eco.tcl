@@ -101,7 +101,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint
 }
 puts "eco: $padded hold ends padded with one buffer"
 if {[worst_slack -min] < 0} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
 }
 mend_port_buffers $port_buffer_cell
 

@@ -32,7 +32,7 @@ repair_timing -setup -setup_margin $groute_setup_margin
 if {[mend_port_buffers $port_buffer_cell]} {
     repair_timing -setup -setup_margin $groute_setup_margin -skip_buffer_removal
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 mend_port_buffers $port_buffer_cell
 detailed_placement
 global_route -end_incremental

@@ -179,7 +179,7 @@ set eco_setup_margin     2
 # in up to this many rounds.
 set eco_slvt_extra       8
 set eco_slvt_rounds      4
-set eco_hold_margin      5
+set eco_hold_margin      8
 set eco_hold_buffer      BUFx2_ASAP7_75t_R
 set eco_hold_room        50
 set eco_skew_capture     0
