@@ -138,7 +138,8 @@ define run_eco_stage
 endef
 
 $(ECO_BUILD)/3_global_route.odb: $(ECO_ROW)/final.odb $(ECO_CONES) $(ECO_START_SPEFS) \
-                                 flow/eco/edit.tcl flow/eco/cones.tcl $(ECO_TCL) $(PNR_REPAIR_HOOK) $(PNR_ECO_HOOK) $(HOLD_TOOL_FILES) \
+                                 flow/eco/edit.tcl flow/eco/cones.tcl flow/common/vt_recover.tcl $(ECO_TCL) \
+                                 $(PNR_REPAIR_HOOK) $(PNR_ECO_HOOK) $(HOLD_TOOL_FILES) \
                                  constraints/xbar_row.sdc
 	$(call run_eco_stage,edit)
 

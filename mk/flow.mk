@@ -232,6 +232,12 @@ tile-final: tile-eco tile-gds tile-views
 TILE_SIGNOFF_DIR ?= $(BUILD)/signoff/xbar_tile_finished
 export TILE_SIGNOFF_DIR
 
+# Room that the row leaves at the tile's pins, as the row's ECO writes it
+# (reports/tile_pin_room.txt). Without it the leakage recovery keeps the
+# logic of every port as it is.
+TILE_PORT_ROOM ?=
+export TILE_PORT_ROOM
+
 $(TILE_SIGNOFF_DIR)/parasitics/SS.spef $(TILE_SIGNOFF_DIR)/parasitics/FF.spef &: \
         $(TILE_DIR)/finished.def signoff/xbar_tile.toml $(TILE_SDC)
 	@mkdir -p $(TILE_LOGS)
@@ -245,8 +251,9 @@ $(TILE_SIGNOFF_DIR)/parasitics/SS.spef $(TILE_SIGNOFF_DIR)/parasitics/FF.spef &:
 
 $(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v &: \
         $(TILE_DIR)/10_finished.odb $(TILE_SIGNOFF_DIR)/parasitics/SS.spef $(TILE_SIGNOFF_DIR)/parasitics/FF.spef \
-        flow/tile/eco.tcl flow/tile/final_report.tcl $(TILE_TIMING_TCL) $(CHECK_TOOL_FILES) $(ECO_TOOL_FILES) $(HOLD_TOOL_FILES) $(TILE_TCL) $(TILE_SDC) \
-        $(call tile_settings,routing clock wiring eco)
+        flow/tile/eco.tcl flow/tile/final_report.tcl flow/common/vt_recover.tcl $(TILE_TIMING_TCL) $(CHECK_TOOL_FILES) \
+        $(ECO_TOOL_FILES) $(HOLD_TOOL_FILES) $(TILE_TCL) $(TILE_SDC) $(call tile_settings,routing clock wiring eco) \
+        $(TILE_PORT_ROOM)
 	$(call run_stage,eco)
 
 tile-eco: $(TILE_DIR)/final.odb

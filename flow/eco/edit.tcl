@@ -8,6 +8,7 @@ source flow/row/open.tcl
 source flow/row/clock_report.tcl
 source flow/eco/cones.tcl
 source flow/tile/vt_swap.tcl
+source flow/common/vt_recover.tcl
 set_thread_count $thread_count
 
 open_row_corners $eco_start_db
@@ -173,6 +174,20 @@ puts "eco: hold buffers $start_hold_buffers at the start, $end_hold_buffers now"
 estimate_parasitics -global_routing
 read_signoff_parasitics
 report_corner_slack "repaired"
+
+# ----------------------------------------------------------------------------
+# Leakage recovery
+# ----------------------------------------------------------------------------
+# Start cells with slack go back to RVT in place, and their wires stand.
+# The room left at the tiles' pins is written for the tile's ECO.
+set recover_margin [expr {$eco_setup_margin + $eco_recover_guard}]
+if {$eco_recover} {
+    vt_recover -setup_margin $recover_margin \
+        -hold_margin [expr {$eco_recover_hold_margin + $eco_recover_hold_guard}] -report $report_dir/vt_recover.rpt
+    report_corner_slack "recovered"
+}
+vt_write_pin_room [tiles] $recover_margin $report_dir/tile_pin_room.txt
+
 report_checks -path_delay max -corner slow -group_path_count 5 -format end > $report_dir/repaired_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format end > $report_dir/repaired_hold.rpt
 

@@ -50,3 +50,15 @@ set eco_place_reach 40
 set eco_setup_margin 9
 set eco_hold_margin  9
 set eco_slvt_rounds  4
+
+# ----------------------------------------------------------------------------
+# Leakage recovery
+# ----------------------------------------------------------------------------
+# LVT and SLVT start cells whose paths keep the setup margin plus the guard
+# at the slow corner, and the hold margin plus its guard at the fast one,
+# go to RVT in place. A functional ECO whose goals bound the resized cells
+# turns it off with ECO_RECOVER=0.
+set eco_recover             [expr {[info exists ::env(ECO_RECOVER)] ? $::env(ECO_RECOVER) : 1}]
+set eco_recover_guard       2.0
+set eco_recover_hold_margin 7.5
+set eco_recover_hold_guard  1.0

@@ -10,6 +10,7 @@ source flow/tile/clock_report.tcl
 source flow/tile/route_checks.tcl
 source flow/tile/useful_skew.tcl
 source flow/tile/vt_swap.tcl
+source flow/common/vt_recover.tcl
 set_thread_count $thread_count
 
 read_final_flavours
@@ -140,6 +141,23 @@ foreach name $moved_nets {
 }
 set removed [llength [lmap name [dict keys $before] { if {[dict exists $after $name]} continue; set name }]]
 puts "eco: [llength $changed] cells new or resized, $removed removed, [dict size $touched] nets routed again"
+
+# ----------------------------------------------------------------------------
+# Leakage recovery
+# ----------------------------------------------------------------------------
+# Logic with slack goes back to RVT in place. The twins keep every pin, so
+# no net joins the ones routed again. Each swap is checked again on the
+# finished tile's own extraction, which the row's flat timing reads.
+if {$eco_recover} {
+    vt_recover -setup_margin [expr {$eco_recover_setup_margin + $eco_recover_guard + max(0.0, $port_shift)}] \
+        -hold_margin [expr {$eco_recover_hold_margin + $eco_recover_hold_guard}] \
+        -block 1 -port_room [vt_read_pin_room $eco_recover_port_room] \
+        -flow_spef [list slow $tile_dir/finished.spef] -signoff_spef [list slow $eco_spef_dir/SS.spef] \
+        -report $report_dir/eco_vt_recover.rpt
+    report_corner_slack "recovered"
+    check_port_registers $report_dir/eco_port_registers.rpt
+}
+
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -191,3 +191,15 @@ set eco_skew_spare       40
 set eco_leaf_reach       20
 set eco_leaf_target      3
 set eco_leaf_margin      3
+
+# Leakage recovery after the repairs: LVT and SLVT logic whose paths keep
+# the setup margin plus the guard at the slow corner, and the hold margin
+# plus its guard at the fast one, goes to RVT. Sign-off asks for 8.0 ps and
+# 7.5 ps. A port keeps its logic unless the row's ECO has written the room
+# that the row leaves at the tile's pins (TILE_PORT_ROOM).
+set eco_recover                 1
+set eco_recover_setup_margin    8.0
+set eco_recover_guard           2.0
+set eco_recover_hold_margin     7.5
+set eco_recover_hold_guard      1.0
+set eco_recover_port_room       [expr {[info exists ::env(TILE_PORT_ROOM)] ? $::env(TILE_PORT_ROOM) : ""}]
