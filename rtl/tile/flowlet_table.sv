@@ -31,19 +31,40 @@ module flowlet_table #(
     // ------------------------------------------------------------------------
     // Time base
     // ------------------------------------------------------------------------
+    logic [3:0]  prescale_low;
+    logic [10:0] prescale_high;
     logic [14:0] prescale;
     logic [14:0] unit_mask;
     logic        tick;
 
+    assign prescale  = {prescale_high, prescale_low};
     assign unit_mask = 15'((32'd1 << flowlet_shift) - 32'd1);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            prescale <= '0;
-            tick     <= 1'b0;
+            prescale_low <= '0;
+            tick         <= 1'b0;
         end else begin
-            prescale <= prescale + 15'd1;
-            tick     <= ((prescale & unit_mask) == unit_mask);
+            prescale_low <= prescale_low + 4'd1;
+            tick         <= ((prescale & unit_mask) == unit_mask);
+        end
+    end
+
+    // The upper bits step on the carry out of the low four
+    logic prescale_clk;
+
+    clock_gate u_prescale_gate (
+        .clk         (clk),
+        .enable      ((&prescale_low) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (prescale_clk)
+    );
+
+    always_ff @(posedge prescale_clk) begin
+        if (!rst_n) begin
+            prescale_high <= '0;
+        end else begin
+            prescale_high <= prescale_high + 11'd1;
         end
     end
 
@@ -70,7 +91,8 @@ module flowlet_table #(
     // The sweep reads through the descriptor port in cycles that port is
     // idle, which is at least every other cycle. It clears an entry two
     // cycles after reading it, and drops the clear when an update has
-    // landed on that entry in between.
+    // landed on that entry in between. It stands still while no entry is
+    // valid, because a visit to an invalid entry clears nothing.
     logic                  sweep_step;
     logic [INDEX_BITS-1:0] sweep_pointer;
     logic                  sweep_read;
@@ -86,34 +108,49 @@ module flowlet_table #(
     logic [15:0]           stored_time;
     logic [1:0]            stored_candidate;
 
-    assign sweep_step = ~read_enable;
+    logic [ENTRIES-1:0]    entry_valid;
+    logic                  sweep_clk;
+
+    assign sweep_step = ~read_enable & (|entry_valid);
     assign sweep_old  = ((now - sweep_read_time) >= 16'h8000);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            sweep_pointer <= '0;
-            sweep_read    <= 1'b0;
-            sweep_clear   <= 1'b0;
+            sweep_read  <= 1'b0;
+            sweep_clear <= 1'b0;
         end else begin
-            sweep_pointer <= sweep_pointer + INDEX_BITS'(sweep_step);
-            sweep_read    <= sweep_step & stored_valid & ~(write_enable & (write_index == sweep_pointer));
-            sweep_clear   <= sweep_read & sweep_old & ~(write_enable & (write_index == sweep_read_index));
+            sweep_read  <= sweep_step & stored_valid & ~(write_enable & (write_index == sweep_pointer));
+            sweep_clear <= sweep_read & sweep_old & ~(write_enable & (write_index == sweep_read_index));
         end
     end
 
-    always_ff @(posedge clk) begin
-        sweep_read_index  <= sweep_pointer;
-        sweep_clear_index <= sweep_read_index;
+    // The pointer and the read stage load on a step, and the clear index
+    // after a read. A read stage loaded in a cycle without a step is never
+    // read, because no read follows it.
+    clock_gate u_sweep_gate (
+        .clk         (clk),
+        .enable      (sweep_step | sweep_read | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (sweep_clk)
+    );
+
+    always_ff @(posedge sweep_clk) begin
+        if (!rst_n) begin
+            sweep_pointer <= '0;
+        end else begin
+            sweep_pointer <= sweep_pointer + INDEX_BITS'(sweep_step);
+        end
     end
 
-    always_ff @(posedge clk) begin
-        sweep_read_time <= stored_time;
+    always_ff @(posedge sweep_clk) begin
+        sweep_read_index  <= sweep_pointer;
+        sweep_read_time   <= stored_time;
+        sweep_clear_index <= sweep_read_index;
     end
 
     // ------------------------------------------------------------------------
     // Entries
     // ------------------------------------------------------------------------
-    logic [ENTRIES-1:0] entry_valid;
     logic [7:0]         entry_tag       [ENTRIES];
     logic [15:0]        entry_time      [ENTRIES];
     logic [1:0]         entry_candidate [ENTRIES];
