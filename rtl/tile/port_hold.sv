@@ -5,6 +5,7 @@
 module port_hold (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         phase,
     input  logic [159:0] fin_in,
     input  logic [79:0]  acc_in,
@@ -49,8 +50,9 @@ module port_hold (
     // own, so 1 (two flits) holds none and 7 (eight flits) holds three.
     // input_remaining counts the slots from s+1 on for which finals up to
     // s-2 hold each input.
-    logic [1:0] input_extent    [16];
-    logic [1:0] input_remaining [16];
+    logic [1:0]  input_extent    [16];
+    logic [1:0]  input_remaining [16];
+    logic [15:0] fin_holds;
 
     always_comb begin
         for (int i = 0; i < 16; i++) begin
@@ -58,12 +60,31 @@ module port_hold (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The counts load in phase-0 cycles while a final holds an input or a
+    // count is still running, and stay at 0 otherwise.
+    logic input_count_clk;
+    logic input_counting;
+
+    always_comb begin
+        input_counting = 1'b0;
+        for (int i = 0; i < 16; i++) begin
+            input_counting = input_counting | fin_holds[i] | (input_remaining[i] != 2'd0);
+        end
+    end
+
+    clock_gate u_input_count_gate (
+        .clk         (clk),
+        .enable      ((~phase & input_counting) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (input_count_clk)
+    );
+
+    always_ff @(posedge input_count_clk) begin
         if (!rst_n) begin
             for (int i = 0; i < 16; i++) begin
                 input_remaining[i] <= 2'd0;
             end
-        end else if (!phase) begin
+        end else begin
             for (int i = 0; i < 16; i++) begin
                 input_remaining[i] <= next_remaining(input_remaining[i], input_extent[i]);
             end
@@ -89,7 +110,6 @@ module port_hold (
     // Grant 1 already skipped every port held by finals up to s-2, so only
     // fin(s-1) can cancel an accept of slot s. accept_kept leaves out the
     // output hold, which the output's own tile applies through its held flag.
-    logic [15:0] fin_holds;
     logic [15:0] last_taken;
     logic [15:0] output_taken;
 

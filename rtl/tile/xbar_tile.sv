@@ -123,6 +123,7 @@ module xbar_tile #(
     port_hold u_port_hold (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .phase           (phase),
         .fin_in          (fin_in),
         .acc_in          (acc_in),
