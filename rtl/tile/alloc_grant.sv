@@ -5,6 +5,7 @@
 module alloc_grant (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         phase,
     input  logic [3:0]   output_index,
     input  logic [15:0]  request,
@@ -225,10 +226,21 @@ module alloc_grant (
         gnt2_out[3:0] <= grant_it2_index;
     end
 
-    always_ff @(posedge clk) begin
+    // Kept requests load in phase-0 cycles while a request comes in or one
+    // is still kept
+    logic kept_clk;
+
+    clock_gate u_kept_gate (
+        .clk         (clk),
+        .enable      ((~phase & ((|request) | (|kept_request))) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (kept_clk)
+    );
+
+    always_ff @(posedge kept_clk) begin
         if (!rst_n) begin
             kept_request <= 16'd0;
-        end else if (!phase) begin
+        end else begin
             kept_request <= request_it1;
         end
     end

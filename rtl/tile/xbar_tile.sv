@@ -273,6 +273,7 @@ module xbar_tile #(
         alloc_grant u_alloc_grant (
             .clk             (clk),
             .rst_n           (rst_n),
+            .scan_en         (scan_en),
             .phase           (phase),
             .output_index    (output_index),
             .request         (req_in[16*j +: 16]),
