@@ -217,9 +217,12 @@ module voq_ctrl (
         end
     end
 
+    // A read is valid only in phase-0 cycles, so the phase goes to the gate
+    // alone. Kept off the count logic, it no longer toggles that logic in
+    // every idle cycle.
     clock_gate u_wait_gate (
         .clk         (clk),
-        .enable      ((|requesting) | (|waiting) | ~rst_n),
+        .enable      ((phase & ((|requesting) | (|waiting))) | read_valid | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (wait_clk)
     );
@@ -229,7 +232,9 @@ module voq_ctrl (
             for (int q = 0; q < 16; q++) begin
                 wait_slots[q] <= 7'd0;
             end
-        end else if (phase) begin
+        end else if (read_valid) begin
+            wait_slots[read_queue] <= 7'd0;
+        end else begin
             for (int q = 0; q < 16; q++) begin
                 if (!request_next[q]) begin
                     wait_slots[q] <= 7'd0;
@@ -237,8 +242,6 @@ module voq_ctrl (
                     wait_slots[q] <= wait_slots[q] + 7'd1;
                 end
             end
-        end else if (read_valid) begin
-            wait_slots[read_queue] <= 7'd0;
         end
     end
 
@@ -251,12 +254,13 @@ module voq_ctrl (
     end
 
     // request_next is 0 exactly when no queue is requesting, so the gate
-    // opens for a request and for the load that clears the last one.
+    // opens in phase-1 cycles for a request and for the load that clears
+    // the last one.
     logic request_clk;
 
     clock_gate u_request_gate (
         .clk         (clk),
-        .enable      ((|requesting) | (|req_out) | ~rst_n),
+        .enable      ((phase & ((|requesting) | (|req_out))) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (request_clk)
     );
@@ -264,7 +268,7 @@ module voq_ctrl (
     always_ff @(posedge request_clk) begin
         if (!rst_n) begin
             req_out <= 16'd0;
-        end else if (phase) begin
+        end else begin
             req_out <= request_next;
         end
     end
@@ -277,18 +281,23 @@ module voq_ctrl (
     logic [15:0] kept_select;
     logic        kept_ready;
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            kept_valid <= 1'b0;
-        end else if (!phase) begin
-            kept_valid <= accept_survived;
-        end
-    end
+    // The output is read only with the valid bit, so both load on a
+    // surviving accept and in the phase-0 cycle that clears it.
+    logic kept_clk;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_kept_gate (
+        .clk         (clk),
+        .enable      ((~phase & (accept_survived | kept_valid)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (kept_clk)
+    );
+
+    always_ff @(posedge kept_clk) begin
         if (!rst_n) begin
+            kept_valid  <= 1'b0;
             kept_output <= 4'd0;
-        end else if (!phase) begin
+        end else begin
+            kept_valid  <= accept_survived;
             kept_output <= accept_output;
         end
     end
@@ -383,11 +392,28 @@ module voq_ctrl (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            fin_out    <= 10'd0;
             read_valid <= 1'b0;
         end else begin
-            fin_out    <= {final_valid, kept_ready, final_last, final_len, final_output};
             read_valid <= final_valid;
+        end
+    end
+
+    // Every reader takes the final's fields only with its valid bit, so the
+    // register loads on a final and in the cycle that clears it.
+    logic fin_clk;
+
+    clock_gate u_fin_gate (
+        .clk         (clk),
+        .enable      (final_valid | fin_out[9] | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (fin_clk)
+    );
+
+    always_ff @(posedge fin_clk) begin
+        if (!rst_n) begin
+            fin_out <= 10'd0;
+        end else begin
+            fin_out <= {final_valid, kept_ready, final_last, final_len, final_output};
         end
     end
 
@@ -539,7 +565,18 @@ module voq_ctrl (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // A link write needs a stored descriptor, so the write control holds
+    // still without an enqueue, a stored descriptor or a write under way.
+    logic write_clk;
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (enq_valid | store_valid | sram_wen | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
         if (!rst_n) begin
             store_valid <= 1'b0;
             sram_wen    <= 1'b0;
