@@ -281,23 +281,18 @@ module voq_ctrl (
     logic [15:0] kept_select;
     logic        kept_ready;
 
-    // The output is read only with the valid bit, so both load on a
-    // surviving accept and in the phase-0 cycle that clears it.
-    logic kept_clk;
-
-    clock_gate u_kept_gate (
-        .clk         (clk),
-        .enable      ((~phase & (accept_survived | kept_valid)) | ~rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (kept_clk)
-    );
-
-    always_ff @(posedge kept_clk) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
-            kept_valid  <= 1'b0;
+            kept_valid <= 1'b0;
+        end else if (!phase) begin
+            kept_valid <= accept_survived;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
             kept_output <= 4'd0;
-        end else begin
-            kept_valid  <= accept_survived;
+        end else if (!phase) begin
             kept_output <= accept_output;
         end
     end
@@ -392,28 +387,11 @@ module voq_ctrl (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            fin_out    <= 10'd0;
             read_valid <= 1'b0;
         end else begin
+            fin_out    <= {final_valid, kept_ready, final_last, final_len, final_output};
             read_valid <= final_valid;
-        end
-    end
-
-    // Every reader takes the final's fields only with its valid bit, so the
-    // register loads on a final and in the cycle that clears it.
-    logic fin_clk;
-
-    clock_gate u_fin_gate (
-        .clk         (clk),
-        .enable      (final_valid | fin_out[9] | ~rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (fin_clk)
-    );
-
-    always_ff @(posedge fin_clk) begin
-        if (!rst_n) begin
-            fin_out <= 10'd0;
-        end else begin
-            fin_out <= {final_valid, kept_ready, final_last, final_len, final_output};
         end
     end
 
