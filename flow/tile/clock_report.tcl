@@ -110,7 +110,8 @@ proc check_scan_enable_tree {report fanout_limit} {
         }
         foreach iterm $loads {
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            # Repair may drive a branch with a clock inverter (CKINVDC).
+            if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend nets [list [$out getNet] [expr {$level + 1}]]

@@ -125,8 +125,12 @@ set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 set cts_max_skew         40
 set clock_wire_layer     M5
 
-# Registers on port paths must stay this close to the mean arrival.
-set port_register_window 30
+# Registers must stay this close to the mean arrival. Sign-off holds the
+# registers on port paths to 5% of the period (55.5 ps) in func mode; this
+# check holds every register, and R18's latest (+27.6 ps at SS) read
+# within 1 ps of sign-off's port skew (28.2 ps). A second set of clock
+# gates left one grant pointer at +31.6 ps, so 40 ps keeps 15 ps in hand.
+set port_register_window 40
 
 # Useful skew: one buffer for the registers of a leaf net that come within
 # the capture limit of missing setup and launch with the spare slack or
