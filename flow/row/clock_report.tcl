@@ -134,11 +134,12 @@ proc tap_registers {tap} {
 # row_register_lag after its tile's clock pin at the fast corner, on the
 # parasitics that the caller estimates.
 proc set_register_lag {estimate} {
-    global row_register_lag register_delay_cell register_delay_max
+    global row_register_lag row_early_lag register_delay_cell register_delay_max
     set tile_list [tiles]
     set added 0
     foreach tap [[ord::get_db_block] getInsts] {
-        if {![regexp {^row_clock_tap_(\d+)$} [$tap getName] -> index]} continue
+        if {![regexp {^row_clock_(tap|early)_(\d+)$} [$tap getName] -> kind index]} continue
+        set target [expr {$kind eq "tap" ? $row_register_lag : $row_early_lag}]
         set registers [tap_registers $tap]
         set sample {}
         for {set at 0} {$at < [llength $registers]} {incr at [expr {max(1, [llength $registers] / 8)}]} {
@@ -151,7 +152,7 @@ proc set_register_lag {estimate} {
         while 1 {
             estimate_parasitics {*}$estimate
             set lag [expr {[mean [lmap pin $sample { fast_arrival $pin }]] - [fast_arrival $tile_pin]}]
-            if {$lag >= $row_register_lag} break
+            if {$lag >= $target} break
             if {[incr cells] > $register_delay_max} {
                 fail_stage "[$tap getName]: $register_delay_max delay cells leave its registers [format %.1f $lag] ps behind the tile"
             }

@@ -123,7 +123,7 @@ set_net_routing -layers $trunk_layers [get_nets [lmap net $trunk_nets { $net get
 # Each register on the port's net goes to a tap on the clock net of the
 # tile nearest it in x, and the tree builder builds one tree below each tap.
 # The early registers share one tap, on the trunk net of the tile nearest
-# their mean x, which gets no lag cells.
+# their mean x, with a shorter lag of their own.
 proc nearest_tile {pins x} {
     lindex [lsort -integer -index 0 [lmap pin $pins { list [expr {abs([lindex $pin 0] - $x)}] [lindex $pin 1] }]] 0 1
 }
@@ -142,7 +142,8 @@ foreach iterm $registers {
 }
 set taps [lmap {tile iterms} $groups { list row_clock_tap_[lsearch [tiles] $tile] $tile $iterms }]
 if {[llength $early]} {
-    lappend taps [list row_clock_early [nearest_tile $pins [expr {$early_x / [llength $early]}]] $early]
+    set tile [nearest_tile $pins [expr {$early_x / [llength $early]}]]
+    lappend taps [list row_clock_early_[lsearch [tiles] $tile] $tile $early]
 }
 set tap_master [[ord::get_db] findMaster $register_tap_cell]
 set tree_nets {}

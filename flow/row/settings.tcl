@@ -231,11 +231,14 @@ set register_delay_max     40
 # The congestion input registers capture ports that count from the row
 # registers' own mean clock, over 16 ps of wire, and needed 1,119 hold
 # buffers in release 1.2 (about 53 ps short each at FF, most of it the
-# derates of 410 ps of insertion). On a tap of their own without the lag
-# they are clocked some 48 ps ahead of the mean at SS, inside the port
-# registers' 55.5 ps window, and their inputs have some 400 ps of setup
-# room in a 610 ps budget.
+# derates of 410 ps of insertion). A tap of their own clocks them earlier
+# than the rest, which their inputs' 400 ps of setup room in a 610 ps
+# budget allows. Without lag cells they came 63 ps ahead of the mean at SS,
+# over the port registers' 55.5 ps window (trial t2, sign-off). A lag of
+# 112 ps at FF, 26 ps short of the others', puts them some 45 ps ahead at
+# SS, since the lags at SS are 1.72 times those at FF.
 set row_early_registers    {u_cong_exchange.cong_in_q*}
+set row_early_lag          112
 
 # ----------------------------------------------------------------------------
 # Repair
