@@ -154,6 +154,15 @@ into tile 7, which they reach about 280 ps after their port at SS. The lag
 is set on placement estimates at the tree stage and checked again on the
 global route.
 
+The 192 congestion input registers (``u_cong_exchange.cong_in_q``) are the
+exception. Their inputs count from the same registers' mean clock, so the
+derates over the whole insertion stood between launch and capture, and in
+release 1.2 they took 1,119 hold buffers. They hang on a tap of their own,
+on the trunk net of the tile nearest them (tile 0), without the lag, which
+clocks them about 48 ps ahead of the mean at SS, inside the port
+registers' window of 5% of the period. Their inputs have some 400 ps of
+setup room in the 610 ps budget.
+
 The row's clock figures below are those of run T8 (the row flow of commit
 a726495 on the tile of the release run of commit 0e81abe, run record *T1 to
 T8: tile clock trunk and register lag*), on sign-off's parasitics. Arrivals
@@ -923,9 +932,12 @@ so that a rebuild of the mainline gives a row of revision 2 with no ECO.
 Release 1.2 stays buildable from its own commit.
 
 The ECO stages stay as the row's post-route ECO and timing stage
-(``mk/eco.mk``, ``flow/eco/``). They start from the routed row and sign-off's
-parasitics of it. Without patches the stage is a timing ECO: the repair of
-section 10.2 with no cones. A later functional ECO names its patches, the
-registers whose next state they change, its sign-off configuration and its
-frozen table in ``ECO_PATCHES``, ``ECO_REGISTERS``, ``ECO_CONFIG`` and
-``ECO_FROZEN``.
+(``mk/eco.mk``, ``flow/eco/``), which is now the last stage of the row's
+flow. It starts from the routed row and sign-off's parasitics of it.
+Without patches it is a timing ECO: the repair of section 10.2 with no
+cones, to 9 ps of setup and hold margin, then the LVT and SLVT logic whose
+paths keep that margin goes to its RVT twin in place. No cell of the
+routed row moves, which sign-off's ``[frozen]`` table against the routed
+row checks. A later functional ECO names its patches, the registers whose
+next state they change, its sign-off configuration and its frozen table in
+``ECO_PATCHES``, ``ECO_REGISTERS``, ``ECO_CONFIG`` and ``ECO_FROZEN``.

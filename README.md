@@ -174,12 +174,14 @@ of the tile and the row with `signoff run`, and then the project's own
 checks on the row: `scan-shift`, `reset-x`, `flat-timing`,
 `floorplan-metrics`, `power`, `sram-enables` and `ir-drop`, each with a
 `-bad` target that shows it failing on a bad input (`doc/gate_level.rst`,
-`doc/power.rst`, `doc/own_checks.rst`). The row's post-route ECO and
-timing stage (`mk/eco.mk`, `flow/eco/`) starts from the routed row and
-sign-off's parasitics of it: `make eco-final` repairs timing in place, and
-a functional ECO names its patches, changed registers, sign-off
-configuration and frozen table in `ECO_PATCHES`, `ECO_REGISTERS`,
-`ECO_CONFIG` and `ECO_FROZEN` (`make signoff-eco`). Other targets:
+`doc/power.rst`, `doc/own_checks.rst`). The row's last stage is its
+post-route ECO and timing stage (`mk/eco.mk`, `flow/eco/`, in `build/eco`),
+which starts from the routed row and sign-off's parasitics of it, repairs
+timing in place and takes logic with slack back to RVT; sign-off and the
+own checks judge its row. A functional ECO names its patches, changed
+registers, sign-off configuration and frozen table in `ECO_PATCHES`,
+`ECO_REGISTERS`, `ECO_CONFIG` and `ECO_FROZEN` (`make signoff-eco`). Other
+targets:
 `make bench` (the testbench alone),
 `make tile-final` and `make row-gds` (layouts), `make handoff` (GDS, LEF,
 Liberty and SPEF at SS, TT and FF, netlist, each mode's SDC, timing, power,
