@@ -263,28 +263,46 @@ stale values, which are read only with their valid bit.
 
 In each queue control, the request register, the final match registers
 (dequeue, grant slot and read address), the read return stage, the
-starvation counts and the SRAM write data have a gate each, and every queue
-has three (head, tail and count), which serve 7 to 10 registers each. The flowlet table's time
-base is enabled by its prescaler's tick. The configuration shadow has one
-gate, enabled by config bus writes and group clears, the descriptor buffer
-one for its two entries, and the up-port selector one for the data of its
-three stages.
+starvation counts, the SRAM write data and the SRAM write control (address,
+enable, link and store flags) have a gate each, and every queue has three
+(head, tail and count), which serve 7 to 10 registers each. The request
+register and the starvation counts load in phase-1 cycles, and a count is
+also cleared by a read, which comes only in phase-0 cycles. The phase
+therefore reaches them only through their gates' enables, and their data
+logic no longer toggles with it while the tile is idle.
 
-The allocator (accept and grant arbiters, credit counters and port holds),
-the egress outputs and congestion levels, the flowlet prescaler and sweep,
-the phase flops and the valid bits of the descriptor, selector and queue
-pipelines stay on the ungated clock, with the queue controls' final and kept
-outputs, SRAM write address and enables and descriptor check. These are 372 registers a tile,
-against 574 before the gates of commit e5bf543.
+The flowlet table's time base is enabled by its prescaler's tick, and the
+upper eleven bits of the prescaler by the carry out of its low four bits.
+The sweep pointer, the sweep's read stage and its clear index share one
+gate, enabled by a sweep step or read, so they hold while no entry is valid
+(section 4.4). The grant arbiters' kept requests and the port holds' input
+counts load only in phase-0 cycles. Their gates open in those cycles while a
+request comes in or is kept, and while a final holds an input or a count
+runs. The configuration shadow has one gate, enabled by config bus writes
+and group clears, the descriptor buffer one for its two entries, and the
+up-port selector one for the data of its three stages.
+
+The accept arbiters, the rest of the grant arbiters and the credit
+counters, the egress outputs and congestion levels, the low four bits and
+tick of the flowlet prescaler, the sweep's read and clear flags, the phase
+flops and the valid bits of the descriptor, selector and queue pipelines
+stay on the ungated clock. So do the queue controls' final outputs, kept
+accept, SRAM read enable and descriptor check. Gates on the final outputs
+and the kept accept failed timing on the laid-out tile. The kept accept's
+enable missed its gate's setup, and the crossbar registers that take the
+final outputs missed setup from the later gated clock. The ungated registers
+number 210 a tile, against 372 at commit e5bf543 and 574 before that
+commit's gates.
 
 The gated registers of one tile are given below. They are counted by
 ``scripts/tile_clock_gates.py``, which traces the clock pin of every
 register of the synthesized tile netlist back through the clock gates to
-``clk`` (``make tile-synth`` on the RTL of commit e5bf543, which keeps every
-register). The flowlet table is counted apart from the up-port selector
-that holds it. ``make tile-clock-gates`` prints the count, and ``make
-tile-clock-gates-bad`` shows it stopping on a netlist whose register
-clock does not trace to ``clk``.
+``clk``. The figures come from ``make tile-synth`` on the tile RTL of commit
+7567b64 (netlist sha256 beginning 367552e9), whose synthesis keeps every
+register. The flowlet table is counted
+apart from the up-port selector that holds it. ``make tile-clock-gates``
+prints the count, and ``make tile-clock-gates-bad`` shows it stopping on a
+netlist whose register clock does not trace to ``clk``.
 
 .. table:: Gated registers of a tile
 
@@ -295,24 +313,29 @@ clock does not trace to ``clk``.
    ``xbar_slice``     1          25     1,856      1          flit valid, final match
                                                               on its way, output pair
                                                               active
-   ``voq_ctrl``       2          106    1,232      74         enqueue, dequeue, link
+   ``voq_ctrl``       2          108    1,252      54         enqueue, dequeue, link
                                                               load, request, final
                                                               match, read return,
                                                               starvation count,
-                                                              SRAM write
-   ``flowlet_table``  2          34     896        92         entry update, clear,
-                                                              sweep, time base tick
+                                                              SRAM write data and
+                                                              control
+   ``flowlet_table``  2          38     974        14         entry update, clear,
+                                                              sweep step or read,
+                                                              time base tick,
+                                                              prescaler carry
    ``upport_select``  2          2      514        10         descriptor taken or in
                                                               flight
    ``cfg_shadow``     1          1      321        0          config bus write, group
                                                               clear
    ``desc_in``        2          2      124        6          accept or take
    ``egress_ctrl``    2          2      40         20         match on its way
-   ``alloc_grant``    2          0      0          108        none
-   ``port_hold``      1          0      0          32         none
+   ``alloc_grant``    2          2      32         76         request in or kept, in
+                                                              phase 0
+   ``port_hold``      1          1      32         0          input held or count
+                                                              running, in phase 0
    ``alloc_accept``   2          0      0          28         none
    ``xbar_tile``      1          0      0          1          none (phase flop)
-   total                         172    4,983      372        of 5,355 registers
+   total                         181    5,145      210        of 5,355 registers
    =================  =========  =====  =========  =========  ========================
 
 2.4 Scan
@@ -424,8 +447,11 @@ A write to ``GROUP_g`` clears the valid bit of every entry of group g; a clear
 wins over an update of the same entry in the same cycle. A descriptor that read
 its group's list before the clear arrives makes no table update, and one that
 reads the table in the cycle of the clear sees a miss. A background sweep
-visits one entry per cycle and clears it when now - last_seen is 2^15 or
-more, so that an old time never aliases as young after the counter wraps.
+visits one entry in each cycle in which no descriptor reads the table, and
+clears it when now - last_seen is 2^15 or more, so that an old time never
+aliases as young after the counter wraps. The sweep stands still while no
+entry is valid. This changes no result, because the sweep never clears an
+invalid entry.
 
 4.5 Enqueue
 -----------

@@ -268,21 +268,25 @@ totals, and no SRAM is clocked with its enable low.
 
 The following are open or were not done:
 
-* The 12% aim at SS is not met (13.03% in P2). A further set of gates was
-  tried on the RTL of e5bf543: the kept requests of the grant arbiters, the
-  port holds' input counts, the flowlet sweep's read index and time, and the
-  register file's configuration registers behind one gate opened by config
-  writes. The testbench passed all 12 runs with it (37.6 s), but the tile's
-  finish stage stopped because the clock of one register
-  (``g_output[1].u_alloc_grant.reserve_it1``) arrived 31.2 ps after the
-  mean, over the flow's 30 ps bound, so it was not committed and has no
-  power figure.
+* The 12% aim at SS is not met in P2 (13.03%). A second set of tile clock
+  gates is now in the RTL of 7567b64 (Lodgepole-XBAR specification, section
+  2.3): the flowlet sweep and prescaler, the port holds' input counts, the
+  grant arbiters' kept requests and the queue controls' SRAM write control,
+  with the phase taken out of the starvation and request logic. Its power
+  will be given in the run record of the release 1.3 power run. The queue
+  controls' kept accept and final outputs stay on the ungated clock because
+  their gates missed setup on the laid-out tile, and the register file's
+  configuration registers are still ungated.
 * LVT and SLVT leakage. At SS idle in P1 the tiles' 8,437 LVT cells each
   leak 1.15 mW for eight tiles, their 482 SLVT cells each 0.49 mW, and the
   row's 10,420 LVT buffers 0.40 mW, against 0.48 mW for all RVT cells. A
   swap of LVT cells with slack to RVT is a flow matter and was not tried.
-* The tile combinational class (2.04 mW idle at SS in P2) toggles without
-  traffic and was not traced to its nets.
+* The tile combinational class toggles without traffic. It has been traced
+  to its nets on the release 1.2 power run at SS idle, where for eight tiles
+  the phase flop's fanout takes 1.580 mW of it and the flowlet sweep's entry
+  read mux 0.354 mW. The trace is kept in the run record
+  ``runs/release13_causes.rst``. The RTL changes above remove both causes,
+  and their effect on this class has not been measured.
 * P2's row was built by the row flow of 86e2d95, before the row clock trunk
   of a726495. Its own final timing reads setup -23.2 ps at SS, which
   sign-off did not check. Sign-off's timing was run on the finished tile of
