@@ -57,8 +57,10 @@ set eco_slvt_rounds  4
 # LVT and SLVT start cells whose paths keep the setup margin plus the guard
 # at the slow corner, and the hold margin plus its guard at the fast one,
 # go to RVT in place. A functional ECO whose goals bound the resized cells
-# turns it off with ECO_RECOVER=0.
+# turns it off with ECO_RECOVER=0. With a guard of 2 ps the stage read 9.6 ps
+# on the congestion bus into tile 7 and sign-off 7.7 ps after the route
+# (trial t3), so the guard is 6 ps.
 set eco_recover             [expr {[info exists ::env(ECO_RECOVER)] ? $::env(ECO_RECOVER) : 1}]
-set eco_recover_guard       2.0
+set eco_recover_guard       6.0
 set eco_recover_hold_margin 7.5
 set eco_recover_hold_guard  1.0
