@@ -1,0 +1,150 @@
+.. ===========================================================================
+.. release13_recovery.rst : power and hold recovery runs of release 1.3
+.. ===========================================================================
+
+==========================================================
+H1 to H4, K1, G1, G2, L1: power and hold recovery runs
+==========================================================
+
+1 Scope
+=======
+
+Each attempt below takes one cause of the record *C1: causes of idle
+power, hold buffers and clock insertion* (``runs/release13_causes.rst``)
+and changes the flow or the RTL at that cause. The trials ran in
+development builds from the mainline of their commit, with the tile views
+named; the release run that follows in section 6 rebuilt everything in a
+fresh clone. Sign-off figures are setup at func SS and hold at FF.
+
+2 Row hold buffers
+==================
+
+.. table:: Row hold trials (tile views of R18, K1 for H4)
+
+   ===  ===============================================  ========  ===========  ==========  ==========
+   run  change                                           hold      port skew    sign-off    sign-off
+                                                         buffers   SS (ps)      setup (ps)  hold (ps)
+   ===  ===============================================  ========  ===========  ==========  ==========
+   H1   revision 2 synthesized from RTL, release 1.2's   4,156     n/a          +1.5        +8.6
+        flow
+   H2   hold repair of missed ends only; congestion      750       n/a          n/a         n/a
+        input registers on an early tap without lag
+   H3   H2, the layout mode's ``test_mode`` at 0, the    722       63.1 (fail)  +21.8       +9.3
+        post-route stage at 9 ps margins
+   H4   H3, the early tap's lag 112 ps at FF, leakage    749       49.5         +7.7        +9.8
+        recovery in the post-route stage
+   ===  ===============================================  ========  ===========  ==========  ==========
+
+H1 is the row of the mainline once revision 2 was in ``rtl/``. Its hold
+repair padded ends that met the margin, as release 1.2's had, and its
+4,156 buffers are more than release 1.2's 3,452, because the row's own
+synthesis and placement moved. Its whole sign-off ran and passed every
+timing check. It failed the exceptions check only because the constraints
+file gained the layout mode's lines while the run was reading it, so the
+line numbers of its exceptions moved, and the levels check because the
+development build held no sign-off run of its tile.
+
+H2 turned off the padding of met ends with the layout tool's option for it
+and put the 192 congestion input registers on a tap of their own. The
+congestion class fell from 1,119 buffers to 723 and the output ports from
+1,900 to none. Its setup repair chased a path from ``test_mode`` through
+the reset bypass into the APB read data, -114 ps at the tree stage, which
+no sign-off mode times, since ``test_mode`` is constant in all of them. H3
+holds ``test_mode`` at 0 in the layout mode and ends the row flow in the
+post-route timing stage. Sign-off's clocks check then failed:
+
+::
+
+    port_skew/func/SS/clk 0.063083 ns (at most 0.05555), u_cong_exchange.cong_in_q[135]$_DFF_P_/CLK at 0.5931, mean 0.6562; 192 of 257 port registers over
+
+The early registers arrived 63 ps ahead of the mean at SS and 34 ps at FF.
+Lags at SS run 1.72 times those at FF, so H4 gives the early tap a lag of
+112 ps at FF, 26 ps short of the other taps', for about 45 ps at SS. The
+check then read 49.5 ps against 55.5 ps with 749 hold buffers. H4 also ran
+the leakage recovery of section 4, whose 2 ps guard over the 9 ps margin
+left sign-off's setup at +7.7 ps on the congestion bus into tile 7, under
+the 8.0 ps goal; the guard is 6 ps since.
+
+3 Tile hold buffers
+===================
+
+K1 is tile R18's flow from the tree stage with the hold repair of missed
+ends only, and the tile's post-route repair to 8 ps of hold (was 5 ps).
+Its hold buffers fell from 1,775 to 1,526, and sign-off read setup
++10.6 ps and hold +8.7 ps. The tile's port misses are real (section 3.2
+of C1), so most of its buffers stay; the designed offset for the ingress
+flit registers that C1 suggests was not tried.
+
+4 Leakage
+=========
+
+L1 ran the leakage recovery (``flow/common/vt_recover.tcl``) on release
+1.2's tile R18 and row E7 with sign-off's parasitics. LVT and SLVT logic
+whose paths keep the setup margin plus a guard at SS, and the hold margin
+plus a guard at FF, goes to its RVT twin, which has the same footprint and
+pins, so no wire changes. Clock buffers, clock gates and registers keep
+their flavour, because a change there moves insertion and skew. A tile's
+port paths keep their logic unless the row has written the room it leaves
+at the tile's pins.
+
+.. table:: Leakage recovery, timer's leakage at SS (uW), run L1
+
+   ======================  ===============  ===============  ===============  ================
+   level                   RVT              LVT              SLVT             total
+   ======================  ===============  ===============  ===============  ================
+   one tile, port room     43.1 to 45.9     93.4 to 74.7     25.2 to 24.1     161.6 to 144.6
+   given
+   row's own cells         37.0 to 96.6     412.7 to 19.7    2.3 to 2.3       451.9 to 118.5
+   row and eight tiles     381.7 to 463.4   1,159.6 to       203.6 to 195.1   1,744.9 to
+                                            617.0                             1,275.5
+   ======================  ===============  ===============  ===============  ================
+
+Sign-off's slack and electrical checks passed on both (tile +9.78 and
++7.77 ps, row +8.17 and +10.20 ps with the recovered tile's views). The row
+flow takes the recovery in its post-route stage. The tile takes it without
+port room, since the room would come from a row built on the tile's own
+views, and there it reaches only the tile's inner logic (277 cells in G2).
+
+5 Tile idle power
+=================
+
+The second set of tile clock gates went in at the causes that C1 traced:
+the flowlet sweep stands still while no entry is valid and the prescaler's
+upper bits step on the carry of the low four; the port holds' input counts,
+the grant arbiters' kept requests, the queue controls' starvation counts,
+request register and SRAM write control sit behind gates, and the phase
+reaches the starvation and request logic only through their gates'
+enables. The bench passed all 12 runs and sign-off's function checks
+passed at both levels.
+
+.. table:: Tile gate trials
+
+   ===  ===========================================  ======================================
+   run  change                                       result
+   ===  ===========================================  ======================================
+   G1   the gates above, with the kept accept and    the tree stage stopped on its scan
+        the queue controls' final outputs gated      enable check; then the finish stage
+        too                                          on a grant pointer 31.6 ps after the
+                                                     mean (bound 30 ps), setup -50.3 ps
+   G2   G1 without the kept accept and final         setup 0.0 ps at the finish stage,
+        output gates; scan enable check follows      1,481 hold buffers
+        clock inverters; register window 40 ps
+   ===  ===========================================  ======================================
+
+In G1 the repair drove three branches of the scan enable tree with a clock
+inverter (``CKINVDCx20``), which the check's walk did not follow, and the
+kept accept's gate enable, formed from the accept and final inputs through
+eleven cells, missed its gate's setup by 50.3 ps:
+
+::
+
+    g_input[1].u_voq_ctrl.u_kept_gate.u_icg/ENA  -50.3 slack (VIOLATED)
+
+The crossbar registers that take the final outputs from their new gated
+clock missed by 30 to 39 ps. Those two groups were 0.074 and 0.214 mW of
+the idle power, so they went back to the free clock. The flow's window on
+register arrivals was 30 ps, against sign-off's 55.5 ps on port registers;
+R18's latest register read within 1 ps of sign-off's port skew, so the
+window is 40 ps.
+
+POWER
