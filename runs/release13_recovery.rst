@@ -147,4 +147,43 @@ register arrivals was 30 ps, against sign-off's 55.5 ps on port registers;
 R18's latest register read within 1 ps of sign-off's port skew, so the
 window is 40 ps.
 
-POWER
+6 Power of G2
+=============
+
+G2's tile, its row through the post-route stage (with the leakage
+recovery of 11,546 row cells) and ``make power`` on them give the
+following, against release 1.2's power run.
+
+.. table:: Power at SS, release 1.2 against run G2 (mW)
+
+   ==========================================  ========  ========  ========  ========
+   class                                       1.2 idle  G2 idle   1.2 full  G2 full
+   ==========================================  ========  ========  ========  ========
+   tile clock trees, ungated part and gates    4.273     3.838     4.636     4.227
+   tile registers on the ungated clock         2.990     1.760     3.748     2.480
+   tile combinational                          2.038     0.856     33.812    32.728
+   row registers                               0.769     0.769     0.755     0.754
+   row clock tree                              0.656     0.711     0.858     0.913
+   tile clock trees and registers behind       0.037     0.057     35.741    35.789
+   gates
+   row combinational and nets from tiles       0.000     0.000     18.223    17.065
+   and SRAMs
+   leakage LVT                                 1.639     1.286     1.190     0.970
+   leakage SLVT                                0.367     0.287     0.238     0.175
+   leakage RVT                                 0.472     0.524     0.398     0.433
+   all standard cells                          13.243    10.087    99.602    95.533
+   ==========================================  ========  ========  ========  ========
+
+::
+
+    PASS: idle std cell 10.087 mW is 10.56% of full std cell 95.533 mW (limit 15%)
+    PASS: partial total 48.176 mW is 35.55% of full total 135.533 mW (limit 40%)
+    PASS: idle std cell is 10.56% of full std cell (aim 12%)
+
+Idle power fell by 3.16 mW, full load by 4.07 mW and the partial share
+from 36.84% to 35.55%. At TT the idle share is 8.63%. The gates took
+1.23 mW off the ungated registers and 1.18 mW off the tile combinational
+cells, and the tree ahead of the gates lost 0.44 mW with the clock pins
+that moved behind gates. The row's leakage recovery took 0.35 mW of LVT
+leakage off at idle; the tile's took little, since its ports kept their
+logic.
