@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: flat-timing flat-timing-bad floorplan-metrics floorplan-metrics-bad ir-drop ir-drop-bad \
-        row-hold-buffers row-hold-buffers-bad
+        row-hold-buffers row-hold-buffers-bad tile-hold-buffers
 
 # The judged row, OWN_ROW and OWN_ROW_SIGNOFF, is set in handoff.mk.
 OWN_COMMIT = $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow scripts constraints mk tools || echo ' with edits')
@@ -221,6 +221,16 @@ row-hold-buffers: scripts/row_hold_buffers.py
 	@$(call row_hold_buffers,$(OWN_ROW)/final.v,$(OWN_ROW)/final.def,$(HOLD_LEFS) $(BUILD)/row/fakeregfile_128x64.lef \
 	    $(BUILD)/tile/views/xbar_tile.lef) --max $(HOLD_MAX) | tee -a $(HOLD_DIR)/row_hold_buffers.rpt; exit $${PIPESTATUS[0]}
 
+# The tile's count may not rise above release 1.2's (tile R18). Its classes
+# are named as the row's, with the tile's ports for the row's.
+TILE_HOLD_MAX := 1775
+
+tile-hold-buffers: scripts/row_hold_buffers.py
+	@mkdir -p $(HOLD_DIR)
+	@echo "make tile-hold-buffers at $(OWN_COMMIT), tile $(BUILD)/tile" > $(HOLD_DIR)/tile_hold_buffers.rpt
+	@$(call row_hold_buffers,$(BUILD)/tile/final.v,$(BUILD)/tile/final.def,$(HOLD_LEFS)) --max $(TILE_HOLD_MAX) \
+	    | tee -a $(HOLD_DIR)/tile_hold_buffers.rpt; exit $${PIPESTATUS[0]}
+
 # The bad netlist carries an attribute line, and its DEF lacks hold2. Each
 # must stop the count, as must a missing netlist.
 HOLD_BAD := tests/cases/row_hold_buffers_bad
@@ -242,7 +252,7 @@ row-hold-buffers-bad: scripts/row_hold_buffers.py $(HOLD_BAD).v $(HOLD_BAD).def
 	@$(call row_hold_buffers,$(HOLD_DIR)/bad/plain.v,$(HOLD_DIR)/bad/both.def,$(HOLD_LEFS)) --max 1 \
 	    > $(HOLD_DIR)/bad/max.log 2>&1; status=$$?; \
 	cat $(HOLD_DIR)/bad/max.log; \
-	[ $$status -eq 1 ] && grep -q "^FAIL: .* hold buffers in the row (at most 1)" $(HOLD_DIR)/bad/max.log || \
+	[ $$status -eq 1 ] && grep -q "^FAIL: .* hold buffers in xbar_row (at most 1)" $(HOLD_DIR)/bad/max.log || \
 	    { echo "row_hold_buffers did not fail a count over its bound (exit $$status)"; exit 1; }
 	@echo "row_hold_buffers stopped on the attribute line, the buffer missing from the DEF and the missing netlist, and failed a count over its bound"
 

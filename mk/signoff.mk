@@ -29,4 +29,4 @@ signoff-row: row-final
 # The own scripts run in a make of their own, which reads the tile's final
 # views: a make that started before the tile had views takes the early ones.
 signoff-scripts: row-final
-	@$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) row-hold-buffers ROW_TILE_VIEWS=final
+	@$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) row-hold-buffers tile-hold-buffers ROW_TILE_VIEWS=final

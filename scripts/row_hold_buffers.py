@@ -441,7 +441,7 @@ def main():
     print(f"hold buffers: {total} counted, {len(in_netlist)} in the netlist and the DEF")
     if args.max is not None:
         passed = total <= args.max
-        print(f"{'PASS' if passed else 'FAIL'}: {total} hold buffers in the row (at most {args.max})")
+        print(f"{'PASS' if passed else 'FAIL'}: {total} hold buffers in {top} (at most {args.max})")
         return 0 if passed else 1
     return 0
 
