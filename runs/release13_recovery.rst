@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==========================================================
-H1 to H4, K1, G1, G2, L1: power and hold recovery runs
+H1 to H5, K1, G1, G2, L1: power and hold recovery runs
 ==========================================================
 
 1 Scope
@@ -19,7 +19,7 @@ fresh clone. Sign-off figures are setup at func SS and hold at FF.
 2 Row hold buffers
 ==================
 
-.. table:: Row hold trials (tile views of R18, K1 for H4)
+.. table:: Row hold trials (tile views of R18; K1 for H4, G2 for H5)
 
    ===  ===============================================  ========  ===========  ==========  ==========
    run  change                                           hold      port skew    sign-off    sign-off
@@ -33,6 +33,8 @@ fresh clone. Sign-off figures are setup at func SS and hold at FF.
         post-route stage at 9 ps margins
    H4   H3, the early tap's lag 112 ps at FF, leakage    749       49.5         +7.7        +9.8
         recovery in the post-route stage
+   H5   H4 with a 6 ps guard in the recovery, on G2's    704       48.1         +12.3       +9.6
+        tile
    ===  ===============================================  ========  ===========  ==========  ==========
 
 H1 is the row of the mainline once revision 2 was in ``rtl/``. Its hold
@@ -63,7 +65,7 @@ Lags at SS run 1.72 times those at FF, so H4 gives the early tap a lag of
 check then read 49.5 ps against 55.5 ps with 749 hold buffers. H4 also ran
 the leakage recovery of section 4, whose 2 ps guard over the 9 ps margin
 left sign-off's setup at +7.7 ps on the congestion bus into tile 7, under
-the 8.0 ps goal; the guard is 6 ps since.
+the 8.0 ps goal; the guard is 6 ps since, and H5 read +12.3 ps with it.
 
 3 Tile hold buffers
 ===================
@@ -127,8 +129,9 @@ passed at both levels.
         too                                          on a grant pointer 31.6 ps after the
                                                      mean (bound 30 ps), setup -50.3 ps
    G2   G1 without the kept accept and final         setup 0.0 ps at the finish stage,
-        output gates; scan enable check follows      1,481 hold buffers
-        clock inverters; register window 40 ps
+        output gates; scan enable check follows      1,481 hold buffers; sign-off setup
+        clock inverters; register window 40 ps       +11.9 ps, hold +7.24 ps on the
+                                                     descriptor inputs
    ===  ===========================================  ======================================
 
 In G1 the repair drove three branches of the scan enable tree with a clock
@@ -145,7 +148,9 @@ clock missed by 30 to 39 ps. Those two groups were 0.074 and 0.214 mW of
 the idle power, so they went back to the free clock. The flow's window on
 register arrivals was 30 ps, against sign-off's 55.5 ps on port registers;
 R18's latest register read within 1 ps of sign-off's port skew, so the
-window is 40 ps.
+window is 40 ps. G2's hold of +7.24 ps missed the 7.5 ps goal on port
+paths that the hold repair of missed ends left at its 10 ps margin, so the
+tile's hold repair now aims at 12 ps.
 
 6 Power of G2
 =============
