@@ -89,7 +89,8 @@ if {[mend_port_buffers $port_buffer_cell]} {
 
 # Hold that the edits took under the margin gets one buffer at the pin where
 # setup has room, which spares the padding that a whole hold repair gives
-# every narrow end. Repair takes only what is still missed.
+# every narrow end. Repair takes what still misses the margin, ports and
+# ends without setup room among them.
 set padded 0
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                   -slack_max $eco_hold_margin] {
@@ -101,7 +102,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint
     incr padded
 }
 puts "eco: $padded hold ends padded with one buffer"
-if {[worst_slack -min] < 0} {
+if {[worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
 }
 mend_port_buffers $port_buffer_cell

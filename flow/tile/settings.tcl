@@ -185,7 +185,9 @@ set eco_setup_margin     2
 # in up to this many rounds.
 set eco_slvt_extra       8
 set eco_slvt_rounds      4
-set eco_hold_margin      8
+# Hold is held 10 ps past its check: the ECO's own routes left the final
+# inputs 2 ps under what this stage read (release run of acdaf78).
+set eco_hold_margin      10
 set eco_hold_buffer      BUFx2_ASAP7_75t_R
 set eco_hold_room        50
 set eco_skew_capture     0
@@ -207,5 +209,5 @@ set eco_recover                 1
 set eco_recover_setup_margin    8.0
 set eco_recover_guard           2.0
 set eco_recover_hold_margin     7.5
-set eco_recover_hold_guard      1.0
+set eco_recover_hold_guard      3.0
 set eco_recover_port_room       [expr {[info exists ::env(TILE_PORT_ROOM)] ? $::env(TILE_PORT_ROOM) : ""}]
