@@ -52,6 +52,10 @@ taps and without fill, and utilization is that area over the core.
    R16  19c8df7  e5bf543  ECO     9.8     0.0      7.8     0          0    34,067      4990.4   53.1    97.0
    R17  e313b6e  e5bf543  ECO     9.8     0.0      7.8     0          0    34,067      4990.4   53.1    97.0
    R18  4721c81  e5bf543  ECO     9.8     0.0      7.8     0          0    34,067      4990.4   53.1    97.0
+   K1   43e28c6  e5bf543  ECO     10.6    0.0      8.7     0          0    33,820      4959.6   52.8    97.0
+   G2   2e16681  7567b64  ECO     11.9    0.0      7.2     0          0    34,023      4996.8   53.2    97.0
+   R19  acdaf78  7567b64  ECO     12.8    0.0      6.7     0          0    34,346      5019.4   53.4    97.0
+   K2   457831b  7567b64  ECO     12.8    0.0      7.9     0          0    n/a         n/a      n/a     97.0
    F16  e2b9ff2  baf775c  placed  -0.4    -0.4     25.3    112%       n/a  31,454      4729.4   50.4    96.9
    F64  e2b9ff2  baf775c  placed  -2.5    -4.4     26.6    115%       n/a  35,847      5918.5   49.5    109.4
    ===  =======  =======  ======  ======  =======  ======  =========  ===  ==========  =======  ======  ======
@@ -66,6 +70,17 @@ R15, R16, R17 and R18 are the runs of ``make signoff`` of commits e3b88bb,
 19c8df7, e313b6e and 4721c81, on the RTL of e5bf543, in fresh clones;
 each passed the whole sign-off of the tile, and R16 to R18 repeat R15
 exactly. R16 is the tile of release 1.1 and R18 that of release 1.2.
+
+K1, G2 and K2 are trials of release 1.3 in development builds, R19 the run
+of ``make signoff`` of commit acdaf78 in a fresh clone (record *H1 to H5,
+K1, G1, G2, L1: power and hold recovery runs*, ``release13_recovery.rst``);
+their timing is sign-off's. K1 is R18's flow with the hold repair of
+missed ends only, G2 the second set of tile clock gates, R19 G2 with the
+tile's hold repaired 12 ps past its check. R19 passed every check of the
+tile's sign-off but its hold goal: +6.7 ps against the 7.5 ps of release
+1.3, on final inputs that the ECO stage had read at 7.5 to 8.6 ps before
+its own routes. K2 is R19's finished tile through the ECO stage of commit
+457831b, which repairs hold to 10 ps wherever it misses.
 
 R6 is a trial clock tree with setup and hold repair on R5's placed tile, by
 hand and outside the flow's stages. R9 and R11 start from the placed tile

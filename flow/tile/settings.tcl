@@ -147,12 +147,13 @@ set scan_enable_fanout   64
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Hold is repaired 12 ps past its check at both corners, because the top
+# Hold is repaired 10 ps past its check at both corners, because the top
 # times the tile flat, which reads hold 4 to 6 ps worse than the block alone,
-# and sign-off extracts the wires afresh. With the repair of missed ends
-# only, a margin of 10 ps left the descriptor inputs at +7.2 ps at
-# sign-off (trial G2), under release 1.3's 7.5 ps.
-set hold_margin          12
+# and sign-off extracts the wires afresh. The ECO stage then holds every
+# end at 10 ps on sign-off's parasitics. A margin of 12 ps here took 327
+# more buffers (1,808 in the run of acdaf78, 1,481 in trial K3) and gained
+# no hold at sign-off, which the ECO's routes set.
+set hold_margin          10
 set cts_setup_margin     0
 set groute_setup_margin  0
 set port_buffer_cell     BUFx2_ASAP7_75t_R
