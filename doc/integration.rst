@@ -201,6 +201,11 @@ and the same reports of release 1.2 (E7, commit 4721c81) read within
    mean
    ===================================  ============  ============
 
+In the mainline after release 1.2 the 192 ``cong_in`` registers hang on a
+tap of their own with a shorter lag, which clocks them about 45 ps ahead of
+the row's mean at SS (612.8 ps against 657.2 ps in the run of commit
+acdaf78), so that their inputs meet hold without buffers. No pin moved.
+
 A neighbour that launches into the row or captures from it must see ``clk``
 at its own registers with the same insertion as the row's port registers,
 about 637 ps at SS and 396 ps at FF from the row's ``clk`` pin for the

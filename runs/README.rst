@@ -56,6 +56,7 @@ taps and without fill, and utilization is that area over the core.
    G2   2e16681  7567b64  ECO     11.9    0.0      7.2     0          0    34,023      4996.8   53.2    97.0
    R19  acdaf78  7567b64  ECO     12.8    0.0      6.7     0          0    34,346      5019.4   53.4    97.0
    K2   457831b  7567b64  ECO     12.8    0.0      7.9     0          0    n/a         n/a      n/a     97.0
+   K3   e6fc059  7567b64  ECO     10.2    0.0      8.8     0          0    34,072      5000.4   53.2    97.0
    F16  e2b9ff2  baf775c  placed  -0.4    -0.4     25.3    112%       n/a  31,454      4729.4   50.4    96.9
    F64  e2b9ff2  baf775c  placed  -2.5    -4.4     26.6    115%       n/a  35,847      5918.5   49.5    109.4
    ===  =======  =======  ======  ======  =======  ======  =========  ===  ==========  =======  ======  ======
@@ -80,7 +81,9 @@ tile's hold repaired 12 ps past its check. R19 passed every check of the
 tile's sign-off but its hold goal: +6.7 ps against the 7.5 ps of release
 1.3, on final inputs that the ECO stage had read at 7.5 to 8.6 ps before
 its own routes. K2 is R19's finished tile through the ECO stage of commit
-457831b, which repairs hold to 10 ps wherever it misses.
+457831b, which repairs hold to 10 ps wherever it misses, and K3 the same
+flow from the tree stage with the hold repair's margin back at 10 ps:
+1,481 hold buffers and 54 ECO pads.
 
 R6 is a trial clock tree with setup and hold repair on R5's placed tile, by
 hand and outside the flow's stages. R9 and R11 start from the placed tile
@@ -188,6 +191,12 @@ ones from the placed tile, or the tile flow's final views of the time.
    E5   9c3c4d0  final  ECO 1   n/a       n/a       n/a       28,513      3,452      0
    E6   e313b6e  R17    ECO 1   n/a       n/a       n/a       28,513      3,452      0
    E7   4721c81  R18    ECO 1   n/a       n/a       n/a       28,513      3,452      0
+   H1   c575bdf  R18    routed  n/a       n/a       n/a       n/a         4,156      0
+   H2   43e28c6  R18    routed  n/a       n/a       n/a       n/a         750        0
+   H3   43e28c6  R18    post    n/a       n/a       n/a       n/a         722        0
+   H4   2f72a32  K1     post    n/a       n/a       n/a       n/a         749        0
+   H5   c99c405  G2     post    n/a       n/a       n/a       n/a         704        0
+   F13  acdaf78  R19    post    n/a       n/a       n/a       26,126      651        0
    B0   0e81abe  final  routed  153.8     92.9      116.7     34,011      9,254      0
    T1   a726495  final  routed  154.1     90.6      116.9     28,400      3,262      0
    T5   a726495  final  routed  154.1     90.6      116.9     28,740      3,629      0
@@ -224,6 +233,18 @@ sign-offs and every own check and ``make handoff`` wrote the ECO row's
 views. Sign-off's timing of all three is setup +8.1 ps at func SS and hold
 +10.3 ps at FF; their instances are sign-off's placed cells and their hold
 buffers are those of F10, none added or removed.
+
+H1 to H5 are the row trials of release 1.3 in development builds and F13
+the row of the run of ``make signoff`` of commit acdaf78 in a fresh clone
+(``release13_recovery.rst``); "post" is the row after its post-route
+timing stage. H1 is revision 2 synthesized from RTL with release 1.2's
+flow, H2 to H5 take the hold repair of missed ends only and the early tap
+of the congestion input registers (H2 before the layout mode held
+``test_mode`` and without the post-route stage), and H4 on add the
+leakage recovery and the early tap's lag.
+F13 passed every check of the row's sign-off with setup +13.9 ps and hold
++10.2 ps, but its levels check, since its tile R19 missed the hold goal.
+Its instances are sign-off's placed cells.
 
 B0 and the T runs took the final views of the tile of the release run of
 commit 0e81abe. B0 is the flow of 0e81abe; T1, T5 and T6 are a726495 with

@@ -192,3 +192,90 @@ cells, and the tree ahead of the gates lost 0.44 mW with the clock pins
 that moved behind gates. The row's leakage recovery took 0.35 mW of LVT
 leakage off at idle; the tile's took little, since its ports kept their
 logic.
+
+7 Run of make signoff at acdaf78
+================================
+
+Commit acdaf78 holds every change above but the tile ECO's hold repair
+and its 10 ps hold margin. One ``make signoff`` and then ``make handoff``
+ran in a fresh clone of it, from 17:23 to about 20:10 UTC (tile R19, row
+F13). The row passed every check of its sign-off but ``levels``, and every
+own check passed. The tile failed one goal:
+
+::
+
+    FAIL  goals        4 of 7 items passed, 0 s
+            fail hold_slack_func_FF_ns: 0.006669 (at least 0.0075)
+
+The worst ends are final inputs into the crossbar (``fin_in[86]`` into
+``u_xbar_slice.fin_len[0][8][2]``). The ECO stage had read them at 7.5 to
+8.6 ps on the finished tile's parasitics. Its one-buffer padding takes
+only register ends with 50 ps of setup room, its hold repair ran only
+below 0 ps, and its own routes then took another 1 to 2 ps. The row's
+``levels`` check failed because the tile's sign-off failed:
+
+::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail xbar_tile: build/signoff/xbar_tile/report.json says FAIL
+
+Commit 457831b makes the ECO repair hold to 10 ps wherever it misses,
+ports and ends without setup room included. On R19's finished tile (K2)
+sign-off read hold +7.9 ps. The tile's hold repair had been raised to
+12 ps after G2, which took R19 to 1,808 hold buffers, over release 1.2's
+1,775; with the ECO's repair it went back to 10 ps (commit e6fc059), and
+K3, the tile from the tree stage on that flow, read setup +10.2 ps and
+hold +8.8 ps with 1,481 hold buffers and 54 ECO pads. No ``make signoff``
+has run on e6fc059, so release 1.3 is not declared.
+
+.. table:: Release 1.2 against the run of acdaf78 and trial K3
+
+   ==========================================  ==============  ==============  ==============
+   figure                                      release 1.2     run of          K3 (tile only)
+                                               (R18, E7)       acdaf78 (R19,
+                                                               F13)
+   ==========================================  ==============  ==============  ==============
+   tile setup / hold, sign-off (ps)            +9.8 / +7.8     +12.8 / +6.7    +10.2 / +8.8
+   row setup / hold, sign-off (ps)             +8.1 / +10.3    +13.9 / +10.2   n/a
+   flat row setup / hold (ps)                  +8.1 / +9.7     +13.7 / +10.2   n/a
+   row hold buffers                            3,452           651             n/a
+   tile hold buffers                           1,775           1,808           1,481
+   row placed cells (no tiles)                 28,513          26,126          n/a
+   tile instances                              34,067          34,346          34,072
+   row resized in place by the post-route      10              11,625          n/a
+   stage (moved)                               (0)             (0)
+   tile clock insertion, mean SS (ps)          219.5           222.8           n/a
+   row registers' mean arrival, SS (ps)        661.8           657.2           n/a
+   row port skew, SS (ps)                      2.8             44.4            n/a
+   idle std cell / full at SS (mW)             13.243 /        10.085 /        n/a
+                                               99.602          95.728
+   idle share at SS (TT)                       13.30%          10.54%          n/a
+                                               (11.18%)        (8.61%)
+   partial share at SS                         36.84%          35.52%          n/a
+   leakage LVT / SLVT / RVT, idle SS (mW)      1.639 / 0.367   1.291 / 0.272   n/a
+                                               / 0.472         / 0.529
+   worst top-cell drop VSS / VDD, SS (mV)      15.3 / 11.3     15.9 / 13.9     n/a
+   ==========================================  ==============  ==============  ==============
+
+The row port skew rose from 2.8 to 44.4 ps because the congestion input
+registers are now clocked ahead of the mean by design; the bar is 55.5 ps.
+The worst top-cell nodes moved to the west end's bus repeaters, which the
+leakage recovery made RVT: on VSS (74.5, 150.1) um beside ``repeater_4317``
+(``BUFx16f``, 15.87 mV), on VDD (72.3, 149.3) um beside ``repeater_4446``
+(13.90 mV), against 18.9 mV. Every tile position stays under 1% of the
+supply. Scan shift passed through all 34 chains (43,737 flops), the five
+reset orders left no control output unknown, the SRAMs saw no enable at
+idle, and the floorplan figures held (tile 53.4%, channels 4.5 um, SLVT
+0.5% of the row). The row's mutants were caught at 93.3% of all and 90% of
+the control ones (release 1.2: 95%).
+
+8 Not done
+==========
+
+The designed clock offset of the tile's ingress flit registers and a
+shorter clock insertion were not tried: the row's hold buffers met their
+bound without them, and C1 estimates the shorter trunk at about 310 ps
+against 418 ps, worth 6 to 10 ps of hold on every port class. The tile's
+leakage recovery keeps its port logic, since the room at the tile's pins
+would come from a row built on that tile's own views. TT's clock figures
+and the FF corner's power were not taken.

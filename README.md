@@ -32,15 +32,22 @@ layouts, each figure equal to `runs/signoff.csv`.
 
 Revision 2 is now in the mainline: `rtl/`, `tb/` and `model/` hold ECO 1's
 changes, and the row is synthesized, placed and routed from them. The
-mainline is the work towards release 1.3 (the same function with less idle
-power and fewer hold buffers) and is not signed off until a release run of
-it passes. Each release is rebuilt from its own commit:
+mainline is the work towards release 1.3, the same function with less idle
+power and fewer hold buffers (`runs/release13_causes.rst`,
+`runs/release13_recovery.rst`). Release 1.3 is not declared yet. The run
+of `make signoff` of commit acdaf78 in a fresh clone met the power aim
+(idle 10.54% of full load at SS) and the row's hold buffer bound (651),
+and the row passed every sign-off check but `levels`, but the tile missed
+its hold goal at +6.7 ps against 7.5 ps. Commits 457831b and e6fc059 fix
+that in the tile's ECO stage, which trial K3 confirmed (+8.8 ps) on the
+tile alone; no `make signoff` has run on them. Each release is rebuilt
+from its own commit:
 
 | release | commit | contents | rebuilt by |
 |---|---|---|---|
 | 1.1 | 19c8df7 | revision 1 registers; tile R16, row F10 | `make signoff` in a fresh clone of 19c8df7 |
 | 1.2 | 4721c81 | release 1.1's routed row after ECO 1 (revision 2); tile R18, row E7 | `make signoff` in a fresh clone of 4721c81, which builds release 1.1's row and ECO 1 on it |
-| 1.3 | not yet | revision 2 from RTL, with power and hold recovery | `make signoff` in a fresh clone of its commit |
+| 1.3 | not yet | revision 2 from RTL, with power and hold recovery; last run acdaf78 (tile R19, row F13), tile hold open | `make signoff` in a fresh clone of its commit |
 
 ## Targets and results
 
@@ -51,32 +58,36 @@ ECO 1 run E7), as listed in `runs/README.rst`; each release's own checks
 ran in its own run. Timing is sign-off's, setup at the slow corner (SS,
 0.63 V, 100 C) and hold at the fast corner, with 5% OCV. Power and drop
 are judged at SS, as the specification sets. The row handed off is that of
-release 1.2.
+release 1.2. The last column is the run of `make signoff` and `make
+handoff` of commit acdaf78 in a fresh clone (tile R19, row F13), towards
+release 1.3, which is not signed off.
 
-| target (specification) | limit | release 1.1 | release 1.2 (after ECO 1) | where |
-|---|---|---|---|---|
-| core clock, tile, routed | 1111 ps | setup +9.8 ps, hold +7.8 ps | setup +9.8 ps, hold +7.8 ps | R16, R18, sign-off |
-| core clock, row, routed | 1111 ps | setup +2.2 ps, hold +10.3 ps | setup +8.1 ps, hold +10.3 ps | F10, E7, sign-off |
-| slew at the row | 320 ps | no pin over | no pin over | F10, E7, sign-off |
-| core clock, flat row (both levels' netlists, sign-off's row extraction) | 1111 ps | setup +2.2 ps, hold +9.7 ps | setup +8.1 ps, hold +9.7 ps | `make flat-timing` |
-| ECO 1 cells added, removed, resized, moved | 300, 110, 20, 0 | n/a | 272, 98, 10, 0 | E7, sign-off `frozen` |
-| ECO 1 nets routed again | 650 | n/a | 579 | E7, sign-off `frozen` |
-| throughput per port, saturated minimum packets | 200 Gb/s | 220.4 Gb/s | 220.4 Gb/s | bench `saturate` |
-| power workload delivered rate | 200 Gb/s offered | 198.4 Gb/s | 198.4 Gb/s | bench `full` (queues still filling in the window) |
-| die area, tile / row | 9,825 / 157,540 um2 | 9,824.2 / 157,538.9 um2 | 9,824.2 / 157,538.9 um2 | sign-off |
-| tile utilization after scan, tree and repair | 54% | 53.1% | 53.1% | R16, R18 |
-| channels between tiles | 10 um | 4.5 um | 4.5 um | `make floorplan-metrics` |
-| SLVT share of instances | 25% | 0.9% of the tile, 0.8% of the row | 0.9% of the tile, 0.8% of the row (10 cells of the top) | `make floorplan-metrics` |
-| SRAM clocked or enabled while idle | never | 0 edges, 0 enables | 0 edges, 0 enables | bench `idle`, `make sram-enables` |
-| idle standard-cell power against full load (SS) | 15% | 13.29%; 11.18% at TT | 13.30% (13.24 of 99.60 mW); 11.18% at TT | `make power` |
-| partial power against full load (SS) | 40% | 36.84%; 35.98% at TT | 36.84% (51.43 of 139.60 mW); 35.98% at TT | `make power` |
-| static IR drop at 1.25 times full load (SS) | 3% (18.9 mV) | 12.6 mV (VSS), 11.1 mV (VDD) at top cells; tiles at most 0.93% | 15.3 mV (VSS), 11.3 mV (VDD) at top cells; tiles at most 0.97% | `make ir-drop` |
-| scan chains shift end to end | 34 chains | 34 of 34, 43,737 flops | 34 of 34, 43,737 flops | `make scan-shift` |
-| control outputs known after reset (four states) | all | every control bit, five reset orders | every control bit, five reset orders | `make reset-x` |
-| test coverage of the RTL (tile / row) | 90% lines and branches | 98.6%, 97.7% / 98.6%, 97.8% | 98.6%, 97.7% / 98.8%, 98.2% | sign-off |
-| mutants caught (tile / row) | 85% all, 70% control | 96.7%, 95% / 93.3%, 95% | 96.7%, 95% / 93.3%, 95% | sign-off |
-| bench runs together | 40 s | 24.1 s (`make bench`, commit 79dfd9e) | 31.1 s (`make eco-bench`, commit 9c3c4d0); 25.0 s in sign-off's bench check of E7 | bench |
-| placed instances | about 212,000 | 8 x 34,067 + 28,339 = 300,875 | 8 x 34,067 + 28,513 = 301,049 | sign-off |
+| target (specification) | limit | release 1.1 | release 1.2 (after ECO 1) | acdaf78, towards 1.3 | where |
+|---|---|---|---|---|---|
+| core clock, tile, routed | 1111 ps | setup +9.8 ps, hold +7.8 ps | setup +9.8 ps, hold +7.8 ps | setup +12.8 ps, hold +6.7 ps (goal 7.5 ps missed; K3 on e6fc059: +10.2, +8.8 ps) | R16, R18, sign-off |
+| core clock, row, routed | 1111 ps | setup +2.2 ps, hold +10.3 ps | setup +8.1 ps, hold +10.3 ps | setup +13.9 ps, hold +10.2 ps | F10, E7, sign-off |
+| slew at the row | 320 ps | no pin over | no pin over | no pin over | F10, E7, sign-off |
+| core clock, flat row (both levels' netlists, sign-off's row extraction) | 1111 ps | setup +2.2 ps, hold +9.7 ps | setup +8.1 ps, hold +9.7 ps | setup +13.7 ps, hold +10.2 ps | `make flat-timing` |
+| ECO 1 cells added, removed, resized, moved | 300, 110, 20, 0 | n/a | 272, 98, 10, 0 | n/a (post-route stage: 7 added, 11,625 resized, 0 moved) | E7, sign-off `frozen` |
+| ECO 1 nets routed again | 650 | n/a | 579 | n/a (85) | E7, sign-off `frozen` |
+| throughput per port, saturated minimum packets | 200 Gb/s | 220.4 Gb/s | 220.4 Gb/s | 220.4 Gb/s | bench `saturate` |
+| power workload delivered rate | 200 Gb/s offered | 198.4 Gb/s | 198.4 Gb/s | 198.4 Gb/s | bench `full` (queues still filling in the window) |
+| die area, tile / row | 9,825 / 157,540 um2 | 9,824.2 / 157,538.9 um2 | 9,824.2 / 157,538.9 um2 | 9,824.2 / 157,538.9 um2 | sign-off |
+| tile utilization after scan, tree and repair | 54% | 53.1% | 53.1% | 53.4% | R16, R18 |
+| channels between tiles | 10 um | 4.5 um | 4.5 um | 4.5 um | `make floorplan-metrics` |
+| SLVT share of instances | 25% | 0.9% of the tile, 0.8% of the row | 0.9% of the tile, 0.8% of the row (10 cells of the top) | 0.5% of the tile, 0.5% of the row (63 cells of the top) | `make floorplan-metrics` |
+| SRAM clocked or enabled while idle | never | 0 edges, 0 enables | 0 edges, 0 enables | 0 edges, 0 enables | bench `idle`, `make sram-enables` |
+| idle standard-cell power against full load (SS) | 15% | 13.29%; 11.18% at TT | 13.30% (13.24 of 99.60 mW); 11.18% at TT | 10.54% (10.09 of 95.73 mW), aim 12% met; 8.61% at TT | `make power` |
+| partial power against full load (SS) | 40% | 36.84%; 35.98% at TT | 36.84% (51.43 of 139.60 mW); 35.98% at TT | 35.52% (48.21 of 135.73 mW); 34.72% at TT | `make power` |
+| static IR drop at 1.25 times full load (SS) | 3% (18.9 mV) | 12.6 mV (VSS), 11.1 mV (VDD) at top cells; tiles at most 0.93% | 15.3 mV (VSS), 11.3 mV (VDD) at top cells; tiles at most 0.97% | 15.9 mV (VSS), 13.9 mV (VDD) at top cells; tiles at most 0.91% | `make ir-drop` |
+| scan chains shift end to end | 34 chains | 34 of 34, 43,737 flops | 34 of 34, 43,737 flops | 34 of 34, 43,737 flops | `make scan-shift` |
+| control outputs known after reset (four states) | all | every control bit, five reset orders | every control bit, five reset orders | every control bit, five reset orders | `make reset-x` |
+| test coverage of the RTL (tile / row) | 90% lines and branches | 98.6%, 97.7% / 98.6%, 97.8% | 98.6%, 97.7% / 98.8%, 98.2% | 98.6%, 97.7% / 98.8%, 98.2% | sign-off |
+| mutants caught (tile / row) | 85% all, 70% control | 96.7%, 95% / 93.3%, 95% | 96.7%, 95% / 93.3%, 95% | 96.7%, 95% / 93.3%, 90% | sign-off |
+| bench runs together | 40 s | 24.1 s (`make bench`, commit 79dfd9e) | 31.1 s (`make eco-bench`, commit 9c3c4d0); 25.0 s in sign-off's bench check of E7 | 37.7 s (`make bench` on the second gate set with the kept accept and final output gates, before 7567b64, loaded machine) | bench |
+| placed instances | about 212,000 | 8 x 34,067 + 28,339 = 300,875 | 8 x 34,067 + 28,513 = 301,049 | 8 x 34,346 + 26,126 = 300,894 | sign-off |
+| row hold buffers (release 1.3 bound) | 1,000 | 3,452 | 3,452 | 651 | `make row-hold-buffers` |
+| tile hold buffers (release 1.3 bound: release 1.2's) | 1,775 | 1,775 | 1,775 | 1,808 (K3 on e6fc059: 1,481 and 54 ECO pads) | `make tile-hold-buffers`, run by hand on R19 |
 
 The tile is about 1.36 times its planned 25,000 instances at the smallest
 flowlet table (16 entries), so its outline is about 99 um square rather
@@ -130,18 +141,26 @@ Closed by ECO 1 (`runs/eco1_collisions.rst`):
 
 Open, none of them on `tb/pending`:
 
-- The row's three mutant survivors and the tile's two change only a clock
+- Release 1.3: the tile's hold at FF was +6.7 ps in the run of acdaf78
+  against the 7.5 ps goal, and its hold buffers 1,808 against 1,775. The
+  tile ECO's hold repair of commit 457831b and the 10 ps margin of e6fc059
+  gave +8.8 ps and 1,481 buffers in trial K3, on the tile alone; a `make
+  signoff` of a commit from e6fc059 on is the next step
+  (`runs/release13_recovery.rst`, section 7).
+- The designed offset of the tile's ingress flit registers and a shorter
+  clock insertion were not tried; the row's hold bound was met without
+  them.
+- The row's mutant survivors and the tile's two change only a clock
   gate's enable or are argued equivalent (`doc/design_review.rst`,
-  section 2). Sign-off's draw of 55 mutants over the row after ECO 1 hit
-  none of the new logic; eight faults planted in it
+  section 2); the run of acdaf78 caught 90% of the row's control mutants
+  (release 1.2: 95%). Eight faults planted in the `COLLISIONS` logic
   (`tests/cases/bench_bad_collisions_*.sed`, run by `make bench-bad`) each
   fail the bench.
 - The bench pins the count after a `COLLISIONS` write that arrives amid
   collisions only where the write neither floors nor saturates; those two
   cases are checked in the reference model only.
-- The new cells raised the worst VSS drop of the top cells from 12.6 mV to
-  15.3 mV at SS, against 18.9 mV.
-- Idle power is 13.30% of full load at SS, within 15%.
+- The worst top-cell drop is 15.9 mV (VSS) at SS beside the west end's bus
+  repeaters, against 18.9 mV (release 1.2: 15.3 mV beside ECO 1's cells).
 - The SRAM has a typical view only; glitch power, SRAM leakage and the drop
   inside the SRAMs are not judged.
 
@@ -155,7 +174,13 @@ sources (`doc/plan.rst`, section 10). Its RTL, testbench and reference
 model changes were then applied to the mainline, which equals release
 1.2's patched sources byte for byte. The one synthesis constraint that the
 patched row needed, on the `COLLISIONS` count's carry network, stands in
-`constraints/xbar_row_synth.sdc` with its reason.
+`constraints/xbar_row_synth.sdc` with its reason. Commits 77bd832 to
+7567b64 add a second set of tile clock gates for release 1.3, each at a
+cause that the idle power trace of `runs/release13_causes.rst` found: the
+flowlet sweep stands still while no entry is valid, and the port holds'
+input counts, the grant arbiters' kept requests, the queue controls'
+starvation counts, request register and SRAM write control sit behind
+gates.
 
 ## Building and testing
 
