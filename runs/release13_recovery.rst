@@ -269,6 +269,12 @@ idle, and the floorplan figures held (tile 53.4%, channels 4.5 um, SLVT
 0.5% of the row). The row's mutants were caught at 93.3% of all and 90% of
 the control ones (release 1.2: 95%).
 
+``make handoff`` then wrote its 70 files. The pictures of that run's
+layouts, drawn by ``make handoff``, are ``runs/row_layout_f13.png`` and
+``runs/tile_layout_r19.png``. On the tile RTL of 7567b64, ``make
+bench-bad`` rejected all 20 planted faults, the eight of the
+``COLLISIONS`` logic among them.
+
 8 Not done
 ==========
 
