@@ -17,7 +17,7 @@ names=()
 commands=()
 add() { names+=("$1"); commands+=("$2"); }
 
-add row_function  "signoff run signoff/xbar_row.toml --only lock,design,bench,mutants,coverage --out $build/ci/signoff_row_function -j 4"
+add row_function  "signoff run signoff/xbar_row.toml --only lock,design,bench,mutants,coverage --out $build/ci/signoff_row_function -j 8"
 add tile_function "signoff run signoff/xbar_tile.toml --only lock,design,bench,mutants,coverage --out $build/ci/signoff_tile_function -j 4"
 add flow          "make --no-print-directory BUILD=$build ci-flow"
 add collisions    "make --no-print-directory BUILD=$build collisions-ci"
