@@ -57,6 +57,8 @@ taps and without fill, and utilization is that area over the core.
    R19  acdaf78  7567b64  ECO     12.8    0.0      6.7     0          0    34,346      5019.4   53.4    97.0
    K2   457831b  7567b64  ECO     12.8    0.0      7.9     0          0    n/a         n/a      n/a     97.0
    K3   e6fc059  7567b64  ECO     10.2    0.0      8.8     0          0    34,072      5000.4   53.2    97.0
+   R20  bfb38e5  7567b64  ECO     10.2    0.0      8.8     0          0    34,072      5000.4   53.2    97.0
+   K4   a9ed11f  7567b64  ECO     9.7     0.0      8.7     1          0    33,149      n/a      n/a     97.0
    F16  e2b9ff2  baf775c  placed  -0.4    -0.4     25.3    112%       n/a  31,454      4729.4   50.4    96.9
    F64  e2b9ff2  baf775c  placed  -2.5    -4.4     26.6    115%       n/a  35,847      5918.5   49.5    109.4
    ===  =======  =======  ======  ======  =======  ======  =========  ===  ==========  =======  ======  ======
@@ -74,7 +76,8 @@ exactly. R16 is the tile of release 1.1 and R18 that of release 1.2.
 
 K1, G2 and K2 are trials of release 1.3 in development builds, R19 the run
 of ``make signoff`` of commit acdaf78 in a fresh clone (record *H1 to H5,
-K1, G1, G2, L1: power and hold recovery runs*, ``release13_recovery.rst``);
+K1 to K4, G1, G2, L1, T2: power and hold recovery runs*,
+``release13_recovery.rst``);
 their timing is sign-off's. K1 is R18's flow with the hold repair of
 missed ends only, G2 the second set of tile clock gates, R19 G2 with the
 tile's hold repaired 12 ps past its check. R19 passed every check of the
@@ -84,6 +87,14 @@ its own routes. K2 is R19's finished tile through the ECO stage of commit
 457831b, which repairs hold to 10 ps wherever it misses, and K3 the same
 flow from the tree stage with the hold repair's margin back at 10 ps:
 1,481 hold buffers and 54 ECO pads.
+R20 is the run of ``make signoff`` of commit bfb38e5 in a fresh clone,
+the tile of release 1.3 (``release_bfb38e5.rst``). It passed the whole
+sign-off of the tile with the goals of release 1.3 and repeats K3 in
+every figure. K4 is a trial on R20's placement with the ingress flit
+registers on an early tap of the tile's tree (branch ``trial-k4``): 755
+hold buffers and 27 ECO pads. Its global route kept one track of
+overflow, which the flow's check rejects, and the trial went on past it by
+hand; its timing is sign-off's timing group on the final tile.
 
 R6 is a trial clock tree with setup and hold repair on R5's placed tile, by
 hand and outside the flow's stages. R9 and R11 start from the placed tile
@@ -118,6 +129,12 @@ The runs that decided something have a record of their own.
                                                their own clock gate
    F16     ``tile_flowlet_study.rst``          cell counts for the choice of
                                                ``FLOWLET_ENTRIES``
+   K1 to   ``release13_recovery.rst``          hold repair of missed ends only; second
+   K4, G2                                      gate set; ECO repairs hold to 10 ps;
+                                               the flit registers' early tap (K4) left
+                                               out on one track of overflow
+   R20     ``release_bfb38e5.rst``             release 1.3 tile: whole sign-off with
+                                               the 8.0 and 7.5 ps goals
    ======  ==================================  ========================================
 
 3 Row runs
@@ -197,6 +214,8 @@ ones from the placed tile, or the tile flow's final views of the time.
    H4   2f72a32  K1     post    n/a       n/a       n/a       n/a         749        0
    H5   c99c405  G2     post    n/a       n/a       n/a       n/a         704        0
    F13  acdaf78  R19    post    n/a       n/a       n/a       26,126      651        0
+   F14  bfb38e5  R20    post    n/a       n/a       n/a       26,143      675        0
+   T2   e756237  R19    post    n/a       n/a       n/a       n/a         472        0
    B0   0e81abe  final  routed  153.8     92.9      116.7     34,011      9,254      0
    T1   a726495  final  routed  154.1     90.6      116.9     28,400      3,262      0
    T5   a726495  final  routed  154.1     90.6      116.9     28,740      3,629      0
@@ -245,6 +264,14 @@ leakage recovery and the early tap's lag.
 F13 passed every check of the row's sign-off with setup +13.9 ps and hold
 +10.2 ps, but its levels check, since its tile R19 missed the hold goal.
 Its instances are sign-off's placed cells.
+F14 is the row of release 1.3, the run of ``make signoff`` of commit
+bfb38e5 in a fresh clone on tile R20 (``release_bfb38e5.rst``). It passed
+the whole sign-off of the row, the goals and ``levels`` included, with
+setup +15.3 ps and hold +9.2 ps, and every own check. T2 is a trial of
+F13's flow with the row's ``clk`` pin on the north edge above the trunk's
+root (branch ``trial-t2``), whose insertion to the tile pins fell from
+about 423 to 279 ps at SS (mean of early and late); its hold buffers are
+those of ``make row-hold-buffers``.
 
 B0 and the T runs took the final views of the tile of the release run of
 commit 0e81abe. B0 is the flow of 0e81abe; T1, T5 and T6 are a726495 with
@@ -301,4 +328,13 @@ and ran every row check in 3 min 43 s.
                                                  pair against the drop at the SRAM gates
    F6        ``row_flat_vs_abstract.rst``        flat timing reads sign-off's extraction
                                                  of the row; the gap was the extraction
+   E7, R18   ``release13_causes.rst``            causes of idle power, hold buffers and
+                                                 clock insertion in release 1.2
+   H1 to H5  ``release13_recovery.rst``          early tap of the congestion inputs;
+   F13, T2                                       ``test_mode`` held in the layout mode;
+                                                 leakage recovery; the pin move (T2) left
+                                                 out on a 0.1 ps hold miss
+   F14, R20  ``release_bfb38e5.rst``             release 1.3: both levels pass their
+                                                 whole sign-off with the goals, every own
+                                                 check passes
    ========  ==================================  ==========================================

@@ -2,9 +2,9 @@
 .. release13_recovery.rst : power and hold recovery runs of release 1.3
 .. ===========================================================================
 
-==========================================================
-H1 to H5, K1, G1, G2, L1: power and hold recovery runs
-==========================================================
+==================================================================
+H1 to H5, K1 to K4, G1, G2, L1, T2: power and hold recovery runs
+==================================================================
 
 1 Scope
 =======
@@ -225,8 +225,8 @@ sign-off read hold +7.9 ps. The tile's hold repair had been raised to
 12 ps after G2, which took R19 to 1,808 hold buffers, over release 1.2's
 1,775; with the ECO's repair it went back to 10 ps (commit e6fc059), and
 K3, the tile from the tree stage on that flow, read setup +10.2 ps and
-hold +8.8 ps with 1,481 hold buffers and 54 ECO pads. No ``make signoff``
-has run on e6fc059, so release 1.3 is not declared.
+hold +8.8 ps with 1,481 hold buffers and 54 ECO pads. Section 8 gives the
+run of ``make signoff`` that followed.
 
 .. table:: Release 1.2 against the run of acdaf78 and trial K3
 
@@ -275,13 +275,168 @@ layouts, drawn by ``make handoff``, are ``runs/row_layout_f13.png`` and
 bench-bad`` rejected all 20 planted faults, the eight of the
 ``COLLISIONS`` logic among them.
 
-8 Not done
-==========
+8 Release run of bfb38e5
+========================
 
-The designed clock offset of the tile's ingress flit registers and a
-shorter clock insertion were not tried: the row's hold buffers met their
-bound without them, and C1 estimates the shorter trunk at about 310 ps
-against 418 ps, worth 6 to 10 ps of hold on every port class. The tile's
-leakage recovery keeps its port logic, since the room at the tile's pins
-would come from a row built on that tile's own views. TT's clock figures
-and the FF corner's power were not taken.
+One ``make signoff`` and then ``make handoff`` ran in a fresh clone of
+commit bfb38e5, which holds every change above, from 21:10 to 23:58 UTC on
+2026-12-24 (tile R20, row F14). Both levels gave ``SIGNOFF PASS`` with the
+goals of release 1.3, every own check passed and ``make handoff`` wrote its
+70 files, so bfb38e5 is release 1.3. Its record, with release 1.2 beside
+it by class, is *R20 and F14: release 1.3, commit bfb38e5*
+(``runs/release_bfb38e5.rst``).
+
+.. table:: Release 1.2 against release 1.3
+
+   ==========================================  ==============  ==============
+   figure                                      release 1.2     release 1.3
+                                               (R18, E7)       (R20, F14)
+   ==========================================  ==============  ==============
+   tile setup / hold, sign-off (ps)            +9.8 / +7.8     +10.2 / +8.8
+   row setup / hold, sign-off (ps)             +8.1 / +10.3    +15.3 / +9.2
+   flat row setup / hold (ps)                  +8.1 / +9.7     +15.0 / +9.2
+   row hold buffers                            3,452           675
+   tile hold buffers (ECO pads)                1,775 (0)       1,481 (54)
+   row port skew, SS, bar 55.5 (ps)            2.8             50.8
+   idle std cell / full at SS (mW)             13.243 /        10.090 /
+                                               99.602          95.496
+   idle share at SS (TT)                       13.30%          10.57%
+                                               (11.18%)        (8.65%)
+   partial share at SS                         36.84%          35.56%
+   worst top-cell drop VSS / VDD, SS (mV)      15.3 / 11.3     16.1 / 13.6
+   ==========================================  ==============  ==============
+
+9 Trials after the release run
+==============================
+
+9.1 K4: an early tap for the tile's ingress flit registers
+----------------------------------------------------------
+
+Section 3.2 of C1 found the tile's ingress flit registers missing hold at
+FF by 9.6 ps on average without padding, from the derate gap over 127 ps
+of insertion against 25 to 35 ps of port wire. K4 takes the placement of
+the release run's tile (R20) and, after the tree is built, moves the 16
+clock gates of ``u_xbar_slice``'s flit registers from their leaf nets to a
+tap of their own: one ``BUFx12`` amid the gates, fed from the root's net
+by another beside the root. The flow can add ``BUFx2`` delay cells ahead
+of the tap to bring the lead near 25 ps at FF; with none the lead was
+28.9 ps, with one 19.0 ps, so none went in. The port register check holds
+the early registers to a window of 50 ps, sign-off's bar less 5 ps, and
+the others to 40 ps. The change is on branch ``trial-k4`` (commit
+a9ed11f) and is not in release 1.3.
+
+.. table:: Tile hold buffers and timing, R20 against K4
+
+   ===============================================  ===============  ===============
+   figure                                           R20              K4
+   ===============================================  ===============  ===============
+   hold buffers (``make tile-hold-buffers``)        1,481            755
+   ECO pads (``eco_hold``, outside that count)      54               27
+   buffers on flit register inputs                  814 (+10 pads)   0
+   buffers on scan inputs                           476 (+27)        511 (+24)
+   buffers on the crossbar's final-match inputs     79 (+7)          121 (+3)
+   buffers on ``desc_in``                           56 (+8)          58
+   buffers on other registers                       56 (+2)          65
+   flit registers' lead on the mean, SS / FF (ps)   none             40.9 / 24.3
+   flit port hold at FF, mean / worst (ps)          +12.1 / +8.8     +14.3 / +10.2
+   sign-off setup func SS / hold FF (ps)            +10.2 / +8.8     +9.7 / +8.7
+   port skew at SS, bar 55.5 (ps)                   33.5             43.0
+   mean insertion SS / FF (ps)                      222.5 / 128.2    219.4 / 126.3
+   placed cells                                     34,072           33,149
+   ===============================================  ===============  ===============
+
+The flit registers met hold from their ports without a buffer, and the
+tile's hold buffers halved. The lead moves the mean arrival, and with it
+the port reference, earlier, so the allocator's inputs to the crossbar
+took 42 more buffers and the scan inputs 35. The early registers' launches
+into their scan neighbours need padding in shift mode. Sign-off's timing
+group passed on the final tile (``--only timing``); the clocks check read
+
+::
+
+    port_skew/func/SS/clk 0.043016 ns (at most 0.05555), u_xbar_slice.g_input[13].flit_q[17]$_SDFF_PP0_/CLK at 0.1764, mean 0.2194; 0 of 3613 port registers over
+
+so no ``[[timing.offset]]`` entry was needed. The global route stage's
+overflow check failed on K4's netlist, with one track over on one gcell
+edge at (67.3, 44.5) um among the tail-slot registers of queue control 0,
+where the tree stage's setup repair had put 16 cells against R20's 10.
+The mainline's flow routed the same placement without overflow. The trial
+went on with that route accepted, and the detailed router left no
+markers. Its full sign-off, views, GDS, the row on its views, flat
+timing, power and the equivalence proof were not run. Moving ``desc_in``
+too was judged not to pay, since its ports held +11.4 ps on average at
+the tree stage while its launches held only +14.5 ps.
+
+9.2 T2: the row's clock pin above the trunk's root
+--------------------------------------------------
+
+Section 4 of C1 traced the row's insertion to its tile pins (about 418 ps
+at SS) to the ``clk`` pin at the northwest corner, four ``BUFx12`` east to
+the trunk's root at x = 445.6 um and four more down the balanced trunk. T2
+puts ``clk`` on the north edge at (429.708, 185.49) um on M5, in the gap
+between the north pin groups of tiles 3 and 4 (419.6 to 434.5 um), so
+that the port's first buffer feeds the root. Every tile then sees 18
+trunk buffers instead of 20, two fewer levels, and about 430 um less
+wire. No ingress pin moved, and the west pins were spread again without
+``clk``. The floorplan check expects ``clk`` on the north edge and fails
+on F13's placed row. The lags stay at 138 ps for the row registers and
+112 ps for the early tap, both counted from the tile pin at FF, so the
+port skew they set does not change. The change is on branch ``trial-t2``
+(commit e756237) and is not in release 1.3. T2 ran first on R19's views,
+against F13, and then on R20's. Clock arrivals are early and late, with
+derates, from a timing session of their own on each sign-off run's
+parasitics.
+
+.. table:: Row clock and hold, F13 against T2
+
+   ============================================  ===============  ===============  ===============
+   figure                                        F13 (R19         T2 (R19          T2 (R20
+                                                 views)           views)           views)
+   ============================================  ===============  ===============  ===============
+   ``clk`` to tile pins, SS, early / late (ps)   395 to 401 /     261 to 263 /     261 to 265 /
+                                                 445 to 451       295 to 297       295 to 299
+   ``clk`` to tile pins, FF, early / late (ps)   257 to 261 /     162 to 164 /     162 to 166 /
+                                                 289 to 293       183 to 185       183 to 187
+   row registers' mean arrival, SS / FF (ps)     657.2 / 408.9    507.5 / 304.1    507.7 / 305.1
+   port skew at SS, bar 55.5 (ps)                44.4             43.5             39.3
+   row hold buffers (bound 1,000)                651              472              502
+   on congestion register inputs                 616              419              455
+   on scan inputs                                19               50               41
+   sign-off setup func SS (ps)                   +13.9            +12.3            +11.2
+   sign-off hold FF (ps)                         +10.2            +8.8             +7.4
+   ============================================  ===============  ===============  ===============
+
+The ingress inputs gained 9 to 10 ps of hold at FF (ingress data from
++10.2 to +19.7 ps), the congestion inputs took 197 fewer buffers, and the
+output ports gained nothing, since their launch and reference both sit
+behind the trunk. The scan inputs took more buffers, on shift paths from
+the early-tap ``cong_in_q`` registers into the lagged ``cong_remote``
+registers. On R19's views sign-off's timing and ``frozen`` checks passed
+(``--only timing,frozen``):
+
+::
+
+    hold func FF: cong_in[19] -> u_cong_exchange.cong_in_q[19]$_DFF_P_/D   0.0088 slack (MET)
+    port_skew/func/SS/clk 0.043504 ns (at most 0.05555), u_cong_exchange.cong_in_q[173]$_DFF_P_/CLK at 0.464, mean 0.5075; 0 of 257 port registers over
+
+On R20's views (``--only parasitics,slack,clocks``) hold read +7.4 ps,
+under the 7.5 ps goal, at a padded scan input that the post-route repair
+left at its 9 ps margin:
+
+::
+
+    hold func FF: scan_in[32] -> u_apb_bridge_clk.access_addr[8]$_DFFE_PP_/SI   0.0074 slack (MET)
+
+A move of the pin needs the integration notes and pin list to say where
+and why, and a post-route margin that covers the scan inputs. The row's
+clock tree power, TT and a whole sign-off were not run for T2.
+
+10 Not done
+===========
+
+K4 and T2 are trials outside release 1.3. K4 stopped the flow's global
+route check on one overflow, and T2 on R20's views left hold 0.1 ps under
+the goal, so neither went in. The tile's leakage recovery keeps its port
+logic, since the room at the tile's pins would come from a row built on
+that tile's own views. TT's clock figures and the FF corner's power were
+not taken.
