@@ -342,3 +342,23 @@ count theirs. These three stay open. Mutant 19 would show in the idle power
 figure as 16 inputs of 32 registers clocked in every cycle of every tile,
 mutants 7 and 93 as 32 registers of one tile and one edge per reset, which
 is below what the power figure resolves.
+
+2.3 The flowlet prescaler's upper count
+---------------------------------------
+
+The release runs of commits acdaf78 and bfb38e5, on the second set of tile
+clock gates, left row mutant 114 alive as well, and caught 90% of the row's
+control mutants. It inverts bit 1 of ``prescale_high + 1`` in tile 0's
+flowlet table (``flowlet_table.sv``, line 67), so the upper count steps 0,
+3, 6, 5, 4, 7, 10, 9, 8, 11 and so on. Bit 0 still toggles at every step,
+and after every fourth step the count equals the true count, so the time
+base ticks at the true rate. Only the instants of its ticks move, by at
+most four steps of the upper count (64 cycles). With the time unit of
+16 cycles (``FLOWLET_CTRL`` k = 4, the reset value) the tick reads none of
+the upper bits, and the mutant changes nothing. The bench's runs set k
+to 0, 2 or 4 only, so no run can see it. With a longer unit, a gap
+measured within 64 cycles of a tick boundary can be judged one unit apart,
+and a case with k of 6 or more and such gaps would catch the mutant. The
+bench is locked at release 1.2's, so no case was added, and the mutant
+stays open.
+

@@ -17,13 +17,13 @@ edge and its column channels on the south edge. ``cong_in`` from the other
 rows, APB, clocks, resets and test pins are on the west edge, and
 ``cong_out`` is on the east edge.
 
-The row that ``make handoff`` now writes is release 1.2: the routed row of
-release 1.1 after ECO 1, which makes revision 2 of the register block: a write to
-``COLLISIONS`` subtracts its data from the count, and ``ID`` reads
-0x5842_0002 (interface specification, section 3.1). Its outline, pins,
-pin order, clock tree and the places of all release 1.1 cells are those of
-release 1.1, which sign-off's frozen check compares. Software tells the
-revisions apart by ``ID``.
+The row that ``make handoff`` now writes is release 1.3 (commit bfb38e5,
+tile R20 and row F14). It holds revision 2 of the register block, as
+release 1.2 did: a write to ``COLLISIONS`` subtracts its data from the
+count, and ``ID`` reads 0x5842_0002 (interface specification, section
+3.1). Release 1.3 is built from that RTL with less idle power and fewer
+hold buffers. Its outline and pins are those of release 1.2, and its
+function is the same. Software tells the revisions apart by ``ID``.
 
 The tile is hardened once and placed eight times inside the row, so an
 integrator receives it only as part of the row. Its views are handed over
@@ -177,44 +177,44 @@ and ``cong_out`` are registered in the row itself, and APB in the ``pclk``
 domain of the row.
 
 The figures below come from the port skew reports of ``make handoff`` in a
-fresh clone of commit 19c8df7 (release 1.1, tile R16 and row F10, on the
-trunk), as the mean of early and late arrival. ECO 1 keeps the clock tree,
-and the same reports of release 1.2 (E7, commit 4721c81) read within
-0.1 ps of these.
+fresh clone of commit bfb38e5 (release 1.3, tile R20 and row F14), as the
+mean of early and late arrival.
 
-.. table:: Clock insertion to the port registers (release 1.1, F10 and R16)
+.. table:: Clock insertion to the port registers (release 1.3, F14 and R20)
 
    ===================================  ============  ============
    point                                SS (ps)       FF (ps)
    ===================================  ============  ============
-   row ``clk`` pin to tile ``clk``      417 to 418    269 to 270
-   pins, mean                           418           269
-   tile ``clk`` pin to its link port    219           127
+   row ``clk`` pin to tile ``clk``      427 to 429    275 to 277
+   pins, mean                           428           276
+   tile ``clk`` pin to its link port    222           128
    registers, mean (inputs)
-   tile ``clk`` pin to its link port    224           130
+   tile ``clk`` pin to its link port    225           131
    registers, mean (outputs)
-   row ``clk`` pin to ``cong_in``       665           412
+   row ``clk`` pin to ``cong_in``       616           386
    registers, mean
-   row ``clk`` pin to ``cong_out``      662           407
+   row ``clk`` pin to ``cong_out``      674           414
    registers, mean
-   row ``pclk`` pin to APB registers,   80            44
+   row ``pclk`` pin to APB registers,   92            50
    mean
    ===================================  ============  ============
 
-In the mainline after release 1.2 the 192 ``cong_in`` registers hang on a
-tap of their own with a shorter lag, which clocks them about 45 ps ahead of
-the row's mean at SS (612.8 ps against 657.2 ps in the run of commit
-acdaf78), so that their inputs meet hold without buffers. No pin moved.
+The 192 ``cong_in`` registers hang on a tap of their own with a shorter
+lag than the other row registers, which clocks them about 51 ps ahead of
+the row's mean at SS (sign-off's mean is 668.0 ps), so that most of their
+inputs meet hold with few buffers. Release 1.2 read 418 ps to the tile
+pins, 665 ps to the ``cong_in`` registers and 662 ps to the ``cong_out``
+registers at SS. No pin moved.
 
 A neighbour that launches into the row or captures from it must see ``clk``
 at its own registers with the same insertion as the row's port registers,
-about 637 ps at SS and 396 ps at FF from the row's ``clk`` pin for the
-ingress inputs in release 1.1. Whatever the neighbour's
+about 650 ps at SS and 404 ps at FF from the row's ``clk`` pin for the
+ingress inputs in release 1.3. Whatever the neighbour's
 clock arrives earlier or later comes out of the budgets of section 5.1
 (setup on one side, hold on the other), since these count from the row's
-own mean arrival. The spread among a tile's port registers is 20 to 110 ps
-at SS (the widest groups hold clock gate enables), and is already inside
-the row's sign-off.
+own mean arrival. The spread among a tile's port registers is 6 to 139 ps
+at SS in release 1.3 (the widest groups hold clock gates and the reset and
+scan inputs), and is already inside the row's sign-off.
 
 6 Supply and bumps
 ==================
@@ -241,7 +241,11 @@ row of commit 7d2ae57. Every tile position stays within 6.3 mV. On the row
 after ECO 1 (release 1.2, run E7) the worst top-cell node on VSS, at
 (89.6, 157.7) um beside three of the ECO's new cells in the west end,
 drops 15.3 mV at SS, against 12.6 mV before the ECO, and VDD 11.3 mV; the
-report names the switching cells nearest each rail's worst node.
+report names the switching cells nearest each rail's worst node. In
+release 1.3 (F14) the worst top-cell node of both rails lies beside the
+west end's bus repeater ``repeater_4555`` at (74.5, 150.1) um, 16.13 mV on
+VSS and 13.58 mV on VDD at SS, and every tile position stays under 0.91%
+of the supply.
 
 7 SRAM views
 ============
@@ -319,22 +323,22 @@ the row's north and south bands.
 =============
 
 The items below stand open for the integrator. No sign-off item is open:
-the tile, the release row and the row after ECO 1 passed their whole
-sign-off, and every own check passed on the row after ECO 1, in one ``make
-signoff`` of commit 4721c81 (release 1.2: runs R18, F12 and E7), and
-``tb/pending`` is empty. Each state names the run that gave it.
+the tile and the row passed their whole sign-off, with the goals of
+release 1.3, and every own check passed, in one ``make signoff`` of commit
+bfb38e5 (release 1.3: runs R20 and F14). ``tb/pending`` lists no item.
+Each state names the run that gave it.
 
 .. table:: Open items
 
    ==============================  ===================================================
    item                            state
    ==============================  ===================================================
-   row setup margin, func SS       +8.1 ps at sign-off (E7), +2.2 ps before ECO 1
-                                   (F10)
-   idle power                      13.30% of full load at SS, 11.18% at TT (E7 and
-                                   R18), within 15%
-   static drop                     worst 15.3 mV against 18.9 mV at SS (E7), at top
-                                   cells near ECO 1's new cells, section 6
+   row port skew, func SS          50.8 ps against 55.5 ps at sign-off (F14), set by
+                                   the early tap of the ``cong_in`` registers
+   idle power                      10.57% of full load at SS, 8.65% at TT (F14 and
+                                   R20), within 15% and the 12% aim
+   static drop                     worst 16.1 mV against 18.9 mV at SS (F14), at the
+                                   west end's bus repeaters, section 6
    ``COLLISIONS`` write amid       the testbench pins the result only where the
    collisions                      write neither floors nor saturates; the reference
                                    model covers the rest

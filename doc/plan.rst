@@ -158,33 +158,43 @@ The 192 congestion input registers (``u_cong_exchange.cong_in_q``) are the
 exception. Their inputs count from the same registers' mean clock, so the
 derates over the whole insertion stood between launch and capture, and in
 release 1.2 they took 1,119 hold buffers. They hang on a tap of their own,
-on the trunk net of the tile nearest them (tile 0), without the lag, which
-clocks them about 48 ps ahead of the mean at SS, inside the port
-registers' window of 5% of the period. Their inputs have some 400 ps of
-setup room in the 610 ps budget.
+on the trunk net of the tile nearest them (tile 0), behind delay cells
+that give them a lag of 112 ps at FF, 26 ps short of the other taps'. At
+SS that clocks them about 51 ps ahead of the row registers' mean, inside
+the port registers' window of 5% of the period (55.5 ps). Their inputs
+have some 400 ps of setup room in the 610 ps budget.
 
-The row's clock figures below are those of run T8 (the row flow of commit
-a726495 on the tile of the release run of commit 0e81abe, run record *T1 to
-T8: tile clock trunk and register lag*), on sign-off's parasitics. Arrivals
-are those of the capturing clock, derates included.
+The row's clock figures below are those of release 1.3 (run F14 on tile
+R20, run record *R20 and F14: release 1.3, commit bfb38e5*), on sign-off's
+parasitics. Arrivals are the mean of early and late arrival, from the port
+skew reports of ``make handoff``; skew, slack and the row registers' mean
+are sign-off's figures.
 
-.. table:: Row clock (run T8)
+.. table:: Row clock (release 1.3, run F14)
 
    ============================================  ==============  ==============
    figure                                        SS              FF
    ============================================  ==============  ==============
-   ``clk`` port to the tiles' clock pins (ps)    396.5 to 400.8  257.8 to 260.9
-   spread of the tiles' clock pins (ps)          4.3             3.1
-   ``clk`` port to the row registers, mean (ps)  665.1           413.7
-   sign-off clock skew / port skew (ps)          8.2 / 3.3       n/a
-   setup WNS, all three modes (ps)               +22.4           n/a
-   hold WNS, all three modes (ps)                n/a             +2.6
+   ``clk`` port to the tiles' clock pins (ps)    427.3 to 428.7  275.2 to 277.1
+   spread of the tiles' clock pins (ps)          1.4             1.9
+   ``clk`` port to the row registers, mean (ps)  668.0           416.7
+   ``clk`` port to the early-tap registers,      615.7           385.7
+   mean (ps)
+   sign-off clock skew / port skew (ps)          78.6 / 50.8     n/a / 27.3
+   setup WNS, all three modes (ps)               +15.3           n/a
+   hold WNS, all three modes (ps)                n/a             +9.2
    ============================================  ==============  ==============
 
 The trunk did not lower the insertion delay to the tiles, which its eight
 levels of ``BUFx12`` set at about 43 ps each at SS over the 850 um from the
-port to tile 7. Egress data and congestion inputs keep their hold buffers,
-because a later reference costs egress hold what it gives ingress.
+port to tile 7. Egress data keeps its hold margin without buffers, since
+its launch and reference both sit behind the trunk, and the congestion
+inputs keep about 600 hold buffers. A trial with ``clk`` on the north edge
+above the trunk's root (run T2 of the record *H1 to H5, K1 to K4, G1, G2,
+L1, T2: power and hold recovery runs*) cut the insertion to the tile pins
+from about 423 to 279 ps at SS (mean of early and late) and the row's hold
+buffers to 472, but left hold 0.1 ps under the goal on R20's views, and is
+not in release 1.3.
 
 2.2 Resets
 ----------

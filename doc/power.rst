@@ -117,8 +117,8 @@ instance of the netlist must have its line.
 4 Results
 =========
 
-Two runs of ``make power`` are reported, each followed by ``make
-sram-enables``.
+Three runs of ``make power`` are reported, each followed by ``make
+sram-enables``. P3 is the power run of release 1.3.
 
 .. table:: Power runs
 
@@ -130,13 +130,18 @@ sram-enables``.
    P2     tile and row rebuilt from the RTL of        export of 86e2d95 with the
           e5bf543 (``make tile-final`` and            RTL of e5bf543 and the power
           ``make row-gds``, final tile views)         scripts of 7f583f7
+   P3     row F14 after its post-route stage and      release run of bfb38e5
+          tile R20 of the release run of bfb38e5      (release 1.3)
+          (release 1.3)
    =====  ==========================================  ============================
 
 P1 reads the release run's ``build/tile/final.v`` (sha256 beginning
 1d223ff9) and ``build/row/final.v`` (807e941c), and ran in the working
 checkout. At TT it repeats the release
 record of 7d2ae57 to the last digit. P2 reads the rebuilt tile (32e5826e)
-and row (27f99cf6).
+and row (27f99cf6). P3 ran inside ``make signoff`` in the fresh clone of
+bfb38e5, on ``build/tile/final.v`` and ``build/eco/final.v``, with the
+second set of tile clock gates and the leakage recovery of both levels.
 
 4.1 Power by workload
 ---------------------
@@ -162,11 +167,20 @@ standard cells with the nets that the tiles and SRAMs drive into the row.
    P2   full       TT      98.20   27.84       126.04  40.00    166.04
    P2   partial    TT      38.45   8.38        46.83   12.58    59.41
    P2   idle       TT      11.91   1.90        13.81   0.00     13.81
+   P3   full       SS      76.73   18.77       95.50   40.00    135.50
+   P3   partial    SS      29.70   5.90        35.60   12.58    48.19
+   P3   idle       SS      8.46    1.63        10.09   0.00     10.09
+   P3   full       TT      94.82   23.37       118.19  40.00    158.19
+   P3   partial    TT      35.17   7.23        42.41   12.58    54.99
+   P3   idle       TT      8.33    1.89        10.22   0.00     10.22
    ===  =========  ======  ======  ==========  ======  =======  ========
 
 The row's full-load figure rose by 2.3 mW in P2 because its own rebuild
 placed more repeaters and hold buffers (40,971 driven nets against 38,269),
-which also raises the denominator of the idle share.
+which also raises the denominator of the idle share. In P3 the tiles' idle
+power fell by 2.85 mW against P2, from the second gate set, and the row's
+full-load figure by 3.86 mW. P3's row drives 33,124 nets against P2's
+40,971, with 675 hold buffers, and its LVT logic with slack is RVT.
 
 4.2 Judgement
 -------------
@@ -181,16 +195,25 @@ verdict is taken at SS, and the TT figures are a record.
    ===========================  ======  ========  ========  ========  ========
    idle std cell <= 15% of      P1      17.09%    FAIL      15.03%    FAIL
    full std cell                P2      13.03%    PASS      10.96%    PASS
+                                P3      10.57%    PASS      8.65%     PASS
    partial <= 40% of full       P1      38.34%    PASS      37.57%    PASS
                                 P2      36.64%    PASS      35.78%    PASS
-   no SRAM enable while idle    P1, P2  0         PASS      0         PASS
+                                P3      35.56%    PASS      34.76%    PASS
+   no SRAM enable while idle    P1 to   0         PASS      0         PASS
+                                P3
    ===========================  ======  ========  ========  ========  ========
 
 The idle share is higher at SS than at TT because leakage at 100 C is about
 ten times that at 25 C (2.48 mW against 0.25 mW idle in P2) while the
 dynamic power falls with the lower supply. P2 passes at SS with a margin of
 1.97 points (about 2.0 mW of idle power) but misses the 12% aim by 1.03
-points.
+points. P3 meets the aim with 1.43 points to spare, and ``make power``
+reports the aim beside the limit:
+
+::
+
+    PASS: idle std cell 10.090 mW is 10.57% of full std cell 95.496 mW (limit 15%)
+    PASS: idle std cell is 10.57% of full std cell (aim 12%)
 
 4.3 Breakdown of idle power
 ---------------------------
@@ -200,23 +223,23 @@ the whole row. Leakage covers every class and is given by flavour.
 
 .. table:: Idle power by class (mW)
 
-   ==========================================  ======  ======  ======  ======
-   class                                       P1 SS   P1 TT   P2 SS   P2 TT
-   ==========================================  ======  ======  ======  ======
-   row clock tree, with the SRAM clock gates   0.69    0.87    0.70    0.88
-   tile clock trees before the gates, and      5.32    6.69    4.27    5.38
+   ==========================================  ======  ======  ======  ======  ======  ======
+   class                                       P1 SS   P1 TT   P2 SS   P2 TT   P3 SS   P3 TT
+   ==========================================  ======  ======  ======  ======  ======  ======
+   row clock tree, with the SRAM clock gates   0.69    0.87    0.70    0.88    0.72    0.90
+   tile clock trees before the gates, and      5.32    6.69    4.27    5.38    3.84    4.83
    the gates
-   tile clock trees behind the gates           0.37    0.48    0.01    0.01
-   tile registers on the ungated clock         4.51    5.63    2.99    3.74
-   tile registers behind gates                 0.93    1.18    0.03    0.04
-   row registers                               0.76    0.95    0.78    0.98
-   tile combinational                          2.11    2.62    2.04    2.53
-   row combinational                           0.00    0.00    0.00    0.00
-   leakage RVT                                 0.48    0.04    0.49    0.04
-   leakage LVT                                 1.55    0.15    1.63    0.16
-   leakage SLVT                                0.49    0.08    0.36    0.06
-   standard cells                              17.22   18.67   13.30   13.81
-   ==========================================  ======  ======  ======  ======
+   tile clock trees behind the gates           0.37    0.48    0.01    0.01    0.02    0.02
+   tile registers on the ungated clock         4.51    5.63    2.99    3.74    1.76    2.18
+   tile registers behind gates                 0.93    1.18    0.03    0.04    0.04    0.05
+   row registers                               0.76    0.95    0.78    0.98    0.78    0.98
+   tile combinational                          2.11    2.62    2.04    2.53    0.86    1.05
+   row combinational                           0.00    0.00    0.00    0.00    0.00    0.00
+   leakage RVT                                 0.48    0.04    0.49    0.04    0.53    0.04
+   leakage LVT                                 1.55    0.15    1.63    0.16    1.29    0.13
+   leakage SLVT                                0.49    0.08    0.36    0.06    0.26    0.04
+   standard cells                              17.22   18.67   13.30   13.81   10.09   10.22
+   ==========================================  ======  ======  ======  ======  ======  ======
 
 In P1 the largest class was the tiles' ungated clock trees, which run to
 every register and clock gate not behind a gate, and the next was those
@@ -228,14 +251,14 @@ below from the netlists.
 
 .. table:: Clock structure of one tile
 
-   ================================  ======  ======
-   quantity                          P1      P2
-   ================================  ======  ======
-   clock gates                       162     172
-   registers behind gates            4,781   4,983
-   registers on the ungated clock    574     372
-   tree cells before the gates       111     71
-   ================================  ======  ======
+   ================================  ======  ======  ======
+   quantity                          P1      P2      P3
+   ================================  ======  ======  ======
+   clock gates                       162     172     181
+   registers behind gates            4,781   4,983   5,145
+   registers on the ungated clock    574     372     210
+   tree cells before the gates       111     71      64
+   ================================  ======  ======  ======
 
 The idle registers still on the ungated clock in P2, for eight tiles at SS,
 are led by the up-port selectors (0.89 mW, the flowlet prescaler and sweep),
@@ -244,6 +267,14 @@ the grant arbiters and credit counters (0.84 mW), the queue controls
 stage (0.22 mW). The row's registers are led by the register file
 (0.39 mW, 426 registers, loaded only by APB writes) and the congestion
 exchange (0.32 mW).
+
+In P3 the second gate set leaves 210 registers a tile on the ungated clock.
+For eight tiles at SS they are led by the grant arbiters (0.62 mW), the
+queue controls' kept accept and final outputs (0.45 mW), the accept stage
+(0.24 mW), the up-port selectors (0.22 mW, down from 0.89) and the egress
+controls (0.15 mW). The tile combinational class fell from 2.04 to 0.86 mW
+once the phase reached the starvation and request logic only through their
+gates' enables and the flowlet sweep stood still without valid entries.
 
 4.4 SRAM enables
 ----------------
@@ -268,25 +299,16 @@ totals, and no SRAM is clocked with its enable low.
 
 The following are open or were not done:
 
-* The 12% aim at SS is not met in P2 (13.03%). A second set of tile clock
-  gates is now in the RTL of 7567b64 (Lodgepole-XBAR specification, section
-  2.3): the flowlet sweep and prescaler, the port holds' input counts, the
-  grant arbiters' kept requests and the queue controls' SRAM write control,
-  with the phase taken out of the starvation and request logic. Its power
-  will be given in the run record of the release 1.3 power run. The queue
-  controls' kept accept and final outputs stay on the ungated clock because
-  their gates missed setup on the laid-out tile, and the register file's
-  configuration registers are still ungated.
-* LVT and SLVT leakage. At SS idle in P1 the tiles' 8,437 LVT cells each
-  leak 1.15 mW for eight tiles, their 482 SLVT cells each 0.49 mW, and the
-  row's 10,420 LVT buffers 0.40 mW, against 0.48 mW for all RVT cells. A
-  swap of LVT cells with slack to RVT is a flow matter and was not tried.
-* The tile combinational class toggles without traffic. It has been traced
-  to its nets on the release 1.2 power run at SS idle, where for eight tiles
-  the phase flop's fanout takes 1.580 mW of it and the flowlet sweep's entry
-  read mux 0.354 mW. The trace is kept in the run record
-  ``runs/release13_causes.rst``. The RTL changes above remove both causes,
-  and their effect on this class has not been measured.
+* The 12% aim at SS is met in P3 (10.57%). The queue controls' kept
+  accept and final outputs stay on the ungated clock because their gates
+  missed setup on the laid-out tile, and the register file's configuration
+  registers are still ungated (0.39 mW).
+* LVT leakage of the tiles. The leakage recovery takes LVT logic with slack
+  to RVT at both levels after routing. In the row it swapped 11,602 cells
+  and the row's LVT leakage at SS idle fell from 0.46 to 0.02 mW; in the
+  tile it keeps the 13,262 cells of the port logic, whose room at the
+  tile's pins the row does not yet give, so the tiles' LVT leakage stays at
+  about 1.27 mW for eight tiles (P3).
 * P2's row was built by the row flow of 86e2d95, before the row clock trunk
   of a726495. Its own final timing reads setup -23.2 ps at SS, which
   sign-off did not check. Sign-off's timing was run on the finished tile of
