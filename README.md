@@ -15,84 +15,76 @@ flow on its port through a flowlet table. The row is built as eight identical
 hardened tiles (`xbar_tile`) and a top (`xbar_row`) with the 16 SRAMs, the
 APB3 register block and the congestion exchange.
 
-![Routed row of release 1.2 (run E7): tiles, SRAMs, the row's own cells by kind, clock nets and M9 straps](runs/row_layout.png)
+![Routed row of release 1.3 (run F14): tiles, SRAMs, the row's own cells by kind, clock nets and M9 straps](runs/row_layout_f14.png)
 
-**Release 1.2 (commit 4721c81) is signed off: the row after ECO 1 is the
-row handed off.** ECO 1 makes revision 2 of the register block on the
-routed row of release 1.1 (commit 19c8df7): a write to `COLLISIONS`
-subtracts its data from the count instead of clearing it, and `ID` reads
-0x5842_0002 (`doc/interface.rst`, section 3.1). One `make signoff` in a
-fresh clone of commit 4721c81 gave `SIGNOFF PASS` for `xbar_tile` (run
-R18), `xbar_row` (the release row built again, run F12) and
-`xbar_row_eco1` (the row after ECO 1, run E7), and every own check passed
-on E7; `make handoff` then wrote E7's views. All three configurations
+**Release 1.3 (commit bfb38e5) is signed off, and its row is the row
+handed off.** It has the function of release 1.2, revision 2 of the
+register block (`doc/interface.rst`, section 3.1), now synthesized, placed
+and routed from `rtl/`, with less power and fewer hold buffers. One `make
+signoff` in a fresh clone of commit bfb38e5 gave `SIGNOFF PASS` for
+`xbar_tile` (run R20) and `xbar_row` (run F14), with the goals of release
+1.3 (setup at least +8.0 ps at func SS and hold at least +7.5 ps at FF in
+every mode, and no cell moved by the row's post-route stage). Every own
+check passed, and `make handoff` then wrote the views. Both configurations
 passed again with sign-off's release bars (`--release`) on that run's
-layouts, each figure equal to `runs/signoff.csv`.
-`runs/eco1_collisions.rst` records the ECO and the release run.
-
-Revision 2 is now in the mainline: `rtl/`, `tb/` and `model/` hold ECO 1's
-changes, and the row is synthesized, placed and routed from them. The
-mainline is the work towards release 1.3, the same function with less idle
-power and fewer hold buffers (`runs/release13_causes.rst`,
-`runs/release13_recovery.rst`). Release 1.3 is not declared yet. The run
-of `make signoff` of commit acdaf78 in a fresh clone met the power aim
-(idle 10.54% of full load at SS) and the row's hold buffer bound (651),
-and the row passed every sign-off check but `levels`, but the tile missed
-its hold goal at +6.7 ps against 7.5 ps. Commits 457831b and e6fc059 fix
-that in the tile's ECO stage, which trial K3 confirmed (+8.8 ps) on the
-tile alone; no `make signoff` has run on them. Each release is rebuilt
-from its own commit:
+layouts, each figure equal to `runs/signoff.csv`. Idle power is
+10.57% of full load at SS (release 1.2: 13.30%), and the row holds 675
+hold buffers (3,452). `runs/release_bfb38e5.rst` records the run with
+release 1.2 beside it, and `runs/release13_causes.rst` and
+`runs/release13_recovery.rst` the causes and the fixes. Each release is
+rebuilt from its own commit:
 
 | release | commit | contents | rebuilt by |
 |---|---|---|---|
 | 1.1 | 19c8df7 | revision 1 registers; tile R16, row F10 | `make signoff` in a fresh clone of 19c8df7 |
 | 1.2 | 4721c81 | release 1.1's routed row after ECO 1 (revision 2); tile R18, row E7 | `make signoff` in a fresh clone of 4721c81, which builds release 1.1's row and ECO 1 on it |
-| 1.3 | not yet | revision 2 from RTL, with power and hold recovery; last run acdaf78 (tile R19, row F13), tile hold open | `make signoff` in a fresh clone of its commit |
+| 1.3 | bfb38e5 | revision 2 from RTL, with power and hold recovery; tile R20, row F14 | `make signoff` in a fresh clone of bfb38e5 |
 
 ## Targets and results
 
 The figures below come from `make signoff` and `make handoff` in fresh
-clones of commit 19c8df7 (release 1.1: tile run R16, row run F10) and
-commit 4721c81 (release 1.2: tile run R18, release row F12, row after
-ECO 1 run E7), as listed in `runs/README.rst`; each release's own checks
-ran in its own run. Timing is sign-off's, setup at the slow corner (SS,
-0.63 V, 100 C) and hold at the fast corner, with 5% OCV. Power and drop
-are judged at SS, as the specification sets. The row handed off is that of
-release 1.2. The last column is the run of `make signoff` and `make
-handoff` of commit acdaf78 in a fresh clone (tile R19, row F13), towards
-release 1.3, which is not signed off.
+clones of commit 19c8df7 (release 1.1: tile run R16, row run F10), commit
+4721c81 (release 1.2: tile run R18, release row F12, row after ECO 1 run
+E7) and commit bfb38e5 (release 1.3: tile run R20, row run F14, the row
+after its post-route timing stage), as listed in `runs/README.rst`; each
+release's own checks ran in its own run. Timing is sign-off's, setup at
+the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with 5%
+OCV. Power and drop are judged at SS, as the specification sets. The row
+handed off is that of release 1.3.
 
-| target (specification) | limit | release 1.1 | release 1.2 (after ECO 1) | acdaf78, towards 1.3 | where |
+| target (specification) | limit | release 1.1 | release 1.2 (after ECO 1) | release 1.3 | where |
 |---|---|---|---|---|---|
-| core clock, tile, routed | 1111 ps | setup +9.8 ps, hold +7.8 ps | setup +9.8 ps, hold +7.8 ps | setup +12.8 ps, hold +6.7 ps (goal 7.5 ps missed; K3 on e6fc059: +10.2, +8.8 ps) | R16, R18, sign-off |
-| core clock, row, routed | 1111 ps | setup +2.2 ps, hold +10.3 ps | setup +8.1 ps, hold +10.3 ps | setup +13.9 ps, hold +10.2 ps | F10, E7, sign-off |
-| slew at the row | 320 ps | no pin over | no pin over | no pin over | F10, E7, sign-off |
-| core clock, flat row (both levels' netlists, sign-off's row extraction) | 1111 ps | setup +2.2 ps, hold +9.7 ps | setup +8.1 ps, hold +9.7 ps | setup +13.7 ps, hold +10.2 ps | `make flat-timing` |
-| ECO 1 cells added, removed, resized, moved | 300, 110, 20, 0 | n/a | 272, 98, 10, 0 | n/a (post-route stage: 7 added, 11,625 resized, 0 moved) | E7, sign-off `frozen` |
-| ECO 1 nets routed again | 650 | n/a | 579 | n/a (85) | E7, sign-off `frozen` |
+| core clock, tile, routed | 1111 ps | setup +9.8 ps, hold +7.8 ps | setup +9.8 ps, hold +7.8 ps | setup +10.2 ps, hold +8.8 ps | R16, R18, R20, sign-off |
+| core clock, row, routed | 1111 ps | setup +2.2 ps, hold +10.3 ps | setup +8.1 ps, hold +10.3 ps | setup +15.3 ps, hold +9.2 ps | F10, E7, F14, sign-off |
+| slew at the row | 320 ps | no pin over | no pin over | no pin over | F10, E7, F14, sign-off |
+| core clock, flat row (both levels' netlists, sign-off's row extraction) | 1111 ps | setup +2.2 ps, hold +9.7 ps | setup +8.1 ps, hold +9.7 ps | setup +15.0 ps, hold +9.2 ps | `make flat-timing` |
+| ECO 1 cells added, removed, resized, moved | 300, 110, 20, 0 | n/a | 272, 98, 10, 0 | n/a (post-route stage: 6 added, 11,602 resized, 0 moved) | E7, F14, sign-off `frozen` |
+| ECO 1 nets routed again | 650 | n/a | 579 | n/a (12) | E7, F14, sign-off `frozen` |
 | throughput per port, saturated minimum packets | 200 Gb/s | 220.4 Gb/s | 220.4 Gb/s | 220.4 Gb/s | bench `saturate` |
 | power workload delivered rate | 200 Gb/s offered | 198.4 Gb/s | 198.4 Gb/s | 198.4 Gb/s | bench `full` (queues still filling in the window) |
 | die area, tile / row | 9,825 / 157,540 um2 | 9,824.2 / 157,538.9 um2 | 9,824.2 / 157,538.9 um2 | 9,824.2 / 157,538.9 um2 | sign-off |
-| tile utilization after scan, tree and repair | 54% | 53.1% | 53.1% | 53.4% | R16, R18 |
+| tile utilization after scan, tree and repair | 54% | 53.1% | 53.1% | 53.2% | R16, R18, R20 |
 | channels between tiles | 10 um | 4.5 um | 4.5 um | 4.5 um | `make floorplan-metrics` |
-| SLVT share of instances | 25% | 0.9% of the tile, 0.8% of the row | 0.9% of the tile, 0.8% of the row (10 cells of the top) | 0.5% of the tile, 0.5% of the row (63 cells of the top) | `make floorplan-metrics` |
+| SLVT share of instances | 25% | 0.9% of the tile, 0.8% of the row | 0.9% of the tile, 0.8% of the row (10 cells of the top) | 0.5% of the tile, 0.5% of the row (none in the top) | `make floorplan-metrics` |
 | SRAM clocked or enabled while idle | never | 0 edges, 0 enables | 0 edges, 0 enables | 0 edges, 0 enables | bench `idle`, `make sram-enables` |
-| idle standard-cell power against full load (SS) | 15% | 13.29%; 11.18% at TT | 13.30% (13.24 of 99.60 mW); 11.18% at TT | 10.54% (10.09 of 95.73 mW), aim 12% met; 8.61% at TT | `make power` |
-| partial power against full load (SS) | 40% | 36.84%; 35.98% at TT | 36.84% (51.43 of 139.60 mW); 35.98% at TT | 35.52% (48.21 of 135.73 mW); 34.72% at TT | `make power` |
-| static IR drop at 1.25 times full load (SS) | 3% (18.9 mV) | 12.6 mV (VSS), 11.1 mV (VDD) at top cells; tiles at most 0.93% | 15.3 mV (VSS), 11.3 mV (VDD) at top cells; tiles at most 0.97% | 15.9 mV (VSS), 13.9 mV (VDD) at top cells; tiles at most 0.91% | `make ir-drop` |
+| idle standard-cell power against full load (SS) | 15% | 13.29%; 11.18% at TT | 13.30% (13.24 of 99.60 mW); 11.18% at TT | 10.57% (10.09 of 95.50 mW), aim 12% met; 8.65% at TT | `make power` |
+| partial power against full load (SS) | 40% | 36.84%; 35.98% at TT | 36.84% (51.43 of 139.60 mW); 35.98% at TT | 35.56% (48.19 of 135.50 mW); 34.76% at TT | `make power` |
+| static IR drop at 1.25 times full load (SS) | 3% (18.9 mV) | 12.6 mV (VSS), 11.1 mV (VDD) at top cells; tiles at most 0.93% | 15.3 mV (VSS), 11.3 mV (VDD) at top cells; tiles at most 0.97% | 16.1 mV (VSS), 13.6 mV (VDD) at top cells; tiles at most 0.91% | `make ir-drop` |
 | scan chains shift end to end | 34 chains | 34 of 34, 43,737 flops | 34 of 34, 43,737 flops | 34 of 34, 43,737 flops | `make scan-shift` |
 | control outputs known after reset (four states) | all | every control bit, five reset orders | every control bit, five reset orders | every control bit, five reset orders | `make reset-x` |
 | test coverage of the RTL (tile / row) | 90% lines and branches | 98.6%, 97.7% / 98.6%, 97.8% | 98.6%, 97.7% / 98.8%, 98.2% | 98.6%, 97.7% / 98.8%, 98.2% | sign-off |
 | mutants caught (tile / row) | 85% all, 70% control | 96.7%, 95% / 93.3%, 95% | 96.7%, 95% / 93.3%, 95% | 96.7%, 95% / 93.3%, 90% | sign-off |
-| bench runs together | 40 s | 24.1 s (`make bench`, commit 79dfd9e) | 31.1 s (`make eco-bench`, commit 9c3c4d0); 25.0 s in sign-off's bench check of E7 | 37.7 s (`make bench` on the second gate set with the kept accept and final output gates, before 7567b64, loaded machine) | bench |
-| placed instances | about 212,000 | 8 x 34,067 + 28,339 = 300,875 | 8 x 34,067 + 28,513 = 301,049 | 8 x 34,346 + 26,126 = 300,894 | sign-off |
-| row hold buffers (release 1.3 bound) | 1,000 | 3,452 | 3,452 | 651 | `make row-hold-buffers` |
-| tile hold buffers (release 1.3 bound: release 1.2's) | 1,775 | 1,775 | 1,775 | 1,808 (K3 on e6fc059: 1,481 and 54 ECO pads) | `make tile-hold-buffers`, run by hand on R19 |
+| bench runs together | 40 s | 24.1 s (`make bench`, commit 79dfd9e) | 31.1 s (`make eco-bench`, commit 9c3c4d0); 25.0 s in sign-off's bench check of E7 | 32.2 s in sign-off's bench check of F14 | bench |
+| placed instances | about 212,000 | 8 x 34,067 + 28,339 = 300,875 | 8 x 34,067 + 28,513 = 301,049 | 8 x 34,072 + 26,143 = 298,719 | sign-off |
+| row hold buffers (release 1.3 bound) | 1,000 | 3,452 | 3,452 | 675 | `make row-hold-buffers` |
+| tile hold buffers (release 1.3 bound: release 1.2's) | 1,775 | 1,775 | 1,775 | 1,481 (and 54 one-buffer pads of the ECO stage) | `make tile-hold-buffers` |
 
 The tile is about 1.36 times its planned 25,000 instances at the smallest
 flowlet table (16 entries), so its outline is about 99 um square rather
-than 88 um; the top places far more instances than the plan's 17,000, most
-of them hold buffers on the ingress, egress and congestion ports.
+than 88 um. The top places more instances than the plan's 17,000; in
+release 1.2 most of the excess were hold buffers on the ingress, egress and
+congestion ports, and in release 1.3 they are bus repeaters (5,189), port
+buffers (9,299) and repair buffers (6,796).
 
 ## Closed and open
 
@@ -139,28 +131,55 @@ Closed by ECO 1 (`runs/eco1_collisions.rst`):
   final views (commit 3b4a6e1), since in run E6 it had rebuilt the row on
   the early views.
 
+Closed by release 1.3 (`runs/release_bfb38e5.rst`,
+`runs/release13_recovery.rst`):
+
+- Revision 2 in the mainline: `rtl/`, `tb/` and `model/` equal release
+  1.2's patched sources byte for byte, and the row is built from them.
+- Idle power at SS: 10.57% of full load against the 12% aim (release 1.2:
+  13.30%), from the second set of tile clock gates at the causes that the
+  idle power trace found and the leakage recovery to RVT after routing.
+- Row hold buffers: 675 against the bound of 1,000 (release 1.2: 3,452),
+  from hold repair of missed ends only and the early tap of the congestion
+  input registers. The tile holds 1,481 (release 1.2: 1,775).
+- Sign-off goals of 8.0 ps setup and 7.5 ps hold in every mode at both
+  levels (R20: +10.2 and +8.8 ps; F14: +15.3 and +9.2 ps), and no cell moved
+  by the row's post-route stage, judged by sign-off's `goals` and `frozen`
+  checks.
+
 Open, none of them on `tb/pending`:
 
-- Release 1.3: the tile's hold at FF was +6.7 ps in the run of acdaf78
-  against the 7.5 ps goal, and its hold buffers 1,808 against 1,775. The
-  tile ECO's hold repair of commit 457831b and the 10 ps margin of e6fc059
-  gave +8.8 ps and 1,481 buffers in trial K3, on the tile alone; a `make
-  signoff` of a commit from e6fc059 on is the next step
-  (`runs/release13_recovery.rst`, section 7).
-- The designed offset of the tile's ingress flit registers and a shorter
-  clock insertion were not tried; the row's hold bound was met without
-  them.
-- The row's mutant survivors and the tile's two change only a clock
-  gate's enable or are argued equivalent (`doc/design_review.rst`,
-  section 2); the run of acdaf78 caught 90% of the row's control mutants
-  (release 1.2: 95%). Eight faults planted in the `COLLISIONS` logic
-  (`tests/cases/bench_bad_collisions_*.sed`, run by `make bench-bad`) each
-  fail the bench.
+- The row's port skew at func SS is 50.8 ps against sign-off's 55.5 ps
+  (F14; 44.4 ps in F13), set by the early tap of the congestion input
+  registers, which sit about 51 ps ahead of the row registers' mean.
+- Two trials did not go into release 1.3 (`runs/release13_recovery.rst`,
+  section 9). An early tap for the tile's ingress flit registers (K4) halved
+  the tile's hold buffers to 755, but its netlist left one track of global
+  route overflow, which the flow's check rejects. The row's `clk` pin above
+  the trunk's root (T2) cut the insertion to the tile pins from about 423
+  to 279 ps at SS (mean of early and late) and the row's hold buffers to
+  472 (on R19's views), but left hold at +7.4 ps against the 7.5 ps goal
+  on R20's views.
+- `make tile-hold-buffers` counts the `hold` cells of the hold repair only.
+  The tile ECO's 54 one-buffer pads (`eco_hold`) are outside it; with them
+  R20 holds 1,535, still under 1,775.
+- The tile's leakage recovery keeps the 13,262 cells of its port logic,
+  since the room at the tile's pins would come from a row built on that
+  tile's own views.
+- The row's control mutants are caught at 90% (release 1.2: 95%, bar 70%).
+  Mutant 114 inverts bit 1 of the flowlet prescaler's upper count, which
+  moves only the ticks of time units of 64 cycles or more, and no run of the
+  locked bench sets one (`doc/design_review.rst`, section 2.3). The other
+  survivors and the tile's two change only a clock gate's enable or are
+  argued equivalent (`doc/design_review.rst`, section 2). Eight faults
+  planted in the `COLLISIONS` logic (`tests/cases/bench_bad_collisions_*.sed`,
+  run by `make bench-bad`) each fail the bench.
 - The bench pins the count after a `COLLISIONS` write that arrives amid
   collisions only where the write neither floors nor saturates; those two
   cases are checked in the reference model only.
-- The worst top-cell drop is 15.9 mV (VSS) at SS beside the west end's bus
-  repeaters, against 18.9 mV (release 1.2: 15.3 mV beside ECO 1's cells).
+- The worst top-cell drop is 16.1 mV (VSS) at SS beside the west end's bus
+  repeater `repeater_4555`, against 18.9 mV (release 1.2: 15.3 mV beside
+  ECO 1's cells).
 - The SRAM has a typical view only; glitch power, SRAM leakage and the drop
   inside the SRAMs are not judged.
 
