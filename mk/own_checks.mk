@@ -231,16 +231,17 @@ tile-hold-buffers: scripts/row_hold_buffers.py
 	@$(call row_hold_buffers,$(BUILD)/tile/final.v,$(BUILD)/tile/final.def,$(HOLD_LEFS)) --max $(TILE_HOLD_MAX) \
 	    | tee -a $(HOLD_DIR)/tile_hold_buffers.rpt; exit $${PIPESTATUS[0]}
 
-# The bad netlist carries an attribute line, and its DEF lacks hold2. Each
-# must stop the count, as must a missing netlist.
+# The bad netlist carries an attribute line, and its DEF lacks hold2 and
+# the ECO pad eco_hold2. Each must stop the count, as must a missing netlist.
 HOLD_BAD := tests/cases/row_hold_buffers_bad
 
 row-hold-buffers-bad: scripts/row_hold_buffers.py $(HOLD_BAD).v $(HOLD_BAD).def
 	@rm -rf $(HOLD_DIR)/bad; mkdir -p $(HOLD_DIR)/bad
 	@sed '/(\* keep \*)/d' $(HOLD_BAD).v > $(HOLD_DIR)/bad/plain.v
 	@cmp -s $(HOLD_BAD).v $(HOLD_DIR)/bad/plain.v && { echo "$(HOLD_BAD).v has no attribute line"; exit 1; } || true
+	@sed 's/hold2/eco_hold2/' $(HOLD_DIR)/bad/plain.v > $(HOLD_DIR)/bad/pad.v
 	@for case in "$(HOLD_BAD).v:unparsed text '\* keep" "$(HOLD_DIR)/bad/plain.v:hold2 of the netlist is not in" \
-	        "$(HOLD_DIR)/bad/absent.v:absent.v is missing"; do \
+	        "$(HOLD_DIR)/bad/pad.v:eco_hold2 of the netlist is not in" "$(HOLD_DIR)/bad/absent.v:absent.v is missing"; do \
 	    netlist=$${case%%:*}; expect=$${case#*:}; \
 	    $(call row_hold_buffers,$$netlist,$(HOLD_BAD).def,$(HOLD_LEFS)) > $(HOLD_DIR)/bad/run.log 2>&1; status=$$?; \
 	    cat $(HOLD_DIR)/bad/run.log; \
@@ -254,7 +255,7 @@ row-hold-buffers-bad: scripts/row_hold_buffers.py $(HOLD_BAD).v $(HOLD_BAD).def
 	cat $(HOLD_DIR)/bad/max.log; \
 	[ $$status -eq 1 ] && grep -q "^FAIL: .* hold buffers in xbar_row (at most 1)" $(HOLD_DIR)/bad/max.log || \
 	    { echo "row_hold_buffers did not fail a count over its bound (exit $$status)"; exit 1; }
-	@echo "row_hold_buffers stopped on the attribute line, the buffer missing from the DEF and the missing netlist, and failed a count over its bound"
+	@echo "row_hold_buffers stopped on the attribute line, the buffer and the ECO pad missing from the DEF and the missing netlist, and failed a count over its bound"
 
 # ----------------------------------------------------------------------------
 # Gated registers of a tile

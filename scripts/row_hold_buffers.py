@@ -4,8 +4,9 @@
 # ============================================================================
 """Count the hold buffers of a routed row by the endpoint that each drives.
 
-Each buffer named holdN is followed through the buffers after it to the
-pins that end its chain, and counted once, under the class of those pins.
+Each buffer named holdN, or eco_holdN for the one-buffer pads of the
+tile's ECO stage, is followed through the buffers after it to the pins
+that end its chain, and counted once, under the class of those pins.
 Exit 0 with the table printed, 2 when an input is missing or has a line
 that cannot be read, when the netlist and DEF disagree on the buffers, or
 when the classes do not add up to the count."""
@@ -15,7 +16,7 @@ import os
 import re
 import sys
 
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^(eco_)?hold\d+$")
 BUFFER_MASTER = re.compile(r"^(BUF|HB)")
 REGISTER_MASTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 CLOCK_GATE_MASTER = re.compile(r"^ICG")

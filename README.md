@@ -32,7 +32,8 @@ layouts, each figure equal to `runs/signoff.csv`. Idle power is
 hold buffers (3,452). `runs/release_bfb38e5.rst` records the run with
 release 1.2 beside it, and `runs/release13_causes.rst` and
 `runs/release13_recovery.rst` the causes and the fixes. Each release is
-rebuilt from its own commit:
+rebuilt from its own commit. The mainline after bfb38e5 adds the records
+of release 1.3 and counts the tile ECO's pads as hold buffers:
 
 | release | commit | contents | rebuilt by |
 |---|---|---|---|
@@ -77,7 +78,7 @@ handed off is that of release 1.3.
 | bench runs together | 40 s | 24.1 s (`make bench`, commit 79dfd9e) | 31.1 s (`make eco-bench`, commit 9c3c4d0); 25.0 s in sign-off's bench check of E7 | 32.2 s in sign-off's bench check of F14 | bench |
 | placed instances | about 212,000 | 8 x 34,067 + 28,339 = 300,875 | 8 x 34,067 + 28,513 = 301,049 | 8 x 34,072 + 26,143 = 298,719 | sign-off |
 | row hold buffers (release 1.3 bound) | 1,000 | 3,452 | 3,452 | 675 | `make row-hold-buffers` |
-| tile hold buffers (release 1.3 bound: release 1.2's) | 1,775 | 1,775 | 1,775 | 1,481 (and 54 one-buffer pads of the ECO stage) | `make tile-hold-buffers` |
+| tile hold buffers (release 1.3 bound: release 1.2's) | 1,775 | 1,775 | 1,775 | 1,481 in the release's count, 1,535 with the ECO stage's 54 pads | `make tile-hold-buffers` |
 
 The tile is about 1.36 times its planned 25,000 instances at the smallest
 flowlet table (16 entries), so its outline is about 99 um square rather
@@ -141,11 +142,18 @@ Closed by release 1.3 (`runs/release_bfb38e5.rst`,
   idle power trace found and the leakage recovery to RVT after routing.
 - Row hold buffers: 675 against the bound of 1,000 (release 1.2: 3,452),
   from hold repair of missed ends only and the early tap of the congestion
-  input registers. The tile holds 1,481 (release 1.2: 1,775).
+  input registers. The tile holds 1,481 hold cells and 54 ECO pads
+  (release 1.2: 1,775).
 - Sign-off goals of 8.0 ps setup and 7.5 ps hold in every mode at both
   levels (R20: +10.2 and +8.8 ps; F14: +15.3 and +9.2 ps), and no cell moved
   by the row's post-route stage, judged by sign-off's `goals` and `frozen`
   checks.
+- After the release, the hold buffer count of the tile: in release 1.3
+  `make tile-hold-buffers` counted the `hold` cells of the hold repair
+  only, and left out the tile ECO's 54 one-buffer pads (`eco_hold`). The
+  script counts those pads too since, and reads 1,535 on R20, still under
+  1,775; `make row-hold-buffers-bad` shows it stopping on a pad missing
+  from the DEF.
 
 Open, none of them on `tb/pending`:
 
@@ -160,9 +168,6 @@ Open, none of them on `tb/pending`:
   to 279 ps at SS (mean of early and late) and the row's hold buffers to
   472 (on R19's views), but left hold at +7.4 ps against the 7.5 ps goal
   on R20's views.
-- `make tile-hold-buffers` counts the `hold` cells of the hold repair only.
-  The tile ECO's 54 one-buffer pads (`eco_hold`) are outside it; with them
-  R20 holds 1,535, still under 1,775.
 - The tile's leakage recovery keeps the 13,262 cells of its port logic,
   since the room at the tile's pins would come from a row built on that
   tile's own views.
