@@ -20,7 +20,20 @@ set test_clocking [expr {$sdc_mode in {shift capture}}]
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-set clk_period [expr {$test_clocking ? 10000 : 1111}]
+# The core period in ps is the grade's: 1111 (900 MHz) unless PERIOD_PS
+# names another, as the 1.0 GHz grade's sign-off and the layout flow do
+# (1000). Shift, capture and pclk run at 100 MHz in every grade.
+if {[info exists ::PERIOD_PS]} {
+    set core_period $::PERIOD_PS
+} elseif {[info exists ::env(PERIOD_PS)]} {
+    set core_period $::env(PERIOD_PS)
+} else {
+    set core_period 1111
+}
+if {![string is integer -strict $core_period] || $core_period < 800 || $core_period > 1111} {
+    error "xbar_row.sdc: PERIOD_PS '$core_period' is not a period in ps from 800 to 1111"
+}
+set clk_period [expr {$test_clocking ? 10000 : $core_period}]
 
 create_clock -name clk  -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000       [get_ports pclk]
@@ -125,11 +138,12 @@ if {$test_clocking} {
     set_input_delay  {*}$clk_outside -max 4000 $clk_inputs
     set_output_delay {*}$clk_outside -max 4000 $clk_outputs
 } else {
-    # congestion levels of the other rows, 84 ps of wire
-    set_input_delay  {*}$clk_outside -max 610 $cong_inputs
-    # ingress and egress link partners
-    set_input_delay  {*}$clk_outside -max 500 $link_inputs
-    set_output_delay {*}$clk_outside -max 555 $link_outputs
+    # Shares of the period, rounded up to the ps (doc/plan.rst, section 12):
+    # congestion levels of the other rows 54.9% (84 ps of wire at 900 MHz)
+    set_input_delay  {*}$clk_outside -max [expr {int(ceil($core_period * 0.549))}] $cong_inputs
+    # ingress and egress link partners, 45% in and 50% out
+    set_input_delay  {*}$clk_outside -max [expr {int(ceil($core_period * 0.45))}] $link_inputs
+    set_output_delay {*}$clk_outside -max [expr {int(ceil($core_period * 0.50))}] $link_outputs
     # Scan pins are static in functional mode, held by the chip's test
     # controller, and scan_en deselects every chain. They are timed from the
     # clock edge here, 10 ps after it, and at 100 MHz in shift and capture.

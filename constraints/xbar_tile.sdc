@@ -20,7 +20,20 @@ set test_clocking [expr {$sdc_mode in {shift capture}}]
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-set clk_period [expr {$test_clocking ? 10000 : 1111}]
+# The core period in ps is the grade's: 1111 (900 MHz) unless PERIOD_PS
+# names another, as the 1.0 GHz grade's sign-off and the layout flow do
+# (1000). Shift and capture run at 100 MHz in every grade.
+if {[info exists ::PERIOD_PS]} {
+    set core_period $::PERIOD_PS
+} elseif {[info exists ::env(PERIOD_PS)]} {
+    set core_period $::env(PERIOD_PS)
+} else {
+    set core_period 1111
+}
+if {![string is integer -strict $core_period] || $core_period < 800 || $core_period > 1111} {
+    error "xbar_tile.sdc: PERIOD_PS '$core_period' is not a period in ps from 800 to 1111"
+}
+set clk_period [expr {$test_clocking ? 10000 : $core_period}]
 
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -97,22 +110,30 @@ if {$test_clocking} {
     set_output_delay {*}$outside -max 4000 $every_output
     set_output_delay {*}$outside -min 0    $every_output
 } else {
-    # allocator: 1111 - 30 uncertainty - 420 for the tile's capture half
-    set_input_delay  {*}$outside -max 661 $alloc_inputs
-    # allocator: 1111 - 30 uncertainty - 150 for the receiving tile's launch
-    set_output_delay {*}$outside -max 931 $alloc_outputs
-    # ingress: 500 outside the row, 100 top buffer and wire
-    set_input_delay  {*}$outside -max 600 $ingress_inputs
-    # ingress and egress links: 555 outside the row, 100 top wire and buffer
-    set_output_delay {*}$outside -max 655 $link_outputs
-    # SRAM read data (240 clock to Q derated, 120 wire), config and congestion registers
-    set_input_delay  {*}$outside -max 661 $top_inputs
+    # Budgets follow the period (doc/plan.rst, section 12). The row's link
+    # budgets are 45% of the period in and 50% out, rounded up to the ps,
+    # and the row's top buffer and wire take 100 ps of each. The allocator's
+    # half-iterations and the top's register paths leave the tile a fixed
+    # share, and the top's wire between tiles the rest.
+    set row_link_in  [expr {int(ceil($core_period * 0.45))}]
+    set row_link_out [expr {int(ceil($core_period * 0.50))}]
+    # allocator: period - 30 uncertainty - 420 for the tile's capture half
+    set_input_delay  {*}$outside -max [expr {$core_period - 450}] $alloc_inputs
+    # allocator: period - 30 uncertainty - 150 for the receiving tile's launch
+    set_output_delay {*}$outside -max [expr {$core_period - 180}] $alloc_outputs
+    # ingress: the row's input budget outside the row, 100 top buffer and wire
+    set_input_delay  {*}$outside -max [expr {$row_link_in + 100}] $ingress_inputs
+    # ingress and egress links: the row's output budget, 100 top wire and buffer
+    set_output_delay {*}$outside -max [expr {$row_link_out + 100}] $link_outputs
+    # SRAM read data (240 clock to Q derated, 120 wire), config and congestion
+    # registers: the tile keeps 420, as for the allocator
+    set_input_delay  {*}$outside -max [expr {$core_period - 450}] $top_inputs
     # SRAM pins (300 wire and setup), status and congestion registers in the top
-    set_output_delay {*}$outside -max 661 $top_outputs
+    set_output_delay {*}$outside -max [expr {$core_period - 450}] $top_outputs
     # reset and test controls: top register and repeated wire
-    set_input_delay  {*}$outside -max 661 $control_inputs
+    set_input_delay  {*}$outside -max [expr {$core_period - 450}] $control_inputs
     # scan outputs: top wire to the next chain or port
-    set_output_delay {*}$outside -max 661 $scan_outputs
+    set_output_delay {*}$outside -max [expr {$core_period - 450}] $scan_outputs
     # tile_id: a static strap that the top ties to the tile's index beside
     # its pins; 50 covers the tie cell and wire. A false path would leave it
     # unbounded, and case analysis would time one copy only.

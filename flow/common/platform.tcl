@@ -11,6 +11,16 @@ set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 
 # ----------------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------------
+# The constraints take the core period from PERIOD_PS. Synthesis and layout
+# close at the 1.0 GHz grade, which also meets 900 MHz on the same layout.
+# A session that times the 900 MHz grade sets GRADE_PERIOD_PS to 1111.
+if {![info exists ::PERIOD_PS]} {
+    set ::PERIOD_PS [expr {[info exists ::env(GRADE_PERIOD_PS)] ? $::env(GRADE_PERIOD_PS) : 1000}]
+}
+
+# ----------------------------------------------------------------------------
 # Threshold flavours
 # ----------------------------------------------------------------------------
 # RVT and LVT, RVT read first. SLVT comes in only where a run needs it

@@ -10,7 +10,7 @@ proc capture_arrival {endpoint pin corner} {
     set arrival ""
     foreach line [split $text "\n"] {
         if {[string first " $pin " $line] >= 0 && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+\^} $line -> delay time]} {
-            set arrival [format %.1f [expr {$time - 1111.0}]]
+            set arrival [format %.1f [expr {$time - double($::PERIOD_PS)}]]
         }
     }
     return $arrival
