@@ -138,7 +138,7 @@ if {$test_clocking} {
     set_input_delay  {*}$clk_outside -max 4000 $clk_inputs
     set_output_delay {*}$clk_outside -max 4000 $clk_outputs
 } else {
-    # Shares of the period, rounded up to the ps (doc/plan.rst, section 12):
+    # Shares of the period, rounded up to the ps (doc/plan.rst, section 11):
     # congestion levels of the other rows 54.9% (84 ps of wire at 900 MHz)
     set_input_delay  {*}$clk_outside -max [expr {int(ceil($core_period * 0.549))}] $cong_inputs
     # ingress and egress link partners, 45% in and 50% out

@@ -9,6 +9,8 @@
 # about 1 ns of gates at SS, which the routed row's wires then took 220 ps
 # past the clock (ECO 1, runs/eco1_collisions.rst). Asked for in 700 ps,
 # synthesis builds a wider network that meets the clock on the row's
-# placement. Sign-off times the registers at the full period of the row's
+# placement. The limit keeps that share (63%) of the grade's period, 630 ps
+# at 1.0 GHz. Sign-off times the registers at the full period of the row's
 # constraints.
-set_max_delay 700 -to [get_cells {u_reg_file.collisions*}]
+set collisions_limit [expr {[info exists ::PERIOD_PS] ? round(0.63 * $::PERIOD_PS) : 700}]
+set_max_delay $collisions_limit -to [get_cells {u_reg_file.collisions*}]

@@ -110,7 +110,7 @@ if {$test_clocking} {
     set_output_delay {*}$outside -max 4000 $every_output
     set_output_delay {*}$outside -min 0    $every_output
 } else {
-    # Budgets follow the period (doc/plan.rst, section 12). The row's link
+    # Budgets follow the period (doc/plan.rst, section 11). The row's link
     # budgets are 45% of the period in and 50% out, rounded up to the ps,
     # and the row's top buffer and wire take 100 ps of each. The allocator's
     # half-iterations and the top's register paths leave the tile a fixed

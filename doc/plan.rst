@@ -977,3 +977,102 @@ routed row moves, which sign-off's ``[frozen]`` table against the routed
 row checks. A later functional ECO names its patches, the registers whose
 next state they change, its sign-off configuration and its frozen table in
 ``ECO_PATCHES``, ``ECO_REGISTERS``, ``ECO_CONFIG`` and ``ECO_FROZEN``.
+
+11 The 1.0 GHz grade
+====================
+
+The row has a second speed grade, with ``clk`` at 1.0 GHz (1.000 ns), on
+the same outlines, pin plan and function. One layout of each level is built
+and closed at 1.000 ns and signed off at both grades: at 900 MHz against the
+limits of sections 1 to 8, and at 1.0 GHz against the limits below. The
+constraints take the core period from ``PERIOD_PS`` (1111 by default, 1000
+for this grade), and every port budget of the row and the tile follows from
+it.
+
+11.1 Clocks and corners
+-----------------------
+
+The grade changes only the functional period of ``clk``. The table lists
+the grade's clocks and analysis conditions.
+
+.. table:: Clocks of the 1.0 GHz grade
+
+   ===========================  ===============================================
+   item                         value
+   ===========================  ===============================================
+   ``clk``, func                1.000 ns
+   ``clk``, shift and capture   10 ns (100 MHz)
+   ``pclk``                     10 ns (100 MHz), asynchronous to ``clk``
+   uncertainty                  30 ps setup, 8 ps hold
+   setup                        SS, 0.63 V, 100 C, 5% OCV
+   hold                         FF, 5% OCV, in every mode
+   ===========================  ===============================================
+
+11.2 Port budgets
+-----------------
+
+The row's port budgets keep the shares of the period that they have at
+900 MHz, rounded up to the picosecond, and count from the mean clock
+arrival at the registers.
+
+.. table:: Row port budgets (func)
+
+   ==============================  =======  ===============  ===============
+   ports                           share    900 MHz (ps)     1.0 GHz (ps)
+   ==============================  =======  ===============  ===============
+   ingress inputs                  45%      500              450
+   ``cong_in``                     54.9%    610              549
+   ingress, egress and             50%      556              500
+   ``cong_out`` outputs
+   APB, each way                   n/a      4000             4000
+   scan ports, shift and capture   n/a      4000             4000
+   ==============================  =======  ===============  ===============
+
+The tile's budgets are derived again from the row. The half-iteration of
+section 8 keeps its parts, so that at 1.000 ns its slack falls from 131 ps
+to 20 ps, and the allocator buses keep 150 ps for the launching tile and
+420 ps for the capturing one. The top's register paths into and out of the
+tile keep the tile's 420 ps as well. The link ports keep the row's budget
+plus 100 ps for the top's buffer and wire.
+
+.. table:: Tile port budgets (func)
+
+   ==============================  ==================  ===========  ===========
+   tile ports                      rule                900 MHz      1.0 GHz
+                                                       (ps)         (ps)
+   ==============================  ==================  ===========  ===========
+   allocator inputs                period - 450        661          550
+   allocator outputs               period - 180        931          820
+   ``ing_desc_*``, ``ing_flit_*``  row input + 100     600          550
+   and ``egr_credit``
+   ``ing_desc_ready``,             row output + 100    656          600
+   ``ing_grant_*``, ``egr_*``
+   SRAM, config, congestion and    period - 450        661          550
+   status ports, resets, scan
+   ``tile_id``                     fixed               50           50
+   ==============================  ==================  ===========  ===========
+
+11.3 Power, drop and throughput
+-------------------------------
+
+Power at this grade comes from the bench's idle, partial and full
+workloads run at 1.000 ns (``+period_ns=1.0``) on the routed netlists. Each
+SRAM is taken as 2.78 mW at full load, the 2.5 mW of section 7 scaled with
+the access rate. The limits are those of the 900 MHz grade, judged at SS:
+idle standard-cell power at most 15% of full load (aim 12%), partial load
+at most 40%, no SRAM clocked or enabled while idle, and static drop at most
+3% of the supply on each rail at 1.25 times this grade's full load, at
+every tile position. Saturated minimum-size packets must be delivered at
+200 Gb/s or more per port with the bench at 1.000 ns.
+
+11.4 Goals
+----------
+
+The goals of release 1.3 hold at both grades and both levels: sign-off
+setup slack at least +8.0 ps at func SS and hold slack at least +7.5 ps at
+FF in every mode. The tile stays within 9,825 um2 and 54% utilization after
+scan, the tree, repair and ECO, the row within 157,540 um2 with channels of
+at most 10 um, and SLVT cells stay at most 25% of the instances at each
+level. The port registers must lie within 5% of the period of their mean
+clock arrival, which is 50 ps at 1.000 ns. The row holds at most 1,000 hold
+buffers and the tile at most 1,775.

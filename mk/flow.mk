@@ -226,9 +226,12 @@ tile-final: tile-eco tile-gds tile-views
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-# Sign-off times the finished tile, and the ECO stage edits it on those
-# parasitics into the final one. sign-off exits 1 while timing fails, which
-# is what the ECO is for, so only its reports decide.
+# Sign-off extracts and times the finished tile at the grade that the flow
+# closes (1.0 GHz), and the ECO stage edits it on those parasitics into the
+# final one. The rest of sign-off's timing group (clocks, constraints,
+# exceptions) takes some 18 minutes more and judges nothing the ECO reads.
+# sign-off exits 1 while timing fails, which is what the ECO is for, so only
+# its reports decide.
 TILE_SIGNOFF_DIR ?= $(BUILD)/signoff/xbar_tile_finished
 export TILE_SIGNOFF_DIR
 
@@ -239,9 +242,9 @@ TILE_PORT_ROOM ?=
 export TILE_PORT_ROOM
 
 $(TILE_SIGNOFF_DIR)/parasitics/SS.spef $(TILE_SIGNOFF_DIR)/parasitics/FF.spef &: \
-        $(TILE_DIR)/finished.def signoff/xbar_tile.toml $(TILE_SDC)
+        $(TILE_DIR)/finished.def signoff/xbar_tile_1000.toml signoff/xbar_tile_1000.limits.toml $(TILE_SDC)
 	@mkdir -p $(TILE_LOGS)
-	@signoff run signoff/xbar_tile.toml -D tile=$(TILE_DIR) -D layout=finished --only timing --out $(TILE_SIGNOFF_DIR) -j 4 \
+	@signoff run signoff/xbar_tile_1000.toml -D tile=$(TILE_DIR) -D layout=finished --only parasitics,slack --out $(TILE_SIGNOFF_DIR) -j 4 \
 	    > $(TILE_LOGS)/eco_signoff.log 2>&1; status=$$?; \
 	tail -3 $(TILE_LOGS)/eco_signoff.log; \
 	if [ $$status -gt 1 ]; then echo "sign-off of the finished tile stopped: $(TILE_LOGS)/eco_signoff.log"; exit 1; fi

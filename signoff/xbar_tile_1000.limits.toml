@@ -1,5 +1,5 @@
 # xbar_tile at the 1.0 GHz grade: limits from the Lodgepole-XBAR
-# specification's grade (doc/plan.rst, section 12), on the same outline as
+# specification's grade (doc/plan.rst, section 11), on the same outline as
 # the 900 MHz sign-off of signoff/xbar_tile.limits.toml
 kind = "block"
 kit = "asap7"

@@ -61,7 +61,7 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------------
-# Port budgets of the tile at 1.000 ns, from the row's (doc/plan.rst, section 12)
+# Port budgets of the tile at 1.000 ns, from the row's (doc/plan.rst, section 11)
 # ----------------------------------------------------------------------------
 [[timing.port]]
 name      = ["*"]
