@@ -5,13 +5,14 @@
 .PHONY: flat-timing flat-timing-bad floorplan-metrics floorplan-metrics-bad ir-drop ir-drop-bad \
         row-hold-buffers row-hold-buffers-bad tile-hold-buffers
 
-# The judged row, OWN_ROW and OWN_ROW_SIGNOFF, is set in handoff.mk.
+# The judged row, OWN_ROW and OWN_ROW_SIGNOFF, is set in handoff.mk, and the
+# grade in grade.mk.
 OWN_COMMIT = $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow scripts constraints mk tools || echo ' with edits')
 
 # ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
-FLAT_DIR          := $(BUILD)/flat
+FLAT_DIR          := $(BUILD)/flat$(GRADE_SUFFIX)
 FLAT_MODES        := func shift capture
 FLAT_CORNERS      := SS FF
 FLAT_ROW_NETLIST  := $(OWN_ROW)/final.v
@@ -23,7 +24,8 @@ FLAT_FILES        := flow/flat/timing.tcl flow/flat/common.tcl scripts/flat_timi
 # The row's wires are timed on sign-off's own extraction, and each session is
 # held to sign-off's worst paths of its mode and corner. The router's
 # extraction (FLAT_ROW_EXTRACTION=router) reads long wires up to 50 ps
-# faster, so it is timed without that comparison.
+# faster, so it is timed without that comparison. Each grade is held to its
+# own sign-off of the row.
 FLAT_SIGNOFF_DIR    ?= $(OWN_ROW_SIGNOFF)
 FLAT_ROW_EXTRACTION ?= signoff
 ifeq ($(FLAT_ROW_EXTRACTION),signoff)
@@ -40,7 +42,7 @@ endif
 
 # flat_session FOLDER MODE CORNER SDC TILE_SPEFS ROW_SPEF COMPARE: one session, logged in FOLDER
 define flat_session
-mkdir -p $(1) && FLAT_DIR=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(4) FLAT_TILE_SPEFS="$(5)" \
+mkdir -p $(1) && $(GRADE_ENV) FLAT_DIR=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(4) FLAT_TILE_SPEFS="$(5)" \
     FLAT_ROW_NETLIST=$(FLAT_ROW_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_ROW_SPEF=$(6) \
     FLAT_COMPARE=$(7) FLAT_THREADS=$(FLAT_THREADS) $(PNR) $(FLAT_PNR_FLAGS) flow/flat/timing.tcl > $(1)/session.log 2>&1
 endef
@@ -60,32 +62,40 @@ flat-timing: $(FLAT_FILES)
 	        fi; \
 	    done; \
 	done
-	@echo "make flat-timing at $(OWN_COMMIT), row $(OWN_ROW), row extraction $(FLAT_ROW_EXTRACTION)" > $(FLAT_DIR)/flat_timing.rpt
+	@echo "make flat-timing at $(OWN_COMMIT), grade $(GRADE) ($(GRADE_PERIOD_PS) ps), row $(OWN_ROW)," \
+	    "row extraction $(FLAT_ROW_EXTRACTION)" > $(FLAT_DIR)/flat_timing.rpt
 	@$(PYTHON) scripts/flat_timing.py --dir $(FLAT_DIR)/sessions --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
-	    $(FLAT_VERDICT_FLAGS) | tee -a $(FLAT_DIR)/flat_timing.rpt; exit $${PIPESTATUS[0]}
+	    --period-ps $(GRADE_PERIOD_PS) $(FLAT_VERDICT_FLAGS) | tee -a $(FLAT_DIR)/flat_timing.rpt; exit $${PIPESTATUS[0]}
 
-# Three bad inputs: clk timed 300 ps short must fail the allocator paths,
-# and a tile copy without its parasitics or sign-off's table missing must end
-# the session before timing.
+# Four bad inputs: clk timed 300 ps short must fail the allocator paths,
+# and the same session must be refused as a verdict of the other grade. A
+# tile copy without its parasitics or sign-off's table missing must end the
+# session before timing.
 FLAT_SS_SPEF    := $(FLAT_SIGNOFF_DIR)/parasitics/SS.spef
 FLAT_SS_COMPARE := $(FLAT_SIGNOFF_DIR)/timing/func/SS/sta.tsv
+FLAT_BAD_PERIOD := $(if $(filter 1111,$(GRADE_PERIOD_PS)),1000,1111)
 
 flat-timing-bad: $(FLAT_FILES) tests/cases/flat_timing_bad.sdc
 	@rm -rf $(FLAT_DIR)/bad
 	@$(call flat_session,$(FLAT_DIR)/bad/tight/func_SS,func,SS,tests/cases/flat_timing_bad.sdc,$(FLAT_TILE_SPEFS),$(FLAT_SS_SPEF),) \
 	    || { tail -5 $(FLAT_DIR)/bad/tight/func_SS/session.log; echo "the tight session did not finish"; exit 1; }
 	@if $(PYTHON) scripts/flat_timing.py --dir $(FLAT_DIR)/bad/tight --modes func --corners SS \
-	        > $(FLAT_DIR)/bad/tight.log 2>&1; then \
+	        --period-ps $(GRADE_PERIOD_PS) > $(FLAT_DIR)/bad/tight.log 2>&1; then \
 	    cat $(FLAT_DIR)/bad/tight.log; echo "flat timing passed clk 300 ps short"; exit 1; \
 	fi
 	@grep -m3 "^FAIL func SS: allocator" $(FLAT_DIR)/bad/tight.log || \
 	    { cat $(FLAT_DIR)/bad/tight.log; echo "flat timing failed the tight clock for another reason"; exit 1; }
+	@$(PYTHON) scripts/flat_timing.py --dir $(FLAT_DIR)/bad/tight --modes func --corners SS \
+	    --period-ps $(FLAT_BAD_PERIOD) > $(FLAT_DIR)/bad/grade.log 2>&1; status=$$?; \
+	[ $$status -eq 2 ] && grep -m1 "^ERROR: .*clk period $(GRADE_PERIOD_PS) ps, not $(FLAT_BAD_PERIOD)" $(FLAT_DIR)/bad/grade.log || \
+	    { cat $(FLAT_DIR)/bad/grade.log; echo "flat timing judged a $(GRADE_PERIOD_PS) ps session at $(FLAT_BAD_PERIOD) ps (exit $$status)"; exit 1; }
 	@if $(call flat_session,$(FLAT_DIR)/bad/missing/func_SS,func,SS,$(FLAT_SDC),$(foreach k,0 1 2 3 4,$(FLAT_TILE_SPEF)) $(FLAT_DIR)/bad/absent.spef $(FLAT_TILE_SPEF) $(FLAT_TILE_SPEF),$(FLAT_SS_SPEF),); then \
 	    echo "the session ran with tile 5's parasitics missing"; exit 1; \
 	fi
 	@grep -m1 "^FAIL: missing or empty input .*absent.spef" $(FLAT_DIR)/bad/missing/func_SS/session.log || \
 	    { tail -5 $(FLAT_DIR)/bad/missing/func_SS/session.log; echo "the session failed for another reason"; exit 1; }
-	@if $(PYTHON) scripts/flat_timing.py --dir $(FLAT_DIR)/bad/missing --modes func --corners SS; then \
+	@if $(PYTHON) scripts/flat_timing.py --dir $(FLAT_DIR)/bad/missing --modes func --corners SS \
+	        --period-ps $(GRADE_PERIOD_PS); then \
 	    echo "flat timing passed without a summary"; exit 1; \
 	fi
 	@if $(call flat_session,$(FLAT_DIR)/bad/unread/func_SS,func,SS,$(FLAT_SDC),$(FLAT_TILE_SPEFS),$(FLAT_SS_SPEF),$(FLAT_DIR)/bad/absent_sta.tsv); then \
@@ -93,7 +103,8 @@ flat-timing-bad: $(FLAT_FILES) tests/cases/flat_timing_bad.sdc
 	fi
 	@grep -m1 "^FAIL: missing or empty input .*absent_sta.tsv" $(FLAT_DIR)/bad/unread/func_SS/session.log || \
 	    { tail -5 $(FLAT_DIR)/bad/unread/func_SS/session.log; echo "the session failed for another reason"; exit 1; }
-	@echo "flat timing failed the tight clock, the missing parasitics and the missing table as expected"
+	@echo "flat timing failed the tight clock, refused it as the other grade, and stopped on the missing" \
+	    "parasitics and the missing table as expected"
 
 # ----------------------------------------------------------------------------
 # Floorplan figures
@@ -125,9 +136,9 @@ floorplan-metrics-bad: scripts/floorplan_metrics.py tests/cases/floorplan_metric
 # ----------------------------------------------------------------------------
 # Static drop
 # ----------------------------------------------------------------------------
-IR_DIR      := $(BUILD)/ir
-IR_POWER    := $(BUILD)/power/power_full.json
-IR_POWER_TT := $(BUILD)/power/TT/power_full.json
+IR_DIR      := $(BUILD)/ir$(GRADE_SUFFIX)
+IR_POWER    := $(BUILD)/power$(GRADE_SUFFIX)/power_full.json
+IR_POWER_TT := $(BUILD)/power$(GRADE_SUFFIX)/TT/power_full.json
 IR_BUMPS    := signoff/xbar_row_bumps.toml
 IR_FILES    := flow/flat/ir_row.tcl flow/flat/ir_tile.tcl flow/flat/ir_flat.tcl flow/flat/ir_common.tcl \
                flow/flat/common.tcl scripts/ir_drop.py scripts/ir_flat_def.py
@@ -143,28 +154,28 @@ $(PYTHON) scripts/row_bumps.py --def $(OWN_ROW)/final.def --settings flow/row/se
     echo "note: $(IR_BUMPS) differs from the bumps of the routed row, which the analysis takes"; } && \
 $(PYTHON) scripts/ir_drop.py prepare --power $(2) --corner $(3) --bumps $(1)/bumps.toml \
     --row-settings flow/row/settings.tcl --libs $(PLATFORM_DIR)/lib/NLDM --out $(1) && \
-{ IR_DIR=$(1) IR_LOADS=$(1)/loads.tcl IR_ROW_DEF=$(OWN_ROW)/final.def IR_ROW_SPEF=$(OWN_ROW)/final.spef \
+{ $(GRADE_ENV) IR_DIR=$(1) IR_LOADS=$(1)/loads.tcl IR_ROW_DEF=$(OWN_ROW)/final.def IR_ROW_SPEF=$(OWN_ROW)/final.spef \
     IR_SRAM_LEF=$(BUILD)/row/fakeregfile_128x64.lef IR_TILE_LEF=$(BUILD)/tile/views/xbar_tile.lef \
     IR_TILE_LIB=$(BUILD)/tile/views/xbar_tile_SS.lib IR_THREADS=$(FLAT_THREADS) \
     $(PNR) $(FLAT_PNR_FLAGS) flow/flat/ir_row.tcl > $(1)/row.log 2>&1 || \
     { tail -5 $(1)/row.log; echo "row drop analysis failed: $(1)/row.log"; false; }; } && \
-{ IR_DIR=$(1) IR_LOADS=$(1)/loads.tcl IR_TILE_DEF=$(BUILD)/tile/final.def IR_TILE_SPEF=$(BUILD)/tile/final.spef \
+{ $(GRADE_ENV) IR_DIR=$(1) IR_LOADS=$(1)/loads.tcl IR_TILE_DEF=$(BUILD)/tile/final.def IR_TILE_SPEF=$(BUILD)/tile/final.spef \
     IR_FEED_DIR=$(1)/feeds IR_THREADS=$(FLAT_THREADS) \
     $(PNR) $(FLAT_PNR_FLAGS) flow/flat/ir_tile.tcl > $(1)/tile.log 2>&1 || \
     { tail -5 $(1)/tile.log; echo "tile drop analysis failed: $(1)/tile.log"; false; }; } && \
 $(PYTHON) scripts/ir_flat_def.py --row-def $(OWN_ROW)/final.def --tile-def $(BUILD)/tile/final.def \
     --out $(1)/merged.def > $(1)/merged_def.log && \
-{ IR_DIR=$(1) IR_LOADS=$(1)/loads.tcl IR_FLAT_DEF=$(1)/merged.def IR_SRAM_LEF=$(BUILD)/row/fakeregfile_128x64.lef \
+{ $(GRADE_ENV) IR_DIR=$(1) IR_LOADS=$(1)/loads.tcl IR_FLAT_DEF=$(1)/merged.def IR_SRAM_LEF=$(BUILD)/row/fakeregfile_128x64.lef \
     IR_THREADS=$(FLAT_THREADS) $(PNR) $(FLAT_PNR_FLAGS) flow/flat/ir_flat.tcl > $(1)/merged.log 2>&1 || \
     { tail -5 $(1)/merged.log; echo "merged drop analysis failed: $(1)/merged.log"; false; }; }
 endef
 
 # The verdict is taken at SS, where the specification's targets and the power
-# figures stand. TT runs on its own power figures as a record, and fails the
-# target only when its inputs do.
+# figures stand, on the grade's full load. TT runs on its own power figures
+# as a record, and fails the target only when its inputs do.
 ir-drop: $(IR_FILES)
 	@$(call ir_run,$(IR_DIR)/run,$(IR_POWER),SS)
-	@echo "make ir-drop at $(OWN_COMMIT), row $(OWN_ROW)" > $(IR_DIR)/ir_drop.rpt
+	@echo "make ir-drop at $(OWN_COMMIT), grade $(GRADE) ($(GRADE_PERIOD_PS) ps), row $(OWN_ROW)" > $(IR_DIR)/ir_drop.rpt
 	@$(PYTHON) scripts/ir_drop.py judge --dir $(IR_DIR)/run | tee -a $(IR_DIR)/ir_drop.rpt; status=$${PIPESTATUS[0]}; \
 	[ $$status -le 1 ] || exit $$status; \
 	$(call ir_run,$(IR_DIR)/TT,$(IR_POWER_TT),TT) || exit 2; \
@@ -207,7 +218,7 @@ ir-drop-bad: $(IR_FILES) tests/cases/ir_power_bad.json
 # ----------------------------------------------------------------------------
 # Hold buffers of the row
 # ----------------------------------------------------------------------------
-HOLD_DIR  := $(FLAT_DIR)/hold
+HOLD_DIR  := $(BUILD)/flat/hold
 HOLD_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 row_hold_buffers = $(PYTHON) scripts/row_hold_buffers.py --netlist $(1) --def $(2) $(addprefix --lef ,$(3))

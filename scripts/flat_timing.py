@@ -26,6 +26,7 @@ FIELDS = {
     "mode": r"(func|shift|capture)",
     "corner": r"(SS|FF)",
     "sdc": rf"({PATH})",
+    "clk_period_ps": r"(\d+)",
     "row_netlist": rf"({PATH})",
     "tile_netlist": rf"({PATH})",
     "row_spef": rf"({PATH})",
@@ -60,6 +61,7 @@ for bus in BUSES:
 
 
 COMPARED = 20
+TEST_PERIOD_PS = 10000
 
 
 class ReportError(Exception):
@@ -146,6 +148,7 @@ def main():
     parser.add_argument("--dir", required=True, help="folder that holds MODE_CORNER/summary.rpt")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--period-ps", type=int, required=True, help="the grade's clk period in func mode")
     parser.add_argument("--compare", action="store_true",
                         help="judge each session's paths against sign-off's (MODE_CORNER/compare.tsv)")
     args = parser.parse_args()
@@ -158,6 +161,11 @@ def main():
                 values = read_summary(os.path.join(args.dir, f"{mode}_{corner}", "summary.rpt"))
                 if values["mode"][0] != mode or values["corner"][0] != corner:
                     raise ReportError(f"{mode}_{corner}/summary.rpt is of {values['mode'][0]} at {values['corner'][0]}")
+                # Shift and capture run at 100 MHz in every grade.
+                period = args.period_ps if mode == "func" else TEST_PERIOD_PS
+                if int(values["clk_period_ps"][0]) != period:
+                    raise ReportError(f"{mode}_{corner}/summary.rpt times clk period {values['clk_period_ps'][0]} ps, "
+                                      f"not {period} ps")
                 sessions[(mode, corner)] = values
                 if args.compare:
                     comparisons[(mode, corner)] = read_comparison(
@@ -180,6 +188,7 @@ def main():
     print(f"flat timing: {first['row_netlist'][0]} with {first['tile_netlist'][0]} in every tile, "
           f"parasitics {', '.join(sorted({values['row_spef'][0] for values in sessions.values()}))} and " +
           ", ".join(sorted({first[f'spef_{k}'][0] for k in range(TILES)})))
+    print(f"clk period {args.period_ps} ps in func mode, {TEST_PERIOD_PS} ps in shift and capture")
     for corner in args.corners:
         print(f"inputs at {corner} (checksum@time): {sessions[(args.modes[0], corner)]['inputs'][0].strip()}")
     times = dict(re.findall(r"(\w+)=[0-9a-f]+@(\S+)", first["inputs"][0]))

@@ -465,6 +465,7 @@ set summary [list \
     mode              $mode \
     corner            $corner \
     sdc               $sdc_file \
+    clk_period_ps     [format %.0f [get_property [get_clocks clk] period]] \
     row_netlist       $row_netlist \
     tile_netlist      $tile_netlist \
     row_spef          $row_spef \
