@@ -2,10 +2,15 @@
 # power.mk : workload activity, routed power and SRAM enables
 # ============================================================================
 
-POWER_DIR       := $(BUILD)/power
+# Each grade has its own runs: the bench clocks the netlists at the grade's
+# period, and the analysis times them at it.
+POWER_DIR       := $(BUILD)/power$(GRADE_SUFFIX)
 POWER_SIM_DIR   := $(POWER_DIR)/sim
 POWER_WORKLOADS := full partial idle
 POWER_TILES     := 0 1 2 3 4 5 6 7
+
+# The verdict's clock period and an SRAM's power at full load
+POWER_GRADE_FLAGS := --period-ns $(GRADE_PERIOD_NS) --sram-full-mw $(GRADE_SRAM_MW)
 
 .PHONY: power power-inputs power-report power-bad power-breakdown-bad power-sim sram-enables sram-enables-report sram-enables-bad power-clean
 
@@ -81,7 +86,7 @@ $(POWER_CELLS): $(POWER_KIT_MODELS) scripts/power_cells.py
 $(POWER_SIM_DIR)/%.log: $(POWER_SOURCES) $(addprefix $(POWER_BENCH)/,$(BENCH_HEADERS)) $(POWER_TOOL_FILES)
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
-	$(POWER_SIM) $(POWER_SOURCES) +test=$* +period_ns=$(BENCH_PERIOD) > $@.run 2>&1; status=$$?; \
+	$(POWER_SIM) $(POWER_SOURCES) +test=$* +period_ns=$(GRADE_PERIOD_NS) > $@.run 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $@.run || ! grep -qx "BENCH PASS" $@.run; then \
 	    grep -E "BENCH|error" $@.run | head -20; echo "power: netlist run $* failed (exit $$status): $@.run"; exit 1; \
 	fi; \
@@ -95,7 +100,7 @@ $(POWER_SIM_DIR)/%.saif: $(POWER_SIM_DIR)/%.log
 	test -n "$$window" || { echo "power: no window in $<"; exit 1; }; \
 	start_ps=$$(echo "$$window" | awk '{ printf "%d", $$(NF-3) * 1000 + 0.5 }'); \
 	start=$$(date +%s); \
-	if ! $(POWER_SIM) $(POWER_SOURCES) +test=$* +period_ns=$(BENCH_PERIOD) +power_stop \
+	if ! $(POWER_SIM) $(POWER_SOURCES) +test=$* +period_ns=$(GRADE_PERIOD_NS) +power_stop \
 	        $(call power_activity,$@.run,$$start_ps) > $(POWER_SIM_DIR)/$*_window.log 2>&1; then \
 	    tail -20 $(POWER_SIM_DIR)/$*_window.log; echo "power: window run $* failed"; exit 1; \
 	fi; \
@@ -109,18 +114,38 @@ power-sim: power-inputs
 	@$(MAKE) --no-print-directory $(foreach workload,$(POWER_WORKLOADS),$(POWER_SIM_DIR)/$(workload).saif)
 
 # ----------------------------------------------------------------------------
+# Bad case
+# ----------------------------------------------------------------------------
+# The bad case of the enable and power checks is clocked at the grade's
+# period: the committed one at 900 MHz, and one that its generator writes at
+# any other grade.
+POWER_BAD := $(POWER_DIR)/bad
+ifeq ($(GRADE),900)
+POWER_CASE := tests/cases/power_bad
+else
+POWER_CASE := $(POWER_BAD)/source/power_bad
+endif
+POWER_CASE_CUT   := $(dir $(POWER_CASE))power_bad_cut.rpt
+POWER_BAD_PERIOD := $(if $(filter 900,$(GRADE)),1.000,1.111)
+
+$(POWER_BAD)/source/power_bad/sim/full.log: scripts/power_case.py
+	@rm -rf $(POWER_BAD)/source; mkdir -p $(POWER_BAD)/source
+	$(PYTHON) scripts/power_case.py --out $(POWER_BAD)/source/power_bad --period-ns $(GRADE_PERIOD_NS)
+
+# ----------------------------------------------------------------------------
 # SRAM enables
 # ----------------------------------------------------------------------------
 sram-enables: power-inputs
 	@$(MAKE) --no-print-directory sram-enables-report
 
 sram-enables-report: $(foreach workload,$(POWER_WORKLOADS),$(POWER_SIM_DIR)/$(workload).log) scripts/power_report.py
-	$(PYTHON) scripts/power_report.py enables --logs $(POWER_SIM_DIR) --out $(POWER_DIR)/sram_enables.json
+	$(PYTHON) scripts/power_report.py enables --logs $(POWER_SIM_DIR) --period-ns $(GRADE_PERIOD_NS) \
+	    --out $(POWER_DIR)/sram_enables.json
 
 # The bad case's idle run enables SRAM 5 and clocks SRAM 9 with its enable low.
-sram-enables-bad: scripts/power_report.py
+sram-enables-bad: scripts/power_report.py $(POWER_CASE)/sim/full.log
 	@mkdir -p $(POWER_DIR)/bad
-	@if $(PYTHON) scripts/power_report.py enables --logs tests/cases/power_bad/sim \
+	@if $(PYTHON) scripts/power_report.py enables --logs $(POWER_CASE)/sim --period-ns $(GRADE_PERIOD_NS) \
 	        --out $(POWER_DIR)/bad/sram_enables.json > $(POWER_DIR)/bad/enables.log 2>&1; then \
 	    cat $(POWER_DIR)/bad/enables.log; echo "power_report passed an idle run with SRAM enables"; exit 1; \
 	fi
@@ -164,13 +189,13 @@ $(POWER_DIR)/$(1)/%/row.rpt: $(POWER_ACTIVITY)/%/row.saif $(POWER_TILE_NETLIST) 
 	@mkdir -p $$(@D)
 	@cp $(POWER_ACTIVITY)/$$*/*_annotation.json $$(@D)/
 	@for tile in $(POWER_TILES); do \
-	    TILE_VT="$(POWER_FLAVOURS)" POWER_LEVEL=tile POWER_CORNER=$(1) POWER_THREADS=$(POWER_THREADS) \
+	    $(GRADE_ENV) TILE_VT="$(POWER_FLAVOURS)" POWER_LEVEL=tile POWER_CORNER=$(1) POWER_THREADS=$(POWER_THREADS) \
 	    POWER_NETLIST=$(POWER_TILE_NETLIST) POWER_SPEF=$(POWER_TILE_SPEF) POWER_SAIF=$(POWER_ACTIVITY)/$$*/tile_$$$$tile.saif \
 	    POWER_REPORT=$$(@D)/tile_$$$$tile.rpt POWER_CELLS_REPORT=$$(@D)/tile_$$$${tile}_cells.rpt \
 	        $(POWER_PNR) scripts/power_analysis.tcl > $$(@D)/tile_$$$$tile.log 2>&1 || \
 	        { tail -20 $$(@D)/tile_$$$$tile.log; echo "power: $(1) analysis of tile $$$$tile failed"; exit 1; }; \
 	done
-	@TILE_VT="$(POWER_FLAVOURS)" POWER_LEVEL=row POWER_CORNER=$(1) POWER_THREADS=$(POWER_THREADS) \
+	@$(GRADE_ENV) TILE_VT="$(POWER_FLAVOURS)" POWER_LEVEL=row POWER_CORNER=$(1) POWER_THREADS=$(POWER_THREADS) \
 	POWER_NETLIST=$(POWER_ROW_NETLIST) POWER_TILE_LIB=$(POWER_TILE_LIB_$(1)) POWER_SPEF=$(POWER_ROW_SPEF) \
 	POWER_SAIF=$(POWER_ACTIVITY)/$$*/row.saif POWER_REPORT=$$@.run POWER_CELLS_REPORT=$$(@D)/row_cells.rpt \
 	    $(POWER_PNR) scripts/power_analysis.tcl > $$(@D)/row.log 2>&1 || \
@@ -192,54 +217,61 @@ power-report: $(POWER_REPORTS) scripts/power_report.py scripts/power_breakdown.p
 	        --out $(POWER_DIR)/$$corner/breakdown.json > $(POWER_DIR)/$$corner/breakdown.txt || \
 	        { cat $(POWER_DIR)/$$corner/breakdown.txt; echo "power: breakdown at $$corner failed"; exit 1; }; \
 	done
-	@$(PYTHON) scripts/power_report.py power --aim --corner $(POWER_JUDGED) --logs $(POWER_SIM_DIR) \
+	@$(PYTHON) scripts/power_report.py power --aim --corner $(POWER_JUDGED) --logs $(POWER_SIM_DIR) $(POWER_GRADE_FLAGS) \
 	    --dir $(POWER_DIR)/$(POWER_JUDGED) --summary $(POWER_DIR)/$(POWER_JUDGED)/summary.txt; status=$$?; \
 	[ $$status -le 1 ] || exit $$status; \
 	for corner in $(filter-out $(POWER_JUDGED),$(POWER_CORNERS)); do \
 	    echo "record at $$corner:"; \
-	    $(PYTHON) scripts/power_report.py power --corner $$corner --logs $(POWER_SIM_DIR) --dir $(POWER_DIR)/$$corner \
+	    $(PYTHON) scripts/power_report.py power --corner $$corner --logs $(POWER_SIM_DIR) $(POWER_GRADE_FLAGS) \
+	        --dir $(POWER_DIR)/$$corner \
 	        --summary $(POWER_DIR)/$$corner/summary.txt | sed 's/^/  /'; \
 	    [ $${PIPESTATUS[0]} -le 1 ] || exit 2; \
 	done; \
 	for workload in $(POWER_WORKLOADS); do cp $(POWER_DIR)/$(POWER_JUDGED)/power_$$workload.json $(POWER_DIR)/; done; \
-	{ echo "make power at $(OWN_COMMIT), row $(POWER_RELEASE_ROW_NETLIST)"; \
+	{ echo "make power at $(OWN_COMMIT), grade $(GRADE) ($(GRADE_PERIOD_NS) ns), row $(POWER_RELEASE_ROW_NETLIST)"; \
 	  cat $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/$(corner)/summary.txt $(POWER_DIR)/$(corner)/breakdown.txt); } \
 	    > $(POWER_DIR)/summary.txt; \
 	exit $$status
 
 # The bad case's idle standard cells take about 22% of full load, and a second
 # copy has a tile report cut off before its Total line. Both are taken as SS
-# reports, so each gets the corner line that the analysis writes.
-POWER_BAD := $(POWER_DIR)/bad
-
-power-bad: scripts/power_report.py
+# reports, so each gets the corner line that the analysis writes. Judged at
+# the other grade's period, the case must be refused.
+power-bad: scripts/power_report.py $(POWER_CASE)/sim/full.log
 	@rm -rf $(POWER_BAD)/case $(POWER_BAD)/cut; mkdir -p $(POWER_BAD)
-	@cp -r tests/cases/power_bad $(POWER_BAD)/case; cp -r tests/cases/power_bad $(POWER_BAD)/cut
-	@cp tests/cases/power_bad_cut.rpt $(POWER_BAD)/cut/partial/tile_3.rpt
+	@cp -r $(POWER_CASE) $(POWER_BAD)/case; cp -r $(POWER_CASE) $(POWER_BAD)/cut
+	@cp $(POWER_CASE_CUT) $(POWER_BAD)/cut/partial/tile_3.rpt
 	@sed -i '1a corner SS' $(POWER_BAD)/case/*/*.rpt $(POWER_BAD)/cut/*/*.rpt
 	@if $(PYTHON) scripts/power_report.py power --corner SS --logs $(POWER_BAD)/case/sim --dir $(POWER_BAD)/case \
-	        --summary $(POWER_BAD)/case/summary.txt > $(POWER_BAD)/power.log 2>&1; then \
+	        $(POWER_GRADE_FLAGS) --summary $(POWER_BAD)/case/summary.txt > $(POWER_BAD)/power.log 2>&1; then \
 	    cat $(POWER_BAD)/power.log; echo "power_report passed idle standard cells at 22% of full load"; exit 1; \
 	fi
 	@cat $(POWER_BAD)/power.log
 	@grep -q "^FAIL: idle std cell .* (limit 15%)" $(POWER_BAD)/power.log || \
 	    { echo "power_report failed the bad case for another reason"; exit 1; }
 	@$(PYTHON) scripts/power_report.py power --corner SS --logs $(POWER_BAD)/cut/sim --dir $(POWER_BAD)/cut \
-	    --summary $(POWER_BAD)/cut/summary.txt > $(POWER_BAD)/cut.log 2>&1; status=$$?; \
+	    $(POWER_GRADE_FLAGS) --summary $(POWER_BAD)/cut/summary.txt > $(POWER_BAD)/cut.log 2>&1; status=$$?; \
 	cat $(POWER_BAD)/cut.log; \
 	[ $$status -eq 2 ] && grep -q "tile_3.rpt: no single parsed Total line" $(POWER_BAD)/cut.log || \
 	    { echo "power_report did not refuse the cut report (exit $$status)"; exit 1; }
+	@$(PYTHON) scripts/power_report.py power --corner SS --logs $(POWER_BAD)/case/sim --dir $(POWER_BAD)/case \
+	    --period-ns $(POWER_BAD_PERIOD) --sram-full-mw $(GRADE_SRAM_MW) --summary $(POWER_BAD)/case/grade.txt \
+	    > $(POWER_BAD)/grade.log 2>&1; status=$$?; \
+	cat $(POWER_BAD)/grade.log; \
+	[ $$status -eq 2 ] && grep -q "full.log: the window runs at [0-9.]* ns a cycle, not the grade's $(POWER_BAD_PERIOD) ns" \
+	        $(POWER_BAD)/grade.log || \
+	    { echo "power_report judged runs at $(GRADE_PERIOD_NS) ns as $(POWER_BAD_PERIOD) ns (exit $$status)"; exit 1; }
 	@rm -rf $(POWER_BAD)/aim; cp -r $(POWER_BAD)/case $(POWER_BAD)/aim
 	@sed -i 's/^Total  *1.500000e-03 9.750000e-04 2.500000e-05 2.500000e-03/Total                9.000000e-04 5.850000e-04 1.500000e-05 1.500000e-03/' \
 	    $(POWER_BAD)/aim/idle/tile_*.rpt
 	@if $(PYTHON) scripts/power_report.py power --aim --corner SS --logs $(POWER_BAD)/aim/sim --dir $(POWER_BAD)/aim \
-	        --summary $(POWER_BAD)/aim/summary.txt > $(POWER_BAD)/aim.log 2>&1; then \
+	        $(POWER_GRADE_FLAGS) --summary $(POWER_BAD)/aim/summary.txt > $(POWER_BAD)/aim.log 2>&1; then \
 	    cat $(POWER_BAD)/aim.log; echo "power_report passed an idle share over the aim"; exit 1; \
 	fi
 	@cat $(POWER_BAD)/aim.log
 	@grep -q "^PASS: idle std cell .* (limit 15%)" $(POWER_BAD)/aim.log && grep -q "^FAIL: idle std cell .* (aim 12%)" $(POWER_BAD)/aim.log || \
 	    { echo "power_report failed the aim case for another reason"; exit 1; }
-	@echo "power check failed the bad case and the aim case, and refused the cut report"
+	@echo "power check failed the bad case and the aim case, refused the cut report and the runs of the other grade"
 	@$(MAKE) --no-print-directory power-breakdown-bad
 
 # The breakdown refuses a copy of the SS idle reports that lacks one

@@ -24,6 +24,7 @@ CASE = {
     "idle":    {"tile": 2.5,  "row_own": 0.0,  "reads": 0,    "writes": 0,    "used": ()},
 }
 CYCLES = {"full": 3000, "partial": 2000, "idle": 1000}
+WINDOW_START = 500
 
 
 def power_table(rows):
@@ -52,11 +53,12 @@ def report(design, total_w, saif, instances=()):
     return "\n".join(lines) + "\n"
 
 
-def log(workload, srams, disabled_edges):
+def log(workload, srams, disabled_edges, period_ns):
     cycles = CYCLES[workload]
-    lines = [f"note: run {workload}, seed 1, clk period 1.111 ns",
-             f"POWER window {workload} cycles 500 to {500 + cycles}, {cycles} clk edges, "
-             f"555.500 to {555.5 + 1.111 * cycles:.3f} ns"]
+    start_ns = WINDOW_START * period_ns
+    lines = [f"note: run {workload}, seed 1, clk period {period_ns:.3f} ns",
+             f"POWER window {workload} cycles {WINDOW_START} to {WINDOW_START + cycles}, {cycles} clk edges, "
+             f"{start_ns:.3f} to {start_ns + period_ns * cycles:.3f} ns"]
     reads = sum(sram[0] for sram in srams)
     writes = sum(sram[1] for sram in srams)
     lines += [f"FIGURE sram_read_clocks {reads}", f"FIGURE sram_write_clocks {writes}",
@@ -70,6 +72,7 @@ def log(workload, srams, disabled_edges):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases/power_bad")
+    parser.add_argument("--period-ns", type=float, default=1.111, help="clk period of the runs (900 MHz grade)")
     args = parser.parse_args()
 
     os.makedirs(os.path.join(args.out, "sim"), exist_ok=True)
@@ -82,7 +85,7 @@ def main():
             srams[5] = (3, 2)
             disabled[9] = 1
         with open(os.path.join(args.out, "sim", f"{workload}.log"), "w") as handle:
-            handle.write(log(workload, srams, disabled))
+            handle.write(log(workload, srams, disabled, args.period_ns))
 
         for index in range(TILES):
             with open(os.path.join(folder, f"tile_{index}.rpt"), "w") as handle:

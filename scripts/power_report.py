@@ -4,9 +4,11 @@
 # ============================================================================
 """SRAM enable counts of the workload runs and the power of the routed row.
 
-Each SRAM counts 2.5 mW at full load. In any workload an SRAM counts 2.5 mW
+Each SRAM counts the grade's full-load figure (--sram-full-mw: 2.5 mW at
+900 MHz, 2.78 mW at 1.0 GHz). In any workload an SRAM counts that figure
 times its enables per cycle (reads and writes) over its own enables per
 cycle in the full workload, so it counts nothing while it is not enabled.
+Every run must have been simulated at the grade's clock period (--period-ns).
 
 Exit 0 on PASS, 1 on FAIL, 2 when an input is missing or cannot be parsed.
 """
@@ -19,7 +21,7 @@ import sys
 
 SRAMS = 16
 TILES = 8
-SRAM_FULL_MW = 2.5
+PERIOD_TOLERANCE = 1e-3
 IDLE_SHARE_MAX = 0.15
 IDLE_SHARE_AIM = 0.12
 PARTIAL_SHARE_MAX = 0.40
@@ -47,7 +49,7 @@ SRAM = re.compile(r"^POWER sram (\d+) window (\d+) (\d+) run (\d+) (\d+) disable
 FIGURE = re.compile(r"^FIGURE (sram_read_clocks|sram_write_clocks|sram_idle_clocks|sram_unclocked_enables) (\d+)$")
 
 
-def read_log(path, workload):
+def read_log(path, workload, period_ns):
     """Window, per-SRAM counts and the bench's own totals of one run."""
     lines = read_text(path).splitlines()
     verdicts = [line for line in lines if line.startswith("BENCH ")]
@@ -84,6 +86,9 @@ def read_log(path, workload):
         raise InputError(f"{path}: no window of {workload}")
     if window["cycles"] <= 0:
         raise InputError(f"{path}: window of {window['cycles']} cycles")
+    cycle_ns = (window["stop_ns"] - window["start_ns"]) / window["cycles"]
+    if abs(cycle_ns - period_ns) > PERIOD_TOLERANCE * period_ns:
+        raise InputError(f"{path}: the window runs at {cycle_ns:.3f} ns a cycle, not the grade's {period_ns:.3f} ns")
     if sorted(srams) != list(range(SRAMS)):
         raise InputError(f"{path}: counts of {len(srams)} SRAMs, not {SRAMS}")
     missing = {"sram_read_clocks", "sram_write_clocks", "sram_idle_clocks"} - set(figures)
@@ -92,12 +97,12 @@ def read_log(path, workload):
     return window, [srams[index] for index in range(SRAMS)], figures
 
 
-def judge_enables(logs, workloads):
+def judge_enables(logs, workloads, period_ns):
     """Counts of every workload and the failures among them."""
     counts = {}
     failures = []
     for workload in workloads:
-        window, srams, figures = read_log(os.path.join(logs, f"{workload}.log"), workload)
+        window, srams, figures = read_log(os.path.join(logs, f"{workload}.log"), workload, period_ns)
         reads = sum(sram["run_reads"] for sram in srams)
         writes = sum(sram["run_writes"] for sram in srams)
         disabled = sum(sram["disabled"] for sram in srams)
@@ -184,7 +189,7 @@ def macro_index(name, kind):
     return int(match.group(1)) if match else None
 
 
-def workload_power(folder, workload, counts, full_counts, corner):
+def workload_power(folder, workload, counts, full_counts, corner, sram_full_mw):
     """Record of one workload, in mW."""
     tiles = []
     tile_pins = 0
@@ -222,7 +227,7 @@ def workload_power(folder, workload, counts, full_counts, corner):
         full_rate = full_counts["sram_enables"][index] / full_cycles
         if full_rate <= 0:
             raise InputError(f"full: SRAM {index} has no enables, so no SRAM can be scaled")
-        srams.append(SRAM_FULL_MW * (counts["sram_enables"][index] / cycles) / full_rate)
+        srams.append(sram_full_mw * (counts["sram_enables"][index] / cycles) / full_rate)
 
     std_cell = sum(tiles) + row_cells * 1e3
     annotation = {}
@@ -264,7 +269,7 @@ def read_json(path):
 # Steps
 # ----------------------------------------------------------------------------
 def step_enables(args):
-    counts, failures = judge_enables(args.logs, args.workloads)
+    counts, failures = judge_enables(args.logs, args.workloads, args.period_ns)
     with open(args.out, "w") as handle:
         json.dump(counts, handle, indent=2)
         handle.write("\n")
@@ -281,10 +286,12 @@ def step_enables(args):
 
 
 def step_power(args):
-    counts, failures = judge_enables(args.logs, WORKLOADS)
-    records = {workload: workload_power(args.dir, workload, counts[workload], counts["full"], args.corner)
+    counts, failures = judge_enables(args.logs, WORKLOADS, args.period_ns)
+    records = {workload: workload_power(args.dir, workload, counts[workload], counts["full"], args.corner,
+                                        args.sram_full_mw)
                for workload in WORKLOADS}
     for workload, record in records.items():
+        record.update(period_ns=args.period_ns, sram_full_mw=args.sram_full_mw)
         with open(os.path.join(args.dir, f"power_{workload}.json"), "w") as handle:
             json.dump(record, handle, indent=2)
             handle.write("\n")
@@ -294,7 +301,7 @@ def step_power(args):
     partial_share = records["partial"]["total_mw"] / full["total_mw"]
     idle_enables = sum(records["idle"]["sram_enables"])
 
-    lines = [f"corner {CORNERS[args.corner]}",
+    lines = [f"corner {CORNERS[args.corner]}, clk period {args.period_ns:g} ns, SRAM {args.sram_full_mw:g} mW at full load",
              f"{'workload':8s} {'tiles':>9s} {'row':>8s} {'std cell':>9s} {'SRAMs':>8s} {'total':>9s}  cycles  (mW)"]
     for workload, record in records.items():
         lines.append(f"{workload:8s} {sum(record['tiles_mw']):9.3f} {record['row_cells_mw']:8.3f} "
@@ -329,12 +336,15 @@ def main():
     enables.add_argument("--logs", required=True, help="folder of <workload>.log")
     enables.add_argument("--workloads", nargs="+", default=list(WORKLOADS))
     enables.add_argument("--out", required=True)
+    enables.add_argument("--period-ns", type=float, required=True, help="the grade's clk period")
     power = steps.add_parser("power")
     power.add_argument("--logs", required=True, help="folder of <workload>.log")
     power.add_argument("--dir", required=True, help="folder of <workload>/ reports, gets the JSON files")
     power.add_argument("--corner", required=True, choices=sorted(CORNERS))
     power.add_argument("--summary", required=True)
     power.add_argument("--aim", action="store_true", help="also judge the idle share against the design's aim")
+    power.add_argument("--period-ns", type=float, required=True, help="the grade's clk period")
+    power.add_argument("--sram-full-mw", type=float, required=True, help="an SRAM's power at full load")
     args = parser.parse_args()
 
     try:
