@@ -1,21 +1,57 @@
 # ============================================================================
-# signoff.mk : whole rebuild and sign-off of every level
+# signoff.mk : whole rebuild and sign-off of every level at both grades
 # ============================================================================
 
-.PHONY: signoff signoff-tile signoff-row signoff-scripts row-final
+.PHONY: signoff signoff-tile signoff-tile-1000 signoff-row signoff-row-1000 row-final \
+        signoff-scripts signoff-scripts-layout $(addprefix signoff-scripts-,$(GRADES))
 
-SIGNOFF_SCRIPTS := scan-shift reset-x flat-timing floorplan-metrics power sram-enables ir-drop
+# Own checks of the layout, which are the same at every grade, and those of
+# one grade (GRADE, grade.mk)
+SIGNOFF_LAYOUT_SCRIPTS := scan-shift reset-x floorplan-metrics row-hold-buffers tile-hold-buffers
+SIGNOFF_GRADE_SCRIPTS  := flat-timing power sram-enables ir-drop
 
-# Every level and script runs even when one before it fails, since each
-# failure is listed work; the exit status still reports any of them.
+# Runs side by side in make signoff; 1 runs every step alone
+SIGNOFF_JOBS ?= 2
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Both layouts first, then the two tile sign-offs side by side. A row
+# sign-off takes 20 to 30 GB of the machine's 47, so the rows run one after
+# the other, the 1.0 GHz row beside the own checks that do not need it. Its
+# grade's own checks, flat timing among them, come last. Every step runs even
+# when one before it fails, since each failure is listed work; the exit
+# status still reports any of them.
 signoff:
-	@$(MAKE) --no-print-directory -k signoff-tile signoff-row signoff-scripts; status=$$?; \
-	echo "make signoff: exit $$status; verdicts in $(BUILD)/signoff/*/report.json"; \
+	@$(MAKE) --no-print-directory row-final || { echo "make signoff: no layout, so nothing was signed off"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-tile signoff-tile-1000 || status=1; \
+	$(MAKE) --no-print-directory -k signoff-row || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-row-1000 signoff-scripts-layout signoff-scripts-900 || status=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts-1000 || status=1; \
+	echo "make signoff: exit $$status; verdicts in $(BUILD)/signoff/*/report.json, logs in $(SIGNOFF_LOGS)"; \
 	exit $$status
 
-# The tile to GDS through its ECO, then its whole sign-off run
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+# signoff_run CONFIG NAME: one whole sign-off into build/signoff/NAME, logged
+# apart, since two may run at once
+define signoff_run
+@mkdir -p $(SIGNOFF_LOGS)
+@echo "sign-off $(2) from $$(date -u +%H:%M), log $(SIGNOFF_LOGS)/$(2).log"
+@signoff run $(1) --record --out $(BUILD)/signoff/$(2) -j 4 > $(SIGNOFF_LOGS)/$(2).log 2>&1; status=$$?; \
+grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' $(SIGNOFF_LOGS)/$(2).log | tail -40; \
+echo "sign-off $(2): exit $$status at $$(date -u +%H:%M)"; exit $$status
+endef
+
+# The tile to GDS through its ECO, then its sign-off at each grade
 signoff-tile: tile-final
-	signoff run signoff/xbar_tile.toml --record --out $(BUILD)/signoff/xbar_tile -j 4
+	$(call signoff_run,signoff/xbar_tile.toml,xbar_tile)
+
+signoff-tile-1000: tile-final
+	$(call signoff_run,signoff/xbar_tile_1000.toml,xbar_tile_1000)
 
 # The row on the tile's final views, which the row's own make reads at
 # start, through its post-route timing stage
@@ -24,9 +60,25 @@ row-final: tile-final
 	@$(MAKE) --no-print-directory eco-final ROW_TILE_VIEWS=final
 
 signoff-row: row-final
-	signoff run signoff/xbar_row.toml --record --out $(BUILD)/signoff/xbar_row -j 4
+	$(call signoff_run,signoff/xbar_row.toml,xbar_row)
 
+signoff-row-1000: row-final
+	$(call signoff_run,signoff/xbar_row_1000.toml,xbar_row_1000)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
 # The own scripts run in a make of their own, which reads the tile's final
 # views: a make that started before the tile had views takes the early ones.
+# Flat timing reads the grade's sign-off of the row.
 signoff-scripts: row-final
-	@$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) row-hold-buffers tile-hold-buffers ROW_TILE_VIEWS=final
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-scripts-layout || status=1; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory signoff-scripts-$$grade || status=1; done; \
+	exit $$status
+
+signoff-scripts-layout: row-final
+	@$(MAKE) --no-print-directory -k $(SIGNOFF_LAYOUT_SCRIPTS) ROW_TILE_VIEWS=final
+
+$(addprefix signoff-scripts-,$(GRADES)): signoff-scripts-%: row-final
+	@$(MAKE) --no-print-directory -k $(SIGNOFF_GRADE_SCRIPTS) GRADE=$* ROW_TILE_VIEWS=final
