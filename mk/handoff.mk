@@ -7,11 +7,11 @@ HANDOFF_TILE := $(HANDOFF_DIR)/xbar_tile
 HANDOFF_ROW  := $(HANDOFF_DIR)/xbar_row
 
 # Row that the own checks and the hand-off judge: its folder of final.*
-# files and its sign-off results. Both are named here, since this file is
-# read before own_checks.mk and its rules need them. The row is that of the
-# post-route timing stage.
+# files and its sign-off results at the grade. Both are named here, since
+# this file is read before own_checks.mk and its rules need them. The row is
+# that of the post-route timing stage.
 OWN_ROW         ?= $(BUILD)/eco
-OWN_ROW_SIGNOFF ?= $(BUILD)/signoff/xbar_row
+OWN_ROW_SIGNOFF ?= $(BUILD)/signoff/xbar_row$(GRADE_SUFFIX)
 
 # A post-route repair may swap row cells to SLVT, so sessions on the row
 # read all three flavours.
@@ -34,9 +34,11 @@ HANDOFF_CHECKS   := power sram-enables ir-drop
 # ----------------------------------------------------------------------------
 # Whole hand-off
 # ----------------------------------------------------------------------------
-# Both levels to GDS with their views, then the power, enable and drop
-# runs, then the files. The runs' own verdicts do not stop the hand-off:
-# their reports are handed over with them and listed in checks.txt.
+# Both levels to GDS with their views, then the power, enable and drop runs
+# of each grade, then the files. The views serve both grades, and each grade
+# has its own constraints, timing and reports. The runs' own verdicts do not
+# stop the hand-off: their reports are handed over with them and listed in
+# checks.txt.
 handoff:
 	@$(MAKE) --no-print-directory row-final
 	@$(MAKE) --no-print-directory own-row-views ROW_TILE_VIEWS=final
@@ -48,10 +50,12 @@ handoff-checks:
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@touch $(HANDOFF_DIR)/logs/checks.start
 	@rm -f $(HANDOFF_DIR)/checks.txt
-	@for check in $(HANDOFF_CHECKS); do \
-	    start=$$(date +%s); \
-	    $(MAKE) --no-print-directory $$check > $(HANDOFF_DIR)/logs/$$check.log 2>&1; status=$$?; \
-	    echo "make $$check: exit $$status, $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_DIR)/checks.txt; \
+	@for grade in $(GRADES); do \
+	    for check in $(HANDOFF_CHECKS); do \
+	        start=$$(date +%s); log=$(HANDOFF_DIR)/logs/$${check}_$$grade.log; \
+	        $(MAKE) --no-print-directory $$check GRADE=$$grade > $$log 2>&1; status=$$?; \
+	        echo "make $$check GRADE=$$grade: exit $$status, $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_DIR)/checks.txt; \
+	    done; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -116,23 +120,24 @@ own-row-views: $(OWN_ROW_HANDOFF) $(OWN_ROW)/handoff/xbar_row.lef
 	@ls $(OWN_ROW)/handoff
 
 # ----------------------------------------------------------------------------
-# Timing and constraints by mode
+# Timing and constraints by grade and mode
 # ----------------------------------------------------------------------------
-# One session for each mode and corner: setup at SS, hold at FF, each
+# One session for each grade, mode and corner: setup at SS, hold at FF, each
 # with the corner's parasitics of the hand-off. The slow session also
-# writes the mode's constraints as the timer resolved them.
+# writes the mode's constraints as the timer resolved them. The 900 MHz
+# grade writes timing/ and sdc/, the 1.0 GHz grade timing_1000/ and sdc_1000/.
 HANDOFF_TIMING_FILES := scripts/handoff_timing.tcl flow/common/platform.tcl flow/common/stage.tcl
 
-# handoff_session LEVEL FOLDER SPEF_PREFIX ENV: the session of the stem
-# (mode_corner), logged beside its reports
+# handoff_session LEVEL FOLDER SPEF_PREFIX ENV SUFFIX: the session of the stem
+# (mode_corner) at the grade of SUFFIX, logged beside its reports
 handoff_mode   = $(firstword $(subst _, ,$*))
 handoff_corner = $(lastword $(subst _, ,$*))
 
 define handoff_session
-@mkdir -p $(2)/timing
+@mkdir -p $(2)/timing$(5)
 @if $(4) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(handoff_mode) HANDOFF_CORNER=$(handoff_corner) \
-        HANDOFF_SPEF=$(3)_$(handoff_corner).spef HANDOFF_OUT=$(2)/timing \
-        HANDOFF_SDC=$(2)/sdc/xbar_$(1)_$(handoff_mode).sdc \
+        HANDOFF_SPEF=$(3)_$(handoff_corner).spef HANDOFF_OUT=$(2)/timing$(5) \
+        HANDOFF_SDC=$(2)/sdc$(5)/xbar_$(1)_$(handoff_mode).sdc \
         $(PNR) $(PNR_FLAGS) scripts/handoff_timing.tcl > $@.run 2>&1; then \
     grep -m2 "^handoff" $@.run; mv $@.run $@; \
 else \
@@ -140,14 +145,24 @@ else \
 fi
 endef
 
-$(HANDOFF_TILE)/timing/%.log: $(HANDOFF_TILE_SPEFS) $(TILE_DIR)/final.odb $(TILE_SDC) $(HANDOFF_TIMING_FILES) \
-                              flow/tile/settings.tcl
-	$(call handoff_session,tile,$(HANDOFF_TILE),$(HANDOFF_TILE)/xbar_tile,TILE_DIR=$(TILE_DIR))
+HANDOFF_TILE_ENV := TILE_DIR=$(TILE_DIR)
+HANDOFF_ROW_ENV  := TILE_VT="$(OWN_ROW_FLAVOURS)" ROW_BUILD=$(HANDOFF_ROW_BUILD) ROW_TILE_VIEW_DIR=$(HANDOFF_VIEW_DIR)
 
-$(HANDOFF_ROW)/timing/%.log: $(HANDOFF_ROW_SPEFS) $(HANDOFF_ROW_BUILD)/final.odb constraints/xbar_row.sdc \
-                             $(foreach corner,SS FF,$(HANDOFF_VIEW_DIR)/xbar_tile_$(corner).lib) \
-                             $(HANDOFF_TIMING_FILES) flow/row/settings.tcl flow/row/open.tcl
-	$(call handoff_session,row,$(HANDOFF_ROW),$(HANDOFF_ROW)/xbar_row,TILE_VT="$(OWN_ROW_FLAVOURS)" ROW_BUILD=$(HANDOFF_ROW_BUILD) ROW_TILE_VIEW_DIR=$(HANDOFF_VIEW_DIR))
+# handoff_grade GRADE: the rules of one grade's sessions and constraints
+define handoff_grade
+$(HANDOFF_TILE)/timing$(call grade_suffix,$(1))/%.log: $(HANDOFF_TILE_SPEFS) $(TILE_DIR)/final.odb $(TILE_SDC) \
+        $(HANDOFF_TIMING_FILES) flow/tile/settings.tcl
+	$$(call handoff_session,tile,$(HANDOFF_TILE),$(HANDOFF_TILE)/xbar_tile,$$(HANDOFF_TILE_ENV) GRADE_PERIOD_PS=$(call grade_period_ps,$(1)),$(call grade_suffix,$(1)))
+
+$(HANDOFF_ROW)/timing$(call grade_suffix,$(1))/%.log: $(HANDOFF_ROW_SPEFS) $(HANDOFF_ROW_BUILD)/final.odb \
+        constraints/xbar_row.sdc $(foreach corner,SS FF,$(HANDOFF_VIEW_DIR)/xbar_tile_$(corner).lib) \
+        $(HANDOFF_TIMING_FILES) flow/row/settings.tcl flow/row/open.tcl
+	$$(call handoff_session,row,$(HANDOFF_ROW),$(HANDOFF_ROW)/xbar_row,$$(HANDOFF_ROW_ENV) GRADE_PERIOD_PS=$(call grade_period_ps,$(1)),$(call grade_suffix,$(1)))
+
+$(HANDOFF_TILE)/sdc$(call grade_suffix,$(1))/xbar_tile_%.sdc: $(HANDOFF_TILE)/timing$(call grade_suffix,$(1))/%_SS.log ;
+$(HANDOFF_ROW)/sdc$(call grade_suffix,$(1))/xbar_row_%.sdc: $(HANDOFF_ROW)/timing$(call grade_suffix,$(1))/%_SS.log ;
+endef
+$(foreach grade,$(GRADES),$(eval $(call handoff_grade,$(grade))))
 
 # A session without its parasitics must stop before any report.
 handoff-timing-bad: scripts/handoff_timing.tcl $(TILE_DIR)/final.odb
@@ -162,9 +177,6 @@ handoff-timing-bad: scripts/handoff_timing.tcl $(TILE_DIR)/final.odb
 	    { tail -5 $(HANDOFF_DIR)/bad/timing.log; echo "the session failed for another reason"; exit 1; }
 	@! ls $(HANDOFF_DIR)/bad/timing/*.rpt > /dev/null 2>&1 || { echo "the session wrote reports"; exit 1; }
 	@echo "the hand-off session stopped without its parasitics"
-
-$(HANDOFF_TILE)/sdc/xbar_tile_%.sdc: $(HANDOFF_TILE)/timing/%_SS.log ;
-$(HANDOFF_ROW)/sdc/xbar_row_%.sdc: $(HANDOFF_ROW)/timing/%_SS.log ;
 
 # ----------------------------------------------------------------------------
 # Pin table and the row's instances
@@ -218,40 +230,45 @@ $(HANDOFF_ROW)/xbar_row_layout.png: $(HANDOFF_ROW_BUILD)/final.def $(HANDOFF_SRA
 # Reports of the power, enable and drop runs
 # ----------------------------------------------------------------------------
 # Each report must be newer than the start of handoff-checks and carry its
-# verdict; an older one means that its run stopped before writing it.
-HANDOFF_REPORTS  = $(POWER_DIR)/summary.txt:power_summary.txt \
-                   $(POWER_DIR)/power_full.json:power_full.json \
-                   $(POWER_DIR)/power_partial.json:power_partial.json \
-                   $(POWER_DIR)/power_idle.json:power_idle.json \
-                   $(POWER_DIR)/sram_enables.json:sram_enables.json \
-                   $(IR_DIR)/ir_drop.rpt:ir_drop.rpt
+# verdict; an older one means that its run stopped before writing it. An
+# entry names the run's folder, which carries the grade's suffix, the file
+# and its name in reports/ (900 MHz) or reports_1000/ (1.0 GHz).
+HANDOFF_REPORTS  := power:summary.txt:power_summary.txt power:power_full.json:power_full.json \
+                    power:power_partial.json:power_partial.json power:power_idle.json:power_idle.json \
+                    power:sram_enables.json:sram_enables.json ir:ir_drop.rpt:ir_drop.rpt
+HANDOFF_SUFFIXES := $(foreach grade,$(GRADES),"$(call grade_suffix,$(grade))")
 
 handoff-reports:
 	@test -f $(HANDOFF_DIR)/logs/checks.start || { echo "hand-off: make handoff-checks first"; exit 1; }
-	@mkdir -p $(HANDOFF_ROW)/reports
-	@for pair in $(HANDOFF_REPORTS); do \
-	    source=$${pair%%:*}; copy=$(HANDOFF_ROW)/reports/$${pair#*:}; \
-	    test -s $$source || { echo "hand-off: no report $$source"; exit 1; }; \
-	    test $$source -nt $(HANDOFF_DIR)/logs/checks.start || \
-	        { echo "hand-off: $$source is older than this hand-off's runs"; exit 1; }; \
-	    cp $$source $$copy; \
+	@for suffix in $(HANDOFF_SUFFIXES); do \
+	    reports=$(HANDOFF_ROW)/reports$$suffix; mkdir -p $$reports; \
+	    for entry in $(HANDOFF_REPORTS); do \
+	        IFS=: read -r folder file copy <<< "$$entry"; source=$(BUILD)/$$folder$$suffix/$$file; \
+	        test -s $$source || { echo "hand-off: no report $$source"; exit 1; }; \
+	        test $$source -nt $(HANDOFF_DIR)/logs/checks.start || \
+	            { echo "hand-off: $$source is older than this hand-off's runs"; exit 1; }; \
+	        cp $$source $$reports/$$copy; \
+	    done; \
+	    grep -E "^power( at [A-Z]+)?: (PASS|FAIL)$$" $$reports/power_summary.txt || \
+	        { echo "hand-off: no verdict in $$reports/power_summary.txt"; exit 1; }; \
+	    grep -E "^ir drop: " $$reports/ir_drop.rpt | tail -1 | grep . || \
+	        { echo "hand-off: no verdict in $$reports/ir_drop.rpt"; exit 1; }; \
+	    $(PYTHON) -c "import json, sys; json.load(open(sys.argv[1]))" $$reports/sram_enables.json || \
+	        { echo "hand-off: the SRAM enable counts in $$reports do not parse"; exit 1; }; \
 	done
-	@grep -E "^power( at [A-Z]+)?: (PASS|FAIL)$$" $(HANDOFF_ROW)/reports/power_summary.txt || \
-	    { echo "hand-off: no verdict in the power summary"; exit 1; }
-	@grep -E "^ir drop: " $(HANDOFF_ROW)/reports/ir_drop.rpt | tail -1 | grep . || \
-	    { echo "hand-off: no verdict in the drop report"; exit 1; }
-	@$(PYTHON) -c "import json, sys; json.load(open(sys.argv[1]))" $(HANDOFF_ROW)/reports/sram_enables.json || \
-	    { echo "hand-off: the SRAM enable counts do not parse"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Files and manifest
 # ----------------------------------------------------------------------------
+# handoff_grade_files SUFFIX: one grade's timing logs and constraints
+handoff_grade_files = $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_TILE)/timing$(1)/$(session).log \
+                                                            $(HANDOFF_ROW)/timing$(1)/$(session).log) \
+                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TILE)/sdc$(1)/xbar_tile_$(mode).sdc \
+                                                      $(HANDOFF_ROW)/sdc$(1)/xbar_row_$(mode).sdc)
+
 HANDOFF_FILES := $(HANDOFF_TILE)/xbar_tile.gds $(HANDOFF_TILE_VIEWS) $(HANDOFF_TILE_SPEFS) \
                  $(HANDOFF_ROW)/xbar_row.gds $(HANDOFF_ROW_VIEWS) $(HANDOFF_ROW_SPEFS) \
-                 $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_TILE)/timing/$(session).log \
-                                                       $(HANDOFF_ROW)/timing/$(session).log) \
-                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TILE)/sdc/xbar_tile_$(mode).sdc \
-                                                 $(HANDOFF_ROW)/sdc/xbar_row_$(mode).sdc) \
+                 $(foreach grade,$(GRADES),$(call handoff_grade_files,$(call grade_suffix,$(grade)))) \
                  $(HANDOFF_PINS) $(HANDOFF_INSTANCES) \
                  $(HANDOFF_TILE)/xbar_tile_layout.png $(HANDOFF_ROW)/xbar_row_layout.png
 
@@ -263,7 +280,7 @@ handoff-manifest:
 	    test -s $$file || { echo "hand-off: missing or empty $$file"; missing=1; }; \
 	done; exit $$missing
 	@commit="$(OWN_COMMIT)"; cd $(HANDOFF_DIR) && { \
-	    echo "make handoff at $$commit, row $(OWN_ROW)"; echo; \
+	    echo "make handoff at $$commit, row $(OWN_ROW), grades $(GRADES) MHz"; echo; \
 	    cat checks.txt; echo; \
 	    find xbar_tile xbar_row -type f ! -name '*.run' | sort | xargs sha256sum | \
 	        while read -r sum file; do printf "%-48s %12d  %s\n" $$file $$(stat -c %s $$file) $${sum:0:16}; done; \
