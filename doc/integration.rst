@@ -35,10 +35,17 @@ as well, for flat timing and for reading the row's layout.
 ``make handoff`` builds both levels to GDS from a clean checkout through
 the project's own targets (``row-final``, which includes ``tile-final``),
 runs ``make power``, ``make sram-enables`` and ``make ir-drop`` on the
-routed netlists, and then writes the set below into
+routed netlists at each grade, and then writes the set below into
 ``build/handoff/xbar_row/`` and ``build/handoff/xbar_tile/``. A
 ``manifest.txt`` beside them lists every file with its size and checksum,
-the commit, and the exit status of each of the three runs.
+the commit, and the exit status of each of the six runs.
+
+One layout of each level serves both grades, so the layout, abstract,
+timing models, netlist and parasitics are written once. The constraints,
+timing and reports are written for each grade: those of 900 MHz (1111 ps)
+in ``sdc/``, ``timing/`` and ``reports/``, and those of 1.0 GHz (1000 ps)
+in ``sdc_1000/``, ``timing_1000/`` and ``reports_1000/``. Shift and capture
+run at 100 MHz in both.
 
 .. table:: Files of the hand-off, for each level
 

@@ -22,6 +22,12 @@ sign-off extracts itself for the same corner
 (``build/signoff/xbar_row/parasitics/SS.spef`` and ``FF.spef``), so that
 the flat run and sign-off differ only in how the tiles are seen. A session
 whose row parasitics are older than the row netlist stops before timing.
+Each grade is timed against its own sign-off of the row: ``GRADE=900``
+(clk at 1111 ps, ``build/flat``) against ``build/signoff/xbar_row``, and
+``GRADE=1000`` (1000 ps, ``build/flat_1000``) against
+``build/signoff/xbar_row_1000``. Each summary records the period of ``clk``,
+and the verdict refuses a func session timed at another period than the
+grade's.
 
 The row constraints are read with their own mode variable and with the
 port drivers that sign-off also uses. The 5% on-chip variation and the
@@ -100,9 +106,10 @@ The gap between each flat slack and sign-off's is printed for the run
 record only. It is no fail condition, because the project does not check
 sign-off's own figures.
 
-``make flat-timing-bad`` must see the check fail three times. Constraints
+``make flat-timing-bad`` must see the check fail four times. Constraints
 that add 300 ps to the setup uncertainty of ``clk``
-(``tests/cases/flat_timing_bad.sdc``) must fail the allocator paths. A session whose tile 5 parasitics file is missing, and one whose
+(``tests/cases/flat_timing_bad.sdc``) must fail the allocator paths, and
+the same session must be refused when judged at the other grade's period. A session whose tile 5 parasitics file is missing, and one whose
 sign-off table is missing, must stop before timing, and the verdict without a
 summary must fail.
 
@@ -233,11 +240,13 @@ once for each corner.
 1. ``scripts/row_bumps.py`` places the bumps on the routed row's M9 straps,
    as it does for sign-off, and a difference from
    ``signoff/xbar_row_bumps.toml`` is noted. Each feed point is 1.6 um wide.
-2. ``ir_drop.py prepare`` reads the full-load figures of ``make power``
-   (``build/power/power_full.json`` at SS, ``build/power/TT/power_full.json``
-   at TT, each with ``corner``, ``tiles_mw``, ``row_cells_mw``, ``srams_mw``
-   and ``total_mw``), scales them by 1.25 and writes the loads and the feed
-   files of both supplies. Each SRAM counts 2.5 mW at full load.
+2. ``ir_drop.py prepare`` reads the full-load figures of ``make power`` at
+   the grade (``build/power/power_full.json`` at SS,
+   ``build/power/TT/power_full.json`` at TT, or those of ``build/power_1000``
+   with ``GRADE=1000``, each with ``corner``, ``tiles_mw``, ``row_cells_mw``,
+   ``srams_mw`` and ``total_mw``), scales them by 1.25 and writes the loads
+   and the feed files of both supplies. Each SRAM counts the grade's full-load
+   figure (``doc/power.rst``).
 3. ``ir_row.tcl`` loads the routed row, gives each tile and SRAM its own
    power and spreads the row cells' power over the cells, and analyzes VDD
    and VSS. It also writes, for each tile, the centres of the vias from the

@@ -15,9 +15,11 @@ analysed with their extracted parasitics and the switching activity of a
 gate-level simulation. The specification's limits stand at the slow corner
 (SS, 0.63 V, 100 C), which is also sign-off's power corner, and the verdict
 is taken there. The typical corner (TT, 0.7 V, 25 C) is analysed on the same
-activity and kept as a record. Each SRAM counts 2.5 mW at full load, as the
-specification sets, and is scaled by its enable count in the other
-workloads.
+activity and kept as a record. Each SRAM counts 2.5 mW at full load at
+900 MHz and 2.78 mW at 1.0 GHz, since its power follows the access rate, as
+the specification sets, and is scaled by its enable count in the other
+workloads. Each grade is simulated and analysed at its own period, with
+``GRADE=900`` (``build/power``) or ``GRADE=1000`` (``build/power_1000``).
 
 .. table:: Limits
 
@@ -95,11 +97,11 @@ at SS and TT.
 
 In each workload w, SRAM i counts
 
-   P(i, w) = 2.5 mW x (e(i, w) / c(w)) / (e(i, full) / c(full))
+   P(i, w) = P_full x (e(i, w) / c(w)) / (e(i, full) / c(full))
 
-where e is the SRAM's read and write enables in the window and c the
-window's cycles. An SRAM therefore counts 2.5 mW at full load and nothing
-while it is not enabled.
+where P_full is the grade's full-load figure, e is the SRAM's read and write
+enables in the window and c the window's cycles. An SRAM therefore counts
+P_full at full load and nothing while it is not enabled.
 
 3.3 Breakdown by class
 ----------------------

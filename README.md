@@ -219,11 +219,14 @@ both levels, the `COLLISIONS` reads of the reference model and the
 testbench against `tests/cases/collisions_reads.txt`, and the ECO scripts
 on their bad inputs. `make signoff` rebuilds both levels from a clean
 checkout to GDS, the tile's timing ECO included, runs the whole sign-off
-of the tile and the row with `signoff run`, and then the project's own
-checks on the row: `scan-shift`, `reset-x`, `flat-timing`,
-`floorplan-metrics`, `power`, `sram-enables` and `ir-drop`, each with a
-`-bad` target that shows it failing on a bad input (`doc/gate_level.rst`,
-`doc/power.rst`, `doc/own_checks.rst`). The row's last stage is its
+of the tile and the row with `signoff run` at both grades (900 MHz and, with
+`signoff/*_1000.toml`, 1.0 GHz), and then the project's own checks on the
+row: `scan-shift`, `reset-x`, `flat-timing`, `floorplan-metrics`, `power`,
+`sram-enables` and `ir-drop`, each with a `-bad` target that shows it
+failing on a bad input (`doc/gate_level.rst`, `doc/power.rst`,
+`doc/own_checks.rst`). Flat timing, power, SRAM enables and drop run at
+each grade, picked by `GRADE=900` (the default) or `GRADE=1000`, which
+writes to `build/flat_1000`, `build/power_1000` and `build/ir_1000`. The row's last stage is its
 post-route ECO and timing stage (`mk/eco.mk`, `flow/eco/`, in `build/eco`),
 which starts from the routed row and sign-off's parasitics of it, repairs
 timing in place and takes logic with slack back to RVT; sign-off and the
@@ -232,10 +235,15 @@ registers, sign-off configuration and frozen table in `ECO_PATCHES`,
 `ECO_REGISTERS`, `ECO_CONFIG` and `ECO_FROZEN` (`make signoff-eco`). Other
 targets:
 `make bench` (the testbench alone),
-`make tile-final` and `make row-gds` (layouts), `make handoff` (GDS, LEF,
-Liberty and SPEF at SS, TT and FF, netlist, each mode's SDC, timing, power,
-drop and SRAM enable reports and the tile's pin table of both levels, in
-`build/handoff/`, described in `doc/integration.rst`), `make model` (Murphi models and
+`make tile-final` and `make row-gds` (layouts),
+`make signoff-tile`, `signoff-tile-1000`, `signoff-row` and
+`signoff-row-1000` (one sign-off each),
+`make signoff-scripts-layout`, `signoff-scripts-900` and
+`signoff-scripts-1000` (the own checks of the layout, and those of one
+grade), `make handoff` (GDS, LEF,
+Liberty and SPEF at SS, TT and FF, netlist, each grade's SDC, timing, power,
+drop and SRAM enable reports by mode and the tile's pin table of both
+levels, in `build/handoff/`, described in `doc/integration.rst`), `make model` (Murphi models and
 the reference model, outside CI, needs the Debian package `rumur`).
 
 The project needs the machine's `signoff` command, which is its sign-off,
