@@ -301,7 +301,7 @@ def step_power(args):
     partial_share = records["partial"]["total_mw"] / full["total_mw"]
     idle_enables = sum(records["idle"]["sram_enables"])
 
-    lines = [f"corner {CORNERS[args.corner]}, clk period {args.period_ns:g} ns, SRAM {args.sram_full_mw:g} mW at full load",
+    lines = [f"corner {CORNERS[args.corner]}, clk period {args.period_ns:.3f} ns, SRAM {args.sram_full_mw:g} mW at full load",
              f"{'workload':8s} {'tiles':>9s} {'row':>8s} {'std cell':>9s} {'SRAMs':>8s} {'total':>9s}  cycles  (mW)"]
     for workload, record in records.items():
         lines.append(f"{workload:8s} {sum(record['tiles_mw']):9.3f} {record['row_cells_mw']:8.3f} "
