@@ -10,6 +10,8 @@
 GRADES := 900 1000
 GRADE  ?= 900
 
+# An SRAM's power follows its access rate: 2.5 mW at full load at 900 MHz,
+# so 2.78 mW at 1.0 GHz.
 ifeq ($(GRADE),900)
 GRADE_PERIOD_PS := 1111
 GRADE_PERIOD_NS := 1.111
@@ -23,9 +25,6 @@ GRADE_SUFFIX    := _1000
 else
 $(error GRADE is 900 or 1000, not $(GRADE))
 endif
-
-# An SRAM draws 2.5 mW at full load at 900 MHz, and its power follows the
-# access rate, so 2.78 mW at 1.0 GHz.
 
 # Layout sessions of the checks take the period from GRADE_PERIOD_PS
 # (flow/common/platform.tcl), whose default is the layout flow's 1000 ps, so
