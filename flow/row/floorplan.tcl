@@ -125,7 +125,8 @@ puts [format "SRAMs: tile SRAM pins %.2f to %.2f um, SRAMs at y %.3f, gap of eac
 # Pin sides
 # ----------------------------------------------------------------------------
 # Ingress north and egress south, each over the tile pins that it meets;
-# congestion in west and out east; APB, clocks, resets and test west.
+# congestion in west and out east; APB, pclk, resets and test west. clk
+# has a place of its own on the north edge.
 proc tile_pins_of {net {depth 0}} {
     set found {}
     if {$depth > 8} { return $found }
@@ -153,7 +154,7 @@ proc side_of {name} {
         cong_out* east
         cong_in*  west
         apb_*     west
-        clk       west
+        clk       clock
         rst_n     west
         pclk      west
         presetn   west
@@ -165,7 +166,7 @@ proc side_of {name} {
     fail_stage "port $name has no edge in the floorplan"
 }
 
-set wanted [dict create north {} south {} west {} east {}]
+set wanted [dict create north {} south {} west {} east {} clock {}]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set side [side_of $name]
@@ -280,14 +281,50 @@ place_row_edge [dict get $wanted south] 0      1 $pin_layers $low $high
 
 set side_layers {M4 M6}
 set west_names [bus_order [dict get $wanted west] {
-    cong_in* apb_* scan_in* scan_out* scan_en test_mode rst_n clk presetn pclk
+    cong_in* apb_* scan_in* scan_out* scan_en test_mode rst_n presetn pclk
 }]
 place_side_edge $west_names 0 1 $side_layers $pin_corner_free [expr {$die_h - $pin_corner_free}]
 set east_names [bus_order [dict get $wanted east] {cong_out*}]
 place_side_edge $east_names $die_w -1 $side_layers $pin_corner_free [expr {$die_h - $pin_corner_free}]
 
+# ----------------------------------------------------------------------------
+# Clock pin
+# ----------------------------------------------------------------------------
+# The tile clock trunk's root stands midway between the outer tiles' clock
+# pins, above the tile row. clk goes on the north edge over the middle of
+# the channel nearest that root, between two tiles' ingress pin groups, so
+# that the port's first cell feeds the root directly. From the northwest
+# corner, four more trunk cells stood ahead of the root.
+set clock_pin_xs [lsort -real [lmap tile $tile_list {
+    lassign [[$tile findITerm clk] getAvgXY] ok x y
+    microns $x
+}]]
+set trunk_root_x [expr {([lindex $clock_pin_xs 0] + [lindex $clock_pin_xs end]) / 2}]
+set clock_x ""
+foreach west [lrange $tile_list 0 end-1] east [lrange $tile_list 1 end] {
+    set middle [expr {([microns [[$west getBBox] xMax]] + [microns [[$east getBBox] xMin]]) / 2}]
+    if {$clock_x eq "" || abs($middle - $trunk_root_x) < abs($clock_x - $trunk_root_x)} {
+        set clock_x $middle
+    }
+}
+set clock_x [snap_to_track $clock_pin_layer $clock_x 1]
+lassign [pin_shape $clock_pin_layer] width length
+place_pin -pin_name clk -layer $clock_pin_layer -pin_size [list $width $length] \
+    -location [list $clock_x [expr {$die_h - $length / 2}]]
+
+# A north pin within a pitch of clk ends the stage.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] eq "clk" || [side_of [$bterm getName]] ne "north"} continue
+    set box [$bterm getBBox]
+    if {abs([microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $clock_x) < $pin_pitch} {
+        fail_stage [format "north pin %s stands within %.3f um of clk at x %.3f" [$bterm getName] $pin_pitch $clock_x]
+    }
+}
+puts [format "clock pin: clk on %s at (%.3f, %.3f) um, trunk root at x %.3f um" \
+    $clock_pin_layer $clock_x $die_h $trunk_root_x]
+
 puts "pins: north [llength [dict get $wanted north]], south [llength [dict get $wanted south]],\
-      west [llength $west_names], east [llength $east_names]"
+      west [llength $west_names], east [llength $east_names], clk north"
 
 # ----------------------------------------------------------------------------
 # Tie cells

@@ -84,6 +84,7 @@ set macro_orientations {R0 MY}
 
 # Pins: the layer of the tile pin that a port meets, else alternating
 set pin_layers      {M3 M5}
+set clock_pin_layer M5
 set pin_pitch       0.060
 set pin_corner_free 2.0
 set tie_cells       {TIEHI* TIELO*}
