@@ -28,7 +28,8 @@ SIDES = (
     (re.compile(r"^ing_"), "north"),
     (re.compile(r"^egr_"), "south"),
     (re.compile(r"^cong_out"), "east"),
-    (re.compile(r"^(cong_in|apb_|clk$|rst_n$|pclk$|presetn$|scan_|test_mode$)"), "west"),
+    (re.compile(r"^(cong_in|apb_|rst_n$|pclk$|presetn$|scan_|test_mode$)"), "west"),
+    (re.compile(r"^clk$"), "north"),
 )
 
 # Bits of a port that one tile carries: flit data by slice, the rest by port
@@ -193,6 +194,38 @@ def check_pin_sides(report, design, pins, tile_boxes):
                 f"every port on its edge, {counted} ingress and egress pins over their own tile")
 
 
+def check_clock_pin(report, settings, design, pins, tile_boxes, tile_clock_box):
+    """clk on the north edge, over the channel nearest the tile clock trunk's root."""
+    faults = []
+    dbu = design["dbu"]
+    layer = setting(settings, "clock_pin_layer")
+    if "clk" not in pins:
+        report.rule("clock_pin", ["the row has no clk pin"], "")
+        return
+    boxes = pins["clk"]["boxes"]
+    centre = (boxes[0][1] + boxes[0][3]) / 2
+    if max(box[4] for box in boxes) != design["die"][3]:
+        faults.append(f"clk at ({centre / dbu:.3f}, {boxes[0][2] / dbu:.3f}) um is not on the north edge")
+    if any(box[0] != layer for box in boxes):
+        faults.append(f"clk is on {' '.join(sorted({box[0] for box in boxes}))}, not {layer}")
+
+    # The trunk's root stands midway between the outer tiles' clock pins.
+    offset = round((tile_clock_box[0] + tile_clock_box[2]) / 2 * dbu)
+    ordered = sorted(tile_boxes)
+    root = (ordered[0][0] + ordered[-1][0]) / 2 + offset
+    channels = [(west[2], east[0]) for west, east in zip(ordered, ordered[1:]) if east[0] > west[2]]
+    if not channels:
+        faults.append("the tiles leave no channel for clk")
+    else:
+        low, high = min(channels, key=lambda channel: abs((channel[0] + channel[1]) / 2 - root))
+        if not low <= centre <= high:
+            faults.append(f"clk at x {centre / dbu:.3f} um is not over the channel from {low / dbu:.3f} to "
+                          f"{high / dbu:.3f} um, the nearest to the clock trunk's root at x {root / dbu:.3f} um")
+    report.rule("clock_pin", faults,
+                f"clk on {layer} at x {centre / dbu:.3f} um of the north edge, over the channel nearest the "
+                f"clock trunk's root at x {root / dbu:.3f} um")
+
+
 def check_layers(report, settings, pins, wires, nets_layers):
     faults = []
     top = layer_level(setting(settings, "max_route_layer"))
@@ -252,6 +285,8 @@ def main():
                    for box in boxes for x in (box[0], box[2])]
         if not sram_xs:
             raise InputError(f"{args.tile_lef} gives the tile no SRAM pins")
+        if "clk" not in tile_pins:
+            raise InputError(f"{args.tile_lef} gives the tile no clk pin")
         design = read_def(args.def_file)
         components = parse_components(design, macros)
         pins = parse_pins(design)
@@ -267,6 +302,7 @@ def main():
         tiles, tile_boxes = check_tiles(report, settings, design, components, macros)
         check_srams(report, settings, design, components, macros, tile_boxes, (min(sram_xs), max(sram_xs)), sites)
         check_pin_sides(report, design, pins, tile_boxes if len(tile_boxes) == 8 else [])
+        check_clock_pin(report, settings, design, pins, tile_boxes, tile_pins["clk"][0])
         check_layers(report, settings, pins, wires, nets_layers)
     except (InputError, KeyError, ValueError, IndexError) as error:
         print(f"ERROR: a rule could not be judged: {error!r}")

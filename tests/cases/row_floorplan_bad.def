@@ -3,8 +3,9 @@
 # ============================================================================
 # Tiles 3 and 4 swapped, tile 5 flipped, an 11 um channel before tile 7;
 # SRAM 0 down in the tile row, SRAM 3 facing away from its tile's pins;
-# pins on the wrong edge or over the wrong tile, one on M8; a signal
-# special wire on M8 and no M9 straps of VSS.
+# pins on the wrong edge or over the wrong tile, one on M8; clk on M4 at
+# the west edge, where release 1.3 had it; a signal special wire on M8 and
+# no M9 straps of VSS.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

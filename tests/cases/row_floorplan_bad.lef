@@ -29,6 +29,14 @@ MACRO xbar_tile
         RECT 5.0 9.96 5.018 10.0 ;
     END
   END sram_rdata[0]
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 6.6 9.96 6.624 10.0 ;
+    END
+  END clk
 END xbar_tile
 
 MACRO fakeregfile_128x64

@@ -5,3 +5,4 @@
 set channel_max        10.0
 set macro_orientations {R0 MY}
 set max_route_layer    M7
+set clock_pin_layer    M5
