@@ -110,8 +110,11 @@ proc check_scan_enable_tree {report fanout_limit} {
         }
         foreach iterm $loads {
             set inst [$iterm getInst]
-            # Repair may drive a branch with a clock inverter (CKINVDC).
-            if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            # Repair may drive a branch with a clock inverter (CKINVDC). The
+            # ingress flit gates take scan_en through the reset's OR gate.
+            set master [$inst getMaster]
+            if {[regexp {^(BUF|INV|CKINV)} [$master getName]]
+                || ([$master findMTerm CLK] eq "NULL" && [$master findMTerm SE] eq "NULL")} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend nets [list [$out getNet] [expr {$level + 1}]]

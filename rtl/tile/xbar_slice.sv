@@ -21,10 +21,12 @@ module xbar_slice (
         logic        flit_clk;
         logic [31:0] flit_q;
 
+        // The valid bit alone drives the gate's enable, the last input to
+        // reach the far tiles; the reset opens the gate through its test pin.
         clock_gate u_flit_gate (
             .clk         (clk),
-            .enable      (ing_flit_valid[i] | ~rst_n),
-            .test_enable (scan_en),
+            .enable      (ing_flit_valid[i]),
+            .test_enable (scan_en | ~rst_n),
             .gated_clk   (flit_clk)
         );
 
