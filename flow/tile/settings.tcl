@@ -180,7 +180,11 @@ set view_corners         {SS TT FF}
 # ----------------------------------------------------------------------------
 set eco_signoff_dir      [expr {[info exists ::env(TILE_SIGNOFF_DIR)] ? $::env(TILE_SIGNOFF_DIR) : "build/signoff/xbar_tile"}]
 set eco_spef_dir         $eco_signoff_dir/parasitics
-set eco_setup_margin     2
+
+# Setup is held 12 ps past its check, 4 ps above the sign-off goal: on the
+# first tile closed at 1.000 ns the ECO read +4.9 ps and sign-off +2.5 ps,
+# at an allocator input whose logic it had left in LVT.
+set eco_setup_margin     12
 
 # Logic of paths under the setup margin plus this much (ps) goes to SLVT,
 # in up to this many rounds.

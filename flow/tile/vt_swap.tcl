@@ -4,8 +4,10 @@
 
 # Logic cells of paths under the margin (ps) go to their SLVT twin, which
 # has the same footprint and pins, so no wire moves. Registers keep their
-# flavour, since a faster launch eats the fast corner's hold. Returns the
-# cells swapped.
+# flavour, since a faster launch eats the fast corner's hold, except those
+# that launch a path to an output port: their clock to Q is most of the
+# launching tile's 150 ps of an allocator half-iteration, and the ports
+# hold at the top over the wire between tiles. Returns the cells swapped.
 proc swap_to_slvt {margin rounds} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -14,6 +16,7 @@ proc swap_to_slvt {margin rounds} {
         set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin]
         set count 0
         foreach path $paths {
+            set to_port [get_property [$path pin] is_port]
             foreach ref [get_property $path points] {
                 set pin [get_property $ref pin]
                 if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
@@ -21,7 +24,7 @@ proc swap_to_slvt {margin rounds} {
                 if {$inst eq "NULL"} continue
                 set name [[$inst getMaster] getName]
                 if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} continue
-                if {[regexp {^(SDF|DFF|ICG)} $name]} continue
+                if {[regexp {^ICG} $name] || ([regexp {^(SDF|DFF)} $name] && !$to_port)} continue
                 set twin [$db findMaster ${stem}SL]
                 if {$twin eq "NULL"} continue
                 $inst swapMaster $twin
