@@ -40,6 +40,13 @@ proc read_signoff_parasitics {} {
 }
 
 read_signoff_parasitics
+
+# Port budgets count from the mean clock arrival, which the constraints take
+# when they are read. Read on the estimates above, it left the ingress valid
+# bits into tile 7 25 ps better here than at sign-off, so the constraints
+# are read again on sign-off's parasitics, and those again after them.
+read_row_tree_timing
+read_signoff_parasitics
 report_corner_slack "start"
 set before [cell_states]
 set start_hold_buffers [llength [lsearch -all -glob [dict keys $before] hold*]]

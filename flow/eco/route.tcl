@@ -70,6 +70,10 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $final_spef
 read_spef $final_spef
+
+# The port budgets' reference is taken again on the extracted clock nets.
+read_row_tree_timing
+read_spef $final_spef
 report_corner_slack "final"
 report_clock_arrivals
 report_hold_classes
