@@ -172,6 +172,13 @@ set setup_margin    0
 # to repair's buffer trees.
 set repeater_cell      BUFx8_ASAP7_75t_L
 set repeater_span      120.0
+
+# The ingress valid bits drive the flit gates' enables in every tile and
+# reach tiles 0 and 7 last, from pins at the middle of the north edge. At
+# 120 um a stretch took 55 to 85 ps at SS with SLVT repeaters, so their
+# chains are shorter.
+set repeater_short_nets {ing_flit_valid*}
+set repeater_short_span 80.0
 set repeater_max_loads 20
 set repeater_rows      32
 set repeater_row_step  1.08
