@@ -14,8 +14,9 @@ holds eight ``xbar_tile`` partitions (99.144 x 99.090 um each) in one row,
 and 16 ``fakeregfile_128x64`` SRAMs along its north edge. Four copies make
 the 64-port switch. Each copy is placed with its ingress block on the north
 edge and its column channels on the south edge. ``cong_in`` from the other
-rows, APB, clocks, resets and test pins are on the west edge, and
-``cong_out`` is on the east edge.
+rows, APB, ``pclk``, resets and test pins are on the west edge, and
+``cong_out`` is on the east edge. ``clk`` is on the north edge, over the
+channel between tiles 3 and 4 (section 5.2).
 
 The row that ``make handoff`` now writes is release 1.3 (commit bfb38e5,
 tile R20 and row F14). It holds revision 2 of the register block, as
@@ -172,11 +173,16 @@ the row's constraints, and need nothing from the integrator.
 5.2 Clock insertion
 -------------------
 
-The row has no clock of its own. ``clk`` enters at the northwest corner.
-Since commit a726495 the clock pins of the eight tiles hang on a balanced
-trunk of ``BUFx12`` cells that the row's flow builds and routes first, on
-M6 and M7, and each tile's own tree then reaches the tile's registers. The
-row's registers are clocked from taps on their nearest tile's clock net,
+The row has no clock of its own. Since commit a726495 the clock pins of
+the eight tiles hang on a balanced trunk of ``BUFx12`` cells that the
+row's flow builds and routes first, on M6 and M7, and each tile's own tree
+then reaches the tile's registers. The trunk's root stands midway between
+the clock pins of tiles 0 and 7, at x = 446.0 um. ``clk`` enters on the
+north edge, on M5 at (429.756, 185.490) um, over the middle of the channel
+between tiles 3 and 4, which is the channel nearest the root. The port's
+first trunk cell stands at the pin and feeds the root directly, and no
+ingress pin is in its way. The row's registers are clocked from taps on
+their nearest tile's clock net,
 138 ps behind that tile's pin at FF (Lodgepole-XBAR specification, section
 2.1). A port register of the ingress and egress links sits inside a tile,
 so its insertion is the sum of the trunk and the tile's tree. ``cong_in``
@@ -211,7 +217,34 @@ lag than the other row registers, which clocks them about 51 ps ahead of
 the row's mean at SS (sign-off's mean is 668.0 ps), so that most of their
 inputs meet hold with few buffers. Release 1.2 read 418 ps to the tile
 pins, 665 ps to the ``cong_in`` registers and 662 ps to the ``cong_out``
-registers at SS. No pin moved.
+registers at SS. No pin moved between the two releases.
+
+Release 1.3 took ``clk`` in at the northwest corner, from which four more
+trunk cells and some 430 um of wire led east to the root. The derates of
+5% each way then applied to about 430 ps at SS, and the gap of about
+51 ps between early and late arrival at each tile pin is carried by every
+port path between a tile and the row. Trial T2 moved the pin to the north
+edge on R20's views.
+The table below compares the insertion from the ``clk`` pin to the eight
+tile pins, early and late with the derates, from a timing session on each
+run's sign-off parasitics in func mode.
+
+.. table:: Row ``clk`` pin to tile ``clk`` pins, F14 and T2 (ps)
+
+   ================  ==================  ==================
+   corner, arrival   F14 (northwest)     T2 (north edge)
+   ================  ==================  ==================
+   SS, early         405.3 to 410.0      262.2 to 267.5
+   SS, late          456.4 to 461.4      296.3 to 302.1
+   FF, early         264.6 to 268.3      162.8 to 167.1
+   FF, late          297.6 to 301.5      183.5 to 188.2
+   ================  ==================  ==================
+
+The row registers keep their lag of 138 ps at FF behind their tile's pin
+(112 ps for the early tap), so their mean arrival at SS fell from 668.0 ps
+(F14) to 509.7 ps (T2) at sign-off, and the port skew from 50.8 to 44.3 ps.
+A tile's link port registers are clocked about 150 ps earlier at SS and
+110 ps earlier at FF than in release 1.3.
 
 A neighbour that launches into the row or captures from it must see ``clk``
 at its own registers with the same insertion as the row's port registers,
