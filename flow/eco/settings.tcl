@@ -43,12 +43,13 @@ set eco_place_reach 40
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Setup is repaired 9 ps past its check and hold 9 ps past its check, on
-# sign-off's parasitics, so that sign-off reads at least the release's 8.0
-# and 7.5 ps with a picosecond in hand. Sizes keep their footprint and no
-# start cell moves, so only new cells need places.
-set eco_setup_margin 9
-set eco_hold_margin  9
+# Setup and hold are repaired 12 ps past their checks, on sign-off's
+# parasitics of the start row. The stage's own routes then cost up to 3.6 ps
+# (A3 at 1.000 ns: hold 9.1 ps here, 5.5 ps at sign-off on cong_in), and
+# sign-off must read at least 8.0 and 7.5 ps. Sizes keep their footprint
+# and no start cell moves, so only new cells need places.
+set eco_setup_margin 12
+set eco_hold_margin  12
 set eco_slvt_rounds  4
 
 # ----------------------------------------------------------------------------

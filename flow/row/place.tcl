@@ -79,10 +79,11 @@ proc new_repeater {input x y} {
 # A launch repeater beside the driver takes the loads of the first half
 # stretch each way; repeater n of a direction stands (n - 1/2) stretches out
 # and takes the loads of the stretch around n.
-proc chain_net {net row_y loads span_um} {
+proc chain_net {net row_y loads} {
+    global repeater_span
     lassign [net_ends $net] driver
     lassign [pin_xy $driver] driver_x driver_y
-    set span [dbu $span_um]
+    set span [dbu $repeater_span]
     lassign [new_repeater $net $driver_x $row_y] launch launch_net
     set added [list $launch]
     foreach direction {1 -1} {
@@ -148,10 +149,6 @@ foreach net [$block getNets] {
         lappend ys $y
     }
     if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < [dbu $repeater_span]} continue
-    set span $repeater_span
-    if {[matches_any $repeater_short_nets [$net getName]]} {
-        set span $repeater_short_span
-    }
 
     # Rows below the tiles for nets of the south edge, above them otherwise
     set slot [expr {[llength $chained] % $repeater_rows}]
@@ -161,7 +158,7 @@ foreach net [$block getNets] {
     } else {
         set row_y [expr {$tile_north + [dbu [expr {$repeater_row_clear + ($slot % 6) * $repeater_row_step}]]}]
     }
-    lappend repeaters {*}[chain_net $net $row_y $loads $span]
+    lappend repeaters {*}[chain_net $net $row_y $loads]
     lappend chained $net
     if {$whole} {
         lappend whole_nets $net
