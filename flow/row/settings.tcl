@@ -172,13 +172,6 @@ set setup_margin    0
 # to repair's buffer trees.
 set repeater_cell      BUFx8_ASAP7_75t_L
 set repeater_span      120.0
-
-# The ingress valid bits drive the flit gates' enables in every tile and
-# reach tiles 0 and 7 last, from pins at the middle of the north edge. At
-# 120 um a stretch took 55 to 85 ps at SS with SLVT repeaters, so their
-# chains are shorter.
-set repeater_short_nets {ing_flit_valid*}
-set repeater_short_span 80.0
 set repeater_max_loads 20
 set repeater_rows      32
 set repeater_row_step  1.08
@@ -245,7 +238,11 @@ set register_delay_max     40
 # over the port registers' 55.5 ps window (trial t2, sign-off). A lag of
 # 112 ps at FF, 26 ps short of the others', puts them some 45 ps ahead at
 # SS, since the lags at SS are 1.72 times those at FF.
-set row_early_registers    {u_cong_exchange.cong_in_q*}
+#
+# The core reset synchronizer shares that tap. Its reset reaches tile 7
+# over some 800 um, where the tile's reset tree takes 120 ps of setup at
+# SS, and with the full lag it missed by 14 ps at 1.000 ns (attempt A3).
+set row_early_registers    {u_cong_exchange.cong_in_q* u_core_reset_sync.*}
 set row_early_lag          112
 
 # ----------------------------------------------------------------------------
