@@ -337,7 +337,7 @@ and ran every row check in 3 min 43 s.
    F14, R20  ``release_bfb38e5.rst``             release 1.3: both levels pass their
                                                  whole sign-off with the goals, every own
                                                  check passes
-   C2: F14,  ``release14_causes.rst``            setup of release 1.3 at 1.000 ns by
+   A0: F14,  ``release14_causes.rst``            setup of release 1.3 at 1.000 ns by
    R20                                           class: tile paths need Vt or RTL, row
                                                  paths clock and wire; 76 um2 of area room
    ========  ==================================  ==========================================

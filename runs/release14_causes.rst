@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ================================================
-C2: causes of setup at 1.000 ns in release 1.3
+A0: causes of setup at 1.000 ns in release 1.3
 ================================================
 
 1 Scope
@@ -36,10 +36,10 @@ the row. R/L/SL counts the path's cells after the launching register.
 2.1 Classes
 -----------
 
-The tile's classes at 1.000 ns, run C2, are listed below. Failing
+The tile's classes at 1.000 ns, run A0, are listed below. Failing
 endpoints of all units add up to 501.
 
-.. table:: Tile setup classes at 1.000 ns, R20, sign-off parasitics (C2)
+.. table:: Tile setup classes at 1.000 ns, R20, sign-off parasitics (A0)
 
    =============================  ======  =======  ======  =====  ====  ======  ======  =======
    class                          slack   failing  levels  cell   wire  R/L/SL  launch  capture
@@ -69,7 +69,7 @@ endpoints of all units add up to 501.
 
 The worst paths start and end as follows.
 
-.. table:: Worst path of each failing tile class (C2)
+.. table:: Worst path of each failing tile class (A0)
 
    ====================  ========================================================================
    class                 start and end
@@ -161,11 +161,11 @@ for the repair of a rebuilt tile.
 3.1 Classes
 -----------
 
-The row's classes at 1.000 ns, run C2, are listed below. The tile
+The row's classes at 1.000 ns, run A0, are listed below. The tile
 views' clock pins arrive at 405.3 to 410.0 ps early and 456.4 to
 461.4 ps late. Failing endpoints add up to 476.
 
-.. table:: Row setup classes at 1.000 ns, F14 with R20's views, sign-off parasitics (C2)
+.. table:: Row setup classes at 1.000 ns, F14 with R20's views, sign-off parasitics (A0)
 
    ==============================  ======  =======  ======  ======  =====  =======  ======  =======
    class                           slack   failing  levels  cell    wire   R/L/SL   launch  capture
