@@ -21,13 +21,24 @@ if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
 read_tree_timing
 set block [ord::get_db_block]
 
-foreach {corner view} {slow SS fast FF} {
-    set spef $eco_spef_dir/$view.spef
-    if {![file exists $spef]} {
-        fail_stage "no sign-off parasitics at $spef"
+proc read_signoff_parasitics {} {
+    global eco_spef_dir
+    foreach {corner view} {slow SS fast FF} {
+        set spef $eco_spef_dir/$view.spef
+        if {![file exists $spef]} {
+            fail_stage "no sign-off parasitics at $spef"
+        }
+        read_spef -corner $corner $spef
     }
-    read_spef -corner $corner $spef
 }
+read_signoff_parasitics
+
+# Port budgets count from the mean clock arrival, which the constraints take
+# when they are read. Read on the estimates above, they left the flit data
+# inputs' hold 4 ps better here than at sign-off (A7: +6.1 ps there), so
+# they are read again on sign-off's parasitics, and those again after them.
+read_tree_timing
+read_signoff_parasitics
 report_corner_slack "sign-off parasitics"
 
 # The port budgets count from the register nearest the mean arrival, and
@@ -194,6 +205,8 @@ write_verilog -remove_cells [concat $filler_cells $tap_cell] $final_v
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $tile_dir/final.spef
+read_spef $tile_dir/final.spef
+read_tree_timing
 read_spef $tile_dir/final.spef
 report_corner_slack "final"
 
