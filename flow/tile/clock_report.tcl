@@ -48,11 +48,18 @@ proc gated_registers {} {
 
 # Every register is held to the window around the mean, a superset of the
 # registers on port paths, since rst_n alone reaches most of them in func
-# mode. Gated branches are reported by their mean offset.
+# mode. Registers under the early tap's gates have a window of their own.
+# Gated branches are reported by their mean offset.
 proc check_port_registers {report} {
-    global port_register_window
+    global port_register_window early_register_window early_tap_gates
     set channel [open $report w]
     set groups [gated_registers]
+    set early {}
+    dict for {gate registers} $groups {
+        if {[regexp $early_tap_gates $gate]} {
+            foreach name $registers { dict set early $name 1 }
+        }
+    }
     set late 0
     foreach corner {slow fast} {
         set arrivals [register_arrivals $corner]
@@ -63,11 +70,23 @@ proc check_port_registers {report} {
         lassign [lindex $offsets end] last_name last
         puts $channel [format "%-5s registers %d  mean %.1f ps  earliest %+.1f (%s)  latest %+.1f (%s)" \
             $corner [llength $values] $mean $first $first_name $last $last_name]
+        set early_offsets {}
         foreach entry $offsets {
-            if {abs([lindex $entry 1]) > $port_register_window} {
-                puts $channel [format "      outside %+.1f ps  %s" [lindex $entry 1] [lindex $entry 0]]
+            lassign $entry name offset
+            set window $port_register_window
+            if {[dict exists $early $name]} {
+                set window $early_register_window
+                lappend early_offsets $offset
+            }
+            if {abs($offset) > $window} {
+                puts $channel [format "      outside %+.1f ps (window %s)  %s" $offset $window $name]
                 incr late
             }
+        }
+        if {[llength $early_offsets]} {
+            puts $channel [format "      %d early-tap registers, lead on the mean %.1f ps, earliest %+.1f ps" \
+                [llength $early_offsets] [expr {-[tcl::mathop::+ {*}$early_offsets] / [llength $early_offsets]}] \
+                [tcl::mathfunc::min {*}$early_offsets]]
         }
         set worst_gate ""
         set worst_gap 0
@@ -87,7 +106,7 @@ proc check_port_registers {report} {
     puts [read [set channel [open $report]]]
     close $channel
     if {$late} {
-        fail_stage "$late register arrivals lie over $port_register_window ps from the mean (see $report)"
+        fail_stage "$late register arrivals lie over their window from the mean (see $report)"
     }
 }
 

@@ -132,6 +132,12 @@ set clock_wire_layer     M5
 # gates left one grant pointer at +31.6 ps, so 40 ps keeps 15 ps in hand.
 set port_register_window 40
 
+# The ingress flit registers' clock gates hang from an early tap. At
+# 1.000 ns sign-off's port skew bar is 50 ps, and these registers are held
+# to 45 ps of the mean.
+set early_tap_gates       {^u_xbar_slice\.g_input\[\d+\]\.u_flit_gate\.u_icg$}
+set early_register_window 45
+
 # Useful skew: one buffer for the registers of a leaf net that come within
 # the capture limit of missing setup and launch with the spare slack or
 # more. BUFx6f adds about 20 ps at the slow corner, which keeps them inside
