@@ -27,6 +27,84 @@ clock_tree_synthesis \
     {*}$cts_options
 
 # ----------------------------------------------------------------------------
+# Early tap
+# ----------------------------------------------------------------------------
+# The ingress flit registers take their ports' data over 25 to 35 ps of wire
+# and miss hold at FF by the derate gap over the full insertion. Their clock
+# gates leave the tree's leaves for a tap of their own, amid the gates, fed
+# by a buffer beside the root from the root's net. The registers are then
+# clocked one level early and meet hold from their ports without padding.
+set block [ord::get_db_block]
+set early_gates {}
+foreach inst [$block getInsts] {
+    if {[regexp $early_tap_gates [string map {\\ {}} [$inst getName]]]} {
+        lappend early_gates $inst
+    }
+}
+if {![llength $early_gates]} {
+    fail_stage "no clock gate matches the early tap's pattern $early_tap_gates"
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set root ""
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set root [$iterm getInst]
+    }
+}
+if {$root eq "" || [llength [$clock_net getITerms]] != 1} {
+    fail_stage "the clock port does not drive the tree's root alone"
+}
+
+proc place_clock_buffer {name cell input x y} {
+    global block
+    set master [[ord::get_db] findMaster $cell]
+    set inst [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+lassign [$root getLocation] root_x root_y
+set feed_net [place_clock_buffer clock_early_feed $early_feed_cell [[$root findITerm Y] getNet] $root_x $root_y]
+
+set gate_x 0
+set gate_y 0
+foreach gate $early_gates {
+    lassign [$gate getLocation] x y
+    incr gate_x $x
+    incr gate_y $y
+}
+set tap_net [place_clock_buffer clock_early_tap $early_tap_cell $feed_net \
+    [expr {$gate_x / [llength $early_gates]}] [expr {$gate_y / [llength $early_gates]}]]
+
+# Tree buffers left without loads go, up to the first that still drives one.
+set leaves {}
+foreach gate $early_gates {
+    set iterm [$gate findITerm CLK]
+    lappend leaves [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $tap_net
+}
+set removed 0
+while {[llength $leaves]} {
+    set net [$block findNet [lindex $leaves 0]]
+    set leaves [lrange $leaves 1 end]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    lappend leaves [[[$buffer findITerm A] getNet] getName]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+}
+detailed_placement
+puts "early tap: [llength $early_gates] clock gates on clock_early_tap, $removed idle tree buffers removed"
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 # The constraints are read again so that the port delays count from the

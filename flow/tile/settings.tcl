@@ -132,10 +132,15 @@ set clock_wire_layer     M5
 # gates left one grant pointer at +31.6 ps, so 40 ps keeps 15 ps in hand.
 set port_register_window 40
 
-# The ingress flit registers' clock gates hang from an early tap. At
-# 1.000 ns sign-off's port skew bar is 50 ps, and these registers are held
-# to 45 ps of the mean.
+# Early tap: the ingress flit registers' clock gates hang from a tap amid
+# them, fed by a BUFx12 beside the root. A BUFx12 tap put them 44.4 ps
+# ahead of the mean at SS (the earliest 48.4 ps) and 26.2 ps at FF, which
+# left the flit ports 6 ps over the hold margin. A BUFx8 tap gives 37.3 ps
+# (41.4) and 23.2 ps. At 1.000 ns sign-off's port skew bar is 50 ps, and
+# these registers are held to 45 ps of the mean.
 set early_tap_gates       {^u_xbar_slice\.g_input\[\d+\]\.u_flit_gate\.u_icg$}
+set early_feed_cell       BUFx12_ASAP7_75t_L
+set early_tap_cell        BUFx8_ASAP7_75t_L
 set early_register_window 45
 
 # Useful skew: one buffer for the registers of a leaf net that come within
