@@ -132,6 +132,22 @@ set clock_wire_layer     M5
 # gates left one grant pointer at +31.6 ps, so 40 ps keeps 15 ps in hand.
 set port_register_window 40
 
+# Early tap: the ingress flit registers' clock gates hang from a tap amid
+# them, fed by a BUFx12 beside the root. A BUFx12 tap put them 44.4 ps
+# ahead of the mean at SS (the earliest 48.4 ps) and 26.2 ps at FF, which
+# left the flit ports 6 ps over the hold margin. A BUFx8 tap gives 37.3 ps
+# (41.4) and 23.2 ps. At 1.000 ns sign-off's port skew bar is 50 ps, and
+# these registers are held to 45 ps of the mean.
+#
+# With the tap, the gates' enables, the ingress valid bits, are checked some
+# 35 ps earlier at SS, and those bits close the row at 1.000 ns at the far
+# tiles, so the tap is off.
+set early_tap             0
+set early_tap_gates       {^u_xbar_slice\.g_input\[\d+\]\.u_flit_gate\.u_icg$}
+set early_feed_cell       BUFx12_ASAP7_75t_L
+set early_tap_cell        BUFx8_ASAP7_75t_L
+set early_register_window 45
+
 # Useful skew: one buffer for the registers of a leaf net that come within
 # the capture limit of missing setup and launch with the spare slack or
 # more. BUFx6f adds about 20 ps at the slow corner, which keeps them inside
