@@ -11,25 +11,23 @@ SIGNOFF_LAYOUT_SCRIPTS := scan-shift reset-x floorplan-metrics row-hold-buffers 
 SIGNOFF_GRADE_SCRIPTS  := flat-timing power sram-enables ir-drop
 
 # Runs side by side in make signoff; 1 runs every step alone
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 5
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Both layouts first, then the two tile sign-offs side by side. A row
-# sign-off takes 20 to 30 GB of the machine's 47, so the rows run one after
-# the other, the 1.0 GHz row beside the own checks that do not need it. Its
-# grade's own checks, flat timing among them, come last. Every step runs even
-# when one before it fails, since each failure is listed work; the exit
-# status still reports any of them.
+# Both layouts first, then the four sign-offs side by side with the checks
+# of the layout, then each grade's own checks, since flat timing reads that
+# grade's sign-off of the row. The four sign-offs run with four jobs each
+# on 15 cores. Every step runs even when one before it fails, since each
+# failure is listed work; the exit status still reports any of them.
 signoff:
 	@$(MAKE) --no-print-directory row-final || { echo "make signoff: no layout, so nothing was signed off"; exit 1; }
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-tile signoff-tile-1000 || status=1; \
-	$(MAKE) --no-print-directory -k signoff-row || status=1; \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-row-1000 signoff-scripts-layout signoff-scripts-900 || status=1; \
-	$(MAKE) --no-print-directory -k signoff-scripts-1000 || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-tile signoff-tile-1000 signoff-row signoff-row-1000 \
+	    signoff-scripts-layout || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-scripts-900 signoff-scripts-1000 || status=1; \
 	echo "make signoff: exit $$status; verdicts in $(BUILD)/signoff/*/report.json, logs in $(SIGNOFF_LOGS)"; \
 	exit $$status
 
