@@ -132,11 +132,15 @@ to 29,146 (run T8, counted in its routed DEF).
 into ``clk`` with a toggle handshake and holds address, write data and read
 data stable while the other side samples them.
 
-``clk`` enters the row at its northwest corner. The eight tiles' clock pins
-hang on a trunk that the row's flow builds itself: a binary tree of
-``BUFx12`` over the pins in x, each node midway between its outer pins on a
-row 2.16 um above the tiles' north edge, with one last cell for each tile
-and repeaters at most 180 um apart from the port. The trunk's nets carry a
+``clk`` enters the row on the north edge at x = 429.756 um, on M5, over
+the channel between tiles 3 and 4, so that the port's first cell feeds the
+trunk's root. The eight tiles' clock pins hang on a trunk that the row's
+flow builds itself: a binary tree of ``BUFx12`` over the pins in x, each
+node midway between its outer pins on a row 2.16 um above the tiles' north
+edge, with one last cell for each tile and repeaters at most 180 um apart
+from the port. Releases up to 1.3 had ``clk`` at the northwest corner,
+four cells west of the root, with about 150 ps more insertion to the tile
+pins at SS. The trunk's nets carry a
 rule of double spacing, are routed on M6 and M7, and go first in detailed
 routing. Each tile's own tree then reaches its clock gates and registers,
 in 122 to 155 ps at FF by the tile's Liberty.
