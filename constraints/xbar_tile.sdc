@@ -131,6 +131,10 @@ if {$test_clocking} {
     # SRAM read data (240 clock to Q derated, 120 wire), config and congestion
     # registers: the tile keeps 420, as for the allocator
     set_input_delay  {*}$outside -max [expr {$core_period - 450}] $top_inputs
+    # The congestion levels reach the far tiles from their registers at the
+    # row's west end over some 550 ps of repeaters, and close the row at
+    # 1.000 ns there, so the tile keeps 65 ps less of their period.
+    set_input_delay  {*}$outside -max [expr {$core_period - 385}] [get_ports cong_remote*]
     # SRAM pins (300 wire and setup), status and congestion registers in the top
     set_output_delay {*}$outside -max [expr {$core_period - 450}] $top_outputs
     # reset and test controls: top register and repeated wire
