@@ -359,6 +359,9 @@ the upper bits, and the mutant changes nothing. The bench's runs set k
 to 0, 2 or 4 only, so no run can see it. With a longer unit, a gap
 measured within 64 cycles of a tick boundary can be judged one unit apart,
 and a case with k of 6 or more and such gaps would catch the mutant. The
-bench is locked at release 1.2's, so no case was added, and the mutant
-stays open.
+bench is locked at release 1.2's, so no case was added. A further run of
+the locked bench through sign-off's ``extra_bench`` cannot reach it
+either: its plusargs are ``test``, ``seed``, ``credits``, ``period_ns``
+and ``trace``, and every run sets k by its test's own register writes (0,
+2 or 4). The mutant stays open with that reason.
 

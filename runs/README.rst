@@ -91,7 +91,8 @@ R20 is the run of ``make signoff`` of commit bfb38e5 in a fresh clone,
 the tile of release 1.3 (``release_bfb38e5.rst``). It passed the whole
 sign-off of the tile with the goals of release 1.3 and repeats K3 in
 every figure. K4 is a trial on R20's placement with the ingress flit
-registers on an early tap of the tile's tree (branch ``trial-k4``): 755
+registers on an early tap of the tile's tree (commit a9ed11f, not kept;
+redone on the mainline as the setting ``early_tap``): 755
 hold buffers and 27 ECO pads. Its global route kept one track of
 overflow, which the flow's check rejects, and the trial went on past it by
 hand; its timing is sign-off's timing group on the final tile.
@@ -269,7 +270,8 @@ bfb38e5 in a fresh clone on tile R20 (``release_bfb38e5.rst``). It passed
 the whole sign-off of the row, the goals and ``levels`` included, with
 setup +15.3 ps and hold +9.2 ps, and every own check. T2 is a trial of
 F13's flow with the row's ``clk`` pin on the north edge above the trunk's
-root (branch ``trial-t2``), whose insertion to the tile pins fell from
+root (commit e756237, not kept; redone on the mainline in commit
+3f094b7), whose insertion to the tile pins fell from
 about 423 to 279 ps at SS (mean of early and late); its hold buffers are
 those of ``make row-hold-buffers``.
 

@@ -322,8 +322,11 @@ by another beside the root. The flow can add ``BUFx2`` delay cells ahead
 of the tap to bring the lead near 25 ps at FF; with none the lead was
 28.9 ps, with one 19.0 ps, so none went in. The port register check holds
 the early registers to a window of 50 ps, sign-off's bar less 5 ps, and
-the others to 40 ps. The change is on branch ``trial-k4`` (commit
-a9ed11f) and is not in release 1.3.
+the others to 40 ps. The change is not in release 1.3. Its commit
+(a9ed11f) was not kept in the repository; K4 was redone on the mainline
+for the 1.0 GHz grade and stands behind the tile setting ``early_tap``
+(merge commit 6006dd8), off by default (record *A1 to A9: closing the row
+and the tile at 1.000 ns*).
 
 .. table:: Tile hold buffers and timing, R20 against K4
 
@@ -381,8 +384,11 @@ wire. No ingress pin moved, and the west pins were spread again without
 ``clk``. The floorplan check expects ``clk`` on the north edge and fails
 on F13's placed row. The lags stay at 138 ps for the row registers and
 112 ps for the early tap, both counted from the tile pin at FF, so the
-port skew they set does not change. The change is on branch ``trial-t2``
-(commit e756237) and is not in release 1.3. T2 ran first on R19's views,
+port skew they set does not change. The change is not in release 1.3.
+Its commit (e756237) was not kept in the repository; T2 was redone on the
+mainline (commits 3f094b7, efead1f and 4230a71), with the row's
+post-route stage reading its port reference on sign-off's parasitics,
+which was the cause of the hold below. T2 ran first on R19's views,
 against F13, and then on R20's. Clock arrivals are early and late, with
 derates, from a timing session of their own on each sign-off run's
 parasitics.
