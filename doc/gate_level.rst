@@ -126,6 +126,14 @@ fails on exactly the chains that hold the cut flop. On the netlists above
 the trace stopped at chain 1 of the tile after 1,084 flops, and chains 1, 5,
 9, 13, 17, 21, 25 and 29 failed with 700 mismatches each.
 
+Each scan flop's and clock gate's SE pin must come from ``scan_en``
+uninverted, through buffers and inverters or through an OR gate with an
+uninverted ``scan_en`` input. The OR stands before the ingress flit gates,
+whose test pin also takes the reset. ``tests/cases/scan_enable_bad.sed``
+ties one flit gate's SE to the reset alone, and ``make scan-enable-bad``
+passes only when the trace then fails on that gate in every tile (eight
+gates on the mainline's netlists of attempt A10).
+
 3 Reset from X
 ==============
 
@@ -249,14 +257,15 @@ fails, a crash or a time-out of the simulator).
 
 .. table:: Make targets
 
-   ==================  ===================================================
-   target              passes when
-   ==================  ===================================================
-   ``scan-shift``      the trace passes and all 34 chains shift
-   ``scan-shift-bad``  the cut tile fails both the trace and the shift
-   ``reset-x``         all five reset orders pass
-   ``reset-x-bad``     all five orders fail, on ``egr_valid`` alone
-   ==================  ===================================================
+   ===================  ===================================================
+   target               passes when
+   ===================  ===================================================
+   ``scan-shift``       the trace passes and all 34 chains shift
+   ``scan-shift-bad``   the cut tile fails both the trace and the shift
+   ``scan-enable-bad``  a flit gate's SE on the reset fails the trace
+   ``reset-x``          all five reset orders pass
+   ``reset-x-bad``      all five orders fail, on ``egr_valid`` alone
+   ===================  ===================================================
 
 The runs read copies of the netlists in ``build/gate/netlists``, renewed
 when their text changes, so that no layout target is remade behind them.

@@ -12,7 +12,7 @@ GATE_CHAINS       := 34
 GATE_RESET_ORDERS := together rst_n_released_first presetn_released_first \
                      rst_n_then_presetn presetn_then_rst_n
 
-.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad
+.PHONY: scan-shift scan-shift-bad scan-enable-bad reset-x reset-x-bad
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -87,6 +87,22 @@ $(GATE_DIR)/scan/scan_chains.svh: $(GATE_ROW_COPY) $(GATE_TILE_COPY) $(GATE_CELL
 	@$(call trace_chains,$(GATE_TILE_COPY),$(GATE_DIR)/scan/scan_chains.rpt,$@) > $(@D)/trace.log 2>&1 \
 	    || { cat $(@D)/trace.log; exit 1; }
 	@cat $(@D)/trace.log
+
+# A flit gate whose SE pin reads the reset alone must fail the trace's
+# scan enable check, which passes scan_en through an OR gate only.
+scan-enable-bad: $(GATE_TILE_COPY) $(GATE_ROW_COPY) $(GATE_CELLS) tests/cases/scan_enable_bad.sed scripts/scan_chains.py
+	@mkdir -p $(GATE_DIR)/scan_enable_bad
+	sed -f tests/cases/scan_enable_bad.sed $(GATE_TILE_COPY) > $(GATE_DIR)/scan_enable_bad/xbar_tile.v
+	@if cmp -s $(GATE_TILE_COPY) $(GATE_DIR)/scan_enable_bad/xbar_tile.v; then \
+	    echo "scan_enable_bad.sed changed nothing in $(GATE_TILE_COPY)"; exit 1; \
+	fi
+	@if $(call trace_chains,$(GATE_DIR)/scan_enable_bad/xbar_tile.v,$(GATE_DIR)/scan_enable_bad/trace.rpt,$(GATE_DIR)/scan_enable_bad/trace.svh) \
+	        > $(GATE_DIR)/scan_enable_bad/trace.log 2>&1; then \
+	    cat $(GATE_DIR)/scan_enable_bad/trace.log; echo "the trace passed a flit gate without scan_en"; exit 1; \
+	fi
+	@grep -m1 "without scan_en on SE" $(GATE_DIR)/scan_enable_bad/trace.log \
+	    || { cat $(GATE_DIR)/scan_enable_bad/trace.log; echo "the trace failed for another reason"; exit 1; }
+	@echo "the scan enable check failed the gate without scan_en"
 
 # ----------------------------------------------------------------------------
 # Scan shift

@@ -11,23 +11,27 @@ SIGNOFF_LAYOUT_SCRIPTS := scan-shift reset-x floorplan-metrics row-hold-buffers 
 SIGNOFF_GRADE_SCRIPTS  := flat-timing power sram-enables ir-drop
 
 # Runs side by side in make signoff; 1 runs every step alone
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Both layouts first, then the four sign-offs side by side with the checks
-# of the layout, then each grade's own checks, since flat timing reads that
-# grade's sign-off of the row. The four sign-offs run with four jobs each
-# on 15 cores. Every step runs even when one before it fails, since each
-# failure is listed work; the exit status still reports any of them.
+# Both layouts first. A row's sign-off takes some 11 GB in its own process
+# and more in its tools; two rows beside two tiles used all of the
+# machine's 47 GB within ten minutes, so the rows run one at a time: the
+# 1.0 GHz row beside both tiles and the layout's own checks, then the
+# 900 MHz row beside the 1.0 GHz grade's checks, then the 900 MHz grade's,
+# since flat timing reads each grade's sign-off of the row. Every step runs
+# even when one before it fails, since each failure is listed work; the
+# exit status still reports any of them.
 signoff:
 	@$(MAKE) --no-print-directory row-final || { echo "make signoff: no layout, so nothing was signed off"; exit 1; }
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-tile signoff-tile-1000 signoff-row signoff-row-1000 \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-tile signoff-tile-1000 signoff-row-1000 \
 	    signoff-scripts-layout || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-scripts-900 signoff-scripts-1000 || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-row signoff-scripts-1000 || status=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts-900 || status=1; \
 	echo "make signoff: exit $$status; verdicts in $(BUILD)/signoff/*/report.json, logs in $(SIGNOFF_LOGS)"; \
 	exit $$status
 

@@ -59,6 +59,10 @@ def read_cells(paths):
             primitives = re.findall(r"^\s*(buf|not)\s*\(\s*Y\s*,\s*A\s*\)\s*;", body, re.MULTILINE)
             if cell.inputs == {"A"} and cell.outputs == {"Y"} and len(primitives) == 1:
                 cell.function = primitives[0]
+            ors = re.findall(r"^\s*or\s*\(\s*Y\s*,([\w\s,]+)\)\s*;", body, re.MULTILINE)
+            if cell.outputs == {"Y"} and len(ors) == 1 and not re.search(r"^\s*(and|nand|nor|not|buf|xor)\s*\(", body, re.MULTILINE) \
+                    and {name.strip() for name in ors[0].split(",")} == cell.inputs:
+                cell.function = "or"
             cells[cell.name] = cell
     return cells
 
@@ -365,9 +369,10 @@ class Design:
     # ------------------------------------------------------------------------
     # Backward walks: clock and scan enable
     # ------------------------------------------------------------------------
-    def source_port(self, module_name, net, through_gates, memo):
-        """Input port behind net through buffers, inverters and, if asked, clock gates."""
-        key = (module_name, net, through_gates)
+    def source_port(self, module_name, net, through_gates, memo, through_or=None):
+        """Input port behind net through buffers, inverters and, if asked, clock
+        gates, or OR gates with an uninverted input from the port through_or."""
+        key = (module_name, net, through_gates, through_or)
         if key in memo:
             return memo[key]
         graph = self.graph(module_name)
@@ -399,6 +404,14 @@ class Design:
                 net = graph["connections"][index]["A"]
             elif through_gates and cell.is_clock_gate:
                 net = graph["connections"][index]["CLK"]
+            elif through_or and cell.function == "or" and inverted % 2 == 0:
+                for pin in sorted(cell.inputs):
+                    found = self.source_port(module_name, graph["connections"][index][pin], through_gates, memo,
+                                             through_or)
+                    if found is not None and found[0] == through_or and found[1] % 2 == 0:
+                        result = found
+                        break
+                break
             else:
                 break
         memo[key] = result
@@ -425,9 +438,9 @@ def count_scan_cells(design, module_name, memo):
     return flops, gates
 
 
-def hierarchy_port(design, top, path, module_name, pin_net, through_gates, memo):
+def hierarchy_port(design, top, path, module_name, pin_net, through_gates, memo, through_or=None):
     """Follow a pin's net in a leaf module up through the instance path to a top port."""
-    found = design.source_port(module_name, pin_net, through_gates, memo)
+    found = design.source_port(module_name, pin_net, through_gates, memo, through_or)
     if found is None:
         return None
     port, inverted = found
@@ -437,7 +450,7 @@ def hierarchy_port(design, top, path, module_name, pin_net, through_gates, memo)
             parent = instance_master(design, parent, name)
         index = instance_index(design, parent, path[depth - 1])
         net = design.graph(parent)["connections"][index][port]
-        found = design.source_port(parent, net, through_gates, memo)
+        found = design.source_port(parent, net, through_gates, memo, through_or)
         if found is None:
             return None
         port, more = found
@@ -458,7 +471,8 @@ def instance_master(design, module_name, name):
 
 
 def scan_enable_faults(design, top):
-    """Scan flops and clock gates whose SE does not come from scan_en uninverted."""
+    """Scan flops and clock gates whose SE does not come from scan_en uninverted,
+    alone or through an OR gate (the ingress flit gates take the reset there)."""
     faults = []
     memo = {}
 
@@ -473,7 +487,8 @@ def scan_enable_faults(design, top):
             if not (cell.is_scan_flop or cell.is_clock_gate):
                 continue
             net = graph["connections"][index].get("SE")
-            found = None if net is None else hierarchy_port(design, top, path + (name,), module_name, net, False, memo)
+            found = None if net is None else hierarchy_port(design, top, path + (name,), module_name, net, False, memo,
+                                                            "scan_en")
             if found is None or found[0] != "scan_en" or found[1] % 2:
                 faults.append("/".join(path + (name,)))
 
