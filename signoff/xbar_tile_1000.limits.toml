@@ -16,7 +16,7 @@ top_layer = "M6"
 top_supply_layer = "M6"
 
 [power]
-workload = "test=full"
+workload = "test=full +period_ns=1.0"
 corner = "SS"
 
 [[timing.clock]]

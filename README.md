@@ -33,13 +33,43 @@ hold buffers (3,452). `runs/release_bfb38e5.rst` records the run with
 release 1.2 beside it, and `runs/release13_causes.rst` and
 `runs/release13_recovery.rst` the causes and the fixes. Each release is
 rebuilt from its own commit. The mainline after bfb38e5 adds the records
-of release 1.3 and counts the tile ECO's pads as hold buffers:
+of release 1.3, counts the tile ECO's pads as hold buffers, and works
+toward release 1.4, a 1.0 GHz grade (below):
 
 | release | commit | contents | rebuilt by |
 |---|---|---|---|
 | 1.1 | 19c8df7 | revision 1 registers; tile R16, row F10 | `make signoff` in a fresh clone of 19c8df7 |
 | 1.2 | 4721c81 | release 1.1's routed row after ECO 1 (revision 2); tile R18, row E7 | `make signoff` in a fresh clone of 4721c81, which builds release 1.1's row and ECO 1 on it |
 | 1.3 | bfb38e5 | revision 2 from RTL, with power and hold recovery; tile R20, row F14 | `make signoff` in a fresh clone of bfb38e5 |
+
+## The 1.0 GHz grade (release 1.4, open)
+
+Release 1.4 signs one layout of each level off at two grades: 900 MHz
+against the specification's limits (`signoff/xbar_tile.toml`,
+`signoff/xbar_row.toml`) and 1.0 GHz against the grade's own
+(`signoff/xbar_tile_1000.toml`, `signoff/xbar_row_1000.toml`, section 11
+of `doc/plan.rst`). The constraints take the period from `PERIOD_PS`, and
+synthesis and layout now close at 1.000 ns. Release 1.4 has not been
+built: no `make signoff` in a fresh clone has run on the mainline, and
+release 1.3 stays the row handed off.
+
+`runs/release14_causes.rst` (run A0) times release 1.3 at 1.000 ns, and
+`runs/release14_attempts.rst` gives the attempts A1 to A10 and their
+causes. The layout of attempt A10 (commit 702c63a, in the build folder of
+a working clone, not a fresh one) reads at 1.000 ns:
+
+| figure | goal | A10 | where |
+|---|---|---|---|
+| tile setup / hold, sign-off | +8.0 / +7.5 ps | +20.4 / +9.2 ps | `signoff run ... --only parasitics,slack` |
+| row setup / hold, sign-off | +8.0 / +7.5 ps | +3.9 / +11.8 ps (open: ingress valid bits and `cong_remote` into tile 7) | same |
+| row / tile hold buffers | 1,000 / 1,775 | 613 / 1,520 | `make row-hold-buffers`, `make tile-hold-buffers` |
+| tile utilization | 54% | 53.2% | `make floorplan-metrics` |
+| SLVT share, tile / row | 25% | 2.2% / 2.1% | `make floorplan-metrics` |
+| scan shift, reset from X | 34 chains, five orders | pass, pass | `make scan-shift`, `make reset-x` |
+
+The whole sign-off of A10 at both grades, its power and drop at 1.0 GHz
+and the remaining setup are recorded in `runs/release14_attempts.rst`,
+section 3.
 
 ## Targets and results
 
