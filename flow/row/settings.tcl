@@ -250,15 +250,16 @@ set row_early_lag          112
 # ----------------------------------------------------------------------------
 # Hold is repaired 5 ps past its check at the tree, and 10 ps past it at
 # global route: F2's routed ingress read 8 ps worse than its global route.
-# Setup is repaired 20 ps past its check at global route. With none, the
+# Setup is repaired 30 ps past its check at global route. With none, the
 # flow's own extraction read -2.4 ps and sign-off's parasitics left an
 # ingress valid bit into tile 7 7.9 ps short (F8). With 10 ps at 1.000 ns
 # the repair left a BUFx6f as the last repeater before tile 7's valid pin,
-# whose slew raised the pin's setup, and the bit missed by 2.1 ps (A7).
+# whose slew raised the pin's setup, and the bit missed by 2.1 ps (A7); 20
+# gave +3.9 ps (A8) and 30, with SLVT flit gates, +4.8 ps (A11).
 set hold_margin          5
 set groute_hold_margin   10
 set cts_setup_margin     0
-set groute_setup_margin  20
+set groute_setup_margin  30
 
 # ----------------------------------------------------------------------------
 # Wiring
