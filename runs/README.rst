@@ -342,4 +342,7 @@ and ran every row check in 3 min 43 s.
    A0: F14,  ``release14_causes.rst``            setup of release 1.3 at 1.000 ns by
    R20                                           class: tile paths need Vt or RTL, row
                                                  paths clock and wire; 76 um2 of area room
+   A1 to     ``release14_attempts.rst``          both levels closed at 1.000 ns on
+   A13                                           sign-off's slack (A13: tile +22.7 ps,
+                                                 row +14.2 ps); drop at 1.0 GHz open
    ========  ==================================  ==========================================

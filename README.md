@@ -54,22 +54,25 @@ built: no `make signoff` in a fresh clone has run on the mainline, and
 release 1.3 stays the row handed off.
 
 `runs/release14_causes.rst` (run A0) times release 1.3 at 1.000 ns, and
-`runs/release14_attempts.rst` gives the attempts A1 to A10 and their
-causes. The layout of attempt A10 (commit 702c63a, in the build folder of
-a working clone, not a fresh one) reads at 1.000 ns:
+`runs/release14_attempts.rst` gives the attempts A1 to A13 and their
+causes. The figures below come from the build folders of working clones,
+not from a fresh clone: A10 (commit 702c63a) went through the whole
+sign-off and the own checks, and A13 (commit 44acc8f, the mainline's
+layout) through sign-off's parasitics and slack checks and the checks
+that its column names.
 
-| figure | goal | A10 | where |
-|---|---|---|---|
-| tile setup / hold, sign-off | +8.0 / +7.5 ps | +20.4 / +9.2 ps | `signoff run ... --only parasitics,slack` |
-| row setup / hold, sign-off | +8.0 / +7.5 ps | +3.9 / +11.8 ps (open: ingress valid bits and `cong_remote` into tile 7) | same |
-| row / tile hold buffers | 1,000 / 1,775 | 613 / 1,520 | `make row-hold-buffers`, `make tile-hold-buffers` |
-| tile utilization | 54% | 53.2% | `make floorplan-metrics` |
-| SLVT share, tile / row | 25% | 2.2% / 2.1% | `make floorplan-metrics` |
-| scan shift, reset from X | 34 chains, five orders | pass, pass | `make scan-shift`, `make reset-x` |
+| figure at 1.000 ns | goal | A10 | A13 | where |
+|---|---|---|---|---|
+| tile setup / hold | +8.0 / +7.5 ps | +20.4 / +9.2 ps | +22.7 / +9.1 ps | sign-off |
+| row setup / hold | +8.0 / +7.5 ps | +3.9 / +11.8 ps | +14.2 / +11.5 ps | sign-off |
+| whole sign-off | SIGNOFF PASS | `xbar_tile` PASS; `xbar_tile_1000` failed only `power` and `ir` (workload at 1.111 ns, since fixed); rows in the record | not run | `signoff run` |
+| row / tile hold buffers | 1,000 / 1,775 | 613 / 1,520 | see the record | own scripts |
+| idle / partial power at SS | 15% (aim 12%) / 40% | 11.66% / 38.55% | see the record | `make power GRADE=1000` |
+| drop at 1.25 x full load, SS | 18.9 mV | 19.79 mV VSS (open) | see the record | `make ir-drop GRADE=1000` |
+| throughput, saturated | 200 Gb/s | 244.9 Gb/s | same RTL | `make bench BENCH_PERIOD=1.0` |
 
-The whole sign-off of A10 at both grades, its power and drop at 1.0 GHz
-and the remaining setup are recorded in `runs/release14_attempts.rst`,
-section 3.
+Open for release 1.4: the drop at 1.0 GHz, the whole sign-off of the
+mainline's layout at both grades, and `make signoff` in a fresh clone.
 
 ## Targets and results
 
@@ -187,17 +190,17 @@ Closed by release 1.3 (`runs/release_bfb38e5.rst`,
 
 Open, none of them on `tb/pending`:
 
-- The row's port skew at func SS is 50.8 ps against sign-off's 55.5 ps
-  (F14; 44.4 ps in F13), set by the early tap of the congestion input
-  registers, which sit about 51 ps ahead of the row registers' mean.
-- Two trials did not go into release 1.3 (`runs/release13_recovery.rst`,
-  section 9). An early tap for the tile's ingress flit registers (K4) halved
-  the tile's hold buffers to 755, but its netlist left one track of global
-  route overflow, which the flow's check rejects. The row's `clk` pin above
-  the trunk's root (T2) cut the insertion to the tile pins from about 423
-  to 279 ps at SS (mean of early and late) and the row's hold buffers to
-  472 (on R19's views), but left hold at +7.4 ps against the 7.5 ps goal
-  on R20's views.
+- The row's port skew at func SS is 50.8 ps in release 1.3 (F14) against
+  sign-off's 55.5 ps, set by the early tap of the congestion input
+  registers; at 1.0 GHz the bar is 50 ps. With `clk` on the north edge
+  (trial T2, now in the mainline) it read 44.3 ps on R20's views.
+- The row's `clk` pin now enters on the north edge above the trunk's root
+  (trial T2 of release 1.3, redone in commits 3f094b7 to 4230a71), which
+  cuts the insertion to the tile pins from about 400 to 276 ps at SS. The
+  early tap for the tile's ingress flit gates (trial K4) is in the
+  mainline behind the setting `early_tap`, off: it halves the tile's hold
+  cells, but checks the ingress valid bits, which close the row at 1.0 GHz,
+  some 37 ps earlier (`runs/release14_attempts.rst`, attempt A9).
 - The tile's leakage recovery keeps the 13,262 cells of its port logic,
   since the room at the tile's pins would come from a row built on that
   tile's own views.
