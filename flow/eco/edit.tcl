@@ -111,7 +111,23 @@ foreach hook {PNR_REPAIR_HOOK PNR_ECO_HOOK} {
 }
 # Paths under the margin first get SLVT twins of their logic cells, which
 # keep every footprint, then setup repair where that was not enough.
+set gate_masters {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict set gate_masters [$inst getName] [$inst getMaster]
+    }
+}
 set slvt_cells [swap_to_slvt $eco_setup_margin $eco_slvt_rounds]
+
+# The row's clock tree is frozen, its SRAM clock gates with it, so a gate
+# that the swap took to SLVT goes back.
+set slvt_cells [lmap name $slvt_cells {
+    if {[dict exists $gate_masters $name]} {
+        [$block findInst $name] swapMaster [dict get $gate_masters $name]
+        continue
+    }
+    set name
+}]
 puts "eco: [llength $slvt_cells] cells swapped to SLVT"
 if {[worst_slack -max -corner slow] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
