@@ -43,13 +43,13 @@ set eco_place_reach 40
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Setup and hold are repaired 18 and 12 ps past their checks, on sign-off's
+# Setup and hold are repaired 22 and 12 ps past their checks, on sign-off's
 # parasitics of the start row. The stage's own routes then cost up to 3.6 ps
 # of hold (A3 at 1.000 ns: 9.1 ps here, 5.5 ps at sign-off on cong_in) and
-# up to 10 ps of setup (A12: +16.0 ps here, +6.1 ps at sign-off into tile
+# up to 11 ps of setup (A14: +18.8 ps here, +7.9 ps at sign-off into tile
 # 7), and sign-off must read at least 8.0 and 7.5 ps. Sizes keep their footprint
 # and no start cell moves, so only new cells need places.
-set eco_setup_margin 18
+set eco_setup_margin 22
 set eco_hold_margin  12
 set eco_slvt_rounds  4
 
