@@ -144,28 +144,31 @@ whose slots it reuses, which breaks the first rule of section 3.
 5.1 Port budgets
 ----------------
 
-The row is signed off with the port budgets below, which are the
-specification's figures at a period of 1.111 ns. Each counts from the mean
-clock arrival at the row's port registers, which the resolved constraints
-name as the reference pin of each port.
+The row is signed off with the port budgets below, the specification's
+shares of the period at each grade (specification, section 11.2), rounded
+up to the picosecond. Each counts from the mean clock arrival at the
+row's port registers, which the resolved constraints name as the reference
+pin of each port.
 
 .. table:: Port budgets against the specification
 
-   =====================================  ===========  ===========  ==============
-   ports                                  input (ps)   output (ps)  mode
-   =====================================  ===========  ===========  ==============
-   ``ing_desc_*``, ``ing_flit_*``,        500          n/a          func
+   =====================================  ===============  ===============  ==============
+   ports                                  900 MHz, in /    1.0 GHz, in /    mode
+                                          out (ps)         out (ps)
+   =====================================  ===============  ===============  ==============
+   ``ing_desc_*``, ``ing_flit_*``,        500 / n/a        450 / n/a        func
    ``egr_credit``
-   ``ing_desc_ready``, ``ing_grant_*``,   n/a          555          func
+   ``ing_desc_ready``, ``ing_grant_*``,   n/a / 556        n/a / 500        func
    ``egr_valid/sop/eop/data``,
    ``cong_out``
-   ``cong_in``                            610          n/a          func
-   ``apb_*``                              4000         4000         every mode
-   scan and test ports                    4000         4000         shift, capture
-   scan and test ports                    10           10           func (static)
-   =====================================  ===========  ===========  ==============
+   ``cong_in``                            610 / n/a        549 / n/a        func
+   ``apb_*``                              4000 / 4000      4000 / 4000      every mode
+   scan and test ports                    4000 / 4000      4000 / 4000      shift, capture
+   scan and test ports                    10 / 10          10 / 10          func (static)
+   =====================================  ===============  ===============  ==============
 
-The remaining 611 ps of an input and 556 ps of an output are the row's.
+The remainder of the period is the row's: at 900 MHz 611 ps of an input
+and 555 ps of an output, at 1.0 GHz 550 and 500 ps.
 Minimum delays are 0 on every port. The clock domain crossings and the
 resets carry 1 ns maximum delays with no hold check, with their reasons in
 the row's constraints, and need nothing from the integrator.

@@ -325,7 +325,7 @@ the early registers to a window of 50 ps, sign-off's bar less 5 ps, and
 the others to 40 ps. The change is not in release 1.3. Its commit
 (a9ed11f) was not kept in the repository; K4 was redone on the mainline
 for the 1.0 GHz grade and stands behind the tile setting ``early_tap``
-(merge commit 6006dd8), off by default (record *A1 to A13: closing the row
+(merge commit 6006dd8), off by default (record *A1 to A15: closing the row
 and the tile at 1.000 ns*).
 
 .. table:: Tile hold buffers and timing, R20 against K4

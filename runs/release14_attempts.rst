@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. release14_attempts.rst : closing the 1.0 GHz grade, attempts A1 to A13
+.. release14_attempts.rst : closing the 1.0 GHz grade, attempts A1 to A15
 .. ===========================================================================
 
 ====================================================
-A1 to A13: closing the row and the tile at 1.000 ns
+A1 to A15: closing the row and the tile at 1.000 ns
 ====================================================
 
 1 Scope
@@ -67,8 +67,13 @@ Tile figures repeat where the tile was not rebuilt.
             repairing setup to 30 ps
    A12      A11 with SLVT allowed for registers that        +22.7 / +9.1   +6.1 / +11.0   ``cfg_addr[1]`` into
             launch to a tile's pin                                                        tile 7
-   A13      A12 with the row's post-route stage repairing   as A12         see section 3  see section 3
-            setup 18 ps past its check
+   A13      A12 with the row's post-route stage repairing   as A12         +14.2 / +11.5  ``cfg_addr[1]`` into
+            setup 18 ps past its check                                                    tile 7; ``frozen``
+                                                                                          failed
+   A14      A13 with the row's clock gates kept in their    as A12         +7.9 / +11.3   ``cong_remote[10]``
+            flavour                                                                       into tile 7
+   A15      A14 with the post-route stage repairing setup   +22.7 / +9.1   +8.7 / +11.8   ``cong_remote`` into
+            22 ps past its check                                                          tile 7
    =======  ==============================================  =============  =============  =====================
 
 A1 left the tile +2.5 ps on allocator ports. The output registers' clock
@@ -205,12 +210,53 @@ take registers that launch to a tile's pin to SLVT, as they already did
 for those that launch to output ports; the row then read +6.1 ps at
 ``cfg_addr[1]``. The row's post-route stage repairs on sign-off's
 parasitics of the routed row, and its own routes then cost it up to
-10 ps, so A13 repaired setup 18 ps past its check.
+10 ps, so A13 repaired setup 18 ps past its check, and read +14.2 ps.
+A13's whole sign-off of ``xbar_row_1000`` then failed ``frozen`` on its
+clock tree: the swap had taken four clock gates of SRAMs 14 and 15 to
+SLVT, in a tree that the post-route stage must not touch. The stage now
+puts any gate back (A14), which cost 6 ps, and repairs setup 22 ps past
+its check (A15).
+
+A15 (commit 7987967) meets the grade's goals on sign-off's parasitics,
+slack and frozen checks at 1.000 ns: the tile at +22.7 ps of setup and
++9.1 ps of hold, the row at +8.7 ps and +11.8 ps. Its tile is A12's and
+A13's, whose whole sign-off ran in the same build folder: see the table
+below. The row's own checks ran on A13, whose row differs from A15's only
+in the post-route stage's swaps.
+
+.. table:: Whole sign-off and own checks of the mainline's layout
+
+   ===========================================  ====================  ==================
+   check                                        limit                 result
+   ===========================================  ====================  ==================
+   ``xbar_tile`` (A13's tile)                   SIGNOFF PASS          see section 4
+   ``xbar_tile_1000`` (A13's tile)              SIGNOFF PASS          see section 4
+   ``xbar_row_1000``, ``xbar_row`` (A15)        SIGNOFF PASS          not run
+   idle / full standard cell, SS, 1 GHz (A13)   15% (aim 12%)         11.75%
+   partial / full, SS, 1 GHz (A13)              40%                   38.61%
+   full load, SS, 1 GHz (A13)                   n/a                   147.67 mW
+   drop at top cells, SS, 1 GHz (A13)           18.9 mV               VSS 17.91 mV,
+                                                                      VDD 15.19 mV
+   drop at top cells, TT, 1 GHz (A13)           21.0 mV               VSS 19.03 mV
+   idle / partial, SS, 900 MHz (A13)            15% / 40%             11.43% / 36.03%
+   SRAM enables while idle                      0                     0
+   row / tile hold buffers (A15)                1,000 / 1,775         549 / 1,524
+   tile utilization (A13)                       54%                   53.2%
+   SLVT share, tile / top / row (A13)           25%                   2.5% / 1.0% /
+                                                                      2.4%
+   ===========================================  ====================  ==================
 
 4 Not run
 =========
 
-Only sign-off's parasitics and slack checks ran on A1 to A6; the clock,
-constraint and exception checks, DRC, LVS, power, drop and the function
-checks did not. The row's hold buffers were counted by the post-route
-stage's report only.
+Only sign-off's parasitics and slack checks ran on A1 to A9 and A11 to
+A15, with ``frozen`` on A14 and A15. The whole sign-off of the row at
+either grade has not run on A15's layout, the 900 MHz row's on no
+attempt to the end, and the 900 MHz drop and the flat timing at either
+grade on none. A10's ``xbar_row_1000`` run passed every check it reached
+(lock, size, structure, placement, design, frozen, grid, equiv,
+crossings, macros, parasitics, slack, corners, electrical, bench, LVS,
+RTL, routing, coverage, gatesim, clocks, exceptions, constrained and
+sdc) but ``power`` and ``ir``, whose workload ran at 1.111 ns, and was
+stopped before DRC, the mutants, levels and goals. No ``make signoff``
+has run in a fresh clone of the mainline, so release 1.4 is not built.

@@ -54,25 +54,28 @@ built: no `make signoff` in a fresh clone has run on the mainline, and
 release 1.3 stays the row handed off.
 
 `runs/release14_causes.rst` (run A0) times release 1.3 at 1.000 ns, and
-`runs/release14_attempts.rst` gives the attempts A1 to A13 and their
+`runs/release14_attempts.rst` gives the attempts A1 to A15 and their
 causes. The figures below come from the build folders of working clones,
-not from a fresh clone: A10 (commit 702c63a) went through the whole
-sign-off and the own checks, and A13 (commit 44acc8f, the mainline's
-layout) through sign-off's parasitics and slack checks and the checks
-that its column names.
+not from a fresh clone. A10 (commit 702c63a) went through the whole
+sign-off of the tile at both grades and most of the row's at 1.0 GHz. A15
+(commit 7987967) is the mainline's layout: its tile is A13's, whose whole
+sign-off ran at both grades, and its row went through sign-off's
+parasitics, slack and frozen checks; the row's power and drop are A13's.
 
-| figure at 1.000 ns | goal | A10 | A13 | where |
+| figure at 1.000 ns | goal | A10 | A15 | where |
 |---|---|---|---|---|
 | tile setup / hold | +8.0 / +7.5 ps | +20.4 / +9.2 ps | +22.7 / +9.1 ps | sign-off |
-| row setup / hold | +8.0 / +7.5 ps | +3.9 / +11.8 ps | +14.2 / +11.5 ps | sign-off |
-| whole sign-off | SIGNOFF PASS | `xbar_tile` PASS; `xbar_tile_1000` failed only `power` and `ir` (workload at 1.111 ns, since fixed); rows in the record | not run | `signoff run` |
-| row / tile hold buffers | 1,000 / 1,775 | 613 / 1,520 | see the record | own scripts |
-| idle / partial power at SS | 15% (aim 12%) / 40% | 11.66% / 38.55% | see the record | `make power GRADE=1000` |
-| drop at 1.25 x full load, SS | 18.9 mV | 19.79 mV VSS (open) | see the record | `make ir-drop GRADE=1000` |
+| row setup / hold | +8.0 / +7.5 ps | +3.9 / +11.8 ps | +8.7 / +11.8 ps | sign-off |
+| row / tile hold buffers | 1,000 / 1,775 | 613 / 1,520 | 549 / 1,524 | own scripts |
+| idle / partial power at SS | 15% (aim 12%) / 40% | 11.66% / 38.55% | 11.75% / 38.61% (A13) | `make power GRADE=1000` |
+| drop at 1.25 x full load, SS | 18.9 mV | 19.79 mV VSS | 17.91 mV VSS (A13) | `make ir-drop GRADE=1000` |
+| SLVT share, tile / row | 25% | 2.2% / 2.1% | 2.5% / 2.4% (A13) | `make floorplan-metrics` |
 | throughput, saturated | 200 Gb/s | 244.9 Gb/s | same RTL | `make bench BENCH_PERIOD=1.0` |
 
-Open for release 1.4: the drop at 1.0 GHz, the whole sign-off of the
-mainline's layout at both grades, and `make signoff` in a fresh clone.
+Open for release 1.4: the whole sign-off of the mainline's row at both
+grades, the flat timing at both grades, and `make signoff` in a fresh
+clone, which runs all of them; sign-off's bench figures in the 1.0 GHz
+configurations come from design.json's 1.111 ns.
 
 ## Targets and results
 
