@@ -221,16 +221,20 @@ A15 (commit 7987967) meets the grade's goals on sign-off's parasitics,
 slack and frozen checks at 1.000 ns: the tile at +22.7 ps of setup and
 +9.1 ps of hold, the row at +8.7 ps and +11.8 ps. Its tile is A12's and
 A13's, whose whole sign-off ran in the same build folder: see the table
-below. The row's own checks ran on A13, whose row differs from A15's only
-in the post-route stage's swaps.
+below: both configurations passed, with setup +22.7 ps and hold +9.1 ps
+at func SS and FF, at 1.111 and 1.000 ns alike. The row's own checks ran
+on A13, whose row differs from A15's only in the post-route stage's
+swaps.
 
 .. table:: Whole sign-off and own checks of the mainline's layout
 
    ===========================================  ====================  ==================
    check                                        limit                 result
    ===========================================  ====================  ==================
-   ``xbar_tile`` (A13's tile)                   SIGNOFF PASS          see section 4
-   ``xbar_tile_1000`` (A13's tile)              SIGNOFF PASS          see section 4
+   ``xbar_tile`` (A13's tile)                   SIGNOFF PASS          PASS, 27 checks,
+                                                                      goals included
+   ``xbar_tile_1000`` (A13's tile)              SIGNOFF PASS          PASS, 27 checks,
+                                                                      goals included
    ``xbar_row_1000``, ``xbar_row`` (A15)        SIGNOFF PASS          not run
    idle / full standard cell, SS, 1 GHz (A13)   15% (aim 12%)         11.75%
    partial / full, SS, 1 GHz (A13)              40%                   38.61%

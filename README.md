@@ -58,8 +58,9 @@ release 1.3 stays the row handed off.
 causes. The figures below come from the build folders of working clones,
 not from a fresh clone. A10 (commit 702c63a) went through the whole
 sign-off of the tile at both grades and most of the row's at 1.0 GHz. A15
-(commit 7987967) is the mainline's layout: its tile is A13's, whose whole
-sign-off ran at both grades, and its row went through sign-off's
+(commit 7987967) is the mainline's layout: its tile is A13's, which
+passed the whole sign-off at both grades (`SIGNOFF PASS` for `xbar_tile`
+and `xbar_tile_1000`, goals included), and its row went through sign-off's
 parasitics, slack and frozen checks; the row's power and drop are A13's.
 
 | figure at 1.000 ns | goal | A10 | A15 | where |
