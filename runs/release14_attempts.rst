@@ -235,7 +235,15 @@ swaps.
                                                                       goals included
    ``xbar_tile_1000`` (A13's tile)              SIGNOFF PASS          PASS, 27 checks,
                                                                       goals included
-   ``xbar_row_1000``, ``xbar_row`` (A15)        SIGNOFF PASS          not run
+   ``xbar_row_1000`` (A15)                      SIGNOFF PASS          26 checks passed,
+                                                                      ``power``, ``ir``,
+                                                                      ``clocks`` and
+                                                                      ``frozen`` among
+                                                                      them; ``drc``,
+                                                                      mutants, levels and
+                                                                      goals still running
+                                                                      at 08:09 UTC
+   ``xbar_row`` (A15)                           SIGNOFF PASS          not run
    idle / full standard cell, SS, 1 GHz (A13)   15% (aim 12%)         11.75%
    partial / full, SS, 1 GHz (A13)              40%                   38.61%
    full load, SS, 1 GHz (A13)                   n/a                   147.67 mW
@@ -254,9 +262,9 @@ swaps.
 =========
 
 Only sign-off's parasitics and slack checks ran on A1 to A9 and A11 to
-A15, with ``frozen`` on A14 and A15. The whole sign-off of the row at
-either grade has not run on A15's layout, the 900 MHz row's on no
-attempt to the end, and the 900 MHz drop and the flat timing at either
+A14, with ``frozen`` on A14. A15's ``xbar_row_1000`` run had not reached
+DRC, the mutants, levels and goals when this record was written, and the
+900 MHz row's sign-off has run to the end on no attempt, and the 900 MHz drop and the flat timing at either
 grade on none. A10's ``xbar_row_1000`` run passed every check it reached
 (lock, size, structure, placement, design, frozen, grid, equiv,
 crossings, macros, parasitics, slack, corners, electrical, bench, LVS,

@@ -60,8 +60,10 @@ not from a fresh clone. A10 (commit 702c63a) went through the whole
 sign-off of the tile at both grades and most of the row's at 1.0 GHz. A15
 (commit 7987967) is the mainline's layout: its tile is A13's, which
 passed the whole sign-off at both grades (`SIGNOFF PASS` for `xbar_tile`
-and `xbar_tile_1000`, goals included), and its row went through sign-off's
-parasitics, slack and frozen checks; the row's power and drop are A13's.
+and `xbar_tile_1000`, goals included). Its row's `xbar_row_1000` run had
+passed 26 checks, `slack`, `frozen`, `power`, `ir` and `clocks` among
+them, with DRC, the mutants, levels and goals not yet reached at
+08:09 UTC; the own checks of power and drop ran on A13's row.
 
 | figure at 1.000 ns | goal | A10 | A15 | where |
 |---|---|---|---|---|
