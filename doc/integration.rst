@@ -192,35 +192,39 @@ so its insertion is the sum of the trunk and the tile's tree. ``cong_in``
 and ``cong_out`` are registered in the row itself, and APB in the ``pclk``
 domain of the row.
 
-The figures below come from the port skew reports of ``make handoff`` in a
-fresh clone of commit bfb38e5 (release 1.3, tile R20 and row F14), as the
-mean of early and late arrival.
+The figures below come from the port skew reports of ``make handoff`` in
+fresh clones of commit bfb38e5 (release 1.3, tile R20 and row F14) and
+commit 8362775 (release 1.4, tile R21 and row F15), as the mean of early
+and late arrival. Release 1.4's are the same at both grades, since one
+layout serves both.
 
-.. table:: Clock insertion to the port registers (release 1.3, F14 and R20)
+.. table:: Clock insertion to the port registers, release 1.3 and 1.4 (ps)
 
-   ===================================  ============  ============
-   point                                SS (ps)       FF (ps)
-   ===================================  ============  ============
-   row ``clk`` pin to tile ``clk``      427 to 429    275 to 277
-   pins, mean                           428           276
-   tile ``clk`` pin to its link port    222           128
+   ===================================  ======  ======  ======  ======
+   point                                1.3 SS  1.4 SS  1.3 FF  1.4 FF
+   ===================================  ======  ======  ======  ======
+   row ``clk`` pin to tile ``clk``      428     281     276     173
+   pins, mean
+   tile ``clk`` pin to its link port    222     217     128     126
    registers, mean (inputs)
-   tile ``clk`` pin to its link port    225           131
+   tile ``clk`` pin to its link port    225     220     131     128
    registers, mean (outputs)
-   row ``clk`` pin to ``cong_in``       616           386
+   row ``clk`` pin to ``cong_in``       616     470     386     283
    registers, mean
-   row ``clk`` pin to ``cong_out``      674           414
+   row ``clk`` pin to ``cong_out``      674     524     414     310
    registers, mean
-   row ``pclk`` pin to APB registers,   92            50
+   row ``pclk`` pin to APB registers,   92      81      50      45
    mean
-   ===================================  ============  ============
+   ===================================  ======  ======  ======  ======
 
 The 192 ``cong_in`` registers hang on a tap of their own with a shorter
 lag than the other row registers, which clocks them about 51 ps ahead of
-the row's mean at SS (sign-off's mean is 668.0 ps), so that most of their
-inputs meet hold with few buffers. Release 1.2 read 418 ps to the tile
-pins, 665 ps to the ``cong_in`` registers and 662 ps to the ``cong_out``
-registers at SS. No pin moved between the two releases.
+the row's mean at SS (sign-off's mean is 668.0 ps in release 1.3 and
+513 ps in release 1.4), so that most of their inputs meet hold with few
+buffers. Release 1.2 read 418 ps to the tile pins, 665 ps to the
+``cong_in`` registers and 662 ps to the ``cong_out`` registers at SS. No
+pin moved between releases 1.2 and 1.3; release 1.4 moved ``clk`` to the
+north edge, as below.
 
 Release 1.3 took ``clk`` in at the northwest corner, from which four more
 trunk cells and some 430 um of wire led east to the root. The derates of
@@ -252,7 +256,8 @@ A tile's link port registers are clocked about 150 ps earlier at SS and
 A neighbour that launches into the row or captures from it must see ``clk``
 at its own registers with the same insertion as the row's port registers,
 about 650 ps at SS and 404 ps at FF from the row's ``clk`` pin for the
-ingress inputs in release 1.3. Whatever the neighbour's
+ingress inputs in release 1.3, and about 498 ps and 299 ps in release 1.4
+(the sums of the table above). Whatever the neighbour's
 clock arrives earlier or later comes out of the budgets of section 5.1
 (setup on one side, hold on the other), since these count from the row's
 own mean arrival. The spread among a tile's port registers is 6 to 139 ps

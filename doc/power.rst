@@ -299,33 +299,34 @@ totals, and no SRAM is clocked with its enable low.
 4.5 The 1.0 GHz grade
 ---------------------
 
-The mainline closes both levels at 1.000 ns (run record *A1 to A15:
-closing the row and the tile at 1.000 ns*). On the layout of attempt A13,
-whose row differs from the mainline's A15 only in the post-route stage's
-SLVT swaps, ``make power``, ``make sram-enables`` and ``make ir-drop``
-gave the figures below at each grade. They are from a working clone's
-build folder, not from a release run.
+Release 1.4 closes both levels at 1.000 ns and signs the one layout off at
+both grades (run record *R21 and F15: release 1.4, commit 8362775*).
+``make power``, ``make sram-enables`` and ``make ir-drop`` gave the figures
+below at each grade in that release's run of ``make signoff``, in a fresh
+clone of commit 8362775, on row F15 with tile R21 in every position.
 
-.. table:: Power of attempt A13 at SS
+.. table:: Power of release 1.4 (F15) at SS
 
    =======================================  ===============  ===============
    figure                                   900 MHz          1.0 GHz
    =======================================  ===============  ===============
-   full load, total (mW)                    137.98           147.67
-   idle / full standard cell                11.43%           11.75%
-   partial / full total                     36.03%           38.61%
+   full load, total (mW)                    138.01           147.69
+   full load, standard cells (mW)           98.01            103.21
+   idle / full standard cell                11.45%           11.77%
+   partial / full total                     36.04%           38.62%
    SRAM enables while idle                  0                0
-   drop at top cells, VSS, 1.25 x full      n/a              17.91 mV
+   drop at top cells, VSS, 1.25 x full      16.79 mV         17.85 mV
+   drop at top cells, VDD, 1.25 x full      14.40 mV         15.27 mV
    =======================================  ===============  ===============
 
 Every limit and the 12% aim hold at both grades. The partial workload
 comes within 1.4 points of its 40% limit at 1.0 GHz, because the full
 workload's run reaches the SRAMs less often at the shorter period (20,640
 reads and 33,781 writes at 1.0 GHz, against 22,928 and 39,715 at 900 MHz
-in section 4.4), while the partial one keeps its 4,624 and 9,228. The drop at 1.0 GHz read
-19.79 mV on attempt A10, over the 18.9 mV limit, and 17.91 mV on A13: the
-worst node lies beside the west end's bus repeaters in both, and the
-margin is small.
+in section 4.4), while the partial one keeps its 4,624 and 9,228. The
+drop at 1.0 GHz is worst beside the west end's bus repeaters
+(``repeater_4321`` on VSS, ``repeater_4652`` on VDD), 1.05 mV under the
+limit; attempt A10 read 19.79 mV at the same place, over it.
 
 5 Open items
 ============

@@ -59,6 +59,7 @@ taps and without fill, and utilization is that area over the core.
    K3   e6fc059  7567b64  ECO     10.2    0.0      8.8     0          0    34,072      5000.4   53.2    97.0
    R20  bfb38e5  7567b64  ECO     10.2    0.0      8.8     0          0    34,072      5000.4   53.2    97.0
    K4   a9ed11f  7567b64  ECO     9.7     0.0      8.7     1          0    33,149      n/a      n/a     97.0
+   R21  8362775  e3272f6  ECO     22.7    0.0      9.1     0          0    33,883      4997.2   53.2    97.0
    F16  e2b9ff2  baf775c  placed  -0.4    -0.4     25.3    112%       n/a  31,454      4729.4   50.4    96.9
    F64  e2b9ff2  baf775c  placed  -2.5    -4.4     26.6    115%       n/a  35,847      5918.5   49.5    109.4
    ===  =======  =======  ======  ======  =======  ======  =========  ===  ==========  =======  ======  ======
@@ -96,6 +97,11 @@ redone on the mainline as the setting ``early_tap``): 755
 hold buffers and 27 ECO pads. Its global route kept one track of
 overflow, which the flow's check rejects, and the trial went on past it by
 hand; its timing is sign-off's timing group on the final tile.
+R21 is the run of ``make signoff`` of commit 8362775 in a fresh clone,
+the tile of release 1.4 (``release_8362775.rst``), closed at 1.000 ns. It
+passed the whole sign-off of the tile at both grades, with the same setup
+of +22.7 ps at 1.111 and 1.000 ns, since its worst path starts at an input
+whose budget follows the period.
 
 R6 is a trial clock tree with setup and hold repair on R5's placed tile, by
 hand and outside the flow's stages. R9 and R11 start from the placed tile
@@ -217,6 +223,7 @@ ones from the placed tile, or the tile flow's final views of the time.
    F13  acdaf78  R19    post    n/a       n/a       n/a       26,126      651        0
    F14  bfb38e5  R20    post    n/a       n/a       n/a       26,143      675        0
    T2   e756237  R19    post    n/a       n/a       n/a       n/a         472        0
+   F15  8362775  R21    post    1.4       30.2      28.9      24,609      549        0
    B0   0e81abe  final  routed  153.8     92.9      116.7     34,011      9,254      0
    T1   a726495  final  routed  154.1     90.6      116.9     28,400      3,262      0
    T5   a726495  final  routed  154.1     90.6      116.9     28,740      3,629      0
@@ -274,6 +281,14 @@ root (commit e756237, not kept; redone on the mainline in commit
 3f094b7), whose insertion to the tile pins fell from
 about 423 to 279 ps at SS (mean of early and late); its hold buffers are
 those of ``make row-hold-buffers``.
+
+F15 is the row of release 1.4, the run of ``make signoff`` of commit
+8362775 in a fresh clone on tile R21 (``release_8362775.rst``), the layout
+of attempt A15 closed at 1.000 ns. It passed the whole sign-off of the row
+at both grades (``xbar_row`` and ``xbar_row_1000``), with setup +8.7 ps and
+hold +11.8 ps at 1.000 ns, and every own check at both grades. Its
+allocator columns are flat timing's at 1.000 ns and func SS (``make
+flat-timing GRADE=1000``), the worst of each kind in either direction.
 
 B0 and the T runs took the final views of the tile of the release run of
 commit 0e81abe. B0 is the flow of 0e81abe; T1, T5 and T6 are a726495 with
@@ -343,6 +358,11 @@ and ran every row check in 3 min 43 s.
    R20                                           class: tile paths need Vt or RTL, row
                                                  paths clock and wire; 76 um2 of area room
    A1 to     ``release14_attempts.rst``          both levels closed at 1.000 ns on
-   A13                                           sign-off's slack (A13: tile +22.7 ps,
-                                                 row +14.2 ps); drop at 1.0 GHz open
+   A15                                           sign-off's slack (A15: tile +22.7 ps,
+                                                 row +8.7 ps)
+   F15, R21  ``release_8362775.rst``             release 1.4: both levels pass their
+                                                 whole sign-off at 900 MHz and 1.0 GHz,
+                                                 every own check passes at both; flat
+                                                 timing at 1.000 ns 27 ps under
+                                                 sign-off on a request path
    ========  ==================================  ==========================================

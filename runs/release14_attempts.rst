@@ -262,13 +262,17 @@ swaps.
 =========
 
 Only sign-off's parasitics and slack checks ran on A1 to A9 and A11 to
-A14, with ``frozen`` on A14. A15's ``xbar_row_1000`` run had not reached
-DRC, the mutants, levels and goals when this record was written, and the
-900 MHz row's sign-off has run to the end on no attempt, and the 900 MHz drop and the flat timing at either
-grade on none. A10's ``xbar_row_1000`` run passed every check it reached
-(lock, size, structure, placement, design, frozen, grid, equiv,
+A14, with ``frozen`` on A14. A10's ``xbar_row_1000`` run passed every check
+it reached (lock, size, structure, placement, design, frozen, grid, equiv,
 crossings, macros, parasitics, slack, corners, electrical, bench, LVS,
 RTL, routing, coverage, gatesim, clocks, exceptions, constrained and
 sdc) but ``power`` and ``ir``, whose workload ran at 1.111 ns, and was
-stopped before DRC, the mutants, levels and goals. No ``make signoff``
-has run in a fresh clone of the mainline, so release 1.4 is not built.
+stopped before DRC, the mutants, levels and goals. A15's own
+``xbar_row_1000`` run in the working clone was stopped at the end of the
+session that built it, before DRC, the mutants, levels and goals.
+
+A15 was then built and signed off whole by ``make signoff`` in fresh
+clones (record *R21 and F15: release 1.4, commit 8362775*): the run of
+commit 8362775 gave ``SIGNOFF PASS`` for all four configurations and
+passed every own check at both grades. It equals A15 in every figure
+above.

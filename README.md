@@ -15,109 +15,98 @@ flow on its port through a flowlet table. The row is built as eight identical
 hardened tiles (`xbar_tile`) and a top (`xbar_row`) with the 16 SRAMs, the
 APB3 register block and the congestion exchange.
 
-![Routed row of release 1.3 (run F14): tiles, SRAMs, the row's own cells by kind, clock nets and M9 straps](runs/row_layout_f14.png)
+![Routed row of release 1.4 (run F15): tiles, SRAMs, the row's own cells by kind, clock nets and M9 straps](runs/row_layout_f15.png)
 
-**Release 1.3 (commit bfb38e5) is signed off, and its row is the row
-handed off.** It has the function of release 1.2, revision 2 of the
-register block (`doc/interface.rst`, section 3.1), now synthesized, placed
-and routed from `rtl/`, with less power and fewer hold buffers. One `make
-signoff` in a fresh clone of commit bfb38e5 gave `SIGNOFF PASS` for
-`xbar_tile` (run R20) and `xbar_row` (run F14), with the goals of release
-1.3 (setup at least +8.0 ps at func SS and hold at least +7.5 ps at FF in
-every mode, and no cell moved by the row's post-route stage). Every own
-check passed, and `make handoff` then wrote the views. Both configurations
-passed again with sign-off's release bars (`--release`) on that run's
-layouts, each figure equal to `runs/signoff.csv`. Idle power is
-10.57% of full load at SS (release 1.2: 13.30%), and the row holds 675
-hold buffers (3,452). `runs/release_bfb38e5.rst` records the run with
-release 1.2 beside it, and `runs/release13_causes.rst` and
-`runs/release13_recovery.rst` the causes and the fixes. Each release is
-rebuilt from its own commit. The mainline after bfb38e5 adds the records
-of release 1.3, counts the tile ECO's pads as hold buffers, and works
-toward release 1.4, a 1.0 GHz grade (below):
+**Release 1.4 (commit 8362775) is signed off at 1.0 GHz and at 900 MHz on
+one layout of each level, and its row is the row handed off.** It has the
+function of release 1.3 (revision 2 of the register block,
+`doc/interface.rst`, section 3.1), with the ingress flit gates enabled by
+the valid bit alone, on the same outlines and pin plan, closed at a core
+clock of 1.000 ns (attempt A15). One `make signoff` in a fresh clone of
+commit 8362775 (tile run R21, row run F15) gave `SIGNOFF PASS` for `xbar_tile` and `xbar_row`
+at 900 MHz against the specification's limits, and for `xbar_tile_1000`
+and `xbar_row_1000` at 1.0 GHz against the grade's own (`doc/plan.rst`,
+section 11), each with its goals (setup at least +8.0 ps at func SS and
+hold at least +7.5 ps at FF in every mode, and no cell moved by the row's
+post-route stage). Every own check passed at both grades, and `make
+handoff` then wrote the views with each grade's constraints and reports.
+`runs/release_8362775.rst` records the run, `runs/release14_causes.rst`
+(run A0) the causes at 1.000 ns in release 1.3, and
+`runs/release14_attempts.rst` the attempts A1 to A15. Each release is
+rebuilt from its own commit:
 
 | release | commit | contents | rebuilt by |
 |---|---|---|---|
 | 1.1 | 19c8df7 | revision 1 registers; tile R16, row F10 | `make signoff` in a fresh clone of 19c8df7 |
 | 1.2 | 4721c81 | release 1.1's routed row after ECO 1 (revision 2); tile R18, row E7 | `make signoff` in a fresh clone of 4721c81, which builds release 1.1's row and ECO 1 on it |
-| 1.3 | bfb38e5 | revision 2 from RTL, with power and hold recovery; tile R20, row F14 | `make signoff` in a fresh clone of bfb38e5 |
+| 1.3 | bfb38e5 | revision 2 from RTL, with power and hold recovery; tile R20, row F14; 900 MHz | `make signoff` in a fresh clone of bfb38e5 |
+| 1.4 | 8362775 | release 1.3's function closed at 1.000 ns; tile R21, row F15 (attempt A15); signed off at 900 MHz and 1.0 GHz | `make signoff` in a fresh clone of 8362775 |
 
-## The 1.0 GHz grade (release 1.4, open)
+## The 1.0 GHz grade
 
 Release 1.4 signs one layout of each level off at two grades: 900 MHz
 against the specification's limits (`signoff/xbar_tile.toml`,
-`signoff/xbar_row.toml`) and 1.0 GHz against the grade's own
-(`signoff/xbar_tile_1000.toml`, `signoff/xbar_row_1000.toml`, section 11
-of `doc/plan.rst`). The constraints take the period from `PERIOD_PS`, and
-synthesis and layout now close at 1.000 ns. Release 1.4 has not been
-built: no `make signoff` in a fresh clone has run on the mainline, and
-release 1.3 stays the row handed off.
+`signoff/xbar_row.toml`, unchanged and locked) and 1.0 GHz against the
+grade's own (`signoff/xbar_tile_1000.toml`, `signoff/xbar_row_1000.toml`,
+section 11 of `doc/plan.rst`). The constraints take the period from
+`PERIOD_PS`, the port budgets follow it, and synthesis and layout close at
+1.000 ns. The own checks that depend on the period run at each grade,
+picked by `GRADE=900` (the default) or `GRADE=1000`.
 
-`runs/release14_causes.rst` (run A0) times release 1.3 at 1.000 ns, and
-`runs/release14_attempts.rst` gives the attempts A1 to A15 and their
-causes. The figures below come from the build folders of working clones,
-not from a fresh clone. A10 (commit 702c63a) went through the whole
-sign-off of the tile at both grades and most of the row's at 1.0 GHz. A15
-(commit 7987967) is the mainline's layout: its tile is A13's, which
-passed the whole sign-off at both grades (`SIGNOFF PASS` for `xbar_tile`
-and `xbar_tile_1000`, goals included). Its row's `xbar_row_1000` run had
-passed 26 checks, `slack`, `frozen`, `power`, `ir` and `clocks` among
-them, with DRC, the mutants, levels and goals not yet reached at
-08:09 UTC; the own checks of power and drop ran on A13's row.
-
-| figure at 1.000 ns | goal | A10 | A15 | where |
-|---|---|---|---|---|
-| tile setup / hold | +8.0 / +7.5 ps | +20.4 / +9.2 ps | +22.7 / +9.1 ps | sign-off |
-| row setup / hold | +8.0 / +7.5 ps | +3.9 / +11.8 ps | +8.7 / +11.8 ps | sign-off |
-| row / tile hold buffers | 1,000 / 1,775 | 613 / 1,520 | 549 / 1,524 | own scripts |
-| idle / partial power at SS | 15% (aim 12%) / 40% | 11.66% / 38.55% | 11.75% / 38.61% (A13) | `make power GRADE=1000` |
-| drop at 1.25 x full load, SS | 18.9 mV | 19.79 mV VSS | 17.91 mV VSS (A13) | `make ir-drop GRADE=1000` |
-| SLVT share, tile / row | 25% | 2.2% / 2.1% | 2.5% / 2.4% (A13) | `make floorplan-metrics` |
-| throughput, saturated | 200 Gb/s | 244.9 Gb/s | same RTL | `make bench BENCH_PERIOD=1.0` |
-
-Open for release 1.4: the whole sign-off of the mainline's row at both
-grades, the flat timing at both grades, and `make signoff` in a fresh
-clone, which runs all of them; sign-off's bench figures in the 1.0 GHz
-configurations come from design.json's 1.111 ns.
+`runs/release14_causes.rst` (run A0) times release 1.3 at 1.000 ns: the
+tile was 83 ps short in deep RVT logic left by the leakage recovery, and
+the row 96 ps short in the row registers' lag, the allocator wire and the
+registers feeding the far tiles. `runs/release14_attempts.rst` gives the
+fixes: SLVT in the tile ECO for registers that launch to ports and for
+clock gates whose enables end paths, flit gates enabled by the valid bit
+alone, both ECOs reading their constraints again on sign-off's
+parasitics, `clk` on the north edge above the trunk's root (trial T2 of
+release 1.3), the core reset synchronizer on the early tap, the tile's
+budgets for its valid and `cong_remote` inputs, and the row's repairs
+past their checks.
 
 ## Targets and results
 
 The figures below come from `make signoff` and `make handoff` in fresh
-clones of commit 19c8df7 (release 1.1: tile run R16, row run F10), commit
-4721c81 (release 1.2: tile run R18, release row F12, row after ECO 1 run
-E7) and commit bfb38e5 (release 1.3: tile run R20, row run F14, the row
-after its post-route timing stage), as listed in `runs/README.rst`; each
-release's own checks ran in its own run. Timing is sign-off's, setup at
-the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with 5%
-OCV. Power and drop are judged at SS, as the specification sets. The row
-handed off is that of release 1.3.
+clones of commit bfb38e5 (release 1.3: tile run R20, row run F14, the row
+after its post-route timing stage) and commit 8362775 (release 1.4: tile
+run R21, row run F15), as listed in `runs/README.rst`; each release's own
+checks ran in its own run. Releases 1.1 and 1.2 are in
+`runs/release_19c8df7.rst` and `runs/eco1_collisions.rst`. Timing is
+sign-off's, setup at the slow corner (SS, 0.63 V, 100 C) and hold at the
+fast corner, with 5% OCV. Power and drop are judged at SS, as the
+specification sets. Release 1.4's one layout is signed off at 900 MHz
+against the specification's limits and at 1.0 GHz against the grade's
+(`doc/plan.rst`, section 11); a limit of the grade that differs from the
+specification's is named in the 1.0 GHz column. The row handed off is
+that of release 1.4.
 
-| target (specification) | limit | release 1.1 | release 1.2 (after ECO 1) | release 1.3 | where |
+| target (specification) | limit | release 1.3 (900 MHz) | release 1.4 at 900 MHz | release 1.4 at 1.0 GHz (grade's limit where it differs) | where |
 |---|---|---|---|---|---|
-| core clock, tile, routed | 1111 ps | setup +9.8 ps, hold +7.8 ps | setup +9.8 ps, hold +7.8 ps | setup +10.2 ps, hold +8.8 ps | R16, R18, R20, sign-off |
-| core clock, row, routed | 1111 ps | setup +2.2 ps, hold +10.3 ps | setup +8.1 ps, hold +10.3 ps | setup +15.3 ps, hold +9.2 ps | F10, E7, F14, sign-off |
-| slew at the row | 320 ps | no pin over | no pin over | no pin over | F10, E7, F14, sign-off |
-| core clock, flat row (both levels' netlists, sign-off's row extraction) | 1111 ps | setup +2.2 ps, hold +9.7 ps | setup +8.1 ps, hold +9.7 ps | setup +15.0 ps, hold +9.2 ps | `make flat-timing` |
-| ECO 1 cells added, removed, resized, moved | 300, 110, 20, 0 | n/a | 272, 98, 10, 0 | n/a (post-route stage: 6 added, 11,602 resized, 0 moved) | E7, F14, sign-off `frozen` |
-| ECO 1 nets routed again | 650 | n/a | 579 | n/a (12) | E7, F14, sign-off `frozen` |
-| throughput per port, saturated minimum packets | 200 Gb/s | 220.4 Gb/s | 220.4 Gb/s | 220.4 Gb/s | bench `saturate` |
-| power workload delivered rate | 200 Gb/s offered | 198.4 Gb/s | 198.4 Gb/s | 198.4 Gb/s | bench `full` (queues still filling in the window) |
-| die area, tile / row | 9,825 / 157,540 um2 | 9,824.2 / 157,538.9 um2 | 9,824.2 / 157,538.9 um2 | 9,824.2 / 157,538.9 um2 | sign-off |
-| tile utilization after scan, tree and repair | 54% | 53.1% | 53.1% | 53.2% | R16, R18, R20 |
-| channels between tiles | 10 um | 4.5 um | 4.5 um | 4.5 um | `make floorplan-metrics` |
-| SLVT share of instances | 25% | 0.9% of the tile, 0.8% of the row | 0.9% of the tile, 0.8% of the row (10 cells of the top) | 0.5% of the tile, 0.5% of the row (none in the top) | `make floorplan-metrics` |
+| core clock, tile, routed | 1111 ps; goals +8.0 ps setup, +7.5 ps hold | setup +10.2 ps, hold +8.8 ps | setup +22.7 ps, hold +9.1 ps | (1000 ps) setup +22.7 ps, hold +9.1 ps | R20, R21, sign-off |
+| core clock, row, routed | 1111 ps; goals as above | setup +15.3 ps, hold +9.2 ps | setup +72.0 ps, hold +11.8 ps | (1000 ps) setup +8.7 ps, hold +11.8 ps | F14, F15, sign-off |
+| slew at the row | 320 ps | no pin over | no pin over | no pin over | F14, F15, sign-off |
+| core clock, flat row (both levels' netlists, sign-off's row extraction) | 1111 ps | setup +15.0 ps, hold +9.2 ps | setup +72.0 ps, hold +9.9 ps | (1000 ps) setup +1.4 ps, hold +9.9 ps: met, but 27 ps under sign-off's figure on one request path (`runs/release_8362775.rst`, section 6) | `make flat-timing` |
+| port skew at func SS | sign-off's bar: 55.5 ps | 50.8 ps | 44.7 ps | (50 ps) 44.7 ps | F14, F15, sign-off `clocks` |
+| post-route stage: cells added, resized, moved; nets routed again | moved 0 (goal) | 6, 11,602, 0; 12 | 38, 11,171, 0; 504 | the same layout | F14, F15, sign-off `frozen` |
+| throughput per port, saturated minimum packets | 200 Gb/s | 220.4 Gb/s | 220.4 Gb/s | 244.9 Gb/s (`make bench BENCH_PERIOD=1.0`; sign-off's bench runs at 1.111 ns and reads 220.4) | bench `saturate` |
+| power workload delivered rate | 200 Gb/s offered | 198.4 Gb/s | 198.4 Gb/s | 198.9 Gb/s (`make bench BENCH_PERIOD=1.0`) | bench `full` (queues still filling in the window) |
+| die area, tile / row | 9,825 / 157,540 um2 | 9,824.2 / 157,538.9 um2 | 9,824.2 / 157,538.9 um2 | the same layout | sign-off |
+| tile utilization after scan, tree, repair and ECO | 54% | 53.2% | 53.2% | the same layout | R20, R21, `make floorplan-metrics` |
+| channels between tiles | 10 um | 4.5 um | 4.5 um | the same layout | `make floorplan-metrics` |
+| SLVT share of instances | 25% | 0.5% of the tile, 0.5% of the row (none in the top) | 2.5% of the tile, 2.4% of the row (1.2% of the top) | the same layout | `make floorplan-metrics` |
 | SRAM clocked or enabled while idle | never | 0 edges, 0 enables | 0 edges, 0 enables | 0 edges, 0 enables | bench `idle`, `make sram-enables` |
-| idle standard-cell power against full load (SS) | 15% | 13.29%; 11.18% at TT | 13.30% (13.24 of 99.60 mW); 11.18% at TT | 10.57% (10.09 of 95.50 mW), aim 12% met; 8.65% at TT | `make power` |
-| partial power against full load (SS) | 40% | 36.84%; 35.98% at TT | 36.84% (51.43 of 139.60 mW); 35.98% at TT | 35.56% (48.19 of 135.50 mW); 34.76% at TT | `make power` |
-| static IR drop at 1.25 times full load (SS) | 3% (18.9 mV) | 12.6 mV (VSS), 11.1 mV (VDD) at top cells; tiles at most 0.93% | 15.3 mV (VSS), 11.3 mV (VDD) at top cells; tiles at most 0.97% | 16.1 mV (VSS), 13.6 mV (VDD) at top cells; tiles at most 0.91% | `make ir-drop` |
-| scan chains shift end to end | 34 chains | 34 of 34, 43,737 flops | 34 of 34, 43,737 flops | 34 of 34, 43,737 flops | `make scan-shift` |
-| control outputs known after reset (four states) | all | every control bit, five reset orders | every control bit, five reset orders | every control bit, five reset orders | `make reset-x` |
-| test coverage of the RTL (tile / row) | 90% lines and branches | 98.6%, 97.7% / 98.6%, 97.8% | 98.6%, 97.7% / 98.8%, 98.2% | 98.6%, 97.7% / 98.8%, 98.2% | sign-off |
-| mutants caught (tile / row) | 85% all, 70% control | 96.7%, 95% / 93.3%, 95% | 96.7%, 95% / 93.3%, 95% | 96.7%, 95% / 93.3%, 90% | sign-off |
-| bench runs together | 40 s | 24.1 s (`make bench`, commit 79dfd9e) | 31.1 s (`make eco-bench`, commit 9c3c4d0); 25.0 s in sign-off's bench check of E7 | 32.2 s in sign-off's bench check of F14 | bench |
-| placed instances | about 212,000 | 8 x 34,067 + 28,339 = 300,875 | 8 x 34,067 + 28,513 = 301,049 | 8 x 34,072 + 26,143 = 298,719 | sign-off |
-| row hold buffers (release 1.3 bound) | 1,000 | 3,452 | 3,452 | 675 | `make row-hold-buffers` |
-| tile hold buffers (release 1.3 bound: release 1.2's) | 1,775 | 1,775 | 1,775 | 1,481 in the release's count, 1,535 with the ECO stage's 54 pads | `make tile-hold-buffers` |
+| idle standard-cell power against full load (SS) | 15% (aim 12%) | 10.57% (10.09 of 95.50 mW); 8.65% at TT | 11.45% (11.22 of 98.01 mW), aim 12% met; 8.84% at TT | 11.77% (12.14 of 103.21 mW), aim 12% met; 9.28% at TT | `make power` |
+| partial power against full load (SS) | 40% | 35.56% (48.19 of 135.50 mW); 34.76% at TT | 36.04% (49.74 of 138.01 mW); 34.88% at TT | 38.62% (57.04 of 147.69 mW); 37.47% at TT | `make power` |
+| static IR drop at 1.25 times full load (SS) | 3% (18.9 mV) | 16.1 mV (VSS), 13.6 mV (VDD) at top cells; tiles at most 0.91% | 16.8 mV (VSS), 14.4 mV (VDD) at top cells; tiles at most 0.89% | 17.9 mV (VSS), 15.3 mV (VDD) at top cells; tiles at most 0.95% | `make ir-drop` |
+| scan chains shift end to end | 34 chains | 34 of 34, 43,737 flops | 34 of 34, 43,737 flops | the same layout | `make scan-shift` |
+| control outputs known after reset (four states) | all | every control bit, five reset orders | every control bit, five reset orders | the same layout | `make reset-x` |
+| test coverage of the RTL (tile / row) | 90% lines and branches | 98.6%, 97.7% / 98.8%, 98.2% | 98.6%, 97.7% / 98.8%, 98.2% | the same | sign-off |
+| mutants caught (tile / row) | 85% all, 70% control | 96.7%, 95% / 93.3%, 90% | 100%, 95% / 93.3%, 90% | the same | sign-off |
+| bench runs together | 40 s | 32.2 s in sign-off's bench check of F14 | 32.4 s in sign-off's bench check of F15 | 32.1 s in sign-off's bench check of F15 at 1.0 GHz | bench |
+| placed instances | about 212,000 | 8 x 34,072 + 26,143 = 298,719 | 8 x 33,883 + 24,609 = 295,673 | the same layout | sign-off |
+| row hold buffers (release 1.3 bound) | 1,000 | 675 | 549 | the same layout | `make row-hold-buffers` |
+| tile hold buffers (release 1.3 bound: release 1.2's) | 1,775 | 1,481 in the release's count, 1,535 with the ECO stage's 54 pads | 1,524, the ECO stage's pads included | the same layout | `make tile-hold-buffers` |
 
 The tile is about 1.36 times its planned 25,000 instances at the smallest
 flowlet table (16 entries), so its outline is about 99 um square rather
@@ -194,36 +183,59 @@ Closed by release 1.3 (`runs/release_bfb38e5.rst`,
   1,775; `make row-hold-buffers-bad` shows it stopping on a pad missing
   from the DEF.
 
+Closed by release 1.4 (`runs/release_8362775.rst`,
+`runs/release14_attempts.rst`):
+
+- The 1.0 GHz grade: both levels close at 1.000 ns with the goals (R21:
+  +22.7 ps setup, +9.1 ps hold; F15: +8.7 ps and +11.8 ps), on the same
+  outlines and pin plan, and the same layout passes the 900 MHz sign-off
+  against the specification's limits.
+- The row's port skew: 44.7 ps at func SS against the grade's 50 ps (F14:
+  50.8 ps), with `clk` on the north edge above the trunk's root (trial T2
+  of release 1.3, redone in commits 3f094b7 to 4230a71), which cuts the
+  insertion to the tile pins from about 400 to 276 ps at SS.
+- The row's hold buffers fall from 675 to 549 and the tile's, pads
+  included, from 1,535 to 1,524.
+- `make signoff` starts the rows' sign-offs after both tiles' (commit
+  8362775): a row's `levels` check looks for the tile's passing run as
+  the row's run starts, and failed on the run of commit fd89643, where
+  they started together.
+
 Open, none of them on `tb/pending`:
 
-- The row's port skew at func SS is 50.8 ps in release 1.3 (F14) against
-  sign-off's 55.5 ps, set by the early tap of the congestion input
-  registers; at 1.0 GHz the bar is 50 ps. With `clk` on the north edge
-  (trial T2, now in the mainline) it read 44.3 ps on R20's views.
-- The row's `clk` pin now enters on the north edge above the trunk's root
-  (trial T2 of release 1.3, redone in commits 3f094b7 to 4230a71), which
-  cuts the insertion to the tile pins from about 400 to 276 ps at SS. The
-  early tap for the tile's ingress flit gates (trial K4) is in the
+- Flat timing at 1.0 GHz reads +1.4 ps of setup on a request path from
+  tile 0 into tile 7, where sign-off, timing the tiles by their Liberty
+  views, reads +28.6 ps at tile 7's pin: the view's setup arc for that pin
+  is about 22 ps below what the tile's own timing of the path gives. The
+  flat check passes (it judges met timing), but the +8.0 ps goal is missed
+  there in the flat netlist. The cause inside the view was not traced
+  (`runs/release_8362775.rst`, section 6; `make view-ocv`).
+- The drop at 1.0 GHz is 17.85 mV (VSS) at top cells against 18.9 mV,
+  beside the west end's bus repeaters (A10 read 19.79 mV there).
+- Sign-off's bench in the 1.0 GHz configurations runs at design.json's
+  1.111 ns, so its `bench_port_gbps` goal reads 220.4 Gb/s; the bench at
+  1.000 ns gives 244.9 Gb/s (`make bench BENCH_PERIOD=1.0`).
+- The four configurations were not run again with sign-off's release bars
+  (`--release`) on release 1.4's layouts, as they were for release 1.3.
+- The early tap for the tile's ingress flit gates (trial K4) is in the
   mainline behind the setting `early_tap`, off: it halves the tile's hold
   cells, but checks the ingress valid bits, which close the row at 1.0 GHz,
   some 37 ps earlier (`runs/release14_attempts.rst`, attempt A9).
-- The tile's leakage recovery keeps the 13,262 cells of its port logic,
-  since the room at the tile's pins would come from a row built on that
-  tile's own views.
+- The tile's leakage recovery keeps the cells of its port logic, since the
+  room at the tile's pins would come from a row built on that tile's own
+  views.
 - The row's control mutants are caught at 90% (release 1.2: 95%, bar 70%).
   Mutant 114 inverts bit 1 of the flowlet prescaler's upper count, which
-  moves only the ticks of time units of 64 cycles or more, and no run of the
-  locked bench sets one (`doc/design_review.rst`, section 2.3). The other
-  survivors and the tile's two change only a clock gate's enable or are
-  argued equivalent (`doc/design_review.rst`, section 2). Eight faults
-  planted in the `COLLISIONS` logic (`tests/cases/bench_bad_collisions_*.sed`,
-  run by `make bench-bad`) each fail the bench.
+  moves only the ticks of time units of 64 cycles or more, and no plusarg of
+  the locked bench (test, seed, credits, period, trace) sets one
+  (`doc/design_review.rst`, section 2.3). The other survivors and the
+  tile's one change only a clock gate's enable or are argued equivalent
+  (`doc/design_review.rst`, section 2). Eight faults planted in the
+  `COLLISIONS` logic (`tests/cases/bench_bad_collisions_*.sed`, run by
+  `make bench-bad`) each fail the bench.
 - The bench pins the count after a `COLLISIONS` write that arrives amid
   collisions only where the write neither floors nor saturates; those two
   cases are checked in the reference model only.
-- The worst top-cell drop is 16.1 mV (VSS) at SS beside the west end's bus
-  repeater `repeater_4555`, against 18.9 mV (release 1.2: 15.3 mV beside
-  ECO 1's cells).
 - The SRAM has a typical view only; glitch power, SRAM leakage and the drop
   inside the SRAMs are not judged.
 
@@ -243,7 +255,11 @@ cause that the idle power trace of `runs/release13_causes.rst` found: the
 flowlet sweep stands still while no entry is valid, and the port holds'
 input counts, the grant arbiters' kept requests, the queue controls'
 starvation counts, request register and SRAM write control sit behind
-gates.
+gates. Commit e3272f6, for release 1.4, enables each ingress flit gate of
+the tile by its valid bit alone and moves the reset to the gate's test
+pin, called for by sign-off's setup at 1.000 ns on the ingress valid
+paths into the far tiles (`runs/release14_attempts.rst`, attempt A2); the
+bench passes all 12 runs at 1.111 and 1.000 ns on it.
 
 ## Building and testing
 
@@ -273,7 +289,9 @@ own checks judge its row. A functional ECO names its patches, changed
 registers, sign-off configuration and frozen table in `ECO_PATCHES`,
 `ECO_REGISTERS`, `ECO_CONFIG` and `ECO_FROZEN` (`make signoff-eco`). Other
 targets:
-`make bench` (the testbench alone),
+`make bench` (the testbench alone; `BENCH_PERIOD=1.0` runs it at 1.000 ns),
+`make view-ocv` (one tile input path timed with and without the 5% OCV,
+beside the tile's timing view),
 `make tile-final` and `make row-gds` (layouts),
 `make signoff-tile`, `signoff-tile-1000`, `signoff-row` and
 `signoff-row-1000` (one sign-off each),
