@@ -22,6 +22,7 @@ module voq_ctrl (
     input  logic [3:0]   accept_it2_index,
     input  logic [3:0]   accept_it2_block,
     input  logic [15:0]  accept_it2_local,
+    input  logic [15:0]  output_short,
     output logic [9:0]   fin_out,
     output logic         ing_grant_valid,
     output logic [6:0]   ing_grant_slot,
@@ -198,9 +199,14 @@ module voq_ctrl (
     // Starvation guard
     // ------------------------------------------------------------------------
     // A queue requests from the request load in which it holds a packet or
-    // takes one. wait_slots counts the request loads in a row that sent its
-    // request since its last final match, up to 64. A load that holds the
-    // request back for an urgent queue restarts the count.
+    // takes one. wait_slots counts the request loads that sent its request
+    // while its output could grant, up to 64, and keeps its value at a load
+    // that sent the request while the output was short of credits
+    // (output_short, deficit level 3). A final match of the queue, and a
+    // load that does not send its request, restart the count; a load that
+    // holds the request back for an urgent queue is such a load. A queue is
+    // urgent while its count is 64 and its output is not short, so an output
+    // that cannot grant never holds back the input's other queues.
     logic [15:0] requesting;
     logic [6:0]  wait_slots [16];
     logic [15:0] waiting;
@@ -213,7 +219,7 @@ module voq_ctrl (
         for (int q = 0; q < 16; q++) begin
             requesting[q] = queue_ready[q] | enq_hit[q];
             waiting[q]    = (wait_slots[q] != 7'd0);
-            urgent[q]     = wait_slots[q][6] & requesting[q];
+            urgent[q]     = wait_slots[q][6] & requesting[q] & ~output_short[q];
         end
     end
 
@@ -238,7 +244,7 @@ module voq_ctrl (
             for (int q = 0; q < 16; q++) begin
                 if (!request_next[q]) begin
                     wait_slots[q] <= 7'd0;
-                end else if (!wait_slots[q][6]) begin
+                end else if (!wait_slots[q][6] && !output_short[q]) begin
                     wait_slots[q] <= wait_slots[q] + 7'd1;
                 end
             end

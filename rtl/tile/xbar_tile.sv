@@ -113,6 +113,33 @@ module xbar_tile #(
     );
 
     // ------------------------------------------------------------------------
+    // Outputs short of credits
+    // ------------------------------------------------------------------------
+    // The deficit levels change only at the end of phase-1 cycles. Each
+    // output's level 3 (below 8 available credits) is registered at the end
+    // of the phase-0 cycle after, once for both inputs' starvation guards,
+    // which use it at the request load of the next phase-1 cycle.
+    logic [15:0] output_short;
+    logic        short_clk;
+
+    clock_gate u_short_gate (
+        .clk         (clk),
+        .enable      (~phase | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (short_clk)
+    );
+
+    always_ff @(posedge short_clk) begin
+        if (!rst_n) begin
+            output_short <= 16'hffff;
+        end else begin
+            for (int o = 0; o < 16; o++) begin
+                output_short[o] <= &deficit_in[2*o +: 2];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Holds and cancellation
     // ------------------------------------------------------------------------
     logic [15:0] input_held_it1;
@@ -230,6 +257,7 @@ module xbar_tile #(
             .accept_it2_index (accept_it2_index),
             .accept_it2_block (accept_it2_block),
             .accept_it2_local (accept_it2_local),
+            .output_short     (output_short),
             .fin_out          (fin_out[10*j +: 10]),
             .ing_grant_valid  (ing_grant_valid[j]),
             .ing_grant_slot   (ing_grant_slot[7*j +: 7]),

@@ -26,15 +26,15 @@ module apb_bridge_clk (
 );
 
     logic apb_ready;
-    logic half_rst_n;
     logic req_sync;
     logic req_seen;
     logic req_new;
     logic pending;
+    logic perform;
 
     // APB reset copy
-    // Plain two-flop path with no reset of its own, so that presetn asserts
-    // this half synchronously and two flops ahead of any request it clears.
+    // Plain two-flop path with no reset of its own, so that presetn is seen
+    // here synchronously.
     synchronizer #(
         .STAGES (2)
     ) u_apb_reset_sync (
@@ -44,29 +44,31 @@ module apb_bridge_clk (
         .q     (apb_ready)
     );
 
-    assign half_rst_n = rst_n & apb_ready;
-
     // Request
+    // The core reset is this half's only reset. A request that arrives while
+    // the copy of the APB reset is asserted stays pending, and is performed
+    // and acknowledged once the copy has released.
     synchronizer #(
         .STAGES (4)
     ) u_req_sync (
         .clk   (clk),
-        .rst_n (half_rst_n),
+        .rst_n (rst_n),
         .d     (req_toggle),
         .q     (req_sync)
     );
 
     assign req_new = req_sync ^ req_seen;
+    assign perform = pending & apb_ready;
 
     always_ff @(posedge clk) begin
-        if (!half_rst_n) begin
+        if (!rst_n) begin
             req_seen   <= 1'b0;
             pending    <= 1'b0;
             ack_toggle <= 1'b0;
         end else begin
             req_seen <= req_sync;
-            pending  <= req_new;
-            if (pending) begin
+            pending  <= req_new | (pending & ~apb_ready);
+            if (perform) begin
                 ack_toggle <= ~ack_toggle;
             end
         end
@@ -82,14 +84,14 @@ module apb_bridge_clk (
     end
 
     // Register access
-    // The strobe is also cut in the cycle where the reset copy has just
-    // asserted and pending has not yet cleared, so no write lands while
-    // either reset is asserted.
-    assign access_valid = pending & half_rst_n;
+    // The strobe is also cut in the cycle where the core reset has just
+    // asserted and pending has not yet cleared, so no write lands while the
+    // core reset or the copy of the APB reset is asserted.
+    assign access_valid = perform & rst_n;
 
     // Held response
     always_ff @(posedge clk) begin
-        if (pending) begin
+        if (perform) begin
             rsp_rdata <= access_rdata;
             rsp_error <= access_error;
         end

@@ -4,7 +4,7 @@
 
 module apb_bridge_pclk (
     input  logic        pclk,
-    input  logic        rst_n,
+    input  logic        apb_live,
     input  logic        far_rst_n,
 
     // Slave side
@@ -23,13 +23,14 @@ module apb_bridge_pclk (
     input  logic        ack_toggle
 );
 
-    logic half_rst_n;
     logic ack_sync;
     logic ack_seen;
 
     // Core reset copy
     // Plain two-flop path with no reset of its own, so that rst_n asserts this
     // half synchronously and two flops ahead of any acknowledge it clears.
+    // The core reset is this half's only reset: the APB reset leaves the
+    // toggles alone, so that an access sent before it is not sent again.
     synchronizer #(
         .STAGES (2)
     ) u_core_reset_sync (
@@ -39,14 +40,12 @@ module apb_bridge_pclk (
         .q     (core_ready)
     );
 
-    assign half_rst_n = rst_n & core_ready;
-
     // Acknowledge
     synchronizer #(
         .STAGES (4)
     ) u_ack_sync (
         .clk   (pclk),
-        .rst_n (half_rst_n),
+        .rst_n (core_ready),
         .d     (ack_toggle),
         .q     (ack_sync)
     );
@@ -54,12 +53,16 @@ module apb_bridge_pclk (
     assign done = ack_sync ^ ack_seen;
 
     // Request toggle
+    // While the APB reset is asserted (apb_live 0) an acknowledge stays
+    // unseen, so that done holds until the slave can complete the access.
     always_ff @(posedge pclk) begin
-        if (!half_rst_n) begin
+        if (!core_ready) begin
             req_toggle <= 1'b0;
             ack_seen   <= 1'b0;
         end else begin
-            ack_seen <= ack_sync;
+            if (apb_live) begin
+                ack_seen <= ack_sync;
+            end
             if (start) begin
                 req_toggle <= ~req_toggle;
             end

@@ -17,6 +17,7 @@ module apb_slave (
     output logic        apb_pslverr,
 
     // Bridge
+    output logic        apb_live,
     input  logic        core_ready,
     output logic        start,
     output logic        start_write,
@@ -27,6 +28,7 @@ module apb_slave (
     input  logic        rsp_error
 );
 
+    logic live;
     logic waiting;
     logic request;
     logic fail;
@@ -36,10 +38,23 @@ module apb_slave (
     // No register has a field above bit 19
     assign unused_wdata = apb_pwdata[31:20];
 
+    // APB reset
+    // rst_n asserts at once, so it is registered here once, and every flop
+    // of the slave and the bridge's pclk half sees the reset from the same
+    // edge. While it is asserted the slave starts and completes nothing and
+    // its outputs are 0, but an access that it has sent stays sent: waiting
+    // and the bridge's toggles keep their values, so that the access held
+    // across the reset completes after the release without being sent again.
+    always_ff @(posedge pclk) begin
+        live <= rst_n;
+    end
+
+    assign apb_live = live;
+
     // Access start
     // A request is taken in the first access-phase cycle. The completing
     // cycle is excluded because psel and penable are still high in it.
-    assign request = apb_psel & apb_penable & ~waiting & ~apb_pready;
+    assign request = live & apb_psel & apb_penable & ~waiting & ~apb_pready;
     assign start   = request & core_ready;
 
     assign start_write = apb_pwrite;
@@ -49,19 +64,22 @@ module apb_slave (
     // Completion
     // The core reset drops a waiting access back to a request, even if an
     // acknowledge arrives in the same cycle, and a request fails while the
-    // core is in reset.
+    // core is in reset. The core reset also clears waiting, through
+    // core_ready, which is the only reset that waiting has.
     assign fail   = request & ~core_ready;
-    assign finish = waiting & core_ready & done;
+    assign finish = live & waiting & core_ready & done;
 
-    // Outputs and state
     always_ff @(posedge pclk) begin
-        if (!rst_n) begin
-            waiting     <= 1'b0;
+        waiting <= start | (waiting & core_ready & ~finish);
+    end
+
+    // Outputs
+    always_ff @(posedge pclk) begin
+        if (!live) begin
             apb_pready  <= 1'b0;
             apb_pslverr <= 1'b0;
             apb_prdata  <= '0;
         end else begin
-            waiting     <= start | (waiting & core_ready & ~done);
             apb_pready  <= fail | finish;
             apb_pslverr <= fail | (finish & rsp_error);
             if (fail | finish) begin

@@ -74,6 +74,7 @@ module xbar_row (
     // ------------------------------------------------------------------------
     // APB slave and bridge
     // ------------------------------------------------------------------------
+    logic        apb_live;
     logic        core_ready;
     logic        start;
     logic        start_write;
@@ -99,6 +100,7 @@ module xbar_row (
         .apb_prdata  (apb_prdata),
         .apb_pready  (apb_pready),
         .apb_pslverr (apb_pslverr),
+        .apb_live    (apb_live),
         .core_ready  (core_ready),
         .start       (start),
         .start_write (start_write),
@@ -111,7 +113,7 @@ module xbar_row (
 
     apb_bridge_pclk u_apb_bridge_pclk (
         .pclk        (pclk),
-        .rst_n       (apb_rst_n),
+        .apb_live    (apb_live),
         .far_rst_n   (rst_n),
         .core_ready  (core_ready),
         .start       (start),
