@@ -265,7 +265,8 @@ and by the ``last`` bit, grant-2 deciding first on credits, holds of
 ceil(F/2) slots, grant and accept pointers that move only on surviving
 iteration-1 accepts (and the grant pointer on an iteration-2 final when its
 output made no iteration-1 grant), with the move first used in iteration 1
-of slot s+3, and the starvation guard of 64 slots. Flits follow the packet
+of slot s+3, and the starvation guard of 64 slots, whose count stands still
+while the queue's output has fewer than 8 available credits. Flits follow the packet
 timeline of section 4.8. The sources and egress partners copy the
 testbench's. The timing values that the specification does not fix are
 listed below.
@@ -281,7 +282,8 @@ listed below.
    egress flit to counted credit   2 cycles   partner drains in the arrival
                                               cycle, pulse sampled next cycle
    first credit after release      4 cycles   interface
-   egress buffer                   64 flits   testbench (100 for streams)
+   egress buffer                   64 flits   testbench (100 for streams,
+                                              127 for the partner checks)
    slots per input                 128        interface
    source token bucket             4 flits    testbench
    ==============================  =========  ===============================
@@ -349,6 +351,15 @@ whole number of its 8-cycle periods.
   input runs out of slots.
 * Each partial stream is at 99% of line rate or more.
 * A queue starved by two 3-flit streams is served by the guard (133 cycles).
+* With output 8's partner stopped, after its credits have fallen below 8,
+  and inputs 0 to 7 each holding one packet for it, inputs 0 to 7 deliver
+  at least 95% of the packets that inputs 8 to 15 deliver to the other
+  outputs (every input offered two-flit packets for them at 0.45 a cycle,
+  24 outstanding at most, over 2,000 cycles after 600). Seed 1 gives 6,137
+  and 6,219.
+* With output 8's partner draining one flit in ten cycles and every input
+  holding one packet for it, the other outputs carry at least 95% of what
+  they carry with output 8 unused. Seed 1 gives 12,334 and 12,361 packets.
 * No input or output carries two flits in one cycle, and no output receives
   more flits than its credits.
 
@@ -357,7 +368,11 @@ and is kept as a listed miss until the guard's rule is settled. With
 ``--guard-counts sent`` every check passes. ``make model-ref-plant`` runs the
 same check with holds of floor(F/2) slots in place of ceil(F/2), a planted
 bad input, and must fail. It does: input 9 sends two flits in cycle 22, on
-the 3-flit stream.
+the 3-flit stream. ``make model-ref-short`` runs it with a guard that counts
+and turns urgent whatever the output's credits, and must fail. It does:
+inputs 0 to 7 deliver no packet behind the stopped output (against 7,215 for
+inputs 8 to 15), and with the slow partner the other outputs carry 11,074
+packets against 12,361.
 
 4.4 Comparison with the specification's figures
 ------------------------------------------------
@@ -434,6 +449,9 @@ The planted faults of sections 2.4 and 3.4 are not findings.
                           the full workload                               slots whose request was sent
    P1   pipeline          a link write lands in the grant cycle of its    wording of the collision
                           word, after the slot is no longer queued        table, harmless
+   G2   reference         a queue for an output without credits turns     the count stands still and
+                          urgent and stops its input's other requests     the queue is not urgent while
+                                                                          its output is short
    ===  ================  ==============================================  ============================
 
 6 Decisions

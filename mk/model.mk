@@ -5,7 +5,7 @@
 MODEL_DIR    := $(BUILD)/model
 MODEL_PYTHON ?= python3
 
-.PHONY: model model-murphi model-ref model-ref-plant model-rates model-cases
+.PHONY: model model-murphi model-ref model-ref-plant model-ref-short model-rates model-cases
 
 # Every Murphi run and planted fault, 4 threads and 300 s each
 model-murphi:
@@ -18,6 +18,10 @@ model-ref:
 # The same check on a planted bad input must fail
 model-ref-plant:
 	! $(MODEL_PYTHON) model/xbar_ref.py check --plant hold
+
+# The guard without its credit term must fail the partner checks
+model-ref-short:
+	! $(MODEL_PYTHON) model/xbar_ref.py check --guard-short ignore
 
 model-rates:
 	$(MODEL_PYTHON) model/xbar_ref.py rates > tests/cases/model_rates.txt
@@ -37,4 +41,5 @@ model:
 	$(MAKE) --no-print-directory model-murphi || status=1; \
 	$(MAKE) --no-print-directory model-ref || status=1; \
 	$(MAKE) --no-print-directory model-ref-plant || status=1; \
+	$(MAKE) --no-print-directory model-ref-short || status=1; \
 	exit $$status

@@ -59,6 +59,7 @@ class Source:
         self.presenting = None
         self.busy = 0
         self.last_accept = -10
+        self.limit = SLOTS
 
 
 # ============================================================================
@@ -67,11 +68,12 @@ class Source:
 
 class Row:
     def __init__(self, buffer=64, guard=GUARD_SLOTS, seed=1, plant=None,
-                 guard_mode='sent'):
+                 guard_mode='sent', guard_short='hold'):
         self.random = random.Random(seed)
         self.plant = plant
         self.guard = guard
         self.guard_mode = guard_mode
+        self.guard_short = guard_short
         self.cycle = 0
 
         self.sources = [None] * PORTS
@@ -104,10 +106,16 @@ class Row:
         self.credit_in = collections.defaultdict(list)
         self.egress_at = collections.defaultdict(list)
 
+        # partner drain: None drains each flit as it arrives, 0 never, and
+        # n one flit in n cycles
+        self.drain = [None] * PORTS
+        self.stored = [0] * PORTS
+
         # flits and their measurement
         self.egress_busy = [set() for _ in range(PORTS)]
         self.ingress_busy = [set() for _ in range(PORTS)]
         self.egress_flits = collections.defaultdict(int)
+        self.window_packets = collections.Counter()
         self.window = None
         self.finals = 0
         self.slots_seen = 0
@@ -149,7 +157,7 @@ class Row:
                 src.tokens = min(4.0, src.tokens + src.rate)
                 make = src.tokens >= flits
             if make and len(src.pending) < 2 and \
-                    src.busy + len(src.pending) < SLOTS:
+                    src.busy + len(src.pending) < src.limit:
                 src.pending.append((flits, self.random.choice(src.dests)))
                 if src.rate < 1.0:
                     src.tokens -= flits
@@ -175,7 +183,6 @@ class Row:
         for o in self.credit_in.pop(c, []):
             self.counter[o] += 1
 
-        # the partner drains each flit in the cycle it arrives
         for o in self.egress_at.pop(c, []):
             self.received[o] += 1
             if self.received[o] > self.announced[o]:
@@ -183,7 +190,17 @@ class Row:
                                  'credits' % o)
             if self.window and self.window[0] <= c < self.window[1]:
                 self.egress_flits[o] += 1
-            self.to_announce[o] += 1
+            self.stored[o] += 1
+
+        # partner drain
+        for o in range(PORTS):
+            every = self.drain[o]
+            if every is None:
+                self.to_announce[o] += self.stored[o]
+                self.stored[o] = 0
+            elif every > 0 and c % every == 0 and self.stored[o] > 0:
+                self.to_announce[o] += 1
+                self.stored[o] -= 1
 
         # one pulse a cycle
         if c < ANNOUNCE_FROM:
@@ -218,7 +235,10 @@ class Row:
             self.counter[o] -= flits
             if self.counter[o] < 0:
                 raise ModelError('output %d credit counter below zero' % o)
-            self.sources[i].busy -= 1
+            if self.sources[i] is not None:
+                self.sources[i].busy -= 1
+            if self.window and self.window[0] <= c < self.window[1]:
+                self.window_packets[i, o] += 1
             self.deliver(c, i, o, flits)
             start = 2 * (s - 2)
             if it1 or s - 2 not in self.it1_granted[o]:
@@ -312,20 +332,25 @@ class Row:
         self.final = final
         self.enqueue(c)
 
-        # requests of slot s+1, with the starvation guard
+        # requests of slot s+1, with the starvation guard. A wait counts
+        # only while the output is not short of credits (deficit level 3),
+        # and a queue whose output is short is not urgent.
         self.req_kept = self.req
         self.req = []
+        short = [self.guard_short == 'hold' and self.available(o) < RESERVE
+                 for o in range(PORTS)]
         for i in range(PORTS):
             wanted = [self.count(i, o) > 0 for o in range(PORTS)]
             urgent = None
             for o in range(PORTS):
                 if wanted[o] and (self.guard_mode == 'held'
                                   or self.req_kept[i][o]):
-                    self.wait[i][o] += 1
+                    if not short[o]:
+                        self.wait[i][o] += 1
                     self.longest_wait = max(self.longest_wait, self.wait[i][o])
                 else:
                     self.wait[i][o] = 0
-                if urgent is None and self.guard and \
+                if urgent is None and self.guard and not short[o] and \
                         self.wait[i][o] >= self.guard:
                     urgent = o
             if urgent is not None:
@@ -424,6 +449,44 @@ def starving(seed=1, plant=None, mode='sent', guard=GUARD_SLOTS):
         if c > 40 and row.count(0, 6) == 0 and row.count(0, 7) == 0:
             return c - 40
     return None
+
+
+# Output 8's partner stops draining, and inputs 0 to 7 each hold one packet
+# for it, or it drains one flit in ten cycles, and every input keeps one
+# packet queued for it. Every input is offered two-flit packets for the
+# other outputs at 0.45 a cycle, with at most 24 outstanding. Returns the
+# packets delivered to the other outputs in the window by inputs 0 to 7 and
+# by inputs 8 to 15.
+def partner_stall(seed=1, plant=None, mode='sent', short='hold', drain=0,
+                  holders=8):
+    row = Row(buffer=127, seed=seed, plant=plant, guard_mode=mode,
+              guard_short=short)
+    stalled = 8
+    others = [o for o in range(PORTS) if o != stalled]
+    row.drain[stalled] = drain
+    if drain == 0:
+        for _ in range(15):
+            row.voq[15][stalled].append(8)
+        while row.counter[stalled] + row.to_announce[stalled] >= RESERVE \
+                or row.count(15, stalled) > 0 or row.final:
+            row.step()
+            if row.cycle > 600:
+                raise ModelError('output %d kept its credits' % stalled)
+    for i in range(PORTS):
+        row.sources[i] = Source(0.9, others, 2)
+        row.sources[i].limit = 24
+    for c in range(2600):
+        for i in range(holders):
+            if row.count(i, stalled) == 0 and (c == 0 or drain != 0):
+                row.voq[i][stalled].append(1)
+                row.sources[i].busy += 1
+        if c == 600:
+            row.window = (row.cycle, row.cycle + 2000)
+        row.step()
+    low = sum(row.window_packets[i, o] for i in range(8) for o in others)
+    high = sum(row.window_packets[i, o] for i in range(8, PORTS)
+               for o in others)
+    return low, high
 
 
 # ============================================================================
@@ -698,7 +761,7 @@ def collision_rules(plant=None):
     )
 
 
-def check(seed, plant, mode):
+def check(seed, plant, mode, short='hold'):
     results = []
 
     def expect(name, good, detail):
@@ -740,6 +803,16 @@ def check(seed, plant, mode):
         waited = starving(seed, plant, mode)
         expect('guard serves a starving queue', waited is not None,
                'served after %s cycles' % waited)
+
+        low, high = partner_stall(seed, plant, mode, short)
+        expect('stalled partner: other outputs keep their rate',
+               low >= 0.95 * high,
+               'inputs 0-7 %d, inputs 8-15 %d packets' % (low, high))
+        slow = sum(partner_stall(seed, plant, mode, short, 10, PORTS))
+        healthy = sum(partner_stall(seed, plant, mode, short, None, 0))
+        expect('slow partner: other outputs keep their rate',
+               slow >= 0.95 * healthy,
+               '%d packets, %d with output 8 unused' % (slow, healthy))
     except ModelError as error:
         expect('row rules hold', False, str(error))
 
@@ -766,6 +839,10 @@ def main():
                         help='guard counts slots in which the queue holds a '
                              'packet, or only those in which its request '
                              'was sent')
+    parser.add_argument('--guard-short', choices=('hold', 'ignore'),
+                        default='hold',
+                        help='guard holds a queue\'s count while its output '
+                             'is short of credits, or ignores the credits')
     parser.add_argument('--plant', choices=('hold', 'wrap'),
                         help='bad input: holds of floor(F/2) slots, or a '
                              'COLLISIONS write that wraps below 0')
@@ -780,7 +857,7 @@ def main():
             print('COLLISIONS: %s' % error)
             return 1
         return 0
-    return check(args.seed, args.plant, args.guard_counts)
+    return check(args.seed, args.plant, args.guard_counts, args.guard_short)
 
 
 if __name__ == '__main__':
