@@ -104,8 +104,9 @@ which the row does not check.
                                       presented exactly 4 cycles after the
                                       grant, the others back to back
    egress partner, credits            after reset it announces its buffer by
-                                      ``egr_credit`` pulses, at most 127 flits,
-                                      and returns one pulse per flit drained
+                                      ``egr_credit`` pulses, at least 8 and at
+                                      most 127 flits, and returns one pulse per
+                                      flit drained
    other rows, congestion             ``cong_out`` of this row feeds one 4-bit
                                       field group of each other row's
                                       ``cong_in``; the wire may take up to

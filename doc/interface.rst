@@ -41,8 +41,10 @@ packet.
    ====================  ====  =====  =============================================
 
 A length of 0 is reserved; the row handles it as 1 (two flits). The ingress
-must not reuse a slot number until it has been granted. Descriptors of one
-input and one destination output leave in the order they were accepted.
+may drop ``ing_desc_valid``, or change the descriptor, in any cycle before it
+is taken. The ingress must not reuse a slot number until it has been granted.
+Descriptors of one input and one destination output leave in the order they
+were accepted.
 
 2.2 Flits
 ---------
@@ -67,7 +69,7 @@ cycles that follow, with ``ing_flit_valid`` set. The row sends it on its
 output 6 cycles after the grant and holds no flit back. ``egr_data`` is the
 flit as received, and is 0 in each cycle in which ``egr_valid`` is 0. The
 egress partner starts with no credits outstanding after reset and announces
-its buffer by ``egr_credit`` pulses, at most 127 in all.
+its buffer by ``egr_credit`` pulses, at least 8 and at most 127 flits.
 It sends its first pulse no earlier than 4 ``clk`` cycles after ``rst_n`` is
 released. Pulses in the cycles before that can be lost while the row's reset
 synchronizer releases.
@@ -86,9 +88,11 @@ synchronizer releases.
    ==========  ====  =====  ===================================================
 
 The remote level of output o is the maximum of the three rows' levels. It
-reaches the selectors 3 cycles after ``cong_in`` changes. ``cong_out`` of
-output o is the number of this row's inputs that request o, saturated at 15,
-2 cycles after the request.
+reaches the selectors 3 cycles after ``cong_in`` changes. A descriptor taken
+in cycle a uses the remote level that the selectors hold in cycle a+2, which
+comes from ``cong_in`` of cycle a-1. ``cong_out`` of output o is the number
+of this row's inputs that request o, saturated at 15, 2 cycles after the
+request.
 
 2.4 APB
 -------
@@ -161,7 +165,8 @@ revision 2, and section 3.1 gives both revisions of the two registers.
 Bits not listed read 0 and ignore writes. A write to ID is ignored without
 error. A disabled input holds ``ing_desc_ready`` at 0; queued packets of it are
 still scheduled. A write to ``GROUP_g`` clears the flowlet entries of group g
-in every input.
+in every input. A written value is in use in every tile before the write's
+access completes.
 
 3.1 Revisions of ID and COLLISIONS
 ----------------------------------
@@ -226,7 +231,9 @@ resource is given below.
    match on the same port or emptied queue         cancelled and its ports rejoin iteration 2
    two inputs' requests for one output             round-robin from the output's pointer; the
                                                    pointer moves only on iteration-1 grants that
-                                                   become final
+                                                   become final, and on an iteration-2 final of
+                                                   an output that made no iteration-1 grant in
+                                                   that slot
    flowlet update and group clear on one entry,    the clear wins
    same cycle
    flowlet update and sweep on one entry, same     the update wins
@@ -240,7 +247,7 @@ resource is given below.
    APB access while the core is in reset           completes with ``apb_pslverr`` = 1, changes
                                                    nothing
    APB access in flight when ``rst_n`` asserts     completes with ``apb_pslverr`` = 1 once the
-                                                   pclk side sees the reset, at most 3 ``pclk``
+                                                   pclk side sees the reset, at most 5 ``pclk``
                                                    cycles after ``rst_n`` falls; an access that
                                                    completes earlier reports no error, and the
                                                    reset then returns a written register to its
@@ -252,6 +259,7 @@ resource is given below.
                                                    write then clears the group's flowlet
                                                    entries twice
    APB access to an offset with bits 1:0 set       completes with ``apb_pslverr`` = 1, reads 0
+                                                   and changes nothing
    APB access in the first cycle after either      performed normally once the pclk-side copy of
    reset ends                                      the core reset has released; until then it
                                                    completes with ``apb_pslverr`` = 1

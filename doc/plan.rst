@@ -215,6 +215,10 @@ ingress block and the egress link partner must be reset together with the
 row: the ingress discards its queued and granted packets and frees every
 slot, and the egress partner returns its whole buffer as credits after the
 release (section 4.7). The registers return to their reset values.
+Outputs take their reset values at the first rising edge of ``clk`` after
+``rst_n`` falls, and ``egr_data`` and ``cong_out`` return to 0 one edge later.
+A descriptor or credit pulse taken at that first edge is dropped with the rest
+of the row's state.
 
 ``presetn`` resets the APB slave only. Traffic and register contents are not
 affected by ``presetn`` alone.
@@ -433,10 +437,13 @@ c,
 with the 2-bit weights of ``SELECT_WEIGHTS``. depth(c) is the count of the
 input's own queue for c, saturated at 15. deficit(c) is the 2-bit credit
 level that output c's tile broadcasts (0 with 24 or more available credits,
-1 with 16 to 23, 2 with 8 to 15, 3 below 8). remote(c) is the 4-bit level
-from the congestion exchange. The least cost wins. Ties go to the first
-candidate in the order that starts at index hash[1:0] and counts up modulo 4,
-skipping indices at or above the list length.
+1 with 16 to 23, 2 with 8 to 15, 3 below 8). Available credits are the
+counter less the reservation of an unresolved iteration-1 grant (section 4.6),
+as they stand at the end of each phase-1 cycle, when the level is registered.
+remote(c) is the 4-bit level from the congestion exchange. The least cost
+wins. Ties go to the first candidate in the order that starts at index
+hash[1:0] and counts up modulo 4, skipping indices at or above the list
+length.
 
 4.4 Flowlet table
 -----------------
@@ -460,23 +467,27 @@ only on a miss.
 A write to ``GROUP_g`` clears the valid bit of every entry of group g; a clear
 wins over an update of the same entry in the same cycle. A descriptor that read
 its group's list before the clear arrives makes no table update, and one that
-reads the table in the cycle of the clear sees a miss. A background sweep
-visits one entry in each cycle in which no descriptor reads the table, and
-clears it when now - last_seen is 2^15 or more, so that an old time never
-aliases as young after the counter wraps. The sweep stands still while no
-entry is valid. This changes no result, because the sweep never clears an
-invalid entry.
+reads the table in the cycle of the clear sees a miss. At the tile's ports, a
+descriptor of group g taken in the cycle of the clearing write's ``cfg_valid``,
+or later, misses. A background sweep visits one entry in each cycle in which
+no descriptor reads the table, and clears it when now - last_seen is 2^15 or
+more, so that an old time never aliases as young after the counter wraps.
+The sweep stands still while no entry is valid. This changes no result,
+because the sweep never clears an invalid entry.
 
 4.5 Enqueue
 -----------
 
 A descriptor taken in cycle a leaves the selector with its output in cycle
-a+3. The queue depths that the selector uses are those of cycle a, so a
+a+3. The queue depths that the selector uses are those of cycle a+1, so a
 descriptor two cycles behind another does not yet see the first one's
-enqueue. The chosen output o selects VOQ(i, o). The descriptor word is written at
-address ``slot`` of the input's SRAM. If the queue is not empty, a second
-write, masked to the link field, puts {next slot, next length} into the old
-tail's word. The two writes of one descriptor take two cycles, which at one
+enqueue. The enqueue enters the queue's count at the end of cycle a+5. The
+request loaded at that edge includes it when a+5 is a phase-1 cycle, and the
+request loaded one edge later when it is not. So do the depths of cycle a+6
+on, which a descriptor taken in cycle a+5 or later uses. The chosen output o
+selects VOQ(i, o). The descriptor word is written at address ``slot`` of the
+input's SRAM. If the queue is not empty, a second write, masked to the link
+field, puts {next slot, next length} into the old tail's word. The two writes of one descriptor take two cycles, which at one
 descriptor every two cycles fit the SRAM's single write port exactly. A
 descriptor that finds its queue empty becomes the head directly, with its
 length as the head length.
@@ -573,9 +584,9 @@ slot. Iteration 2 uses the pointers as they stand in its own
 cycles.
 
 An output whose credits cover only one outstanding grant never grants in
-iteration 1, because its iteration-2 arbiter takes the credits first. Its
-grant pointer therefore also moves to one past input i on a fin(s) entry
-from iteration 2 that names it, when it made no iteration-1 grant in slot s,
+iteration 1, because its iteration-2 arbiter takes the credits first. The
+grant pointer of every output that made no iteration-1 grant in slot s also
+moves to one past input i on a fin(s) entry from iteration 2 that names it,
 with the same timing. Without this the pointer of such an output stays
 still and one input wins it every time.
 
@@ -809,8 +820,10 @@ the same split.
    tile ports                      input ps   output ps  reason
    ==============================  =========  =========  =================================
    allocator buses                 661        931        plan above
-   ``ing_desc_*``, ``ing_flit_*``  600        n/a        500 ps outside, 100 ps top buffer
-                                                         and wire
+   ``ing_desc_*``,                 600        n/a        500 ps outside, 100 ps top buffer
+   ``ing_flit_data``                                     and wire
+   ``ing_flit_valid``              770        n/a        500 ps outside, some 270 ps from
+                                                         the pins to the far tiles
    ``ing_desc_ready``,             n/a        655        555 ps outside, 100 ps top
    ``ing_grant_*``                                       wire and buffer
    ``egr_*`` outputs               n/a        655        as above
@@ -819,7 +832,10 @@ the same split.
                                                          its derate, 120 ps wire
    SRAM address, enables, data     n/a        661        300 ps to the macro pins and
                                                          its setup
-   config bus, ``cong_remote``     661        n/a        top register and wire
+   config bus                      661        n/a        top register and wire
+   ``cong_remote``                 726        n/a        top register at the row's west
+                                                         end and some 550 ps of repeaters
+                                                         to the far tiles
    ``cong_local``, status          n/a        661        top register and wire
    ==============================  =========  =========  =================================
 
@@ -1037,7 +1053,11 @@ section 8 keeps its parts, so that at 1.000 ns its slack falls from 131 ps
 to 20 ps, and the allocator buses keep 150 ps for the launching tile and
 420 ps for the capturing one. The top's register paths into and out of the
 tile keep the tile's 420 ps as well. The link ports keep the row's budget
-plus 100 ps for the top's buffer and wire.
+plus 100 ps for the top's buffer and wire, and the flit valid bits plus
+270 ps, because they reach the far tiles some 270 ps after their pins.
+``cong_remote`` keeps the period less 385 ps, 65 ps more outside the tile than
+the other top inputs, because the congestion levels cross some 550 ps of
+repeaters from their registers at the row's west end.
 
 .. table:: Tile port budgets (func)
 
@@ -1047,12 +1067,15 @@ plus 100 ps for the top's buffer and wire.
    ==============================  ==================  ===========  ===========
    allocator inputs                period - 450        661          550
    allocator outputs               period - 180        931          820
-   ``ing_desc_*``, ``ing_flit_*``  row input + 100     600          550
-   and ``egr_credit``
+   ``ing_desc_*``,                 row input + 100     600          550
+   ``ing_flit_data`` and
+   ``egr_credit``
+   ``ing_flit_valid``              row input + 270     770          720
    ``ing_desc_ready``,             row output + 100    656          600
    ``ing_grant_*``, ``egr_*``
-   SRAM, config, congestion and    period - 450        661          550
-   status ports, resets, scan
+   SRAM, config, ``cong_local``    period - 450        661          550
+   and status ports, resets, scan
+   ``cong_remote``                 period - 385        726          615
    ``tile_id``                     fixed               50           50
    ==============================  ==================  ===========  ===========
 
