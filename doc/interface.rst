@@ -254,10 +254,9 @@ resource is given below.
                                                    default
    APB access while ``presetn`` is asserted        ``apb_pready`` stays 0; the access completes
                                                    after the release
-   APB write in flight when ``presetn`` asserts    performed again after the release, so the
-                                                   same value can land twice; a ``GROUP_g``
-                                                   write then clears the group's flowlet
-                                                   entries twice
+   APB write in flight when ``presetn`` asserts    performed exactly once and completes after
+                                                   the release, wherever in the access
+                                                   ``presetn`` falls
    APB access to an offset with bits 1:0 set       completes with ``apb_pslverr`` = 1, reads 0
                                                    and changes nothing
    APB access in the first cycle after either      performed normally once the pclk-side copy of

@@ -220,16 +220,26 @@ Outputs take their reset values at the first rising edge of ``clk`` after
 A descriptor or credit pulse taken at that first edge is dropped with the rest
 of the row's state.
 
-``presetn`` resets the APB slave only. Traffic and register contents are not
-affected by ``presetn`` alone.
+``presetn`` acts on the APB slave only, and holds it still rather than
+clearing it. Traffic and register contents are not affected by ``presetn``
+alone.
 
-Both halves of the bridge are reset by either reset. Each half takes the other
-domain's reset through a plain two-flop synchronizer, so that its assertion as
-well as its release is synchronous, and combines it with its own synchronized
-reset. The toggle synchronizers of the bridge have four flops, two more than
-that reset path, so a toggle that a reset clears on the far side is never seen
-as a new request or acknowledge. The ``clk`` half performs no register write
-while its copy of ``presetn`` is asserted.
+The slave registers its synchronized ``presetn`` once more. While that copy is
+asserted, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0, and the
+slave starts and completes no access. The record of an access that the slave
+has sent (its waiting flag and the bridge's request and acknowledge toggles)
+is cleared only by the core reset. The ``pclk`` half takes ``rst_n`` through a
+plain two-flop synchronizer, so that its assertion as well as its release is
+synchronous there. An acknowledge that arrives while ``presetn`` is asserted is
+kept until the release. The ``clk`` half takes ``presetn`` through a plain
+two-flop synchronizer of its own, keeps a request pending while that copy is
+asserted, and performs it after the copy releases. No register write lands
+while ``rst_n`` or that copy of ``presetn`` is asserted. An APB access held
+across ``presetn`` is therefore performed exactly once and completes after the
+release, wherever in the access ``presetn`` falls. The toggle synchronizers of
+the bridge have four flops, two more than the ``pclk`` half's copy of
+``rst_n``, so a toggle that the core reset clears on the far side is never
+seen as a new request or acknowledge.
 
 .. table:: Reset behaviour
 
@@ -240,9 +250,11 @@ while its copy of ``presetn`` is asserted.
                         the core is in reset, or is in flight when it enters
                         reset, completes with ``apb_pslverr`` = 1 and changes
                         nothing
-   presetn alone        APB slave and bridge reset; ``apb_pready`` is 0 while
-                        the slave is in reset; traffic, credits and registers
-                        are unaffected
+   presetn alone        APB slave held still; ``apb_pready``, ``apb_pslverr``
+                        and ``apb_prdata`` are 0 and no access starts or
+                        completes; an access already sent is performed once
+                        and completes after the release; traffic, credits and
+                        registers are unaffected
    both                 power-on; all state takes its reset value
    ===================  =====================================================
 
@@ -601,21 +613,36 @@ slot) decides first, and the grant-1 arbiter counts its grant. The counter
 therefore never goes below zero, and the egress partner never receives more
 flits than it has announced.
 
-Starvation guard. Each queue counts the slots in a row in which its request
-was sent without a final match. A slot in which the queue holds a packet but
-its request is held back by the guard restarts the count. A queue whose count
-reaches 64 is urgent, and while an input has an urgent queue it requests only
-the lowest-numbered urgent queue. The output's round-robin pointer then
-reaches it within 16 of the output's free slots, so that a queue whose input
-and output are never free in the same slot (a 3-flit stream meeting a 3-flit
-stream) is still served. The threshold lies above the waits of ordinary
-traffic, in which an input with 16 deep queues serves each about once in 16
-slots. Counting the held-back slots too lets an ordinary wait make one queue
-urgent, the input's other queues then pass the threshold while held back,
-and the input ends with every slot in use. The reference model showed that
-collapse under the full workload with every seed, and none with the rule
-above. Under saturated uniform traffic it matched 94% of the ports with a
-threshold of 64 and 63% with 32.
+Starvation guard. Each queue (i, o) has a count that changes at every request
+load. At a load that sends the queue's request while output o is not short of
+credits, the count rises by one, up to 64. At a load that sends the request
+while o is short, the count keeps its value. At a load that does not send the
+request, including one that holds it back for an urgent queue, the count
+returns to 0. It also returns to 0 on the queue's final match, in the grant
+cycle t+4, so the load of req(s+3) is the first to count again. Output o is
+short at the load at the end of phase-1 cycle c when the deficit level
+(section 4.3) that o's tile registered at the end of phase-1 cycle c-2 is 3
+(fewer than 8 available credits). For this every tile registers the level-3
+bit of each output's broadcast level at the end of each phase-0 cycle. A
+queue is urgent while its count is 64 and its output is not short, from the
+load after the one that brings the count to 64. While an input has an urgent
+queue it requests only the lowest-numbered urgent queue.
+
+An output that cannot grant, because its partner has stopped or is slow to
+return credits, must not make a queue urgent, because an urgent queue holds
+back the input's requests to every other output. With credits to spare the
+count rises at every load that sends the request. A queue whose input and
+output are never free in the same slot (a 3-flit stream meeting a 3-flit
+stream) is then still served, because once it is urgent the output's
+round-robin pointer reaches it within 16 of the output's free slots in which
+it has credits. The threshold lies above the waits of ordinary traffic, in
+which an input with 16 deep queues serves each about once in 16 slots.
+Counting the held-back slots too lets an ordinary wait make one queue urgent,
+the input's other queues then pass the threshold while held back, and the
+input ends with every slot in use. The reference model showed that collapse
+under the full workload with every seed, and none with held-back loads
+restarting the count. Under saturated uniform traffic, with credits to spare,
+it matched 94% of the ports with a threshold of 64 and 63% with 32.
 
 4.7 Dequeue, head loop and grant
 --------------------------------
