@@ -310,7 +310,9 @@ counts load only in phase-0 cycles. Their gates open in those cycles while a
 request comes in or is kept, and while a final holds an input or a count
 runs. The configuration shadow has one gate, enabled by config bus writes
 and group clears, the descriptor buffer one for its two entries, and the
-up-port selector one for the data of its three stages.
+up-port selector one for the data of its three stages. The tile's 16 flags of
+outputs short of credits (section 4.6) load in phase-0 cycles through a gate
+of their own.
 
 The accept arbiters, the rest of the grant arbiters and the credit
 counters, the egress outputs and congestion levels, the low four bits and
@@ -328,7 +330,7 @@ The gated registers of one tile are given below. They are counted by
 ``scripts/tile_clock_gates.py``, which traces the clock pin of every
 register of the synthesized tile netlist back through the clock gates to
 ``clk``. The figures come from ``make tile-synth`` on the tile RTL of commit
-7567b64 (netlist sha256 beginning 367552e9), whose synthesis keeps every
+d09c8c9 (netlist sha256 beginning 4f49199b), whose synthesis keeps every
 register. The flowlet table is counted
 apart from the up-port selector that holds it. ``make tile-clock-gates``
 prints the count, and ``make tile-clock-gates-bad`` shows it stopping on a
@@ -364,8 +366,9 @@ netlist whose register clock does not trace to ``clk``.
    ``port_hold``      1          1      32         0          input held or count
                                                               running, in phase 0
    ``alloc_accept``   2          0      0          28         none
-   ``xbar_tile``      1          0      0          1          none (phase flop)
-   total                         181    5,145      210        of 5,355 registers
+   ``xbar_tile``      1          1      16         1          phase 0 (short outputs);
+                                                              the phase flop ungated
+   total                         182    5,161      210        of 5,371 registers
    =================  =========  =====  =========  =========  ========================
 
 2.4 Scan
@@ -641,7 +644,9 @@ Counting the held-back slots too lets an ordinary wait make one queue urgent,
 the input's other queues then pass the threshold while held back, and the
 input ends with every slot in use. The reference model showed that collapse
 under the full workload with every seed, and none with held-back loads
-restarting the count. Under saturated uniform traffic, with credits to spare,
+restarting the count. With the count kept while the output is short, its
+inputs behind a stopped output delivered 99% of the other inputs' packets
+to the other outputs, where a count without that term left them none. Under saturated uniform traffic, with credits to spare,
 it matched 94% of the ports with a threshold of 64 and 63% with 32.
 
 4.7 Dequeue, head loop and grant
