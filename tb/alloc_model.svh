@@ -11,10 +11,14 @@
 // the pointers in a known state with sync() before the traffic it wants
 // checked.
 //
-// The starvation guard counts the request loads in a row that sent a
-// queue's request. A final match of slot s restarts the count from the load
-// of req(s+3), the first after its broadcast, and a load that holds the
-// request back for an urgent queue restarts it too.
+// The starvation guard counts the request loads that sent a queue's request
+// while its output was not short of credits, up to 64. A load that sends it
+// to a short output keeps the count, and a load that does not send it, the
+// guard's own hold-back included, restarts it. A final match of slot s
+// restarts the count from the load of req(s+3), the first after its
+// broadcast. A queue is urgent at 64 only while its output is not short.
+// The model cannot see the deficit level, so it stops wherever the rule
+// needs the level of an output whose credits are not certain.
 
 typedef struct {
     int     slot;
@@ -493,12 +497,21 @@ class alloc_model;
         return pulses - flits_taken[out] >= credit_safe;
     endfunction
 
+    // Output short (deficit level 3) at the load at the end of t-1: 1 yes,
+    // 0 no, -1 not known. The level is the one registered two cycles before
+    // the load. Sure credits leave at least 16 of them after the two grants
+    // that can hold reservations, so the output is then not short.
+    function int output_short(int out, longint t);
+        return credits_sure(out, t) ? 0 : -1;
+    endfunction
+
     // ------------------------------------------------------------------------
     // One slot, in the order of the specification's pipeline
     // ------------------------------------------------------------------------
     function void compute_slot(longint t);
         logic [15:0] request [PORTS];
         logic [15:0] urgent;
+        int          short_of [PORTS];
         logic [15:0] column;
         logic [15:0] held_in_1;
         logic [15:0] held_in_all;
@@ -519,6 +532,9 @@ class alloc_model;
         ring = slot_ring(t);
 
         // Requests of the load at the end of t-1, with the guard
+        for (int out = 0; out < PORTS; out++) begin
+            short_of[out] = output_short(out, t);
+        end
         for (int port = 0; port < PORTS; port++) begin
             for (int out = 0; out < PORTS; out++) begin
                 previous = fin_of(t - 6, port);
@@ -526,7 +542,11 @@ class alloc_model;
                     wait_slots[port][out] = 0;
                 end
                 request[port][out] = (count_at(port, out, t, t - 6) > 0);
-                urgent[out] = request[port][out] && wait_slots[port][out] >= guard_slots;
+                if (request[port][out] && wait_slots[port][out] >= guard_slots && short_of[out] < 0) begin
+                    lose($sformatf("urgency of queue %0d to %0d with the credits of its output not certain", port, out), t);
+                    return;
+                end
+                urgent[out] = request[port][out] && wait_slots[port][out] >= guard_slots && short_of[out] == 0;
             end
             if (urgent != 16'h0) begin
                 if (request[port] != (urgent & ~(urgent - 16'd1))) begin
@@ -535,10 +555,15 @@ class alloc_model;
                 request[port] = urgent & ~(urgent - 16'd1);
                 guard_inputs[port] = 1'b1;
             end
+
+            // Count only while the output can grant
             for (int out = 0; out < PORTS; out++) begin
                 if (!request[port][out]) begin
                     wait_slots[port][out] = 0;
-                end else if (wait_slots[port][out] < guard_slots) begin
+                end else if (short_of[out] < 0) begin
+                    lose($sformatf("guard count of queue %0d to %0d with the credits of its output not certain", port, out), t);
+                    return;
+                end else if (short_of[out] == 0 && wait_slots[port][out] < guard_slots) begin
                     wait_slots[port][out]++;
                 end
             end
