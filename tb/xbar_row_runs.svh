@@ -977,6 +977,8 @@ task automatic run_fairness();
         case (only)
             "hold_cancel":     hold_cancel();
             "guard_threshold": guard_threshold();
+            "stalled_output":  stalled_output();
+            "slow_output":     slow_output();
             default:           bench_error($sformatf("unknown case %s", only));
         endcase
         finish_checks(1);
@@ -1098,8 +1100,143 @@ task automatic run_fairness();
     hold_cancel();
     guard_threshold();
     mixed_holds();
+    stalled_output();
+    slow_output();
+    sync_allocator();
     sweep_finish();
     finish_checks(1);
+endtask
+
+// ----------------------------------------------------------------------------
+// Traffic past an output without credits
+// ----------------------------------------------------------------------------
+// Inputs 0 to 7 each hold packets for output 8 while every input is offered
+// 2-flit packets for the other 15 outputs, 0.45 a cycle and at most 24 in
+// flight. Output 8 cannot grant, so a queue for it waits with its request
+// sent at every load. Only those packets may wait: inputs 0 to 7 must keep
+// up with inputs 8 to 15 on the other outputs. A guard that counted those
+// loads made the queue urgent after 64 of them, and its input then
+// requested nothing else. The bound of 0.8 on the ratio of the two groups'
+// grants leaves room for the noise of a short window and lies far above
+// the near zero of a stuck input.
+localparam int    BLOCKED_OUTPUT = 8;
+localparam real   OTHERS_MIN     = 0.8;
+localparam longint OTHERS_WARMUP = 200;
+localparam longint OTHERS_WINDOW = 600;
+
+// A length drawn for an earlier source can be longer than the token bucket
+// of this one holds, which would stall the input, so it is drawn again
+task automatic offer_others();
+    for (int port = 0; port < PORTS; port++) begin
+        source(port, 0.9, ~(16'(1) << BLOCKED_OUTPUT), 2, 2);
+        ingress.next_flits[port] = 0;
+        ingress.cfg[port].max_outstanding = (port < 8) ? 25 : 24;
+    end
+endtask
+
+// Grants to the other outputs in the window, inputs 0 to 7 against 8 to 15
+function automatic real others_ratio(string step);
+    longint held [PORTS];
+    longint held_sum;
+    longint free_sum;
+    real    ratio;
+    held_sum = 0;
+    free_sum = 0;
+    for (int port = 0; port < PORTS; port++) begin
+        held[port] = 0;
+        for (int out = 0; out < PORTS; out++) begin
+            if (out != BLOCKED_OUTPUT) begin
+                held[port] += board.window_grants_io[port][out];
+            end
+        end
+        if (port < 8) begin
+            held_sum += held[port];
+        end else begin
+            free_sum += held[port];
+        end
+    end
+    ratio = (free_sum == 0) ? 0.0 : real'(held_sum) / real'(free_sum);
+    $display("note: %s: inputs 0 to 7 took %0d grants of the other outputs, inputs 8 to 15 took %0d in %0d cycles",
+             step, held_sum, free_sum, board.window_end - board.window_begin);
+    if (free_sum == 0) begin
+        bench_error($sformatf("%s: no grant of the other outputs in the window", step));
+    end
+    if (ratio < OTHERS_MIN) begin
+        bench_error($sformatf("%s: inputs with a packet for output %0d took %0.3f of the other outputs' grants of the inputs without one, at least %0.2f required",
+                              step, BLOCKED_OUTPUT, ratio, OTHERS_MIN));
+    end
+    for (int port = 0; port < 8; port++) begin
+        if (real'(held[port]) < 0.5 * real'(free_sum) / 8.0) begin
+            bench_error($sformatf("%s: input %0d took %0d grants of the other outputs, inputs 8 to 15 %0.1f each",
+                                  step, port, held[port], real'(free_sum) / 8.0));
+        end
+    end
+    return ratio;
+endfunction
+
+// Output 8's partner stops draining. 8-flit packets use up its credits,
+// then one 2-flit packet of each of inputs 0 to 7 waits for it.
+task automatic stalled_output();
+    int  tags [8];
+    int  fill;
+    int  last;
+    real ratio;
+    egress.hold[BLOCKED_OUTPUT] = 1;
+    fill = int'(egress.row_credits(BLOCKED_OUTPUT) / 8);
+    for (int count = 0; count < fill; count++) begin
+        last = new_tag();
+        ingress.push(15, BLOCKED_OUTPUT, 7, random.below(65536), -1, cycle_now, last);
+    end
+    wait_tag(last, 40 * fill + 100);
+    if (egress.row_credits(BLOCKED_OUTPUT) >= 8) begin
+        bench_error($sformatf("bench: output %0d still holds %0d credits", BLOCKED_OUTPUT,
+                              egress.row_credits(BLOCKED_OUTPUT)));
+    end
+
+    for (int port = 0; port < 8; port++) begin
+        tags[port] = new_tag();
+        ingress.push(port, BLOCKED_OUTPUT, 1, random.below(65536), -1, cycle_now, tags[port]);
+    end
+    offer_others();
+    wait_cycles(OTHERS_WARMUP);
+    board.start_window(cycle_now);
+    wait_cycles(OTHERS_WINDOW);
+    board.stop_window(cycle_now);
+    ratio = others_ratio("stalled output");
+    $display("FIGURE stalled_others_ratio %0.3f", ratio);
+
+    // Credits return, the waiting packets leave
+    ingress.stop_sources();
+    egress.hold[BLOCKED_OUTPUT] = 0;
+    for (int port = 0; port < 8; port++) begin
+        wait_tag(tags[port], 1500);
+    end
+    drain(1500);
+endtask
+
+// Output 8's partner drains one flit in ten cycles. Inputs 0 to 7 keep one
+// 4-flit packet each queued for it, refilled on each grant, so each input
+// waits about 320 cycles between its grants there.
+task automatic slow_output();
+    real ratio;
+    egress.set_drain(BLOCKED_OUTPUT, 10, 100);
+    ingress.refill_delay_min = 1;
+    ingress.refill_delay_max = 4;
+    for (int port = 0; port < 8; port++) begin
+        ingress.refill_len[port][BLOCKED_OUTPUT] = 4;
+        ingress.push(port, BLOCKED_OUTPUT, 3, random.below(65536), -1, cycle_now, 0);
+    end
+    offer_others();
+    wait_cycles(2 * OTHERS_WARMUP);
+    board.start_window(cycle_now);
+    wait_cycles(OTHERS_WINDOW);
+    board.stop_window(cycle_now);
+    ratio = others_ratio("slow output");
+    $display("FIGURE slow_others_ratio %0.3f", ratio);
+    egress.set_drain(BLOCKED_OUTPUT, 1, 100);
+    drain(2000);
+    ingress.refill_delay_min = 1;
+    ingress.refill_delay_max = 1;
 endtask
 
 // ----------------------------------------------------------------------------
@@ -1493,10 +1630,262 @@ task automatic run_reset_apb();
     end
     reg_check_all();
 
+    // The sweeps run while the backlog of outputs 0 to 3 drains
+    ingress.stop_sources();
+    presetn_sweeps();
+
     // Outputs 0 to 3 take one packet per credit round trip, so their
     // backlog needs up to about 4,100 cycles
     drain(6000);
     finish_checks(1);
+endtask
+
+// ----------------------------------------------------------------------------
+// Writes held across presetn, swept over the access
+// ----------------------------------------------------------------------------
+// presetn falls at each point of a write, from the setup phase to the pclk
+// edge before pready, in steps of SWEEP_STEP with a random part within the
+// step. The write must be performed exactly once and complete after the
+// release. COLLISIONS shows the count of landings directly. ERROR and
+// GROUP_13 show a second landing when something changes between the two:
+// a tile sets the cleared ERROR bit during presetn, and a flow stores a new
+// output in the group's entry during presetn.
+//
+// A write whose pready would come within 3 pclk cycles has been performed,
+// because its acknowledge crosses a four-flop synchronizer to pclk. At those
+// points (late) the write has landed before presetn, so the ERROR bit set
+// during presetn must stay set and the flow must have missed.
+localparam realtime SWEEP_STEP      = 5.0;
+localparam realtime RESET_TO_INJECT = 20.0;
+localparam int      ERROR_INPUT     = 6;
+localparam int      ERROR_OUTPUT    = 14;
+localparam int      FLOW_INPUT      = 9;
+localparam int      FLOW_GROUP      = 13;
+localparam logic [15:0] FLOW_HASH   = 16'h6D00;
+
+realtime sweep_access;
+realtime sweep_fell;
+longint  sweep_release_cycle;
+
+task automatic presetn_sweeps();
+    bit          error;
+    realtime     longest;
+    int          points;
+    logic [31:0] list;
+    int          stored;
+
+    // Longest plain write, from the setup phase to pready
+    longest = 0.0;
+    for (int count = 0; count < 4; count++) begin
+        shift_phase();
+        reg_write(R_ERROR, 32'h0);
+        if (u_apb.completed_at - u_apb.started_at > longest) begin
+            longest = u_apb.completed_at - u_apb.started_at;
+        end
+    end
+    sweep_access = longest;
+    points = $rtoi((longest - 10.0) / SWEEP_STEP);
+    $display("note: plain write takes %0.1f ns, %0d points a sweep", longest, points);
+
+    // COLLISIONS: one entry of group 12 on each input, then colliding tags
+    reg_write(R_GROUP + 12, group_value(1, 10, 0, 0, 0));
+    for (int port = 0; port < PORTS; port++) begin
+        ingress.push(port, 28, 1, 16'h1200, 10, cycle_now + port % 2, 0);
+    end
+    wait_cycles(40);
+    for (int port = 0; port < PORTS; port++) begin
+        for (int count = 0; count < (3 * points + 10 + PORTS - 1) / PORTS; count++) begin
+            ingress.push(port, 28, 1, 16'h3400, 10, cycle_now, 0);
+        end
+    end
+    for (int waited = 0; waited < 200 && !descriptors_taken(); waited++) begin
+        wait_cycles(1);
+    end
+    wait_cycles(20);
+    reg_expect[R_COLLISIONS] = 32'(collisions_next(int'(reg_expect[R_COLLISIONS]),
+                                                   PORTS * ((3 * points + 10 + PORTS - 1) / PORTS), 0, 32'h0));
+    collisions_check("before_sweep");
+
+    // GROUP_13: the flow starts on output 12
+    list = group_value(2, 12, 13, 0, 0);
+    reg_write(R_GROUP + FLOW_GROUP, list);
+    favor(FLOW_GROUP, 0);
+    probe(FLOW_INPUT, 16 + FLOW_GROUP, FLOW_HASH, 12);
+    stored = 12;
+
+    for (int point = 0; point < points; point++) begin
+        realtime offset;
+        offset = SWEEP_STEP * real'(point) + real'(random.below(int'(SWEEP_STEP * 1000.0))) / 1000.0;
+        if (offset > sweep_access - 10.5) begin
+            offset = sweep_access - 10.5;
+        end
+        collisions_across(offset);
+        error_across(offset);
+        group_across(offset, list, stored);
+    end
+    reg_check_all();
+endtask
+
+function automatic bit descriptors_taken();
+    for (int port = 0; port < PORTS; port++) begin
+        if (ingress.queued(port) != 0) begin
+            return 0;
+        end
+    end
+    return 1;
+endfunction
+
+// presetn falls offset ns after the setup phase and is held 80 ns
+task automatic reset_during_write(realtime offset);
+    @(posedge pclk);
+    #(1.0 + offset);
+    sweep_fell = $realtime;
+    presetn = 1'b0;
+    #(80.0);
+    presetn = 1'b1;
+    sweep_release_cycle = cycle_now;
+endtask
+
+function automatic bit sweep_late(realtime offset);
+    return offset >= sweep_access - 30.0;
+endfunction
+
+// Common verdict of one write across presetn
+function automatic void across_verdict(string name, realtime offset, bit error);
+    if (u_apb.completed_at < sweep_fell + 80.0) begin
+        bench_error($sformatf("%s write across presetn at %0.1f ns: completed %0.1f ns after presetn fell, before the release",
+                              name, offset, u_apb.completed_at - sweep_fell));
+    end
+    if (error) begin
+        bench_error($sformatf("%s write across presetn at %0.1f ns completed with pslverr", name, offset));
+    end
+endfunction
+
+task automatic collisions_across(realtime offset);
+    bit          error;
+    logic [31:0] data;
+    int          previous;
+    shift_phase();
+    previous = int'(reg_expect[R_COLLISIONS]);
+    fork
+        apb_write(reg_addr(R_COLLISIONS), 32'd3, error);
+        reset_during_write(offset);
+    join
+    across_verdict("COLLISIONS", offset, error);
+    apb_read(reg_addr(R_COLLISIONS), data, error);
+    $display("note: COLLISIONS write of 3 across presetn at %0.1f ns%s: %0d to %0d", offset,
+             sweep_late(offset) ? " (late)" : "", previous, data);
+    if (data !== 32'(previous - 3)) begin
+        bench_error($sformatf("COLLISIONS reads %0d after a write of 3 across presetn at %0.1f ns, expected %0d",
+                              data, offset, previous - 3));
+    end
+    reg_expect[R_COLLISIONS] = data;
+endtask
+
+// A descriptor on input 6 whose SRAM word gets a wrong parity bit between
+// its descriptor write and its read, so the tile sets ERROR bit 6
+task automatic parity_fault(output int tag, output longint flipped);
+    int id;
+    int slot;
+    tag = new_tag();
+    ingress.push(ERROR_INPUT, ERROR_OUTPUT, 1, random.below(65536), -1, cycle_now, tag);
+    id = -1;
+    flipped = -1;
+    for (int wait_count = 0; wait_count < 40 && flipped < 0; wait_count++) begin
+        wait_cycles(1);
+        if (id < 0) begin
+            foreach (board.pkt[index]) begin
+                if (board.pkt[index].tag == tag) begin
+                    id = index;
+                end
+            end
+        end
+        if (id >= 0 && board.pkt.exists(id) && board.pkt[id].written) begin
+            slot = board.pkt[id].slot;
+            dut.g_sram[ERROR_INPUT].u_desc_sram.u_macro.mem[slot][34] = ~dut.g_sram[ERROR_INPUT].u_desc_sram.u_macro.mem[slot][34];
+            flipped = cycle_now;
+        end
+    end
+endtask
+
+task automatic error_across(realtime offset);
+    bit          error;
+    logic [31:0] data;
+    int          tag;
+    longint      flipped;
+    shift_phase();
+    fork
+        apb_write(reg_addr(R_ERROR), 32'(1) << ERROR_INPUT, error);
+        reset_during_write(offset);
+        begin
+            @(posedge pclk);
+            #(1.0 + offset + RESET_TO_INJECT);
+            parity_fault(tag, flipped);
+        end
+    join
+    across_verdict("ERROR", offset, error);
+    wait_tag(tag, 200);
+    if (flipped < 0 || !board.finished.exists(tag) || board.finished[tag].granted <= flipped + 1
+            || board.finished[tag].granted + 8 > sweep_release_cycle) begin
+        bench_error($sformatf("bench: the parity fault at %0.1f ns was not read during presetn (flipped %0d, release %0d)",
+                              offset, flipped, sweep_release_cycle));
+    end
+    apb_read(reg_addr(R_ERROR), data, error);
+    $display("note: ERROR clear across presetn at %0.1f ns%s: bit %0d set during presetn reads %0d", offset,
+             sweep_late(offset) ? " (late)" : "", ERROR_INPUT, data[ERROR_INPUT]);
+    if (data & ~(32'(1) << ERROR_INPUT)) begin
+        bench_error($sformatf("ERROR reads %h, only bit %0d was set", data, ERROR_INPUT));
+    end
+    if (sweep_late(offset) && !data[ERROR_INPUT]) begin
+        bench_error($sformatf("ERROR bit %0d set during presetn was cleared by the write performed before presetn at %0.1f ns",
+                              ERROR_INPUT, offset));
+    end
+    reg_expect[R_ERROR] = data;
+    reg_write(R_ERROR, 32'(1) << ERROR_INPUT);
+endtask
+
+// The flow's entry holds stored. The other candidate is cheaper while the
+// write is in flight and stored again afterwards, so the probe during presetn
+// misses only if the write has landed, and the probe after it keeps that
+// probe's output unless the entries were cleared again.
+task automatic group_across(realtime offset, logic [31:0] list, inout int stored);
+    bit     error;
+    int     during;
+    int     after;
+    int     tag;
+    int     other;
+    other = (stored == 12) ? 13 : 12;
+    favor(FLOW_GROUP, other - 12);
+    shift_phase();
+    board.group_write_start(FLOW_GROUP, list, cycle_now);
+    fork
+        apb_write(reg_addr(R_GROUP + FLOW_GROUP), list, error);
+        reset_during_write(offset);
+        begin
+            @(posedge pclk);
+            #(1.0 + offset + RESET_TO_INJECT);
+            tag = probe_async(FLOW_INPUT, 16 + FLOW_GROUP, FLOW_HASH, -1);
+        end
+    join
+    board.group_write_done(FLOW_GROUP, cycle_now, 1);
+    across_verdict($sformatf("GROUP_%0d", FLOW_GROUP), offset, error);
+    wait_tag(tag, 200);
+    during = output_of(tag);
+    favor(FLOW_GROUP, stored - 12);
+    tag = probe_async(FLOW_INPUT, 16 + FLOW_GROUP, FLOW_HASH, -1);
+    wait_tag(tag, 200);
+    after = output_of(tag);
+    $display("note: GROUP_%0d write across presetn at %0.1f ns%s: flow on %0d, %0d during presetn, %0d after",
+             FLOW_GROUP, offset, sweep_late(offset) ? " (late)" : "", stored, during, after);
+    if (after != during) begin
+        bench_error($sformatf("GROUP_%0d write across presetn at %0.1f ns cleared the entries again: the flow moved from output %0d to %0d",
+                              FLOW_GROUP, offset, during, after));
+    end
+    if (sweep_late(offset) && during != other) begin
+        bench_error($sformatf("GROUP_%0d write performed before presetn at %0.1f ns left the flow on output %0d",
+                              FLOW_GROUP, offset, during));
+    end
+    stored = after;
 endtask
 
 // ============================================================================
