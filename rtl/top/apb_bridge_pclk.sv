@@ -4,16 +4,17 @@
 
 module apb_bridge_pclk (
     input  logic        pclk,
-    input  logic        apb_live,
     input  logic        far_rst_n,
 
     // Slave side
     output logic        core_ready,
+    output logic        busy,
     input  logic        start,
     input  logic        start_write,
     input  logic [11:0] start_addr,
     input  logic [19:0] start_wdata,
     output logic        done,
+    input  logic        taken,
 
     // Toward clk
     output logic        req_toggle,
@@ -29,7 +30,7 @@ module apb_bridge_pclk (
     // Core reset copy
     // Plain two-flop path with no reset of its own, so that rst_n asserts this
     // half synchronously and two flops ahead of any acknowledge it clears.
-    // The core reset is this half's only reset: the APB reset leaves the
+    // The core reset is this half's only reset. The APB reset leaves the
     // toggles alone, so that an access sent before it is not sent again.
     synchronizer #(
         .STAGES (2)
@@ -51,16 +52,17 @@ module apb_bridge_pclk (
     );
 
     assign done = ack_sync ^ ack_seen;
+    assign busy = req_toggle ^ ack_seen;
 
     // Request toggle
-    // While the APB reset is asserted (apb_live 0) an acknowledge stays
-    // unseen, so that done holds until the slave can complete the access.
+    // The acknowledge is taken in the cycle in which the slave presents the
+    // completion, so it stays pending through an APB reset.
     always_ff @(posedge pclk) begin
         if (!core_ready) begin
             req_toggle <= 1'b0;
             ack_seen   <= 1'b0;
         end else begin
-            if (apb_live) begin
+            if (taken) begin
                 ack_seen <= ack_sync;
             end
             if (start) begin
@@ -70,10 +72,11 @@ module apb_bridge_pclk (
     end
 
     // Held request
-    // Held from the toggle until the next start, which follows the
-    // acknowledge, so clk samples a stable word.
+    // Loaded in every cycle without an access in flight, so that the word
+    // and the toggle never disagree, and held from the toggle until the
+    // acknowledge is taken, so clk samples a stable word.
     always_ff @(posedge pclk) begin
-        if (start) begin
+        if (!busy) begin
             req_write <= start_write;
             req_addr  <= start_addr;
             req_wdata <= start_wdata;

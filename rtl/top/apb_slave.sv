@@ -17,7 +17,7 @@ module apb_slave (
     output logic        apb_pslverr,
 
     // Bridge
-    output logic        apb_live,
+    input  logic        busy,
     input  logic        core_ready,
     output logic        start,
     output logic        start_write,
@@ -28,8 +28,6 @@ module apb_slave (
     input  logic        rsp_error
 );
 
-    logic live;
-    logic waiting;
     logic request;
     logic fail;
     logic finish;
@@ -38,23 +36,14 @@ module apb_slave (
     // No register has a field above bit 19
     assign unused_wdata = apb_pwdata[31:20];
 
-    // APB reset
-    // rst_n asserts at once, so it is registered here once, and every flop
-    // of the slave and the bridge's pclk half sees the reset from the same
-    // edge. While it is asserted the slave starts and completes nothing and
-    // its outputs are 0, but an access that it has sent stays sent: waiting
-    // and the bridge's toggles keep their values, so that the access held
-    // across the reset completes after the release without being sent again.
-    always_ff @(posedge pclk) begin
-        live <= rst_n;
-    end
-
-    assign apb_live = live;
-
     // Access start
     // A request is taken in the first access-phase cycle. The completing
     // cycle is excluded because psel and penable are still high in it.
-    assign request = live & apb_psel & apb_penable & ~waiting & ~apb_pready;
+    // While the APB reset is asserted the slave starts and completes
+    // nothing, but an access already sent stays sent (busy), so that the
+    // access held across the reset completes after the release without
+    // being sent again.
+    assign request = rst_n & apb_psel & apb_penable & ~busy & ~apb_pready;
     assign start   = request & core_ready;
 
     assign start_write = apb_pwrite;
@@ -62,20 +51,15 @@ module apb_slave (
     assign start_wdata = apb_pwdata[19:0];
 
     // Completion
-    // The core reset drops a waiting access back to a request, even if an
-    // acknowledge arrives in the same cycle, and a request fails while the
-    // core is in reset. The core reset also clears waiting, through
-    // core_ready, which is the only reset that waiting has.
+    // The core reset clears busy, which drops a sent access back to a
+    // request, and a request fails while the core is in reset. The bridge
+    // takes the acknowledge when apb_pready is presented, so the completion
+    // is decided by one flop.
     assign fail   = request & ~core_ready;
-    assign finish = live & waiting & core_ready & done;
+    assign finish = rst_n & busy & core_ready & done & ~apb_pready;
 
     always_ff @(posedge pclk) begin
-        waiting <= start | (waiting & core_ready & ~finish);
-    end
-
-    // Outputs
-    always_ff @(posedge pclk) begin
-        if (!live) begin
+        if (!rst_n) begin
             apb_pready  <= 1'b0;
             apb_pslverr <= 1'b0;
             apb_prdata  <= '0;

@@ -74,7 +74,7 @@ module xbar_row (
     // ------------------------------------------------------------------------
     // APB slave and bridge
     // ------------------------------------------------------------------------
-    logic        apb_live;
+    logic        busy;
     logic        core_ready;
     logic        start;
     logic        start_write;
@@ -100,7 +100,7 @@ module xbar_row (
         .apb_prdata  (apb_prdata),
         .apb_pready  (apb_pready),
         .apb_pslverr (apb_pslverr),
-        .apb_live    (apb_live),
+        .busy        (busy),
         .core_ready  (core_ready),
         .start       (start),
         .start_write (start_write),
@@ -113,14 +113,15 @@ module xbar_row (
 
     apb_bridge_pclk u_apb_bridge_pclk (
         .pclk        (pclk),
-        .apb_live    (apb_live),
         .far_rst_n   (rst_n),
         .core_ready  (core_ready),
+        .busy        (busy),
         .start       (start),
         .start_write (start_write),
         .start_addr  (start_addr),
         .start_wdata (start_wdata),
         .done        (done),
+        .taken       (apb_pready),
         .req_toggle  (req_toggle),
         .req_write   (req_write),
         .req_addr    (req_addr),
