@@ -224,17 +224,21 @@ of the row's state.
 clearing it. Traffic and register contents are not affected by ``presetn``
 alone.
 
-The slave registers its synchronized ``presetn`` once more. While that copy is
-asserted, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0, and the
-slave starts and completes no access. The record of an access that the slave
-has sent (its waiting flag and the bridge's request and acknowledge toggles)
-is cleared only by the core reset. The ``pclk`` half takes ``rst_n`` through a
-plain two-flop synchronizer, so that its assertion as well as its release is
-synchronous there. An acknowledge that arrives while ``presetn`` is asserted is
-kept until the release. The ``clk`` half takes ``presetn`` through a plain
-two-flop synchronizer of its own, keeps a request pending while that copy is
-asserted, and performs it after the copy releases. No register write lands
-while ``rst_n`` or that copy of ``presetn`` is asserted. An APB access held
+While the synchronized ``presetn`` is asserted, ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` are 0, and the slave starts and completes
+no access. Whether an access has been sent is kept in the bridge's request
+and acknowledge toggles alone, which only the core reset clears. The
+``pclk`` half takes ``rst_n`` through a plain two-flop synchronizer, so that
+its assertion as well as its release is synchronous there. The slave decides
+a start in the request toggle and a completion in ``apb_pready`` only, and
+the bridge takes the acknowledge in the cycle in which ``apb_pready`` is
+presented, so an acknowledge that arrives while ``presetn`` is asserted is
+kept until the release. The request word is loaded in every cycle in which no
+access is in flight, and held until the acknowledge is taken. The ``clk``
+half takes ``presetn`` through a plain two-flop synchronizer of its own,
+keeps a request pending while that copy is asserted, and performs it after
+the copy releases. No register write lands while ``rst_n`` or that copy of
+``presetn`` is asserted. An APB access held
 across ``presetn`` is therefore performed exactly once and completes after the
 release, wherever in the access ``presetn`` falls. The toggle synchronizers of
 the bridge have four flops, two more than the ``pclk`` half's copy of
@@ -854,8 +858,9 @@ the same split.
    allocator buses                 661        931        plan above
    ``ing_desc_*``,                 600        n/a        500 ps outside, 100 ps top buffer
    ``ing_flit_data``                                     and wire
-   ``ing_flit_valid``              770        n/a        500 ps outside, some 270 ps from
-                                                         the pins to the far tiles
+   ``ing_flit_valid``              800        n/a        500 ps outside, some 270 ps from
+                                                         the pins to the far tiles, 30 ps
+                                                         kept for the row
    ``ing_desc_ready``,             n/a        655        555 ps outside, 100 ps top
    ``ing_grant_*``                                       wire and buffer
    ``egr_*`` outputs               n/a        655        as above
@@ -1086,7 +1091,8 @@ to 20 ps, and the allocator buses keep 150 ps for the launching tile and
 420 ps for the capturing one. The top's register paths into and out of the
 tile keep the tile's 420 ps as well. The link ports keep the row's budget
 plus 100 ps for the top's buffer and wire, and the flit valid bits plus
-270 ps, because they reach the far tiles some 270 ps after their pins.
+300 ps, because they reach the far tiles some 270 ps after their pins and
+their setup there closes the row, which keeps the other 30 ps.
 ``cong_remote`` keeps the period less 385 ps, 65 ps more outside the tile than
 the other top inputs, because the congestion levels cross some 550 ps of
 repeaters from their registers at the row's west end.
@@ -1102,7 +1108,7 @@ repeaters from their registers at the row's west end.
    ``ing_desc_*``,                 row input + 100     600          550
    ``ing_flit_data`` and
    ``egr_credit``
-   ``ing_flit_valid``              row input + 270     770          720
+   ``ing_flit_valid``              row input + 300     800          750
    ``ing_desc_ready``,             row output + 100    656          600
    ``ing_grant_*``, ``egr_*``
    SRAM, config, ``cong_local``    period - 450        661          550
