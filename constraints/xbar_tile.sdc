@@ -123,9 +123,11 @@ if {$test_clocking} {
     set_output_delay {*}$outside -max [expr {$core_period - 180}] $alloc_outputs
     # ingress: the row's input budget outside the row, 100 top buffer and wire
     set_input_delay  {*}$outside -max [expr {$row_link_in + 100}] $ingress_inputs
-    # The valid bits reach the far tiles some 270 ps after their pins at SS,
-    # and their setup into the flit gates closes the row at 1.000 ns.
-    set_input_delay  {*}$outside -max [expr {$row_link_in + 270}] [get_ports ing_flit_valid*]
+    # The valid bits reach the far tiles some 270 ps after the row's pins at
+    # SS, and their setup into the flit gates closes the row at 1.000 ns. The
+    # tile takes them 30 ps later still, so that the row's routes of the bits
+    # do not depend on room that the tile's repair happens to leave.
+    set_input_delay  {*}$outside -max [expr {$row_link_in + 300}] [get_ports ing_flit_valid*]
     # ingress and egress links: the row's output budget, 100 top wire and buffer
     set_output_delay {*}$outside -max [expr {$row_link_out + 100}] $link_outputs
     # SRAM read data (240 clock to Q derated, 120 wire), config and congestion
