@@ -559,12 +559,13 @@ endtask
 // Outputs 12 to 15 stop returning credits. 8-flit packets leave output 13
 // with 16 credits, 14 and 15 with under 8, and 12 keeps its 40, which gives
 // deficit levels 0, 1, 3 and 3. Each tested input also keeps packets queued
-// for 14 and 15, and those queues turn urgent before the first step, so the
-// guard holds back every other request of the tested inputs and nothing of
-// theirs is granted until the credits return. Levels and credits thus stay
-// as set while the queues deepen. Group 4 lists all four outputs and group
-// 5 three of them. In each step one descriptor of each tested input goes
-// in turn, with the weights and levels of the step.
+// for 14 and 15, which wait until the credits return, so their depths
+// differ by input and deepen with the steps. Packets chosen for 12 and 13
+// leave, and each descriptor goes 40 cycles after the one before, so that
+// the last one's grant and its credits are settled when the next one is
+// selected. Group 4 lists all four outputs and group 5 three of them. In
+// each step one descriptor of each tested input goes in turn, with the
+// weights and levels of the step.
 task automatic held_choices();
     int ports [4];
     int weights [6][3];
@@ -613,7 +614,7 @@ task automatic held_choices();
             group = 16 + 4 + (step + index) % 2;
             hash  = random.below(65536);
             ingress.push(ports[index], group, 1, hash, reference_output(ports[index], group, hash), cycle_now, 0);
-            wait_cycles(16);
+            wait_cycles(40);
         end
     end
     for (int out = 12; out < 16; out++) begin
