@@ -156,9 +156,11 @@ named in its last column.
        so iteration 1 keeps granting A on Q and cancelling it, and A's
        packet for Q never leaves.
      - serious
-     - Starvation guard: a queue that has requested for 64 slots without a
-       final match makes its input request only that queue until served.
-     - ``fairness`` (bounded wait), reference model
+     - Starvation guard: a queue whose request was sent at 64 loads without a
+       final match, counting only loads at which its output had the credits
+       to grant, makes its input request only that queue until served.
+     - ``fairness`` (bounded wait, and traffic past a stalled and a slow
+       output), reference model
    * - S2
      - Flows of groups 16 and 17 share low hash bits. Group 17's packet
        replaces group 16's young entry, and the next packet of the group-16
@@ -192,7 +194,10 @@ named in its last column.
      - The other domain's reset is synchronized on assertion as well as
        release, the toggle synchronizers are two flops longer than that
        path, and register writes are blocked while it is asserted.
-     - ``reset_apb``, crossing check
+       ``presetn`` leaves the toggles alone, so an access sent before it is
+       performed once and completes after the release.
+     - ``reset_apb`` (writes held across ``presetn`` at 13 points of the
+       access), crossing check
 
 2 Mutant survivors
 ==================

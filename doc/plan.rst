@@ -591,8 +591,8 @@ the queue's head length (section 4.8). The queue's count drops at the end of
 t+3.
 
 Pointers. The grant pointer of output o moves to one past input i, and the
-accept pointer of input i to one past output o, only for a fin(s) entry with
-it1 set. fin(s) is broadcast in cycle t+4, and both moves first take effect in
+accept pointer of input i to one past output o, for a fin(s) entry with it1
+set (and the grant pointer also as below). fin(s) is broadcast in cycle t+4, and both moves first take effect in
 iteration 1 of slot s+3 (grant-1 in t+6, accept-1 in t+7). The accept pointer
 is therefore held back one slot behind the cycle in which it could first be
 used. The two ends must move in the same slot, because with the accept
@@ -861,9 +861,9 @@ the same split.
    ``ing_flit_valid``              800        n/a        500 ps outside, some 270 ps from
                                                          the pins to the far tiles, 30 ps
                                                          kept for the row
-   ``ing_desc_ready``,             n/a        655        555 ps outside, 100 ps top
+   ``ing_desc_ready``,             n/a        656        556 ps outside, 100 ps top
    ``ing_grant_*``                                       wire and buffer
-   ``egr_*`` outputs               n/a        655        as above
+   ``egr_*`` outputs               n/a        656        as above
    ``egr_credit``                  600        n/a        as ``ing_*``
    SRAM read data                  661        n/a        240 ps macro clock to Q with
                                                          its derate, 120 ps wire
