@@ -1783,30 +1783,75 @@ task automatic collisions_across(realtime offset);
     reg_expect[R_COLLISIONS] = data;
 endtask
 
-// A descriptor on input 6 whose SRAM word gets a wrong parity bit between
-// its descriptor write and its read, so the tile sets ERROR bit 6
-task automatic parity_fault(output int tag, output longint flipped);
-    int id;
-    int slot;
-    tag = new_tag();
-    ingress.push(ERROR_INPUT, ERROR_OUTPUT, 1, random.below(65536), -1, cycle_now, tag);
-    id = -1;
-    flipped = -1;
-    for (int wait_count = 0; wait_count < 40 && flipped < 0; wait_count++) begin
-        wait_cycles(1);
-        if (id < 0) begin
-            foreach (board.pkt[index]) begin
-                if (board.pkt[index].tag == tag) begin
-                    id = index;
-                end
-            end
-        end
-        if (id >= 0 && board.pkt.exists(id) && board.pkt[id].written) begin
-            slot = board.pkt[id].slot;
-            dut.g_sram[ERROR_INPUT].u_desc_sram.u_macro.mem[slot][34] = ~dut.g_sram[ERROR_INPUT].u_desc_sram.u_macro.mem[slot][34];
-            flipped = cycle_now;
+// The ingress breaks the slot rule on input 6: descriptor A waits behind an
+// 8-flit packet, and descriptor B, taken with A's slot before A is read,
+// overwrites A's word with another length. A's read then fails the length
+// check, and the tile sets ERROR bit 6. The models are told of the reuse,
+// so that each write, grant and delivery is still judged.
+function automatic int tagged_packet(int tag);
+    foreach (board.pkt[index]) begin
+        if (board.pkt[index].tag == tag) begin
+            return index;
         end
     end
+    return -1;
+endfunction
+
+task automatic slot_fault(output int tag, output longint flipped);
+    int first;
+    int second;
+    int second_tag;
+    int slot;
+    int wait_count;
+    tag        = new_tag();
+    second_tag = new_tag();
+    flipped    = -1;
+    ingress.push(ERROR_INPUT, ERROR_OUTPUT, 7, random.below(65536), -1, cycle_now, 0);
+    ingress.push(ERROR_INPUT, ERROR_OUTPUT, 1, random.below(65536), -1, cycle_now, tag);
+
+    // A written
+    first = -1;
+    for (wait_count = 0; wait_count < 40; wait_count++) begin
+        wait_cycles(1);
+        first = tagged_packet(tag);
+        if (first >= 0 && board.pkt[first].written) begin
+            break;
+        end
+    end
+    if (first < 0 || !board.pkt[first].written) begin
+        bench_error("bench: descriptor A of the slot fault was not written");
+        return;
+    end
+    slot = board.pkt[first].slot;
+
+    // B takes A's slot
+    board.slot_owner[ERROR_INPUT][slot] = -1;
+    ingress.slot_busy[ERROR_INPUT][slot] = 0;
+    ingress.last_freed[ERROR_INPUT] = slot;
+    ingress.reuse_pct = 100;
+    ingress.push(ERROR_INPUT, ERROR_OUTPUT, 3, random.below(65536), -1, cycle_now, second_tag);
+    second = -1;
+    for (wait_count = 0; wait_count < 40; wait_count++) begin
+        wait_cycles(1);
+        second = tagged_packet(second_tag);
+        if (second >= 0 && board.pkt[second].written) begin
+            break;
+        end
+    end
+    ingress.reuse_pct = 25;
+    if (second < 0 || !board.pkt[second].written || board.pkt[second].slot != slot || board.pkt[first].granted >= 0) begin
+        bench_error($sformatf("bench: descriptor B of the slot fault did not overwrite slot %0d before its read", slot));
+        return;
+    end
+    flipped = cycle_now;
+
+    // A is granted first, then B, from the same slot
+    board.slot_owner[ERROR_INPUT][slot] = first;
+    for (wait_count = 0; wait_count < 60 && board.pkt[first].granted < 0; wait_count++) begin
+        wait_cycles(1);
+    end
+    board.slot_owner[ERROR_INPUT][slot] = second;
+    ingress.slot_busy[ERROR_INPUT][slot] = 1;
 endtask
 
 task automatic error_across(realtime offset);
@@ -1821,14 +1866,14 @@ task automatic error_across(realtime offset);
         begin
             @(posedge pclk);
             #(1.0 + offset + RESET_TO_INJECT);
-            parity_fault(tag, flipped);
+            slot_fault(tag, flipped);
         end
     join
     across_verdict("ERROR", offset, error);
     wait_tag(tag, 200);
     if (flipped < 0 || !board.finished.exists(tag) || board.finished[tag].granted <= flipped + 1
             || board.finished[tag].granted + 8 > sweep_release_cycle) begin
-        bench_error($sformatf("bench: the parity fault at %0.1f ns was not read during presetn (flipped %0d, release %0d)",
+        bench_error($sformatf("bench: the slot fault at %0.1f ns was not read during presetn (written %0d, release %0d)",
                               offset, flipped, sweep_release_cycle));
     end
     apb_read(reg_addr(R_ERROR), data, error);
