@@ -333,6 +333,20 @@ Every reader of ``fin_in`` (grant, accept, port holds, egress control and
 crossbar slice) qualifies those bits by the valid bit or samples them in
 phase-0 cycles only, when they carry the phase-1 final match.
 
+The release run of commit 64f97d3 (release 1.5) left row mutants 26, 30
+and 90 alive, and caught 93.3% of the row's draw and 95% of its control
+mutants. Its mutant 30 is not that of the earlier releases: it inverts
+bit 4 of the constant 0 that the core reset writes into the starvation
+count of input 5's queue for output 7 (``voq_ctrl.sv``, the reset branch
+of ``wait_slots``), so that count leaves reset at 16. It changes no port.
+The count is read only through ``urgent``, which needs the queue to
+request, and through the count gate's enable. At the first request load
+after the reset, which comes one or two cycles after the release, the
+queue cannot yet hold a descriptor (``ing_desc_ready`` is still 0, and an
+enqueue takes five cycles more), so it sends no request and the load
+writes the count back to 0. Until then the mutant only opens the count's
+clock gate, whose registers load the values they already hold.
+
 2.2 Gate enables the testbench cannot see
 -----------------------------------------
 

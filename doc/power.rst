@@ -299,34 +299,38 @@ totals, and no SRAM is clocked with its enable low.
 4.5 The 1.0 GHz grade
 ---------------------
 
-Release 1.4 closes both levels at 1.000 ns and signs the one layout off at
-both grades (run record *R21 and F15: release 1.4, commit 8362775*).
-``make power``, ``make sram-enables`` and ``make ir-drop`` gave the figures
-below at each grade in that release's run of ``make signoff``, in a fresh
-clone of commit 8362775, on row F15 with tile R21 in every position.
+Releases 1.4 and 1.5 close both levels at 1.000 ns and sign one layout off
+at both grades. ``make power``, ``make sram-enables`` and ``make ir-drop``
+gave the figures below at each grade in each release's run of ``make
+signoff`` (run records *R21 and F15: release 1.4, commit 8362775* and *R22
+and F16: release 1.5, commit 64f97d3*), on rows F15 and F16 with tiles R21
+and R22 in every position.
 
-.. table:: Power of release 1.4 (F15) at SS
+.. table:: Power of releases 1.4 (F15) and 1.5 (F16) at SS
 
-   =======================================  ===============  ===============
-   figure                                   900 MHz          1.0 GHz
-   =======================================  ===============  ===============
-   full load, total (mW)                    138.01           147.69
-   full load, standard cells (mW)           98.01            103.21
-   idle / full standard cell                11.45%           11.77%
-   partial / full total                     36.04%           38.62%
-   SRAM enables while idle                  0                0
-   drop at top cells, VSS, 1.25 x full      16.79 mV         17.85 mV
-   drop at top cells, VDD, 1.25 x full      14.40 mV         15.27 mV
-   =======================================  ===============  ===============
+   =======================================  ===========  ===========  ===========  ===========
+   figure                                   F15 900 MHz  F15 1.0 GHz  F16 900 MHz  F16 1.0 GHz
+   =======================================  ===========  ===========  ===========  ===========
+   full load, total (mW)                    138.01       147.69       137.27       146.94
+   full load, standard cells (mW)           98.01        103.21       97.27        102.46
+   idle / full standard cell                11.45%       11.77%       11.64%       11.98%
+   partial / full total                     36.04%       38.62%       36.03%       38.62%
+   SRAM enables while idle                  0            0            0            0
+   drop at top cells, VSS, 1.25 x full      16.79 mV     17.85 mV     16.26 mV     17.35 mV
+   drop at top cells, VDD, 1.25 x full      14.40 mV     15.27 mV     12.98 mV     13.80 mV
+   =======================================  ===========  ===========  ===========  ===========
 
-Every limit and the 12% aim hold at both grades. The partial workload
-comes within 1.4 points of its 40% limit at 1.0 GHz, because the full
-workload's run reaches the SRAMs less often at the shorter period (20,640
-reads and 33,781 writes at 1.0 GHz, against 22,928 and 39,715 at 900 MHz
-in section 4.4), while the partial one keeps its 4,624 and 9,228. The
-drop at 1.0 GHz is worst beside the west end's bus repeaters
-(``repeater_4321`` on VSS, ``repeater_4652`` on VDD), 1.05 mV under the
-limit; attempt A10 read 19.79 mV at the same place, over it.
+Every limit and the 12% aim hold at both grades. Release 1.5's idle figure
+at 1.0 GHz comes within 0.02 points of the aim. Its tiles hold 16 more
+flags (outputs short of credits), clocked in every phase-0 cycle, idle
+too, through a gate of their own; their share of the idle figure was not
+measured apart. The partial workload comes within 1.4 points of its 40% limit at 1.0 GHz,
+because the full workload's run reaches the SRAMs less often at the
+shorter period (20,640 reads and 33,781 writes at 1.0 GHz, against 22,928
+and 39,715 at 900 MHz in section 4.4), while the partial one keeps its
+4,624 and 9,228. The drop at 1.0 GHz is worst beside the west end's bus
+repeaters (``repeater_4735`` on VSS and ``repeater_4223`` on VDD in F16),
+1.55 mV under the limit.
 
 5 Open items
 ============
