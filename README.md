@@ -15,25 +15,31 @@ flow on its port through a flowlet table. The row is built as eight identical
 hardened tiles (`xbar_tile`) and a top (`xbar_row`) with the 16 SRAMs, the
 APB3 register block and the congestion exchange.
 
-![Routed row of release 1.4 (run F15): tiles, SRAMs, the row's own cells by kind, clock nets and M9 straps](runs/row_layout_f15.png)
+![Routed row of release 1.5 (run F16): tiles, SRAMs, the row's own cells by kind, clock nets and M9 straps](runs/row_layout_f16.png)
 
-**Release 1.4 (commit 8362775) is signed off at 1.0 GHz and at 900 MHz on
-one layout of each level, and its row is the row handed off.** It has the
-function of release 1.3 (revision 2 of the register block,
-`doc/interface.rst`, section 3.1), with the ingress flit gates enabled by
-the valid bit alone, on the same outlines and pin plan, closed at a core
-clock of 1.000 ns (attempt A15). One `make signoff` in a fresh clone of
-commit 8362775 (tile run R21, row run F15) gave `SIGNOFF PASS` for `xbar_tile` and `xbar_row`
-at 900 MHz against the specification's limits, and for `xbar_tile_1000`
-and `xbar_row_1000` at 1.0 GHz against the grade's own (`doc/plan.rst`,
+**Release 1.5 (commit 64f97d3) is signed off at 1.0 GHz and at 900 MHz on
+one layout of each level, and its row is the row handed off.** It repairs
+two faults of release 1.4's function, both seen at the row's ports. The
+starvation guard made a queue urgent while its output had no credits to
+grant, and an urgent queue holds back every other request of its input,
+so one output whose partner stopped or slowed its credits stopped the
+inputs that held a packet for it (specification, section 4.6). An APB
+write in flight when `presetn` asserted alone was sent again after the
+release and landed twice (specification, section 2.2; interface
+specification, section 4). The guard's count now stands still while the
+queue's output is short of credits, and `presetn` leaves the bridge's
+record of an access in flight alone. Both levels were laid out again from
+the repaired RTL, on release 1.4's outlines and pin plan, and closed at a
+core clock of 1.000 ns. One `make signoff` of commit 64f97d3 (tile run R22,
+row run F16) gave `SIGNOFF PASS` for `xbar_tile` and `xbar_row` at 900 MHz
+against the specification's limits, and for `xbar_tile_1000` and
+`xbar_row_1000` at 1.0 GHz against the grade's own (`doc/plan.rst`,
 section 11), each with its goals (setup at least +8.0 ps at func SS and
 hold at least +7.5 ps at FF in every mode, and no cell moved by the row's
 post-route stage). Every own check passed at both grades, and `make
 handoff` then wrote the views with each grade's constraints and reports.
-`runs/release_8362775.rst` records the run, `runs/release14_causes.rst`
-(run A0) the causes at 1.000 ns in release 1.3, and
-`runs/release14_attempts.rst` the attempts A1 to A15. Each release is
-rebuilt from its own commit:
+`runs/release_64f97d3.rst` records the faults, their tests and the run.
+Each release is rebuilt from its own commit:
 
 | release | commit | contents | rebuilt by |
 |---|---|---|---|
@@ -41,12 +47,13 @@ rebuilt from its own commit:
 | 1.2 | 4721c81 | release 1.1's routed row after ECO 1 (revision 2); tile R18, row E7 | `make signoff` in a fresh clone of 4721c81, which builds release 1.1's row and ECO 1 on it |
 | 1.3 | bfb38e5 | revision 2 from RTL, with power and hold recovery; tile R20, row F14; 900 MHz | `make signoff` in a fresh clone of bfb38e5 |
 | 1.4 | 8362775 | release 1.3's function closed at 1.000 ns; tile R21, row F15 (attempt A15); signed off at 900 MHz and 1.0 GHz | `make signoff` in a fresh clone of 8362775 |
+| 1.5 | 64f97d3 | starvation guard and APB reset repaired; tile R22, row F16; signed off at 900 MHz and 1.0 GHz | `make signoff` in a clone of 64f97d3 |
 
 ## The 1.0 GHz grade
 
-Release 1.4 signs one layout of each level off at two grades: 900 MHz
-against the specification's limits (`signoff/xbar_tile.toml`,
-`signoff/xbar_row.toml`, unchanged and locked) and 1.0 GHz against the
+Releases 1.4 and 1.5 each sign one layout of each level off at two grades: 900 MHz
+against the specification's limits (`signoff/xbar_tile.toml` and
+`signoff/xbar_row.toml`, which include the locked limits) and 1.0 GHz against the
 grade's own (`signoff/xbar_tile_1000.toml`, `signoff/xbar_row_1000.toml`,
 section 11 of `doc/plan.rst`). The constraints take the period from
 `PERIOD_PS`, the port budgets follow it, and synthesis and layout close at
@@ -63,50 +70,55 @@ alone, both ECOs reading their constraints again on sign-off's
 parasitics, `clk` on the north edge above the trunk's root (trial T2 of
 release 1.3), the core reset synchronizer on the early tap, the tile's
 budgets for its valid and `cong_remote` inputs, and the row's repairs
-past their checks.
+past their checks. On the repaired tile of release 1.5 the tile's repair
+left no room at its ingress valid pins, and the row read -25.1 ps at
+1.000 ns on `ing_flit_valid[9]` into tile 7, so the tile now budgets those
+pins 30 ps later still (row input + 300 ps), which the row keeps as margin.
 
 ## Targets and results
 
-The figures below come from `make signoff` and `make handoff` in fresh
-clones of commit bfb38e5 (release 1.3: tile run R20, row run F14, the row
-after its post-route timing stage) and commit 8362775 (release 1.4: tile
-run R21, row run F15), as listed in `runs/README.rst`; each release's own
-checks ran in its own run. Releases 1.1 and 1.2 are in
-`runs/release_19c8df7.rst` and `runs/eco1_collisions.rst`. Timing is
+The figures below come from `make signoff` and `make handoff` of commit
+8362775 (release 1.4: tile run R21, row run F15, in a fresh clone) and of
+commit 64f97d3 (release 1.5: tile run R22, row run F16), as listed in
+`runs/README.rst`; each release's own checks ran in its own run. Earlier
+releases are in their records (`runs/release_bfb38e5.rst`,
+`runs/release_19c8df7.rst`, `runs/eco1_collisions.rst`). Timing is
 sign-off's, setup at the slow corner (SS, 0.63 V, 100 C) and hold at the
 fast corner, with 5% OCV. Power and drop are judged at SS, as the
-specification sets. Release 1.4's one layout is signed off at 900 MHz
+specification sets. Release 1.5's one layout is signed off at 900 MHz
 against the specification's limits and at 1.0 GHz against the grade's
 (`doc/plan.rst`, section 11); a limit of the grade that differs from the
-specification's is named in the 1.0 GHz column. The row handed off is
-that of release 1.4.
+specification's is named in the 1.0 GHz columns. The row handed off is
+that of release 1.5.
 
-| target (specification) | limit | release 1.3 (900 MHz) | release 1.4 at 900 MHz | release 1.4 at 1.0 GHz (grade's limit where it differs) | where |
+| target (specification) | limit | release 1.4 at 1.0 GHz (grade's limit where it differs) | release 1.5 at 900 MHz | release 1.5 at 1.0 GHz (grade's limit where it differs) | where |
 |---|---|---|---|---|---|
-| core clock, tile, routed | 1111 ps; goals +8.0 ps setup, +7.5 ps hold | setup +10.2 ps, hold +8.8 ps | setup +22.7 ps, hold +9.1 ps | (1000 ps) setup +22.7 ps, hold +9.1 ps | R20, R21, sign-off |
-| core clock, row, routed | 1111 ps; goals as above | setup +15.3 ps, hold +9.2 ps | setup +72.0 ps, hold +11.8 ps | (1000 ps) setup +8.7 ps, hold +11.8 ps | F14, F15, sign-off |
-| slew at the row | 320 ps | no pin over | no pin over | no pin over | F14, F15, sign-off |
-| core clock, flat row (both levels' netlists, sign-off's row extraction) | 1111 ps | setup +15.0 ps, hold +9.2 ps | setup +72.0 ps, hold +9.9 ps | (1000 ps) setup +1.4 ps, hold +9.9 ps: met, but 27 ps under sign-off's figure on one request path (`runs/release_8362775.rst`, section 6) | `make flat-timing` |
-| port skew at func SS | sign-off's bar: 55.5 ps | 50.8 ps | 44.7 ps | (50 ps) 44.7 ps | F14, F15, sign-off `clocks` |
-| post-route stage: cells added, resized, moved; nets routed again | moved 0 (goal) | 6, 11,602, 0; 12 | 38, 11,171, 0; 504 | the same layout | F14, F15, sign-off `frozen` |
-| throughput per port, saturated minimum packets | 200 Gb/s | 220.4 Gb/s | 220.4 Gb/s | 244.9 Gb/s (`make bench BENCH_PERIOD=1.0`; sign-off's bench runs at 1.111 ns and reads 220.4) | bench `saturate` |
-| power workload delivered rate | 200 Gb/s offered | 198.4 Gb/s | 198.4 Gb/s | 198.9 Gb/s (`make bench BENCH_PERIOD=1.0`) | bench `full` (queues still filling in the window) |
+| core clock, tile, routed | 1111 ps; goals +8.0 ps setup, +7.5 ps hold | (1000 ps) setup +22.7 ps, hold +9.1 ps | setup +19.7 ps, hold +9.8 ps | (1000 ps) setup +18.9 ps, hold +9.8 ps | R21, R22, sign-off |
+| core clock, row, routed | 1111 ps; goals as above | (1000 ps) setup +8.7 ps, hold +11.8 ps | setup +80.1 ps, hold +10.9 ps | (1000 ps) setup +19.1 ps, hold +10.9 ps | F15, F16, sign-off |
+| slew at the row | 320 ps | no pin over | no pin over | no pin over | F15, F16, sign-off |
+| core clock, flat row (both levels' netlists, sign-off's row extraction) | 1111 ps | (1000 ps) setup +1.4 ps, hold +9.9 ps | setup +80.1 ps, hold +10.2 ps | (1000 ps) setup +9.9 ps, hold +10.2 ps | `make flat-timing` |
+| port skew at func SS | sign-off's bar: 55.5 ps | (50 ps) 44.7 ps | 45.1 ps | (50 ps) 45.1 ps | F15, F16, sign-off `clocks` |
+| post-route stage: cells added, resized, moved; nets routed again | moved 0 (goal) | 38, 11,171, 0; 504 | 22, 11,352, 0; 194 | the same layout | F15, F16, sign-off `frozen` |
+| throughput per port, saturated minimum packets | 200 Gb/s | 244.9 Gb/s (`make bench BENCH_PERIOD=1.0`) | 220.4 Gb/s | 244.9 Gb/s (`make bench BENCH_PERIOD=1.0`; sign-off's bench runs at 1.111 ns and reads 220.4) | bench `saturate` |
+| power workload delivered rate | 200 Gb/s offered | 198.9 Gb/s | 198.4 Gb/s | 198.9 Gb/s (`make bench BENCH_PERIOD=1.0`) | bench `full` (queues still filling in the window) |
+| inputs behind a stalled or slow output keep their other traffic (specification, section 4.6) | every input keeps its other queues | not met: inputs behind a stalled output delivered nothing to the others | grants to the other outputs, inputs behind output 8 against the others: 0.988 stalled, 0.954 slow (bench bound 0.8; release 1.4: 0.000 and 0.443) | the same RTL | bench `fairness` |
+| APB write held across `presetn` (specification, section 2.2) | performed once, completes after the release | not met: performed twice when `presetn` fell after the write reached `clk` | once at all 13 points of the access, for `COLLISIONS`, `ERROR` and `GROUP_13` | the same RTL | bench `reset_apb` |
 | die area, tile / row | 9,825 / 157,540 um2 | 9,824.2 / 157,538.9 um2 | 9,824.2 / 157,538.9 um2 | the same layout | sign-off |
-| tile utilization after scan, tree, repair and ECO | 54% | 53.2% | 53.2% | the same layout | R20, R21, `make floorplan-metrics` |
+| tile utilization after scan, tree, repair and ECO | 54% | 53.2% | 53.3% | the same layout | R21, R22, `make floorplan-metrics` |
 | channels between tiles | 10 um | 4.5 um | 4.5 um | the same layout | `make floorplan-metrics` |
-| SLVT share of instances | 25% | 0.5% of the tile, 0.5% of the row (none in the top) | 2.5% of the tile, 2.4% of the row (1.2% of the top) | the same layout | `make floorplan-metrics` |
+| SLVT share of instances | 25% | 2.5% of the tile, 2.4% of the row (1.2% of the top) | 2.1% of the tile, 2.0% of the row (0.5% of the top) | the same layout | `make floorplan-metrics` |
 | SRAM clocked or enabled while idle | never | 0 edges, 0 enables | 0 edges, 0 enables | 0 edges, 0 enables | bench `idle`, `make sram-enables` |
-| idle standard-cell power against full load (SS) | 15% (aim 12%) | 10.57% (10.09 of 95.50 mW); 8.65% at TT | 11.45% (11.22 of 98.01 mW), aim 12% met; 8.84% at TT | 11.77% (12.14 of 103.21 mW), aim 12% met; 9.28% at TT | `make power` |
-| partial power against full load (SS) | 40% | 35.56% (48.19 of 135.50 mW); 34.76% at TT | 36.04% (49.74 of 138.01 mW); 34.88% at TT | 38.62% (57.04 of 147.69 mW); 37.47% at TT | `make power` |
-| static IR drop at 1.25 times full load (SS) | 3% (18.9 mV) | 16.1 mV (VSS), 13.6 mV (VDD) at top cells; tiles at most 0.91% | 16.8 mV (VSS), 14.4 mV (VDD) at top cells; tiles at most 0.89% | 17.9 mV (VSS), 15.3 mV (VDD) at top cells; tiles at most 0.95% | `make ir-drop` |
-| scan chains shift end to end | 34 chains | 34 of 34, 43,737 flops | 34 of 34, 43,737 flops | the same layout | `make scan-shift` |
+| idle standard-cell power against full load (SS) | 15% (aim 12%) | 11.77% (12.14 of 103.21 mW); 9.28% at TT | 11.64% (11.33 of 97.27 mW), aim 12% met; 9.10% at TT | 11.98% (12.27 of 102.46 mW), aim 12% met; 9.56% at TT | `make power` |
+| partial power against full load (SS) | 40% | 38.62% (57.04 of 147.69 mW); 37.47% at TT | 36.03% (49.46 of 137.27 mW); 34.92% at TT | 38.62% (56.75 of 146.94 mW); 37.51% at TT | `make power` |
+| static IR drop at 1.25 times full load (SS) | 3% (18.9 mV) | 17.9 mV (VSS), 15.3 mV (VDD) at top cells; tiles at most 0.95% | 16.3 mV (VSS), 13.0 mV (VDD) at top cells; tiles at most 0.94% | 17.4 mV (VSS), 13.8 mV (VDD) at top cells; tiles at most 1.01% | `make ir-drop` |
+| scan chains shift end to end | 34 chains | 34 of 34, 43,737 flops | 34 of 34, 43,864 flops | the same layout | `make scan-shift` |
 | control outputs known after reset (four states) | all | every control bit, five reset orders | every control bit, five reset orders | the same layout | `make reset-x` |
-| test coverage of the RTL (tile / row) | 90% lines and branches | 98.6%, 97.7% / 98.8%, 98.2% | 98.6%, 97.7% / 98.8%, 98.2% | the same | sign-off |
-| mutants caught (tile / row) | 85% all, 70% control | 96.7%, 95% / 93.3%, 90% | 100%, 95% / 93.3%, 90% | the same | sign-off |
-| bench runs together | 40 s | 32.2 s in sign-off's bench check of F14 | 32.4 s in sign-off's bench check of F15 | 32.1 s in sign-off's bench check of F15 at 1.0 GHz | bench |
-| placed instances | about 212,000 | 8 x 34,072 + 26,143 = 298,719 | 8 x 33,883 + 24,609 = 295,673 | the same layout | sign-off |
-| row hold buffers (release 1.3 bound) | 1,000 | 675 | 549 | the same layout | `make row-hold-buffers` |
-| tile hold buffers (release 1.3 bound: release 1.2's) | 1,775 | 1,481 in the release's count, 1,535 with the ECO stage's 54 pads | 1,524, the ECO stage's pads included | the same layout | `make tile-hold-buffers` |
+| test coverage of the RTL (tile / row) | 90% lines and branches | 98.6%, 97.7% / 98.8%, 98.2% | 98.6%, 97.8% / 98.8%, 98.2% | the same | sign-off |
+| mutants caught (tile / row) | 85% all, 70% control | 100%, 95% / 93.3%, 90% | 100%, 95% / 93.3%, 95% | the same draw | sign-off |
+| bench runs together | 40 s | 32.1 s in sign-off's bench check of F15 at 1.0 GHz | 32.5 s in sign-off's bench check of F16 | 29.5 s in sign-off's bench check of F16 at 1.0 GHz | bench |
+| placed instances | about 212,000 | 8 x 33,883 + 24,609 = 295,673 | 8 x 34,155 + 24,175 = 297,415 | the same layout | sign-off |
+| row hold buffers (release 1.3 bound) | 1,000 | 549 | 406 | the same layout | `make row-hold-buffers` |
+| tile hold buffers (release 1.3 bound: release 1.2's) | 1,775 | 1,524, the ECO stage's pads included | 1,701, the ECO stage's pads included | the same layout | `make tile-hold-buffers` |
 
 The tile is about 1.36 times its planned 25,000 instances at the smallest
 flowlet table (16 entries), so its outline is about 99 um square rather
@@ -201,41 +213,64 @@ Closed by release 1.4 (`runs/release_8362775.rst`,
   the row's run starts, and failed on the run of commit fd89643, where
   they started together.
 
+Closed by release 1.5 (`runs/release_64f97d3.rst`):
+
+- The starvation guard no longer stops an input's other queues behind an
+  output without credits: with output 8's partner stopped or slow, the
+  inputs that hold a packet for it take 0.988 and 0.954 of the other
+  outputs' grants that the other inputs take (release 1.4: 0.000 and
+  0.443), and the 3-flit stream case is still served within 142 cycles.
+- An APB write held across `presetn` is performed once and completes after
+  the release at every point of the access, for `COLLISIONS`, `ERROR` and
+  `GROUP_13` (release 1.4: twice once the write had reached `clk`).
+- Both levels laid out again from the repaired RTL and signed off at both
+  grades with the goals. Flat timing at 1.000 ns now reads +9.9 ps of
+  setup, above the 8.0 ps goal (release 1.4: +1.4 ps).
+- The specification and interface state the rules that a reader of the
+  ports needed (reset timing, enqueue and remote-level timing, the deficit
+  level, the group clear at the tile's ports, the egress buffer of at
+  least 8 flits) and the tile budgets that the constraints use.
+
 Open, none of them on `tb/pending`:
 
-- Flat timing at 1.0 GHz reads +1.4 ps of setup on a request path from
-  tile 0 into tile 7, where sign-off, timing the tiles by their Liberty
-  views, reads +28.6 ps at tile 7's pin: the view's setup arc for that pin
-  is about 22 ps below what the tile's own timing of the path gives. The
-  flat check passes (it judges met timing), but the +8.0 ps goal is missed
-  there in the flat netlist. The cause inside the view was not traced
-  (`runs/release_8362775.rst`, section 6; `make view-ocv`).
-- The drop at 1.0 GHz is 17.85 mV (VSS) at top cells against 18.9 mV,
-  beside the west end's bus repeaters (A10 read 19.79 mV there).
+- The tile's Liberty view times request inputs some 20 ps better than
+  the tile's own timing of the same paths (release 1.4 record, section 6;
+  `make view-ocv`). The cause inside the view was not traced. On release
+  1.5 flat timing reads +9.9 ps at 1.000 ns on a request path into tile 7,
+  above the goal, where sign-off reads more.
+- The drop at 1.0 GHz is 17.35 mV (VSS) at top cells against 18.9 mV,
+  beside the west end's bus repeater `repeater_4735`.
 - Sign-off's bench in the 1.0 GHz configurations runs at design.json's
   1.111 ns, so its `bench_port_gbps` goal reads 220.4 Gb/s; the bench at
-  1.000 ns gives 244.9 Gb/s (`make bench BENCH_PERIOD=1.0`).
+  1.000 ns is run by `make bench BENCH_PERIOD=1.0`.
 - The four configurations were not run again with sign-off's release bars
-  (`--release`) on release 1.4's layouts, as they were for release 1.3.
+  (`--release`) on release 1.5's layouts.
 - The early tap for the tile's ingress flit gates (trial K4) is in the
-  mainline behind the setting `early_tap`, off: it halves the tile's hold
-  cells, but checks the ingress valid bits, which close the row at 1.0 GHz,
-  some 37 ps earlier (`runs/release14_attempts.rst`, attempt A9).
+  mainline behind the setting `early_tap`, off (`runs/release14_attempts.rst`,
+  attempt A9).
 - The tile's leakage recovery keeps the cells of its port logic, since the
   room at the tile's pins would come from a row built on that tile's own
   views.
-- The row's control mutants are caught at 90% (release 1.2: 95%, bar 70%).
-  Mutant 114 inverts bit 1 of the flowlet prescaler's upper count, which
-  moves only the ticks of time units of 64 cycles or more, and no plusarg of
-  the locked bench (test, seed, credits, period, trace) sets one
-  (`doc/design_review.rst`, section 2.3). The other survivors and the
-  tile's one change only a clock gate's enable or are argued equivalent
-  (`doc/design_review.rst`, section 2). Eight faults planted in the
+- The row's mutants 26, 30 and 90 survive and are argued equivalent
+  (`doc/design_review.rst`, section 2.1); row mutant 114 of the earlier
+  draws (section 2.3) is not in this draw. Eight faults planted in the
   `COLLISIONS` logic (`tests/cases/bench_bad_collisions_*.sed`, run by
   `make bench-bad`) each fail the bench.
 - The bench pins the count after a `COLLISIONS` write that arrives amid
   collisions only where the write neither floors nor saturates; those two
   cases are checked in the reference model only.
+- The allocator model predicts only while every requested output has
+  credits to spare, so it never meets a short output: the guard's rule for
+  a short output is checked by the `fairness` cases and the reference
+  model, not slot by slot.
+- The `ERROR` case across `presetn` judges only the points where the write
+  has surely landed before `presetn` (the last three of 13); at earlier
+  points either outcome is accepted. Its tile error comes from a slot that
+  the bench's ingress reuses against the interface's rule.
+- `presetn` asserting within a flop's capture window of the edge that
+  presents `apb_pready` can reset `apb_pslverr` or `apb_prdata` while
+  `apb_pready` rises. The access is still performed once; no bench can
+  place the edge so, and this is found by reading the RTL.
 - The SRAM has a typical view only; glitch power, SRAM leakage and the drop
   inside the SRAMs are not judged.
 
@@ -259,7 +294,16 @@ gates. Commit e3272f6, for release 1.4, enables each ingress flit gate of
 the tile by its valid bit alone and moves the reset to the gate's test
 pin, called for by sign-off's setup at 1.000 ns on the ingress valid
 paths into the far tiles (`runs/release14_attempts.rst`, attempt A2); the
-bench passes all 12 runs at 1.111 and 1.000 ns on it.
+bench passes all 12 runs at 1.111 and 1.000 ns on it. Commits d09c8c9 and
+a4668e3, for release 1.5, repair the starvation guard (`voq_ctrl.sv` and
+the tile's flags of outputs short of credits in `xbar_tile.sv`) and the
+APB slave and bridge (`apb_slave.sv`, `apb_bridge_pclk.sv`,
+`apb_bridge_clk.sv`), each called for by a fault seen at the row's ports
+(`runs/release_64f97d3.rst`, section 1). Both levels were laid out again
+from this RTL rather than changed by ECO. The functional ECO path of
+`mk/eco.mk` (`ECO_PATCHES` and the rest) is not used by release 1.5's
+build; ECO 1's patches and configuration run at commit 4721c81, whose
+`make signoff` builds release 1.1's row and ECO 1 on it.
 
 ## Building and testing
 
