@@ -17,6 +17,7 @@ module apb_slave (
     output logic        apb_pslverr,
 
     // Bridge
+    output logic        bus_access,
     input  logic        busy,
     input  logic        core_ready,
     output logic        start,
@@ -36,6 +37,13 @@ module apb_slave (
     // No register has a field above bit 19
     assign unused_wdata = apb_pwdata[31:20];
 
+    // Access on the bus
+    // psel and penable together: the master holds both from the first
+    // access-phase cycle until pready. The bridge reads this, with no reset,
+    // to tell an access held across the APB reset from one the master
+    // dropped.
+    assign bus_access = apb_psel & apb_penable;
+
     // Access start
     // A request is taken in the first access-phase cycle. The completing
     // cycle is excluded because psel and penable are still high in it.
@@ -43,7 +51,7 @@ module apb_slave (
     // nothing, but an access already sent stays sent (busy), so that the
     // access held across the reset completes after the release without
     // being sent again.
-    assign request = rst_n & apb_psel & apb_penable & ~busy & ~apb_pready;
+    assign request = rst_n & bus_access & ~busy & ~apb_pready;
     assign start   = request & core_ready;
 
     assign start_write = apb_pwrite;
@@ -54,9 +62,10 @@ module apb_slave (
     // The core reset clears busy, which drops a sent access back to a
     // request, and a request fails while the core is in reset. The bridge
     // takes the acknowledge when apb_pready is presented, so the completion
-    // is decided by one flop.
+    // is decided by one flop. Only the access on the bus completes: the
+    // bridge withholds done for a sent access that the master dropped.
     assign fail   = request & ~core_ready;
-    assign finish = rst_n & busy & core_ready & done & ~apb_pready;
+    assign finish = rst_n & bus_access & busy & core_ready & done & ~apb_pready;
 
     always_ff @(posedge pclk) begin
         if (!rst_n) begin

@@ -74,6 +74,7 @@ module xbar_row (
     // ------------------------------------------------------------------------
     // APB slave and bridge
     // ------------------------------------------------------------------------
+    logic        bus_access;
     logic        busy;
     logic        core_ready;
     logic        start;
@@ -100,6 +101,7 @@ module xbar_row (
         .apb_prdata  (apb_prdata),
         .apb_pready  (apb_pready),
         .apb_pslverr (apb_pslverr),
+        .bus_access  (bus_access),
         .busy        (busy),
         .core_ready  (core_ready),
         .start       (start),
@@ -114,6 +116,7 @@ module xbar_row (
     apb_bridge_pclk u_apb_bridge_pclk (
         .pclk        (pclk),
         .far_rst_n   (rst_n),
+        .bus_access  (bus_access),
         .core_ready  (core_ready),
         .busy        (busy),
         .start       (start),
