@@ -132,7 +132,9 @@ The reset order is as follows:
    granted packets and frees every slot, because the row forgets every
    queued descriptor.
 2. ``presetn`` asserts with ``rst_n`` at power-on, and may assert alone
-   later.
+   later. The APB master may hold its access in flight across ``presetn``
+   or drop it; either way the next access is performed normally
+   (specification, section 2.2).
 3. Both are released with both clocks running. The egress partner sends
    its first credit pulse no earlier than 4 ``clk`` cycles after the
    release of ``rst_n``.

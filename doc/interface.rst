@@ -252,16 +252,23 @@ resource is given below.
                                                    completes earlier reports no error, and the
                                                    reset then returns a written register to its
                                                    default
-   APB access while ``presetn`` is asserted        ``apb_pready`` stays 0; the access completes
-                                                   after the release
-   APB write in flight when ``presetn`` asserts    performed exactly once and completes after
-                                                   the release, wherever in the access
+   APB access while ``presetn`` is asserted        ``apb_pready`` stays 0; an access that the
+                                                   master holds completes after the release
+   APB access in flight when ``presetn``           performed exactly once and completes after
+   asserts, held by the master                     the release, wherever in the access
                                                    ``presetn`` falls
+   APB access in flight when ``presetn``           never completes; a write is performed once if
+   asserts, dropped by the master                  the slave sent it (at the end of the first
+                                                   access-phase cycle) before ``presetn`` fell,
+                                                   else not at all; no later access takes its
+                                                   response
    APB access to an offset with bits 1:0 set       completes with ``apb_pslverr`` = 1, reads 0
                                                    and changes nothing
    APB access in the first cycle after either      performed normally once the pclk-side copy of
    reset ends                                      the core reset has released; until then it
-                                                   completes with ``apb_pslverr`` = 1
+                                                   completes with ``apb_pslverr`` = 1. After an
+                                                   access dropped across ``presetn`` it waits
+                                                   until that access's acknowledge has returned
    descriptor in the first cycle after ``rst_n``   not taken: ``ing_desc_ready`` is still 0
    ends
    ==============================================  ===============================================

@@ -229,21 +229,39 @@ While the synchronized ``presetn`` is asserted, ``apb_pready``,
 no access. Whether an access has been sent is kept in the bridge's request
 and acknowledge toggles alone, which only the core reset clears. The
 ``pclk`` half takes ``rst_n`` through a plain two-flop synchronizer, so that
-its assertion as well as its release is synchronous there. The slave decides
-a start in the request toggle and a completion in ``apb_pready`` only, and
-the bridge takes the acknowledge in the cycle in which ``apb_pready`` is
-presented, so an acknowledge that arrives while ``presetn`` is asserted is
-kept until the release. The request word is loaded in every cycle in which no
-access is in flight, and held until the acknowledge is taken. The ``clk``
-half takes ``presetn`` through a plain two-flop synchronizer of its own,
-keeps a request pending while that copy is asserted, and performs it after
-the copy releases. No register write lands while ``rst_n`` or that copy of
-``presetn`` is asserted. An APB access held
-across ``presetn`` is therefore performed exactly once and completes after the
-release, wherever in the access ``presetn`` falls. The toggle synchronizers of
-the bridge have four flops, two more than the ``pclk`` half's copy of
-``rst_n``, so a toggle that the core reset clears on the far side is never
-seen as a new request or acknowledge.
+its assertion as well as its release is synchronous there. The slave sends an
+access at the ``pclk`` edge that ends its first access-phase cycle, if its
+copy of ``presetn`` is released then; it decides a start in the request
+toggle and a completion in ``apb_pready`` only, and the bridge takes the
+acknowledge in the cycle in which ``apb_pready`` is presented, so an
+acknowledge that arrives while ``presetn`` is asserted is kept until the
+release. The request word is loaded in every cycle in which no access is in
+flight, and held until the acknowledge is taken. The ``clk`` half takes
+``presetn`` through a plain two-flop synchronizer of its own, keeps a request
+pending while that copy is asserted, and performs it after the copy
+releases. No register write lands while ``rst_n`` or that copy of
+``presetn`` is asserted. The toggle synchronizers of the bridge have four
+flops, two more than the ``pclk`` half's copy of ``rst_n``, so a toggle that
+the core reset clears on the far side is never seen as a new request or
+acknowledge.
+
+The master may hold an access across ``presetn`` or drop it, as an APB3
+master that ``presetn`` also resets does. The bridge reads ``apb_psel`` and
+``apb_penable`` with no reset of its own. A sent access that the bus no
+longer holds, outside the cycle in which ``apb_pready`` is presented, is
+marked dropped in a flop that only the core reset clears. A dropped access
+gets no completion: the bridge takes its acknowledge without ``apb_pready``,
+and only then does the slave send the next access, so no access completes
+with the response of one that the master dropped. Therefore:
+
+* an access held across ``presetn`` is performed exactly once and completes
+  after the release, wherever in the access ``presetn`` falls;
+* a write that the master drops is performed exactly once if the slave had
+  sent it before ``presetn`` fell, and not at all otherwise; a dropped read
+  changes nothing;
+* an access set up after a dropped one is performed normally, and completes
+  a few ``pclk`` cycles later than usual while the dropped access's
+  acknowledge returns.
 
 .. table:: Reset behaviour
 
@@ -256,9 +274,11 @@ seen as a new request or acknowledge.
                         nothing
    presetn alone        APB slave held still; ``apb_pready``, ``apb_pslverr``
                         and ``apb_prdata`` are 0 and no access starts or
-                        completes; an access already sent is performed once
-                        and completes after the release; traffic, credits and
-                        registers are unaffected
+                        completes; an access already sent is performed once,
+                        and completes after the release if the master holds
+                        it; one that the master drops gets no completion and
+                        the next access is performed normally; traffic,
+                        credits and registers are unaffected
    both                 power-on; all state takes its reset value
    ===================  =====================================================
 
