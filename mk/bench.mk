@@ -19,8 +19,12 @@ BENCH_HEADERS := $(wildcard tb/*.svh)
 BENCH_CELLS   := tb/models/bench_cells.sv
 BENCH_BIN     := $(BENCH_DIR)/obj/xbar_row_tb
 
+# Split output and -O1, as sign-off builds its bench: the default -Os build
+# took about 8 minutes and its runs about 40% longer
 BENCH_VFLAGS := --binary --timing -j 4 --threads 1 --timescale 1ns/1ps \
                 --top-module xbar_row_tb -Irtl/common -Itb \
+                --output-groups 4 --output-split-cfuncs 1000 \
+                -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
 
 # A changed file list rebuilds the bench as a changed file does
