@@ -1638,6 +1638,7 @@ task automatic run_reset_apb();
     // Outputs 0 to 3 take one packet per credit round trip, so their
     // backlog needs up to about 4,100 cycles
     drain(6000);
+    dropped_sweeps();
     finish_checks(1);
 endtask
 
@@ -1932,6 +1933,224 @@ task automatic group_across(realtime offset, logic [31:0] list, inout int stored
                               FLOW_GROUP, offset, during));
     end
     stored = after;
+endtask
+
+// ----------------------------------------------------------------------------
+// Accesses dropped at presetn
+// ----------------------------------------------------------------------------
+// A master reset by presetn drops its access: psel and penable are low from
+// the first pclk edge at which presetn is low. The bench's master holds its
+// access instead, so the dropped access is driven here on the master's
+// outputs, 1 ns after the pclk edge as the master drives them. The access
+// set up after the release must be performed on its own: a read returns its
+// register and a write lands, both with pslverr 0, within the master's limit
+// of 64 pclk cycles.
+//
+// Three kinds of access are dropped: a read of ID, a write of GROUP_7, and
+// an access to the unmapped offset 0x020, read and write in turn. Each kind
+// runs eight cases. Case c drops at point c mod P, where the P points are
+// the pclk cycles from the setup phase to the cycle before pready, with a
+// random instant in the cycle. The new access is set up (4 + kind - c) mod 8
+// cycles after the release, and is a read of GROUP_7 or a write of GROUP_11,
+// changing every second case. Every kind thus meets every point and every
+// delay, and every delay meets both a read and a write. A later drop meets
+// a shorter wait. An acknowledge that came back during presetn is still
+// pending in the first cycles after the release, so in every kind the waits
+// of 0 and 1 cycle follow the drop of a sent access. Not run: the full cross
+// of kind, point, delay and direction, presetn in the cycle in which pready
+// is presented, a second presetn before the dropped access's acknowledge
+// returns, and rst_n near the drop.
+//
+// The slave sends an access to clk at the pclk edge that ends its first
+// access-phase cycle, if its copy of presetn is deasserted at that edge.
+// presetn falls from 1.5 ns after a pclk edge to 0.5 ns before the next, so
+// the dropped write lands if and only if presetn falls after that edge.
+localparam logic [11:0] UNMAPPED_OFFSET = 12'h020;
+localparam int          DROPPED_GROUP   = 7;
+localparam int          NEXT_GROUP      = 11;
+
+task automatic dropped_sweeps();
+    realtime plain;
+    int      points;
+    int      cases;
+    int      failed;
+    int      errors_before;
+
+    // Points of a plain access
+    shift_phase();
+    reg_check(R_GROUP + DROPPED_GROUP);
+    plain  = u_apb.completed_at - u_apb.started_at;
+    points = $rtoi((plain + 1.0) / 10.0 + 0.5) - 1;
+    cases  = (points > 8) ? points : 8;
+    $display("note: plain read takes %0.1f ns, %0d points to drop an access at", plain, points);
+    if (points < 3) begin
+        bench_error($sformatf("bench: a plain access of %0.1f ns leaves %0d points to drop an access at", plain, points));
+        return;
+    end
+
+    failed = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+        for (int index = 0; index < cases; index++) begin
+            errors_before = error_count;
+            dropped_case(kind, index % points, (12 + kind - index % 8) % 8, index % 2 == 1, (index / 2 + kind) % 2 == 1);
+            if (error_count != errors_before) begin
+                failed++;
+            end
+        end
+    end
+    $display("note: %0d of %0d accesses after a dropped access failed", failed, 3 * cases);
+    reg_check_all();
+endtask
+
+// Setup phase, access phase, and psel and penable low from the first pclk
+// edge at which presetn is low
+task automatic drop_access(bit write, logic [11:0] addr, logic [31:0] wdata);
+    #(1.0);
+    u_apb.psel    = 1'b1;
+    u_apb.penable = 1'b0;
+    u_apb.pwrite  = write;
+    u_apb.paddr   = addr;
+    u_apb.pwdata  = wdata;
+    forever begin
+        @(posedge pclk);
+        if (presetn === 1'b0) begin
+            break;
+        end
+        if (apb_pready === 1'b1) begin
+            bench_error($sformatf("bench: the access to %h to be dropped completed before presetn", addr));
+            break;
+        end
+        #(1.0);
+        u_apb.penable = 1'b1;
+    end
+    #(1.0);
+    u_apb.psel    = 1'b0;
+    u_apb.penable = 1'b0;
+endtask
+
+// A read that must return the expected value, which then follows the read
+task automatic drop_check(int index, string step);
+    logic [31:0] data;
+    bit          error;
+    apb_read(reg_addr(index), data, error);
+    if (error || data !== reg_expect[index]) begin
+        bench_error($sformatf("%s reads %h with pslverr %0d after %s, expected %h",
+                              reg_name(index), data, error, step, reg_expect[index]));
+    end
+    if (!error) begin
+        reg_expect[index] = data;
+    end
+endtask
+
+// One dropped access and the access after the release
+task automatic dropped_case(int kind, int point, int delay, bit unmapped_write, bit next_write);
+    logic [11:0] addr;
+    bit          write;
+    logic [31:0] wdata;
+    string       dropped;
+    string       next;
+    string       step;
+    string       reached;
+    realtime     edge_at;
+    realtime     offset;
+    realtime     fell_at;
+    bit          sent;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          error;
+    int          cycles;
+
+    // Access to drop
+    case (kind)
+        0: begin
+            addr    = reg_addr(R_ID);
+            write   = 1'b0;
+            wdata   = 32'hDEAD_BEEF;
+            dropped = "ID read";
+        end
+        1: begin
+            addr    = reg_addr(R_GROUP + DROPPED_GROUP);
+            write   = 1'b1;
+            wdata   = 32'h0001_0000 | 32'(random.below(65536));
+            if (wdata == reg_expect[R_GROUP + DROPPED_GROUP]) begin
+                wdata ^= 32'h1;
+            end
+            dropped = $sformatf("GROUP_%0d write", DROPPED_GROUP);
+        end
+        default: begin
+            addr    = UNMAPPED_OFFSET;
+            write   = unmapped_write;
+            wdata   = write ? random.next32() : 32'hDEAD_BEEF;
+            dropped = "unmapped read";
+            if (write) begin
+                dropped = "unmapped write";
+            end
+        end
+    endcase
+
+    // Drop and release
+    shift_phase();
+    if (kind == 1) begin
+        board.group_write_start(DROPPED_GROUP, wdata, cycle_now);
+    end
+    @(posedge pclk);
+    edge_at = $realtime;
+    offset  = 10.0 * real'(point) + 0.5 + real'(random.below(8001)) / 1000.0;
+    fell_at = edge_at + 1.0 + offset;
+    fork
+        drop_access(write, addr, wdata);
+        begin
+            #(fell_at - $realtime);
+            pulse_apb_reset(80.0);
+        end
+    join
+    sent = (fell_at > edge_at + 20.0);
+
+    // New access
+    repeat (delay) @(posedge pclk);
+    if (next_write) begin
+        value = 32'h0002_0000 | 32'(random.below(65536));
+        if (value == reg_expect[R_GROUP + NEXT_GROUP]) begin
+            value ^= 32'h1;
+        end
+        next = $sformatf("GROUP_%0d write", NEXT_GROUP);
+        board.group_write_start(NEXT_GROUP, value, cycle_now);
+        apb_write(reg_addr(R_GROUP + NEXT_GROUP), value, error);
+        board.group_write_done(NEXT_GROUP, cycle_now, !error);
+    end else begin
+        next = $sformatf("GROUP_%0d read", DROPPED_GROUP);
+        apb_read(reg_addr(R_GROUP + DROPPED_GROUP), data, error);
+    end
+    cycles = $rtoi((u_apb.completed_at - u_apb.started_at + 1.0) / 10.0 + 0.5);
+    if (kind == 1) begin
+        if (sent) begin
+            reg_expect[R_GROUP + DROPPED_GROUP] = wdata;
+        end
+        board.group_write_done(DROPPED_GROUP, cycle_now, sent);
+    end
+    reached = "not sent";
+    if (sent) begin
+        reached = "sent";
+    end
+    step = $sformatf("%s dropped at %0.1f ns (%s) and %s set up in pclk cycle %0d after the release",
+                     dropped, offset, reached, next, delay + 1);
+    $display("note: %s: %0d cycles, pslverr %0d", step, cycles, error);
+
+    // Response and effect
+    if (error) begin
+        bench_error($sformatf("%s: pslverr 1", step));
+    end
+    if (next_write) begin
+        if (!error) begin
+            reg_expect[R_GROUP + NEXT_GROUP] = value;
+        end
+        drop_check(R_GROUP + NEXT_GROUP, step);
+    end else if (!error && data !== reg_expect[R_GROUP + DROPPED_GROUP]) begin
+        bench_error($sformatf("%s: read %h, expected %h", step, data, reg_expect[R_GROUP + DROPPED_GROUP]));
+    end
+    if (kind == 1) begin
+        drop_check(R_GROUP + DROPPED_GROUP, step);
+    end
 endtask
 
 // ============================================================================
