@@ -154,6 +154,23 @@ proc vt_side_cells {path batch} {
     dict keys $names
 }
 
+# Worst slew (ps, every corner) at output pins and at the input pins that
+# their nets drive
+proc vt_load_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {[vt_finite $slew]} { set worst [expr {max($worst, $slew)}] }
+        foreach net [get_nets -quiet -of_objects $pin] {
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set slew [get_property $load slew_max]
+                if {[vt_finite $slew]} { set worst [expr {max($worst, $slew)}] }
+            }
+        }
+    }
+    return $worst
+}
+
 proc vt_revert {name batch_var} {
     upvar $batch_var batch
     set inst [[ord::get_db_block] findInst $name]
@@ -266,6 +283,24 @@ proc vt_check_batch {batch_var options before_setup before_hold port_floors} {
             vt_revert $name batch
             lappend reverted $name
             incr count
+        }
+
+        # Slew at the outputs of batch cells and at their loads, where
+        # -max_slew (ps) is set. A slower twin driving a long wire can pass
+        # the kit's slew limit without losing setup slack.
+        set max_slew [dict get $options -max_slew]
+        if {$max_slew > 0} {
+            set failing {}
+            dict for {name entry} $batch {
+                if {[vt_load_slew [lindex $entry 2]] > $max_slew} {
+                    lappend failing $name
+                }
+            }
+            foreach name $failing {
+                vt_revert $name batch
+                lappend reverted $name
+                incr count
+            }
         }
 
         # Endpoints under a margin that lost slack. The timer leaves clock
@@ -466,6 +501,7 @@ proc vt_recover {args} {
     set options [dict merge {
         -setup_margin 10 -hold_margin 8.5 -floors {400 200 100 60 40 25 15} -slices 8
         -block 0 -port_room {} -model_error 25 -corners {slow fast} -flow_spef {} -signoff_spef {} -report ""
+        -max_slew 0
     } $args]
     set setup_margin [dict get $options -setup_margin]
     set hold_margin [dict get $options -hold_margin]

@@ -206,7 +206,8 @@ report_corner_slack "repaired"
 set recover_margin [expr {$eco_setup_margin + $eco_recover_guard}]
 if {$eco_recover} {
     vt_recover -setup_margin $recover_margin \
-        -hold_margin [expr {$eco_recover_hold_margin + $eco_recover_hold_guard}] -report $report_dir/vt_recover.rpt
+        -hold_margin [expr {$eco_recover_hold_margin + $eco_recover_hold_guard}] \
+        -max_slew $eco_recover_max_slew -report $report_dir/vt_recover.rpt
     report_corner_slack "recovered"
 }
 vt_write_pin_room [tiles] $recover_margin $report_dir/tile_pin_room.txt

@@ -66,3 +66,10 @@ set eco_recover             [expr {[info exists ::env(ECO_RECOVER)] ? $::env(ECO
 set eco_recover_guard       6.0
 set eco_recover_hold_margin 7.5
 set eco_recover_hold_guard  1.0
+
+# A swap is taken back where the slew at its cell's output or loads passes
+# 300 ps, 20 ps under the kit's 320 ps. On the row of commit b2c7e06 the
+# recovery swapped repeater_1192 of the allocator bus to RVT with setup to
+# spare, and sign-off read 333 ps at the next repeater's input (this stage
+# read 353 ps there).
+set eco_recover_max_slew    300.0
