@@ -195,9 +195,13 @@ named in its last column.
        release, the toggle synchronizers are two flops longer than that
        path, and register writes are blocked while it is asserted.
        ``presetn`` leaves the toggles alone, so an access sent before it is
-       performed once and completes after the release.
+       performed once, and completes after the release if the master holds
+       it. One that the master drops gets no completion, and the next
+       access waits for its acknowledge.
      - ``reset_apb`` (writes held across ``presetn`` at 13 points of the
-       access), crossing check
+       access; reads, writes and unmapped accesses dropped at 7 points,
+       each followed by an access set up 1 to 8 ``pclk`` cycles after the
+       release), crossing check
 
 2 Mutant survivors
 ==================
