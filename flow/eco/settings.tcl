@@ -73,3 +73,10 @@ set eco_recover_hold_guard  1.0
 # spare, and sign-off read 333 ps at the next repeater's input (this stage
 # read 353 ps there).
 set eco_recover_max_slew    300.0
+
+# Percent of each slew limit kept in hand by the slew repair. On the row of
+# commit b2c7e06 sign-off read 328.6 ps at repeater_1193/A, the end of a
+# 172 um stretch of the allocator bus, against 320 ps, and the next worst
+# pins were at 307 and 287 ps.
+set eco_slew_margin         10
+set eco_slew_buffer         BUFx12f_ASAP7_75t_L
