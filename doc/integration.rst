@@ -18,15 +18,16 @@ rows, APB, ``pclk``, resets and test pins are on the west edge, and
 ``cong_out`` is on the east edge. ``clk`` is on the north edge, over the
 channel between tiles 3 and 4 (section 5.2).
 
-The row that ``make handoff`` now writes is release 1.5 (commit 8cbd651,
-tile R22 and row F16), signed off at 900 MHz and at 1.0 GHz. It holds
-revision 2 of the register block, as releases 1.2 to 1.4 did: a write to
+The row that ``make handoff`` now writes is release 1.6 (commit b163c83,
+tile R23 and row F17), signed off at 900 MHz and at 1.0 GHz. It holds
+revision 2 of the register block, as releases 1.2 to 1.5 did: a write to
 ``COLLISIONS`` subtracts its data from the count, and ``ID`` reads
 0x5842_0002 (interface specification, section 3.1). Its starvation guard
 leaves an input's other queues alone while one of its outputs is short of
-credits (specification, section 4.6), and an APB access held across
-``presetn`` is performed once (specification, section 2.2). Its outline and
-pins are those of release 1.2. Software tells the register revisions apart
+credits (specification, section 4.6). An APB access held across
+``presetn`` is performed once, and one that the master drops gets no
+completion, so the next access is performed normally (specification,
+section 2.2). Its outline and pins are those of release 1.2. Software tells the register revisions apart
 by ``ID``.
 
 The tile is hardened once and placed eight times inside the row, so an
@@ -202,11 +203,12 @@ The figures below come from the port skew reports of ``make handoff`` in
 fresh clones of commit bfb38e5 (release 1.3, tile R20 and row F14) and
 commit 8362775 (release 1.4, tile R21 and row F15), as the mean of early
 and late arrival. Release 1.4's are the same at both grades, since one
-layout serves both. Release 1.5 (tile R22, row F16) keeps the clock
-structure of release 1.4; its insertions were not tabulated here, and its
-sign-off reads a port skew of 45.1 ps at func SS (release 1.4: 44.7 ps),
-with the row's port registers clocked 480.4 to 536.4 ps after the ``clk``
-pin at SS in flat timing.
+layout serves both. Releases 1.5 (tile R22, row F16) and 1.6 (tile R23,
+row F17) keep the clock structure of release 1.4; their insertions were
+not tabulated here. Sign-off reads a port skew of 45.1 ps at func SS for
+release 1.5 and 44.2 ps for release 1.6 (release 1.4: 44.7 ps); in
+release 1.6 flat timing clocks the row's port registers 482.1 to 535.2 ps
+after the ``clk`` pin at SS.
 
 .. table:: Clock insertion to the port registers, release 1.3 and 1.4 (ps)
 

@@ -299,45 +299,51 @@ totals, and no SRAM is clocked with its enable low.
 4.5 The 1.0 GHz grade
 ---------------------
 
-Releases 1.4 and 1.5 close both levels at 1.000 ns and sign one layout off
+Releases 1.4 to 1.6 close both levels at 1.000 ns and sign one layout off
 at both grades. ``make power``, ``make sram-enables`` and ``make ir-drop``
 gave the figures below at each grade in each release's run of ``make
-signoff`` (run records *R21 and F15: release 1.4, commit 8362775* and *R22
-and F16: release 1.5, commit 64f97d3*), on rows F15 and F16 with tiles R21
-and R22 in every position.
+signoff`` (run records *R22 and F16: release 1.5, commit 64f97d3* and *R23
+and F17: release 1.6, commit b163c83*), on rows F16 and F17 with tiles R22
+and R23 (the same tile) in every position.
 
-.. table:: Power of releases 1.4 (F15) and 1.5 (F16) at SS
+.. table:: Power of releases 1.5 (F16) and 1.6 (F17) at SS
 
    =======================================  ===========  ===========  ===========  ===========
-   figure                                   F15 900 MHz  F15 1.0 GHz  F16 900 MHz  F16 1.0 GHz
+   figure                                   F16 900 MHz  F16 1.0 GHz  F17 900 MHz  F17 1.0 GHz
    =======================================  ===========  ===========  ===========  ===========
-   full load, total (mW)                    138.01       147.69       137.27       146.94
-   full load, standard cells (mW)           98.01        103.21       97.27        102.46
-   idle / full standard cell                11.45%       11.77%       11.64%       11.98%
-   partial / full total                     36.04%       38.62%       36.03%       38.62%
+   full load, total (mW)                    137.27       146.94       138.02       147.74
+   full load, standard cells (mW)           97.27        102.46       98.02        103.26
+   idle / full standard cell                11.64%       11.98%       11.73%       12.05%
+   partial / full total                     36.03%       38.62%       36.07%       38.64%
    SRAM enables while idle                  0            0            0            0
-   drop at top cells, VSS, 1.25 x full      16.79 mV     17.85 mV     16.26 mV     17.35 mV
-   drop at top cells, VDD, 1.25 x full      14.40 mV     15.27 mV     12.98 mV     13.80 mV
+   drop at top cells, VSS, 1.25 x full      16.26 mV     17.35 mV     14.15 mV     15.12 mV
+   drop at top cells, VDD, 1.25 x full      12.98 mV     13.80 mV     11.45 mV     12.19 mV
    =======================================  ===========  ===========  ===========  ===========
 
-Every limit and the 12% aim hold at both grades. Release 1.5's idle figure
-at 1.0 GHz comes within 0.02 points of the aim. Its tiles hold 16 more
-flags (outputs short of credits), clocked in every phase-0 cycle, idle
-too, through a gate of their own; their share of the idle figure was not
-measured apart. The partial workload comes within 1.4 points of its 40% limit at 1.0 GHz,
-because the full workload's run reaches the SRAMs less often at the
-shorter period (20,640 reads and 33,781 writes at 1.0 GHz, against 22,928
-and 39,715 at 900 MHz in section 4.4), while the partial one keeps its
-4,624 and 9,228. The drop at 1.0 GHz is worst beside the west end's bus
-repeaters (``repeater_4735`` on VSS and ``repeater_4223`` on VDD in F16),
-1.55 mV under the limit.
+Every limit holds at both grades, and the 12% aim at 900 MHz. At 1.0 GHz
+release 1.6's idle figure is 12.05%, 0.05 points over the aim. Its tiles
+are those of release 1.5 (idle 10.404 mW in both); the top's idle power
+rose from 1.866 to 2.037 mW, 0.146 mW of it SLVT leakage, because F17's
+routed row started its post-route stage 19.3 ps short at 1.000 ns (F16:
+11.3 ps) and the stage took 396 cells to SLVT to close it (F16: 117). The
+tiles hold 16 flags (outputs short of credits), clocked in every phase-0
+cycle, idle too, through a gate of their own; their share of the idle
+figure was not measured apart. The partial workload comes within 1.4
+points of its 40% limit at 1.0 GHz, because the full workload's run
+reaches the SRAMs less often at the shorter period (20,640 reads and
+33,781 writes at 1.0 GHz, against 22,928 and 39,715 at 900 MHz in section
+4.4), while the partial one keeps its 4,624 and 9,228. The drop at 1.0 GHz
+is worst beside the row clock tap's buffer
+``clkbuf_2_2__f_row_clock_tap_0_net`` on VSS and ``repeater_4544`` on VDD
+in F17, 3.78 mV under the limit.
 
 5 Open items
 ============
 
 The following are open or were not done:
 
-* The 12% aim at SS is met in P3 (10.57%). The queue controls' kept
+* The 12% aim at SS is missed at 1.0 GHz in release 1.6 (12.05%, section
+  4.5); it is met at 900 MHz (11.73%) and in P3 (10.57%). The queue controls' kept
   accept and final outputs stay on the ungated clock because their gates
   missed setup on the laid-out tile, and the register file's configuration
   registers are still ungated (0.39 mW).

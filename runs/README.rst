@@ -61,6 +61,7 @@ taps and without fill, and utilization is that area over the core.
    K4   a9ed11f  7567b64  ECO     9.7     0.0      8.7     1          0    33,149      n/a      n/a     97.0
    R21  8362775  e3272f6  ECO     22.7    0.0      9.1     0          0    33,883      4997.2   53.2    97.0
    R22  64f97d3  d09c8c9  ECO     18.9    0.0      9.8     0          0    34,155      5009.7   53.3    97.0
+   R23  b163c83  d09c8c9  ECO     18.9    0.0      9.8     0          0    34,155      5009.7   53.3    97.0
    F16  e2b9ff2  baf775c  placed  -0.4    -0.4     25.3    112%       n/a  31,454      4729.4   50.4    96.9
    F64  e2b9ff2  baf775c  placed  -2.5    -4.4     26.6    115%       n/a  35,847      5918.5   49.5    109.4
    ===  =======  =======  ======  ======  =======  ======  =========  ===  ==========  =======  ======  ======
@@ -108,6 +109,10 @@ R22 is the run of ``make signoff`` of commit 64f97d3, the tile of release
 ingress valid pins budgeted 30 ps later than in R21. It passed the whole
 sign-off of the tile at both grades, with setup +19.7 ps at 1.111 ns and
 +18.9 ps at 1.000 ns (the table gives the latter) and hold +9.8 ps.
+R23 is the run of ``make signoff`` of commit b163c83, the tile of release
+1.6 (``release_b163c83.rst``). The tile's RTL is that of R22, and R23
+equals R22 in its DEF, netlist and timing views, and in every figure of
+its sign-off at both grades.
 
 R6 is a trial clock tree with setup and hold repair on R5's placed tile, by
 hand and outside the flow's stages. R9 and R11 start from the placed tile
@@ -231,6 +236,7 @@ ones from the placed tile, or the tile flow's final views of the time.
    T2   e756237  R19    post    n/a       n/a       n/a       n/a         472        0
    F15  8362775  R21    post    1.4       30.2      28.9      24,609      549        0
    F16  64f97d3  R22    post    9.9       21.2      27.4      24,175      406        0
+   F17  b163c83  R23    post    9.0       8.1       21.7      24,292      483        0
    B0   0e81abe  final  routed  153.8     92.9      116.7     34,011      9,254      0
    T1   a726495  final  routed  154.1     90.6      116.9     28,400      3,262      0
    T5   a726495  final  routed  154.1     90.6      116.9     28,740      3,629      0
@@ -303,6 +309,14 @@ repaired RTL and closed at 1.000 ns. It passed the whole sign-off of the
 row at both grades, with setup +19.1 ps and hold +10.9 ps at 1.000 ns, and
 every own check at both grades. Its allocator columns are flat timing's at
 1.000 ns, as for F15.
+
+F17 is the row of release 1.6, the run of ``make signoff`` of commit
+b163c83 on tile R23 (``release_b163c83.rst``), laid out again from the
+APB repair of commit 57f6532 and closed at 1.000 ns, with the post-route
+stage's slew buffers. It passed the whole sign-off of the row at both
+grades, with setup +8.0 ps and hold +11.2 ps at 1.000 ns, and every own
+check at both grades but the idle aim at 1.0 GHz (12.05% against 12%;
+limit 15% met). Its allocator columns are flat timing's at 1.000 ns.
 
 B0 and the T runs took the final views of the tile of the release run of
 commit 0e81abe. B0 is the flow of 0e81abe; T1, T5 and T6 are a726495 with
@@ -382,4 +396,8 @@ and ran every row check in 3 min 43 s.
    F16, R22  ``release_64f97d3.rst``             release 1.5: the repaired guard and APB
                                                  reset, both levels laid out again and
                                                  signed off at both grades
+   F17, R23  ``release_b163c83.rst``             release 1.6: the APB repair for a dropped
+                                                 access, the row laid out again and both
+                                                 levels signed off at both grades; slew
+                                                 buffers in the post-route stage
    ========  ==================================  ==========================================

@@ -13,19 +13,19 @@ xbar_row,bench_sram_write_clocks,39715
 xbar_row,bench_stalled_others_ratio,0.988
 xbar_row,bench_starve_max_cycles,142
 xbar_row,bench_stream3_gbps,172.8
-xbar_row,cell_area_um2,3039.2
+xbar_row,cell_area_um2,3042.53
 xbar_row,core_area_um2,155308
 xbar_row,die_area_um2,157539
 xbar_row,excepted_endpoints,2112
 xbar_row,exceptions,12
-xbar_row,hold_slack_ns,0.01085
+xbar_row,hold_slack_ns,0.011224
 xbar_row,max_delays_ns,1
 xbar_row,period_ns,1.111
-xbar_row,power_mw,118.529
-xbar_row,setup_slack_ns,0.080101
+xbar_row,power_mw,119.028
+xbar_row,setup_slack_ns,0.075578
 xbar_row,synth_cells,3042
-xbar_row,timed_endpoints,52256
-xbar_row,wire_length_um,1.10553e+06
+xbar_row,timed_endpoints,52262
+xbar_row,wire_length_um,1.09367e+06
 xbar_row_1000,bench_cycles,3865
 xbar_row_1000,bench_fair_share_min,0.428
 xbar_row_1000,bench_full_gbps,198.4
@@ -40,19 +40,19 @@ xbar_row_1000,bench_sram_write_clocks,39715
 xbar_row_1000,bench_stalled_others_ratio,0.988
 xbar_row_1000,bench_starve_max_cycles,142
 xbar_row_1000,bench_stream3_gbps,172.8
-xbar_row_1000,cell_area_um2,3039.2
+xbar_row_1000,cell_area_um2,3042.53
 xbar_row_1000,core_area_um2,155308
 xbar_row_1000,die_area_um2,157539
 xbar_row_1000,excepted_endpoints,2112
 xbar_row_1000,exceptions,12
-xbar_row_1000,hold_slack_ns,0.01085
+xbar_row_1000,hold_slack_ns,0.011224
 xbar_row_1000,max_delays_ns,1
 xbar_row_1000,period_ns,1
-xbar_row_1000,power_mw,118.099
-xbar_row_1000,setup_slack_ns,0.019101
+xbar_row_1000,power_mw,118.63
+xbar_row_1000,setup_slack_ns,0.008002
 xbar_row_1000,synth_cells,3042
-xbar_row_1000,timed_endpoints,52256
-xbar_row_1000,wire_length_um,1.10553e+06
+xbar_row_1000,timed_endpoints,52262
+xbar_row_1000,wire_length_um,1.09367e+06
 xbar_tile,bench_cycles,3865
 xbar_tile,bench_fair_share_min,0.428
 xbar_tile,bench_full_gbps,198.4
