@@ -135,7 +135,10 @@ The reset order is as follows:
 2. ``presetn`` asserts with ``rst_n`` at power-on, and may assert alone
    later. The APB master may hold its access in flight across ``presetn``
    or drop it; either way the next access is performed normally
-   (specification, section 2.2).
+   (specification, section 2.2). After a dropped access the next one is
+   sent at the latest at the seventh rising ``pclk`` edge after the
+   release, and a write that the master drops before it is sent is not
+   performed (interface specification, section 4).
 3. Both are released with both clocks running. The egress partner sends
    its first credit pulse no earlier than 4 ``clk`` cycles after the
    release of ``rst_n``.

@@ -258,17 +258,26 @@ resource is given below.
    asserts, held by the master                     the release, wherever in the access
                                                    ``presetn`` falls
    APB access in flight when ``presetn``           never completes; a write is performed once if
-   asserts, dropped by the master                  the slave sent it (at the end of the first
-                                                   access-phase cycle) before ``presetn`` fell,
+   asserts, dropped by the master                  the slave sent it before ``presetn`` fell,
                                                    else not at all; no later access takes its
-                                                   response
+                                                   response. The slave sends an access at the
+                                                   end of its first access-phase cycle or,
+                                                   where the acknowledge of an earlier dropped
+                                                   access is then still to return, at the first
+                                                   rising ``pclk`` edge after it returns, at the
+                                                   latest the seventh after ``presetn``
+                                                   releases (``clk`` at 900 MHz or 1.0 GHz); a
+                                                   write dropped before it is sent is not
+                                                   performed
    APB access to an offset with bits 1:0 set       completes with ``apb_pslverr`` = 1, reads 0
                                                    and changes nothing
    APB access in the first cycle after either      performed normally once the pclk-side copy of
    reset ends                                      the core reset has released; until then it
                                                    completes with ``apb_pslverr`` = 1. After an
-                                                   access dropped across ``presetn`` it waits
-                                                   until that access's acknowledge has returned
+                                                   access dropped across ``presetn`` it is sent
+                                                   once that access's acknowledge has returned,
+                                                   at the latest at the seventh rising ``pclk``
+                                                   edge after the release
    descriptor in the first cycle after ``rst_n``   not taken: ``ing_desc_ready`` is still 0
    ends
    ==============================================  ===============================================

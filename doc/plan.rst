@@ -231,7 +231,8 @@ and acknowledge toggles alone, which only the core reset clears. The
 ``pclk`` half takes ``rst_n`` through a plain two-flop synchronizer, so that
 its assertion as well as its release is synchronous there. The slave sends an
 access at the ``pclk`` edge that ends its first access-phase cycle, if its
-copy of ``presetn`` is released then; it decides a start in the request
+copy of ``presetn`` is released then and no access that the master dropped
+still waits for its acknowledge (below); it decides a start in the request
 toggle and a completion in ``apb_pready`` only, and the bridge takes the
 acknowledge in the cycle in which ``apb_pready`` is presented, so an
 acknowledge that arrives while ``presetn`` is asserted is kept until the
@@ -256,8 +257,18 @@ with the response of one that the master dropped. Therefore:
 
 * an access held across ``presetn`` is performed exactly once and completes
   after the release, wherever in the access ``presetn`` falls;
+* the slave sends an access at the end of its first access-phase cycle or,
+  where the acknowledge of an earlier dropped access is then still to
+  return, at the first rising ``pclk`` edge after that acknowledge is
+  taken. The
+  ``clk`` half performs the dropped access within four ``clk`` cycles of
+  the release of ``presetn``, and the acknowledge passes four synchronizer
+  flops, so the access is sent at the latest at the seventh rising ``pclk``
+  edge after ``presetn`` releases (``pclk`` at 100 MHz, ``clk`` at 900 MHz
+  or 1.0 GHz);
 * a write that the master drops is performed exactly once if the slave had
-  sent it before ``presetn`` fell, and not at all otherwise; a dropped read
+  sent it before ``presetn`` fell, and not at all otherwise, even where its
+  first access-phase cycle had ended before ``presetn`` fell; a dropped read
   changes nothing;
 * an access set up after a dropped one is performed normally, and completes
   a few ``pclk`` cycles later than usual while the dropped access's
