@@ -386,22 +386,24 @@ the row's north and south bands.
 =============
 
 The items below stand open for the integrator. No sign-off item is open:
-the tile and the row passed their whole sign-off, with the goals of
-release 1.3, and every own check passed, in one ``make signoff`` of commit
-bfb38e5 (release 1.3: runs R20 and F14). ``tb/pending`` lists no item.
-Each state names the run that gave it.
+the tile and the row passed their whole sign-off at 900 MHz and at
+1.0 GHz, with the goals, in one ``make signoff`` of commit b163c83
+(release 1.6: runs R23 and F17). Every own check passed but the idle power
+aim at 1.0 GHz, which ``tb/pending`` lists as ``power_1000``. Each state
+names the run that gave it.
 
 .. table:: Open items
 
    ==============================  ===================================================
    item                            state
    ==============================  ===================================================
-   row port skew, func SS          50.8 ps against 55.5 ps at sign-off (F14), set by
-                                   the early tap of the ``cong_in`` registers
-   idle power                      10.57% of full load at SS, 8.65% at TT (F14 and
-                                   R20), within 15% and the 12% aim
-   static drop                     worst 16.1 mV against 18.9 mV at SS (F14), at the
-                                   west end's bus repeaters, section 6
+   row port skew, func SS          44.2 ps against 55.5 ps at sign-off, and against
+                                   50 ps at 1.0 GHz (F17)
+   idle power                      11.73% of full load at SS at 900 MHz, within 15%
+                                   and the 12% aim; 12.05% at 1.0 GHz, within 15%
+                                   but 0.05 points over the aim (F17 and R23)
+   static drop                     worst 14.15 mV at 900 MHz and 15.12 mV at
+                                   1.0 GHz against 18.9 mV at SS (F17), section 6
    ``COLLISIONS`` write amid       the testbench pins the result only where the
    collisions                      write neither floors nor saturates; the reference
                                    model covers the rest

@@ -343,7 +343,7 @@ in F17, 3.78 mV under the limit.
 The following are open or were not done:
 
 * The 12% aim at SS is missed at 1.0 GHz in release 1.6 (12.05%, section
-  4.5); it is met at 900 MHz (11.73%) and in P3 (10.57%). The queue controls' kept
+  4.5; the pending list's row ``power_1000``); it is met at 900 MHz (11.73%) and in P3 (10.57%). The queue controls' kept
   accept and final outputs stay on the ungated clock because their gates
   missed setup on the laid-out tile, and the register file's configuration
   registers are still ungated (0.39 mW).

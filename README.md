@@ -37,7 +37,8 @@ and `xbar_row` at 900 MHz against the specification's limits, and for
 (`doc/plan.rst`, section 11), each with its goals (setup at least +8.0 ps
 at func SS and hold at least +7.5 ps at FF in every mode, and no cell
 moved by the row's post-route stage). Every own check passed at both
-grades, and `make handoff` then wrote the views with each grade's
+grades except the idle power aim at 1.0 GHz, which is open (below) and on
+the pending list, and `make handoff` then wrote the views with each grade's
 constraints and reports. `runs/release_b163c83.rst` records the fault, its
 test and the run. Each release is rebuilt from its own commit:
 
@@ -249,19 +250,20 @@ Closed by release 1.6 (`runs/release_b163c83.rst`):
   took 42.7 s on the -Os build on release 1.5, over the 40 s, and take
   28.2 s now.
 
-Open, none of them on `tb/pending`:
+Open; the first is the pending list's row `power_1000` (`tb/pending`), the
+rest are not on it:
 
-- The tile's Liberty view times request inputs some 20 ps better than
-  the tile's own timing of the same paths (release 1.4 record, section 6;
-  `make view-ocv`). The cause inside the view was not traced. On release
-  1.6 flat timing reads +8.1 ps at 1.000 ns, and sign-off's 20 worst setup
-  paths timed flat lie within 0.7 ps of sign-off's figures.
 - Idle power at 1.0 GHz is 12.05% of full load at SS, 0.05 points over
   the 12% aim (limit 15% met; 11.73% at 900 MHz). F17's routed row started
   its post-route stage 19.3 ps short at 1.000 ns, and the stage took 396
   cells to SLVT to close it (F16: 117), which added 0.146 mW of leakage at
   the top; `make power GRADE=1000`, and so `make signoff`, exits 1 on the
   aim (`runs/release_b163c83.rst`, section 7).
+- The tile's Liberty view times request inputs some 20 ps better than
+  the tile's own timing of the same paths (release 1.4 record, section 6;
+  `make view-ocv`). The cause inside the view was not traced. On release
+  1.6 flat timing reads +8.1 ps at 1.000 ns, and sign-off's 20 worst setup
+  paths timed flat lie within 0.7 ps of sign-off's figures.
 - Setup of the row at 1.000 ns is +8.0 ps, at the 8.0 ps goal, on the grant
   bus from tile 7 to tile 0, whose repeater nets the post-route stage
   routed again beside its slew buffers (+14.7 ps before them).
